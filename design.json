@@ -13,7 +13,11 @@
     "rtl/ingest.sv",
     "rtl/cand_builder.sv",
     "rtl/dispatch.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/fit_row.sv",
     "rtl/fit_engine.sv",
+    "rtl/record_queue.sv",
+    "rtl/velocity_fit.sv",
     "rtl/correlator.sv",
     "rtl/ring_node.sv",
     "rtl/cfg_regs.sv",
@@ -21,24 +25,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.475, "target_ns": 12.475},
-    {"port": "ring_clk", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "segfit_tb",
-    "files": ["tb/segfit_tb.sv"],
+    "files": [
+      "tb/segfit_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=fit", "+test=late", "+test=order", "+test=backpressure", "+test=reset_clk", "+test=reset_ring", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fit",
+      "+test=late",
+      "+test=order",
+      "+test=backpressure",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=ring"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/segfit_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_8x1024_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -101,9 +101,12 @@ The clear therefore acts only on clock edges, so a half never loses part of a
 register write because the other domain entered reset. The ``clk`` half
 executes only a request that it has seen low at least once after its own reset
 and after the last ring reset, so a request raised before either reset is never
-replayed. The ring half abandons a command, done bit clear, when it sees that
-the ``clk`` domain entered reset. The holding registers of the bridge and the
-SRAM address and data registers have no reset.
+replayed. The ring half abandons a command, done bit clear, when it sees the
+``clk`` domain in reset before raising the request, or when no acknowledge
+arrives within 19 ``ring_clk`` cycles of the request. The acknowledge register
+and the request synchronizer have no reset, so a command executed just before
+``rst_n`` still returns with its done bit set. The holding registers of the
+bridge and the SRAM address and data registers have no reset either.
 
 Modes
 -----

@@ -8,7 +8,7 @@ package segfit_pkg;
   typedef struct packed {
     logic              sl;
     logic [1:0]        layer;
-    logic [5:0]        cell;
+    logic [5:0]        cell_index;
     logic [11:0]       bx;
     logic signed [10:0] t;
   } hit_t;
@@ -17,7 +17,7 @@ package segfit_pkg;
   typedef struct packed {
     logic [1:0] superlayer;
     logic [1:0] layer;
-    logic [5:0] cell;
+    logic [5:0] cell_index;
     logic [11:0] bx;
     logic [9:0] t;
   } late_hit_t;
@@ -27,7 +27,7 @@ package segfit_pkg;
     logic [1:0]              station;
     logic                    sl;
     logic [3:0]              mask;
-    logic [3:0][5:0]         cell;
+    logic [3:0][5:0]         cell_index;
     logic [3:0][10:0]        t;
   } cand_t;
 

@@ -1,0 +1,95 @@
+# clocks
+create_clock -name clk -period 12.475 [get_ports clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# mode
+# The flow sets ::scan_free to leave scan_en and test_mode free, so that its
+# repair also sees the shift paths. Sign-off reads this file without it.
+if {![info exists ::scan_free] || !$::scan_free} {
+    # functional mode: no scan shift, reset synchronizers in use and clock gates driven by their enables
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# derates
+# the SRAMs have a typical view only, so they take 10% both ways
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_*]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports trk_*]
+
+source /opt/signoff/sdc.tcl
+
+# station ports, clk
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 5.0 [get_ports {st*_valid st*_data*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {st*_valid st*_data*}]
+set_output_delay {*}$outside -max 5.0 [get_ports st*_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports st*_ready]
+
+# track finder ports, clk
+set_input_delay {*}$outside -max 6.2 [get_ports trk_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports trk_ready]
+set_output_delay {*}$outside -max 6.2 [get_ports {trk_valid trk_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {trk_valid trk_data*}]
+
+# scan ports, clk
+# chains 0 to 7 shift in clk. Functional mode keeps the shift paths timed,
+# at 40% of the period as in shift mode.
+set scan_inputs [get_ports [list scan_en test_mode {*}[lmap chain {0 1 2 3 4 5 6 7} {string cat scan_in\[$chain\]}]]]
+set scan_outputs [get_ports [lmap chain {0 1 2 3 4 5 6 7} {string cat scan_out\[$chain\]}]]
+set_input_delay {*}$outside -max 4.99 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 4.99 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# ring ports, ring_clk
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 45.0 [get_ports ring_din]
+set_input_delay {*}$outside -min 0.0 [get_ports ring_din]
+set_output_delay {*}$outside -max 45.0 [get_ports ring_dout]
+set_output_delay {*}$outside -min 0.0 [get_ports ring_dout]
+
+# scan ports, ring_clk
+# chain 8 shifts in ring_clk
+set_input_delay {*}$outside -max 40.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$outside -max 40.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[8]}]
+
+# asynchronous resets
+# rst_n and ring_rst_n are asynchronous to both clocks and enter reset
+# synchronizers (in test mode they also reach the registers directly), so
+# they are bounded rather than budgeted, and carry no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings between clk and ring_clk
+# The command bridge passes a request level from ring_clk to clk and an
+# acknowledge back, each through a two-stage synchronizer, and holds address,
+# data and read data in registers until the far side has seen the level. One
+# clk period bounds the synchronizer inputs and keeps the held bits well
+# inside the two synchronizer cycles. Hold does not apply between the clocks.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# slew
+# The SRAM views limit address and mask slew to 0.04 ns, which no standard
+# cell meets at any corner. The flow reads views without that limit, and the
+# design-wide 0.75 ns below holds those pins as well.
+set_max_transition 0.75 [current_design]

@@ -1,0 +1,57 @@
+==============================
+Segment fit block: integration
+==============================
+
+``segfit`` is delivered as a hard macro for the sector trigger chip, with its
+GDS, LEF abstract, Liberty timing model at the slow and fast corners, the final
+netlist, SPEF and the SDC of each mode, and the scan description.
+
+Placement on the chip
+=====================
+
+The station links enter on the west edge, station 0 northmost, and their
+receivers must sit beside the block, because each station port leaves only
+5.0 ns outside the block. The track finder link leaves on the east edge above
+the keep-out with 6.2 ns outside. The ring and scan ports are on the north edge.
+``clk`` and ``rst_n`` enter on the south edge next to the keep-out, which is the
+side nearest the PLL.
+
+The southeast keep-out is a square of a tenth of the die area. The block has no
+cells and no met1 to met4 shapes there, so the PLL's guard ring can use it. The
+block's met5 supply straps may cross it.
+
+Supplies
+========
+
+The block has one supply pair, ``VPWR`` and ``VGND``, joined to the SRAMs'
+``vccd1`` and ``vssd1``. Its met5 straps must be fed at their ends on the west
+and east edges, where the block's IR-drop analysis placed its sources. The
+block's static drop is held to 3% of the supply at those points, so the chip
+grid's own drop up to them comes on top.
+
+Clocks and resets
+=================
+
+``clk`` comes from the chip's PLL at 80.16 MHz, twice the bunch clock, and
+drives both ports of every SRAM. ``ring_clk`` is the 10 MHz configuration ring
+clock, asynchronous to ``clk``. Each reset is asynchronous at the port and is
+synchronized inside the block on its own clock, so both clocks must run for a
+reset to act. A reset of one domain leaves the other running.
+
+Configuration
+=============
+
+The block holds one node of the chip's configuration ring. Its frames, register
+map and reset behaviour are given in the interface description. A ring master
+sends a frame only after the previous one has returned. Pedestals are loaded
+through the ring after power-up and survive ``rst_n``.
+
+Test
+====
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+20 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock
+gate. There are nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
+and ``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``. Their lengths and order
+are in the scan description delivered with the block. The SRAMs are not
+covered by scan.

@@ -1,0 +1,51 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set enable_port [$block findBTerm $scan_enable_port]
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $scan_enable_port]
+    $enable_port connect $enable_net
+}
+
+set replaced 0
+set kept {}
+set unmapped {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master_name]} {
+        if {[regexp {__e?df} $master_name]} {
+            lappend unmapped $name
+        }
+        continue
+    }
+    if {[regexp $sync_first_stage $name]} {
+        lappend kept $name
+        continue
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+    foreach {pin net} $connections {
+        [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SCE] connect $enable_net
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
+    incr replaced
+}
+utl::report "scan replacement: $replaced flops replaced, [llength $kept] synchronizer first stages kept"
+foreach name $unmapped {
+    utl::warn FLW 10 "flop $name has no scan twin and stays off the chains"
+}
+foreach name $kept {
+    utl::report "  kept $name"
+}

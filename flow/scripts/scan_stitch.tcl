@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The clock port that reaches a clock pin, through clock gates, buffers and
+# inverters, and whether it arrives inverted.
+proc clock_source {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inverted]
+            }
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *__sdlclkp_* $master] || [string match *__dlclkp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {__(clk)?buf_|__dlygate|__dlymetal} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {__(clk)?inv_} $master]} {
+            set net [[$inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } else {
+            break
+        }
+    }
+    return {}
+}
+
+# scan flops by clock domain, with their place and active edge
+set scan_masters [lsort -unique [lmap {plain scan} $scan_twins {set scan}]]
+set domains {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $scan_masters} continue
+    set clock_pin [$inst findITerm CLK]
+    set falling 0
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$inst findITerm CLK_N]
+        set falling 1
+    }
+    set source [clock_source $clock_pin]
+    if {$source eq ""} {
+        utl::error FLW 30 "no clock port found for scan flop [$inst getName]"
+    }
+    lassign $source port inverted
+    if {![dict exists $scan_chains $port]} {
+        utl::error FLW 31 "scan flop [$inst getName] is clocked by $port, which has no chains"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $port [list $inst $x $y [expr {$falling ^ $inverted}]]
+}
+
+# Each domain's flops are cut into strips of equal count from west to east,
+# one strip a chain. A chain runs south through the west half of its strip
+# and back north through the east half, so both of its ends lie near the
+# scan ports on the north edge. Falling-edge flops lead their chain, so that
+# no bit is taken twice in one shift cycle.
+proc order_chain {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set west [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+    set east [lsort -integer -increasing -index 2 [lrange $flops $half end]]
+    set ordered [concat $west $east]
+    return [concat [lsearch -all -inline -index 3 $ordered 1] [lsearch -all -inline -index 3 $ordered 0]]
+}
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set description {}
+dict for {port flops} $domains {
+    set indices [dict get $scan_chains $port]
+    set count [llength $indices]
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    set start 0
+    foreach index $indices position [lsearch -all $indices *] {
+        set length [expr {$total / $count + ($position < $total % $count ? 1 : 0)}]
+        set chain [order_chain [lrange $flops $start [expr {$start + $length - 1}]]]
+        incr start $length
+
+        # the last flop's output must not already drive a port
+        set last [expr {[llength $chain] - 1}]
+        for {set k $last} {$k >= 0} {incr k -1} {
+            set q_net [[[lindex $chain $k 0] findITerm Q] getNet]
+            if {$q_net eq "NULL" || [llength [$q_net getBTerms]] == 0} break
+        }
+        if {$k != $last} {
+            set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
+        }
+
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$index\]"]
+            $scan_in connect $net
+        }
+        set names {}
+        foreach entry $chain {
+            set inst [lindex $entry 0]
+            [$inst findITerm SCD] connect $net
+            set net [net_of [$inst findITerm Q] "[$inst getName]_q"]
+            lappend names [$inst getName]
+        }
+
+        # scan_out is tied low in the RTL; its tie cell goes
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        set tie_net [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $net
+        if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$tie_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach iterm [$tie_net getITerms] {
+                    set tie [$iterm getInst]
+                    set used 0
+                    foreach other [$tie getITerms] {
+                        if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $tie_net} {
+                            set used 1
+                        }
+                    }
+                    if {!$used} {
+                        odb::dbInst_destroy $tie
+                    }
+                }
+                if {[llength [$tie_net getITerms]] == 0} {
+                    odb::dbNet_destroy $tie_net
+                }
+            }
+        }
+
+        set edges [lmap entry $chain {expr {[lindex $entry 3] ? "fall" : "rise"}}]
+        lappend description [dict create index $index clock $port length [llength $chain] \
+            falling [llength [lsearch -all $edges fall]] cells $names]
+        utl::report "scan chain $index: clock $port, [llength $chain] flops"
+    }
+}
+
+# hand-off description of the chains
+set entries {}
+foreach chain $description {
+    set index [dict get $chain index]
+    set cells [join [lmap name [dict get $chain cells] {string cat \" [string map {\\ \\\\ \" \\\"} $name] \"}] ", "]
+    lappend entries [format {    {"name": "chain%d", "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "clock": "%s", "length": %d, "falling_edge_flops": %d,
+     "cells": [%s]}} $index $index $index [dict get $chain clock] [dict get $chain length] [dict get $chain falling] $cells]
+}
+set file [open $build_dir/scan_chains.json w]
+puts $file "\{\n  \"enable\": \"$scan_enable_port\",\n  \"enable_active\": 1,\n  \"chains\": \["
+puts $file [join $entries ",\n"]
+puts $file "  \]\n\}"
+close $file

@@ -1,0 +1,662 @@
+module cand_builder
+  import segfit_pkg::*;
+#(
+  parameter int STATION = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        hit_valid,
+  input  hit_t        hit,
+  output logic        hit_ready,
+
+  input  logic        late_empty,
+  output logic        late_pop,
+  input  logic        late_valid,
+  input  logic [31:0] late_data,
+
+  input  logic [11:0] bx_now,
+  input  logic        bx_loaded,
+  input  logic [6:0]  intime_delay,
+  input  logic [6:0]  late_delay,
+
+  output logic        cand_valid,
+  output cand_t       cand,
+  input  logic        cand_ready,
+
+  output logic        oldest_valid,
+  output logic [11:0] oldest_bx,
+  output logic        hit_drop
+);
+
+  localparam int SLOTS = 8;
+  localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
+  localparam logic [2:0] FOUR_HIT = 3'd0;
+  localparam logic [2:0] LAST_PHASE = 3'd4;
+  localparam logic [2:0] NO_PHASE = 3'd7;
+  localparam logic INTIME = 1'b0;
+  localparam logic LATE = 1'b1;
+
+  // position of the pair (a, b), a < b, in a store's compatibility vector
+  function automatic int pair_bit(input int a, input int b);
+    return a * (2 * SLOTS - 1 - a) / 2 + b - a - 1;
+  endfunction
+
+  // |w(lb, cb) - w(la, ca)| <= 512 |lb - la|, in half cells
+  function automatic logic compatible(input logic [1:0] layer_a, input logic [5:0] cell_a,
+                                      input logic [1:0] layer_b, input logic [5:0] cell_b);
+    logic signed [7:0] span;
+    logic signed [7:0] gap;
+    span = $signed({1'b0, cell_b, layer_b[0]}) - $signed({1'b0, cell_a, layer_a[0]});
+    gap = layer_b > layer_a ? $signed({6'd0, layer_b - layer_a}) : $signed({6'd0, layer_a - layer_b});
+    return layer_a != layer_b && span <= gap && span >= -gap;
+  endfunction
+
+  function automatic logic [2:0] lowest(input logic [SLOTS-1:0] mask);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (mask[k]) begin
+        index = 3'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] above(input logic [2:0] index);
+    return (SLOTS)'(8'hfe << index);
+  endfunction
+
+  // hit stores, one per phi superlayer
+  logic [1:0][SLOTS-1:0]        valid;
+  logic [1:0][SLOTS-1:0]        late;
+  logic [1:0][SLOTS-1:0]        passed;
+  logic [1:0][SLOTS-1:0][11:0]  entry_bx;
+  logic [1:0][SLOTS-1:0][1:0]   entry_layer;
+  logic [1:0][SLOTS-1:0][5:0]   entry_cell;
+  logic [1:0][SLOTS-1:0][10:0]  entry_t;
+  logic [1:0][PAIRS-1:0]        pairs;
+
+  // inputs
+  late_hit_t                    late_word;
+  late_hit_t                    wait_word;
+  logic                         wait_valid;
+  logic                         offer_valid;
+  late_hit_t                    offer;
+  logic [1:0]                   one_free;
+  logic [1:0]                   two_free;
+  logic [1:0]                   room;
+  logic                         late_take;
+  logic                         hit_take;
+  logic                         pop_sent;
+  logic                         pop_wait;
+  logic [2:0]                   since_pop;
+  logic                         pop_allowed;
+
+  // insertion
+  logic                         in_valid;
+  logic                         in_sl;
+  logic [1:0]                   in_layer;
+  logic [5:0]                   in_cell;
+  logic [11:0]                  in_bx;
+  logic [10:0]                  in_t;
+  logic                         in_late;
+  logic signed [12:0]           in_age;
+  logic                         in_drop;
+  logic                         insert;
+  logic [2:0]                   in_slot;
+  logic [SLOTS-1:0]             in_pairs;
+
+  // pass fronts
+  logic [11:0]                  intime_cross;
+  logic [11:0]                  late_cross;
+  logic [11:0]                  intime_cross_next;
+  logic [11:0]                  late_cross_next;
+  logic [11:0]                  intime_first;
+  logic [11:0]                  late_first;
+  logic signed [12:0]           intime_age;
+  logic signed [12:0]           late_age;
+  logic                         intime_due;
+  logic                         late_due;
+  logic                         intime_ahead;
+  logic                         late_ahead;
+  logic                         intime_older;
+  logic                         same_cross;
+  logic [1:0][SLOTS-1:0]        intime_open;
+  logic [1:0][SLOTS-1:0]        intime_pending;
+  logic [1:0][SLOTS-1:0]        late_pending;
+  logic [1:0]                   intime_has;
+  logic [1:0]                   late_has;
+  logic                         intime_busy;
+  logic                         late_busy;
+  logic                         start;
+  logic                         start_kind;
+  logic                         start_store;
+
+  // pass
+  logic                         pass_active;
+  logic                         pass_kind;
+  logic                         pass_store;
+  logic [11:0]                  pass_bx;
+  logic [SLOTS-1:0]             pass_set;
+  logic [SLOTS-1:0]             leave;
+  logic                         restart;
+  logic                         enum_done;
+  logic [2:0]                   phase;
+  logic [3:0][2:0]              digit;
+  logic                         fresh;
+  logic                         finish;
+
+  // enumeration
+  logic [SLOTS-1:0][1:0]        view_layer;
+  logic [SLOTS-1:0]             view_late;
+  logic [SLOTS-1:0][SLOTS-1:0]  rows;
+  logic [3:0][SLOTS-1:0]        lists;
+  logic [3:0]                   filled;
+  logic [3:0]                   single;
+  logic [3:0][2:0]              first;
+  logic [4:0]                   phase_ok;
+  logic [2:0]                   next_phase;
+  logic [1:0]                   missing;
+  logic [1:0]                   last;
+  logic [3:0]                   prefix;
+  logic [3:0][SLOTS-1:0]        row_of;
+  logic [3:0]                   bad;
+  logic                         prefix_ok;
+  logic [1:0]                   limit;
+  logic [SLOTS-1:0]             common;
+  logic [SLOTS-1:0]             extend;
+  logic                         prefix_late;
+  logic [SLOTS-1:0]             final_mask;
+  logic [SLOTS-1:0]             search;
+  logic                         found;
+  logic [2:0]                   pick;
+  logic                         more;
+  logic                         emit;
+  logic                         out_free;
+  logic                         stall;
+  logic [3:0][SLOTS-1:0]        options;
+  logic [3:0]                   carry_ok;
+  logic [3:0][2:0]              carry_digit;
+  logic                         carry_found;
+  logic [1:0]                   carry_layer;
+  logic [3:0][2:0]              tuple;
+  logic [3:0][2:0]              cand_entry;
+  logic [3:0]                   cand_mask;
+  logic                         emit_done;
+
+  // late hits, offered from the read capture or from the wait register
+  assign late_word = late_data;
+  assign offer_valid = late_valid || wait_valid;
+  assign offer = wait_valid ? wait_word : late_word;
+
+  // room, counting the hit that enters this cycle
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      one_free[s] = !(&valid[s]);
+      two_free[s] = $countones(valid[s]) <= SLOTS - 2;
+      room[s] = (in_valid && in_sl == 1'(s)) ? two_free[s] : one_free[s];
+    end
+  end
+
+  // a waiting late hit goes first and blocks the in-time input
+  assign late_take = offer_valid && room[offer.superlayer[1]];
+  assign hit_ready = !offer_valid && room[hit.sl];
+  assign hit_take = hit_valid && hit_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+    end else begin
+      wait_valid <= offer_valid && !late_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_valid) begin
+      wait_word <= late_word;
+    end
+  end
+
+  // One read is in flight at a time. It is taken when the in-time input is
+  // idle, and forced once three cycles have passed without one.
+  assign pop_allowed = !pop_sent && !pop_wait && (!offer_valid || late_take);
+  assign late_pop = !late_empty && pop_allowed && (!hit_take || since_pop == 3'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_sent <= 1'b0;
+      pop_wait <= 1'b0;
+      since_pop <= 3'd4;
+    end else begin
+      pop_sent <= late_pop;
+      pop_wait <= pop_sent;
+      if (late_pop) begin
+        since_pop <= 3'd1;
+      end else if (since_pop != 3'd4) begin
+        since_pop <= since_pop + 3'd1;
+      end
+    end
+  end
+
+  // accepted hit, stored in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= late_take || hit_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_take) begin
+      in_sl <= offer.superlayer[1];
+      in_layer <= offer.layer;
+      in_cell <= offer.cell_index;
+      in_bx <= offer.bx;
+      in_t <= {1'b0, offer.t};
+      in_late <= 1'b1;
+    end else begin
+      in_sl <= hit.sl;
+      in_layer <= hit.layer;
+      in_cell <= hit.cell_index;
+      in_bx <= hit.bx;
+      in_t <= hit.t;
+      in_late <= 1'b0;
+    end
+  end
+
+  // store insertion
+  assign in_age = bx_dist(bx_now, in_bx);
+  assign in_drop = in_age >= $signed({6'd0, late_delay});
+  assign insert = in_valid && !in_drop;
+  assign in_slot = lowest(~valid[in_sl]);
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      in_pairs[k] = compatible(entry_layer[in_sl][k], entry_cell[in_sl][k], in_layer, in_cell);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_drop <= 1'b0;
+    end else begin
+      hit_drop <= in_valid && in_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      entry_bx[in_sl][in_slot] <= in_bx;
+      entry_layer[in_sl][in_slot] <= in_layer;
+      entry_cell[in_sl][in_slot] <= in_cell;
+      entry_t[in_sl][in_slot] <= in_t;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (k < int'(in_slot)) begin
+          pairs[in_sl][pair_bit(k, int'(in_slot))] <= in_pairs[k];
+        end else if (k > int'(in_slot)) begin
+          pairs[in_sl][pair_bit(int'(in_slot), k)] <= in_pairs[k];
+        end
+      end
+    end
+  end
+
+  // Entry flags. A slot being filled is free, so it is never one that the
+  // pass ending in the same cycle clears or marks.
+  assign finish = pass_active && enum_done && out_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      late <= '0;
+      passed <= '0;
+    end else begin
+      if (finish) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          if (pass_set[k]) begin
+            if (pass_kind == LATE || leave[k]) begin
+              valid[pass_store][k] <= 1'b0;
+            end else begin
+              passed[pass_store][k] <= 1'b1;
+            end
+          end
+        end
+      end
+      if (insert) begin
+        valid[in_sl][in_slot] <= 1'b1;
+        late[in_sl][in_slot] <= in_late || in_age >= $signed({6'd0, intime_delay});
+        passed[in_sl][in_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // Each front holds the next crossing to get passes of its kind. It steps
+  // one crossing per cycle, and moves to the first crossing not yet due when
+  // no entry can still need a pass of its kind. Its flags are computed with
+  // the crossing counter of the cycle before; the counter only moves forward,
+  // so a front never passes a crossing that is not due.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      intime_open[s] = valid[s] & ~late[s] & ~passed[s];
+      for (int k = 0; k < SLOTS; k++) begin
+        intime_pending[s][k] = intime_open[s][k] && entry_bx[s][k] == intime_cross;
+        late_pending[s][k] = valid[s][k] && entry_bx[s][k] == late_cross;
+      end
+      intime_has[s] = |intime_pending[s];
+      late_has[s] = |late_pending[s];
+    end
+  end
+
+  assign intime_busy = pass_active && pass_kind == INTIME;
+  assign late_busy = pass_active && pass_kind == LATE;
+  assign intime_first = bx_add(bx_add(bx_now, 12'(BX_MOD) - {5'd0, intime_delay}), 12'd1);
+  assign late_first = bx_add(bx_add(bx_now, 12'(BX_MOD) - {5'd0, late_delay}), 12'd1);
+
+  always_comb begin
+    intime_cross_next = intime_cross;
+    if (!intime_busy) begin
+      if (intime_open == '0 || intime_ahead) begin
+        intime_cross_next = intime_first;
+      end else if (intime_due && intime_has == 2'b00) begin
+        intime_cross_next = bx_add(intime_cross, 12'd1);
+      end
+    end
+    late_cross_next = late_cross;
+    if (!late_busy) begin
+      if (valid == '0 || late_ahead) begin
+        late_cross_next = late_first;
+      end else if (late_due && late_has == 2'b00) begin
+        late_cross_next = bx_add(late_cross, 12'd1);
+      end
+    end
+  end
+
+  assign intime_age = bx_dist(bx_now, intime_cross_next);
+  assign late_age = bx_dist(bx_now, late_cross_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intime_cross <= 12'd0;
+      late_cross <= 12'd0;
+      intime_due <= 1'b0;
+      late_due <= 1'b0;
+      intime_ahead <= 1'b0;
+      late_ahead <= 1'b0;
+      intime_older <= 1'b0;
+      same_cross <= 1'b0;
+    end else begin
+      intime_cross <= intime_cross_next;
+      late_cross <= late_cross_next;
+      intime_due <= bx_loaded && intime_age >= $signed({6'd0, intime_delay});
+      late_due <= bx_loaded && late_age >= $signed({6'd0, late_delay});
+      intime_ahead <= intime_age < $signed({6'd0, intime_delay}) - 13'sd1;
+      late_ahead <= late_age < $signed({6'd0, late_delay}) - 13'sd1;
+      intime_older <= intime_age > late_age;
+      same_cross <= intime_age == late_age;
+    end
+  end
+
+  // Next pass: the oldest due crossing, then store 0 before store 1, then
+  // in-time before late. A front still stepping over older crossings is
+  // waited for.
+  always_comb begin
+    start = 1'b0;
+    start_kind = INTIME;
+    start_store = 1'b0;
+    if (!pass_active) begin
+      if (intime_due && late_due && same_cross) begin
+        if (intime_has[0]) begin
+          start = 1'b1;
+        end else if (late_has[0]) begin
+          start = 1'b1;
+          start_kind = LATE;
+        end else if (intime_has[1]) begin
+          start = 1'b1;
+          start_store = 1'b1;
+        end else if (late_has[1]) begin
+          start = 1'b1;
+          start_kind = LATE;
+          start_store = 1'b1;
+        end
+      end else if (intime_due && (!late_due || intime_older)) begin
+        start = intime_has != 2'b00;
+        start_store = !intime_has[0];
+      end else if (late_due) begin
+        start = late_has != 2'b00;
+        start_kind = LATE;
+        start_store = !late_has[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+    end else if (start) begin
+      pass_active <= 1'b1;
+    end else if (finish) begin
+      pass_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_kind <= start_kind;
+      pass_store <= start_store;
+      pass_bx <= start_kind == LATE ? late_cross : intime_cross;
+      pass_set <= start_kind == LATE ? late_pending[start_store] : intime_pending[start_store];
+    end
+  end
+
+  // pass view
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      view_layer[k] = entry_layer[pass_store][k];
+      view_late[k] = late[pass_store][k];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j < k) begin
+          rows[k][j] = pairs[pass_store][pair_bit(j, k)];
+        end else if (j > k) begin
+          rows[k][j] = pairs[pass_store][pair_bit(k, j)];
+        end else begin
+          rows[k][j] = 1'b0;
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        lists[l][k] = pass_set[k] && view_layer[k] == 2'(l);
+      end
+      filled[l] = |lists[l];
+      single[l] = filled[l] && (lists[l] & (lists[l] - 1'b1)) == '0;
+      first[l] = lowest(lists[l]);
+    end
+  end
+
+  // phases: the four-hit tuples, then the three-hit tuples missing layer 0 to 3
+  always_comb begin
+    phase_ok[0] = &filled;
+    for (int m = 0; m < 4; m++) begin
+      phase_ok[m + 1] = (filled | (4'b0001 << m)) == 4'b1111;
+    end
+    next_phase = NO_PHASE;
+    for (int p = 4; p >= 0; p--) begin
+      if (phase_ok[p] && (restart || 3'(p) > phase)) begin
+        next_phase = 3'(p);
+      end
+    end
+  end
+
+  assign missing = 2'(phase - 3'd1);
+  assign last = phase == LAST_PHASE ? 2'd2 : 2'd3;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      prefix[l] = 2'(l) != last && (phase == FOUR_HIT || 2'(l) != missing);
+      row_of[l] = rows[digit[l]];
+    end
+  end
+
+  // prefix check
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      bad[l] = 1'b0;
+      for (int a = 0; a < l; a++) begin
+        if (prefix[a] && prefix[l] && !row_of[a][digit[l]]) begin
+          bad[l] = 1'b1;
+        end
+      end
+    end
+    prefix_ok = bad == 4'b0000;
+    limit = 2'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (prefix[l]) begin
+        limit = 2'(l);
+      end
+    end
+    for (int l = 3; l >= 0; l--) begin
+      if (bad[l]) begin
+        limit = 2'(l);
+      end
+    end
+  end
+
+  // candidates for the fastest layer
+  always_comb begin
+    common = '1;
+    prefix_late = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (prefix[l]) begin
+        common = common & row_of[l];
+        prefix_late = prefix_late || view_late[digit[l]];
+      end
+    end
+    for (int c = 0; c < SLOTS; c++) begin
+      extend[c] = phase != FOUR_HIT && |(lists[missing] & common & rows[c]);
+    end
+    final_mask = lists[last] & common & ~extend;
+    if (pass_kind == LATE && !prefix_late) begin
+      final_mask = final_mask & view_late;
+    end
+    search = fresh ? final_mask : final_mask & above(digit[last]);
+    found = search != '0;
+    pick = lowest(search);
+    more = (final_mask & above(pick)) != '0;
+  end
+
+  assign emit = pass_active && !restart && !enum_done && prefix_ok && found;
+  assign out_free = !cand_valid || cand_ready;
+  assign stall = emit && !out_free;
+
+  // next prefix, from the deepest layer that can move
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      options[l] = lists[l] & above(digit[l]);
+      for (int a = 0; a < l; a++) begin
+        if (prefix[a]) begin
+          options[l] = options[l] & row_of[a];
+        end
+      end
+      carry_ok[l] = prefix[l] && 2'(l) <= limit && options[l] != '0;
+      carry_digit[l] = lowest(options[l]);
+    end
+    carry_found = carry_ok != 4'b0000;
+    carry_layer = 2'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (carry_ok[l]) begin
+        carry_layer = 2'(l);
+      end
+    end
+  end
+
+  // A pass whose lists are single entries has one four-hit tuple, and once it
+  // is emitted every three-hit tuple would extend to it.
+  assign emit_done = emit && phase == FOUR_HIT && &single;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      restart <= 1'b1;
+      enum_done <= 1'b0;
+      leave <= '0;
+    end else if (pass_active && restart) begin
+      restart <= 1'b0;
+      phase <= next_phase;
+      digit <= first;
+      fresh <= 1'b1;
+      enum_done <= next_phase == NO_PHASE || (pass_kind == LATE && (pass_set & view_late) == '0);
+    end else if (pass_active && !enum_done && !stall) begin
+      if (emit && pass_kind == INTIME && phase == FOUR_HIT) begin
+        for (int l = 0; l < 3; l++) begin
+          leave[digit[l]] <= 1'b1;
+        end
+        leave[pick] <= 1'b1;
+      end
+      if (emit_done) begin
+        enum_done <= 1'b1;
+      end else if (!prefix_ok || !found || (emit && !more)) begin
+        if (carry_found) begin
+          digit[carry_layer] <= carry_digit[carry_layer];
+          for (int l = 0; l < 4; l++) begin
+            if (prefix[l] && 2'(l) > carry_layer) begin
+              digit[l] <= first[l];
+            end
+          end
+          fresh <= 1'b1;
+        end else if (next_phase == NO_PHASE) begin
+          enum_done <= 1'b1;
+        end else begin
+          phase <= next_phase;
+          digit <= first;
+          fresh <= 1'b1;
+        end
+      end else begin
+        digit[last] <= pick;
+        fresh <= 1'b0;
+      end
+    end
+  end
+
+  // Candidate. The tuple is held as entry indices, and its fields are read
+  // from the store, whose entries do not change before the pass ends.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      tuple[l] = 2'(l) == last ? pick : digit[l];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+    end else if (out_free) begin
+      cand_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit && out_free) begin
+      cand_entry <= tuple;
+      for (int l = 0; l < 4; l++) begin
+        cand_mask[l] <= prefix[l] || 2'(l) == last;
+      end
+    end
+  end
+
+  always_comb begin
+    cand.bx = pass_bx;
+    cand.station = 2'(STATION);
+    cand.sl = pass_store;
+    cand.mask = cand_mask;
+    for (int l = 0; l < 4; l++) begin
+      cand.cell_index[l] = cand_mask[l] ? entry_cell[pass_store][cand_entry[l]] : 6'd0;
+      cand.t[l] = cand_mask[l] ? entry_t[pass_store][cand_entry[l]] : 11'd0;
+    end
+  end
+
+  // Every entry is at or beyond the late front's crossing, and every entry
+  // still waiting for its in-time pass at or beyond the in-time front's, so
+  // the older of the two bounds the work held here.
+  assign oldest_valid = valid != '0 || pass_active;
+  assign oldest_bx = intime_open != '0 && intime_older ? intime_cross : late_cross;
+
+endmodule

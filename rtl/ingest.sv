@@ -1,0 +1,194 @@
+module ingest
+  import segfit_pkg::*;
+#(
+  parameter int STATION = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        port_en,
+
+  input  logic        st_valid,
+  input  logic [31:0] st_data,
+  output logic        st_ready,
+
+  output logic        tb_valid,
+  output logic [11:0] tb_bx,
+  input  logic        tb_in_range,
+
+  output logic        ped_rd_en,
+  output logic [9:0]  ped_rd_addr,
+  input  logic [7:0]  ped_rd_data,
+  input  logic        ped_wr_en,
+  input  logic [9:0]  ped_wr_addr,
+
+  input  logic [9:0]  intime_window,
+
+  output logic        hit_valid,
+  output hit_t        hit,
+  input  logic        hit_ready,
+
+  output logic        late_push,
+  output logic [31:0] late_data,
+  input  logic        late_full,
+
+  output logic        hit_drop,
+  output logic        late_drop
+);
+
+  localparam int QUEUE_DEPTH = 3;
+
+  logic                          head_valid;
+  logic [31:0]                   head_word;
+  logic                          spill_valid;
+  logic [31:0]                   spill_word;
+  logic                          take;
+  logic                          collision;
+  logic                          room;
+  logic                          advance;
+  logic                          head_load;
+  logic                          spill_valid_next;
+
+  logic                          read_valid;
+  logic                          read_sl;
+  logic [1:0]                    read_layer;
+  logic [5:0]                    read_cell;
+  logic [11:0]                   read_bx;
+  logic [9:0]                    read_tdc;
+
+  logic                          fix_valid;
+  logic                          fix_sl;
+  logic [1:0]                    fix_layer;
+  logic [5:0]                    fix_cell;
+  logic [11:0]                   fix_bx;
+  logic [9:0]                    fix_tdc;
+  logic signed [10:0]            drift_time;
+  logic                          too_early;
+  logic                          too_late;
+  logic                          in_time;
+
+  hit_t [QUEUE_DEPTH-1:0]        queue;
+  logic [1:0]                    queue_write;
+  logic [1:0]                    queue_read;
+  logic [1:0]                    queue_count;
+  logic                          queue_pop;
+  logic [2:0]                    in_flight;
+
+  // skid buffer
+  assign take = st_valid && st_ready;
+  assign collision = ped_wr_en && ped_wr_addr == head_word[31:22];
+  assign advance = head_valid && !collision && room;
+  assign head_load = !head_valid || advance;
+  assign spill_valid_next = head_load ? spill_valid && take : spill_valid || take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spill_valid <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= spill_valid || take;
+      end
+      spill_valid <= spill_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_word <= spill_valid ? spill_word : st_data;
+    end
+    if (take) begin
+      spill_word <= st_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st_ready <= port_en && !spill_valid_next;
+  end
+
+  // The head entry drives the time base and the read pins from its register.
+  // A read that meets a ring write of the same entry returns undefined data,
+  // so the hit stays in the head and reads again in the next cycle.
+  assign tb_valid = advance;
+  assign tb_bx = head_word[21:10];
+  assign ped_rd_en = head_valid;
+  assign ped_rd_addr = head_word[31:22];
+
+  // pedestal read in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      fix_valid <= 1'b0;
+    end else begin
+      read_valid <= advance && tb_in_range && !head_word[30];
+      fix_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_sl <= head_word[31];
+    read_layer <= head_word[29:28];
+    read_cell <= head_word[27:22];
+    read_bx <= head_word[21:10];
+    read_tdc <= head_word[9:0];
+    fix_sl <= read_sl;
+    fix_layer <= read_layer;
+    fix_cell <= read_cell;
+    fix_bx <= read_bx;
+    fix_tdc <= read_tdc;
+  end
+
+  // pedestal correction
+  assign drift_time = $signed({1'b0, fix_tdc}) - $signed({3'b000, ped_rd_data});
+  assign too_early = drift_time < -11'sd16;
+  assign too_late = drift_time > $signed({1'b0, intime_window});
+  assign in_time = fix_valid && !too_early && !too_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_drop <= 1'b0;
+      late_push <= 1'b0;
+    end else begin
+      hit_drop <= fix_valid && too_early;
+      late_push <= fix_valid && !too_early && too_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_data <= {fix_sl, 1'b0, fix_layer, fix_cell, fix_bx, drift_time[9:0]};
+  end
+
+  assign late_drop = late_push && late_full;
+
+  // in-time queue
+  assign queue_pop = hit_valid && hit_ready;
+  assign hit_valid = queue_count != 2'd0;
+  assign hit = queue[queue_read];
+
+  // Every hit past the head may still need a queue entry, so the head leaves
+  // only while the queue can take all of them.
+  assign in_flight = 3'(read_valid) + 3'(fix_valid) + 3'(queue_count) - 3'(queue_pop);
+  assign room = in_flight < 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (in_time) begin
+      queue[queue_write] <= '{fix_sl, fix_layer, fix_cell, fix_bx, drift_time};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (in_time) begin
+        queue_write <= queue_write == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 2'(in_time) - 2'(queue_pop);
+    end
+  end
+
+endmodule
