@@ -194,7 +194,8 @@ Record
      - stations in the record; bit ``s`` for station ``s``
    * - 47:44
      - ``four_hit``
-     - bit ``s`` set when station ``s``'s segment has four hits
+     - bit ``s`` set when station ``s`` is in ``mask`` and its segment has four
+       hits
    * - 43:34
      - ``invbeta``
      - 1/beta in units of 1/128, 0 when one station only

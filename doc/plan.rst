@@ -145,7 +145,8 @@ which lies in -1,782 to 1,781. The age of crossing ``N`` is
 The crossing counter
 --------------------
 
-``bx_now`` is a 12-bit counter of crossings. After reset it is unloaded. A cycle
+``bx_now`` is a 12-bit counter of crossings. After reset it is unloaded and
+holds 0. A cycle
 phase bit toggles every cycle, and ``bx_now`` advances by one (modulo 3,564) on
 every second cycle unless the time base is frozen.
 
@@ -190,7 +191,8 @@ The corrected drift time is the signed difference
    t = \mathrm{tdc} - \mathrm{pedestal}, \qquad -255 \le t \le 1023,
 
 held as an 11-bit two's complement number. With ``W`` the ``INTIME_WINDOW``
-register (default 512, the 400 ns maximum drift):
+register (default 512, the 400 ns maximum drift), the first rule that applies
+decides:
 
 - a hit out of range at the time base is dropped (``RANGE_DROPS``);
 - a theta hit (superlayer 1 or 3) is discarded;
@@ -523,7 +525,11 @@ Output
 ------
 
 The record is built at close and written to a four-entry output queue, which
-feeds the ``trk_valid`` and ``trk_data`` registers. ``trk_ready`` is not
+feeds the ``trk_valid`` and ``trk_data`` registers. The queue is full when its
+four entries hold records, whatever the output register holds. A close,
+matching and regression included, takes up to 16 cycles, so records leave at
+most one per 11 to 16 cycles. ``WHEEL`` and ``MATCH_WINDOW`` are read when the
+crossing closes. ``trk_ready`` is not
 registered. It goes straight to the output register's load enable and the queue
 read pointer, within the 5.9 ns that its budget leaves. A full queue freezes the
 time base and stops closing. That stops the correlator's input, then the

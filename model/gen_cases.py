@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, VARIANTS, Candidate, Config, Entry, Hit, Stimulus,
-                          fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry, round_half_away,
-                          simulate, wire)
+                          fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry, present_layers,
+                          residual_gain, round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -123,7 +123,7 @@ class Run:
     def pedestal(self, station, entry, value=None):
         key = (station, entry)
         if key not in self.pedestals:
-            self.pedestals[key] = self.random.randint(4, 40) if value is None else value
+            self.pedestals[key] = self.random.randint(20, 60) if value is None else value
         elif value is not None and self.pedestals[key] != value:
             raise ValueError(f"pedestal {key} set twice")
         return self.pedestals[key]
@@ -567,6 +567,12 @@ def fit_run():
     cases.append(layer_hits(2, 2, (2, 2, 2, 2), line_times(2048 + 90, [2, 2, 2, 2], 4, slope=7))
                  + layer_hits(2, 2, (3, 3, 3, 3), line_times(3072 + 90, [3, 3, 3, 3], 4, slope=7)))
 
+    # the slope decides between equal four-hit segments of the two superlayers
+    cases.append(line_hits(0, 0, 3072 + 150, 5, 0) + line_hits(0, 2, 3072 + 300, -3, 0))
+
+    # candidates whose outcome changes with any slip in the validity window, the chi-square limit or the rank
+    cases += rule_cases(rng)
+
     bx = 104
     for hits in cases:
         phase.place(bx, hits, age=3)
@@ -582,8 +588,120 @@ def fit_run():
     for index, hits in enumerate(three):
         phase.place(bx + 8 * index, [(1 + index % 3, 0) + hit[2:] for hit in hits], age=3)
     phase.segment()
+
+    # One candidate on all four stations at once: the dispatcher hands the copies to the four engines in turn,
+    # and a wide window keeps every station in the record, where each offset moves 1/beta.
+    phase.sync()
+    phase.write("MATCH_WINDOW", 0xFFFF)
+    shared = [hits for mask in (15, 14, 13, 11, 7) for hits in sweep[mask][::2]] + residual_cases(rng)
+    bx = phase.bx_at(phase.now) + 4
+    for index, hits in enumerate(shared):
+        superlayer = 2 * (index % 2)
+        phase.place(bx + 10 * index, [(station, superlayer) + hit[2:] for station in range(4) for hit in hits], age=3)
+    phase.segment()
     phase.finish()
     return run
+
+
+def visible_best(candidate, low=-16, high=528, clamp=True, rank=None):
+    layers = present_layers(candidate.mask)
+    best = None
+    for code in range(1 << len(layers)):
+        attempt = fit_try(candidate, code)
+        if attempt is None or not all(low <= candidate.times[layer] - attempt.offset <= high for layer in layers):
+            continue
+        chi2 = min(attempt.error ** 2, 65535) if clamp else attempt.error ** 2
+        key = rank(chi2, attempt) if rank else (chi2, abs(attempt.slope))
+        if best is None or key < best[0]:
+            best = (key, attempt)
+    if best is None:
+        return None
+    attempt = best[1]
+    return (wire(layers[0], candidate.cells[layers[0]]) + attempt.x0) >> 5, attempt.slope, attempt.offset
+
+
+RULE_SLIPS = [
+    {"low": -15}, {"low": -17}, {"high": 527}, {"high": 529}, {"clamp": False},
+    {"rank": lambda chi2, attempt: (chi2,)}, {"rank": lambda chi2, attempt: (abs(attempt.slope), chi2)},
+]
+
+
+def rule_cases(rng):
+    found = [None] * len(RULE_SLIPS)
+    for _ in range(400000):
+        x = rng.randint(2048, 4608)
+        slope = rng.randint(-450, 450)
+        cells = [round_half_away(Fraction(x + slope * layer - 512 * (layer % 2), 1024)) for layer in range(4)]
+        if any(not 2 <= cell <= 4 for cell in cells):
+            continue
+        times = line_times(x, cells, rng.randint(-40, 300), slope=slope)
+        times = [time + rng.choice((0, 0, rng.randint(-60, 60))) for time in times]
+        if any(not -16 <= time <= 960 for time in times):
+            continue
+        for missing in (None, 0, 3):
+            hits = layer_hits(0, 0, [cell if layer != missing else None for layer, cell in enumerate(cells)],
+                              [time if layer != missing else None for layer, time in enumerate(times)])
+            if not group_valid([Entry(0, 0, hit[2], hit[3], 0, False) for hit in hits]):
+                continue
+            candidate = candidate_of(hits)
+            exact = visible_best(candidate)
+            for index, slip in enumerate(RULE_SLIPS):
+                if found[index] is None and visible_best(candidate, **slip) != exact:
+                    found[index] = [(0, 2 * (index % 2)) + hit[2:] for hit in hits]
+        if all(found):
+            return found
+    raise ValueError("no candidate for every rule")
+
+
+RESIDUAL_SLIPS = [(code, delta) for code in range(1, 15) for delta in (-4, -2, -1, 1, 2, 4)]
+
+
+def slipped_chi2(attempt, delta):
+    error = ((attempt.residual + delta) * residual_gain(attempt.code)) >> 8
+    return min(error * error, 65535)
+
+
+def slipped_best(tries, slip=None):
+    best = None
+    for attempt in tries.values():
+        chi2 = slipped_chi2(attempt, slip[1]) if slip is not None and attempt.code == slip[0] else attempt.chi2
+        if best is None or (chi2, abs(attempt.slope)) < best[0]:
+            best = ((chi2, abs(attempt.slope)), attempt)
+    return None if best is None else best[1]
+
+
+def residual_cases(rng, steep=300):
+    """Four-hit candidates whose fitted offset changes when the residual of one code is off by a few counts."""
+    found = {}
+    for _ in range(200000):
+        x = rng.randint(2048, 4608)
+        slope = rng.randint(-steep, steep)
+        cells = [round_half_away(Fraction(x + slope * layer - 512 * (layer % 2), 1024)) for layer in range(4)]
+        if any(not 2 <= cell <= 4 for cell in cells):
+            continue
+        times = [time + rng.randint(-8, 8) for time in line_times(x, cells, rng.randint(-10, 60), slope=slope)]
+        if any(not -16 <= time <= 512 for time in times):
+            continue
+        hits = layer_hits(0, 0, cells, times)
+        if not group_valid([Entry(0, 0, hit[2], hit[3], 0, False) for hit in hits]):
+            continue
+        candidate = candidate_of(hits)
+        tries = {code: attempt for code in range(16) if (attempt := fit_try(candidate, code)) and attempt.valid}
+        exact = slipped_best(tries)
+        if exact is None or abs(exact.slope) > steep:
+            continue
+        for code, delta in RESIDUAL_SLIPS:
+            if (code, delta) in found or code not in tries or slipped_chi2(tries[code], delta) == tries[code].chi2:
+                continue
+            if slipped_best(tries, (code, delta)).offset != exact.offset:
+                found[(code, delta)] = hits
+        if len(found) == len(RESIDUAL_SLIPS):
+            cases = []
+            for hits in found.values():
+                if hits not in cases:
+                    cases.append(hits)
+            return cases
+    raise ValueError("no candidate for every residual slip")
 
 
 def laterality_sweep(rng, copies=2):
@@ -719,6 +837,15 @@ def late_run():
         phase.hit(phase.cycle_for(full, 2) + index, 1, 2, 3, 3, full, time=100)
     phase.stalls_allowed = True
     phase.segment(max_wait=0)
+
+    # Station 3: five hits of one crossing and three in-time hits of the next fill a store. The late fourth hit of
+    # the next waits until the in-time pass of the first frees room, and completes a four-hit group in its late pass.
+    phase.sync()
+    older = phase.bx_at(phase.now) + 4
+    cells = [3, 3, 3, 3]
+    phase.place(older, layer_hits(3, 0, cells, line_times(3072 + 256, cells, 10)) + [(3, 0, 1, 9, 200)], age=3)
+    phase.place(older + 4, layer_hits(3, 0, cells, line_times(3072 + 270, cells, 0, slope=-40)), age=3)
+    phase.segment(max_wait=0)
     phase.finish()
 
     # second phase: records stall the time base, and a late flood overflows the out-of-time buffer
@@ -839,6 +966,23 @@ def order_run():
         phase.hit(pulled + 10 + layer, 2, 0, layer, 3, before - 10, time=150)
     phase.segment()
     phase.start_clock(pulled, before + 30)
+
+    # a longer close delay: eight crossings open at once, each with a segment of station 3 and of one more station
+    phase.sync()
+    phase.write("CLOSE_DELAY", 100)
+    first = phase.bx_at(phase.now) + 4
+    for index in range(8):
+        other = index % 3
+        while True:
+            track = Track(first + 6 * index, 3072 + rng.randint(50, 450), rng.randint(-2, 2), t0=rng.randint(0, 40),
+                          speed=Fraction(rng.randint(0, 300), 100), stations=(other, 3),
+                          superlayers={other: index // 3 % 2, 3: index % 2})
+            if all(hit[4] <= 480 for hit in track.hits(phase.config.wheel)):
+                break
+        phase.track(track, age=3)
+    phase.segment()
+    if phase.sync().max_open < 8:
+        raise ValueError("order: fewer than eight crossings open at once")
 
     # longer delays: nine open crossings close the oldest early, and its late segment comes too late
     phase.sync()

@@ -228,6 +228,8 @@ class Try:
     offset: int
     chi2: int
     valid: bool
+    error: int = 0
+    residual: int = 0
 
 
 def fit_try(candidate, code):
@@ -248,12 +250,14 @@ def fit_try(candidate, code):
     )
     x0, slope, offset = (sum(c * s for c, s in zip(row, sums)) >> 12 for row in matrix)
     chi2 = 0
+    error = 0
+    residual = 0
     if len(layers) == 4:
         residual = sum(v * ys[layer] for v, layer in zip(null_vector(code), layers))
         error = (residual * residual_gain(code)) >> 8
         chi2 = min(error * error, 65535)
     valid = all(-16 <= candidate.times[layer] - offset <= 528 for layer in layers)
-    return Try(code, x0, slope, offset, chi2, valid)
+    return Try(code, x0, slope, offset, chi2, valid, error, residual)
 
 
 def fit_candidate(candidate):

@@ -94,18 +94,20 @@ module cand_builder
   logic                         pop_allowed;
 
   // insertion
-  logic                         in_valid;
-  logic                         in_sl;
-  logic [1:0]                   in_layer;
-  logic [5:0]                   in_cell;
-  logic [11:0]                  in_bx;
-  logic [10:0]                  in_t;
-  logic                         in_late;
-  logic signed [12:0]           in_age;
-  logic                         in_drop;
+  logic                         arrival_valid;
+  logic                         arrival_sl;
+  logic [1:0]                   arrival_layer;
+  logic [5:0]                   arrival_cell;
+  logic [11:0]                  arrival_bx;
+  logic [10:0]                  arrival_t;
+  logic                         arrival_late;
+  logic [6:0]                   insert_intime_delay;
+  logic [6:0]                   insert_late_delay;
+  logic signed [12:0]           arrival_age;
+  logic                         arrival_drop;
   logic                         insert;
-  logic [2:0]                   in_slot;
-  logic [SLOTS-1:0]             in_pairs;
+  logic [2:0]                   arrival_slot;
+  logic [SLOTS-1:0]             arrival_pairs;
 
   // pass fronts
   logic [11:0]                  intime_cross;
@@ -122,6 +124,12 @@ module cand_builder
   logic                         late_ahead;
   logic                         intime_older;
   logic                         same_cross;
+  logic signed [12:0]           front_gap;
+  logic                         order_known;
+  logic                         intime_move;
+  logic                         late_move;
+  logic                         intime_step;
+  logic                         late_step;
   logic [1:0][SLOTS-1:0]        intime_open;
   logic [1:0][SLOTS-1:0]        intime_pending;
   logic [1:0][SLOTS-1:0]        late_pending;
@@ -141,7 +149,7 @@ module cand_builder
   logic [SLOTS-1:0]             pass_set;
   logic [SLOTS-1:0]             leave;
   logic                         restart;
-  logic                         enum_done;
+  logic                         tuples_done;
   logic [2:0]                   phase;
   logic [3:0][2:0]              digit;
   logic                         fresh;
@@ -185,23 +193,23 @@ module cand_builder
   logic [3:0]                   cand_mask;
   logic                         emit_done;
 
-  // late hits, offered from the read capture or from the wait register
+  // late hit offer
   assign late_word = late_data;
   assign offer_valid = late_valid || wait_valid;
   assign offer = wait_valid ? wait_word : late_word;
 
-  // room, counting the hit that enters this cycle
+  // room, less the entering hit
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       one_free[s] = !(&valid[s]);
       two_free[s] = $countones(valid[s]) <= SLOTS - 2;
-      room[s] = (in_valid && in_sl == 1'(s)) ? two_free[s] : one_free[s];
+      room[s] = (arrival_valid && arrival_sl == 1'(s)) ? two_free[s] : one_free[s];
     end
   end
 
   // a waiting late hit goes first and blocks the in-time input
   assign late_take = offer_valid && room[offer.superlayer[1]];
-  assign hit_ready = !offer_valid && room[hit.sl];
+  assign hit_ready = hit_valid && !offer_valid && room[hit.sl];
   assign hit_take = hit_valid && hit_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,39 +250,52 @@ module cand_builder
   // accepted hit, stored in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      arrival_valid <= 1'b0;
     end else begin
-      in_valid <= late_take || hit_take;
+      arrival_valid <= late_take || hit_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (late_take) begin
-      in_sl <= offer.superlayer[1];
-      in_layer <= offer.layer;
-      in_cell <= offer.cell_index;
-      in_bx <= offer.bx;
-      in_t <= {1'b0, offer.t};
-      in_late <= 1'b1;
+      arrival_sl <= offer.superlayer[1];
+      arrival_layer <= offer.layer;
+      arrival_cell <= offer.cell_index;
+      arrival_bx <= offer.bx;
+      arrival_t <= {1'b0, offer.t};
+      arrival_late <= 1'b1;
     end else begin
-      in_sl <= hit.sl;
-      in_layer <= hit.layer;
-      in_cell <= hit.cell_index;
-      in_bx <= hit.bx;
-      in_t <= hit.t;
-      in_late <= 1'b0;
+      arrival_sl <= hit.sl;
+      arrival_layer <= hit.layer;
+      arrival_cell <= hit.cell_index;
+      arrival_bx <= hit.bx;
+      arrival_t <= hit.t;
+      arrival_late <= 1'b0;
+    end
+  end
+
+  // Insertion uses the delays of the cycle before, as do the fronts' flags,
+  // so that both see a new delay from the same cycle on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_intime_delay <= 7'd0;
+      insert_late_delay <= 7'd0;
+    end else begin
+      insert_intime_delay <= intime_delay;
+      insert_late_delay <= late_delay;
     end
   end
 
   // store insertion
-  assign in_age = bx_dist(bx_now, in_bx);
-  assign in_drop = in_age >= $signed({6'd0, late_delay});
-  assign insert = in_valid && !in_drop;
-  assign in_slot = lowest(~valid[in_sl]);
+  assign arrival_age = bx_dist(bx_now, arrival_bx);
+  assign arrival_drop = arrival_age >= $signed({6'd0, insert_late_delay});
+  assign insert = arrival_valid && !arrival_drop;
+  assign arrival_slot = lowest(~valid[arrival_sl]);
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      in_pairs[k] = compatible(entry_layer[in_sl][k], entry_cell[in_sl][k], in_layer, in_cell);
+      arrival_pairs[k] = compatible(entry_layer[arrival_sl][k], entry_cell[arrival_sl][k],
+                                    arrival_layer, arrival_cell);
     end
   end
 
@@ -282,29 +303,31 @@ module cand_builder
     if (!rst_n) begin
       hit_drop <= 1'b0;
     end else begin
-      hit_drop <= in_valid && in_drop;
+      hit_drop <= arrival_valid && arrival_drop;
     end
   end
 
+  // The payload is written into the free slot whether or not the hit is
+  // kept; only the valid flag waits for the age.
   always_ff @(posedge clk) begin
-    if (insert) begin
-      entry_bx[in_sl][in_slot] <= in_bx;
-      entry_layer[in_sl][in_slot] <= in_layer;
-      entry_cell[in_sl][in_slot] <= in_cell;
-      entry_t[in_sl][in_slot] <= in_t;
+    if (arrival_valid) begin
+      entry_bx[arrival_sl][arrival_slot] <= arrival_bx;
+      entry_layer[arrival_sl][arrival_slot] <= arrival_layer;
+      entry_cell[arrival_sl][arrival_slot] <= arrival_cell;
+      entry_t[arrival_sl][arrival_slot] <= arrival_t;
       for (int k = 0; k < SLOTS; k++) begin
-        if (k < int'(in_slot)) begin
-          pairs[in_sl][pair_bit(k, int'(in_slot))] <= in_pairs[k];
-        end else if (k > int'(in_slot)) begin
-          pairs[in_sl][pair_bit(int'(in_slot), k)] <= in_pairs[k];
+        if (k < int'(arrival_slot)) begin
+          pairs[arrival_sl][pair_bit(k, int'(arrival_slot))] <= arrival_pairs[k];
+        end else if (k > int'(arrival_slot)) begin
+          pairs[arrival_sl][pair_bit(int'(arrival_slot), k)] <= arrival_pairs[k];
         end
       end
     end
   end
 
-  // Entry flags. A slot being filled is free, so it is never one that the
-  // pass ending in the same cycle clears or marks.
-  assign finish = pass_active && enum_done && out_free;
+  // A slot being filled is free, so the pass ending in the same cycle never
+  // clears or marks it.
+  assign finish = pass_active && tuples_done && out_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,18 +347,18 @@ module cand_builder
         end
       end
       if (insert) begin
-        valid[in_sl][in_slot] <= 1'b1;
-        late[in_sl][in_slot] <= in_late || in_age >= $signed({6'd0, intime_delay});
-        passed[in_sl][in_slot] <= 1'b0;
+        valid[arrival_sl][arrival_slot] <= 1'b1;
+        late[arrival_sl][arrival_slot] <= arrival_late || arrival_age >= $signed({6'd0, insert_intime_delay});
+        passed[arrival_sl][arrival_slot] <= 1'b0;
       end
     end
   end
 
   // Each front holds the next crossing to get passes of its kind. It steps
-  // one crossing per cycle, and moves to the first crossing not yet due when
-  // no entry can still need a pass of its kind. Its flags are computed with
-  // the crossing counter of the cycle before; the counter only moves forward,
-  // so a front never passes a crossing that is not due.
+  // one crossing per cycle, or moves to the first crossing not yet due when no
+  // entry can still need a pass of its kind. Its flags come from the crossing
+  // counter of the cycle before, which only moves forward, so a front never
+  // passes a crossing that is not due.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       intime_open[s] = valid[s] & ~late[s] & ~passed[s];
@@ -354,26 +377,27 @@ module cand_builder
   assign late_first = bx_add(bx_add(bx_now, 12'(BX_MOD) - {5'd0, late_delay}), 12'd1);
 
   always_comb begin
+    intime_move = !intime_busy && (intime_open == '0 || intime_ahead);
+    intime_step = !intime_busy && !intime_move && intime_due && intime_has == 2'b00;
     intime_cross_next = intime_cross;
-    if (!intime_busy) begin
-      if (intime_open == '0 || intime_ahead) begin
-        intime_cross_next = intime_first;
-      end else if (intime_due && intime_has == 2'b00) begin
-        intime_cross_next = bx_add(intime_cross, 12'd1);
-      end
+    if (intime_move) begin
+      intime_cross_next = intime_first;
+    end else if (intime_step) begin
+      intime_cross_next = bx_add(intime_cross, 12'd1);
     end
+    late_move = !late_busy && (valid == '0 || late_ahead);
+    late_step = !late_busy && !late_move && late_due && late_has == 2'b00;
     late_cross_next = late_cross;
-    if (!late_busy) begin
-      if (valid == '0 || late_ahead) begin
-        late_cross_next = late_first;
-      end else if (late_due && late_has == 2'b00) begin
-        late_cross_next = bx_add(late_cross, 12'd1);
-      end
+    if (late_move) begin
+      late_cross_next = late_first;
+    end else if (late_step) begin
+      late_cross_next = bx_add(late_cross, 12'd1);
     end
   end
 
-  assign intime_age = bx_dist(bx_now, intime_cross_next);
-  assign late_age = bx_dist(bx_now, late_cross_next);
+  // front flags for the next cycle
+  assign intime_age = bx_dist(bx_now, intime_cross);
+  assign late_age = bx_dist(bx_now, late_cross);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,28 +407,64 @@ module cand_builder
       late_due <= 1'b0;
       intime_ahead <= 1'b0;
       late_ahead <= 1'b0;
-      intime_older <= 1'b0;
-      same_cross <= 1'b0;
     end else begin
       intime_cross <= intime_cross_next;
       late_cross <= late_cross_next;
-      intime_due <= bx_loaded && intime_age >= $signed({6'd0, intime_delay});
-      late_due <= bx_loaded && late_age >= $signed({6'd0, late_delay});
-      intime_ahead <= intime_age < $signed({6'd0, intime_delay}) - 13'sd1;
-      late_ahead <= late_age < $signed({6'd0, late_delay}) - 13'sd1;
-      intime_older <= intime_age > late_age;
-      same_cross <= intime_age == late_age;
+      if (intime_move) begin
+        intime_due <= 1'b0;
+        intime_ahead <= 1'b0;
+      end else if (intime_step) begin
+        intime_due <= bx_loaded && intime_age > $signed({6'd0, intime_delay});
+        intime_ahead <= intime_age < $signed({6'd0, intime_delay});
+      end else begin
+        intime_due <= bx_loaded && intime_age >= $signed({6'd0, intime_delay});
+        intime_ahead <= intime_age < $signed({6'd0, intime_delay}) - 13'sd1;
+      end
+      if (late_move) begin
+        late_due <= 1'b0;
+        late_ahead <= 1'b0;
+      end else if (late_step) begin
+        late_due <= bx_loaded && late_age > $signed({6'd0, late_delay});
+        late_ahead <= late_age < $signed({6'd0, late_delay});
+      end else begin
+        late_due <= bx_loaded && late_age >= $signed({6'd0, late_delay});
+        late_ahead <= late_age < $signed({6'd0, late_delay}) - 13'sd1;
+      end
     end
   end
 
-  // Next pass: the oldest due crossing, then store 0 before store 1, then
-  // in-time before late. A front still stepping over older crossings is
-  // waited for.
+  // Order of the two fronts, for the next cycle. A front that moves to its
+  // first crossing is not due in the next cycle, so the order it leaves
+  // unknown for one cycle is not needed.
+  assign front_gap = bx_dist(late_cross, intime_cross);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intime_older <= 1'b0;
+      same_cross <= 1'b0;
+      order_known <= 1'b0;
+    end else begin
+      order_known <= !intime_move && !late_move;
+      if (intime_step && !late_step) begin
+        intime_older <= front_gap > 13'sd1;
+        same_cross <= front_gap == 13'sd1;
+      end else if (late_step && !intime_step) begin
+        intime_older <= front_gap > -13'sd1;
+        same_cross <= front_gap == -13'sd1;
+      end else begin
+        intime_older <= front_gap > 13'sd0;
+        same_cross <= front_gap == 13'sd0;
+      end
+    end
+  end
+
+  // Next pass: oldest due crossing, then store 0, then in-time. A front still
+  // stepping over older crossings is waited for.
   always_comb begin
     start = 1'b0;
     start_kind = INTIME;
     start_store = 1'b0;
-    if (!pass_active) begin
+    if (!pass_active && (order_known || !intime_due || !late_due)) begin
       if (intime_due && late_due && same_cross) begin
         if (intime_has[0]) begin
           start = 1'b1;
@@ -430,6 +490,7 @@ module cand_builder
     end
   end
 
+  // pass start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
@@ -474,7 +535,7 @@ module cand_builder
     end
   end
 
-  // phases: the four-hit tuples, then the three-hit tuples missing layer 0 to 3
+  // phases: four-hit tuples, then three-hit tuples missing layer 0 to 3
   always_comb begin
     phase_ok[0] = &filled;
     for (int m = 0; m < 4; m++) begin
@@ -545,7 +606,7 @@ module cand_builder
     more = (final_mask & above(pick)) != '0;
   end
 
-  assign emit = pass_active && !restart && !enum_done && prefix_ok && found;
+  assign emit = pass_active && !restart && !tuples_done && prefix_ok && found;
   assign out_free = !cand_valid || cand_ready;
   assign stall = emit && !out_free;
 
@@ -574,18 +635,21 @@ module cand_builder
   // is emitted every three-hit tuple would extend to it.
   assign emit_done = emit && phase == FOUR_HIT && &single;
 
+  // Tuples are walked like an odometer over the lists, the highest layer
+  // fastest. A prefix with an incompatible pair skips all of its tuples, and
+  // the fastest layer moves straight to its next emitted entry.
   always_ff @(posedge clk) begin
     if (start) begin
       restart <= 1'b1;
-      enum_done <= 1'b0;
+      tuples_done <= 1'b0;
       leave <= '0;
     end else if (pass_active && restart) begin
       restart <= 1'b0;
       phase <= next_phase;
       digit <= first;
       fresh <= 1'b1;
-      enum_done <= next_phase == NO_PHASE || (pass_kind == LATE && (pass_set & view_late) == '0);
-    end else if (pass_active && !enum_done && !stall) begin
+      tuples_done <= next_phase == NO_PHASE || (pass_kind == LATE && (pass_set & view_late) == '0);
+    end else if (pass_active && !tuples_done && !stall) begin
       if (emit && pass_kind == INTIME && phase == FOUR_HIT) begin
         for (int l = 0; l < 3; l++) begin
           leave[digit[l]] <= 1'b1;
@@ -593,7 +657,7 @@ module cand_builder
         leave[pick] <= 1'b1;
       end
       if (emit_done) begin
-        enum_done <= 1'b1;
+        tuples_done <= 1'b1;
       end else if (!prefix_ok || !found || (emit && !more)) begin
         if (carry_found) begin
           digit[carry_layer] <= carry_digit[carry_layer];
@@ -604,7 +668,7 @@ module cand_builder
           end
           fresh <= 1'b1;
         end else if (next_phase == NO_PHASE) begin
-          enum_done <= 1'b1;
+          tuples_done <= 1'b1;
         end else begin
           phase <= next_phase;
           digit <= first;
@@ -625,6 +689,7 @@ module cand_builder
     end
   end
 
+  // candidate output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
@@ -655,8 +720,16 @@ module cand_builder
 
   // Every entry is at or beyond the late front's crossing, and every entry
   // still waiting for its in-time pass at or beyond the in-time front's, so
-  // the older of the two bounds the work held here.
+  // the older of the two bounds the work held here. The fronts only move
+  // forward, so the bound may be a cycle old.
   assign oldest_valid = valid != '0 || pass_active;
-  assign oldest_bx = intime_open != '0 && intime_older ? intime_cross : late_cross;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_bx <= 12'd0;
+    end else begin
+      oldest_bx <= intime_open != '0 && front_gap > 13'sd0 ? intime_cross : late_cross;
+    end
+  end
 
 endmodule

@@ -97,7 +97,8 @@ module carry_save_tree #(
             .COUT (k[i+1])
           );
         end else begin : g_sum
-          assign s[i] = a[i] ^ b[i] ^ c[i];
+          // one live bit passes, a live top bit keeps only its sum; a dead bit is zero
+          assign s[i] = (LIVE_A[i] ? a[i] : 1'b0) ^ (LIVE_B[i] ? b[i] : 1'b0) ^ (LIVE_C[i] ? c[i] : 1'b0);
           if (i < WIDTH - 1) begin : g_none
             assign k[i+1] = 1'b0;
           end

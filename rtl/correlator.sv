@@ -235,7 +235,7 @@ module correlator
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (res_valid[e]) begin
+      if (rst_n && res_valid[e]) begin
         assert (!queue_valid[e][1] || (take && engine == ENGINE_BITS'(e)));
         assert (!res[e].found || 20'(signed'(res[e].toff[11:0])) == res[e].toff);
         assert (!res[e].found || 20'(signed'(res[e].slope[12:0])) == res[e].slope);
@@ -434,7 +434,7 @@ module correlator
     end
   end
 
-  // Station slots, one read port shared by the update and the closing reads.
+  // Station slots, one read port for the update and the closing reads.
   // The port address is a register, loaded with the next cycle's read: the fit
   // reads stations 0 to 3 in the cycles after a close starts.
   always_ff @(posedge clk) begin
@@ -451,9 +451,9 @@ module correlator
   end
 
   always_ff @(posedge clk) begin
-    if (fit_reading) begin
+    if (rst_n && fit_reading) begin
       assert (read_entry == close_entry && read_station == fit_station);
-    end else if (update_valid) begin
+    end else if (rst_n && update_valid) begin
       assert (read_entry == update_entry && read_station == update_station);
     end
   end
@@ -524,8 +524,10 @@ module correlator
   end
 
   always_ff @(posedge clk) begin
-    assert (!(update_valid && fit_reading));
-    assert (!(record_valid && freeze));
+    if (rst_n) begin
+      assert (!(update_valid && fit_reading));
+      assert (!(record_valid && freeze));
+    end
   end
 
   // close candidate, the oldest open crossing

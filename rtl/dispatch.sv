@@ -103,7 +103,9 @@ module dispatch
   // two credits per engine, one per result queue entry
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      assert (!credit_return[e] || credits[e] != 2'd2 || eng_valid[e]);
+      if (rst_n) begin
+        assert (!credit_return[e] || credits[e] != 2'd2 || eng_valid[e]);
+      end
     end
   end
 

@@ -119,6 +119,11 @@ module fit_engine
 
   logic                        gclk;
   logic                        work;
+  logic                        held_clk;
+  logic                        tail_clk;
+  logic                        bound_clk;
+  logic                        best_clk;
+  logic                        result_clk;
   logic                        accept;
   logic                        retire;
 
@@ -144,6 +149,17 @@ module fit_engine
   logic signed [6:0]           step_sum1;
   logic signed [5:0]           step_sum2;
   logic signed [5:0]           step_curve [2];
+  logic [3:0]                  next_lat;
+  logic [2:0]                  next_folded;
+  logic [1:0]                  alpha;
+  logic [1:0]                  beta;
+  logic                        beta_minus;
+  logic [15:0]                 curve_part [2][3];
+  logic signed [15:0]          curve_small [2];
+  logic signed [15:0]          residual_small;
+  logic [6:0][15:0]            residual_term;
+  logic [15:0]                 residual_sum;
+  logic [15:1]                 residual_carry;
   logic [2:0]                  left_sum0;
   logic [2:0]                  left_sum1;
   logic [2:0]                  flip_count;
@@ -154,8 +170,6 @@ module fit_engine
   logic [14:1]                 sum1_carry;
   logic [14:0]                 sum2_sum;
   logic [14:1]                 sum2_carry;
-  logic [14:0]                 curve_sum [2];
-  logic [14:1]                 curve_carry [2];
   logic signed [10:0]          bound_drift [4];
   logic                        pair_order [2];
   logic signed [10:0]          pair_high [2];
@@ -180,13 +194,14 @@ module fit_engine
   logic [3:0]                  hit_lat;
   logic [4:0]                  hit_code;
   logic                        hit_flip;
-  logic [14:0]                 hit_sum [5];
-  logic [14:1]                 hit_carry [5];
+  logic [14:0]                 hit_sum [3];
+  logic [14:1]                 hit_carry [3];
+  logic [15:0]                 hit_residual_sum;
+  logic [15:1]                 hit_residual_carry;
 
   logic [14:0]                 sum0;
   logic [14:0]                 sum1;
   logic [14:0]                 sum2;
-  logic signed [14:0]          curve [2];
 
   logic                        norm_valid;
   logic                        norm_first;
@@ -204,11 +219,6 @@ module fit_engine
   logic [5:0]                  owner_cell;
   logic [32:0]                 row_sum [3];
   logic [32:0]                 row_carry [3];
-  logic [1:0]                  alpha;
-  logic [1:0]                  beta;
-  logic signed [15:0]          alpha_part;
-  logic signed [15:0]          beta_part;
-  logic signed [15:0]          residual;
   logic [3:0][2:0]             gain_digit;
   logic [4:0][24:0]            gain_term;
   logic [24:0]                 product_sum;
@@ -225,8 +235,6 @@ module fit_engine
   logic [24:0]                 prod_product_sum;
   logic [24:1]                 prod_product_carry;
 
-  logic signed [11:0]          owner_low;
-  logic signed [11:0]          owner_high;
   logic [32:0]                 total [3];
   logic signed [19:0]          position;
   logic signed [19:0]          slope;
@@ -238,22 +246,42 @@ module fit_engine
   logic                        try_valid;
   logic                        try_first;
   logic                        try_last;
-  logic                        try_compete;
+  logic                        try_old;
+  logic                        try_mixed;
+  logic                        try_fits;
   logic [3:0]                  try_lat;
   logic signed [19:0]          try_pos;
   logic                        try_negative;
-  logic [19:0]                 try_steepness;
-  logic signed [19:0]          try_toff;
+  logic [12:0]                 try_steepness;
+  logic signed [11:0]          try_toff;
   logic [8:0]                  try_size;
+
+  logic signed [11:0]          owner_low;
+  logic signed [11:0]          owner_high;
+  logic                        compete;
+
+  logic                        rank_valid;
+  logic                        rank_first;
+  logic                        rank_last;
+  logic                        rank_compete;
+  logic                        rank_ahead_of_best;
+  logic                        rank_ahead_of_next;
+  logic [3:0]                  rank_lat;
+  logic signed [19:0]          rank_pos;
+  logic                        rank_negative;
+  logic [12:0]                 rank_steepness;
+  logic signed [11:0]          rank_toff;
+  logic [8:0]                  rank_size;
 
   logic                        better;
   logic                        take;
+  logic                        took;
   logic                        best_found;
   logic [3:0]                  best_lat;
   logic signed [19:0]          best_pos;
   logic                        best_negative;
-  logic [19:0]                 best_steepness;
-  logic signed [19:0]          best_toff;
+  logic [12:0]                 best_steepness;
+  logic signed [11:0]          best_toff;
   logic [8:0]                  best_size;
   logic                        done;
 
@@ -281,14 +309,49 @@ module fit_engine
     end
   end
 
-  // datapath clock while the engine holds work
-  assign work = accept || issuing || hit_valid || norm_valid || prod_valid || try_valid || done;
+  // the pipeline registers are clocked while the engine holds work; registers that load now and then have their own gates
+  assign work = issuing || hit_valid || norm_valid || prod_valid || try_valid;
 
   clock_gate datapath_gate (
     .clk     (clk),
     .en      (work),
     .test_en (test_mode),
     .gclk    (gclk)
+  );
+
+  clock_gate held_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (test_mode),
+    .gclk    (held_clk)
+  );
+
+  clock_gate tail_gate (
+    .clk     (clk),
+    .en      (retire),
+    .test_en (test_mode),
+    .gclk    (tail_clk)
+  );
+
+  clock_gate bound_gate (
+    .clk     (clk),
+    .en      (issuing && lat == 4'd1),
+    .test_en (test_mode),
+    .gclk    (bound_clk)
+  );
+
+  clock_gate best_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_mode),
+    .gclk    (best_clk)
+  );
+
+  clock_gate result_gate (
+    .clk     (clk),
+    .en      (done),
+    .test_en (test_mode),
+    .gclk    (result_clk)
   );
 
   // issue control
@@ -314,10 +377,8 @@ module fit_engine
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (accept) begin
-      held <= cand;
-    end
+  always_ff @(posedge held_clk) begin
+    held <= cand;
   end
 
   // hits by layer offset z = l - r, slot z holding layer z + r; bit k of the code belongs to the k-th hit
@@ -396,10 +457,11 @@ module fit_engine
       pair_order[0] <= bound_drift[0] > bound_drift[1];
       pair_order[1] <= bound_drift[2] > bound_drift[3];
     end
-    if (issuing && lat == 4'd1) begin
-      bound_low <= 12'(latest) - 12'sd528;
-      bound_high <= 12'(earliest) + 12'sd16;
-    end
+  end
+
+  always_ff @(posedge bound_clk) begin
+    bound_low <= 12'(latest) - 12'sd528;
+    bound_high <= 12'(earliest) + 12'sd16;
   end
 
   assign current.bx = held.bx;
@@ -412,10 +474,8 @@ module fit_engine
   assign current.high = bound_high;
 
   // the candidate's context moves to the tail with its last issue, while its tries still fill the pipeline
-  always_ff @(posedge gclk) begin
-    if (retire) begin
-      tail <= current;
-    end
+  always_ff @(posedge tail_clk) begin
+    tail <= current;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -431,8 +491,7 @@ module fit_engine
   assign busy = issuing || tail_open;
   assign busy_bx = tail_open && !(issuing && older(held.bx, tail.bx)) ? tail.bx : held.bx;
 
-  // normal-equation sums S0 = sum y, S1 = sum z y and S2 = sum s' y, and the second differences
-  // y0 - 2 y1 + y2 and y1 - 2 y2 + y3 of the residual, -2 a being 2 ~a + 2; all kept in carry-save form
+  // normal-equation sums S0 = sum y, S1 = sum z y and S2 = sum s' y, kept in carry-save form
   carry_save_tree #(
     .COUNT (5),
     .WIDTH (15)
@@ -461,17 +520,48 @@ module fit_engine
     .carry   (sum2_carry)
   );
 
-  for (genvar j = 0; j < 2; j++) begin : g_curve
-    carry_save_tree #(
-      .COUNT (4),
-      .WIDTH (15),
-      .LIVE  ({15'h7fff, 15'h7fff, 15'h7ffe, 15'h7fff})
-    ) curve (
-      .operand ({15'(signed'({step_curve[j], 9'd0})) + 15'(left_curve[j]), 15'(flipped[j+2]), 15'(~flipped[j+1]) << 1, 15'(flipped[j])}),
-      .sum     (curve_sum[j]),
-      .carry   (curve_carry[j])
-    );
+  // residual D = v.y = alpha (y0 - 2 y1 + y2) + beta (y1 - 2 y2 + y3), zero for three hits, with alpha and beta
+  // applied to the parts of the two second differences; -2 a is 2 ~a + 2
+  // alpha and beta are decoded a cycle ahead from the next code; a candidate's first code is same-side and needs none
+  assign next_lat = lat + 4'd1;
+  assign next_folded = next_lat[2:0] ^ {3{next_lat[3]}};
+
+  always_ff @(posedge clk) begin
+    alpha <= four ? alpha_table[next_folded] : 2'd0;
+    beta <= four ? beta_table[next_folded] : 2'd0;
+    beta_minus <= four && beta_minus_table[next_folded];
   end
+
+  for (genvar j = 0; j < 2; j++) begin : g_curve
+    assign curve_part[j][0] = 16'(flipped[j]);
+    assign curve_part[j][1] = 16'(~flipped[j+1]) << 1;
+    assign curve_part[j][2] = 16'(flipped[j+2]);
+    assign curve_small[j] = 16'(signed'({step_curve[j], 9'd0})) + 16'(left_curve[j]);
+
+    for (genvar i = 0; i < 3; i++) begin : g_part
+      if (j == 0) begin : g_alpha
+        assign residual_term[i] = alpha[1] ? curve_part[0][i] << 1 : alpha[0] ? curve_part[0][i] : 16'd0;
+      end else begin : g_beta
+        assign residual_term[i+3] = (beta[1] ? curve_part[1][i] << 1 : beta[0] ? curve_part[1][i] : 16'd0) ^ {16{beta_minus}};
+      end
+    end
+  end
+
+  always_comb begin
+    residual_small = alpha[1] ? curve_small[0] <<< 1 : alpha[0] ? curve_small[0] : 16'sd0;
+    residual_small += beta_minus ? 16'sd3 - curve_small[1] : beta[1] ? curve_small[1] <<< 1 : beta[0] ? curve_small[1] : 16'sd0;
+  end
+
+  assign residual_term[6] = residual_small;
+
+  carry_save_tree #(
+    .COUNT (7),
+    .WIDTH (16)
+  ) residual_tree (
+    .operand (residual_term),
+    .sum     (residual_sum),
+    .carry   (residual_carry)
+  );
 
   // stage 1
   always_ff @(posedge clk or negedge rst_n) begin
@@ -492,31 +582,15 @@ module fit_engine
     hit_lat <= lat;
     hit_code <= {pattern, folded};
     hit_flip <= flip;
-    hit_sum <= '{sum0_sum, sum1_sum, sum2_sum, curve_sum[0], curve_sum[1]};
-    hit_carry <= '{sum0_carry, sum1_carry, sum2_carry, curve_carry[0], curve_carry[1]};
+    hit_sum <= '{sum0_sum, sum1_sum, sum2_sum};
+    hit_carry <= '{sum0_carry, sum1_carry, sum2_carry};
+    hit_residual_sum <= residual_sum;
+    hit_residual_carry <= residual_carry;
   end
 
   assign sum0 = hit_sum[0] + {hit_carry[0], 1'b0};
   assign sum1 = hit_sum[1] + {hit_carry[1], 1'b0};
   assign sum2 = hit_sum[2] + {hit_carry[2], 1'b0};
-
-  assign curve[0] = hit_sum[3] + {hit_carry[3], 1'b0};
-  assign curve[1] = hit_sum[4] + {hit_carry[4], 1'b0};
-
-  // residual D = v.y = alpha (y0 - 2 y1 + y2) + beta (y1 - 2 y2 + y3), zero for three hits
-  always_comb begin
-    alpha = alpha_table[hit_code[2:0]];
-    beta = beta_table[hit_code[2:0]];
-    alpha_part = alpha[1] ? 16'(curve[0]) <<< 1 : alpha[0] ? 16'(curve[0]) : 16'sd0;
-    beta_part = beta[1] ? 16'(curve[1]) <<< 1 : beta[0] ? 16'(curve[1]) : 16'sd0;
-    if (hit_code[4:3] != 2'd0) begin
-      residual = 16'sd0;
-    end else if (beta_minus_table[hit_code[2:0]]) begin
-      residual = alpha_part - beta_part;
-    end else begin
-      residual = alpha_part + beta_part;
-    end
-  end
 
   // stage 2: S as offset-binary digits, bit k standing for +2^k when set and -2^k when clear, the sign bit reversed
   always_ff @(posedge clk or negedge rst_n) begin
@@ -540,7 +614,7 @@ module fit_engine
     norm_digit <= {~sum0[14], sum0[13:0]};
     norm_select1 <= {sum1[14], sum1[13:0]} ^ {sum0[14], sum0[13:0]};
     norm_select2 <= {sum2[14], sum2[13:0]} ^ {sum0[14], sum0[13:0]};
-    norm_residual <= residual;
+    norm_residual <= hit_residual_sum + {hit_residual_carry, 1'b0};
   end
 
   // coefficient rows in carry-save form; the reference wire joins x0 at 2^13
@@ -610,9 +684,6 @@ module fit_engine
   end
 
   // x0 + w, m and T are the row sums shifted down by 12, here 2 S.C by 13
-  assign owner_low = prod_old ? tail.low : current.low;
-  assign owner_high = prod_old ? tail.high : current.high;
-
   assign total[0] = prod_sum[0] + prod_carry[0];
   assign total[1] = prod_sum[1] + prod_carry[1];
   assign total[2] = prod_sum[2] + prod_carry[2];
@@ -625,55 +696,88 @@ module fit_engine
   assign error = 17'(product >>> 8);
   assign size = error > 17'sd255 || error < -17'sd255 ? 9'd256 : 9'(error < 0 ? -error : error);
 
-  // stage 4
+  // stage 4. A competing try has T in its window, which fits 12 bits, and |t - T| within 544 with |x| within 1536;
+  // no row of C A^T / 4096 weighs the hits by more than 2, so |m| < 4200 and 13 bits of it rank exactly
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       try_valid <= 1'b0;
       try_first <= 1'b0;
       try_last <= 1'b0;
-      try_compete <= 1'b0;
+      try_old <= 1'b0;
     end else begin
       try_valid <= prod_valid;
       try_first <= prod_first;
       try_last <= prod_last;
-      try_compete <= prod_valid && prod_folded != 3'd0 && offset_time >= 20'(owner_low) && offset_time <= 20'(owner_high);
+      try_old <= prod_old || retire;
     end
   end
 
   always_ff @(posedge gclk) begin
+    try_mixed <= prod_folded != 3'd0;
+    try_fits <= offset_time[19:11] == {9{offset_time[11]}};
     try_lat <= prod_lat;
     try_pos <= position;
     try_negative <= slope[19];
-    try_steepness <= 20'(slope[19] ? -slope : slope);
-    try_toff <= offset_time;
+    try_steepness <= 13'(slope[19] ? -slope : slope);
+    try_toff <= 12'(offset_time);
     try_size <= size;
   end
 
+  // stage 5: the window of T, and the rank against the running best and against the try ahead, which may replace it
+  assign owner_low = try_old ? tail.low : current.low;
+  assign owner_high = try_old ? tail.high : current.high;
+  assign compete = try_valid && try_mixed && try_fits && try_toff >= owner_low && try_toff <= owner_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_valid <= 1'b0;
+      rank_first <= 1'b0;
+      rank_last <= 1'b0;
+      rank_compete <= 1'b0;
+    end else begin
+      rank_valid <= try_valid;
+      rank_first <= try_first;
+      rank_last <= try_last;
+      rank_compete <= compete;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rank_ahead_of_best <= {try_size, try_steepness} < {best_size, best_steepness};
+    rank_ahead_of_next <= {try_size, try_steepness} < {rank_size, rank_steepness};
+    rank_lat <= try_lat;
+    rank_pos <= try_pos;
+    rank_negative <= try_negative;
+    rank_steepness <= try_steepness;
+    rank_toff <= try_toff;
+    rank_size <= try_size;
+  end
+
   // running best: lower chi-square, then lower |m|; a tie keeps the earlier try
-  assign better = try_size < best_size || (try_size == best_size && try_steepness < best_steepness);
-  assign take = try_compete && (try_first || !best_found || better);
+  assign better = took ? rank_ahead_of_next : rank_ahead_of_best;
+  assign take = rank_compete && (rank_first || !best_found || better);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_found <= 1'b0;
+      took <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (try_valid) begin
-        best_found <= take || (!try_first && best_found);
+      if (rank_valid) begin
+        best_found <= take || (!rank_first && best_found);
       end
-      done <= try_valid && try_last;
+      took <= take;
+      done <= rank_valid && rank_last;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (take) begin
-      best_lat <= try_lat;
-      best_pos <= try_pos;
-      best_negative <= try_negative;
-      best_steepness <= try_steepness;
-      best_toff <= try_toff;
-      best_size <= try_size;
-    end
+  always_ff @(posedge best_clk) begin
+    best_lat <= rank_lat;
+    best_pos <= rank_pos;
+    best_negative <= rank_negative;
+    best_steepness <= rank_steepness;
+    best_toff <= rank_toff;
+    best_size <= rank_size;
   end
 
   // result register
@@ -685,15 +789,13 @@ module fit_engine
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (done) begin
-      result_found <= best_found;
-      result_lat <= best_lat;
-      result_pos <= best_pos;
-      result_slope <= best_negative ? -20'(best_steepness) : 20'(best_steepness);
-      result_toff <= best_toff;
-      result_chi2 <= best_size[8] ? 16'hffff : 8'(best_size) * 8'(best_size);
-    end
+  always_ff @(posedge result_clk) begin
+    result_found <= best_found;
+    result_lat <= best_lat;
+    result_pos <= best_pos;
+    result_slope <= best_negative ? -20'(best_steepness) : 20'(best_steepness);
+    result_toff <= 20'(best_toff);
+    result_chi2 <= best_size[8] ? 16'hffff : 8'(best_size) * 8'(best_size);
   end
 
   // the tail holds the candidate of the result until the next candidate retires
@@ -709,7 +811,7 @@ module fit_engine
   assign res.toff = result_toff;
   assign res.chi2 = result_chi2;
 
-  // a candidate leaves after its issues, four stages, the compare and the result register, within 24 cycles
+  // a candidate leaves after its issues, five stages, the compare and the result register, within 24 cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_age <= '0;
@@ -725,6 +827,10 @@ module fit_engine
       end
       if (res_valid) begin
         assert (tail_age <= 5'd24);
+      end
+      if (prod_valid && prod_folded != 3'd0 && offset_time >= 20'(prod_old ? tail.low : current.low)
+          && offset_time <= 20'(prod_old ? tail.high : current.high)) begin
+        assert (slope > -20'sd4200 && slope < 20'sd4200);
       end
     end
   end

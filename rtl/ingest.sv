@@ -48,19 +48,19 @@ module ingest
   logic                          head_load;
   logic                          spill_valid_next;
 
-  logic                          read_valid;
-  logic                          read_sl;
-  logic [1:0]                    read_layer;
-  logic [5:0]                    read_cell;
-  logic [11:0]                   read_bx;
-  logic [9:0]                    read_tdc;
+  logic                          lookup_valid;
+  logic                          lookup_sl;
+  logic [1:0]                    lookup_layer;
+  logic [5:0]                    lookup_cell;
+  logic [11:0]                   lookup_bx;
+  logic [9:0]                    lookup_tdc;
 
-  logic                          fix_valid;
-  logic                          fix_sl;
-  logic [1:0]                    fix_layer;
-  logic [5:0]                    fix_cell;
-  logic [11:0]                   fix_bx;
-  logic [9:0]                    fix_tdc;
+  logic                          correct_valid;
+  logic                          correct_sl;
+  logic [1:0]                    correct_layer;
+  logic [5:0]                    correct_cell;
+  logic [11:0]                   correct_bx;
+  logic [9:0]                    correct_tdc;
   logic signed [10:0]            drift_time;
   logic                          too_early;
   logic                          too_late;
@@ -101,6 +101,7 @@ module ingest
     end
   end
 
+  // port register
   always_ff @(posedge clk) begin
     st_ready <= port_en && !spill_valid_next;
   end
@@ -116,45 +117,45 @@ module ingest
   // pedestal read in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      fix_valid <= 1'b0;
+      lookup_valid <= 1'b0;
+      correct_valid <= 1'b0;
     end else begin
-      read_valid <= advance && tb_in_range && !head_word[30];
-      fix_valid <= read_valid;
+      lookup_valid <= advance && tb_in_range && !head_word[30];
+      correct_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_sl <= head_word[31];
-    read_layer <= head_word[29:28];
-    read_cell <= head_word[27:22];
-    read_bx <= head_word[21:10];
-    read_tdc <= head_word[9:0];
-    fix_sl <= read_sl;
-    fix_layer <= read_layer;
-    fix_cell <= read_cell;
-    fix_bx <= read_bx;
-    fix_tdc <= read_tdc;
+    lookup_sl <= head_word[31];
+    lookup_layer <= head_word[29:28];
+    lookup_cell <= head_word[27:22];
+    lookup_bx <= head_word[21:10];
+    lookup_tdc <= head_word[9:0];
+    correct_sl <= lookup_sl;
+    correct_layer <= lookup_layer;
+    correct_cell <= lookup_cell;
+    correct_bx <= lookup_bx;
+    correct_tdc <= lookup_tdc;
   end
 
   // pedestal correction
-  assign drift_time = $signed({1'b0, fix_tdc}) - $signed({3'b000, ped_rd_data});
+  assign drift_time = $signed({1'b0, correct_tdc}) - $signed({3'b000, ped_rd_data});
   assign too_early = drift_time < -11'sd16;
   assign too_late = drift_time > $signed({1'b0, intime_window});
-  assign in_time = fix_valid && !too_early && !too_late;
+  assign in_time = correct_valid && !too_early && !too_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_drop <= 1'b0;
       late_push <= 1'b0;
     end else begin
-      hit_drop <= fix_valid && too_early;
-      late_push <= fix_valid && !too_early && too_late;
+      hit_drop <= correct_valid && too_early;
+      late_push <= correct_valid && !too_early && too_late;
     end
   end
 
   always_ff @(posedge clk) begin
-    late_data <= {fix_sl, 1'b0, fix_layer, fix_cell, fix_bx, drift_time[9:0]};
+    late_data <= {correct_sl, 1'b0, correct_layer, correct_cell, correct_bx, drift_time[9:0]};
   end
 
   assign late_drop = late_push && late_full;
@@ -166,12 +167,12 @@ module ingest
 
   // Every hit past the head may still need a queue entry, so the head leaves
   // only while the queue can take all of them.
-  assign in_flight = 3'(read_valid) + 3'(fix_valid) + 3'(queue_count) - 3'(queue_pop);
+  assign in_flight = 3'(lookup_valid) + 3'(correct_valid) + 3'(queue_count) - 3'(queue_pop);
   assign room = in_flight < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (in_time) begin
-      queue[queue_write] <= '{fix_sl, fix_layer, fix_cell, fix_bx, drift_time};
+      queue[queue_write] <= '{correct_sl, correct_layer, correct_cell, correct_bx, drift_time};
     end
   end
 

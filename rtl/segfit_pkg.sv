@@ -58,9 +58,7 @@ package segfit_pkg;
   function automatic logic signed [12:0] bx_dist(input logic [11:0] a, input logic [11:0] b);
     logic [13:0] sum;
     sum = {2'b00, a} - {2'b00, b} + 14'd5346;
-    if (sum >= 14'd10692) begin
-      sum = sum - 14'd10692;
-    end else if (sum >= 14'd7128) begin
+    if (sum >= 14'd7128) begin
       sum = sum - 14'd7128;
     end else if (sum >= 14'd3564) begin
       sum = sum - 14'd3564;

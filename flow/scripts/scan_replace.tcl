@@ -1,11 +1,8 @@
+# The scan pins stay open until the chains are stitched after global
+# placement: scan_en would reach every flop and pull the placement together,
+# and the timing-driven placer spends most of its time on a net of that size.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set enable_port [$block findBTerm $scan_enable_port]
-set enable_net [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-    set enable_net [odb::dbNet_create $block $scan_enable_port]
-    $enable_port connect $enable_net
-}
 
 set replaced 0
 set kept {}
@@ -37,7 +34,6 @@ foreach inst [$block getInsts] {
     foreach {pin net} $connections {
         [$scan findITerm $pin] connect $net
     }
-    [$scan findITerm SCE] connect $enable_net
     $scan setLocation {*}$location
     $scan setPlacementStatus $status
     incr replaced

@@ -83,6 +83,19 @@ proc net_of {iterm name} {
     return $net
 }
 
+# scan enable to every scan flop
+set enable_port [$block findBTerm $scan_enable_port]
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $scan_enable_port]
+    $enable_port connect $enable_net
+}
+dict for {port flops} $domains {
+    foreach entry $flops {
+        [[lindex $entry 0] findITerm SCE] connect $enable_net
+    }
+}
+
 set description {}
 dict for {port flops} $domains {
     set indices [dict get $scan_chains $port]
