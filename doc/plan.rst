@@ -220,7 +220,8 @@ Candidate builder
 =================
 
 Each station has one builder with two hit stores, one per phi superlayer. A
-store holds eight entries. An entry is ``{valid, bx, layer, cell, t, late}``.
+store holds eight entries. An entry is ``{valid, bx, layer, cell, t, late}``,
+and a new hit takes the lowest-numbered free entry.
 
 Store insertion
 ---------------

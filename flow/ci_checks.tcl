@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 set mode $::env(CHECK_MODE)
 set database [expr {$mode eq "grid" ? "$build_dir/2_floorplan.odb" : "$build_dir/3_1_place_gp.odb"}]
 
+set stage_corners {slow}
 source $flow_dir/scripts/libraries.tcl
 read_db $database
 set block [ord::get_db_block]

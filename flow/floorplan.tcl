@@ -7,6 +7,7 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
     read_lef $lef
 }
+set stage_corners {slow}
 source $flow_dir/scripts/libraries.tcl
 read_verilog $netlist
 link_design segfit

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
+set stage_corners {slow}
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/2_floorplan.odb
 source $flow_dir/scripts/session.tcl

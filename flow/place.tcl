@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
+set stage_corners {slow}
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/3_1_place_gp.odb
 source $flow_dir/scripts/session.tcl

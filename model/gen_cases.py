@@ -555,6 +555,12 @@ def fit_run():
     cases.append(layer_hits(1, 0, (2, 2, 2, 2), line_times(2048 + 120, [2, 2, 2, 2], 0))
                  + [(1, 1, 0, 5, 200), (1, 3, 2, 7, 300), (2, 1, 1, 5, 100)])
 
+    # theta hits on every station
+    for station in range(4):
+        times = line_times(2048 + 150, [2, 2, 2, 2], 6)
+        cases.append(layer_hits(station, 0, (2, None, 2, 2), [times[0], None, times[2], times[3]])
+                     + [(station, 1, 1, 2, times[1]), (station, 3, 0, 2, -18), (station, 3, 3, 2, 700)])
+
     # the match window: 700 counts away is kept, 701 is not
     for deviation, nhits in ((700, 4), (-700, 4), (701, 3), (-701, 3)):
         cases.append(match_case(deviation, nhits))
@@ -563,9 +569,12 @@ def fit_run():
     slanted = line_hits(0, 0, 2048 + 100, 40, 6)
     cases.append(slanted + [(0, 2) + hit[2:] for hit in slanted] + line_hits(1, 0, 2048 + 100 + 40 * 64, 40, 6))
 
-    # two parallel tracks in one store: the lower position wins
+    # two parallel tracks in one store: the lower position wins, also when it is stored second
     cases.append(layer_hits(2, 2, (2, 2, 2, 2), line_times(2048 + 90, [2, 2, 2, 2], 4, slope=7))
                  + layer_hits(2, 2, (3, 3, 3, 3), line_times(3072 + 90, [3, 3, 3, 3], 4, slope=7)))
+    for station in range(4):
+        cases.append(layer_hits(station, 0, (3, 3, 3, 3), line_times(3072 + 90, [3, 3, 3, 3], 4, slope=7))
+                     + layer_hits(station, 0, (2, 2, 2, 2), line_times(2048 + 90, [2, 2, 2, 2], 4, slope=7)))
 
     # the slope decides between equal four-hit segments of the two superlayers
     cases.append(line_hits(0, 0, 3072 + 150, 5, 0) + line_hits(0, 2, 3072 + 300, -3, 0))
@@ -589,8 +598,8 @@ def fit_run():
         phase.place(bx + 8 * index, [(1 + index % 3, 0) + hit[2:] for hit in hits], age=3)
     phase.segment()
 
-    # One candidate on all four stations at once: the dispatcher hands the copies to the four engines in turn,
-    # and a wide window keeps every station in the record, where each offset moves 1/beta.
+    # The four copies of a candidate, one per station, go to the four engines in turn. The widest window keeps every
+    # station in the record, where each offset moves 1/beta.
     phase.sync()
     phase.write("MATCH_WINDOW", 0xFFFF)
     shared = [hits for mask in (15, 14, 13, 11, 7) for hits in sweep[mask][::2]] + residual_cases(rng)
@@ -823,11 +832,13 @@ def late_run():
     phase.segment(max_wait=40)
     phase.sync()
 
-    # a smaller window: the group at the window leaves at its in-time pass
+    # a smaller window: the group at the window leaves at its in-time pass, on every station
     phase.write("INTIME_WINDOW", 300)
     restart = phase.bx_at(phase.now) + 2
-    phase.place(restart, window_boundary_case(rng, 300), age=3)
-    phase.track(Track(restart + 20, 3072 + 96, 0, stations=(0, 1), t0=0, speed=Fraction(2)), age=3)
+    boundary = window_boundary_case(rng, 300)
+    for station in range(4):
+        phase.place(restart + 6 * station, [(station,) + hit[1:] for hit in boundary], age=3)
+    phase.track(Track(restart + 30, 3072 + 96, 0, stations=(0, 1), t0=0, speed=Fraction(2)), age=3)
     phase.segment()
 
     # a ninth hit finds its store full and waits for the late pass, which it misses
@@ -838,14 +849,18 @@ def late_run():
     phase.stalls_allowed = True
     phase.segment(max_wait=0)
 
-    # Station 3: five hits of one crossing and three in-time hits of the next fill a store. The late fourth hit of
-    # the next waits until the in-time pass of the first frees room, and completes a four-hit group in its late pass.
-    phase.sync()
-    older = phase.bx_at(phase.now) + 4
+    # Five hits of one crossing and three in-time hits of the next fill a store of station 3. The late fourth hit
+    # waits for the in-time pass of the first crossing and completes a four-hit group in its own late pass; the
+    # second time it comes a cycle later.
     cells = [3, 3, 3, 3]
-    phase.place(older, layer_hits(3, 0, cells, line_times(3072 + 256, cells, 10)) + [(3, 0, 1, 9, 200)], age=3)
-    phase.place(older + 4, layer_hits(3, 0, cells, line_times(3072 + 270, cells, 0, slope=-40)), age=3)
-    phase.segment(max_wait=0)
+    for delay in (0, 1):
+        phase.sync()
+        older = phase.bx_at(phase.now) + 4
+        phase.place(older, layer_hits(3, 0, cells, line_times(3072 + 256, cells, 10)) + [(3, 0, 1, 9, 200)], age=3)
+        newer = layer_hits(3, 0, cells, line_times(3072 + 270, cells, 0, slope=-40))
+        last = phase.place(older + 4, newer[:3], age=3)
+        phase.hit(last + delay, *newer[3][:4], older + 4, newer[3][4])
+        phase.segment(max_wait=0)
     phase.finish()
 
     # second phase: records stall the time base, and a late flood overflows the out-of-time buffer
@@ -883,6 +898,42 @@ def late_run():
              word(OP_CHECK_SUM, a=flood)]
     overflow.finish(bx_check=False, skip=("LATE_DROPS2", "HIT_DROPS2"),
                     before_counters=[word(OP_WAIT_CYCLES, a=3000)], after_counters=drops)
+
+    # Third phase: a freeze leaves 500 crossings of lag, which outlast a pull of 100, the end of the orbit and a pull
+    # of 30, so a track 150 crossings ahead is still in range. The counter after the freeze is known to a few
+    # crossings, which the margins allow for.
+    reset_clk(run)
+    lagging = Phase(run)
+    lagging.loader(0, 3, 2, 0, 3, 3300)
+    lagging.trk(TRK_LOW, 1000000)
+    for index in range(6):
+        lagging.track(Track(3303 + 5 * index, 3072 + 140 + 30 * index, -2, stations=(0, 1),
+                            superlayers={0: index % 2, 1: index % 2}), age=3)
+    lagging.segment()
+
+    # freeze
+    nominal = lagging.simulate()["nominal"]
+    frozen = nominal.close_cycles[4]
+    release = frozen + 1000
+    lagging.until(release)
+    lagging.trk(TRK_READY)
+
+    # pulls, the end of the orbit between them
+    first_pull = release + 40
+    bx = nominal.bx_trace[frozen] + (first_pull - release) // 2 + 100
+    lagging.hit(first_pull, 2, 1, 0, 5, bx, time=100, modelled=False)
+    second_pull = first_pull + 300
+    bx += (second_pull - first_pull) // 2 + 30
+    lagging.hit(second_pull, 2, 1, 0, 5, bx, time=100, modelled=False)
+
+    # track ahead
+    start = second_pull + 40
+    ahead = Track(bx + (start - second_pull) // 2 + 150, 3072 + 230, 3, stations=(0, 1))
+    for station, superlayer, layer, cell, time in ahead.hits(0):
+        lagging.hit(start + 2 * layer + station, station, superlayer, layer, cell, ahead.bx, time, modelled=False)
+    lagging.extra_records = lone_records(run, ahead)
+    lagging.segment()
+    lagging.finish(bx_check=False)
     return run
 
 
@@ -967,7 +1018,26 @@ def order_run():
     phase.segment()
     phase.start_clock(pulled, before + 30)
 
-    # a longer close delay: eight crossings open at once, each with a segment of station 3 and of one more station
+    # After a pull the range ends 40 crossings ahead again, whatever another station offered before it. Each probe
+    # out of range is followed by a hit behind, so that no reload follows.
+    phase.sync()
+    start = phase.now + 10
+    phase.hit(start, 3, 1, 0, 5, phase.bx_at(start) + 1024, time=100)
+
+    # pulls of 20, 30 and 20
+    for offset, station, ahead in ((4, 1, 20), (10, 2, 30), (20, 0, 20)):
+        bx = phase.bx_at(start + offset) + ahead
+        phase.hit(start + offset, station, 1, 0, 5, bx, time=100)
+        phase.start_clock(start + offset, bx)
+
+    # probes out of range
+    for index, ahead in enumerate((100, 300, 600, 1000, 1500)):
+        probe = start + 26 + 6 * index
+        phase.hit(probe, 0, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
+        phase.hit(probe + 3, 0, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
+    phase.segment()
+
+    # eight open crossings, each with station 3 and one more
     phase.sync()
     phase.write("CLOSE_DELAY", 100)
     first = phase.bx_at(phase.now) + 4

@@ -1,6 +1,7 @@
 module carry_save_tree #(
   parameter int                          COUNT = 3,
   parameter int                          WIDTH = 8,
+  // operand bits outside LIVE are zero
   parameter logic [COUNT-1:0][WIDTH-1:0] LIVE = '1
 ) (
   input  logic [COUNT-1:0][WIDTH-1:0] operand,

@@ -58,6 +58,12 @@ module cfg_regs
   logic [15:0] range_drops;
   logic [15:0] early_closes;
   logic [15:0] late_segments;
+  logic [3:0] late_drop_event;
+  logic [3:0][1:0] hit_drop_event;
+  logic [3:0] range_drop_event;
+  logic early_close_event;
+  logic late_segment_event;
+  logic record_event;
   logic [15:0] records;
 
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [2:0] amount);
@@ -169,8 +175,30 @@ module cfg_regs
     end
   end
 
+  // The event pulses come from units across the die, so they are registered
+  // before the counters; a count therefore lags its event by one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_drop_event <= '0;
+      hit_drop_event <= '0;
+      range_drop_event <= '0;
+      early_close_event <= 1'b0;
+      late_segment_event <= 1'b0;
+      record_event <= 1'b0;
+    end else begin
+      late_drop_event <= late_drop;
+      for (int s = 0; s < 4; s++) begin
+        hit_drop_event[s] <= 2'(hit_drop_ingest[s]) + 2'(hit_drop_builder[s]);
+      end
+      range_drop_event <= range_drop;
+      early_close_event <= early_close;
+      late_segment_event <= late_segment;
+      record_event <= record_sent;
+    end
+  end
+
   // counters
-  assign range_count = 3'(range_drop[0]) + 3'(range_drop[1]) + 3'(range_drop[2]) + 3'(range_drop[3]);
+  assign range_count = 3'(range_drop_event[0]) + 3'(range_drop_event[1]) + 3'(range_drop_event[2]) + 3'(range_drop_event[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,13 +210,13 @@ module cfg_regs
       records <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        late_drops[s] <= saturating_add(late_drops[s], 3'(late_drop[s]));
-        hit_drops[s] <= saturating_add(hit_drops[s], 3'(hit_drop_ingest[s]) + 3'(hit_drop_builder[s]));
+        late_drops[s] <= saturating_add(late_drops[s], 3'(late_drop_event[s]));
+        hit_drops[s] <= saturating_add(hit_drops[s], 3'(hit_drop_event[s]));
       end
       range_drops <= saturating_add(range_drops, range_count);
-      early_closes <= saturating_add(early_closes, 3'(early_close));
-      late_segments <= saturating_add(late_segments, 3'(late_segment));
-      records <= records + 16'(record_sent);
+      early_closes <= saturating_add(early_closes, 3'(early_close_event));
+      late_segments <= saturating_add(late_segments, 3'(late_segment_event));
+      records <= records + 16'(record_event);
     end
   end
 

@@ -117,6 +117,7 @@ module fit_engine
     return (diff > 13'sd0 && diff < 13'sd1782) || diff < -13'sd1782;
   endfunction
 
+  // clocks and control
   logic                        gclk;
   logic                        work;
   logic                        held_clk;
@@ -126,7 +127,6 @@ module fit_engine
   logic                        result_clk;
   logic                        accept;
   logic                        retire;
-
   logic                        issuing;
   logic                        last_issue;
   logic [3:0]                  lat;
@@ -135,8 +135,12 @@ module fit_engine
   context_t                    tail;
   logic                        tail_open;
 
+  // issue
   logic                        four;
   logic                        upper;
+  logic [1:0]                  pattern;
+  logic                        flip;
+  logic [2:0]                  folded;
   logic                        present [4];
   logic                        sign [4];
   logic signed [10:0]          drift [4];
@@ -148,28 +152,28 @@ module fit_engine
   logic signed [5:0]           step_sum0;
   logic signed [6:0]           step_sum1;
   logic signed [5:0]           step_sum2;
-  logic signed [5:0]           step_curve [2];
-  logic [3:0]                  next_lat;
-  logic [2:0]                  next_folded;
-  logic [1:0]                  alpha;
-  logic [1:0]                  beta;
-  logic                        beta_minus;
-  logic [15:0]                 curve_part [2][3];
-  logic signed [15:0]          curve_small [2];
-  logic signed [15:0]          residual_small;
-  logic [6:0][15:0]            residual_term;
-  logic [15:0]                 residual_sum;
-  logic [15:1]                 residual_carry;
   logic [2:0]                  left_sum0;
   logic [2:0]                  left_sum1;
   logic [2:0]                  flip_count;
-  logic signed [3:0]           left_curve [2];
   logic [14:0]                 sum0_sum;
   logic [14:1]                 sum0_carry;
   logic [14:0]                 sum1_sum;
   logic [14:1]                 sum1_carry;
   logic [14:0]                 sum2_sum;
   logic [14:1]                 sum2_carry;
+  logic [3:0]                  next_lat;
+  logic [2:0]                  next_folded;
+  logic [1:0]                  alpha;
+  logic [1:0]                  beta;
+  logic                        beta_minus;
+  logic signed [5:0]           step_curve [2];
+  logic signed [3:0]           left_curve [2];
+  logic [15:0]                 curve_part [2][3];
+  logic signed [15:0]          curve_small [2];
+  logic signed [15:0]          residual_small;
+  logic [6:0][15:0]            residual_term;
+  logic [15:0]                 residual_sum;
+  logic [15:1]                 residual_carry;
   logic signed [10:0]          bound_drift [4];
   logic                        pair_order [2];
   logic signed [10:0]          pair_high [2];
@@ -178,15 +182,14 @@ module fit_engine
   logic signed [10:0]          earliest;
   logic signed [11:0]          bound_low;
   logic signed [11:0]          bound_high;
-  logic [1:0]                  pattern;
-  logic                        flip;
-  logic [2:0]                  folded;
 
+  // tables of the four-hit codes
   logic [1:0]                  alpha_table [8];
   logic [1:0]                  beta_table [8];
   logic                        beta_minus_table [8];
   logic [3:0][2:0]             gain_digit_table [8];
 
+  // stage 1
   logic                        hit_valid;
   logic                        hit_first;
   logic                        hit_last;
@@ -198,11 +201,11 @@ module fit_engine
   logic [14:1]                 hit_carry [3];
   logic [15:0]                 hit_residual_sum;
   logic [15:1]                 hit_residual_carry;
-
   logic [14:0]                 sum0;
   logic [14:0]                 sum1;
   logic [14:0]                 sum2;
 
+  // stage 2
   logic                        norm_valid;
   logic                        norm_first;
   logic                        norm_last;
@@ -214,7 +217,6 @@ module fit_engine
   logic [14:0]                 norm_select1;
   logic [14:0]                 norm_select2;
   logic signed [15:0]          norm_residual;
-
   logic                        owner_upper;
   logic [5:0]                  owner_cell;
   logic [32:0]                 row_sum [3];
@@ -224,6 +226,7 @@ module fit_engine
   logic [24:0]                 product_sum;
   logic [24:1]                 product_carry;
 
+  // stage 3
   logic                        prod_valid;
   logic                        prod_first;
   logic                        prod_last;
@@ -234,7 +237,6 @@ module fit_engine
   logic [32:0]                 prod_carry [3];
   logic [24:0]                 prod_product_sum;
   logic [24:1]                 prod_product_carry;
-
   logic [32:0]                 total [3];
   logic signed [19:0]          position;
   logic signed [19:0]          slope;
@@ -243,6 +245,7 @@ module fit_engine
   logic signed [16:0]          error;
   logic [8:0]                  size;
 
+  // stage 4
   logic                        try_valid;
   logic                        try_first;
   logic                        try_last;
@@ -255,11 +258,11 @@ module fit_engine
   logic [12:0]                 try_steepness;
   logic signed [11:0]          try_toff;
   logic [8:0]                  try_size;
-
   logic signed [11:0]          owner_low;
   logic signed [11:0]          owner_high;
   logic                        compete;
 
+  // stage 5
   logic                        rank_valid;
   logic                        rank_first;
   logic                        rank_last;
@@ -273,6 +276,7 @@ module fit_engine
   logic signed [11:0]          rank_toff;
   logic [8:0]                  rank_size;
 
+  // running best and result
   logic                        better;
   logic                        take;
   logic                        took;
@@ -284,7 +288,6 @@ module fit_engine
   logic signed [11:0]          best_toff;
   logic [8:0]                  best_size;
   logic                        done;
-
   logic                        result_found;
   logic [3:0]                  result_lat;
   logic signed [19:0]          result_pos;
@@ -292,10 +295,11 @@ module fit_engine
   logic signed [19:0]          result_toff;
   logic [15:0]                 result_chi2;
 
+  // checks
   logic [4:0]                  held_age;
   logic [4:0]                  tail_age;
 
-  // residual tables of the four-hit codes, indexed by the folded code
+  // residual weights and gain by folded code
   for (genvar c = 0; c < 8; c++) begin : g_residual
     localparam int ALPHA = residual_weight(4'(c), 0);
     localparam int BETA = residual_weight(4'(c), 3);
@@ -309,7 +313,7 @@ module fit_engine
     end
   end
 
-  // the pipeline registers are clocked while the engine holds work; registers that load now and then have their own gates
+  // clock gates
   assign work = issuing || hit_valid || norm_valid || prod_valid || try_valid;
 
   clock_gate datapath_gate (
@@ -381,7 +385,7 @@ module fit_engine
     held <= cand;
   end
 
-  // hits by layer offset z = l - r, slot z holding layer z + r; bit k of the code belongs to the k-th hit
+  // hit slots by z = l - r
   assign four = &held.mask;
   assign upper = !held.mask[0];
 
@@ -399,22 +403,28 @@ module fit_engine
     // the group rule keeps |x| within 1536, so x / 512 is taken from the cell numbers modulo 4
     assign step[z] = present[z] ? {hit_cell[z][1:0] - hit_cell[0][1:0], 1'b0} + (z % 2 == 0 ? 3'sd0 : upper ? -3'sd1 : 3'sd1) : 3'sd0;
 
-    // y = 512 step + a + c: a is t, or ~t for a left hit, which then adds c = 1
+    // y = 512 step + a + c, with a = ~t and c = 1 for a left hit
     assign flipped[z] = !present[z] ? 11'sd0 : sign[z] ? drift[z] : ~drift[z];
     assign left[z] = present[z] && !sign[z];
 
-    // S2 takes the folded signs s' as the folded coefficients do, so s' y = 512 s' step +- t, -t being ~t + 1
+    // S2 takes the folded signs s', so s' y = 512 s' step +- t
     assign mirror_drift[z] = !present[z] ? 11'sd0 : flip ? ~drift[z] : drift[z];
   end
 
+  // bit k of the code belongs to the k-th hit
   assign sign[0] = lat[0];
   assign sign[1] = lat[1];
   assign sign[2] = present[1] ? lat[2] : lat[1];
   assign sign[3] = four ? lat[3] : lat[2];
 
+  // pattern 0 has four hits, 1 to 3 have z = (0, 1, 2), (0, 1, 3), (0, 2, 3)
   assign pattern = four ? 2'd0 : !present[2] ? 2'd2 : !present[1] ? 2'd3 : 2'd1;
 
-  // the narrow parts of the sums: 512 step and c, summed apart and added as one word
+  // a code and its complement share coefficients up to sign; the folded code has its top bit clear
+  assign flip = four ? lat[3] : lat[2];
+  assign folded = (lat[2:0] ^ {3{flip}}) & (four ? 3'b111 : 3'b011);
+
+  // narrow parts of the sums
   always_comb begin
     step_sum0 = '0;
     step_sum2 = '0;
@@ -434,12 +444,8 @@ module fit_engine
     end
   end
 
-  // a code and its complement share coefficients up to sign; the folded code has its top laterality bit clear
-  assign flip = four ? lat[3] : lat[2];
-  assign folded = (lat[2:0] ^ {3{flip}}) & (four ? 3'b111 : 3'b011);
-
-  // fitted drift times t - T within -16 to 528 over the layers, a missing layer standing in with its neighbour;
-  // the pairs are ordered with the first issue and the window of T is taken with the second, two cycles before its use
+  // window of T from the fitted drift times t - T in -16 to 528. A missing layer stands in with its neighbour;
+  // the pairs are ordered with the first issue and the window is taken with the second, two cycles before its use
   for (genvar l = 0; l < 4; l++) begin : g_bound
     assign bound_drift[l] = held.mask[l] ? held.t[l] : held.t[l^1];
   end
@@ -473,7 +479,7 @@ module fit_engine
   assign current.low = bound_low;
   assign current.high = bound_high;
 
-  // the candidate's context moves to the tail with its last issue, while its tries still fill the pipeline
+  // the candidate moves to the tail with its last issue, while its tries are still in the pipeline
   always_ff @(posedge tail_clk) begin
     tail <= current;
   end
@@ -491,7 +497,7 @@ module fit_engine
   assign busy = issuing || tail_open;
   assign busy_bx = tail_open && !(issuing && older(held.bx, tail.bx)) ? tail.bx : held.bx;
 
-  // normal-equation sums S0 = sum y, S1 = sum z y and S2 = sum s' y, kept in carry-save form
+  // normal-equation sums in carry-save form
   carry_save_tree #(
     .COUNT (5),
     .WIDTH (15)
@@ -520,9 +526,8 @@ module fit_engine
     .carry   (sum2_carry)
   );
 
-  // residual D = v.y = alpha (y0 - 2 y1 + y2) + beta (y1 - 2 y2 + y3), zero for three hits, with alpha and beta
-  // applied to the parts of the two second differences; -2 a is 2 ~a + 2
-  // alpha and beta are decoded a cycle ahead from the next code; a candidate's first code is same-side and needs none
+  // residual D = v.y = alpha (y0 - 2 y1 + y2) + beta (y1 - 2 y2 + y3), zero for three hits.
+  // alpha and beta are decoded a cycle ahead; a candidate's first code is same-side and needs none
   assign next_lat = lat + 4'd1;
   assign next_folded = next_lat[2:0] ^ {3{next_lat[3]}};
 
@@ -532,6 +537,7 @@ module fit_engine
     beta_minus <= four && beta_minus_table[next_folded];
   end
 
+  // -2 a is 2 ~a + 2
   for (genvar j = 0; j < 2; j++) begin : g_curve
     assign curve_part[j][0] = 16'(flipped[j]);
     assign curve_part[j][1] = 16'(~flipped[j+1]) << 1;
@@ -592,7 +598,7 @@ module fit_engine
   assign sum1 = hit_sum[1] + {hit_carry[1], 1'b0};
   assign sum2 = hit_sum[2] + {hit_carry[2], 1'b0};
 
-  // stage 2: S as offset-binary digits, bit k standing for +2^k when set and -2^k when clear, the sign bit reversed
+  // stage 2: S in offset binary, bit k standing for +2^k when set and -2^k when clear, the sign bit reversed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
@@ -617,7 +623,7 @@ module fit_engine
     norm_residual <= hit_residual_sum + {hit_residual_carry, 1'b0};
   end
 
-  // coefficient rows in carry-save form; the reference wire joins x0 at 2^13
+  // coefficient rows, the reference wire joining x0
   assign owner_upper = norm_old ? tail.upper : current.upper;
   assign owner_cell = norm_old ? tail.ref_cell : current.ref_cell;
 
@@ -625,19 +631,19 @@ module fit_engine
     fit_row #(
       .ROW (i)
     ) coefficient_row (
-      .clk     (gclk),
-      .code    (hit_code),
-      .flip    (norm_flip),
-      .digit   (norm_digit),
-      .select1 (norm_select1),
-      .select2 (norm_select2),
-      .wire_offset (33'({owner_cell, owner_upper, 22'd0})),
-      .sum     (row_sum[i]),
-      .carry   (row_carry[i])
+      .clk       (gclk),
+      .code      (hit_code),
+      .flip      (norm_flip),
+      .digit     (norm_digit),
+      .select1   (norm_select1),
+      .select2   (norm_select2),
+      .reference (33'({owner_cell, owner_upper, 22'd0})),
+      .sum       (row_sum[i]),
+      .carry     (row_carry[i])
     );
   end
 
-  // D G from the radix-4 digits of G, in carry-save form
+  // D G by the radix-4 digits of G
   assign gain_digit = gain_digit_table[norm_folded];
 
   for (genvar i = 0; i < 4; i++) begin : g_gain
@@ -683,7 +689,7 @@ module fit_engine
     prod_product_carry <= product_carry;
   end
 
-  // x0 + w, m and T are the row sums shifted down by 12, here 2 S.C by 13
+  // x0 + w, m and T: the rows hold 2 S.C, hence the shift by 13
   assign total[0] = prod_sum[0] + prod_carry[0];
   assign total[1] = prod_sum[1] + prod_carry[1];
   assign total[2] = prod_sum[2] + prod_carry[2];
@@ -723,7 +729,8 @@ module fit_engine
     try_size <= size;
   end
 
-  // stage 5: the window of T, and the rank against the running best and against the try ahead, which may replace it
+  // stage 5. The rank is taken against the running best and against the try ahead, which may replace it
+  // as it passes the compare; the compare then only picks one of the two
   assign owner_low = try_old ? tail.low : current.low;
   assign owner_high = try_old ? tail.high : current.high;
   assign compete = try_valid && try_mixed && try_fits && try_toff >= owner_low && try_toff <= owner_high;
@@ -811,7 +818,7 @@ module fit_engine
   assign res.toff = result_toff;
   assign res.chi2 = result_chi2;
 
-  // a candidate leaves after its issues, five stages, the compare and the result register, within 24 cycles
+  // checks, with ages counted from acceptance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_age <= '0;
@@ -819,15 +826,19 @@ module fit_engine
     end else begin
       held_age <= accept ? 5'd1 : held_age + 5'(held_age != 5'd31);
       tail_age <= retire ? held_age + 5'd1 : tail_age + 5'(tail_age != 5'd31);
+      // a group of three or four layers
       if (accept) begin
         assert (cand.mask inside {4'b1111, 4'b0111, 4'b1011, 4'b1101, 4'b1110});
       end
+      // the tail is free when the next candidate retires
       if (retire) begin
         assert (!tail_open);
       end
+      // 2^n issues, five stages, the compare and the result register: within 24 cycles of acceptance
       if (res_valid) begin
         assert (tail_age <= 5'd24);
       end
+      // a competing slope fits the 13 bits of the rank
       if (prod_valid && prod_folded != 3'd0 && offset_time >= 20'(prod_old ? tail.low : current.low)
           && offset_time <= 20'(prod_old ? tail.high : current.high)) begin
         assert (slope > -20'sd4200 && slope < 20'sd4200);

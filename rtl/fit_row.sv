@@ -7,7 +7,7 @@ module fit_row #(
   input  logic [14:0] digit,
   input  logic [14:0] select1,
   input  logic [14:0] select2,
-  input  logic [32:0] wire_offset,
+  input  logic [32:0] reference,
   output logic [32:0] sum,
   output logic [32:0] carry
 );
@@ -135,18 +135,18 @@ module fit_row #(
     end
   end
 
-  // the four sums of the code, registered beside the digits of S
+  // sums of the code, registered beside the digits of S
   always_ff @(posedge clk) begin
     sums <= table_sum[code];
   end
 
-  // digit k of S0 in offset binary is +1 when set and -1 when clear; select1 and select2 tell where S1 and S2 differ from it.
-  // row 2 of a flipped code is the negated row of the folded code
+  // distributed arithmetic over the offset-binary digits of S: 2 S.C = sum over k of 2^k E_k - sum[0], E_k being
+  // the sum picked where digits k of S1 and S2 differ from digit k of S0, negated when digit k of S0 is clear.
+  // Row 2 of a flipped code is the negated row of the folded code
   assign negative = ROW == 2 ? ~digit ^ {15{flip}} : ~digit;
   assign plus = ROW == 2 && flip;
 
-  // 2 S.C = sum over k of 2^k (+-sum picked by digit k) -+ sum[0], each term offset to stay positive;
-  // the pick is the kit's 4:1 mux, which keeps the table logic out of the 255 select cones
+  // the kit's 4:1 mux keeps the table logic out of the select cones; each term is offset to stay positive
   for (genvar k = 0; k < 15; k++) begin : g_digit
     logic [WIDTH-1:0] pick;
     logic [WIDTH-1:0] term;
@@ -170,7 +170,7 @@ module fit_row #(
   assign constant = plus ? sums[0] : ~sums[0];
   assign operand[15] = 33'(negative);
   assign operand[16] = 33'({~constant[WIDTH-1], constant[WIDTH-2:0]});
-  assign operand[17] = ROW == 0 ? wire_offset : 33'd0;
+  assign operand[17] = ROW == 0 ? reference : 33'd0;
 
   carry_save_tree #(
     .COUNT (18),

@@ -35,7 +35,7 @@ module ingest
   output logic        late_drop
 );
 
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
 
   logic                          head_valid;
   logic [31:0]                   head_word;
@@ -69,7 +69,7 @@ module ingest
   hit_t [QUEUE_DEPTH-1:0]        queue;
   logic [1:0]                    queue_write;
   logic [1:0]                    queue_read;
-  logic [1:0]                    queue_count;
+  logic [2:0]                    queue_count;
   logic                          queue_pop;
   logic [2:0]                    in_flight;
 
@@ -162,12 +162,14 @@ module ingest
 
   // in-time queue
   assign queue_pop = hit_valid && hit_ready;
-  assign hit_valid = queue_count != 2'd0;
+  assign hit_valid = queue_count != 3'd0;
   assign hit = queue[queue_read];
 
   // Every hit past the head may still need a queue entry, so the head leaves
-  // only while the queue can take all of them.
-  assign in_flight = 3'(lookup_valid) + 3'(correct_valid) + 3'(queue_count) - 3'(queue_pop);
+  // only while the queue can take all of them. The builder's take in this
+  // cycle is left out, which keeps its ready off the head's path and costs
+  // the fourth entry.
+  assign in_flight = 3'(lookup_valid) + 3'(correct_valid) + queue_count;
   assign room = in_flight < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -180,7 +182,7 @@ module ingest
     if (!rst_n) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
       if (in_time) begin
         queue_write <= queue_write == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_write + 2'd1;
@@ -188,7 +190,7 @@ module ingest
       if (queue_pop) begin
         queue_read <= queue_read == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_read + 2'd1;
       end
-      queue_count <= queue_count + 2'(in_time) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(in_time) - 3'(queue_pop);
     end
   end
 

@@ -108,6 +108,11 @@ module timebase
     return best;
   endfunction
 
+  // a >= b on crossing numbers, in two halves
+  function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
+    return a[11:6] > b[11:6] || (a[11:6] == b[11:6] && a[5:0] >= b[5:0]);
+  endfunction
+
   // range against the counter
   assign wide = reach >= WIDE_REACH;
   assign range_wraps = bx_low > reach_top;
@@ -115,9 +120,9 @@ module timebase
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      above_low[j] = hit_bx[j] >= bx_low;
-      below_top[j] = hit_bx[j] <= reach_top;
-      at_or_below_now[j] = hit_bx[j] <= bx_now;
+      above_low[j] = at_least(hit_bx[j], bx_low);
+      below_top[j] = at_least(reach_top, hit_bx[j]);
+      at_or_below_now[j] = at_least(bx_now, hit_bx[j]);
       if (range_wraps) begin
         near_now[j] = wide || above_low[j] || below_top[j];
       end else begin
@@ -169,20 +174,20 @@ module timebase
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic any_before;
-      logic [2:0] outs_before;
+      logic near_before;
+      logic [2:0] valid_before;
       any_before = 1'b0;
-      outs_before = {1'b0, run};
+      near_before = 1'b0;
+      valid_before = 3'd0;
       for (int i = 0; i < j; i++) begin
         any_before = any_before || hit_valid[i];
-        outs_before = outs_before + 3'(hit_valid[i] && !near_now[i]);
+        near_before = near_before || (hit_valid[i] && near_now[i]);
+        valid_before = valid_before + 3'(hit_valid[i]);
       end
       first_hit[j] = !bx_loaded && hit_valid[j] && !any_before;
-      run_ends[j] = bx_loaded && hit_valid[j] && !near_now[j] && outs_before == 3'd3;
-      for (int i = 0; i < j; i++) begin
-        if (hit_valid[i] && near_now[i]) begin
-          run_ends[j] = 1'b0;
-        end
-      end
+      // with no accepted hit before it, every hit before it is out of range
+      run_ends[j] = bx_loaded && hit_valid[j] && !near_now[j] && !near_before
+                    && valid_before + {1'b0, run} == 3'd3;
     end
   end
 
