@@ -458,7 +458,6 @@ class Simulation:
         self.out_of_range_run = 0
         self.bx_trace = []
         self.stores = {(station, sl): [] for station in range(4) for sl in range(2)}
-        self.entry_serial = 0
         self.insertions = {}
         self.waiting = [[] for _ in range(4)]
         self.stalls = 0
@@ -557,9 +556,11 @@ class Simulation:
                     self.stalls += 1
                     break
                 queue.pop(0)
-                self.entry_serial += 1
-                store.append(Entry(self.entry_serial, hit.bx, hit.layer, hit.cell, time,
+                used = {entry.index for entry in store}
+                slot = min(index for index in range(STORE_DEPTH) if index not in used)
+                store.append(Entry(slot, hit.bx, hit.layer, hit.cell, time,
                                    from_buffer or age >= self.config.intime_delay))
+                store.sort(key=lambda entry: entry.index)
                 self.max_store = max(self.max_store, len(store))
 
     # builder passes
