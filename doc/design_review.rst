@@ -1,170 +1,197 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading. Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. The status column says whether that test or run has passed on the design as it stands.
+The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 4 30 7 27 20 12
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
 
    * - O1
      - Three-hit fits all give chi-square 0, a four-hit track and its mirror tie exactly, and same-side lateralities have a singular matrix, so the lowest chi-square alone picked wrong fits.
      - serious
      - Same-side codes never compete; a try competes only with every fitted drift time in range; strictly lower rank replaces the best, ranked by chi-square then absolute slope; the best starts empty.
      - bench run fit (mirror tie, same-side, three-hit, no valid try, bit for bit against the model)
+     - passed
 
    * - O2
      - A slow track with drift times alternating 115 and 550 counts splits two in time and two late, so neither pass had three hits.
      - serious
      - In-time hits stay in the store until the late pass, which forms groups containing at least one late hit.
      - bench run late (split track)
+     - passed
 
    * - O3
      - Segments of crossings 100, 102, 100 reach the correlator out of order, and a silent station never closed anything.
      - serious
      - Crossings close by age on the crossing counter, in crossing order.
      - bench run order (out-of-order segments, two stations silent for 10 us)
+     - passed
 
    * - O4
      - 16 issues and 7 stages used all 24 cycles, and a full output queue stopped engines holding candidates.
      - serious
      - At most six stages to the compare, a result register, and two credits per engine reserved before dispatch.
      - RTL assertion on engine latency; bench run backpressure (trk_ready low for 100 cycles at full load)
+     - passed (bench with assertions on)
 
    * - O5
      - Interleaved hits of crossings 100 and 108 on one link closed crossing 100 with two hits.
      - serious
      - Time-based closing as in O3.
      - bench run order (interleaved crossings)
+     - passed
 
    * - O6
      - Throughput was stated only inside the block.
      - minor
      - Port-level workload with the figure cycles_per_candidate; four-hit groups suppress their three-hit subsets.
      - bench run workload
+     - passed, 4.00
 
    * - O7
      - A corrected time of -4 wrapped to 1020 and was classed as late.
      - minor
      - Signed subtraction; in time from -16 to the window.
      - bench run fit (pedestal above tdc)
+     - open: no directed case of a pedestal above tdc is listed yet
 
    * - O8
      - Wheel-0 distances read beta 0.5 as 0.39 at wheel 2.
      - minor
      - WHEEL selects one of three distance sets.
      - bench run order (each wheel setting)
+     - passed
 
    * - L1
      - A registered trk_ready loses a record when ready falls and repeats one when it rises.
      - serious
      - trk_ready drives the output register's load enable directly; outputs stay registered.
      - bench run backpressure (toggling and random ready, records counted)
+     - passed
 
    * - L2
      - A ring reset 5 ns after the request cleared the held address while the clk side still executed it; a waiting request was replayed after a clk reset.
      - serious
      - Bridge halves cleared from both resets on clock edges; holding registers without reset; the clk side executes only requests seen low after its reset; the ring side abandons with done clear.
      - bench run ring (each reset 0 to 3 cycles after a request); bench runs reset_clk and reset_ring (first-cycle access)
+     - passed in simulation
 
    * - L3
      - Crossings closed on the arrival of later hits, which a silent station or interleaved link breaks.
      - serious
      - As O3.
      - bench run order
+     - passed
 
    * - L4
      - At one hit per cycle the out-of-time buffer was never read.
      - serious
      - A read at least once in four cycles while not empty; late pass at a fixed delay; closing waits for all work of the crossing.
      - bench run late (saturated station, buffer full and LATE_DROPS)
+     - passed
 
    * - L5
      - A bare AND on the best update kept a stale best, and an 8-bit limit in 0.78 ns steps stopped at 199 ns.
      - serious
      - The base gives no segment when nothing competes; the limit steps in 4 counts.
      - ECO bench cases (time-window change, not built yet)
+     - not built yet
 
    * - L6
      - Resets reached ports and SRAM pins between clock edges.
      - minor
      - Ports and SRAM control pins are registers taking the synchronized reset on an edge; trk_data has no reset.
      - four-state simulation after reset; bench runs reset_clk and reset_ring
+     - passed (synthesized netlist)
 
    * - L7
      - The order of a flag's set, clear and read was undefined.
      - minor
      - A set wins over a clear in the same cycle; a read after the clear's done returns the cleared value.
      - ECO bench case (overflow-flag change, not built yet)
+     - not built yet
 
    * - B1
      - 44% named no figure: cells and macros over the core less the keep-out read 43.9% where the whole core reads 39.5%.
      - serious
      - Utilization defined over the core less the keep-out, after scan insertion, measured by the project's floorplan check.
      - floorplan check in CI
+     - passed, 44.0%
 
    * - B2
      - Write ports of macros at the core edge had no routing track.
      - serious
      - 60 um south, 40 um west and 80 um north channels; no macro flush with the core edge.
      - global route with no overflow at the macro edges (not run yet)
+     - not run yet
 
    * - B3
      - Read-address pins lie 320 to 390 um from the channel after mirroring; dout1 drives at most 27.6 fF.
      - minor
      - Capture registers beside each macro with no blockage in the 100 um gaps; the slew limit is listed.
      - placement and the macro path slack report
+     - placement run, slack in the run table
 
    * - B4
      - The keep-out was sized from the core.
      - minor
      - A tenth of the die area.
      - floorplan check in CI
+     - passed
 
    * - B5
      - Four engines at 4,700 to 6,500 cells each exceed 37,000 cells in total.
      - minor
      - 5,000 per engine with one squarer; planned size corrected at the first synthesis.
      - cell count of the first synthesis (run table)
+     - run: four engines exceed the plan, see the run records
 
    * - R1
      - A late four-hit segment of crossing N arrives at N+47.5 at the earliest, after a fixed close at N+44.
      - serious
      - A crossing closes only when no unit holds work of it or an older crossing, in addition to the close delay.
      - bench run late (late segment joins its record)
+     - passed
 
    * - R2
      - One hit with bit 10 of bx flipped pulled bx_now 1,024 crossings ahead, and every later hit was dropped until reset.
      - serious
      - Pulls beyond 40 crossings plus the frozen lag are refused and counted; four refused hits in a row reload the counter.
      - bench run order (corrupted bx, RANGE_DROPS = 1)
+     - passed
 
    * - R3
      - Backpressure made in-time hits arrive after their in-time pass, where they were never grouped and not counted.
      - serious
      - A full output queue freezes the time base; a hit stored after its in-time pass is marked late and joins the late pass; a full store stalls its input.
      - bench run backpressure (results equal to the model)
+     - passed
 
    * - R4
      - An asynchronous clear of a bridge half from the other domain's reset could leave a register half written.
      - serious
      - The other domain's reset acts as a synchronous clear through an asynchronously set register and a two-stage synchronizer.
      - bench run ring (each reset 0 to 3 cycles after a request); netlist crossing check (not run yet)
+     - passed in simulation; crossing check not run
 
    * - R5
      - Three-hit fits all tie at chi-square 0, so the issue order chose the laterality, and the order was unstated.
      - serious
      - Ties rank by absolute slope, then by the stated laterality order.
      - bench run fit (the specification's three-hit example)
+     - passed
 
    * - R6
      - A station port still showed ready at the edge after rst_n fell while the skid buffer was already cleared.
      - serious
      - Reset assertion is synchronized too; ports are forced low on the same edge as the logic behind them is reset, and released one cycle after it.
      - bench run reset_clk; four-state simulation
+     - passed

@@ -28,13 +28,27 @@ foreach line [regexp -all -inline -line {^.*STA-\d+.*(not found|matches no|no .*
 }
 
 # unconstrained endpoints, once the chains are stitched
+# check_setup also lists endpoints that only a set_max_delay bounds, such as a
+# reset synchronizer's first stage behind an asynchronous port; those count
+# as constrained when the timer finds a bounded path to them.
 if {$mode ne "grid"} {
     sta::redirect_string_begin
     check_setup -unconstrained_endpoints -verbose
     set messages [sta::redirect_string_end]
-    if {[regexp {There (is|are) (\d+) unconstrained endpoint} $messages -> verb count]} {
-        puts $messages
-        fail "$count unconstrained endpoints"
+    set loose {}
+    foreach line [lrange [split $messages "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
+            puts "bounded only by an exception: $name"
+        } else {
+            lappend loose $name
+        }
+    }
+    if {[llength $loose]} {
+        puts [join $loose "\n"]
+        fail "[llength $loose] unconstrained endpoints"
     }
 }
 

@@ -12,7 +12,7 @@ repair_tie_fanout -separation $tie_separation $tie_lib/sky130_fd_sc_hd__conb_1/H
 
 # global placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density $place_density
+global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 
 # scan chains, ordered by the placement
 source $flow_dir/scripts/scan_stitch.tcl

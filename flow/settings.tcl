@@ -101,6 +101,11 @@ set clock_layers met3-met4
 set routing_adjustment 0.2
 
 # placement
+# Timing-driven global placement repairs the whole design at each of its two
+# reweighting points. At 114,000 cells one point took 13 minutes of
+# repair_design and over 30 of buffer rework on the slow corner alone, so the
+# placer runs without it and placement repair follows (runs/flow-place.rst).
 set place_density 0.55
+set place_timing_driven 0
 set tie_separation 5
 set port_buffer sky130_fd_sc_hd__buf_4

@@ -110,6 +110,13 @@ module fit_engine
     return {digit < 0, digit == 2 || digit == -2, digit == 1 || digit == -1};
   endfunction
 
+  // (w(l, cell_l) - w(r, cell_r)) / 512
+  function automatic int wire_steps(logic upper, logic [3:0][5:0] cells, int layer);
+    int ref_layer;
+    ref_layer = upper ? 1 : 0;
+    return 2 * (int'(cells[layer]) - int'(cells[ref_layer])) + layer % 2 - ref_layer;
+  endfunction
+
   // a is the older of two crossings when the distance from a to b is positive
   function automatic logic older(logic [11:0] a, logic [11:0] b);
     logic signed [12:0] diff;
@@ -826,9 +833,14 @@ module fit_engine
     end else begin
       held_age <= accept ? 5'd1 : held_age + 5'(held_age != 5'd31);
       tail_age <= retire ? held_age + 5'd1 : tail_age + 5'(tail_age != 5'd31);
-      // a group of three or four layers
+      // a group of three or four layers, every hit within 1536 counts of the reference wire
       if (accept) begin
         assert (cand.mask inside {4'b1111, 4'b0111, 4'b1011, 4'b1101, 4'b1110});
+        for (int l = 1; l < 4; l++) begin
+          if (cand.mask[l]) begin
+            assert (wire_steps(!cand.mask[0], cand.cell_index, l) >= -3 && wire_steps(!cand.mask[0], cand.cell_index, l) <= 3);
+          end
+        end
       end
       // the tail is free when the next candidate retires
       if (retire) begin

@@ -26,3 +26,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+
+# scan ports in functional mode hold the shift budget, 40% of their clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

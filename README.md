@@ -1,0 +1,73 @@
+# segfit
+
+`segfit` is the drift-tube segment fit and muon velocity block of a barrel
+muon sector trigger chip. It takes hits from four stations, subtracts a
+per-wire pedestal, groups hits into three- and four-hit candidates, fits each
+candidate in one of four fit engines (every left-right laterality, one per
+cycle, lowest chi-square kept), matches segments across stations and regresses
+their time offsets against flight distance for 1/beta and a common crossing
+time. Each crossing leaves as one 64-bit record. It is a flat sky130hd block
+with eight SRAM macros at 80.16 MHz.
+
+![placed layout](runs/segfit-place.png)
+
+The design is **not signed off**. The repository holds the full-size RTL,
+its reference model and testbench, the constraints of both modes and the
+flow through placement. Clock trees, routing, the GDS and a whole sign-off
+run are the next stage, and the two late changes follow the base.
+
+## Targets and results
+
+| Target (specification) | Value | Result | Run |
+| --- | --- | --- | --- |
+| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | bench `workload`, commit f274207 |
+| Bench on the RTL | eight runs pass | 8 of 8 | `signoff --only bench`, commit f274207 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 4a91773 |
+| Planned size | 74,000 cells, synthesis within 1.5 times | PLACEHOLDER_CELLS | `make synth`, see runs/ |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | PLACEHOLDER_WNS | `make place`, see runs/ |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | not run (no clock tree yet) | |
+| Ring clock, scan shift | 100 ns, 50 ns | constrained in `func` and `shift` | `signoff --early` |
+| Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained | `signoff --early` |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, PLACEHOLDER_UTIL | `scripts/check_floorplan.py` |
+| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py` |
+| Signal layers | met1 to met4, grid on met4 and met5 | set in the flow | `scripts/check_floorplan.py` |
+| Static IR drop | 3% per rail | not run (no routed database) | |
+| Setup, hold, DRC, LVS, antenna | clean | not run (no routed database) | |
+
+## Use
+
+The project needs these tools on the path: `signoff` (the sign-off command,
+which judges what the project builds), OpenROAD with OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
+The sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` is expected in
+`$PDK_ROOT`.
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls. It runs the model's own checks, the sign-off groups
+lock, design, bench and mutants, synthesis through global placement with the
+flow's checks of constraints, macros, supplies and the floorplan, the sign-off
+command's early checks on the placed database, and a four-state simulation of
+the synthesized netlist.
+
+Other targets: `make cases` regenerates the bench stimulus from the model,
+`make synth`, `make floorplan`, `make place` build the stages into
+`build/segfit/`, each from the previous stage's database, and
+`runs/segfit-place.png` draws the placed layout.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; top `segfit` |
+| `tb/` | the testbench `segfit_tb` and the four-state bench |
+| `model/` | the reference model and the case generator |
+| `tests/cases/` | generated bench stimulus and expected records |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | synthesis settings and the OpenROAD stages |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, run records and the layout picture |
