@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/3_place.odb
+read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "$build_dir/3_place.odb"}]
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 

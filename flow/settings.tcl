@@ -93,7 +93,9 @@ set sync_first_stage {/(stage1|meta)[^/]*$}
 set scan_enable_port scan_en
 # chains 0 to 7 in clk, chain 8 in ring_clk
 set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
-set lockup_master sky130_fd_sc_hd__dlxtn_1
+set scan_enable_run 32
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+set scan_enable_trunk sky130_fd_sc_hd__buf_8
 
 # routing
 set signal_layers met1-met4

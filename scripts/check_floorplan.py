@@ -1,8 +1,4 @@
-"""Holds a floorplan and a placed database of segfit to the plan's floorplan and scan targets.
-
-Run with OpenROAD's Python:
-    openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [SCAN_CHAINS.json]
-"""
+# usage: openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [SCAN_CHAINS.json]
 
 import json
 import math

@@ -83,16 +83,46 @@ proc net_of {iterm name} {
     return $net
 }
 
-# scan enable to every scan flop
+# scan enable port
 set enable_port [$block findBTerm $scan_enable_port]
 set enable_net [$enable_port getNet]
 if {$enable_net eq "NULL"} {
     set enable_net [odb::dbNet_create $block $scan_enable_port]
     $enable_port connect $enable_net
 }
-dict for {port flops} $domains {
-    foreach entry $flops {
-        [[lindex $entry 0] findITerm SCE] connect $enable_net
+
+# A buffer drives the scan enable of each run of flops along a chain, and
+# one buffer for each chain drives those. Runs along a chain lie close
+# together, and the repair that follows never sees a net of thousands of
+# loads, on which it spends hours.
+proc place_buffer {name master net_in net_out x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $net_in
+    [$inst findITerm X] connect $net_out
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc enable_tree {index chain} {
+    global enable_net scan_enable_run scan_enable_buffer scan_enable_trunk
+    set trunk [odb::dbNet_create [ord::get_db_block] "scan_en_chain$index"]
+    lassign [lindex $chain 0] first x y
+    place_buffer "scan_en_chain${index}_trunk" $scan_enable_trunk $enable_net $trunk $x $y
+    set run 0
+    for {set start 0} {$start < [llength $chain]} {incr start $scan_enable_run} {
+        set flops [lrange $chain $start [expr {$start + $scan_enable_run - 1}]]
+        set net [odb::dbNet_create [ord::get_db_block] "scan_en_chain${index}_$run"]
+        set x 0
+        set y 0
+        foreach entry $flops {
+            [[lindex $entry 0] findITerm SCE] connect $net
+            set x [expr {$x + [lindex $entry 1]}]
+            set y [expr {$y + [lindex $entry 2]}]
+        }
+        set count [llength $flops]
+        place_buffer "scan_en_chain${index}_$run" $scan_enable_buffer $trunk $net \
+            [expr {$x / $count}] [expr {$y / $count}]
+        incr run
     }
 }
 
@@ -162,6 +192,8 @@ dict for {port flops} $domains {
                 }
             }
         }
+
+        enable_tree $index $chain
 
         set edges [lmap entry $chain {expr {[lindex $entry 3] ? "fall" : "rise"}}]
         lappend description [dict create index $index clock $port length [llength $chain] \

@@ -1,0 +1,46 @@
+Placement of the full design
+============================
+
+These runs took the full RTL through synthesis, floorplan, global placement
+with scan stitching, and placement repair, with ``make ci-place`` and
+``make place`` on 4 cores. Timing is read at ss_100C_1v60 with placement
+parasitics, ideal clocks, 5% derates (10% on the SRAMs), 0.37 ns of setup
+uncertainty, the clock gates and scan flops in place.
+
+Timing-driven global placement
+------------------------------
+
+The first runs used ``global_placement -timing_driven``. At each of its two
+reweighting points the placer repairs the whole design and then reworks its
+buffers. With 114,000 cells and the slow corner alone, the first point took
+13 minutes of repair and the buffer rework had reached 85,600 of 107,202 pins
+after another 28 minutes, when the run was stopped:
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO GPL-0101]    Iter: 321, overflow: 0.632, keep resizer changes at: 1, HPWL: 3543728619
+       final |     +1.6% |    4227 |    2662 |          4013 |         0
+   [INFO RSZ-0038] Inserted 2662 buffers in 4013 nets.
+      Iter   |    Area   | Removed | Inserted |   Pins
+       85600 |     +1.2% |    3089 |    10455 |     21602
+
+With both corners loaded, the first repair had not finished after 45
+minutes. Global placement without timing took 4 minutes, and a separate
+``repair_design`` on its result 13 minutes with both corners. The flow now
+places without timing (``place_timing_driven`` in ``flow/settings.tcl``),
+and repairs after placement.
+
+Scan enable
+-----------
+
+With the scan enable wired straight to its 13,446 flops, ``repair_design``
+spent over 28 minutes on its first nets, inside the reduction of that net's
+parasitics. Stitching now gives each run of 32 flops along a chain its own
+buffer, and each chain one buffer that drives those, so no net is larger
+than a few hundred loads when repair starts.
+
+Results
+-------
+
+RESULTS

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is setup slack
+at ss_100C_1v60 in the flow's constraints (functional constraints with
+``scan_en`` and ``test_mode`` free), with ideal clocks before the clock tree.
+Area is standard-cell area without the macros. A dash means the figure does
+not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - first synthesis, area script
+     - 4ad6ce7
+     - synthesis, floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 108,972 / 0.94 mm2 after scan replacement
+     - synthesis-mapping.rst, flow-floorplan.rst
+   * - default mapping, scratch
+     - d4df27c (RTL)
+     - global placement, ``repair_design``
+     - -14.36
+     - -8,970
+     - -
+     - -
+     - -
+     - 71,685 / 0.93 mm2 placed
+     - synthesis-mapping.rst
+   * - CI flow
+     - 4507989
+     - global placement, flow checks, early sign-off
+     - -308.9 (no repair yet)
+     - -3,978,126
+     - -
+     - -
+     - -
+     - 107,616 / 1.05 mm2 placed
+     - this table

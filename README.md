@@ -9,7 +9,11 @@ their time offsets against flight distance for 1/beta and a common crossing
 time. Each crossing leaves as one 64-bit record. It is a flat sky130hd block
 with eight SRAM macros at 80.16 MHz.
 
-![placed layout](runs/segfit-place.png)
+![global placement](runs/segfit-gp.png)
+
+Global placement of commit 4507989 with the placement density shown: the
+eight SRAMs in their two banks, the logic between them and the southeast
+keep-out (made by `make runs/segfit-gp.png`).
 
 The design is **not signed off**. The repository holds the full-size RTL,
 its reference model and testbench, the constraints of both modes and the
@@ -23,12 +27,12 @@ run are the next stage, and the two late changes follow the base.
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | bench `workload`, commit f274207 |
 | Bench on the RTL | eight runs pass | 8 of 8 | `signoff --only bench`, commit f274207 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 4a91773 |
-| Planned size | 74,000 cells, synthesis within 1.5 times | PLACEHOLDER_CELLS | `make synth`, see runs/ |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | PLACEHOLDER_WNS | `make place`, see runs/ |
+| Planned size | 74,000 cells, synthesis within 1.5 times (111,000 logic cells) | 107,616 cells, 103,314 without buffers and ties | `make synth`, commit 4507989 |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | placement repair not finished in this session | `make place` |
 | Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | not run (no clock tree yet) | |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained in `func` and `shift` | `signoff --early` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained | `signoff --early` |
-| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, PLACEHOLDER_UTIL | `scripts/check_floorplan.py` |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.40% | `scripts/check_floorplan.py`, commit 4507989 |
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py` |
 | Signal layers | met1 to met4, grid on met4 and met5 | set in the flow | `scripts/check_floorplan.py` |
 | Static IR drop | 3% per rail | not run (no routed database) | |
