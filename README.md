@@ -38,6 +38,29 @@ run are the next stage, and the two late changes follow the base.
 | Static IR drop | 3% per rail | not run (no routed database) | |
 | Setup, hold, DRC, LVS, antenna | clean | not run (no routed database) | |
 
+## Open items and known weaknesses
+
+- Placement repair (`make place`) of about 108,000 cells had not finished in
+  the session that built this revision, so no repaired slow-corner slack is
+  recorded. Global placement alone, before any repair, reads -308.9 ns,
+  which measures unbuffered high-fanout nets rather than the logic.
+- The scan stitcher connects `scan_out` straight to the chain ends, so
+  `scan_out` toggles in functional mode, while the interface description and
+  the bench require it low. Gate-level simulation of the final netlist will
+  fail until the stitcher gates `scan_out` with `scan_en`.
+- Four mutants survive: the pedestal collision hold (the kit's SRAM model
+  returns the old value on a same-cycle read and write, which looks like a
+  write one cycle later), a coefficient digit select and a reference-station
+  condition that change no output, and a crossing-distance bit that only
+  reorders two due passes.
+- Review row O7 (a pedestal above the TDC value) has no directed case named
+  in the bench yet.
+- `rst_n` and `ring_rst_n` are timed by `set_max_delay` alone, with no port
+  budget, as the early sign-off run notes.
+- Coverage is not measured yet; it joins CI at RTL freeze.
+- The SRAM timing and power rest on their typical views only and are
+  estimates.
+
 ## Use
 
 The project needs these tools on the path: `signoff` (the sign-off command,
