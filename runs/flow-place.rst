@@ -43,4 +43,31 @@ than a few hundred loads when repair starts.
 Results
 -------
 
-RESULTS
+The placement of 21:26 ran on the RTL of commit 4507989 with the flow of
+that commit (``repair_timing`` with ``-repair_tns 20 -skip_last_gasp``).
+``reports/3_place_summary.rpt`` and the per-mode summaries read:
+
+.. code-block:: text
+
+   flow constraints   worst slack max -0.271   tns max -12.181
+   func               worst slack max -0.271   tns max -9.892   worst slack min 0.147
+   shift              worst slack max  3.423   tns max  0.000   worst slack min 0.147
+
+The worst setup paths stay inside units, so no path crosses the die:
+
+.. code-block:: text
+
+   -0.271  engine[2].u_engine  norm_select1[2] -> prod_sum[78]   (row sum adder tree)
+   -0.266  u_correlator        first_engine[1] -> fit/sum[24]    (velocity fit accumulate)
+   -0.198  station[1]          u_builder/arrival_sl -> u_late/read_pointer[8]
+   -0.167  station[1].u_ingest queue_count[0] -> u_timebase/reach_top[9]
+
+The worst slack is 2.2% of the 12.475 ns period, within the 5% (0.62 ns)
+that placement is held to before the clock tree. Slew, capacitance and
+fanout have no violation after ``repair_design``. The floorplan check passes
+all 23 of its checks on the placed database, with 13,446 flops on nine
+chains (eight of 1,672 or 1,673 in ``clk`` and one of 63 in ``ring_clk``).
+
+Not checked here: the compare stage's own slack in each engine (the unit's
+estimate alone gave about 10.6 ns), hold at the fast corner, which waits for
+the clock tree, and congestion, which waits for global routing.

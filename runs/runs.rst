@@ -50,3 +50,13 @@ not exist at that stage.
      - -
      - 107,616 / 1.05 mm2 placed
      - this table
+   * - placement
+     - 4507989
+     - placement repair
+     - -0.271 (func -0.271, shift +3.423)
+     - -12.18 (func -9.89)
+     - +0.147 (ideal clocks)
+     - -
+     - -
+     - 107,616 synthesized / 13,446 scan flops
+     - flow-place.rst

@@ -9,11 +9,12 @@ their time offsets against flight distance for 1/beta and a common crossing
 time. Each crossing leaves as one 64-bit record. It is a flat sky130hd block
 with eight SRAM macros at 80.16 MHz.
 
-![global placement](runs/segfit-gp.png)
+![placed layout](runs/segfit-place.png)
 
-Global placement of commit 4507989 with the placement density shown: the
-eight SRAMs in their two banks, the logic between them and the southeast
-keep-out (made by `make runs/segfit-gp.png`).
+Placement of commit 4507989 with the placement density shown: the eight
+SRAMs in their two banks, the logic between them and the southeast keep-out
+(made by `make runs/segfit-place.png`; `runs/segfit-gp.png` shows the global
+placement).
 
 The design is **not signed off**. The repository holds the full-size RTL,
 its reference model and testbench, the constraints of both modes and the
@@ -28,7 +29,7 @@ run are the next stage, and the two late changes follow the base.
 | Bench on the RTL | eight runs pass | 8 of 8 | `signoff --only bench`, commit f274207 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 4a91773 |
 | Planned size | 74,000 cells, synthesis within 1.5 times (111,000 logic cells) | 107,616 cells, 103,314 without buffers and ties | `make synth`, commit 4507989 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | placement repair not finished in this session | `make place` |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | -0.271 ns after placement repair, ideal clocks (within the 5% held before the tree) | `make place`, commit 4507989 |
 | Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | not run (no clock tree yet) | |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained in `func` and `shift` | `signoff --early` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained | `signoff --early` |
@@ -40,10 +41,9 @@ run are the next stage, and the two late changes follow the base.
 
 ## Open items and known weaknesses
 
-- Placement repair (`make place`) of about 108,000 cells had not finished in
-  the session that built this revision, so no repaired slow-corner slack is
-  recorded. Global placement alone, before any repair, reads -308.9 ns,
-  which measures unbuffered high-fanout nets rather than the logic.
+- Placement ends 0.271 ns short of the period at the slow corner (engine
+  row-sum adder trees and the velocity fit's accumulate), with ideal clocks.
+  Clock trees, hold at the fast corner and routing are not built yet.
 - The scan stitcher connects `scan_out` straight to the chain ends, so
   `scan_out` toggles in functional mode, while the interface description and
   the bench require it low. Gate-level simulation of the final netlist will
