@@ -68,6 +68,17 @@ fanout have no violation after ``repair_design``. The floorplan check passes
 all 23 of its checks on the placed database, with 13,446 flops on nine
 chains (eight of 1,672 or 1,673 in ``clk`` and one of 63 in ``ring_clk``).
 
-Not checked here: the compare stage's own slack in each engine (the unit's
-estimate alone gave about 10.6 ns), hold at the fast corner, which waits for
-the clock tree, and congestion, which waits for global routing.
+The compare stage of each engine was read on the placed database with the
+functional constraints, as the worst ``slack_max`` over the D pins of its
+running-best registers (``best_*``, 60 per engine):
+
+.. code-block:: text
+
+   COMPARE engine 0: 60 best registers, worst setup slack 9.431 ns
+   COMPARE engine 1: 60 best registers, worst setup slack 8.745 ns
+   COMPARE engine 2: 60 best registers, worst setup slack 9.008 ns
+   COMPARE engine 3: 60 best registers, worst setup slack 9.444 ns
+
+That keeps the 3 ns that the time-window change needs. Not checked here: hold
+at the fast corner, which waits for the clock tree, and congestion, which
+waits for global routing.
