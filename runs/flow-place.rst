@@ -82,3 +82,12 @@ running-best registers (``best_*``, 60 per engine):
 That keeps the 3 ns that the time-window change needs. Not checked here: hold
 at the fast corner, which waits for the clock tree, and congestion, which
 waits for global routing.
+
+The floorplan check was also run on a scratch database in which one north
+SRAM was moved and left unmirrored. It failed, as it must:
+
+.. code-block:: text
+
+   FAIL macro_orientation: north bank MX, south bank R0; wrong {'ped1': 'R0'}
+   FAIL macro_channels: north 86.4 um, west 40.0 um, south 61.0 um, stack 101.0 um, between bank neighbours [10.0, 130.0, 70.0, 70.0] um
+   21 passed, 2 failed
