@@ -23,7 +23,7 @@ switch $mode {
 }
 set messages [sta::redirect_string_end]
 puts $messages
-foreach line [regexp -all -inline -line {^.*STA-\d+.*(not found|matches no|no .* matched).*$} $messages] {
+foreach {line reason} [regexp -all -inline -line {^.*STA-\d+.*(not found|matches no|no .* matched).*$} $messages] {
     fail "constraint matches nothing: $line"
 }
 

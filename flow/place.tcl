@@ -16,7 +16,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup, worst at the slow corner
-repair_timing -setup -setup_margin 0.0 -repair_tns 20 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

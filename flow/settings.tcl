@@ -89,7 +89,7 @@ set scan_twins {
     sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__sdfbbn_2
     sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
 }
-set sync_first_stage {/(stage1|meta)[^/]*$}
+set sync_first_stage {/(stage1|meta)(\\?\[\d+\\?\])?(\$|$)}
 set scan_enable_port scan_en
 # chains 0 to 7 in clk, chain 8 in ring_clk
 set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}

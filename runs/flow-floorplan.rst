@@ -65,3 +65,8 @@ The whole-core figure that sign-off reports for the same floorplan is
 
 A larger outline than the plan's 2.80 x 2.16 mm follows from the cell area,
 which is about twice the plan's 0.45 mm2 of cells.
+
+The RTL changed after that synthesis, and the outline did not. The floorplans
+that followed read 44.55% (973,935 um2 of cells after scan replacement) and
+44.40% (963,746 um2, 13,446 flops replaced, commit 4507989), inside the
+check's tolerance.

@@ -68,8 +68,53 @@ fanout have no violation after ``repair_design``. The floorplan check passes
 all 23 of its checks on the placed database, with 13,446 flops on nine
 chains (eight of 1,672 or 1,673 in ``clk`` and one of 63 in ``ring_clk``).
 
-The compare stage of each engine was read on the placed database with the
-functional constraints, as the worst ``slack_max`` over the D pins of its
+Full timing repair
+------------------
+
+The run at 21:30 changed only ``repair_timing``, to aim at every failing
+endpoint with its last gasp, on the same netlist and global placement. After
+``repair_design`` the flow constraints read -4.907 ns over 881 endpoints:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 881 out of 881 (100.00%) violating endpoints...
+       final |      46 |     208 |       49 |     13 |    16 |    +0.0% |    0.002 |        0.0 |        0.0 |      0 | station\[3\].u_late/read_pointer\[8\]$_DFF_PN0_/D
+   worst slack max -0.008
+   tns max -0.008
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``repair_timing``
+     - func WNS (ns)
+     - func TNS (ns)
+     - shift WNS (ns)
+     - place stage
+   * - ``-repair_tns 20 -skip_last_gasp``
+     - -0.271
+     - -9.892
+     - 3.423
+     - 15 min
+   * - ``-repair_tns 100``
+     - -0.008
+     - -0.008
+     - 3.676
+     - 17 min
+
+The full repair costs two minutes more, so the flow keeps it. The one
+failing endpoint is ``u_correlator/slot_valid[16]``, from
+``u_correlator/read_station[1]``, a register that fans out to about 540 slot
+enables and clock gates. The next paths, within 40 ps of it, are the engines'
+row sums (six levels of ``sky130_fd_sc_hd__fa_1`` at about 1.25 ns each) and
+``u_cfg/cfg[5]`` to ``u_correlator/fit/kept[0]``. Slew, capacitance and
+fanout stay met, the worst slew being 0.73 ns against 0.75 ns.
+
+A rerun at 21:54, with the name pattern for the synchronizers' first stages
+narrowed to whole ``meta`` and ``stage1`` registers, kept the same 6 first
+stages off the chains and gave the same figures.
+
+The compare stage of each engine was read on the placed database of 21:26
+with the functional constraints, as the worst ``slack_max`` over the D pins of its
 running-best registers (``best_*``, 60 per engine):
 
 .. code-block:: text

@@ -60,3 +60,13 @@ not exist at that stage.
      - -
      - 107,616 synthesized / 13,446 scan flops
      - flow-place.rst
+   * - placement, full repair
+     - RTL 4507989
+     - placement repair (``-repair_tns 100``)
+     - -0.008 (shift +3.676)
+     - -0.008
+     - -
+     - -
+     - -
+     - 107,608 synthesized
+     - flow-place.rst

@@ -29,7 +29,7 @@ run are the next stage, and the two late changes follow the base.
 | Bench on the RTL | eight runs pass | 8 of 8 | `signoff --only bench`, commit f274207 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 4a91773 |
 | Planned size | 74,000 cells, synthesis within 1.5 times (111,000 logic cells) | 107,616 cells, 103,314 without buffers and ties | `make synth`, commit 4507989 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | -0.271 ns after placement repair, ideal clocks (within the 5% held before the tree) | `make place`, commit 4507989 |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | -0.008 ns after placement repair (one endpoint), ideal clocks | `make place`, RTL of commit 4507989, flow of the commit that adds full repair |
 | Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | not run (no clock tree yet) | |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained in `func` and `shift` | `signoff --early` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained | `signoff --early` |
@@ -41,8 +41,9 @@ run are the next stage, and the two late changes follow the base.
 
 ## Open items and known weaknesses
 
-- Placement ends 0.271 ns short of the period at the slow corner (engine
-  row-sum adder trees and the velocity fit's accumulate), with ideal clocks.
+- Placement ends 8 ps short of the period at the slow corner, on one
+  correlator endpoint behind a register with about 540 loads, with the
+  engines' row-sum adder trees within 40 ps of it; clocks are ideal.
   Clock trees, hold at the fast corner and routing are not built yet.
 - The scan stitcher connects `scan_out` straight to the chain ends, so
   `scan_out` toggles in functional mode, while the interface description and
