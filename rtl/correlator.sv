@@ -87,6 +87,11 @@ module correlator
     };
   endfunction
 
+  // four over three hits, then lower chi2, |m|, sl, pos and L
+  function automatic logic [51:0] rank(input slot_t slot);
+    return {!slot.four_hit, slot.chi2, slot.slope_mag, slot.sl, !slot.pos[17], slot.pos[16:0], slot.lat};
+  endfunction
+
   // crossing a is older than crossing b
   function automatic logic bx_older(input logic [11:0] a, input logic [11:0] b);
     logic signed [12:0] difference;
@@ -142,7 +147,7 @@ module correlator
   logic [1:0]                           update_station;
   slot_t                                update_slot;
   logic [51:0]                          update_rank;
-  logic                                 update_write;
+  logic [ENTRIES-1:0][3:0]              slot_write;
 
   slot_t [ENTRIES-1:0][3:0]             slot_data;
   logic [ENTRIES-1:0][3:0]              slot_valid;
@@ -152,7 +157,6 @@ module correlator
   slot_t [1:0]                          half_slot;
   slot_t                                read_slot;
   logic                                 read_valid;
-  logic [51:0]                          read_rank;
 
   logic                                 candidate_fresh;
   logic [11:0]                          candidate_low;
@@ -368,8 +372,12 @@ module correlator
       if (fit_reading && fit_station == 2'd3) begin
         entry_closing[close_entry] <= 1'b0;
       end
-      if (update_write) begin
-        slot_valid[update_entry][update_station] <= 1'b1;
+      for (int j = 0; j < ENTRIES; j++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (slot_write[j][k]) begin
+            slot_valid[j][k] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -492,25 +500,22 @@ module correlator
 
   assign read_slot = read_entry[2] ? half_slot[1] : half_slot[0];
 
-  // four over three hits, then lower chi2, |m|, sl, pos and L
-  assign update_rank = {!update_slot.four_hit, update_slot.chi2, update_slot.slope_mag, update_slot.sl,
-                        !update_slot.pos[17], update_slot.pos[16:0], update_slot.lat};
-  assign read_rank = {!read_slot.four_hit, read_slot.chi2, read_slot.slope_mag, read_slot.sl,
-                      !read_slot.pos[17], read_slot.pos[16:0], read_slot.lat};
-  assign update_write = update_valid && (!read_valid || update_rank < read_rank);
+  assign update_rank = rank(update_slot);
 
-  // one clock gate per slot
+  // One clock gate per slot. Each slot compares its own rank with the update,
+  // because its gate's enable must settle ahead of the gate's early clock and
+  // can't wait for the read multiplexers.
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
     for (genvar k = 0; k < 4; k++) begin : g_station
-      logic  slot_write;
       logic  slot_clk;
       slot_t slot;
 
-      assign slot_write = update_write && update_entry == 3'(j) && update_station == 2'(k);
+      assign slot_write[j][k] = update_valid && update_entry == 3'(j) && update_station == 2'(k)
+                                && (!slot_valid[j][k] || update_rank < rank(slot));
 
       clock_gate slot_gate (
         .clk     (clk),
-        .en      (slot_write),
+        .en      (slot_write[j][k]),
         .test_en (test_mode),
         .gclk    (slot_clk)
       );
