@@ -96,6 +96,7 @@ set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 set scan_enable_run 32
 set scan_enable_buffer sky130_fd_sc_hd__buf_4
 set scan_enable_trunk sky130_fd_sc_hd__buf_8
+set scan_out_gate sky130_fd_sc_hd__and2_1
 
 # routing
 set signal_layers met1-met4

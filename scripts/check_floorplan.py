@@ -254,7 +254,10 @@ def reaches(net, target, depth=0):
         return True
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
-        if iterm.isInputSignal() and re.search(r"__(clk)?buf_|__dlygate|__dlymetal", master):
+        buffer = re.search(r"__(clk)?buf_|__dlygate|__dlymetal", master)
+        # the scan-out gate passes the chain's end on A while scan_en is high
+        out_gate = iterm.getInst().getName().startswith("scan_out_gate") and iterm.getMTerm().getName() == "A"
+        if iterm.isInputSignal() and (buffer or out_gate):
             if reaches(iterm.getInst().findITerm("X").getNet(), target, depth + 1):
                 return True
     return False

@@ -107,7 +107,7 @@ proc enable_tree {index chain} {
     global enable_net scan_enable_run scan_enable_buffer scan_enable_trunk
     set trunk [odb::dbNet_create [ord::get_db_block] "scan_en_chain$index"]
     lassign [lindex $chain 0] first x y
-    place_buffer "scan_en_chain${index}_trunk" $scan_enable_trunk $enable_net $trunk $x $y
+    place_buffer "scan_en_trunk$index" $scan_enable_trunk $enable_net $trunk $x $y
     set run 0
     for {set start 0} {$start < [llength $chain]} {incr start $scan_enable_run} {
         set flops [lrange $chain $start [expr {$start + $scan_enable_run - 1}]]
@@ -120,7 +120,7 @@ proc enable_tree {index chain} {
             set y [expr {$y + [lindex $entry 2]}]
         }
         set count [llength $flops]
-        place_buffer "scan_en_chain${index}_$run" $scan_enable_buffer $trunk $net \
+        place_buffer "scan_en_buffer${index}_$run" $scan_enable_buffer $trunk $net \
             [expr {$x / $count}] [expr {$y / $count}]
         incr run
     }
@@ -162,11 +162,20 @@ dict for {port flops} $domains {
             lappend names [$inst getName]
         }
 
-        # scan_out is tied low in the RTL; its tie cell goes
+        # scan_out is tied low in the RTL, and stays low in functional mode
+        # through an AND with scan_en; the tie cell goes
         set scan_out [$block findBTerm "scan_out\[$index\]"]
         set tie_net [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $net
+        set out_net [odb::dbNet_create $block "scan_out_chain$index"]
+        lassign [lindex $chain end] last x y
+        set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate$index"]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $enable_net
+        [$gate findITerm X] connect $out_net
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        $scan_out connect $out_net
         if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
             set loads 0
             foreach iterm [$tie_net getITerms] {
