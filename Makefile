@@ -8,7 +8,7 @@ include flow/Makefile.flow
 SIGNOFF      := signoff run signoff/segfit.toml
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all ci cases model-test bench mutants early fourstate signoff clean
+.PHONY: all ci cases model-test bench mutants early fourstate scan-shift fourstate-final check-final signoff clean
 
 all: place
 
@@ -24,7 +24,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 early: $(SEGFIT_BUILD)/3_1_place_gp.odb
 	$(SIGNOFF) --early $(SEGFIT_BUILD)/3_1_place_gp.odb --out $(SIGNOFF_OUT)/early
@@ -35,8 +35,22 @@ fourstate: $(SEGFIT_BUILD)/synth.v
 # the test command of the repository
 ci: model-test mutants ci-place early fourstate
 
-signoff: place
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/segfit
+# The whole sign-off: every stage from a clean checkout to GDS and the
+# hand-off views, the command, then the project's own scripts. The command's
+# verdict is printed last but does not stop the scripts.
+scan-shift: $(SEGFIT_BUILD)/final.odb
+	scripts/scan_shift.sh $(SEGFIT_BUILD)/final.v $(SEGFIT_BUILD)/scan_chains.json build/scan_shift
+
+fourstate-final: $(SEGFIT_BUILD)/final.odb
+	scripts/fourstate.sh $(SEGFIT_BUILD)/final.v build/fourstate_final
+
+check-final: $(SEGFIT_BUILD)/final.odb
+	openroad -python -exit scripts/check_floorplan.py $(SEGFIT_BUILD)/2_floorplan.odb $(SEGFIT_BUILD)/final.odb
+
+signoff: gds views
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/segfit; status=$$?; \
+	$(MAKE) --no-print-directory scan-shift fourstate-final check-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
