@@ -20,6 +20,10 @@ source $flow_dir/scripts/scan_stitch.tcl
 # port buffers
 buffer_ports -buffer_cell $port_buffer
 global_connect
+
+# The global placer leaves a few cells over the keep-out, which has no rows,
+# so the result is legalized before the checks read it.
+detailed_placement
 estimate_parasitics -placement
 
 report_design_area

@@ -83,6 +83,38 @@ proc net_of {iterm name} {
     return $net
 }
 
+# The tie cell and buffer that drove a scan_out port in the RTL are left
+# without loads once the port is taken; they go, net by net towards the tie.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        set next NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return
+            }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set net $next
+    }
+}
+
 # scan enable port
 set enable_port [$block findBTerm $scan_enable_port]
 set enable_net [$enable_port getNet]
@@ -176,31 +208,7 @@ dict for {port flops} $domains {
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
         $scan_out connect $out_net
-        if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-            set loads 0
-            foreach iterm [$tie_net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                foreach iterm [$tie_net getITerms] {
-                    set tie [$iterm getInst]
-                    set used 0
-                    foreach other [$tie getITerms] {
-                        if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $tie_net} {
-                            set used 1
-                        }
-                    }
-                    if {!$used} {
-                        odb::dbInst_destroy $tie
-                    }
-                }
-                if {[llength [$tie_net getITerms]] == 0} {
-                    odb::dbNet_destroy $tie_net
-                }
-            }
-        }
+        remove_dead_drivers $tie_net
 
         enable_tree $index $chain
 
