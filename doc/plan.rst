@@ -118,7 +118,24 @@ and opens every clock gate through its test enable. Scan is full: every
 flip-flop except the first stage of each synchronizer is on a chain, and no
 chain ends on a first stage. Eight chains serve ``clk`` and one serves
 ``ring_clk``. No chain crosses a domain. The chains are inserted by the flow, so
-the RTL has the scan ports with ``scan_out`` tied low.
+the RTL has the scan ports with ``scan_out`` tied low. Each chain leaves through
+an AND with ``scan_en``, so ``scan_out`` stays low in ``func``.
+
+Clock trees
+-----------
+
+``clk`` reaches about 13,500 registers, 77 clock gates and the 16 clock pins of
+the SRAMs, from the port on the south edge. The tree is built with
+``clkbuf_16`` at the root and ``clkbuf_8`` or ``clkbuf_16`` below it, in leaf
+clusters of at most 30 sinks within 80 um. The tree builder aligns the
+subtrees behind clock gates with the ungated registers only to about 1 ns, so
+each gate is then moved until the mean arrival at its registers is within
+0.1 ns of the ungated registers' mean: clock buffers go in front of an early
+gate, and a late gate is fed from further up the tree. The SRAM clock pins are
+kept out of the tree builder, which would give them a tree of their own, and
+each joins the nearest leaf of the ungated registers. ``ring_clk`` has its own
+small tree. The constraints are read again once the trees are built, so that
+port budgets count from the mean arrival of the real tree.
 
 Hits and the time base
 ======================

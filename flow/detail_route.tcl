@@ -1,0 +1,24 @@
+source [file dirname [info script]]/settings.tcl
+
+source $flow_dir/scripts/libraries.tcl
+read_db $build_dir/5_1_grt.odb
+set ::clock_tree_built 1
+source $flow_dir/scripts/session.tcl
+
+set reports $build_dir/reports
+file mkdir $reports
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas that routing leaves get diodes and a further route, at most three rounds.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $reports/5_2_antennas.rpt
+if {![design_is_routed]} {
+    utl::error FLW 40 "unrouted nets remain"
+}
+write_db $build_dir/5_2_route.odb

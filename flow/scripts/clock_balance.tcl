@@ -1,0 +1,168 @@
+# The tree builder balances the subtrees behind clock gates against the
+# ungated registers only coarsely (gated groups landed 0.9 ns early to 1.0 ns
+# late at the slow corner), so each gate's clock input is moved here until
+# the mean arrival at its registers is within clock_balance_tolerance of the
+# ungated registers' mean. An early gate gets clock buffers in front of it, a
+# late one is fed from further up the tree. The SRAM clock pins, left out of
+# the tree, join the nearest leaf of the ungated registers.
+
+# the clock gate above a sink, or the clock port at the root
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                return "port [$bterm getName]"
+            }
+            return none
+        }
+        set inst [$driver getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return none
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+
+proc net_driver {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return $candidate
+        }
+    }
+    return NULL
+}
+
+proc pin_arrival {inst pin} {
+    return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc group_means {groups} {
+    set means {}
+    dict for {group pins} $groups {
+        set sum 0.0
+        foreach {inst pin} $pins {
+            set sum [expr {$sum + [pin_arrival $inst $pin]}]
+        }
+        dict set means $group [expr {$sum / ([llength $pins] / 2)}]
+    }
+    return $means
+}
+
+# registers of the clock, grouped by their gate
+set groups {}
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {clkbuf|clkinv|dlclkp|sram} $master]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set group [clock_group $clock_pin]
+    if {$group eq "port $clock_balance_clock"} {
+        set group root
+        dict set leaves [[$clock_pin getNet] getName] 1
+    } elseif {[string match "port *" $group] || $group eq "none"} {
+        continue
+    }
+    dict lappend groups $group $inst CLK
+}
+set gates [lsearch -all -inline -not [dict keys $groups] root]
+utl::report "clock balance: [expr {[llength [dict get $groups root]] / 2}] ungated registers, [llength $gates] gates"
+
+# SRAM clocks, each from the nearest leaf of the ungated registers
+set leaf_drivers {}
+foreach name [dict keys $leaves] {
+    set driver [net_driver [[ord::get_db_block] findNet $name]]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaf_drivers [list $name $x $y]
+    }
+}
+foreach clock_pin $sram_clock_pins {
+    lassign [$clock_pin getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaf_drivers {
+        lassign $leaf name leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    $clock_pin connect [[ord::get_db_block] findNet $best]
+}
+
+estimate_parasitics -placement
+set means [group_means $groups]
+set target [dict get $means root]
+utl::report [format "clock balance: ungated mean %.3f ns" $target]
+
+set inserted 0
+set raised 0
+set padded {}
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set changed 0
+    foreach gate $gates {
+        set offset [expr {[dict get $means $gate] - $target}]
+        set gate_inst [[ord::get_db_block] findInst $gate]
+        set clock_pin [$gate_inst findITerm CLK]
+        if {$offset > $clock_balance_tolerance && ![dict exists $padded $gate]} {
+            # late: take the clock from the input of the buffer that drives it
+            set old_net [$clock_pin getNet]
+            set driver [net_driver $old_net]
+            if {$driver eq "NULL"} continue
+            set upstream [[[$driver getInst] findITerm A] getNet]
+            if {$upstream eq "NULL"} continue
+            $clock_pin disconnect
+            $clock_pin connect $upstream
+            set loads 0
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $old_net
+            }
+            incr raised
+            incr changed
+        } elseif {$offset < -$clock_balance_tolerance} {
+            dict set padded $gate 1
+            # early: one more buffer in front of the gate
+            lassign [$gate_inst getLocation] x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins "$gate/CLK"] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clock_balance_buffer -net_name clock_balance_net
+            incr inserted
+            incr changed
+        }
+    }
+    if {$changed == 0} break
+    estimate_parasitics -placement
+    set means [group_means $groups]
+    set target [dict get $means root]
+}
+
+set worst 0.0
+foreach gate $gates {
+    set offset [expr {[dict get $means $gate] - $target}]
+    if {abs($offset) > abs($worst)} {
+        set worst $offset
+    }
+}
+utl::report [format "clock balance: %d buffers added, %d gates fed from further up, worst gated group %+.3f ns from the ungated mean %.3f ns after %d rounds" \
+    $inserted $raised $worst $target $round]
