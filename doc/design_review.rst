@@ -60,8 +60,8 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - A corrected time of -4 wrapped to 1020 and was classed as late.
      - minor
      - Signed subtraction; in time from -16 to the window.
-     - bench run fit (pedestal above tdc)
-     - open: no directed case of a pedestal above tdc is listed yet
+     - bench run fit (a pedestal of 14 above a tdc of 10, whose hit at -4 counts completes a four-hit segment)
+     - passed
 
    * - O8
      - Wheel-0 distances read beta 0.5 as 0.39 at wheel 2.

@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, VARIANTS, Candidate, Config, Entry, Hit, Stimulus,
-                          fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry, present_layers,
-                          residual_gain, round_half_away, simulate, wire)
+                          Segment, build_record, fit_candidate, fit_try, group_valid, pedestal_address,
+                          pedestal_entry, present_layers, residual_gain, round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -608,7 +608,44 @@ def fit_run():
         superlayer = 2 * (index % 2)
         phase.place(bx + 10 * index, [(station, superlayer) + hit[2:] for station in range(4) for hit in hits], age=3)
     phase.segment()
-    phase.finish()
+
+    # A station's slot keeps its best segment, whichever comes first. Each pair is an in-time segment of superlayer 0
+    # and one of superlayer 2 whose hits come after the in-time delay, so that the late pass delivers it about 18
+    # crossings after the first. Station 3 gets the worse segment second in all eight crossings, which are open at
+    # once, so that every correlator entry holds such a slot. Another station of each crossing takes the four
+    # orders in turn.
+    phase.sync()
+    phase.write("CLOSE_DELAY", 120)
+    bx = phase.bx_at(phase.now) + 4
+    slots = []
+    for index in range(8):
+        crossing = bx + 11 * index
+        orders = {index % 3: SLOT_ORDERS[(index + 2) % 4], 3: SLOT_ORDERS[index % 2]}
+        pairs = {station: slot_pair(rng, station, *order) for station, order in orders.items()}
+        for station, ((first, second), _) in pairs.items():
+            phase.place(crossing, first, age=3)
+            phase.place(crossing, second, age=22)
+        slots.append((crossing, {station: segments for station, (_, segments) in pairs.items()}))
+    phase.segment()
+    records = phase.sync().records
+    for crossing, segments in slots:
+        kept = {station: min(pair, key=Segment.rank) for station, pair in segments.items()}
+        others = [(station, max(pair, key=Segment.rank)) for station, pair in segments.items()]
+        check_kept(records, crossing, kept, others, phase.config)
+
+    # a pedestal of 14 above a tdc of 10: the corrected time of -4 counts is in time and completes a four-hit segment
+    phase.write("CLOSE_DELAY", 44)
+    bx = phase.bx_at(phase.now) + 4
+    negative = line_hits(2, 0, 10 * 1024 + 4, 40, -8)
+    start = phase.cycle_for(bx, 3)
+    phase.hit(start, 2, 0, 0, 10, bx, tdc=10, pedestal=14)
+    for offer, (station, superlayer, layer, cell, time) in enumerate(negative[1:], start + 1):
+        phase.hit(offer, station, superlayer, layer, cell, bx, time)
+    phase.segment()
+    records = phase.finish().records
+    four = fit_candidate(candidate_of(negative))
+    three = fit_candidate(candidate_of(negative[1:]))
+    check_kept(records, bx, {2: four}, [(2, three)], phase.config)
     return run
 
 
@@ -764,6 +801,48 @@ def match_case(deviation, nhits):
         if segment.pos - predicted == deviation:
             return layer_hits(0, 0, (2, 2, 2, 2), line_times(2248, [2, 2, 2, 2], 0)) + hits
     raise ValueError(f"no match case at {deviation}")
+
+
+# slot order
+
+SLOT_ORDERS = [("clean", "three"), ("clean", "noisy"), ("three", "clean"), ("noisy", "clean")]
+
+
+def slot_group(rng, station, superlayer, kind):
+    for _ in range(10000):
+        hits = line_hits(station, superlayer, 2048 + rng.randint(64, 960), rng.randint(-24, 24), rng.randint(0, 40))
+        if kind == "noisy":
+            layer = rng.randint(0, 3)
+            hits[layer] = hits[layer][:4] + (hits[layer][4] + rng.randint(9, 20),)
+        if kind == "three":
+            hits = hits[:3]
+        if any(not 2 <= hit[3] <= 4 or not -16 <= hit[4] <= 500 for hit in hits):
+            continue
+        segment = fit_candidate(candidate_of(hits))
+        if segment is None or segment.nhits != len(hits) or (segment.chi2 > 0) != (kind == "noisy"):
+            continue
+        return hits, segment
+    raise ValueError(f"no {kind} group")
+
+
+def slot_pair(rng, station, first_kind, second_kind):
+    first, first_segment = slot_group(rng, station, 0, first_kind)
+    second, second_segment = slot_group(rng, station, 2, second_kind)
+    if first_segment.rank() == second_segment.rank():
+        raise ValueError("a slot pair ties")
+    return (first, second), (first_segment, second_segment)
+
+
+def check_kept(records, bx, kept, others, config):
+    """The record of the crossing comes from the kept segments, and any of the others in its station's place
+    would change it."""
+    bx %= ORBIT
+    record = next((record for record in records if record.bx == bx), None)
+    if record is None or record != build_record(bx, kept, config):
+        raise ValueError(f"fit: crossing {bx} does not keep the intended segments")
+    for station, segment in others:
+        if segment is not None and build_record(bx, {**kept, station: segment}, config) == record:
+            raise ValueError(f"fit: crossing {bx} gives the same record with either segment of station {station}")
 
 
 # late hits
