@@ -52,6 +52,8 @@ Test
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 20 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock
 gate. There are nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
-and ``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``. Their lengths and order
-are in the scan description delivered with the block. The SRAMs are not
+and ``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``. The scan description
+delivered with the block gives each chain's ports, clock and length and its
+flops in order from scan-in to scan-out. Each ``scan_out`` passes through an
+AND with ``scan_en``, so it is low in functional mode. The SRAMs are not
 covered by scan.

@@ -108,7 +108,9 @@ set routing_adjustment 0.2
 # reweighting points. At 114,000 cells one point took 13 minutes of
 # repair_design and over 30 of buffer rework on the slow corner alone, so the
 # placer runs without it and placement repair follows (runs/flow-place.rst).
-set place_density 0.55
+# At 0.55 the correlator reached 0.78 of its area once repaired and global
+# routing overflowed over it; the core is about a quarter full of cells.
+set place_density 0.45
 set place_timing_driven 0
 set tie_separation 5
 set port_buffer sky130_fd_sc_hd__buf_4

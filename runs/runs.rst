@@ -70,3 +70,23 @@ not exist at that stage.
      - -
      - 107,608 synthesized
      - flow-place.rst
+   * - trial trees
+     - RTL 4507989
+     - clock tree, before repair (tree builder alone, several settings)
+     - -3.77 to -5.17
+     - -327 to -510
+     - -1.25 to -1.81 (ss)
+     - -
+     - -
+     - -
+     - flow-cts.rst
+   * - clock tree
+     - 751683e
+     - clock tree, alignment, setup and hold repair
+     - +0.061 (seven scan_en to scan_out paths of the flow's own constraints at -1.359)
+     - -7.689 (those seven paths)
+     - +0.033 (both corners)
+     - -
+     - -
+     - 113,389 synthesized, 380 hold buffers
+     - flow-cts.rst

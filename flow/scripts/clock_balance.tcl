@@ -112,49 +112,73 @@ utl::report [format "clock balance: ungated mean %.3f ns" $target]
 set inserted 0
 set raised 0
 set padded {}
+set bypassed {}
+# Late gates move first and early ones get their buffers after a fresh
+# estimate, because buffer insertion on top of pending connection changes
+# stopped the estimate (EST-0104).
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-    set changed 0
+    set late {}
+    set early {}
     foreach gate $gates {
         set offset [expr {[dict get $means $gate] - $target}]
-        set gate_inst [[ord::get_db_block] findInst $gate]
-        set clock_pin [$gate_inst findITerm CLK]
         if {$offset > $clock_balance_tolerance && ![dict exists $padded $gate]} {
-            # late: take the clock from the input of the buffer that drives it
-            set old_net [$clock_pin getNet]
-            set driver [net_driver $old_net]
-            if {$driver eq "NULL"} continue
-            set upstream [[[$driver getInst] findITerm A] getNet]
-            if {$upstream eq "NULL"} continue
-            $clock_pin disconnect
-            $clock_pin connect $upstream
-            set loads 0
-            foreach iterm [$old_net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                odb::dbInst_destroy [$driver getInst]
-                odb::dbNet_destroy $old_net
-            }
-            incr raised
-            incr changed
+            lappend late $gate
         } elseif {$offset < -$clock_balance_tolerance} {
-            dict set padded $gate 1
-            # early: one more buffer in front of the gate
-            lassign [$gate_inst getLocation] x y
-            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-            insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins "$gate/CLK"] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clock_balance_buffer -net_name clock_balance_net
-            incr inserted
-            incr changed
+            lappend early $gate
         }
     }
-    if {$changed == 0} break
+    if {[llength $late] == 0 && [llength $early] == 0} break
+
+    # late: take the clock from the input of the buffer that drives it
+    foreach gate $late {
+        set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+        set driver [net_driver [$clock_pin getNet]]
+        if {$driver eq "NULL"} continue
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        if {$upstream eq "NULL"} continue
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        lappend bypassed [$driver getInst]
+        incr raised
+    }
+    if {[llength $late] > 0} {
+        estimate_parasitics -placement
+    }
+
+    # early: one more buffer in front of the gate
+    foreach gate $early {
+        dict set padded $gate 1
+        lassign [[[ord::get_db_block] findInst $gate] getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins "$gate/CLK"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_balance_buffer -net_name clock_balance_net
+        incr inserted
+    }
     estimate_parasitics -placement
     set means [group_means $groups]
     set target [dict get $means root]
+}
+
+# Buffers left without loads go only now, because removing a net under the
+# running estimate stops it (EST-0104).
+set removed 0
+foreach inst [lsort -unique $bypassed] {
+    set output [[$inst findITerm X] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+if {$removed > 0} {
+    estimate_parasitics -placement
 }
 
 set worst 0.0
@@ -164,5 +188,5 @@ foreach gate $gates {
         set worst $offset
     }
 }
-utl::report [format "clock balance: %d buffers added, %d gates fed from further up, worst gated group %+.3f ns from the ungated mean %.3f ns after %d rounds" \
-    $inserted $raised $worst $target $round]
+utl::report [format "clock balance: %d buffers added, %d gates fed from further up, %d buffers removed, worst gated group %+.3f ns from the ungated mean %.3f ns after %d rounds" \
+    $inserted $raised $removed $worst $target $round]

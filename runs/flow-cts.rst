@@ -1,0 +1,113 @@
+Clock trees
+===========
+
+The clock tree stage (``flow/cts.tcl``) builds the trees of ``clk`` and
+``ring_clk`` on the placed design, reads the constraints again so that the
+port budgets count from the built tree, repairs setup at ss_100C_1v60 and hold
+at ff_n40C_1v95. Figures below are read at the slow corner with placement
+parasitics unless a corner is named.
+
+The tree builder alone
+----------------------
+
+The first trees were built on the placement of commit 4507989 with the stock
+command and several settings of buffer list, cluster size and level balancing.
+In every one the subtrees behind the 77 clock gates landed away from the
+ungated registers, and the SRAMs got a tree of their own. The best setting
+(``clkbuf_16`` at the root, ``clkbuf_8`` and ``clkbuf_16`` below, clusters of
+30 sinks within 80 um) gave, per group of registers:
+
+.. code-block:: text
+
+   ungated registers                   n= 6284  mean 5.05
+   engine[0] bound_gate                n=   24  mean 5.86
+   engine[1] bound_gate                n=   24  mean 6.06
+   engine[3] datapath_gate             n=  706  mean 4.44
+   correlator g_engine[1] head_gate    n=   82  mean 4.41
+   SRAM clock pins                     n=   16  min 4.17  max 6.48
+
+Before any repair that tree read -3.77 ns of setup slack and -1.39 ns of hold
+slack at the slow corner, the hold misses on the SRAM inputs. The worst setup
+paths ended on the correlator's slot clock gates, whose enable waited for the
+read multiplexers while the gate's clock pin arrived 3.1 ns ahead of the
+launching register:
+
+.. code-block:: text
+
+   u_correlator/read_station[0] -> g_entry[2].g_station[0].slot_gate/gate/GATE
+   clock gating check   arrival 19.362   required 14.610   slack -4.752
+
+Fixes
+-----
+
+- RTL (commit 9cce355): each of the 32 slots compares its own rank with the
+  update, so the gate enable no longer passes the read multiplexers. The
+  synthesized netlist grew from 107,616 to 113,389 cells (108,735 without
+  buffers and ties, within the 111,000 of 1.5 times the planned size).
+- The SRAM clock pins are disconnected before the tree is built and each joins
+  the nearest leaf net of the ungated registers afterwards.
+- ``flow/scripts/clock_balance.tcl`` moves each gate's clock input until the
+  mean arrival at its registers is within 0.1 ns of the ungated mean: a
+  ``clkbuf_2`` in front of an early gate, and a late gate fed from the input
+  of the buffer that drove it.
+- ``scan_en`` and ``test_mode``, free in the flow's constraints, reached
+  ``ring_clk`` registers with a ``clk`` input delay and the 12 ns crossing bound,
+  which no tree can meet (-3.3 ns on ``u_ring/ring_dout``). Those paths now
+  take a ``ring_clk`` budget (``constraints/flow_scan.sdc``, read by the flow
+  only).
+
+Result
+------
+
+The run of commit 751683e (make cts, 4 cores, about 20 minutes) reads:
+
+.. code-block:: text
+
+   clock balance: 6218 ungated registers, 77 gates
+   clock balance: ungated mean 5.013 ns
+   clock balance: 82 buffers added, 35 gates fed from further up,
+                  worst gated group -0.099 ns from the ungated mean 5.013 ns after 6 rounds
+   worst slack max -1.705   worst slack min -0.121      (after the tree, before repair)
+   [INFO RSZ-0032] Inserted 380 hold buffers.
+   worst slack max -1.359   tns max -7.689              (after repair)
+   worst slack min  0.033
+
+All groups of registers then lie between 4.47 and 5.20 ns at the slow corner,
+the SRAM clock pins between 4.84 and 5.17 ns, and ``ring_clk`` reaches its
+registers at about 2.0 to 2.5 ns. The worst functional path keeps 0.061 ns
+(``engine[2]`` row sum). The seven paths below zero run from ``scan_en``
+through the scan-out gates to ``scan_out[0..7]``: the flow times that port to
+port path at the functional period, while sign-off holds ``scan_en`` constant
+in both modes, so it has no timing there. They are listed as a weakness of the
+flow's constraints and are not repaired.
+
+Placement density 0.45
+----------------------
+
+The global route of that tree overflowed over the correlator (route record),
+so the design was placed again at a density of 0.45 and the tree built again
+(commit of this record, make cts, 4 cores). A first attempt stopped in the
+alignment with EST-0104 (inconsistent parasitics state): buffer insertion
+followed connection changes made in the same round. Each round now moves the
+late gates, estimates again, then buffers the early ones, and buffers left
+without loads are removed at the end.
+
+.. code-block:: text
+
+   clock balance: 6218 ungated registers, 77 gates
+   clock balance: ungated mean 5.093 ns
+   clock balance: 111 buffers added, 116 gates fed from further up, 19 buffers removed,
+                  worst gated group +0.315 ns from the ungated mean 5.093 ns after 7 rounds
+   worst slack max -2.192   worst slack min -0.243      (after the tree, before repair)
+   [INFO RSZ-0032] Inserted 535 hold buffers.
+   worst slack max -1.541   tns max -7.733              (after repair, scan_en to scan_out only)
+   worst slack min  0.041
+
+A gate that had been given a buffer and then read late is not moved again,
+so one group stays 0.3 ns late. After repair the means of the 77 gated groups
+lie between 4.97 and 5.42 ns, the ungated registers between 4.5 and 5.42 ns
+(mean 5.04 ns), and the SRAM clock pins between 4.60 and 5.43 ns. The worst
+functional setup path keeps 0.045 ns (``engine[3]`` row sum).
+
+Insertion delay and skew per clock, at every corner and with port registers,
+are read by the sign-off run after routing and are given in the route record.

@@ -1,0 +1,38 @@
+Routing
+=======
+
+Global routing on met1 to met4 runs in ``flow/global_route.tcl`` with layer
+adjustments of 0.45, 0.35, 0.10 and 0.10, followed by repair on routed
+parasitics and antenna repair. Detailed routing, with further antenna rounds,
+runs in ``flow/detail_route.tcl``. Both use 8 threads.
+
+Placement density 0.55
+----------------------
+
+The first global route, on the clock tree database of commit 751683e, spent
+23 minutes in pin access on 4 threads and then over 60 minutes in the
+router's extra iterations without clearing its overflow. The router kept
+removing the non-default rule of the correlator's slot clock nets to make
+room:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_correlator\/g_entry\[3\].g_station\[1\].slot_clk
+   [INFO GRT-0102] Start extra iteration 69/100
+
+The run was stopped. Cell area per 100 um bin on that database showed the
+correlator at 0.68 to 0.78 of its area, with the slot comparators of the RTL
+change and the repair buffers on top of the 0.55 that global placement had
+aimed for, and the engines at 0.68 to 0.73:
+
+.. code-block:: text
+
+   bin x 2600 y 1300  density 0.78  u_correlator 657 cells
+   bin x 2700 y 1300  density 0.76  u_correlator 560 cells
+   bin x 1900 y 1100  density 0.73  engine[0]    449 cells
+
+The core holds about a quarter of its free area in cells, so the global
+placement density was lowered to 0.45. The placed design then peaks at 0.59
+(engine 0), and placement repair ends at -0.018 ns on functional paths, as
+before.
