@@ -13,6 +13,14 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
+# The tree's non-default rules are taken off: incremental routing during
+# repair stopped on one of those clock nets (GRT-0183, heap underflow).
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 set reports $build_dir/reports
 file mkdir $reports
 pin_access

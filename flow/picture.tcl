@@ -11,6 +11,6 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible [expr {![info exists ::env(PICTURE_WIRES)]}]
 save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 800 $::env(PICTURE)
 exit

@@ -109,5 +109,21 @@ lie between 4.97 and 5.42 ns, the ungated registers between 4.5 and 5.42 ns
 (mean 5.04 ns), and the SRAM clock pins between 4.60 and 5.43 ns. The worst
 functional setup path keeps 0.045 ns (``engine[3]`` row sum).
 
+A partial sign-off run on this clock tree database (``--only gatesim, size,
+structure, crossings, macros, grid, placement``, with ``files.odb`` pointed at
+it) passed all seven groups. Gate-level simulation ran all eight bench runs
+on the synthesized netlist and on the netlist of the database, from three
+random starts and from all ones (16 of 16 items, 582 s):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    6 of 6 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  macros       11 of 11 items passed, 109 s
+   PASS  crossings    6 of 6 items passed, 148 s
+   PASS  placement    4 of 4 items passed, 152 s
+   PASS  gatesim      16 of 16 items passed, 582 s
+
 Insertion delay and skew per clock, at every corner and with port registers,
 are read by the sign-off run after routing and are given in the route record.

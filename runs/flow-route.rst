@@ -36,3 +36,35 @@ The core holds about a quarter of its free area in cells, so the global
 placement density was lowered to 0.45. The placed design then peaks at 0.59
 (engine 0), and placement repair ends at -0.018 ns on functional paths, as
 before.
+
+Placement density 0.45
+----------------------
+
+On the tree of the new placement, pin access took 12 minutes on 8 threads
+and the router cleared its overflow in 12 minutes 44 seconds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            739471        297166           40.19%             0 /  0 /  0
+   met2            803923        288416           35.88%             0 /  0 /  0
+   met3            856733        247252           28.86%             0 /  0 /  0
+   met4            544080         73025           13.42%             0 /  0 /  0
+   Total          2944207        905859           30.77%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 8525936 um
+   worst slack max -1.962   worst slack min -0.133
+
+A short probe of three extra iterations without pin access had shown where
+the overflow came from before it cleared: 528 of 583 overflowing edges were
+gcells of zero capacity over the SRAMs, where nets to the pedestal read ports
+and buffer write ports in the south stacks first crossed the buffer macros,
+and five were horizontal edges over the correlator.
+
+The repair that follows stopped in incremental routing on a clock net:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net clknet_0_u_correlator\/g_entry\[6\].g_station\[0\].slot_clk: heap underflow during 3D maze routing.
+
+The stage now takes the clock tree's non-default rules off every net before
+routing, and was run again.
