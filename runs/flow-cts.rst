@@ -125,5 +125,10 @@ random starts and from all ones (16 of 16 items, 582 s):
    PASS  placement    4 of 4 items passed, 152 s
    PASS  gatesim      16 of 16 items passed, 582 s
 
+A second partial run on the same database compared it with the synthesized
+netlist and with the RTL (``--only equiv,rtl``). Both passed; in the RTL
+comparison 94 of 41,470 compare points (carry bits of the engines' row sums)
+rest on 20,000 random cycles and are not proved.
+
 Insertion delay and skew per clock, at every corner and with port registers,
 are read by the sign-off run after routing and are given in the route record.

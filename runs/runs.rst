@@ -90,3 +90,43 @@ not exist at that stage.
      - -
      - 113,389 synthesized, 380 hold buffers
      - flow-cts.rst
+   * - global route, density 0.55
+     - 751683e
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - not cleared after 69 extra iterations
+     - -
+     - -
+     - flow-route.rst
+   * - placement, density 0.45
+     - 10fe79d
+     - placement repair
+     - -0.018 (scan_en to scan_out paths at -1.541)
+     - -7.755
+     - -
+     - -
+     - -
+     - peak bin density 0.59
+     - flow-route.rst
+   * - clock tree, density 0.45
+     - 10fe79d
+     - clock tree, alignment, repair; partial sign-off
+     - +0.045 (scan_en to scan_out at -1.541)
+     - -7.733
+     - +0.041 (both corners)
+     - -
+     - -
+     - 535 hold buffers
+     - flow-cts.rst
+   * - global route, density 0.45
+     - 10fe79d, then 7eb31a3
+     - global route, repair (first run stopped at GRT-0183)
+     - -1.636 on global-route parasitics before repair
+     - -
+     - -0.035
+     - 0
+     - -
+     - 8,525,936 um of wire
+     - flow-route.rst

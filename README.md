@@ -16,10 +16,11 @@ SRAMs in their two banks, the logic between them and the southeast keep-out
 (made by `make runs/segfit-place.png`; `runs/segfit-gp.png` shows the global
 placement).
 
-The design is **not signed off**. The RTL is frozen; the flow runs from
-synthesis through clock trees, routing and the GDS, and the whole sign-off
-run on the routed design is the current work. The two late changes follow
-the base.
+The design is **not signed off**. The RTL is frozen. The flow is written from
+synthesis through clock trees, routing, the GDS and the hand-off views; the
+full design has been taken through the clock trees and global routing (zero
+overflow), and detailed routing, the final database and the whole sign-off
+run are the current work. The two late changes follow the base.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -33,8 +34,11 @@ reason from a report, a review or a failing test, written in its commit.
 | Coverage | 90% of lines and branches | 99.05% of lines, 98.18% of branches | `signoff --only coverage`, commit 9cce355 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 0c5912f |
 | Planned size | 74,000 cells, synthesis within 1.5 times (111,000 logic cells) | 113,389 cells, 108,735 without buffers and ties | `make synth`, commit 9cce355 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.061 ns on functional paths after the clock tree and repair, placement parasitics | `make cts`, commit 751683e |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.033 ns after the clock tree and repair, placement parasitics | `make cts`, commit 751683e |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.045 ns on functional paths after the clock tree and repair, placement parasitics | `make cts`, commit 10fe79d |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.041 ns after the clock tree and repair, placement parasitics | `make cts`, commit 10fe79d |
+| Clock alignment | registers of each gate with the ungated registers | gated group means 4.97 to 5.42 ns, ungated mean 5.04 ns, SRAM clock pins 4.60 to 5.43 ns (ss) | `make cts`, commit 10fe79d |
+| Gate-level simulation, equivalence, crossings, structure | every run on both netlists; proofs | pass on the clock tree database (gatesim 16 of 16, equiv, rtl with 94 of 41,470 points on random cycles, crossings 6 of 6) | partial `signoff run`, commit 10fe79d |
+| Global routing, met1 to met4 | no overflow | 0 overflow, 8.53 m of wire | `make global-route`, commit 7eb31a3 |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained in `func` and `shift` | `signoff --early` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained | `signoff --early` |
 | Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, commit 9cce355 |
@@ -42,7 +46,7 @@ reason from a report, a review or a failing test, written in its commit.
 | Signal layers | met1 to met4, grid on met4 and met5 | set in the flow | `scripts/check_floorplan.py` |
 | Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63, shift passes | `scripts/scan_shift.sh` on the placed netlist |
 | Static IR drop | 3% per rail | not run yet | |
-| Setup, hold, DRC, LVS, antenna after routing | clean | not run yet | |
+| Setup, hold, DRC, LVS, antenna after detailed routing | clean | not run yet | |
 
 ## Open items and known weaknesses
 
@@ -51,6 +55,9 @@ reason from a report, a review or a failing test, written in its commit.
   functional period, where it misses by up to 1.5 ns. Sign-off holds
   `scan_en` constant in both modes, so the path has no timing there; the
   flow's repair spends effort on it.
+- One gated group stays about 0.3 ns late after the clock alignment: a gate
+  that has been given a buffer is not moved again.
+- The stage scripts repeat their block of summary reports.
 - Four mutants survive: the pedestal collision hold (the kit's SRAM model
   returns the old value on a same-cycle read and write, which looks like a
   write one cycle later), a coefficient digit select and a reference-station
