@@ -67,4 +67,24 @@ The repair that follows stopped in incremental routing on a clock net:
    [ERROR GRT-0183] Net clknet_0_u_correlator\/g_entry\[6\].g_station\[0\].slot_clk: heap underflow during 3D maze routing.
 
 The stage now takes the clock tree's non-default rules off every net before
-routing, and was run again.
+routing, and was run again (commit 7eb31a3, 55 minutes on 8 threads). Slew
+repair on routed parasitics fixed all 713 slew and 16 capacitance violations
+(668 resized, 160 buffers), setup repair took TNS from -166 to -12.8 ns over
+895 endpoints, and antenna repair inserted 874 diodes:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 1237 antenna violations.
+   [INFO GRT-0015] Inserted 874 diodes.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO ANT-0002] Found 8 net violations.
+   worst slack max -1.692   tns max -11.956   (global-route parasitics)
+   worst slack min -0.106   tns min -0.272
+
+Without the seven ``scan_en`` to ``scan_out`` paths the worst setup path is
+-0.224 ns, into a correlator slot gate. The stage ends with 621 slew and 11
+capacitance violations, which the slew repair at its start had cleared, so
+the setup repair or the diodes made them again; 61 are on the correlator's
+slot registers and 15 on buffer write data (``din0`` of station 1's buffer,
+up to 5.25 ns). They are left for a repair on the routed and extracted
+database, with the 8 antenna nets that the diodes did not mend.
