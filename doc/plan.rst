@@ -119,7 +119,11 @@ flip-flop except the first stage of each synchronizer is on a chain, and no
 chain ends on a first stage. Eight chains serve ``clk`` and one serves
 ``ring_clk``. No chain crosses a domain. The chains are inserted by the flow, so
 the RTL has the scan ports with ``scan_out`` tied low. Each chain leaves through
-an AND with ``scan_en``, so ``scan_out`` stays low in ``func``.
+an AND with ``scan_en``, so ``scan_out`` stays low in ``func``. Chains pass
+between clock-gate branches without lockup latches, because the tree aligns
+every gated group with the ungated registers (see the clock trees below) and
+hold repair covers the shift paths, which the flow times with ``scan_en``
+free.
 
 Clock trees
 -----------
