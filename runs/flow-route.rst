@@ -88,3 +88,31 @@ the setup repair or the diodes made them again; 61 are on the correlator's
 slot registers and 15 on buffer write data (``din0`` of station 1's buffer,
 up to 5.25 ns). They are left for a repair on the routed and extracted
 database, with the 8 antenna nets that the diodes did not mend.
+
+Detailed routing
+----------------
+
+Detailed routing of that database (make detail-route, 8 threads) spent 12
+minutes in pin access and 25 minutes in its first pass, which left 74,893
+violations, most of them met1 shorts and spacing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 74893.
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0     93      0      1      0      5      0      1      0
+   Metal Spacing        0      0  11636      0   2693      0   3466      0     40
+   Min Hole             0      0     22      0      2      0      0      0      0
+   NS Metal             0      0      0      0      0      0      2      0      0
+   Recheck            144      0   6248      0   2977      0   1744      0    432
+   Short                0     15  32713     20   3624      3   8712      5    295
+   Total wire length = 6413392 um.
+   Total wire length on LAYER met1 = 2192064 um.
+
+A third of the wire is on met1, which also carries the rails and most pins.
+The second pass took about 28 minutes for its first half. The run had not
+ended when this record was written, so the routed database, its slack and
+the sign-off run are not here yet. A global route with stronger adjustments
+on the lower layers (0.60, 0.45, 0.20 and 0.15) was started beside it, to
+judge at global routing whether less met1 in the guides still routes without
+overflow.
