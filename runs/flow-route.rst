@@ -110,7 +110,12 @@ violations, most of them met1 shorts and spacing:
    Total wire length on LAYER met1 = 2192064 um.
 
 A third of the wire is on met1, which also carries the rails and most pins.
-The second pass took about 28 minutes for its first half. The run had not
+The second pass halved the count:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36902.
+ The run had not
 ended when this record was written, so the routed database, its slack and
 the sign-off run are not here yet. A global route with stronger adjustments
 on the lower layers (0.60, 0.45, 0.20 and 0.15) was started beside it, to
