@@ -110,11 +110,21 @@ violations, most of them met1 shorts and spacing:
    Total wire length on LAYER met1 = 2192064 um.
 
 A third of the wire is on met1, which also carries the rails and most pins.
-The second pass halved the count:
+The second pass halved the count, but the third left most met1 shorts in
+place:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 36902.
+   [INFO DRT-0199]   Number of violations = 35154.
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Metal Spacing        0   7313      0   1069      0   1273      0
+   Short                0  22845      1   1371      0   1172     44
+
+Where the met1 shorts lie is not known yet: the router writes its marker
+report every fifth pass, which this run did not reach. Finding them (near
+the SRAM pins, the grid's via stacks, the dense correlator, or spread over
+the core) is the next step before routing again.
  The run had not
 ended when this record was written, so the routed database, its slack and
 the sign-off run are not here yet. A global route with stronger adjustments
