@@ -130,5 +130,43 @@ netlist and with the RTL (``--only equiv,rtl``). Both passed; in the RTL
 comparison 94 of 41,470 compare points (carry bits of the engines' row sums)
 rest on 20,000 random cycles and are not proved.
 
-Insertion delay and skew per clock, at every corner and with port registers,
-are read by the sign-off run after routing and are given in the route record.
+Clock arrival at the register clock pins of that database, read in one
+session per corner with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 13,402
+     - 4.469
+     - 5.083
+     - 5.503
+   * - ``clk``
+     - ff_n40C_1v95
+     - 13,402
+     - 1.774
+     - 2.011
+     - 2.219
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 66
+     - 2.114
+     - 2.222
+     - 2.726
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 66
+     - 0.861
+     - 0.917
+     - 1.281
+
+The spread of the port registers alone, which the specification bounds, was
+not separated here (the query stopped on a command that the timer lacks); the
+sign-off clocks check reads it after routing.
