@@ -110,24 +110,34 @@ violations, most of them met1 shorts and spacing:
    Total wire length on LAYER met1 = 2192064 um.
 
 A third of the wire is on met1, which also carries the rails and most pins.
-The second pass halved the count, but the third left most met1 shorts in
-place:
+The count then fell in every pass, and the tenth pass ended clean, after
+1 hour 45 minutes of detailed routing (12 hours 36 minutes of CPU):
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 36902.
-   [INFO DRT-0199]   Number of violations = 35154.
-   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
-   Metal Spacing        0   7313      0   1069      0   1273      0
-   Short                0  22845      1   1371      0   1172     44
+   pass   violations   elapsed
+      1       74,893     25:28
+      2       36,902     26:43
+      3       35,154     24:22   (22,845 met1 shorts, 7,313 met1 spacing)
+      4        5,348     20:24
+      5          651      4:02
+      6          182      2:37
+      7          103      1:14
+      8           28      0:37
+      9            1      0:01
+     10            0      0:00
+   [INFO DRT-0198] Complete detail routing.
 
-Where the met1 shorts lie is not known yet: the router writes its marker
-report every fifth pass, which this run did not reach. Finding them (near
-the SRAM pins, the grid's via stacks, the dense correlator, or spread over
-the core) is the next step before routing again.
- The run had not
-ended when this record was written, so the routed database, its slack and
-the sign-off run are not here yet. A global route with stronger adjustments
-on the lower layers (0.60, 0.45, 0.20 and 0.15) was started beside it, to
-judge at global routing whether less met1 in the guides still routes without
-overflow.
+The antenna check that follows found 159 nets (173 pins) over the ratio, and
+the first repair round inserted 278 diodes and started routing again:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 159 net violations.
+   [INFO ANT-0001] Found 173 pin violations.
+   [INFO GRT-0015] Inserted 278 diodes.
+
+That round had not ended when this record was written, so the routed
+database, the route repair, the GDS and the whole sign-off run are still to
+come. The global route with stronger lower-layer adjustments that was started
+beside it had not finished its pin access and gives no result.

@@ -130,3 +130,13 @@ not exist at that stage.
      - -
      - 8,525,936 um of wire
      - flow-route.rst
+   * - detailed route, density 0.45
+     - 7eb31a3
+     - detailed routing (first antenna round running)
+     - -
+     - -
+     - -
+     - -
+     - 0 after 10 passes (74,893 after the first); 159 antenna nets before diodes
+     - 6.37 m of wire
+     - flow-route.rst
