@@ -18,9 +18,10 @@ placement).
 
 The design is **not signed off**. The RTL is frozen. The flow is written from
 synthesis through clock trees, routing, the GDS and the hand-off views; the
-full design has been taken through the clock trees and global routing (zero
-overflow), and detailed routing, the final database and the whole sign-off
-run are the current work. The two late changes follow the base.
+full design has been taken through the clock trees, global routing (zero
+overflow) and detailed routing (no violation after ten passes, before its
+antenna rounds), and the route repair, the final database and the whole
+sign-off run are the current work. The two late changes follow the base.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -46,6 +47,7 @@ reason from a report, a review or a failing test, written in its commit.
 | Signal layers | met1 to met4, grid on met4 and met5 | set in the flow | `scripts/check_floorplan.py` |
 | Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63, shift passes | `scripts/scan_shift.sh` on the placed netlist |
 | Static IR drop | 3% per rail | not run yet | |
+| Detailed routing | no violation | 0 after 10 passes; 159 antenna nets before the first diode round, which had not ended | `make detail-route`, commit 7eb31a3 |
 | Setup, hold, DRC, LVS, antenna after detailed routing | clean | not run yet | |
 
 ## Open items and known weaknesses
