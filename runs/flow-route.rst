@@ -137,7 +137,8 @@ the first repair round inserted 278 diodes and started routing again:
    [INFO ANT-0001] Found 173 pin violations.
    [INFO GRT-0015] Inserted 278 diodes.
 
-That round had not ended when this record was written, so the routed
+The first pass of that route left 7,028 violations around the new diodes.
+The round had not ended when this record was written, so the routed
 database, the route repair, the GDS and the whole sign-off run are still to
 come. The global route with stronger lower-layer adjustments that was started
 beside it had not finished its pin access and gives no result.
