@@ -4,6 +4,7 @@ source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
+read_sdc $project_root/constraints/flow_scan_out.sdc
 
 # parasitics of the routed design
 define_process_corner -ext_model_index 0 X
