@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 include flow/Makefile.flow
 
-SIGNOFF      := signoff run signoff/segfit.toml
+SIGNOFF      := signoff run signoff/segfit.toml -D build=$(SEGFIT_BUILD)
 SIGNOFF_OUT  := build/signoff
 
 .PHONY: all ci cases model-test bench mutants early fourstate scan-shift fourstate-final check-final signoff clean

@@ -2,10 +2,14 @@ include = ["signoff/segfit.limits.toml", "signoff/segfit.power.toml"]
 design = "design.json"
 patience = 4
 
+# the flow's build folder (make SEGFIT_BUILD=...)
+[vars]
+build = "build/segfit"
+
 [files]
-synth = "build/segfit/synth.v"
-odb = "build/segfit/final.odb"
-gds = "build/segfit/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,11 +23,11 @@ sdc = ["constraints/shift.sdc"]
 # input pin a gate area, so that antenna repair protects the macro inputs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/segfit/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/segfit/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The SRAM views limit address and mask slew to 0.04 ns, which no standard
 # cell meets at any corner. The SDC's design-wide 0.75 ns holds those pins.
