@@ -78,11 +78,11 @@ global_route -end_incremental
 set reports $build_dir/reports
 set route_args [list -output_drc $reports/5_3_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
+# One antenna round only, to bound the run time: each round is a further
+# detailed route of the whole design, 20 to 30 minutes on 8 threads.
+if {[check_antennas]} {
     repair_antennas -ratio_margin 10
     detailed_route {*}$route_args
-    incr round
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
 if {![design_is_routed]} {

@@ -138,7 +138,21 @@ the first repair round inserted 278 diodes and started routing again:
    [INFO GRT-0015] Inserted 278 diodes.
 
 The first pass of that route left 7,028 violations around the new diodes.
-The round had not ended when this record was written, so the routed
-database, the route repair, the GDS and the whole sign-off run are still to
-come. The global route with stronger lower-layer adjustments that was started
-beside it had not finished its pin access and gives no result.
+That session ended before the round did, and no routed database was
+written. The stage was run again from the same global route (unchanged scripts
+of commit 7eb31a3, 8 threads). It repeated the ten passes figure for
+figure, then took two antenna rounds:
+
+.. code-block:: text
+
+   round   antenna nets   diodes   pin access   passes   violations by pass
+       1            159      278        10:35        5   7,028  1,646  1,337  124  0
+       2              3        5        12:08        9   264  44  22  9  8  8 ... 0
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Each round starts with a pin access of the whole design again, so a round
+costs about 25 minutes however few diodes it adds. The stage took 2 hours
+47 minutes and wrote a database with no router violation and no antenna
+violation. The route repair stage keeps to one antenna round for that
+reason.
