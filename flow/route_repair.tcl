@@ -6,10 +6,9 @@ set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 read_sdc $project_root/constraints/flow_scan_out.sdc
 
-# parasitics of the routed design
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
+# Parasitics come from a session of their own (route_extract.tcl):
+# extract_parasitics rewrites the router's patches in the database, and
+# the router then reads them as non-orthogonal wires (DRT-1010).
 read_spef $build_dir/5_2_route.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
