@@ -72,16 +72,109 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::report "route repair: $changed nets routed again"
+
+# A cell beside a new or moved one gets a new pin access pattern, and the
+# router then stops on the old wire at its pin (DRT-1231). The nets of
+# every cell within 10 um in the same or the next row are routed again too.
+proc free_neighbors {insts} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {10 * $dbu}]
+    set bucket [expr {20 * $dbu}]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} continue
+        set box [$inst getBBox]
+        dict lappend cells "[$box yMin],[expr {[$box xMin] / $bucket}]" $inst
+    }
+    set nets {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $reach}]
+        set right [expr {[$box xMax] + $reach}]
+        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+            for {set column [expr {$left / $bucket - 1}]} {$column <= $right / $bucket} {incr column} {
+                if {![dict exists $cells "$y,$column"]} continue
+                foreach neighbor [dict get $cells "$y,$column"] {
+                    set other [$neighbor getBBox]
+                    if {[$other xMax] < $left || [$other xMin] > $right} continue
+                    foreach iterm [$neighbor getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    set freed 0
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr freed
+        }
+    }
+    utl::report "route repair: $freed nets beside [llength $insts] new or moved cells routed again"
+}
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend moved $inst
+    }
+}
+free_neighbors $moved
 global_route -end_incremental
+
+# The router can still stop on a pin without access point (DRT-1231). The
+# log names the pin: its net is freed with its neighbours, and the route
+# runs again, at most three times.
+proc route_with_retry {route_args} {
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
+        }
+        if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
+            error $message
+        }
+        set log [open $::env(ROUTE_LOG)]
+        set text [read $log]
+        close $log
+        set insts {}
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst ne "NULL"} {
+                lappend insts $inst
+            }
+        }
+        if {$insts eq {}} {
+            error $message
+        }
+        free_neighbors $insts
+    }
+}
 
 set reports $build_dir/reports
 set route_args [list -output_drc $reports/5_3_repair_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_with_retry $route_args
+
 # One antenna round only, to bound the run time: each round is a further
 # detailed route of the whole design, 20 to 30 minutes on 8 threads.
 if {[check_antennas]} {
+    set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
     repair_antennas -ratio_margin 10
-    detailed_route {*}$route_args
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getName] ni $names} {
+            lappend diodes $inst
+        }
+    }
+    free_neighbors $diodes
+    route_with_retry $route_args
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
 if {![design_is_routed]} {
