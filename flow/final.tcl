@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
 source $flow_dir/scripts/libraries.tcl
-read_db $build_dir/5_3_repair.odb
+read_db $build_dir/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 read_sdc $project_root/constraints/flow_scan_out.sdc

@@ -156,3 +156,43 @@ costs about 25 minutes however few diodes it adds. The stage took 2 hours
 47 minutes and wrote a database with no router violation and no antenna
 violation. The route repair stage keeps to one antenna round for that
 reason.
+
+Repair after routing
+--------------------
+
+The route repair stage reads the routed database, repairs slew, setup and
+hold on extracted parasitics, legalizes the new and resized cells with the
+others locked, and routes again the nets whose pins changed. Its first runs
+extracted the parasitics in the same session. The router then stopped on
+160 nets whose wires it read as non-orthogonal:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(...) end=(...), layer 2
+
+``extract_parasitics`` rewrites the router's patches in the database, so the
+extraction now runs in a session of its own (``flow/route_extract.tcl``) and
+the repair reads its SPEF. On that database the repair read and did:
+
+.. code-block:: text
+
+   before repair       setup -0.461 ns   hold -0.186 ns   (routed, extracted)
+   repair_design       147 slew, 2 fanout, 2 capacitance fixed (133 resized, 4 buffers)
+   repair_timing       setup WNS -0.234 (19 endpoints) to +0.011
+   repair_timing -hold 30 endpoints, 27 buffers, to +0.021
+   route repair: 628 nets routed again
+
+The route of those nets then stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_timebase/bx_low[4]$_DFFE_PN0P_/RESET_B does not have access point.
+
+That flop had not changed, but a resized cell beside it took another pin
+access pattern, and the flop's old wire blocked its pin. The stage now also
+removes the wires of every net of the cells within 10 um of a new or moved
+cell, in the same and the adjacent rows (3,725 nets beside 174 cells in that
+run), and if the router still stops with DRT-1231 it frees the named pin's
+neighbourhood the same way and routes again, at most three more times. That
+session ended during the route, so the outcome of the change was not seen
+there.

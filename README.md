@@ -99,10 +99,11 @@ final database. It takes hours and runs outside CI.
 
 Other targets: `make cases` regenerates the bench stimulus from the model;
 `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`,
-`detail-route`, `final`, `gds` and `views` build the stages into
+`detail-route`, `route-repair`, `final`, `gds` and `views` build the stages into
 `build/segfit/`, each from the previous stage's database, and a stage is built
-again when the content of its inputs changes. The routing stages use 8
-threads, the others 4. `runs/segfit-place.png` draws the placed layout.
+again when the content of its inputs changes. The routing stages use 12
+threads, the others 4. `make final ROUTE_REPAIR=0` finishes from the
+detailed-route database and leaves out the repair after routing. `runs/segfit-place.png` draws the placed layout.
 
 Hand-off views in `build/segfit/`: `final.gds`, `segfit.lef` (abstract),
 `segfit_slow.lib` and `segfit_fast.lib` (timing models, one session per
