@@ -157,6 +157,45 @@ costs about 25 minutes however few diodes it adds. The stage took 2 hours
 violation. The route repair stage keeps to one antenna round for that
 reason.
 
+Rebuild on 12 threads
+---------------------
+
+Every stage was built again from a clean build folder on commit c866530,
+with the routing stages on 12 threads. Placement, the clock tree and global
+routing repeated their earlier figures closely (clock tree: setup -1.541 ns on
+the seven ``scan_en`` to ``scan_out`` paths, TNS -7.733 ns, hold +0.038 ns;
+global route: 0 overflow, 8.40 m of wire). Global routing's antenna repair
+counts the new gate areas of the SRAM inputs, so it found 1,639 violations
+and took five rounds and 5,005 diodes to reach 6 nets:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 1639 antenna violations.
+   [INFO GRT-0015] Inserted 3225 diodes.
+   ...
+   [INFO GRT-0015] Inserted 171 diodes.
+   [INFO ANT-0002] Found 6 net violations.
+   worst slack max -1.695   tns max -9.843   worst slack min -0.003
+
+Detailed routing took 10 minutes 30 seconds in pin access and 1 hour 13
+minutes in nine passes to reach zero violations (12 hours 22 minutes of
+CPU), against 1 hour 45 minutes on 8 threads. The antenna rounds then
+needed all three that the stage allows:
+
+.. code-block:: text
+
+   round   antenna nets   diodes   violations by pass
+       1            163      264   7,010  1,430  1,023  71  6  1  1  0
+       2              6       16   307  74  53  4  4  0
+       3              1        1   10  0
+   [INFO ANT-0002] Found 1 net violations.
+
+The stage took 2 hours 16 minutes and wrote a database with no router
+violation, 6.37 m of wire, and one antenna violation left on a clock net
+(``clknet_3_5_0_u_correlator/g_engine[3].head_clk``, a partial side-area ratio
+of 427.55 against 400 at a ``sdfxtp_1`` clock pin). The repair stage's
+antenna round is the next chance to mend it.
+
 Repair after routing
 --------------------
 

@@ -140,3 +140,23 @@ not exist at that stage.
      - 0 after 10 passes (74,893 after the first); 159 antenna nets before diodes
      - 6.37 m of wire
      - flow-route.rst
+   * - rebuild, global route
+     - c866530
+     - every stage from a clean build folder through global route and its repair
+     - -1.695 (``scan_en`` to ``scan_out``); -1.636 before repair
+     - -9.843
+     - -0.003
+     - 0
+     - -
+     - 5,005 diodes, 6 antenna nets left; 8.40 m of wire
+     - flow-route.rst
+   * - rebuild, detailed route
+     - c866530
+     - detailed routing on 12 threads, three antenna rounds
+     - -
+     - -
+     - -
+     - -
+     - 0 after 9 passes (74,222 after the first); 1 antenna net left
+     - 6.37 m of wire
+     - flow-route.rst
