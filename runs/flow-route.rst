@@ -235,3 +235,30 @@ run), and if the router still stops with DRT-1231 it frees the named pin's
 neighbourhood the same way and routes again, at most three more times. That
 session ended during the route, so the outcome of the change was not seen
 there.
+
+On the rebuilt database (commit 6615c53) the repair read and did:
+
+.. code-block:: text
+
+   before repair       setup -0.281 ns   hold -0.053 ns   (routed, extracted)
+   repair_design       141 slew, 1 fanout, 1 capacitance (127 resized, 9 buffers)
+   repair_timing       setup 60 endpoints, -0.281 to +0.006
+   repair_timing -hold 43 endpoints, 53 buffers, to +0.021
+   route repair: 647 nets routed again
+   route repair: 3832 nets beside 191 new or moved cells routed again
+
+Its route then stopped twice in the same place, 7 minutes into the first
+pass, with 11,450 violations open:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin engine\[0\].u_engine/hit_first$_DFF_PN0_/RESET_B does not have access point
+   Error: route_repair.tcl, 163 DRT-1231
+
+The retry found no pin to free. The database names the instance exactly as
+the log writes it (``findInst`` on that name returns it, tried on the routed
+database), so the cause is that the error line had not yet been written to
+the log file when the script read it. The retry needs the pin's name from
+somewhere other than the buffered log. The final database is built without
+the repair until then (``make final ROUTE_REPAIR=0``).
+

@@ -160,3 +160,24 @@ not exist at that stage.
      - 0 after 9 passes (74,222 after the first); 1 antenna net left
      - 6.37 m of wire
      - flow-route.rst
+   * - route repair on the rebuild
+     - 6615c53
+     - repair done (setup +0.006, hold +0.021 on the flow's estimate); route stopped twice at DRT-1231
+     - -0.281 before repair
+     - -6.618
+     - -0.053 before repair
+     - -
+     - 11,450 open when it stopped
+     - 53 hold buffers, 9 slew buffers
+     - flow-route.rst
+   * - final without route repair, whole sign-off run
+     - 6615c53
+     - final database, GDS, views; ``signoff run`` on all checks
+     - -0.605 (sign-off, ss); -0.281 in the flow's final report
+     - -22.94 (sign-off)
+     - -0.011 (sign-off, ff)
+     - -
+     - 0 router violations, 1 antenna net; LVS clean
+     - 1,106 slew pins over at ss
+     - signoff.rst
+

@@ -1,0 +1,68 @@
+Whole sign-off run
+==================
+
+The first whole ``signoff run signoff/segfit.toml`` on the routed full-size
+design ran on commit 6615c53, on a final database built from a clean build
+folder with the repair after routing left out (``make final gds views
+ROUTE_REPAIR=0``). The flow's own final report on that database read, at
+ss_100C_1v60 and ff_n40C_1v95 with extracted parasitics:
+
+.. code-block:: text
+
+   worst slack max -0.281   tns max -6.618
+   worst slack min -0.053   tns min -0.632
+
+Result
+------
+
+.. code-block:: text
+
+   PASS  lock design size bench structure coverage equiv placement mutants
+         gatesim grid crossings parasitics macros corners power constrained
+         exceptions sdc rtl ir routing lvs
+   FAIL  antenna      0 of 1 items passed
+   FAIL  electrical   11 of 19 items passed
+   FAIL  slack        42 of 45 items passed
+   FAIL  clocks       13 of 16 items passed
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.60497 ns (at least 0),
+        u_correlator/update_rank[22]$_DFF_P_/Q to u_correlator/g_entry[1].g_station[0].slot_gate/gate/GATE;
+        90 of 27250 endpoints miss, by 22.94 ns in all
+   fail hold/func/ff_n40C_1v95: -0.011358 ns (at least 0),
+        u_correlator/g_engine[0].head_entry[2]$_DFF_P_/Q to u_correlator/update_rank[37]$_DFF_P_/D
+   fail slew/func/ss_100C_1v60: 1106 pins over; worst station[0].u_late/u_ram/u_macro/din0[15] 1.891 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_correlator/g_entry[7].g_station[2].slot[16]$_DFF_P_/Q 112.9 fF (at most 102.5)
+   fail port_skew/func/ss_100C_1v60/clk: 0.63458 ns (at most 0.5),
+        station[0].u_ingest/head_word[26]$_DFFE_PP_/CLK at 4.171, mean 4.805; 2 of 347 port registers over
+   fail slew/func/tt_025C_1v80 (clocks): 1276.8 ps (at most 150), u_ring/ring_dout$_DFF_P_/CLK; 200 of 13452 pins over
+   fail nets (antenna): clknet_3_5_0_u_correlator/g_engine[3].head_clk on met1 (ratio 427.55, at most 400.00)
+
+Diagnosis
+---------
+
+Setup and hold are the misses that the repair after routing is written for.
+On the same database that stage's own repair read -0.281 ns and reached
++0.006 ns of setup and +0.021 ns of hold, with 141 slew violations fixed.
+Sign-off reads the setup 0.32 ns worse than the flow's final report. The
+difference has not been traced yet. Every worst path ends on a correlator
+slot clock gate, as after the clock tree.
+
+Most of the slew misses sit on long nets into the SRAM data inputs and on
+the antenna diodes that global routing hung on those nets. The clock slew
+miss is one ``ring_clk`` leaf net, ``clknet_3_3_0_ring_clk``, which carries
+66 diodes for 9 clock pins. The remaining antenna net is a ``clk`` leaf net
+that the detailed route's three antenna rounds did not mend.
+
+The port register skew miss is two station 0 input registers that sit on an
+early leaf of the tree, 0.63 ns ahead of the mean of the 347 port
+registers.
+
+Not run or not seen
+-------------------
+
+The repair after routing stopped twice on this database (DRT-1231, see the
+routing record), so no run was made on a repaired database. The DRC check
+of this run had not finished when this record was written, and the checks
+that follow it (levels, goals, faults, record) had not run.

@@ -9,19 +9,23 @@ their time offsets against flight distance for 1/beta and a common crossing
 time. Each crossing leaves as one 64-bit record. It is a flat sky130hd block
 with eight SRAM macros at 80.16 MHz.
 
-![placed layout](runs/segfit-place.png)
+![routed layout](runs/segfit-route.png)
 
-Placement of commit 4507989 with the placement density shown: the eight
-SRAMs in their two banks, the logic between them and the southeast keep-out
-(made by `make runs/segfit-place.png`; `runs/segfit-gp.png` shows the global
-placement).
+The routed design of commit 6615c53, finished without the repair after
+routing (`make final ROUTE_REPAIR=0`): the eight SRAMs in their two banks,
+the logic between them and the southeast keep-out (made by
+`make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
-The design is **not signed off**. The RTL is frozen. The flow is written from
-synthesis through clock trees, routing, the GDS and the hand-off views; the
-full design has been taken through the clock trees, global routing (zero
-overflow) and detailed routing (no violation after ten passes, before its
-antenna rounds), and the route repair, the final database and the whole
-sign-off run are the current work. The two late changes follow the base.
+The design is **not signed off**. The RTL is frozen. The whole design has
+been built from a clean checkout to the GDS and the hand-off views, and one
+whole `signoff run` has been made on it (commit 6615c53, final database
+without the repair after routing). Its misses stand in `signoff/pending`
+with their figures: setup at the slow corner, a hold miss of 11 ps, slew on
+the long SRAM data nets and their antenna diodes, the slew of one
+`ring_clk` leaf net, port register skew on two station registers and one
+antenna net. The repair after routing, which addresses the slack and slew
+misses, is written but has not yet completed on this database. The two
+late changes follow the base.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -30,33 +34,52 @@ reason from a report, a review or a failing test, written in its commit.
 
 | Target (specification) | Value | Result | Run |
 | --- | --- | --- | --- |
-| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | bench `workload`, commit 0c5912f |
-| Bench on the RTL | eight runs pass | 8 of 8 | `signoff --only bench`, commit 0c5912f |
-| Coverage | 90% of lines and branches | 99.05% of lines, 98.18% of branches | `signoff --only coverage`, commit 9cce355 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, commit 0c5912f |
-| Planned size | 74,000 cells, synthesis within 1.5 times (111,000 logic cells) | 113,389 cells, 108,735 without buffers and ties | `make synth`, commit 9cce355 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.045 ns on functional paths after the clock tree and repair, placement parasitics | `make cts`, commit 10fe79d |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.041 ns after the clock tree and repair, placement parasitics | `make cts`, commit 10fe79d |
-| Clock alignment | registers of each gate with the ungated registers | gated group means 4.97 to 5.42 ns, ungated mean 5.04 ns, SRAM clock pins 4.60 to 5.43 ns (ss) | `make cts`, commit 10fe79d |
-| Gate-level simulation, equivalence, crossings, structure | every run on both netlists; proofs | pass on the clock tree database (gatesim 16 of 16, equiv, rtl with 94 of 41,470 points on random cycles, crossings 6 of 6) | partial `signoff run`, commit 10fe79d |
-| Global routing, met1 to met4 | no overflow | 0 overflow, 8.53 m of wire | `make global-route`, commit 7eb31a3 |
-| Ring clock, scan shift | 100 ns, 50 ns | constrained in `func` and `shift` | `signoff --early` |
-| Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained | `signoff --early` |
-| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, commit 9cce355 |
-| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py` |
-| Signal layers | met1 to met4, grid on met4 and met5 | set in the flow | `scripts/check_floorplan.py` |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63, shift passes | `scripts/scan_shift.sh` on the placed netlist |
-| Static IR drop | 3% per rail | not run yet | |
-| Detailed routing | no violation | 0 after 10 passes; 159 antenna nets before the first diode round, which had not ended | `make detail-route`, commit 7eb31a3 |
-| Setup, hold, DRC, LVS, antenna after detailed routing | clean | not run yet | |
+| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, commit 6615c53 |
+| Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, commit 6615c53 |
+| Coverage | 90% of lines and branches | pass (99.05% of lines, 98.18% of branches at commit 9cce355) | whole `signoff run`, commit 6615c53 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors (listed below) | whole `signoff run`, commit 6615c53 |
+| Equivalence, structure, crossings | proofs on both netlists | pass; `rtl` rests on 20,000 random cycles for 94 of 41,470 points | whole `signoff run`, commit 6615c53 |
+| Planned size | 74,000 cells, synthesis within 1.5 times | pass | whole `signoff run`, commit 6615c53 |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.605 ns**, 90 endpoints, TNS -22.94 ns | whole `signoff run`, commit 6615c53 (no repair after routing) |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | **-0.011 ns**, 1 endpoint | whole `signoff run`, commit 6615c53 (no repair after routing) |
+| Slew, capacitance | library and SDC limits | **1,106 pins** over the slew limit at ss, 1 over capacitance | whole `signoff run`, commit 6615c53 |
+| Clock slew, port register skew | 150 ps, 0.5 ns | **1,276.8 ps** on one `ring_clk` leaf net, **0.635 ns** at 2 of 347 port registers | whole `signoff run`, commit 6615c53 |
+| Ring clock, scan shift | 100 ns, 50 ns | constrained and timed in `func` and `shift` | whole `signoff run`, commit 6615c53 |
+| Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained; `constrained`, `sdc` and `exceptions` pass | whole `signoff run`, commit 6615c53 |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, CI |
+| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py`, CI |
+| Signal layers | met1 to met4, grid on met4 and met5 | pass (`routing`, `grid`) | whole `signoff run`, commit 6615c53 |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63 | `scripts/check_floorplan.py`, CI |
+| Static IR drop | 3% per rail | pass | whole `signoff run`, commit 6615c53 |
+| Global routing, met1 to met4 | no overflow | 0 overflow, 8.40 m of wire | `make global-route`, commit c866530 |
+| Detailed routing, antennas | no violation | 0 router violations; **1 antenna net** (ratio 427.55 against 400) | whole `signoff run`, commit 6615c53 |
+| LVS | clean | pass, 11 of 11 | whole `signoff run`, commit 6615c53 |
+| DRC | clean | still running when this table was written | whole `signoff run`, commit 6615c53 |
+
+Figures marked in bold miss their target and stand in `signoff/pending`.
+SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
+- The repair after routing (`make route-repair`) stops on this database
+  with DRT-1231 on an unchanged flop's reset pin, 7 minutes into its route.
+  Its retry reads the pin's name from the stage's log, but the line has not
+  reached the file when the script reads it, so the retry finds nothing and
+  the stage ends. Until that is mended, the final database is built without
+  the repair (`make final ROUTE_REPAIR=0`).
+- Setup at the slow corner reads 0.32 ns worse in sign-off than in the
+  flow's final report (-0.605 against -0.281 ns) on the same database. The
+  worst paths end on the correlator's slot clock gates.
+- Global routing's antenna repair puts diodes on clock nets too. One
+  `ring_clk` leaf net (`clknet_3_3_0_ring_clk`) carries 66 of them for 9
+  clock pins, and its slew reaches
+  1.28 ns at the typical corner.
 - The flow's own constraints leave `scan_en` free and time the port to port
   path from `scan_en` through the scan-out gates to `scan_out[0..7]` at the
   functional period, where it misses by up to 1.5 ns. Sign-off holds
-  `scan_en` constant in both modes, so the path has no timing there; the
-  flow's repair spends effort on it.
+  `scan_en` constant in both modes, so the path has no timing there. The
+  global-route repair still spends effort on it; the repair after routing
+  and the final report drop it (`constraints/flow_scan_out.sdc`).
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
