@@ -129,22 +129,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 free_neighbors $moved
 global_route -end_incremental
 
-# The router can still stop on a pin without access point (DRT-1231). The
-# log names the pin: its net is freed with its neighbours, and the route
-# runs again, at most three times.
+# The router can still stop on a pin without access point (DRT-1231). Its
+# message names the pin: the pin's neighbourhood is freed and the route runs
+# again, at most three times. The message is taken with tee, because the log
+# file is still unwritten when the error returns.
 proc route_with_retry {route_args} {
     for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
+        if {![catch {tee -variable ::route_output [list detailed_route {*}$route_args]} message]} {
             return
         }
         if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
             error $message
         }
-        set log [open $::env(ROUTE_LOG)]
-        set text [read $log]
-        close $log
         set insts {}
-        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::route_output] {
             set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
             set inst [[ord::get_db_block] findInst $name]
             if {$inst ne "NULL"} {
