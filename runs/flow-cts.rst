@@ -170,3 +170,14 @@ session per corner with placement parasitics:
 The spread of the port registers alone, which the specification bounds, was
 not separated here (the query stopped on a command that the timer lacks); the
 sign-off clocks check reads it after routing.
+
+The whole sign-off run on the routed design of commit 6615c53 read it at
+ss_100C_1v60: of the 347 port registers of ``clk``, two station 0 input
+registers lie more than 0.5 ns from the mean, on an early leaf of the tree:
+
+.. code-block:: text
+
+   fail port_skew/func/ss_100C_1v60/clk: 0.63458 ns (at most 0.5),
+        station[0].u_ingest/head_word[26]$_DFFE_PP_/CLK at 4.171, mean 4.805; 2 of 347 port registers over
+
+The ``ring_clk`` port registers passed. The miss stands in the open items.
