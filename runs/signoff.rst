@@ -19,7 +19,8 @@ Result
 
    PASS  lock design size bench structure coverage equiv placement mutants
          gatesim grid crossings parasitics macros corners power constrained
-         exceptions sdc rtl ir routing lvs
+         exceptions sdc rtl ir routing lvs drc goals
+   N/A   frozen rebuilt levels faults record
    FAIL  antenna      0 of 1 items passed
    FAIL  electrical   11 of 19 items passed
    FAIL  slack        42 of 45 items passed
@@ -62,7 +63,14 @@ registers.
 Not run or not seen
 -------------------
 
+The run took 1 hour 41 minutes, about 80 of them in DRC (236 KLayout
+rules, no violation). It ended in SIGNOFF FAIL because the pending list was
+still empty; the misses above now stand in ``signoff/pending``. The run was
+made with ``--record`` and wrote ``runs/signoff.csv``.
+
+Power over the workload was 122.4 mW, 65.9 mW of it in the SRAMs, whose
+figures come from the specification's analysis values; static IR drop was
+0.39% on VDD and 0.37% on VSS. Both are estimates for that reason.
+
 The repair after routing stopped twice on this database (DRT-1231, see the
-routing record), so no run was made on a repaired database. The DRC check
-of this run had not finished when this record was written, and the checks
-that follow it (levels, goals, faults, record) had not run.
+routing record), so no run was made on a repaired database.

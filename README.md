@@ -17,9 +17,10 @@ the logic between them and the southeast keep-out (made by
 `make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
 The design is **not signed off**. The RTL is frozen. The whole design has
-been built from a clean checkout to the GDS and the hand-off views, and one
-whole `signoff run` has been made on it (commit 6615c53, final database
-without the repair after routing). Its misses stand in `signoff/pending`
+been built from a clean build folder to the GDS and the hand-off views, and
+one whole `signoff run` has been made on it (commit 6615c53, final database
+without the repair after routing). DRC and LVS pass. Its misses stand in
+`signoff/pending`
 with their figures: setup at the slow corner, a hold miss of 11 ps, slew on
 the long SRAM data nets and their antenna diodes, the slew of one
 `ring_clk` leaf net, port register skew on two station registers and one
@@ -36,10 +37,10 @@ reason from a report, a review or a failing test, written in its commit.
 | --- | --- | --- | --- |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, commit 6615c53 |
 | Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, commit 6615c53 |
-| Coverage | 90% of lines and branches | pass (99.05% of lines, 98.18% of branches at commit 9cce355) | whole `signoff run`, commit 6615c53 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors (listed below) | whole `signoff run`, commit 6615c53 |
+| Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches | whole `signoff run`, commit 6615c53 |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% killed, 4 survivors (listed below) | whole `signoff run`, commit 6615c53 |
 | Equivalence, structure, crossings | proofs on both netlists | pass; `rtl` rests on 20,000 random cycles for 94 of 41,470 points | whole `signoff run`, commit 6615c53 |
-| Planned size | 74,000 cells, synthesis within 1.5 times | pass | whole `signoff run`, commit 6615c53 |
+| Planned size | 74,000 cells, synthesis within 1.5 times | 113,381 cells, 108,726 logic cells | whole `signoff run`, commit 6615c53 |
 | Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.605 ns**, 90 endpoints, TNS -22.94 ns | whole `signoff run`, commit 6615c53 (no repair after routing) |
 | Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | **-0.011 ns**, 1 endpoint | whole `signoff run`, commit 6615c53 (no repair after routing) |
 | Slew, capacitance | library and SDC limits | **1,106 pins** over the slew limit at ss, 1 over capacitance | whole `signoff run`, commit 6615c53 |
@@ -50,11 +51,11 @@ reason from a report, a review or a failing test, written in its commit.
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py`, CI |
 | Signal layers | met1 to met4, grid on met4 and met5 | pass (`routing`, `grid`) | whole `signoff run`, commit 6615c53 |
 | Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63 | `scripts/check_floorplan.py`, CI |
-| Static IR drop | 3% per rail | pass | whole `signoff run`, commit 6615c53 |
+| Static IR drop | 3% per rail | 0.39% on VDD, 0.37% on VSS (estimate: SRAM power from the specification's figures) | whole `signoff run`, commit 6615c53 |
 | Global routing, met1 to met4 | no overflow | 0 overflow, 8.40 m of wire | `make global-route`, commit c866530 |
 | Detailed routing, antennas | no violation | 0 router violations; **1 antenna net** (ratio 427.55 against 400) | whole `signoff run`, commit 6615c53 |
 | LVS | clean | pass, 11 of 11 | whole `signoff run`, commit 6615c53 |
-| DRC | clean | still running when this table was written | whole `signoff run`, commit 6615c53 |
+| DRC | clean | pass, 0 violations of 236 KLayout rules; GDS matches the database | whole `signoff run`, commit 6615c53 |
 
 Figures marked in bold miss their target and stand in `signoff/pending`.
 SRAM paths and power rest on the macros' typical views and are estimates.
