@@ -262,3 +262,32 @@ the log file when the script read it. The retry needs the pin's name from
 somewhere other than the buffered log. The final database is built without
 the repair until then (``make final ROUTE_REPAIR=0``).
 
+The retry now takes the router's messages with ``tee`` (commit 46ec135). On
+the third run it found the pin, freed 25 nets beside it and routed again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin engine\[0\].u_engine/hit_first$_DFF_PN0_/RESET_B does not have access point
+   route repair: 25 nets beside 1 new or moved cells routed again
+
+That route did not converge. The count fell from 29,206 to 11,450 in six
+passes and then stayed at exactly 11,450 for 58 more, each pass taking
+14 seconds, so the router was no longer working on them. The run was
+stopped. The same count had stood at 80% of the first pass of the first
+run. They are shorts and spacing on every layer:
+
+.. code-block:: text
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          4      0      0      0      0      0      0      0
+   Metal Spacing        0    985      0    558      0    461      0      5
+   Min Hole             0      4      0      0      0      0      0      0
+   Short                0   4170      5   2011      1   2874      1    371
+
+The markers were not read one by one. A count that the router leaves alone
+points at shapes that it does not rip up, such as the wires of nets that
+the stage did not free where they pass over a new or moved cell. The next
+attempt frees every net whose wires cross such a cell, or removes every
+signal wire and routes again from the guides, which the detailed route stage
+does in about 1 hour 25 minutes on 12 threads.
+

@@ -180,4 +180,14 @@ not exist at that stage.
      - 0 router violations, 1 antenna net; LVS clean
      - 1,106 slew pins over at ss
      - signoff.rst
+   * - route repair, retry with tee
+     - 46ec135
+     - repair done; route stalled at 11,450 violations for 58 passes, stopped
+     - -0.281 before repair
+     - -6.618
+     - -0.053 before repair
+     - -
+     - 11,450 (shorts and spacing, every layer)
+     - -
+     - flow-route.rst
 

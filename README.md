@@ -62,12 +62,13 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
-- The repair after routing (`make route-repair`) stops on this database
-  with DRT-1231 on an unchanged flop's reset pin, 7 minutes into its route.
-  Its retry reads the pin's name from the stage's log, but the line has not
-  reached the file when the script reads it, so the retry finds nothing and
-  the stage ends. Until that is mended, the final database is built without
-  the repair (`make final ROUTE_REPAIR=0`).
+- The repair after routing (`make route-repair`) has not completed on this
+  database. Its first two runs stopped on DRT-1231 because the retry read
+  the pin from a log file that was not yet written; with the retry mended,
+  the third run's route stalled at 11,450 shorts and spacing violations that
+  the router no longer worked on, and was stopped. Until the stage
+  completes, the final database is built without it
+  (`make final ROUTE_REPAIR=0`).
 - Setup at the slow corner reads 0.32 ns worse in sign-off than in the
   flow's final report (-0.605 against -0.281 ns) on the same database. The
   worst paths end on the correlator's slot clock gates.
