@@ -20,12 +20,15 @@ The design is **not signed off**. The RTL is frozen. The whole design has
 been built from a clean build folder to the GDS and the hand-off views, and
 one whole `signoff run` has been made on it (commit 6615c53, final database
 without the repair after routing). DRC and LVS pass. Its misses stand in
-`signoff/pending`
-with their figures: setup at the slow corner, a hold miss of 11 ps, slew on
-the long SRAM data nets and their antenna diodes, the slew of one
-`ring_clk` leaf net, port register skew on two station registers and one
-antenna net. The repair after routing, which addresses the slack and slew
-misses, is written but has not yet completed on this database. The two
+`signoff/pending` with their figures: setup at the slow corner, a hold miss
+of 11 ps, slew on the long SRAM data nets and their antenna diodes, the slew
+of one `ring_clk` leaf net, port register skew at two station registers and
+one antenna net. The project's own scripts pass on that final netlist and
+database (scan shift through all nine chains, four-state simulation, and the
+floorplan, keep-out and utilization check). The stages were run one by one
+through make; `make signoff` itself has not been run as one command from a
+fresh checkout. The repair after routing, which addresses the slack and
+slew misses, is written but has not completed on this database. The two
 late changes follow the base.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
@@ -74,8 +77,7 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   worst paths end on the correlator's slot clock gates.
 - Global routing's antenna repair puts diodes on clock nets too. One
   `ring_clk` leaf net (`clknet_3_3_0_ring_clk`) carries 66 of them for 9
-  clock pins, and its slew reaches
-  1.28 ns at the typical corner.
+  clock pins, and its slew reaches 1.28 ns at the typical corner.
 - The flow's own constraints leave `scan_en` free and time the port to port
   path from `scan_en` through the scan-out gates to `scan_out[0..7]` at the
   functional period, where it misses by up to 1.5 ns. Sign-off holds
