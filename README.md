@@ -53,7 +53,7 @@ reason from a report, a review or a failing test, written in its commit.
 | Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, CI |
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py`, CI |
 | Signal layers | met1 to met4, grid on met4 and met5 | pass (`routing`, `grid`) | whole `signoff run`, commit 6615c53 |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63 | `scripts/check_floorplan.py`, CI |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63; shift passes through every chain | `scripts/check_floorplan.py` in CI; `scripts/scan_shift.sh` on the final netlist, commit 6615c53 |
 | Static IR drop | 3% per rail | 0.39% on VDD, 0.37% on VSS (estimate: SRAM power from the specification's figures) | whole `signoff run`, commit 6615c53 |
 | Global routing, met1 to met4 | no overflow | 0 overflow, 8.40 m of wire | `make global-route`, commit c866530 |
 | Detailed routing, antennas | no violation | 0 router violations; **1 antenna net** (ratio 427.55 against 400) | whole `signoff run`, commit 6615c53 |
