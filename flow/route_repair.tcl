@@ -6,39 +6,52 @@ set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 read_sdc $project_root/constraints/flow_scan_out.sdc
 
-# Parasitics come from a session of their own (route_extract.tcl):
-# extract_parasitics rewrites the router's patches in the database, and
-# the router then reads them as non-orthogonal wires (DRT-1010).
-read_spef $build_dir/5_2_route.spef
+# Parasitics come from sessions of their own (extract.tcl), at maximum RC
+# for the slow corner and minimum RC for the fast one: extract_parasitics
+# rewrites the router's patches, which the router then reads as
+# non-orthogonal wires (DRT-1010).
+read_spef -corner slow $build_dir/5_2_route.slow.spef
+read_spef -corner fast $build_dir/5_2_route.fast.spef
+set reports $build_dir/reports
+file mkdir $reports
+set prefix $reports/5_3_before
+source $flow_dir/scripts/report_paths.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# pins of every net before the repair
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
+# clock nets carry no diodes
+# A diode on a clock leaf adds load and slew at every sink. Global
+# routing's antenna repair put them there; a clock net's antenna is mended
+# by its route instead.
+proc clock_net {net} {
+    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
 }
-set before [net_pins]
+proc remove_clock_diodes {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *__diode_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[clock_net [$iterm getNet]]} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}
 
-# slew, setup and hold on routed parasitics
+# slew, setup and hold
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
@@ -56,123 +69,32 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_connect
-
-# Nets whose pins changed lose their wires and are routed again.
-set after [net_pins]
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr changed
-    }
-}
-utl::report "route repair: $changed nets routed again"
-
-# A cell beside a new or moved one gets a new pin access pattern, and the
-# router then stops on the old wire at its pin (DRT-1231). The nets of
-# every cell within 10 um in the same or the next row are routed again too.
-proc free_neighbors {insts} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {10 * $dbu}]
-    set bucket [expr {20 * $dbu}]
-    set row_height [[lindex [$block getRows] 0] getSite]
-    set row_height [$row_height getHeight]
-    set cells {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "BLOCK"} continue
-        set box [$inst getBBox]
-        dict lappend cells "[$box yMin],[expr {[$box xMin] / $bucket}]" $inst
-    }
-    set nets {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set left [expr {[$box xMin] - $reach}]
-        set right [expr {[$box xMax] + $reach}]
-        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-            for {set column [expr {$left / $bucket - 1}]} {$column <= $right / $bucket} {incr column} {
-                if {![dict exists $cells "$y,$column"]} continue
-                foreach neighbor [dict get $cells "$y,$column"] {
-                    set other [$neighbor getBBox]
-                    if {[$other xMax] < $left || [$other xMin] > $right} continue
-                    foreach iterm [$neighbor getITerms] {
-                        set net [$iterm getNet]
-                        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                        dict set nets [$net getName] $net
-                    }
-                }
-            }
-        }
-    }
-    set freed 0
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr freed
-        }
-    }
-    utl::report "route repair: $freed nets beside [llength $insts] new or moved cells routed again"
-}
-set moved {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend moved $inst
-    }
-}
-free_neighbors $moved
+set moved [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}]
+utl::report "route repair: $moved new, resized or moved cells"
 global_route -end_incremental
 
-# The router can still stop on a pin without access point (DRT-1231). Its
-# message names the pin: the pin's neighbourhood is freed and the route runs
-# again, at most three times. The message is taken with tee, because the log
-# file is still unwritten when the error returns.
-proc route_with_retry {route_args} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {tee -variable ::route_output [list detailed_route {*}$route_args]} message]} {
-            return
-        }
-        if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
-            error $message
-        }
-        set insts {}
-        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::route_output] {
-            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-            set inst [[ord::get_db_block] findInst $name]
-            if {$inst ne "NULL"} {
-                lappend insts $inst
-            }
-        }
-        if {$insts eq {}} {
-            error $message
-        }
-        free_neighbors $insts
+# Every signal wire is routed again from the guides. Wires kept on nets
+# beside the changed cells stalled the router at 11,450 shorts, while a
+# route from the guides converges as the first detailed route did.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
+utl::report "route repair: $destroyed nets routed again"
 
-set reports $build_dir/reports
-set route_args [list -output_drc $reports/5_3_repair_drc.rpt -verbose 1]
-route_with_retry $route_args
+set route_args [list -output_drc $reports/5_3_repair_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
 
-# One antenna round only, to bound the run time: each round is a further
-# detailed route of the whole design, 20 to 30 minutes on 8 threads.
+# one antenna round, with no diode left on a clock net
 if {[check_antennas]} {
-    set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
     repair_antennas -ratio_margin 10
-    set diodes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getName] ni $names} {
-            lappend diodes $inst
-        }
-    }
-    free_neighbors $diodes
-    route_with_retry $route_args
+    utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
+    detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
 if {![design_is_routed]} {

@@ -7,7 +7,7 @@ source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
-read_spef $build_dir/final.spef
+read_spef $build_dir/final.$::env(VIEW_CORNER).spef
 
 # The model would otherwise count the clock port's driving cell into every arc.
 set_input_transition 0.0 [all_inputs]
