@@ -57,3 +57,17 @@ delivered with the block gives each chain's ports, clock and length and its
 flops in order from scan-in to scan-out. Each ``scan_out`` passes through an
 AND with ``scan_en``, so it is low in functional mode. The SRAMs are not
 covered by scan.
+
+Revision B
+==========
+
+Revision B is revision A's routed database with two scripted changes, and
+keeps its outline, pins, ports, clocks, port budgets and scan ports. The fit
+engines reject a laterality whose fitted time offset lies outside the window
+set in ``TIME_LIMIT``, and ``OVERFLOW_FLAGS`` holds a sticky flag for each
+out-of-time buffer, cleared by writing one. ``CONFIG`` reads revision 2, so the
+ring master can tell the revisions apart. Until the ring writes ``TIME_LIMIT``,
+revision B fits as revision A does, except that a try more than 1,020 counts
+(797 ns) late no longer competes. Revision B is delivered with its own views.
+Its specification and interface description are the patched documents of the
+``eco-b`` build.

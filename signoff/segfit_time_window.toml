@@ -1,0 +1,37 @@
+# Revision A with the time window, a scripted change on the routed database of
+# revision A, signed off at the same limits and settings. Run from the patched
+# tree with -D build=FOLDER of the changed database, whose synth.v is the
+# patched RTL synthesized again.
+include = ["signoff/segfit.toml"]
+
+[vars]
+start = "build/segfit"
+
+# Ports, pins, outline and the clock tree stay as in revision A. The eight
+# TIME_LIMIT flops (cfg[56:49], reset to ones) are the only new clock sinks:
+# they join existing leaves of the clk tree and the scan chains of u_cfg.
+[frozen]
+start = "$start/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_cfg/cfg\\[49\\]*",
+  "u_cfg/cfg\\[50\\]*",
+  "u_cfg/cfg\\[51\\]*",
+  "u_cfg/cfg\\[52\\]*",
+  "u_cfg/cfg\\[53\\]*",
+  "u_cfg/cfg\\[54\\]*",
+  "u_cfg/cfg\\[55\\]*",
+  "u_cfg/cfg\\[56\\]*",
+]
+reason = "cfg[56:49] are the eight TIME_LIMIT flops that the time window adds; each is a new sink on an existing clk leaf of u_cfg"
+
+# 2% of the 194,783 placed instances of revision A's final database, fill aside
+[[goal]]
+figure = "cells_moved"
+max = 3895
+
+# About 100 gates and 8 flops planned; a quick synthesis gives 26 cells for
+# each engine's compare and 20 in the registers
+[[goal]]
+figure = "cells_added"
+max = 160
