@@ -1,0 +1,116 @@
+Late changes as patches
+=======================
+
+The two late changes of revision B stand as patches in ``eco/``:
+``time_window.patch`` on revision A, and ``overflow_flags.patch`` on top of it.
+Each touches the RTL, the model, the case generator and its cases, the
+testbench where needed, and the specification and interface text.
+``make eco-time_window`` and ``make eco-b`` copy the checked-in tree to
+``build/eco/time_window`` and ``build/eco/b``, apply the patches, and run the
+model test, the case generator (whose output must equal the patched cases)
+and ``signoff run --only lock,design,bench`` under the change's own
+configuration. The physical changes on the routed database have not been made,
+so ``frozen``, ``equiv``, ``rtl`` and the layout and timing checks of the two
+configurations have not run.
+
+Bench on the patched trees
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Model test
+     - Cases regenerated
+     - Bench runs
+     - Simulation
+   * - ``eco-time_window``
+     - 9 passed
+     - equal to the patch
+     - 9 of 9 pass (``window`` added)
+     - 24.3 s
+   * - ``eco-b``
+     - 10 passed
+     - equal to the patch
+     - 10 of 10 pass (``window``, ``overflow`` added)
+     - 24.1 s
+
+The lock check was not applicable, since no locked limits folder stood beside
+this checkout. With the reset value of ``TIME_LIMIT`` the generator writes
+every case of revision A unchanged except the ``ring`` program (the new
+``CONFIG`` and ``TIME_LIMIT`` values), so the existing runs show revision B
+fitting as revision A until the register is written. In the write during the
+candidate stream, record 48 of the ``window`` run was the first to show the new
+limit.
+
+Failing once
+------------
+
+Each new run was made on the patched bench and cases, against RTL without the
+change or with a deliberately broken change (not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - revision A
+     - ``window``: ring read of 0008 returned 0000, expected 00ff
+   * - window without the sign (``|T|`` taken as the ones' complement)
+     - ``window``: record 5 mismatch, t0 -78/-153 (the -153 count case)
+   * - window on a fixed limit of 1,020 counts
+     - ``window``: record 3 mismatch, t0 27/153 (the 153 count case)
+   * - time window only, no flags
+     - ``overflow``: ring read of 0009 returned 0000, expected 0001
+   * - flags not sticky
+     - ``overflow``: ring read of 0009 returned 0000, expected 0001
+   * - a clear clearing all four flags
+     - ``overflow``: ring read of 0009 returned 0000, expected 000a
+   * - a clear winning over a drop in its cycle
+     - ``overflow`` passes (see below)
+
+The comparison of regenerated and patched cases failed, as it should, on a
+copy of the cases with one record changed.
+
+Quick synthesis
+---------------
+
+Yosys on the changed modules alone (sky130hd typical library, no timing),
+revision A against each patched tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - A
+     - Time window
+     - B
+   * - ``fit_engine`` (each of 4)
+     - 6,452
+     - 6,564
+     - 6,564
+   * - ``cfg_regs``
+     - 1,160 (311 flops)
+     - 1,180 (319 flops)
+     - 1,200 (323 flops)
+
+ABC restructures the whole engine, so its difference of 112 cells is mostly
+mapping noise. The window compare synthesized by itself is 26 cells, so the
+time window adds about 4 x 26 + 20 = 124 cells with 8 flops (about 100 gates
+and 8 flops planned). The overflow flags add 20 cells with 4 flops. The plan's
+12 flops counted synchronizers, which the flags do not need, since they sit in
+``clk`` with the drop events and are read through the command bridge.
+
+Open
+----
+
+- A clear that wins over a drop in its own cycle passes every run. From the
+  ports no drop can be put in the clear's cycle, because the command crosses
+  from the asynchronous ring clock and its execution cycle moves with the
+  phase; the ``overflow`` run covers a clear during drops in every cycle and a
+  read right after a clear. The priority stands in one line of ``cfg_regs``.
+- The ``[frozen]`` exception names follow the instance names of revision A's
+  final database (``u_cfg/cfg\[48\]$_DFFE_PN1P_``) and are to be confirmed by
+  the first frozen check; the overflow-flag configuration takes its start
+  database from ``build/segfit_time_window``, which the time window's physical
+  change must write.
