@@ -28,12 +28,12 @@ Bench on the patched trees
      - 9 passed
      - equal to the patch
      - 9 of 9 pass (``window`` added)
-     - 24.3 s
+     - 24.5 s
    * - ``eco-b``
      - 10 passed
      - equal to the patch
      - 10 of 10 pass (``window``, ``overflow`` added)
-     - 24.1 s
+     - 27.3 s
 
 The lock check was not applicable, since no locked limits folder stood beside
 this checkout. With the reset value of ``TIME_LIMIT`` the generator writes
@@ -42,6 +42,14 @@ every case of revision A unchanged except the ``ring`` program (the new
 fitting as revision A until the register is written. In the write during the
 candidate stream, record 48 of the ``window`` run was the first to show the new
 limit.
+
+Coverage and mutants were run once on the ``eco-b`` tree
+(``--only design,bench,coverage,mutants``): lines 99.1% (1,481 of 1,495),
+branches 98.2% (604 of 615), and mutants caught 27 of 30 over all modules and
+19 of 20 in control logic. The four survivors lie in code of revision A
+(``segfit_pkg.sv``, ``segfit.sv``, ``fit_row.sv``, ``velocity_fit.sv``), and
+the draw took no mutant in the changed lines, which the broken changes below
+stand in for.
 
 Failing once
 ------------
