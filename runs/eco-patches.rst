@@ -8,7 +8,7 @@ testbench where needed, and the specification and interface text.
 ``make eco-time_window`` and ``make eco-b`` copy the checked-in tree to
 ``build/eco/time_window`` and ``build/eco/b``, apply the patches, and run the
 model test, the case generator (whose output must equal the patched cases)
-and ``signoff run --only lock,design,bench`` under the change's own
+and ``signoff run --only design,bench`` under the change's own
 configuration. The physical changes on the routed database have not been made,
 so ``frozen``, ``equiv``, ``rtl`` and the layout and timing checks of the two
 configurations have not run.
@@ -35,8 +35,8 @@ Bench on the patched trees
      - 10 of 10 pass (``window``, ``overflow`` added)
      - 27.3 s
 
-The lock check was not applicable, since no locked limits folder stood beside
-this checkout. With the reset value of ``TIME_LIMIT`` the generator writes
+The limits file is revision A's, whose lock is compared in A's runs, so the
+copies run no lock check of their own. With the reset value of ``TIME_LIMIT`` the generator writes
 every case of revision A unchanged except the ``ring`` program (the new
 ``CONFIG`` and ``TIME_LIMIT`` values), so the existing runs show revision B
 fitting as revision A until the register is written. In the write during the
