@@ -8,7 +8,13 @@ include flow/Makefile.flow
 SIGNOFF      := signoff run signoff/segfit.toml -D build=$(SEGFIT_BUILD)
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all ci cases model-test bench mutants early fourstate scan-shift fourstate-final check-final signoff clean
+# CI parts run side by side, at most CI_JOBS at a time. The sign-off runs in
+# CI are held to CI_CORES; the flow's stages keep their own 4 threads.
+CI_JOBS      := 3
+CI_CORES     := 3
+CI_SIGNOFF   := $(SIGNOFF) -j $(CI_CORES)
+
+.PHONY: all ci ci-parts cases model-test bench mutants early fourstate scan-shift fourstate-final check-final signoff clean
 
 all: place
 
@@ -24,16 +30,22 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
+	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 early: $(SEGFIT_BUILD)/3_1_place_gp.odb
-	$(SIGNOFF) --early $(SEGFIT_BUILD)/3_1_place_gp.odb --out $(SIGNOFF_OUT)/early
+	$(CI_SIGNOFF) --early $(SEGFIT_BUILD)/3_1_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 fourstate: $(SEGFIT_BUILD)/synth.v
 	scripts/fourstate.sh $(SEGFIT_BUILD)/synth.v build/fourstate
 
 # the test command of the repository
-ci: model-test mutants ci-place early fourstate
+# One make runs every part, so the synthesis is built once for the flow and
+# the four-state simulation. Output is held back until a part ends and then
+# printed whole, so parts that run together do not interleave.
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse ci-parts
+
+ci-parts: model-test mutants ci-place early fourstate
 
 # The whole sign-off: every stage from a clean checkout to GDS and the
 # hand-off views, the command, then the project's own scripts. The command's

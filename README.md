@@ -116,7 +116,11 @@ which `.ci/run` calls. It runs the model's own checks, the sign-off groups
 lock, design, bench, coverage and mutants, synthesis through global placement
 with the flow's checks of constraints, macros, supplies and the floorplan, the
 sign-off command's early checks on the placed database, and a four-state
-simulation of the synthesized netlist.
+simulation of the synthesized netlist. One make runs these parts side by side,
+three at a time (`CI_JOBS`), and the synthesis is shared by the flow and the
+four-state simulation. The flow's stages use 4 threads and each sign-off run
+3 cores (`CI_CORES`). A part's output is printed in one block when it ends,
+and a failing part fails `make ci`.
 
 `make signoff` builds every stage from a clean checkout to the GDS and the
 hand-off views, runs `signoff run signoff/segfit.toml`, then the project's own
