@@ -19,6 +19,13 @@ report_checks -path_delay $check -group_path_count 20 -endpoint_path_count 1 \
 if {$corner eq "slow"} {
     source $flow_dir/scripts/report_paths.tcl
 }
+
+# worst endpoints, for comparison with sign-off
+set ends [open ${prefix}_ends.tsv w]
+foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    puts $ends [format "%s\t%.4f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+close $ends
 report_worst_slack -$check -digits 3 > ${prefix}_summary.rpt
 report_tns -$check -digits 3 >> ${prefix}_summary.rpt
 report_design_area >> ${prefix}_summary.rpt
