@@ -35,6 +35,10 @@ set clock_balance_clock clk
 set clock_balance_tolerance 0.10
 set clock_balance_rounds 12
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_inputs {st*_valid st*_data* trk_ready}
+set clock_balance_outputs {st*_ready trk_valid trk_data*}
+set clock_balance_port_tolerance 0.25
+set clock_balance_slew 0.22
 source $flow_dir/scripts/clock_balance.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -44,6 +48,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 read_sdc $project_root/constraints/flow_scan.sdc
+read_sdc $project_root/constraints/flow_scan_out.sdc
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

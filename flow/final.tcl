@@ -4,7 +4,6 @@ source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
-read_sdc $project_root/constraints/flow_scan_out.sdc
 
 # filler, then the supplies of every new cell
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -7,7 +7,6 @@ source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
-read_sdc $project_root/constraints/flow_scan_out.sdc
 read_spef $build_dir/final.$corner.spef
 
 set reports $build_dir/reports

@@ -37,14 +37,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 
 # antennas
 # The SRAM views give each input a gate area, so their nets are repaired too.
+source $flow_dir/scripts/clock_diodes.tcl
 repair_antennas -iterations 5 -ratio_margin 30
+utl::report "global route: [remove_clock_diodes] diodes taken off clock nets"
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 global_connect

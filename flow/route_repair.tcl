@@ -4,7 +4,6 @@ source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
-read_sdc $project_root/constraints/flow_scan_out.sdc
 
 # Parasitics come from sessions of their own (extract.tcl), at maximum RC
 # for the slow corner and minimum RC for the fast one: extract_parasitics
@@ -20,27 +19,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# clock nets carry no diodes
-# A diode on a clock leaf adds load and slew at every sink. Global
-# routing's antenna repair put them there; a clock net's antenna is mended
-# by its route instead.
-proc clock_net {net} {
-    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
-}
-proc remove_clock_diodes {} {
-    set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match *__diode_* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[clock_net [$iterm getNet]]} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-    return $removed
-}
+source $flow_dir/scripts/clock_diodes.tcl
 
 # slew, setup and hold
 set masters {}
@@ -92,9 +71,12 @@ detailed_route {*}$route_args
 
 # one antenna round, with no diode left on a clock net
 if {[check_antennas]} {
+    set cells [llength [[ord::get_db_block] getInsts]]
     repair_antennas -ratio_margin 10
     utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
-    detailed_route {*}$route_args
+    if {[llength [[ord::get_db_block] getInsts]] != $cells} {
+        detailed_route {*}$route_args
+    }
 }
 check_antennas -report_file $reports/5_3_antennas.rpt
 if {![design_is_routed]} {

@@ -4,9 +4,25 @@ set_thread_count $threads
 set ::scan_free 1
 read_sdc $func_sdc
 read_sdc $project_root/constraints/flow_scan.sdc
+read_sdc $project_root/constraints/flow_scan_out.sdc
 
 # parasitics and cells
+# Wire values per corner are fitted to the kit's maximum-RC (slow) and
+# minimum-RC (fast) extraction, which sign-off uses, in place of the
+# platform's single set.
 source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
+foreach corner $stage_corners {
+    dict for {layer values} [dict get $layer_rc $corner] {
+        lassign $values capacitance resistance
+        set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
+    }
+    dict for {cut resistance} [dict get $cut_rc $corner] {
+        set_layer_rc -corner $corner -via $cut -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -layers {met1 met2}
+    set_wire_rc -corner $corner -clock -layers {met3 met4}
+}
 set_dont_use $dont_use
 
 # routing layers
