@@ -750,3 +750,16 @@ record bit for bit, and runs these cases:
    * - ``ring``
      - configuration, pedestal loading and reads, each reset asserted 0 to 3
        cycles after a command's request
+
+Assertions
+----------
+
+The dispatcher, the fit engines and the correlator carry immediate assertions
+on their own invariants: credits, result queue room, the group rule of a
+candidate, the engine latency, the read port of the slots and the field widths
+of a result. A unit checks them only in cycles where its ``rst_n`` is high and
+only after the ``clk`` domain has been through reset once, so that no start
+state of the registers trips them before reset has acted. The reset is
+recorded in a package variable from an assertion's action block. Synthesis
+ignores the assertions and builds no storage for a package variable, so the
+checks leave the netlist unchanged.

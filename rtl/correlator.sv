@@ -237,14 +237,14 @@ module correlator
     end
   end
 
+  // checks from the first reset on, armed by a package flag that synthesis builds nothing for
   always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (rst_n && res_valid[e]) begin
-        assert (!queue_valid[e][1] || (take && engine == ENGINE_BITS'(e)));
-        assert (!res[e].found || 20'(signed'(res[e].toff[11:0])) == res[e].toff);
-        assert (!res[e].found || 20'(signed'(res[e].slope[12:0])) == res[e].slope);
-        assert (!res[e].found || 20'(signed'(res[e].pos[17:0])) == res[e].pos);
-      end
+    assert (rst_n) else segfit_pkg::reset_applied <= 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) if (rst_n && res_valid[e]) begin
+      assert (!segfit_pkg::reset_applied || !queue_valid[e][1] || (take && engine == ENGINE_BITS'(e)));
+      assert (!segfit_pkg::reset_applied || !res[e].found || 20'(signed'(res[e].toff[11:0])) == res[e].toff);
+      assert (!segfit_pkg::reset_applied || !res[e].found || 20'(signed'(res[e].slope[12:0])) == res[e].slope);
+      assert (!segfit_pkg::reset_applied || !res[e].found || 20'(signed'(res[e].pos[17:0])) == res[e].pos);
     end
   end
 
@@ -460,9 +460,9 @@ module correlator
 
   always_ff @(posedge clk) begin
     if (rst_n && fit_reading) begin
-      assert (read_entry == close_entry && read_station == fit_station);
+      assert (!segfit_pkg::reset_applied || (read_entry == close_entry && read_station == fit_station));
     end else if (rst_n && update_valid) begin
-      assert (read_entry == update_entry && read_station == update_station);
+      assert (!segfit_pkg::reset_applied || (read_entry == update_entry && read_station == update_station));
     end
   end
 
@@ -530,8 +530,8 @@ module correlator
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(update_valid && fit_reading));
-      assert (!(record_valid && freeze));
+      assert (!segfit_pkg::reset_applied || !(update_valid && fit_reading));
+      assert (!segfit_pkg::reset_applied || !(record_valid && freeze));
     end
   end
 

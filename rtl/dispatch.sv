@@ -102,10 +102,10 @@ module dispatch
 
   // two credits per engine, one per result queue entry
   always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (rst_n) begin
-        assert (!credit_return[e] || credits[e] != 2'd2 || eng_valid[e]);
-      end
+    // checks from the first reset on
+    assert (rst_n) else segfit_pkg::reset_applied <= 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) if (rst_n) begin
+      assert (!segfit_pkg::reset_applied || !credit_return[e] || credits[e] != 2'd2 || eng_valid[e]);
     end
   end
 

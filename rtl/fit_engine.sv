@@ -825,7 +825,7 @@ module fit_engine
   assign res.toff = result_toff;
   assign res.chi2 = result_chi2;
 
-  // checks, with ages counted from acceptance
+  // checks from the first reset on, with ages counted from acceptance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_age <= '0;
@@ -835,25 +835,25 @@ module fit_engine
       tail_age <= retire ? held_age + 5'd1 : tail_age + 5'(tail_age != 5'd31);
       // a group of three or four layers, every hit within 1536 counts of the reference wire
       if (accept) begin
-        assert (cand.mask inside {4'b1111, 4'b0111, 4'b1011, 4'b1101, 4'b1110});
+        assert (!segfit_pkg::reset_applied || cand.mask inside {4'b1111, 4'b0111, 4'b1011, 4'b1101, 4'b1110});
         for (int l = 1; l < 4; l++) begin
           if (cand.mask[l]) begin
-            assert (wire_steps(!cand.mask[0], cand.cell_index, l) >= -3 && wire_steps(!cand.mask[0], cand.cell_index, l) <= 3);
+            assert (!segfit_pkg::reset_applied || (wire_steps(!cand.mask[0], cand.cell_index, l) >= -3 && wire_steps(!cand.mask[0], cand.cell_index, l) <= 3));
           end
         end
       end
       // the tail is free when the next candidate retires
       if (retire) begin
-        assert (!tail_open);
+        assert (!segfit_pkg::reset_applied || !tail_open);
       end
       // 2^n issues, five stages, the compare and the result register: within 24 cycles of acceptance
       if (res_valid) begin
-        assert (tail_age <= 5'd24);
+        assert (!segfit_pkg::reset_applied || tail_age <= 5'd24);
       end
       // a competing slope fits the 13 bits of the rank
       if (prod_valid && prod_folded != 3'd0 && offset_time >= 20'(prod_old ? tail.low : current.low)
           && offset_time <= 20'(prod_old ? tail.high : current.high)) begin
-        assert (slope > -20'sd4200 && slope < 20'sd4200);
+        assert (!segfit_pkg::reset_applied || (slope > -20'sd4200 && slope < 20'sd4200));
       end
     end
   end

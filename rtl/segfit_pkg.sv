@@ -74,5 +74,5 @@ package segfit_pkg;
     end
     return sum[11:0];
   endfunction
-
+  bit reset_applied;  // set by the clk-domain checks while rst_n is low; no storage in synthesis
 endpackage
