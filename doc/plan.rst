@@ -749,7 +749,9 @@ record bit for bit, and runs these cases:
        it ends
    * - ``ring``
      - configuration, pedestal loading and reads, each reset asserted 0 to 3
-       cycles after a command's request
+       cycles after a command's request; a pedestal write to the entry that a
+       station reads in every cycle holds that read for one cycle, and a
+       write to another entry holds none
 
 Assertions
 ----------
@@ -763,3 +765,50 @@ state of the registers trips them before reset has acted. The reset is
 recorded in a package variable from an assertion's action block. Synthesis
 ignores the assertions and builds no storage for a package variable, so the
 checks leave the netlist unchanged.
+
+Mutants that no port shows
+--------------------------
+
+Three mutants that survived the whole sign-off run of commit 6615c53 change
+nothing at the ports that the specification fixes, so no bench case is written
+for them. The sign-off's equivalence proof gave no answer for any of them
+within its time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 5
+     - bit 0 of the in-range correction of ``bx_dist`` stuck at 1 where
+       station 0's builder compares its in-time and late fronts
+     - An even gap between the fronts reads one larger. With both fronts on
+       one crossing, the in-time pass of store 1 then runs before the late
+       pass of store 0, and with the late front one crossing behind, the
+       in-time pass of the newer crossing may run first. Each store still
+       runs its in-time pass before its late pass, passes of different stores
+       or crossings share no entry, a slot keeps its best segment whatever
+       the arrival order, and a crossing closes only once no unit holds its
+       work. What moves is the cycle at which some candidates reach an
+       engine. Only with eight crossings open could the arrival order decide
+       which one closes early, and that order also rests on engine timing
+       that the specification leaves open.
+   * - 26
+     - the first select of bit 0 of digit 10 of row 1 in engine 1 stuck at 0
+     - The four sums ``c0 + c1 + c2``, ``c0 - c1 + c2``, ``c0 + c1 - c2`` and
+       ``c0 - c1 - c2`` of a code differ by even amounts, so bit 0 is the same
+       whichever sum a digit selects.
+   * - 99
+     - the correlator's reference height loaded in every cycle until the
+       reference is found, not only on the read of a slot with a segment
+     - The last load before the reference is found is the reference read
+       itself, and the height counts only for a valid match, which needs the
+       reference found.
+
+The fourth survivor, the pedestal write enable of station 3 stuck at 0 where
+the ingest unit compares it with its read address, drops the one-cycle hold
+of a read that meets a ring write of its entry. The kit's SRAM model returns
+the old value in that case, so the hit is corrected as if the write had come
+one cycle later, and only the lost stall shows. The ``ring`` run checks that
+stall on every station.

@@ -34,6 +34,7 @@ OP_FIGURE = 13
 OP_LIMIT = 14
 OP_WAIT_RING = 15
 OP_STREAM = 16
+OP_STALLS = 17
 
 # ring operation flags
 DONE_CLEAR, DONE_SET, DONE_EITHER, DONE_LOST = range(4)
@@ -1320,6 +1321,27 @@ def ring_run():
     phase.ring(write=1, addr=pedestal_address(0, first), data=90)
     phase.ring(write=0, addr=pedestal_address(0, first), check=CHECK_EXACT, low=90)
     phase.ring(write=0, addr=pedestal_address(0, second), check=CHECK_EXACT, low=60)
+
+    # Every station reads one theta entry in every cycle. A ring write of the entry that a station reads holds
+    # that station's read for one cycle, which costs its stream one cycle, and a write of another entry costs none.
+    entries = [pedestal_entry(1, station, 20 + station) for station in range(4)]
+    writes = [(station, entries[station], station) for station in range(4)] + [(0, entries[1], None)]
+    for index, (target, entry, stalled) in enumerate(writes):
+        phase.sync()
+        start = phase.now + 20
+        for cycle in range(start, start + 800):
+            for station in range(4):
+                phase.hit(cycle, station, 1, station, 20 + station, phase.bx_at(cycle) - 2, tdc=300, pedestal=30)
+        for station in range(4):
+            phase.op(OP_STALLS, station, a=0, b=0xFFFFFFFF)
+        phase.segment()
+        phase.until(start + 40)
+        phase.ring(write=1, addr=pedestal_address(target, entry), data=70 + index)
+        phase.op(OP_WAIT_HITS, a=100000)
+        for station in range(4):
+            expected = 1 if station == stalled else 0
+            phase.op(OP_STALLS, station, a=expected, b=expected)
+        phase.ring(write=0, addr=pedestal_address(target, entry), check=CHECK_EXACT, low=70 + index)
     phase.finish()
 
     # counters stop at 65,535: a dropped hit on station 0 and, from the tenth cycle, a hit out of range on

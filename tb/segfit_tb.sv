@@ -24,6 +24,7 @@ module segfit_tb;
   localparam logic [7:0] OP_LIMIT = 8'd14;
   localparam logic [7:0] OP_WAIT_RING = 8'd15;
   localparam logic [7:0] OP_STREAM = 8'd16;
+  localparam logic [7:0] OP_STALLS = 8'd17;
 
   localparam int DONE_CLEAR = 0;
   localparam int DONE_SET = 1;
@@ -207,6 +208,15 @@ module segfit_tb;
       end
       feed_pointer[station] <= pointer;
     end
+  end
+
+  // cycles in which a station offered a hit that was not taken
+
+  int unsigned stalls [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    for (int station = 0; station < 4; station++)
+      if (checks_on && st_valid[station] && !st_ready[station]) stalls[station]++;
   end
 
   function automatic bit feeders_idle();
@@ -532,6 +542,12 @@ module segfit_tb;
           stream_total[operation[129:128]] += operation[127:96];
         end
         OP_RING: ring_command(operation);
+        OP_STALLS: begin
+          if (stalls[operation[129:128]] < operation[127:96] || stalls[operation[129:128]] > operation[95:64])
+            fail($sformatf("station %0d stalled %0d cycles, expected %0d to %0d", operation[129:128],
+                           stalls[operation[129:128]], operation[127:96], operation[95:64]));
+          stalls[operation[129:128]] = 0;
+        end
         OP_RESET_CLK: begin
           if (operation[128]) begin
             @(posedge clk);
