@@ -20,35 +20,17 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# clock nets carry no diodes
-# A diode on a clock leaf adds load and slew at every sink. Global
-# routing's antenna repair put them there; a clock net's antenna is mended
-# by its route instead.
-proc clock_net {net} {
-    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
-}
-proc remove_clock_diodes {} {
-    set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match *__diode_* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[clock_net [$iterm getNet]]} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-    return $removed
-}
+source $flow_dir/scripts/clock_diodes.tcl
 
 # slew, setup and hold
 set masters {}
+set places {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
 }
-global_route -start_incremental
 utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
+global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -69,8 +51,17 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_connect
-set moved [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}]
-utl::report "route repair: $moved new, resized or moved cells"
+set added 0
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $places $name] ne [$inst getLocation]} {
+        incr changed
+    }
+}
+utl::report "route repair: $added cells added, $changed resized or moved"
 global_route -end_incremental
 
 # Every signal wire is routed again from the guides. Wires kept on nets
@@ -89,15 +80,7 @@ utl::report "route repair: $destroyed nets routed again"
 
 set route_args [list -output_drc $reports/5_3_repair_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
-
-# one antenna round, with no diode left on a clock net
-if {[check_antennas]} {
-    repair_antennas -ratio_margin 10
-    utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/5_3_antennas.rpt
 if {![design_is_routed]} {
     utl::error FLW 41 "unrouted nets remain after the route repair"
 }
-write_db $build_dir/5_3_repair.odb
+write_db $build_dir/5_3_route.odb

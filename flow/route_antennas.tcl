@@ -1,0 +1,29 @@
+source [file dirname [info script]]/settings.tcl
+
+# The antenna round runs in a session of its own: in the repair's session,
+# antenna repair crashed on the global router's record of the diodes that
+# had been taken off the clock nets (signal 11 in setDiodeLoc).
+source $flow_dir/scripts/libraries.tcl
+read_db $build_dir/5_3_route.odb
+set ::clock_tree_built 1
+source $flow_dir/scripts/session.tcl
+read_sdc $project_root/constraints/flow_scan_out.sdc
+
+source $flow_dir/scripts/clock_diodes.tcl
+
+# one antenna round, with no diode left on a clock net
+set reports $build_dir/reports
+set route_args [list -output_drc $reports/5_3_antennas_drc.rpt -verbose 1]
+if {[check_antennas]} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    repair_antennas -ratio_margin 10
+    utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
+    if {[llength [[ord::get_db_block] getInsts]] != $cells} {
+        detailed_route {*}$route_args
+    }
+}
+check_antennas -report_file $reports/5_3_antennas.rpt
+if {![design_is_routed]} {
+    utl::error FLW 42 "unrouted nets remain after the antenna round"
+}
+write_db $build_dir/5_3_repair.odb
