@@ -24,21 +24,13 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 30
 set clock_cluster_diameter 80
-set clock_max_wire 300
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# long clock wires
-# The tree builder reaches registers in the macro channels with branches of
-# over 1 mm, whose slew reached 0.7 ns at the leaf buffers in the placement
-# estimate and 2.3 ns once global routing took them round the SRAMs.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_max_wire
-
 # gated groups and SRAMs against the ungated registers
+set_propagated_clock [all_clocks]
 set clock_balance_clock clk
 set clock_balance_tolerance 0.10
 set clock_balance_rounds 12
