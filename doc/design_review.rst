@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
+The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,8 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - An asynchronous clear of a bridge half from the other domain's reset could leave a register half written.
      - serious
      - The other domain's reset acts as a synchronous clear through an asynchronously set register and a two-stage synchronizer.
-     - bench run ring (each reset 0 to 3 cycles after a request); netlist crossing check (not run yet)
-     - passed in simulation; crossing check not run
+     - bench run ring (each reset 0 to 3 cycles after a request); netlist crossing check
+     - passed (crossings pass in the whole sign-off run of commit 6615c53)
 
    * - R5
      - Three-hit fits all tie at chi-square 0, so the issue order chose the laterality, and the order was unstated.
@@ -194,4 +194,60 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - Reset assertion is synchronized too; ports are forced low on the same edge as the logic behind them is reset, and released one cycle after it.
      - bench run reset_clk; four-state simulation
+     - passed
+
+   * - C1
+     - The flow's final report read setup 0.32 ns better than sign-off on the same database (-0.281 against -0.605 ns), because it extracted with the platform's rules, so no repair could close what sign-off sees.
+     - serious
+     - Each corner is extracted in a session of its own with the kit's maximum-RC (slow) or minimum-RC (fast) rules and the kit's cut resistances; the repair after routing, the final reports and the views read them. Placement, clock tree and global routing estimate with layer values fitted to those extractions, per corner.
+     - final report against sign-off on the database of commit 6615c53, 20 worst endpoints (runs/flow-route.rst)
+     - passed: 0.000 ns apart on all 20; the fitted estimates of the earlier stages are not yet in a full run
+
+   * - C2
+     - Clock gates are clocked up to 2.2 ns ahead of their registers, the tree is about 5 ns deep at ss, and 200 clock pins exceed 150 ps of slew at tt, one of them at 1,277 ps on a ring_clk leaf loaded with 66 antenna diodes.
+     - serious
+     - Antenna repair keeps diodes off clock nets at every stage; after the tree, leaves over 0.22 ns at ss get a second buffer for their farther half. The gated-group depth itself is unchanged.
+     - sign-off clocks group
+     - open: the clock slew step is written and run on a test database only (18 nets left over in the flow's estimate)
+
+   * - C3
+     - Two station 0 input registers are clocked 0.635 ns ahead of the port registers' mean at ss, against the 0.5 ns that sign-off allows.
+     - serious
+     - After the tree, port registers clocked more than 0.25 ns ahead of the mean get a clock buffer in front, shared per leaf.
+     - sign-off clocks group, port skew at each corner
+     - open: the step gave a spread of -0.25 to +0.21 ns in the flow's estimate after the tree; not yet routed
+
+   * - C4
+     - Correlator slot clock-gate enables missed setup by up to 0.605 ns at ss.
+     - serious
+     - None at the gate: with sign-off's parasitics the repair after routing closed them by upsizing 34 cells (a nand2_1 into 88 fF had 1.41 ns of slew).
+     - repair after routing on commit 6615c53's database (runs/flow-route.rst), sign-off slack
+     - open: +0.064 ns on the repair's own estimate; its route was lost in the antenna round and has not been rerun
+
+   * - C5
+     - Write data, address and read capture nets between the SRAMs and the logic missed slew, worst 1.89 ns at a din pin.
+     - serious
+     - Registers on SRAM pins are placed beside the pins after global placement, and the repair after routing works on sign-off's parasitics.
+     - sign-off electrical group
+     - open: not yet routed
+
+   * - C6
+     - Global routing's antenna repair inserted 5,005 diodes, some on clock nets, and a third of the wire ran on met1 and met2 while met4 carried 13%.
+     - serious
+     - Diodes stay off clock nets. Higher met1 and met2 adjustments (0.7, 0.6) did not converge in global routing and resistance-aware layer assignment moved no wire, so long nets are not yet moved up.
+     - global route records (runs/flow-route.rst)
+     - open
+
+   * - C7
+     - The repair after routing stalled at 11,450 shorts for 58 passes with the wires of unchanged nets kept.
+     - serious
+     - Every signal wire is routed again from the guides after the repair; the antenna round runs in a session of its own.
+     - route repair run of commit a2ab13b (runs/flow-route.rst)
+     - passed for the route (0 violations in 10 passes); the antenna round crashed and was mended, not yet rerun
+
+   * - C8
+     - A correlator assertion fired from an all-ones start, before reset had acted.
+     - minor
+     - Every assertion is armed only after its unit has seen reset, by a package flag that synthesis does not build.
+     - bench runs from an all-ones and a random start; netlist compared byte for byte
      - passed

@@ -291,3 +291,114 @@ attempt frees every net whose wires cross such a cell, or removes every
 signal wire and routes again from the guides, which the detailed route stage
 does in about 1 hour 25 minutes on 12 threads.
 
+
+Route repair on the kit's extraction
+------------------------------------
+
+Sign-off read the worst setup path 0.32 ns worse than the flow's final
+report on the same database (-0.605 against -0.281 ns, commit 6615c53). Both
+timers were set side by side on that database, in one session with the slow
+corner alone and the functional constraints: with the flow's parasitics the
+worst clock-gate path read -0.201 ns, with sign-off's -0.605 ns. Data arrival
+differed by 0.50 ns and the capture clock by 0.10 ns, so the whole difference
+lies in the parasitics. The flow extracted with the platform's rules, while
+sign-off extracts the slow corner with the kit's maximum-RC rules and the fast
+corner with the minimum-RC rules, and sets the cut resistances that the
+technology LEF leaves out (9.3, 4.5, 3.41, 3.41 and 0.38 ohm from mcon to
+via4, as in the kit's Magic technology file). A fit of extracted wire to
+routed length over 47,834 nets gives about 1.7 ohm/um on met1 and met2 at the
+maximum corner against the platform's 0.89, and 3.41 ohm a via3 cut against
+its 0.38.
+
+The flow now extracts each corner in a session of its own with the kit's
+rules and cut resistances (``flow/extract.tcl``), the repair after routing
+reads both, and the final reports and views are written one corner a session.
+On the routed database of commit 6615c53 the repair session then read exactly
+what sign-off had read:
+
+.. code-block:: text
+
+   worst slack max -0.605            (sign-off: -0.605, ss)
+   worst slack min -0.020            (sign-off: -0.011, ff)
+
+The 20 worst setup endpoints of sign-off, against the flow's final report on
+the same database before the change (``scripts/compare_ends.py``):
+
+.. code-block:: text
+
+   endpoint                                                 sign-off flow     flow - sign-off
+   u_correlator/g_entry[1].g_station[0].slot_gate/gate/GATE   -0.605   -0.201   +0.404
+   u_correlator/g_entry[1].g_station[3].slot_gate/gate/GATE   -0.521   -0.144   +0.377
+   u_correlator/g_entry[5].g_station[1].slot_gate/gate/GATE   -0.479   -0.058   +0.421
+   u_correlator/g_entry[2].g_station[1].slot_gate/gate/GATE   -0.473   -0.094   +0.379
+   u_timebase/reach_sum[1]$_DFFE_PN0P_/D                      -0.456   -0.281   +0.175
+   u_timebase/bx_now[10]$_DFFE_PN0P_/D                        -0.455   -0.230   +0.225
+   u_timebase/bx_now[11]$_DFFE_PN0P_/D                        -0.450   -0.225   +0.225
+   u_timebase/reach_top[2]$_DFFE_PN0P_/D                      -0.413   -0.214   +0.198
+   u_timebase/bx_low[3]$_DFFE_PN0P_/D                         -0.397   -0.189   +0.207
+   u_timebase/reach_top[7]$_DFFE_PN0P_/D                      -0.390   -0.200   +0.190
+   u_timebase/bx_low[10]$_DFFE_PN0P_/D                        -0.381   -0.177   +0.204
+   u_timebase/reach[8]$_DFFE_PN0P_/D                          -0.376   -0.173   +0.203
+   u_correlator/g_entry[5].g_station[3].slot_gate/gate/GATE   -0.373    0.115   +0.488
+   u_timebase/reach_sum[0]$_DFFE_PN0P_/D                      -0.361   -0.185   +0.176
+   u_timebase/reach[0]$_DFFE_PN0P_/D                          -0.359   -0.185   +0.175
+   u_timebase/reach_top[4]$_DFFE_PN0P_/D                      -0.350   -0.137   +0.213
+   u_timebase/reach_top[5]$_DFFE_PN0P_/D                      -0.350   -0.125   +0.224
+   u_timebase/reach_top[11]$_DFFE_PN0P_/D                     -0.349   -0.154   +0.195
+   u_timebase/reach[1]$_DFFE_PN0P_/D                          -0.348   -0.184   +0.164
+   u_timebase/reach_low[1]$_DFFE_PN0P_/D                      -0.345   -0.117   +0.228
+
+After the change, the final report of the same database (``flow/extract.tcl``
+and ``flow/final_report.tcl`` of commit d3c6eac, run on the final database of
+commit 6615c53) reads every one of those 20 endpoints as sign-off does, to
+the picosecond, and the same totals:
+
+.. code-block:: text
+
+   largest difference 0.000 ns over 20 endpoints; 0 not among the flow's worst endpoints
+   worst slack max -0.605
+   tns max -22.941                   (sign-off: -22.94)
+
+The repair on these parasitics found and did (commit a2ab13b):
+
+.. code-block:: text
+
+   route repair: 253 diodes removed from clock nets
+   [INFO RSZ-0034] Found 1900 slew violations.
+   [INFO RSZ-0039] Resized 1702 instances.
+   [INFO RSZ-0038] Inserted 54 buffers in 359 nets.
+   [INFO RSZ-0094] Found 93 endpoints with setup violations.
+       final |  0 | 34 | 0 | 1 | 9 | +0.0% | 0.064 | ...
+   [INFO RSZ-0046] Found 72 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 81 hold buffers.
+   route repair: 124403 nets routed again
+
+Setup reached +0.064 ns and hold +0.050 ns on its own estimate. The clock-gate
+enables needed only 34 upsized cells once the repair saw the real wire: the
+worst path had carried a ``nand2_1`` into 88 fF at 1.41 ns of slew. Every
+signal wire was then routed again from the guides, and the router converged
+as the first detailed route had:
+
+.. code-block:: text
+
+   pass          0       1       2      3     4     5    6   7   8   9
+   violations  76,179  40,584  38,453  6,721  460  129  24   1   1   0
+   minutes      28.7    25.7    16.9   15.0   4.1   1.5  0.5  0.2 0.1 1.9
+
+That took 1 h 35 min on 12 threads, beside other runs. The antenna check
+then found 124 nets, and ``repair_antennas`` crashed in the same session:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 124 net violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox()
+    3# grt::RepairAntennas::setDiodeLoc(...)
+
+The diodes had been destroyed after incremental global routing started, so
+the router's record still pointed at them. No database had been written, so
+the route was lost. The stage now removes the clock diodes before
+incremental routing starts, writes the routed database (``5_3_route.odb``),
+and runs the antenna round in a session of its own (``flow/route_antennas.tcl``,
+commit 25781cf). This version of the stage has not been run yet, so neither the
+repaired database nor a sign-off run on it exists.

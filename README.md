@@ -27,9 +27,17 @@ one antenna net. The project's own scripts pass on that final netlist and
 database (scan shift through all nine chains, four-state simulation, and the
 floorplan, keep-out and utilization check). The stages were run one by one
 through make; `make signoff` itself has not been run as one command from a
-fresh checkout. The repair after routing, which addresses the slack and
-slew misses, is written but has not completed on this database. The two
-late changes follow the base.
+fresh checkout.
+
+Since that run, the flow extracts each corner with the kit's own rules, as
+sign-off does, and its final report now reads sign-off's worst 20 endpoints
+to the picosecond on that database (it was up to 0.49 ns optimistic). On
+those parasitics the repair after routing reached +0.064 ns of setup and
++0.050 ns of hold on its own estimate and routed again to 0 violations, but
+its antenna round crashed and the database was lost; the stage is mended and
+has not been run again (runs/flow-route.rst). The two late changes stand as
+patches in `eco/` with their bench runs (runs/eco-patches.rst); their
+scripts on the routed database are not written yet.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -41,7 +49,7 @@ reason from a report, a review or a failing test, written in its commit.
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, commit 6615c53 |
 | Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, commit 6615c53 |
 | Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches | whole `signoff run`, commit 6615c53 |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 95% killed, 4 survivors (listed below) | whole `signoff run`, commit 6615c53 |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed, 3 survivors argued in the specification | `make mutants`, commit 190386d (same draw as the whole run) |
 | Equivalence, structure, crossings | proofs on both netlists | pass; `rtl` rests on 20,000 random cycles for 94 of 41,470 points | whole `signoff run`, commit 6615c53 |
 | Planned size | 74,000 cells, synthesis within 1.5 times | 113,381 cells, 108,726 logic cells | whole `signoff run`, commit 6615c53 |
 | Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.605 ns**, 90 endpoints, TNS -22.94 ns | whole `signoff run`, commit 6615c53 (no repair after routing) |
@@ -65,35 +73,35 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
-- The repair after routing (`make route-repair`) has not completed on this
-  database. Its first two runs stopped on DRT-1231 because the retry read
-  the pin from a log file that was not yet written; with the retry mended,
-  the third run's route stalled at 11,450 shorts and spacing violations that
-  the router no longer worked on, and was stopped. Until the stage
-  completes, the final database is built without it
-  (`make final ROUTE_REPAIR=0`).
-- Setup at the slow corner reads 0.32 ns worse in sign-off than in the
-  flow's final report (-0.605 against -0.281 ns) on the same database. The
-  worst paths end on the correlator's slot clock gates.
-- Global routing's antenna repair puts diodes on clock nets too. One
+- The repair after routing (`make route-repair`) has not completed. Its
+  fourth run, on the kit's extraction, routed every wire again to 0
+  violations, but `repair_antennas` then crashed (signal 11) on diodes
+  removed earlier in the session. The clock diodes now go before incremental
+  routing starts and the antenna round runs in a session of its own; that
+  version has not run. Until it completes, the final database is built
+  without it (`make final ROUTE_REPAIR=0`).
+- Global routing's antenna repair put diodes on clock nets too: one
   `ring_clk` leaf net (`clknet_3_3_0_ring_clk`) carries 66 of them for 9
-  clock pins, and its slew reaches 1.28 ns at the typical corner.
-- The flow's own constraints leave `scan_en` free and time the port to port
-  path from `scan_en` through the scan-out gates to `scan_out[0..7]` at the
-  functional period, where it misses by up to 1.5 ns. Sign-off holds
-  `scan_en` constant in both modes, so the path has no timing there. The
-  global-route repair still spends effort on it; the repair after routing
-  and the final report drop it (`constraints/flow_scan_out.sdc`).
+  clock pins, and its slew reaches 1.28 ns at the typical corner. Every
+  antenna repair now takes diodes off clock nets; the database of commit
+  6615c53 still has them.
+- The clock tree is the tree builder's with the gated groups, port registers
+  and clock pin slew balanced afterwards. The port register and slew steps
+  are written and have been run through the clock tree stage of a new build
+  only; 11 leaves stay over 0.22 ns at ss in the flow's estimate there.
+- Long nets are not yet moved to met3 and met4: higher met1 and met2
+  adjustments did not converge in global routing, and resistance-aware
+  layer assignment moved no wire.
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
-- Four mutants survive: the pedestal collision hold (the kit's SRAM model
-  returns the old value on a same-cycle read and write, which looks like a
-  write one cycle later), a coefficient digit select and a reference-station
-  condition that change no output, and a crossing-distance bit that only
-  reorders two due passes.
-- With all flops started at one, a correlator assertion fires before reset
-  has acted in RTL simulation; sign-off does not use that start on RTL.
+- Three mutants survive (a crossing-distance bit that only reorders two due
+  passes, a coefficient digit select and a reference-height load); the
+  specification's verification plan argues that no port shows them. The
+  pedestal collision hold is now caught by the ring run.
+- A drop in the same cycle as a clear of its overflow flag (revision B)
+  cannot be placed from the ports, since the clear comes from the
+  asynchronous ring clock; the rule rests on one RTL line.
 - `rst_n` and `ring_rst_n` are timed by `set_max_delay` alone, with no port
   budget, as the early sign-off run notes.
 - The SRAM timing and power rest on their typical views only and are
@@ -135,10 +143,13 @@ Other targets: `make cases` regenerates the bench stimulus from the model;
 again when the content of its inputs changes. The routing stages use 12
 threads, the others 4. `make final ROUTE_REPAIR=0` finishes from the
 detailed-route database and leaves out the repair after routing. `runs/segfit-place.png` draws the placed layout.
+`make eco-time_window` and `make eco-b` copy the tree to `build/eco/`, apply
+the late changes of `eco/` and run the model test and the bench there.
 
 Hand-off views in `build/segfit/`: `final.gds`, `segfit.lef` (abstract),
 `segfit_slow.lib` and `segfit_fast.lib` (timing models, one session per
-corner), `final.v` (netlist), `final.spef`, `final.def`, the SDC of each mode
+corner), `final.v` (netlist), `final.slow.spef` and `final.fast.spef` (the
+kit's maximum- and minimum-RC extraction), `final.def`, the SDC of each mode
 in `constraints/`, and `scan_chains.json` (the scan description: chains,
 ports, clock, length and the ordered flops of each chain).
 
