@@ -359,6 +359,22 @@ the picosecond, and the same totals:
    worst slack max -0.605
    tns max -22.941                   (sign-off: -22.94)
 
+Hold at ff_n40C_1v95 agrees the same way, with the fast corner alone in the
+session; the 10 worst hold endpoints of sign-off all read within 0.000 ns:
+
+.. code-block:: text
+
+   u_correlator/update_rank[37]$_DFF_P_/D                      -0.011   -0.011   -0.000
+   u_correlator/update_rank[47]$_DFF_P_/D                       0.002    0.002   +0.000
+   u_correlator/g_entry[1].g_station[2].slot[52]$_DFF_P_/SCD    0.002    0.002   +0.000
+
+The repair session, which loads both corners, read hold at -0.020 ns on the
+same database, 9 ps below sign-off, so a repair there errs on the safe side.
+The hold margin of the repairs derives from the first build: global routing
+repaired hold with a margin of 0.03 ns (its final report read -0.003 ns), and
+sign-off read -0.011 ns after detailed routing. The margin of global routing
+and of the repair after routing is that 0.03 ns plus twice the miss, 0.05 ns.
+
 The repair on these parasitics found and did (commit a2ab13b):
 
 .. code-block:: text
