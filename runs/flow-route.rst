@@ -418,3 +418,24 @@ incremental routing starts, writes the routed database (``5_3_route.odb``),
 and runs the antenna round in a session of its own (``flow/route_antennas.tcl``,
 commit 25781cf). This version of the stage has not been run yet, so neither the
 repaired database nor a sign-off run on it exists.
+
+Moving long nets to met3 and met4
+---------------------------------
+
+In the first build a third of all wire lay on met1 and met4 carried 13%
+(``5_1_grt.log``: met1 38.8%, met2 34.2%, met3 29.1%, met4 13.6% of their
+capacity), and 1,639 antenna violations after global routing led to 5,005
+diodes. Two changes were tried on the clock-tree database of commit 6615c53,
+global routing alone, 2 threads each:
+
+.. code-block:: text
+
+   adjustments met1-met4    option               met1    met2    met3    met4   setup   outcome
+   0.45 0.35 0.10 0.10      (first build)        38.8%   34.2%   29.1%   13.6%  -1.636
+   0.45 0.35 0.10 0.10      -resistance_aware    39.0%   34.2%   29.0%   12.9%  -1.585  converged
+   0.70 0.60 0.10 0.10      -                      -       -       -       -      -     overflow after 16 extra iterations, stopped
+
+Resistance-aware layer assignment moved no wire upwards, and removing a
+further quarter of met1 and met2 left global routing with overflow that it
+could not clear. Neither was kept; the layer use and the diode count are
+unchanged, and that class stays open.

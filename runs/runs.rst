@@ -191,3 +191,53 @@ not exist at that stage.
      - -
      - flow-route.rst
 
+   * - final report on the kit's extraction, database of 6615c53
+     - d3c6eac
+     - extraction per corner, final reports one corner a session
+     - -0.605 (equal to sign-off on the 20 worst endpoints)
+     - -22.94
+     - -0.011 (equal to sign-off)
+     - -
+     - -
+     - -
+     - flow-route.rst
+   * - route repair on the kit's extraction
+     - a2ab13b
+     - repair (setup +0.064, hold +0.050 on its estimate), full route to 0 violations in 10 passes; crashed in the antenna round, database lost
+     - -0.605 before repair
+     - -22.94 before repair
+     - -0.020 before repair
+     - -
+     - 0 after the route; 124 antenna nets
+     - 136 cells added, 1,732 resized or moved
+     - flow-route.rst
+   * - global route, layer adjustments and resistance-aware assignment
+     - 6615c53 (clock-tree database)
+     - global route only
+     - -1.585 (resistance-aware)
+     - -
+     - -
+     - 0 (resistance-aware); not cleared at 0.7 and 0.6 on met1 and met2, stopped
+     - -
+     - -
+     - flow-route.rst
+   * - second build, fitted parasitics, SRAM registers at their pins
+     - 04b7ca9
+     - placement, clock tree, global route; stopped in global route's repair
+     - -0.034 placed, +0.046 after the tree, -2.52 in global route's repair
+     - -0.079 placed
+     - +0.040 after the tree (906 hold buffers)
+     - 0
+     - -
+     - 3,248,462 um2 after the tree
+     - flow-rebuild.rst
+   * - second build, clock wires repaired over 300 um
+     - 02ed5ab
+     - clock tree; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ungated insertion 7.37 ns, 808 balance buffers
+     - flow-rebuild.rst

@@ -1,0 +1,98 @@
+Second build on sign-off's parasitics
+=====================================
+
+The first build estimated wire with the platform's layer values up to global
+routing and extracted with the platform's rules after it, and read up to
+0.49 ns better than sign-off (runs/flow-route.rst). The second build starts
+again from the floorplan with the same netlist and these changes:
+
+- Every stage estimates wire with layer values fitted, per corner, to the
+  kit's extraction (``flow/layer_rc.tcl``, written by ``scripts/layer_rc.py``
+  from ``scripts/layer_rc.tcl`` on the routed database of commit 6615c53).
+- The flow's exceptions for ``scan_en`` to ``scan_out`` and for
+  ``test_mode`` (``constraints/flow_scan_out.sdc``) are read at every stage.
+  Until now placement, the clock tree and global routing spent their repair
+  on these untimed port paths (``scan_en`` to ``scan_out[0]`` at -1.54 ns,
+  repaired for 280 iterations in placement).
+- Registers on SRAM pins are moved beside their pins after global
+  placement (407 registers).
+- After the tree, port registers clocked more than 0.25 ns early get a
+  clock buffer, and leaves over 0.22 ns of slew at ss get a second buffer
+  for their farther half.
+- Antenna repair leaves no diode on a clock net; the hold margin of global
+  routing is 0.05 ns.
+
+The fitted values at the maximum-RC corner, from 47,834 routed nets longer
+than 20 um (median capacitance error 7.0%):
+
+.. code-block:: text
+
+   layer   C (fF/um)  R (ohm/um)   platform C, R
+   met1     0.184      1.707        0.172, 0.893
+   met2     0.173      1.687        0.136, 0.893
+   met3     0.226      0.241        0.215, 0.157
+   met4     0.200      0.233        0.148, 0.157
+   via3     -          3.41 a cut   0.38
+
+Results by stage (flow's own estimate, slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build (commit 6615c53)
+     - Second build
+   * - placement, worst real path
+     - -0.018 ns (report led by ``scan_en`` to ``scan_out`` at -1.541)
+     - -0.034 ns
+   * - clock tree, setup and hold after repair
+     - -1.541 (``scan_out``) / +0.038 ns, 525 hold buffers
+     - +0.046 / +0.040 ns, 906 hold buffers
+   * - port registers after the tree
+     - not balanced
+     - 339 registers, 3 buffers, 4.838 to 5.291 ns about 5.086 ns
+   * - clock pins over 0.22 ns at ss
+     - not measured
+     - 11 leaves left after 89 splits
+   * - global route, before repair
+     - -1.636 / -0.060 ns
+     - -2.014 / -0.628 ns
+
+Global routing's repair then stalled at -2.52 ns on ``u_timebase`` endpoints
+for over 1,300 iterations, and the run was stopped. The worst path starts at
+``station[2].u_ingest/ped_rd_en``, whose clock arrived 1.47 ns after the port
+registers' mean:
+
+.. code-block:: text
+
+     9    0.772    0.829    0.621    4.676 ^ clkbuf_6_11_0_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+     1    0.003    0.098    1.881    6.557 ^ port_balance_buffer9665/X (sky130_fd_sc_hd__clkbuf_2)
+
+The net ``clknet_6_11_0_clk_regs`` is a branch of the tree from (1065, 1053)
+to leaf buffers as far as (1068, 64), near the south channel where the SRAM
+registers now sit. Its wire grew from 0.38 pF in the placement estimate to
+0.69 pF once globally routed on met3 and met4 round the SRAMs, and the slew
+at its leaf buffers from 0.70 to 2.29 ns. The port buffer on that net moved
+the register from 5.18 ns at the tree to 6.56 ns. So long branches of the
+tree, which the sink moves lengthened, were never buffered: the tree
+builder's own repair of clock nets uses the library's 1.5 ns slew limit.
+
+A third run of the clock tree stage repaired clock wires over 300 um
+(``repair_clock_nets``) before balancing. That made things worse:
+
+.. code-block:: text
+
+   clock balance: ungated mean 7.370 ns
+   clock balance: 808 buffers added, 0 gates fed from further up, ... worst gated group -0.506 ns
+   clock balance: 339 port registers, 9 buffers added, arrivals 7.113 to 7.900 ns about a mean of 7.352 ns
+
+The ungated insertion rose from 5.11 to 7.37 ns, the gated groups then needed
+808 buffers, and the port registers spread over 0.79 ns, so the run was
+stopped at the tree. The wire repair and the move of the SRAM registers were
+both taken out again (commit 4c9ba70). Moving those registers to their pins
+needs a tree that reaches the SRAM channels on purpose, a local leaf per
+channel fed from the trunk, which is not written. The port register and
+clock slew steps stay. A build without the move was started; it is not part
+of this record.
+
+Not run in this build: detailed routing and sign-off.
