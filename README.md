@@ -35,9 +35,15 @@ to the picosecond on that database (it was up to 0.49 ns optimistic). On
 those parasitics the repair after routing reached +0.064 ns of setup and
 +0.050 ns of hold on its own estimate and routed again to 0 violations, but
 its antenna round crashed and the database was lost; the stage is mended and
-has not been run again (runs/flow-route.rst). The two late changes stand as
-patches in `eco/` with their bench runs (runs/eco-patches.rst); their
-scripts on the routed database are not written yet.
+has not been run again (runs/flow-route.rst). Placement, the clock tree and
+global routing now estimate wire with layer values fitted to that extraction,
+per corner, and a second build on them reached the clock tree with +0.046 ns
+of setup and +0.040 ns of hold, but global routing's repair stalled on a
+clock branch that the move of the SRAM registers had lengthened; that move
+was taken out again and the rebuild has not been carried further
+(runs/flow-rebuild.rst). The two late changes stand as patches in `eco/`
+with their bench runs (runs/eco-patches.rst); their scripts on the routed
+database are not finished.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -89,6 +95,10 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   and clock pin slew balanced afterwards. The port register and slew steps
   are written and have been run through the clock tree stage of a new build
   only; 11 leaves stay over 0.22 ns at ss in the flow's estimate there.
+- SRAM write data and read captures still sit where the placer puts them.
+  Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
+  global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
+  channel, which is not written.
 - Long nets are not yet moved to met3 and met4: higher met1 and met2
   adjustments did not converge in global routing, and resistance-aware
   layer assignment moved no wire.
