@@ -6,9 +6,3 @@
 # against both scan port budgets. Sign-off never reads this file.
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
-# test_mode is held by case analysis in every sign-off mode (0 in func, 1 in
-# shift) and is set by the tester before any capture, so it carries no timed
-# transition either. Left free in the flow, it would be timed through the
-# reset bypass and the clock gates' test enables at the functional period,
-# from its 4.99 ns input budget.
-set_false_path -from [get_ports test_mode]

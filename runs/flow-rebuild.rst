@@ -13,7 +13,10 @@ again from the floorplan with the same netlist and these changes:
   ``test_mode`` (``constraints/flow_scan_out.sdc``) are read at every stage.
   Until now placement, the clock tree and global routing spent their repair
   on these untimed port paths (``scan_en`` to ``scan_out[0]`` at -1.54 ns,
-  repaired for 280 iterations in placement).
+  repaired for 280 iterations in placement). The ``test_mode`` exception was
+  taken out again after this build: CI's flow check then found the test
+  enables of the 77 clock gates unconstrained, as it must. The ``scan_en``
+  exception stays.
 - Registers on SRAM pins are moved beside their pins after global
   placement (407 registers).
 - After the tree, port registers clocked more than 0.25 ns early get a
