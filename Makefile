@@ -91,3 +91,36 @@ eco-time_window eco-b: eco-%:
 	cd build/eco/$* && python3 model/gen_cases.py
 	diff -r build/eco/$*/build/cases build/eco/$*/tests/cases
 	cd build/eco/$* && signoff run $(ECO_CONFIG_$*) --only design,bench --out build/signoff/bench
+
+# Physical changes on the routed database. Each change's RTL is synthesized
+# again by the flow in a copy of the tree under build/eco_rtl/CHANGE, and
+# eco/apply.tcl copies the cones of the changed registers from that netlist
+# into a copy of the start database, in build/segfit_CHANGE. The result,
+# 5_2_route.odb, is placed but not routed; the route repair stage routes it.
+# Only the RTL and design.json parts of the patches are applied, since the
+# netlist needs no more.
+ECO_CHANGES := time_window overflow_flags
+ECO_PATCHES_overflow_flags := $(ECO_PATCHES_b)
+ECO_START_time_window      := build/segfit/final.odb
+ECO_START_overflow_flags   := build/segfit_time_window/final.odb
+
+.PHONY: $(addprefix eco-netlist-,$(ECO_CHANGES)) $(addprefix eco-apply-,$(ECO_CHANGES))
+
+$(addprefix eco-netlist-,$(ECO_CHANGES)): eco-netlist-%:
+	rm -rf build/eco_rtl/$*
+	mkdir -p build/eco_rtl/$*
+	git ls-files -z | tar --null -T - -c | tar -x -C build/eco_rtl/$*
+	for patch in $(ECO_PATCHES_$*); do \
+	    (cd build/eco_rtl/$* && GIT_CEILING_DIRECTORIES=$(CURDIR) git apply --include='rtl/*' --include=design.json $(CURDIR)/$$patch) || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C build/eco_rtl/$* synth
+
+$(addprefix eco-apply-,$(ECO_CHANGES)): eco-apply-%: build/eco_rtl/%/build/segfit/synth.v $(flow_sram_views)
+	mkdir -p build/segfit_$*/logs
+	cp $< build/segfit_$*/synth.v
+	ECO_FLATTEN_IN=$(dir $(ECO_START_$*))synth.v ECO_FLATTEN_OUT=build/segfit_$*/start_synth_flat.v SRAM_VIEWS=$(SEGFIT_BUILD)/views \
+	    $(flow_openroad) -log build/segfit_$*/logs/eco_flatten_start.log eco/flatten.tcl
+	ECO_FLATTEN_IN=build/segfit_$*/synth.v ECO_FLATTEN_OUT=build/segfit_$*/synth_flat.v SRAM_VIEWS=$(SEGFIT_BUILD)/views \
+	    $(flow_openroad) -log build/segfit_$*/logs/eco_flatten.log eco/flatten.tcl
+	FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views NUM_CORES=$(FLOW_CORES) ECO_CHANGE=$* ECO_START=$(ECO_START_$*) \
+	    $(flow_openroad) -log build/segfit_$*/logs/eco_apply.log eco/apply.tcl

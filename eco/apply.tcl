@@ -1,0 +1,323 @@
+source [file dirname [info script]]/../flow/settings.tcl
+set change $::env(ECO_CHANGE)
+set start $::env(ECO_START)
+set eco_dir [file dirname [info script]]
+
+read_db $start
+set db [ord::get_db]
+set block [ord::get_db_block]
+remove_fillers
+
+# start netlist, places and masters
+write_verilog $build_dir/eco_start.v
+set file [open $build_dir/eco_start.places w]
+set start_masters {}
+set start_places {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set start_masters $name [[$inst getMaster] getName]
+    dict set start_places $name [$inst getLocation]
+    puts $file "$name [join [$inst getLocation]]"
+}
+close $file
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+
+# functional patch and scan chains
+set liberty [dict get $corner_libs slow]
+exec python3 $eco_dir/patch_cones.py $build_dir/eco_start.v $build_dir/start_synth_flat.v $build_dir/synth_flat.v \
+    $build_dir/eco_start.places $build_dir/eco_patch.tcl --tag $change --liberty {*}$liberty \
+    --work $build_dir/eco_proof >@ stdout
+exec python3 $eco_dir/scan_chains.py tcl [file dirname $start]/scan_chains.json $build_dir/eco_chains.tcl
+source $build_dir/eco_patch.tcl
+source $build_dir/eco_chains.tcl
+
+# A reference names an existing net, a port's net, a register pin's net
+# (made if the pin is open) or a net of the patch.
+proc patch_net {reference} {
+    global block
+    lassign $reference kind name pin
+    switch $kind {
+        old {
+            set net [$block findNet $name]
+        }
+        port {
+            set net [[$block findBTerm $name] getNet]
+        }
+        pin {
+            set iterm [[$block findInst $name] findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "${name}_[string tolower $pin]"]
+                $iterm connect $net
+            }
+        }
+        new {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+        }
+    }
+    if {$net eq "NULL"} {
+        utl::error ECO 1 "no net for $kind $name"
+    }
+    return $net
+}
+
+# new cells; flops as their scan twins
+set added {}
+set added_names {}
+foreach entry $eco_cells {
+    lassign $entry name master pins
+    if {[dict exists $scan_twins $master]} {
+        set master [dict get $scan_twins $master]
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error ECO 2 "instance $name exists already"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [patch_net $reference]
+    }
+    lappend added $inst
+    dict set added_names $name 1
+}
+
+# changed registers read their new cones
+set touched {}
+set dead {}
+foreach entry $eco_rewire {
+    lassign $entry name pin reference
+    set iterm [[$block findInst $name] findITerm $pin]
+    lappend dead [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [patch_net $reference]
+    lappend touched [$iterm getNet]
+}
+
+# Gates of the old cones that drive nothing now are removed, back to the
+# registers; antenna diodes on their nets go with them. Nets are held by
+# name, since one can be queued twice and must not be destroyed twice.
+set removed {}
+while {[llength $dead]} {
+    set dead [lassign $dead name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set diodes {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend diodes [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} continue
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                incr outputs
+            }
+        }
+        if {$outputs} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend dead [[$iterm getNet] getName]
+            }
+        }
+        lappend removed [list [$inst getName] [$master getName]]
+        odb::dbInst_destroy $inst
+    }
+    foreach diode $diodes {
+        lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+        odb::dbInst_destroy $diode
+    }
+    odb::dbNet_destroy $net
+}
+
+# First places: the mean of the placed cells each new cell connects to,
+# over clock nets aside. Cells of the patch that reach only other new
+# cells take theirs from those in later passes.
+set unplaced $added
+for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
+    set waiting {}
+    foreach inst $unplaced {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                lassign [$neighbour getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            lappend waiting $inst
+            continue
+        }
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $waiting
+}
+if {[llength $unplaced]} {
+    utl::error ECO 3 "[llength $unplaced] new cells have no placed neighbour"
+}
+
+# New flops join the clock leaf of the nearest register that shares their
+# clock and gate in the patched netlist.
+set leaves {}
+foreach entry $eco_flops {
+    lassign $entry name siblings
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach sibling $siblings {
+        set other [$block findInst $sibling]
+        lassign [$other getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $other]
+        }
+    }
+    set leaf [[[lindex $best 1] findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $leaf
+    dict set leaves $name [list [$leaf getName] [[lindex $best 1] getName]]
+}
+
+# unchanged cells are locked while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Each new flop goes into the nearest chain of its clock, ahead of the
+# nearest rising-edge flop there, and takes that flop's scan enable.
+set chain_of {}
+foreach chain $eco_chains {
+    lassign $chain chain_name clock falling cells
+    foreach cell [lrange $cells $falling end] {
+        dict set chain_of $cell [list $chain_name $clock]
+    }
+}
+set insertions {}
+foreach entry $eco_flops {
+    lassign $entry name siblings
+    set inst [$block findInst $name]
+    set clock ""
+    foreach sibling $siblings {
+        if {[dict exists $chain_of $sibling]} {
+            set clock [lindex [dict get $chain_of $sibling] 1]
+            break
+        }
+    }
+    if {$clock eq ""} {
+        utl::error ECO 4 "no register beside $name is on a scan chain"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    dict for {cell where} $chain_of {
+        if {[lindex $where 1] ne $clock} continue
+        lassign [[$block findInst $cell] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cell [lindex $where 0]]
+        }
+    }
+    lassign $best distance next chain_name
+    set next_inst [$block findInst $next]
+    set scan_in [$next_inst findITerm SCD]
+    [$inst findITerm SCD] connect [$scan_in getNet]
+    [$inst findITerm SCE] connect [[$next_inst findITerm SCE] getNet]
+    $scan_in disconnect
+    $scan_in connect [[$inst findITerm Q] getNet]
+    lappend touched [[$inst findITerm SCD] getNet] [[$inst findITerm Q] getNet]
+    lappend insertions "$chain_name $name $next"
+    dict lappend leaves $name $chain_name $next
+}
+set file [open $build_dir/eco_insertions.txt w]
+puts -nonewline $file [join $insertions \n]
+close $file
+exec python3 $eco_dir/scan_chains.py insert [file dirname $start]/scan_chains.json \
+    $build_dir/eco_insertions.txt $build_dir/scan_chains.json
+
+global_connect
+check_placement -verbose
+utl::report "eco $change: check_placement passed"
+
+# figures for the route
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [$iterm getNet]
+        }
+    }
+}
+set touched [lsort -unique $touched]
+set file [open $build_dir/eco_nets.txt w]
+foreach net $touched {
+    puts $file [$net getName]
+}
+close $file
+
+set moved 0
+set resized 0
+set placed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} continue
+    incr placed
+    if {[dict get $start_places $name] ne [$inst getLocation]} {
+        incr moved
+    }
+    if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set by_master {}
+foreach inst $added {
+    dict incr by_master [[$inst getMaster] getName]
+}
+utl::report "eco $change: [llength $added] cells added, [llength $removed] removed, $moved of $placed moved\
+    ([format %.3f [expr {100.0 * $moved / $placed}]]%), $resized resized, [llength $touched] nets to route"
+dict for {master count} $by_master {
+    utl::report [format "  added %4d %s" $count $master]
+}
+foreach entry $removed {
+    utl::report "  removed [lindex $entry 0] ([lindex $entry 1])"
+}
+dict for {name where} $leaves {
+    lassign $where leaf sibling chain_name next
+    set existing [dict exists $start_nets $leaf]
+    utl::report "  flop $name: clock leaf $leaf (of $sibling, existing $existing), chain $chain_name ahead of $next"
+    if {!$existing} {
+        utl::error ECO 5 "clock net $leaf of $name is not a net of the start database"
+    }
+}
+
+write_db $build_dir/5_2_route.odb
+write_verilog $build_dir/eco.v
