@@ -9,7 +9,8 @@ start = "build/segfit"
 
 # Ports, pins, outline and the clock tree stay as in revision A. The eight
 # TIME_LIMIT flops (cfg[56:49], reset to ones) are the only new clock sinks:
-# they join existing leaves of the clk tree and the scan chains of u_cfg.
+# eco/apply.tcl puts them between the engines, on an existing leaf net of the
+# ungated clk tree, and into scan chains 3 and 4.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -23,7 +24,7 @@ except = [
   "u_cfg/cfg\\[55\\]*",
   "u_cfg/cfg\\[56\\]*",
 ]
-reason = "cfg[56:49] are the eight TIME_LIMIT flops that the time window adds; each is a new sink on an existing clk leaf of u_cfg"
+reason = "cfg[56:49] are the eight TIME_LIMIT flops that the time window adds; each is a new sink on an existing leaf net of the ungated clk tree"
 
 # 2% of the 194,783 placed instances of revision A's final database, fill aside
 [[goal]]
