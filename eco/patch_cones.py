@@ -1,17 +1,7 @@
 #!/usr/bin/env python3
-"""Functional patch between a routed netlist and a synthesized one.
-
-Both netlists are flat Verilog as OpenROAD writes them, so instance and net
-names follow the database. Every register, clock gate, macro and port is a
-cut point. The next-state function of each cut point is compared by random
-simulation, with the register outputs as shared inputs under their names.
-For each changed or added cut point the new netlist's cone is copied until
-it reaches a register, a port, or a net whose function the routed netlist
-already has. The result is a Tcl file that eco/apply.tcl sources.
-
-The simulation decides what to copy; the equivalence check of the patched
-database proves it.
-"""
+"""Functional patch of a routed netlist towards a resynthesized one, written
+as a Tcl file for eco/apply.tcl. Both netlists are flat Verilog as OpenROAD
+writes them, so that names follow the database."""
 
 import argparse
 import hashlib
@@ -443,6 +433,7 @@ def main():
         return (cell.split("__")[-1].lstrip("s").split("_")[0],
                 tuple(sorted((pin, netlist.value(net)) for (other, pin), net in points.items() if other == name)))
 
+    # twice, for registers that read renamed ones
     alias = {}
     for attempt in range(2):
         new.rename_registers(alias)
