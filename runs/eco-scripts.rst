@@ -123,6 +123,9 @@ New flops and their places:
 Every new flop is clocked by ``clk`` without a gate in the patched netlist,
 and its leaf net is one of the start database's (the script stops otherwise).
 The ``cfg`` flops feed all four engines and land between them, near engine 1.
+``scripts/scan_shift.sh`` on the netlist of the second result (``eco.v``,
+with both changes) and its ``scan_chains.json`` passed every chain, chain3 at
+1,681 flops and chain4 at 1,677.
 
 Failing once
 ------------
@@ -169,8 +172,7 @@ Open
 - The changed-register search proves control cones only. Cones of over 400
   gates are judged by random simulation, and the whole netlist rests on
   ``equiv`` of the result, which passed for both changes.
-- Rerouting, timing, antennas and the scan shift on the new chains have not
-  run.
+- Rerouting, timing and antennas have not run.
 - ``make eco-time_window`` and ``make eco-b`` no longer apply their patches:
   hunks in the testbench, model, cases and documents fail against the current
   tree. The netlist targets apply only the RTL and ``design.json`` parts,
