@@ -46,7 +46,9 @@ copy of revision A's routed final database (194,550 placed instances without
 fill), the second on the first one's result
 (``ECO_START_overflow_flags=build/segfit_time_window/5_2_route.odb``), with the
 scripts of commit 211e0dd, except that ``eco/flatten.tcl`` still read its LEFs
-by one command each. The equivalence and frozen figures are from
+by one command each (the committed one writes the same flat netlist). Each
+synthesis took about 6 minutes and each ``eco-apply`` 4 to 5, most of it in the
+proofs. The equivalence and frozen figures are from
 ``signoff run`` of each change's configuration in its patched tree, with
 ``--only equiv`` or ``--only frozen``, each in its own folder, and ``-D
 build`` naming a folder whose ``final.odb`` is the unrouted result. The
