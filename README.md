@@ -42,8 +42,11 @@ of setup and +0.040 ns of hold, but global routing's repair stalled on a
 clock branch that the move of the SRAM registers had lengthened; that move
 was taken out again and the rebuild has not been carried further
 (runs/flow-rebuild.rst). The two late changes stand as patches in `eco/`
-with their bench runs (runs/eco-patches.rst); their scripts on the routed
-database are not finished.
+with their bench runs (runs/eco-patches.rst), and `eco/apply.tcl` applies
+each to a copy of the routed database: on the final database of commit
+6615c53 it added 478 and 113 cells (against estimates of about 124 and 20),
+moved none, and sign-off's `equiv` and `frozen` checks pass on the result;
+the changes have not been routed (runs/eco-scripts.rst).
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -109,6 +112,14 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   passes, a coefficient digit select and a reference-height load); the
   specification's verification plan argues that no port shows them. The
   pedestal collision hold is now caught by the ring run.
+- `make eco-time_window` and `make eco-b` no longer apply: the patches'
+  testbench, model, case and document hunks were written against the tree
+  before the ring run's new stall check and must be made again on the
+  present tree. The netlist targets apply only the RTL hunks, which still
+  apply.
+- The scripted changes add about four times the estimated cells, because
+  the patched RTL's synthesis maps the whole changed expressions anew; their
+  `cells_added` goals (160 and 60) fail.
 - A drop in the same cycle as a clear of its overflow flag (revision B)
   cannot be placed from the ports, since the clear comes from the
   asynchronous ring clock; the rule rests on one RTL line.
@@ -154,7 +165,9 @@ again when the content of its inputs changes. The routing stages use 12
 threads, the others 4. `make final ROUTE_REPAIR=0` finishes from the
 detailed-route database and leaves out the repair after routing. `runs/segfit-place.png` draws the placed layout.
 `make eco-time_window` and `make eco-b` copy the tree to `build/eco/`, apply
-the late changes of `eco/` and run the model test and the bench there.
+the late changes of `eco/` and run the model test and the bench there;
+`make eco-netlist-CHANGE` and `eco-apply-CHANGE` synthesize a change's RTL
+and apply it to a copy of the routed database in `build/segfit_CHANGE/`.
 
 Hand-off views in `build/segfit/`: `final.gds`, `segfit.lef` (abstract),
 `segfit_slow.lib` and `segfit_fast.lib` (timing models, one session per
