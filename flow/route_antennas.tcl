@@ -1,8 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
-# The antenna round runs in a session of its own: in the repair's session,
-# antenna repair crashed on the global router's record of the diodes that
-# had been taken off the clock nets (signal 11 in setDiodeLoc).
+# The antenna round reads the routed database in a session of its own, so
+# that a failure in it loses no route.
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/5_3_route.odb
 set ::clock_tree_built 1
