@@ -222,7 +222,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - None at the gate: with sign-off's parasitics the repair after routing closed them by upsizing 34 cells (a nand2_1 into 88 fF had 1.41 ns of slew).
      - repair after routing on commit 6615c53's database (runs/flow-route.rst), sign-off slack
-     - open: +0.064 ns on the repair's own estimate; its route was lost in the antenna round and has not been rerun
+     - open: +0.064 ns on the repair's estimate, -0.582 ns in the flow's final report after its full route (no sign-off run on it)
 
    * - C5
      - Write data, address and read capture nets between the SRAMs and the logic missed slew, worst 1.89 ns at a din pin.
@@ -243,7 +243,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - Every signal wire is routed again from the guides after the repair; the antenna round runs in a session of its own.
      - route repair run of commit a2ab13b (runs/flow-route.rst)
-     - passed for the route (0 violations in 10 passes); the antenna round crashed and was mended, not yet rerun
+     - passed for the route (0 violations in 10 and in 14 passes); the antenna round crashed on diode names, mended and tested on the routed database, the whole stage not rerun
 
    * - C8
      - A correlator assertion fired from an all-ones start, before reset had acted.

@@ -439,3 +439,59 @@ Resistance-aware layer assignment moved no wire upwards, and removing a
 further quarter of met1 and met2 left global routing with overflow that it
 could not clear. Neither was kept; the layer use and the diode count are
 unchanged, and that class stays open.
+
+Route repair, second run
+------------------------
+
+The mended stage (commit 25781cf) ran again on the same database. The repair
+did as before (setup +0.064, hold +0.050 ns on its estimate) and reported
+what it changed:
+
+.. code-block:: text
+
+   route repair: 253 diodes removed from clock nets
+   route repair: 136 cells added, 1732 resized or moved
+   route repair: 124461 nets routed again
+
+Every signal wire was routed again from the guides, in 14 passes and
+1 h 23 min on 12 threads, and the routed database was written:
+
+.. code-block:: text
+
+   pass        0       1       2      3    4    5    6   7   8   9  10  11  12  13
+   violations  76,096  39,832  37,996  6,033  605  241  156  63  55  55  29   8   8   0
+   minutes     19.2    16.8    20.0   13.7  3.2  1.6  1.9  1.7 1.5 1.2 0.9 0.3 0.0 0.9
+
+The antenna round, now in a session of its own on that database, found 130
+nets and crashed exactly as before, in ``RepairAntennas::setDiodeLoc``. A
+fresh session rules out the router's record of the removed diodes. The
+diode names do not: the detailed route had left 5,286 diodes named
+``ANTENNA_1`` to ``ANTENNA_5286``; removing the 253 on clock nets left 5,033
+with names up to ``ANTENNA_5284``. A name counted on from the number of
+diodes is then still taken, and the repair finds no instance to place. The
+removal now renames the diodes above the count into its gaps (commit
+df01865). On the same routed database that repair then inserted 203 diodes
+and finished, 59 of them on clock nets, which were taken off again. The
+antenna round with its detailed route has not been run.
+
+The routed database of that run was finished without the antenna round
+(fill, then the kit's extraction and the final reports, one corner a
+session, in a build folder of its own) to read what the repair and the new
+route left. The flow's report now equals sign-off's on the same database
+(see above), but sign-off itself was not run on this one:
+
+.. code-block:: text
+
+   worst slack max -0.582   tns max -1.727      (before the repair: -0.605, -22.94)
+   worst slack min -0.029                        (before the repair: -0.011)
+   max slew  u_dispatch/_2355_/A0  0.75  3.71  -2.96 (VIOLATED)
+   max capacitance  u_dispatch/wire10801/X  0.08  0.20  -0.12 (VIOLATED)
+   -0.582  u_correlator/update_rank[10]$_DFF_P_/Q -> u_correlator/g_entry[2].g_station[1].slot_gate/gate/GATE
+
+Total negative slack fell from -22.94 to -1.73 ns, but the worst clock-gate
+enable lost the margin that the repair had given it once its wires were
+routed again, and hold lost 18 ps. A repair that reroutes every wire cannot
+keep a margin on paths this close to the router's changes; the clock-gate
+enables need a cycle of margin at the gate itself (their clock arrives up to
+2.2 ns ahead of their registers), and a second, smaller repair round after
+this route would have to keep the wires of unchanged nets.

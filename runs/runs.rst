@@ -241,3 +241,14 @@ not exist at that stage.
      - -
      - ungated insertion 7.37 ns, 808 balance buffers
      - flow-rebuild.rst
+   * - route repair, second run; final without the antenna round
+     - 25781cf
+     - repair, full route to 0 violations in 14 passes (1 h 23 min); antenna round crashed on diode names (mended in df01865); final reports on the kit's extraction
+     - -0.582
+     - -1.727
+     - -0.029
+     - -
+     - 0 after the route; 130 antenna nets open
+     - 136 cells added, 1,732 resized or moved
+     - flow-route.rst
+

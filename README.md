@@ -33,9 +33,13 @@ Since that run, the flow extracts each corner with the kit's own rules, as
 sign-off does, and its final report now reads sign-off's worst 20 endpoints
 to the picosecond on that database (it was up to 0.49 ns optimistic). On
 those parasitics the repair after routing reached +0.064 ns of setup and
-+0.050 ns of hold on its own estimate and routed again to 0 violations, but
-its antenna round crashed and the database was lost; the stage is mended and
-has not been run again (runs/flow-route.rst). Placement, the clock tree and
++0.050 ns of hold on its own estimate and routed every wire again to 0
+violations; after that route the flow's final report reads -0.582 ns of
+setup (TNS -1.73 ns against -22.94) and -0.029 ns of hold, still on a
+correlator clock-gate enable, with no sign-off run on it yet. Its antenna
+round crashed on the diode names that the removal of clock diodes left; that
+is mended and tested on the routed database, and not yet run as part of the
+stage (runs/flow-route.rst). Placement, the clock tree and
 global routing now estimate wire with layer values fitted to that extraction,
 per corner, and a second build on them reached the clock tree with +0.046 ns
 of setup and +0.040 ns of hold, but global routing's repair stalled on a
@@ -82,13 +86,16 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
-- The repair after routing (`make route-repair`) has not completed. Its
-  fourth run, on the kit's extraction, routed every wire again to 0
-  violations, but `repair_antennas` then crashed (signal 11) on diodes
-  removed earlier in the session. The clock diodes now go before incremental
-  routing starts and the antenna round runs in a session of its own; that
-  version has not run. Until it completes, the final database is built
-  without it (`make final ROUTE_REPAIR=0`).
+- The repair after routing (`make route-repair`) has not completed. Its two
+  runs on the kit's extraction routed every wire again to 0 violations, and
+  both then crashed (signal 11) in `repair_antennas`, whose next diode name
+  was still taken after the clock diodes had been removed. The removal now
+  closes up the names, which let the same repair finish on the routed
+  database; the whole stage has not run since. Until it completes, the final
+  database is built without it (`make final ROUTE_REPAIR=0`).
+- The correlator's slot clock-gate enables stay within a few hundred
+  picoseconds of the period: after the second route the worst reads
+  -0.582 ns in the flow's final report.
 - Global routing's antenna repair put diodes on clock nets too: one
   `ring_clk` leaf net (`clknet_3_3_0_ring_clk`) carries 66 of them for 9
   clock pins, and its slew reaches 1.28 ns at the typical corner. Every
