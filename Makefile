@@ -90,7 +90,7 @@ eco-time_window eco-b: eco-%:
 	cp -r build/eco/$*/tests/cases build/eco/$*/build/cases
 	cd build/eco/$* && python3 model/gen_cases.py
 	diff -r build/eco/$*/build/cases build/eco/$*/tests/cases
-	cd build/eco/$* && signoff run $(ECO_CONFIG_$*) --only design,bench --out build/signoff/bench
+	cd build/eco/$* && signoff run $(ECO_CONFIG_$*) -j $(CI_CORES) --only design,bench --out build/signoff/bench
 
 # Physical changes on the routed database. Each change's RTL is synthesized
 # again by the flow in a copy of the tree under build/eco_rtl/CHANGE, and

@@ -16,6 +16,17 @@ configurations have not run.
 Bench on the patched trees
 --------------------------
 
+The patches were made again on the tree that carries the ring run's stall
+check (``STALLS``, bench operation 17). The content is unchanged: the same RTL
+change, model, new cases and text. The bench operation that lists a record's
+outcome after a register write, ``ALTERNATIVE``, moves from 17 to 18 in the
+testbench, the generator and the case description, so the ``window`` program
+differs in its operation byte. The ``ring`` program is the generator's output
+on the current tree (with the ``CONFIG`` and ``TIME_LIMIT`` reads of each
+change). The other cases come out as the patches had them, and the
+``window`` and ``overflow`` records and hit streams are those of the earlier
+patches.
+
 .. list-table::
    :header-rows: 1
 
@@ -24,16 +35,26 @@ Bench on the patched trees
      - Cases regenerated
      - Bench runs
      - Simulation
+     - ``make`` time
    * - ``eco-time_window``
      - 9 passed
      - equal to the patch
      - 9 of 9 pass (``window`` added)
-     - 24.5 s
+     - 25.1 s
+     - 2 min 27 s
    * - ``eco-b``
      - 10 passed
      - equal to the patch
      - 10 of 10 pass (``window``, ``overflow`` added)
-     - 27.3 s
+     - 27.1 s
+     - 2 min 42 s
+
+Both runs used ``signoff run`` with ``-j 3`` and ``--only design,bench``
+(design 14 of 14 items, bench 13 of 13 and 14 of 14 items,
+``bench_cycles_per_candidate`` 4.0). The first attempt on the remade time
+window patch failed to build the bench (``syntax error, unexpected default``
+in ``tb/segfit_tb.sv``), because the merge of the two operation branches had
+dropped the ``end`` of ``STALLS``. That was mended before the runs above.
 
 The limits file is revision A's, whose lock is compared in A's runs, so the
 copies run no lock check of their own. With the reset value of ``TIME_LIMIT`` the generator writes
@@ -41,9 +62,9 @@ every case of revision A unchanged except the ``ring`` program (the new
 ``CONFIG`` and ``TIME_LIMIT`` values), so the existing runs show revision B
 fitting as revision A until the register is written. In the write during the
 candidate stream, record 48 of the ``window`` run was the first to show the new
-limit.
+limit, in both runs above.
 
-Coverage and mutants were run once on the ``eco-b`` tree
+Coverage and mutants were run once on the ``eco-b`` tree of the earlier patches
 (``--only design,bench,coverage,mutants``): lines 99.1% (1,481 of 1,495),
 branches 98.2% (604 of 615), and mutants caught 27 of 30 over all modules and
 19 of 20 in control logic. The four survivors lie in code of revision A
@@ -54,8 +75,8 @@ stand in for.
 Failing once
 ------------
 
-Each new run was made on the patched bench and cases, against RTL without the
-change or with a deliberately broken change (not committed):
+Each new run was made on the earlier patches' bench and cases, against RTL
+without the change or with a deliberately broken change (not committed):
 
 .. list-table::
    :header-rows: 1

@@ -175,7 +175,3 @@ Open
   gates are judged by random simulation, and the whole netlist rests on
   ``equiv`` of the result, which passed for both changes.
 - Rerouting, timing and antennas have not run.
-- ``make eco-time_window`` and ``make eco-b`` no longer apply their patches:
-  hunks in the testbench, model, cases and documents fail against the current
-  tree. The netlist targets apply only the RTL and ``design.json`` parts,
-  which still apply.
