@@ -5,18 +5,21 @@ writes them, so that names follow the database."""
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 HELD_LOW = ("scan_en", "test_mode")
 SCAN_PINS = ("SCD", "SCE")
 CONTROL_CONE = 400
-PROOF_JOBS = 4
+WIDE_FACTOR = 32
+REDUCE_TRIES = 8
+PROOF_JOBS = 3
 
 
 # liberty: pin directions, functions, clock pins and sequential cells
@@ -190,22 +193,25 @@ def read_verilog(path):
 
 def net_name(expression):
     expression = expression.strip()
-    if re.fullmatch(r"1'b[01]", expression):
-        return expression
+    if re.fullmatch(r"1'[bh][01]", expression):
+        return expression.replace("'h", "'b")
     return database_name(expression)
 
 
-def stable_random(key):
+def stable_random(key, width=WIDTH):
     seed = hashlib.sha256(key.encode()).digest()
     value = 0
-    while value.bit_length() < WIDTH:
+    while value.bit_length() < width:
         seed = hashlib.sha256(seed).digest()
         value = (value << 256) | int.from_bytes(seed, "big")
-    return value & MASK
+    return value & ((1 << width) - 1)
 
 
 class Netlist:
-    def __init__(self, ports, instances, library):
+    def __init__(self, ports, instances, library, width=WIDTH):
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.patterns = []
         self.ports = ports
         self.instances = instances
         self.library = library
@@ -238,7 +244,7 @@ class Netlist:
 
     def rename_registers(self, alias):
         self.alias = alias
-        self.values = {"1'b0": 0, "1'b1": MASK}
+        self.values = {"1'b0": 0, "1'b1": self.mask}
 
     def direction(self, cell, pin):
         info = self.library.get(cell)
@@ -275,8 +281,11 @@ class Netlist:
                 continue
             key, inverted = self.source(current)
             if key is not None:
-                base = 0 if key[0] == "constant" else stable_random(" ".join(key))
-                self.values[current] = MASK ^ base if inverted else base
+                base = 0 if key[0] == "constant" else stable_random(" ".join(key), self.width)
+                for bit, pattern in enumerate(self.patterns if key[0] != "constant" else []):
+                    if " ".join(key) in pattern:
+                        base = base & ~(1 << bit) | pattern[" ".join(key)] << bit
+                self.values[current] = self.mask ^ base if inverted else base
                 stack.pop()
                 continue
             name, pin = self.driver[current]
@@ -286,7 +295,7 @@ class Netlist:
             if missing:
                 stack.extend(missing)
                 continue
-            self.values[current] = function({i: self.values.get(connections.get(i), 0) for i in inputs}, MASK)
+            self.values[current] = function({i: self.values.get(connections.get(i), 0) for i in inputs}, self.mask)
             stack.pop()
         return self.values[net]
 
@@ -390,6 +399,66 @@ def prove(library_path, gold, gold_points, gate, gate_points, folder):
             sys.exit(f"patch_cones: cannot read the unproven cut points from {path}.log")
         unproven |= {indices[index] for index in failed}
     return unproven
+
+
+# A counterexample for each pair of cut points, by the SAT solver of Yosys:
+# the values of the cut points' outputs under which the two differ, or None
+# where they are equal.
+def counterexamples(library_path, gold, gold_points, gate, gate_points, folder):
+    jobs = []
+    for index, (gold_point, gate_point) in enumerate(zip(gold_points, gate_points)):
+        keys = {}
+        modules = []
+        write_cones(modules, "gold", gold, [gold_point], keys)
+        write_cones(modules, "gate", gate, [gate_point], keys)
+        inputs = sorted(keys.values())
+        path = f"{folder}/pair{index}"
+        with open(f"{path}.v", "w") as out:
+            for module, lines in modules:
+                out.write(f"module {module} ({', '.join(inputs + ['p0'])});\n")
+                out.write("".join(f"  input {name};\n" for name in inputs))
+                out.write("  output p0;\n" + "\n".join(lines) + "\nendmodule\n")
+        script = (f"read_liberty -ignore_miss_func -ignore_miss_dir {library_path}; read_verilog {path}.v; "
+                  "flatten gold gate; miter -equiv -flatten -make_outputs gold gate miter; hierarchy -top miter; "
+                  f"sat -prove trigger 0 -show-inputs -dump_json {path}.json miter")
+        jobs.append((path, {name: " ".join(key) for key, name in keys.items()}, script))
+    results = []
+    for start in range(0, len(jobs), PROOF_JOBS):
+        batch = [(path, names, subprocess.Popen(["yosys", "-q", "-l", f"{path}.log", "-p", script],
+                                                 stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL))
+                 for path, names, script in jobs[start:start + PROOF_JOBS]]
+        for path, names, process in batch:
+            process.wait()
+            log = open(f"{path}.log").read()
+            if process.returncode == 0 and "SUCCESS!" in log:
+                results.append(None)
+                continue
+            if process.returncode != 0 or "FAIL!" not in log or not os.path.exists(f"{path}.json"):
+                sys.exit(f"patch_cones: the counterexample search did not run (see {path}.log)")
+            pattern = {}
+            for signal in json.load(open(f"{path}.json"))["signal"]:
+                name = signal["name"].removeprefix("in_")
+                if name in names and signal["wave"][:1] in "01":
+                    pattern[names[name]] = int(signal["wave"][0])
+            results.append(pattern)
+    return results
+
+
+# Patch logic mapped again by Yosys and ABC, on the cells that the patched
+# netlist uses. Returns the mapped netlist's ports, instances and aliases.
+def resynthesize(library_path, allowed, cells, text, path):
+    with open(f"{path}.v", "w") as out:
+        out.write(text)
+    dont_use = " ".join(f"-dont_use {cell}" for cell in sorted(cells) if cell not in allowed)
+    script = (f"read_liberty -ignore_miss_func -ignore_miss_dir {library_path}; read_verilog {path}.v; "
+              "hierarchy -top patch; flatten; opt; techmap; opt; "
+              f"abc -liberty {library_path} {dont_use}; opt_clean -purge; "
+              f"write_verilog -noattr -noexpr {path}_mapped.v")
+    result = subprocess.run(["yosys", "-q", "-l", f"{path}.log", "-p", script],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    if result.returncode != 0 or not os.path.exists(f"{path}_mapped.v"):
+        sys.exit(f"patch_cones: the resynthesis of the patch did not run (see {path}.log)")
+    return read_verilog(f"{path}_mapped.v")
 
 
 def hierarchy(name):
@@ -507,6 +576,21 @@ def main():
     unproven = run_proof(new, [new_points[source_point[point]] for point in suspects],
                          old, [old_points[point] for point in suspects], "changed")
     proven_changed = [suspects[index] for index in sorted(unproven)]
+    # A counterexample goes in with each of its one-bit neighbours, which
+    # stay near the rare condition that it shows.
+    patterns = []
+
+    def learn(pattern):
+        patterns.append(pattern)
+        for key in sorted(pattern):
+            if len(patterns) < WIDE_FACTOR * WIDTH // 2:
+                patterns.append({**pattern, key: 1 - pattern[key]})
+
+    os.makedirs(f"{arguments.work}/counterexample", exist_ok=True)
+    for pattern in counterexamples(arguments.liberty[0], new, [new_points[source_point[point]] for point in proven_changed],
+                                   old, [old_points[point] for point in proven_changed], f"{arguments.work}/counterexample"):
+        if pattern:
+            learn(pattern)
     changed = sorted(changed + proven_changed, key=lambda point: (point[0] or "", point[1]))
 
     # every net of the routed netlist by function; clock nets and constants are left out
@@ -539,59 +623,268 @@ def main():
         local = name[len(prefix):].strip("_").replace("\\[", "_").replace("\\]", "")
         return f"{prefix}{arguments.tag}_{local}"
 
+    # A net that the patch need not copy: a port, a register pin, or a net
+    # whose function the routed netlist has (None otherwise).
+    def matched(net, near):
+        if net in ("1'b0", "1'b1"):
+            sys.exit(f"patch_cones: constant {net} in a copied cone; the netlist should tie it by a cell")
+        source = new.driver.get(net)
+        if source is None:
+            sys.exit(f"patch_cones: net {net} of the patched netlist has no driver")
+        name, pin = source
+        if name is None:
+            return ("port", pin)
+        if new.kind(name) != "gate":
+            return ("new", net) if name in added else ("pin", f"{kept_name[name]} {pin}")
+        value = new.value(net)
+        candidates = by_value.get(value, []) if value not in (0, MASK) and net not in strict else []
+        if (net in old.driver and net not in clock_nets and net not in strict
+                and old.value(net) == value and not cone_differs(net)):
+            candidates = [net]
+        if not candidates:
+            return None
+
+        def distance(candidate):
+            driver = old.driver[candidate][0]
+            x, y = places.get(driver, (1 << 40, 1 << 40)) if driver else (1 << 40, 1 << 40)
+            return (candidate != net, abs(x - near[0]) + abs(y - near[1]))
+        return ("old", min(candidates, key=distance))
+
+    # gates that a copy of a net's cone takes, inputs first, and the nets it reads
+    def region(net):
+        gates = []
+        inputs = set()
+        seen = set()
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if expanded:
+                gates.append((*new.driver[current], current))
+                continue
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in ("1'b0", "1'b1") or matched(current, (0, 0)) is not None:
+                inputs.add(current)
+                continue
+            name, _ = new.driver[current]
+            cell, connections = new.instances[name]
+            stack.append((current, True))
+            stack.extend((other, False) for pin, other in connections.items() if new.direction(cell, pin) == "input")
+        return gates, inputs
+
+    # Reduction runs on more patterns than the search, since the old net can
+    # leave the new function free on most of them, and the lowest bits hold
+    # the counterexamples of the proofs, where a rare condition shows.
+    wide = {}
+
+    def simulator(netlist):
+        if id(netlist) not in wide:
+            wide[id(netlist)] = Netlist(netlist.ports, netlist.instances, library, WIDE_FACTOR * WIDTH)
+        copy = wide[id(netlist)]
+        if copy.alias is not netlist.alias or len(copy.patterns) != len(patterns):
+            copy.patterns = list(patterns)
+            copy.rename_registers(netlist.alias)
+        return copy
+
+    def evaluate(simulation, gates, forced):
+        values = dict(forced)
+        for name, pin, net in gates:
+            if net in values:
+                continue
+            cell, connections = new.instances[name]
+            inputs, function = library[cell]["functions"][pin]
+            values[net] = function({i: values[connections[i]] if connections.get(i) in values
+                                    else simulation.value(connections[i]) if i in connections else 0
+                                    for i in inputs}, simulation.mask)
+        return values
+
+    # the copy's nets that still reach the register, nearest first
+    def live(net, gates, forced):
+        drivers = {current: name for name, _, current in gates}
+        kept = []
+        seen = {net}
+        queue = deque([net])
+        while queue:
+            current = queue.popleft()
+            if current in forced or current not in drivers:
+                continue
+            kept.append(current)
+            cell, connections = new.instances[drivers[current]]
+            for pin, other in sorted(connections.items()):
+                if new.direction(cell, pin) == "input" and other not in seen:
+                    seen.add(other)
+                    queue.append(other)
+        return kept
+
+    # A changed register's new next state as its old next-state net and a
+    # smaller function: AND where the change only clears, OR where it only
+    # sets, XOR otherwise. Nets of the copy that the smaller function can do
+    # without are tied to a constant, one at a time and nearest the register
+    # first, while simulation still agrees on the patterns where the old net
+    # leaves it free; the proof of the patch below decides.
+    def reduce(point):
+        net = new_points[source_point[point]]
+        gates, _ = region(net)
+        if point[0] in added:
+            return None, gates, {}
+        simulation = simulator(new)
+        mask = simulation.mask
+        now = simulation.value(net)
+        before = simulator(old).value(old_points[point])
+        if now & ~before & mask == 0:
+            operator, care, target = "&", before, now
+        elif before & ~now & mask == 0:
+            operator, care, target = "|", mask ^ before, now
+        else:
+            operator, care, target = "^", mask, now ^ before
+        drivers = {current: name for name, _, current in gates}
+
+        def reached(forced):
+            nets = live(net, gates, forced)
+            return nets + [other for current in nets for pin, other in sorted(new.instances[drivers[current]][1].items())
+                           if new.direction(new.instances[drivers[current]][0], pin) == "input"
+                           and other not in drivers and other not in forced and other not in ("1'b0", "1'b1")]
+
+        best = None
+        for constants, order in (((0, mask), 1), ((mask, 0), 1), ((0, mask), -1), ((mask, 0), -1)):
+            forced = {}
+            for candidate in list(dict.fromkeys(reached(forced)[1:]))[::order]:
+                if candidate not in reached(forced):
+                    continue
+                for constant in constants:
+                    trial = {**forced, candidate: constant}
+                    if (evaluate(simulation, gates, trial)[net] ^ target) & care == 0:
+                        forced = trial
+                        break
+            kept = set(live(net, gates, forced))
+            if best is None or len(kept) < len(best[0]):
+                best = kept, forced
+        kept, forced = best
+        return operator, [gate for gate in gates if gate[2] in kept], forced
+
+    allowed = {cell for cell, _ in new.instances.values() if library[cell]["functions"] and not library[cell]["sequential"]}
+
+    # Each register hierarchy's reduced functions go to Yosys together, so
+    # that ABC shares their logic; a group keeps its copy where that is smaller.
+    def reduced_patch(points, attempt):
+        groups = defaultdict(list)
+        for point in points:
+            if region(new_points[source_point[point]])[0]:
+                groups[hierarchy(point[0])].append(point)
+        result = {}
+        for prefix, members in sorted(groups.items()):
+            inputs = {}
+            wires = []
+            lines = []
+            copied = set()
+            for index, point in enumerate(members):
+                operator, gates, forced = reduce(point)
+                copied |= {gate[0] for gate in region(new_points[source_point[point]])[0]}
+                local = {net: f"p{index}_n{number}" for number, (_, _, net) in enumerate(gates)}
+                wires += local.values()
+
+                def signal(net):
+                    if net in forced:
+                        return "1'b1" if forced[net] else "1'b0"
+                    if net in ("1'b0", "1'b1") or net in local:
+                        return local.get(net, net)
+                    return inputs.setdefault(net, f"i{len(inputs)}")
+                for gate_index, (name, pin, net) in enumerate(gates):
+                    cell, connections = new.instances[name]
+                    pins = [f".{pin}({local[net]})"] + [
+                        f".{other}({signal(other_net)})" for other, other_net in sorted(connections.items())
+                        if new.direction(cell, other) == "input"]
+                    lines.append(f"  {cell} p{index}_g{gate_index} ({', '.join(pins)});")
+                result_net = signal(new_points[source_point[point]])
+                lines.append(f"  assign y{index} = " + (f"o{index} {operator} " if operator else "") + f"{result_net};")
+            outputs = [f"y{index}" for index in range(len(members))]
+            ports = list(inputs.values()) + [f"o{index}" for index in range(len(members))] + outputs
+            text = ("".join(f"// {name} {net}\n" for net, name in inputs.items())
+                    + f"module patch ({', '.join(ports)});\n"
+                    + "".join(f"  input {name};\n" for name in ports if name not in outputs)
+                    + "".join(f"  output {name};\n" for name in outputs)
+                    + "".join(f"  wire {name};\n" for name in wires)
+                    + "\n".join(lines) + "\nendmodule\n")
+            folder = f"{arguments.work}/reduce{attempt}"
+            os.makedirs(folder, exist_ok=True)
+            path = f"{folder}/{re.sub(r'[^A-Za-z0-9]+', '_', prefix).strip('_') or 'top'}"
+            _, mapped, aliases = resynthesize(arguments.liberty[0], allowed, library, text, path)
+            print(f"patch_cones: {prefix or 'top'}: {len(members)} register inputs, {len(mapped)} cells reduced "
+                  f"against {len(copied)} copied")
+            if len(mapped) >= len(copied):
+                continue
+            input_net = {name: net for net, name in inputs.items()}
+            result[prefix] = (members, mapped, aliases, input_net)
+        return result
+
     # The patch: new registers, then the cones of changed cut points, each
     # copied until it reaches a register, a port or a net whose function the
-    # routed netlist has. Nets of cones that failed the proof are copied whole.
+    # routed netlist has, or reduced as above. Nets of copied cones that
+    # failed the proof are copied whole next time.
     strict = set()
-    for attempt in range(3):
+    unreduced = set()
+    failures = defaultdict(int)
+    for attempt in range(REDUCE_TRIES + 3):
         cells = []
         built = {}
 
         def build(net, near):
             if net in built:
                 return built[net]
-            if net in ("1'b0", "1'b1"):
-                sys.exit(f"patch_cones: constant {net} in a copied cone; the netlist should tie it by a cell")
-            source = new.driver.get(net)
-            if source is None:
-                sys.exit(f"patch_cones: net {net} of the patched netlist has no driver")
-            name, pin = source
-            if name is None:
-                reference = ("port", pin)
-            elif new.kind(name) != "gate":
-                reference = ("new", net) if name in added else ("pin", f"{kept_name[name]} {pin}")
-            else:
-                value = new.value(net)
-                candidates = by_value.get(value, []) if value not in (0, MASK) and net not in strict else []
-                if (net in old.driver and net not in clock_nets and net not in strict
-                        and old.value(net) == value and not cone_differs(net)):
-                    candidates = [net]
-                if candidates:
-                    def distance(candidate):
-                        driver = old.driver[candidate][0]
-                        x, y = places.get(driver, (1 << 40, 1 << 40)) if driver else (1 << 40, 1 << 40)
-                        return (candidate != net, abs(x - near[0]) + abs(y - near[1]))
-                    reference = ("old", min(candidates, key=distance))
-                else:
-                    reference = ("new", rename(net))
-                    built[net] = reference
-                    cell, connections = new.instances[name]
-                    pins = []
-                    for other_pin, other_net in sorted(connections.items()):
-                        if other_pin == pin:
-                            pins.append((other_pin, reference))
-                        elif new.direction(cell, other_pin) == "input":
-                            pins.append((other_pin, build(other_net, near)))
-                    cells.append((rename(name), cell, pins))
+            reference = matched(net, near)
+            if reference is None:
+                name, pin = new.driver[net]
+                reference = ("new", rename(net))
+                built[net] = reference
+                cell, connections = new.instances[name]
+                pins = []
+                for other_pin, other_net in sorted(connections.items()):
+                    if other_pin == pin:
+                        pins.append((other_pin, reference))
+                    elif new.direction(cell, other_pin) == "input":
+                        pins.append((other_pin, build(other_net, near)))
+                cells.append((rename(name), cell, pins))
             built[net] = reference
             return reference
 
-        flops = []
+        for name, pin in changed:
+            if name is None:
+                sys.exit(f"patch_cones: output port {pin} changed function; ports are frozen")
         for name in added:
             cell, connections = new.instances[name]
             for pin, net in connections.items():
                 if new.direction(cell, pin) == "output":
                     built[net] = ("new", net)
+        inputs_added = [(name, pin) for name in added for pin in sorted(new.instances[name][1])
+                        if (name, pin) in new_points]
+        reduced = reduced_patch([point for point in changed + inputs_added if point not in unreduced], attempt)
+        reduced_points = {}
+        for prefix, (members, mapped, aliases, input_net) in sorted(reduced.items()):
+            near = place_of(members[0][0])
+            local = {}
+
+            def reference(port):
+                while port in aliases:
+                    port = aliases[port]
+                if port.startswith("1'b"):
+                    sys.exit(f"patch_cones: constant {port} in the resynthesized patch of {prefix or 'top'}")
+                if port in input_net:
+                    return build(input_net[port], near)
+                if port.startswith("o") and port[1:].isdigit():
+                    return ("old", old_points[members[int(port[1:])]])
+                if port not in local:
+                    local[port] = ("new", f"{prefix}{arguments.tag}_reduced{attempt}_n{len(local)}")
+                return local[port]
+            for index, (name, (cell, connections)) in enumerate(sorted(mapped.items())):
+                if cell not in allowed:
+                    sys.exit(f"patch_cones: the resynthesized patch holds {cell}, which the patched netlist does not use")
+                pins = [(pin, reference(net)) for pin, net in sorted(connections.items())]
+                cells.append((f"{prefix}{arguments.tag}_reduced{attempt}_g{index}", cell, pins))
+            for index, point in enumerate(members):
+                reduced_points[point] = reference(f"y{index}")
+
+        flops = []
         for name in added:
             cell, connections = new.instances[name]
             clock_pins = library[cell]["clocks"]
@@ -604,6 +897,8 @@ def main():
                     siblings = sorted(kept_name[other] for other, _ in new.loads[net] if kept_name.get(other) in old.instances)
                     if not siblings:
                         sys.exit(f"patch_cones: no routed register shares the clock of {name}")
+                elif (name, pin) in reduced_points:
+                    pins.append((pin, reduced_points[(name, pin)]))
                 else:
                     pins.append((pin, build(net, place_of(name))))
             cells.append((name, cell, pins))
@@ -611,9 +906,10 @@ def main():
 
         rewire = []
         for name, pin in changed:
-            if name is None:
-                sys.exit(f"patch_cones: output port {pin} changed function; ports are frozen")
-            rewire.append((name, pin, build(new_points[source_point[(name, pin)]], place_of(name))))
+            if (name, pin) in reduced_points:
+                rewire.append((name, pin, reduced_points[(name, pin)]))
+            else:
+                rewire.append((name, pin, build(new_points[source_point[(name, pin)]], place_of(name))))
 
         # the routed netlist with the patch, proved against the patched RTL's
         instances = dict(old.instances)
@@ -649,9 +945,27 @@ def main():
         pairs = sorted((net, reference[1]) for net, reference in built.items()
                        if net in failing and reference[0] == "old" and net not in strict)
         wrong = run_proof(new, [net for net, _ in pairs], old, [match for _, match in pairs], f"match{attempt}")
-        strict |= {pairs[index][0] for index in wrong} if wrong else failing
-        print(f"patch_cones: {len(unproven)} cut points failed the proof of the patch, "
-              f"{len(wrong)} of {len(pairs)} matched nets wrong")
+        # A reduced register that fails gives a counterexample for the next
+        # reduction, and is copied after REDUCE_TRIES failures.
+        failed_reduced = sorted({checked[index] for index in unproven} & set(reduced_points),
+                                key=lambda point: (point[0] or "", point[1]))
+        folder = f"{arguments.work}/counterexample{attempt}"
+        os.makedirs(folder, exist_ok=True)
+        found = counterexamples(arguments.liberty[0], new, [new_points[source_point[point]] for point in failed_reduced],
+                                patched, [patched_points[point] for point in failed_reduced], folder)
+        for point, pattern in zip(failed_reduced, found):
+            failures[point] += 1
+            if pattern is None or failures[point] >= REDUCE_TRIES:
+                unreduced.add(point)
+            else:
+                learn(pattern)
+        copied_cones = set()
+        for index in unproven:
+            if checked[index] not in reduced_points:
+                copied_cones |= new.cone([new_points[source_point.get(checked[index], checked[index])]])[1]
+        strict |= {pairs[index][0] for index in wrong} if wrong else copied_cones
+        print(f"patch_cones: {len(unproven)} cut points failed the proof of the patch "
+              f"({len(failed_reduced)} reduced), {len(wrong)} of {len(pairs)} matched nets wrong")
     else:
         sys.exit("patch_cones: the patch does not prove equal to the patched netlist")
 
@@ -680,7 +994,8 @@ def main():
         counts[cell] += 1
     print(f"patch_cones: {len(changed)} cut points changed ({len(proven_changed)} of {len(suspects)} "
           f"suspects by proof), {len(added)} registers added, {len(renamed)} renamed, "
-          f"{len(removed)} without counterpart, {len(cells)} cells to copy, proved in {attempt + 1} rounds")
+          f"{len(removed)} without counterpart, {len(cells)} cells to copy ({len(reduced_points)} register inputs "
+          f"reduced), proved in {attempt + 1} rounds")
     for name, pin in changed:
         print(f"  changed {name}/{pin}")
     for name, kept in sorted(renamed.items()):
