@@ -28,9 +28,33 @@ database already has. The database with the patch is then proved against the
 new netlist at every changed and new cut point, and nets that simulation
 matched wrongly are proved one by one and copied in the next round.
 
+A copy made that way is mostly logic that the database already has in
+another form, because ABC restructures the cones of the patched RTL. The
+script therefore writes a changed register's new next state as its old
+next-state net combined with a smaller function: AND where the change only
+clears the next state, OR where it only sets it, XOR otherwise. The smaller
+function starts as the copy, and each of its nets and inputs is tied to a
+constant in turn, nearest the register first, as long as simulation on
+65,536 patterns still agrees wherever the old net does not already decide
+the result. Four orders are tried and the smallest result is kept. Yosys and
+ABC then map the reduced functions of each hierarchy together, on the cells
+that the patched netlist uses, and the cones of the new flops are mapped the
+same way. A group keeps its plain copy where that is smaller.
+
+The proof of the patch decides whether a reduction holds. A reduced register
+that fails it gets a counterexample from the SAT solver of Yosys (``sat
+-prove``), which goes into the simulation with each of its one-bit
+neighbours, so the next reduction sees the rare condition that broke the last
+one. Counterexamples of the registers that the first proof found changed are
+added the same way before the first reduction. A register that fails eight
+times, or whose counterexample search finds the two equal while
+``equiv_simple`` did not, is copied as before.
+
 ``eco/apply.tcl`` creates the cells (new flops as their scan twins),
 reconnects the changed registers, removes the old cones' gates that drive
-nothing, and places the new cells at the mean of their connections. Every
+nothing (none, where every changed register is reduced, since the reduced
+logic reads the old next-state net), and places the new cells at the mean of
+their connections. Every
 other cell is locked around ``detailed_placement``. Each new flop takes the
 clock leaf net of the nearest register that shares its clock and gate in the
 new netlist, and enters the nearest chain of its clock, ahead of the nearest
@@ -41,66 +65,101 @@ nets that the route must build).
 Runs
 ----
 
-Both changes ran through ``make eco-netlist-CHANGE eco-apply-CHANGE`` on a
-copy of revision A's routed final database (194,550 placed instances without
-fill), the second on the first one's result
-(``ECO_START_overflow_flags=build/segfit_time_window/5_2_route.odb``), with the
-scripts of commit 211e0dd, except that ``eco/flatten.tcl`` still read its LEFs
-by one command each (the committed one writes the same flat netlist). Each
-synthesis took about 6 minutes and each ``eco-apply`` 4 to 5, most of it in the
-proofs. The equivalence and frozen figures are from
-``signoff run`` of each change's configuration in its patched tree, with
-``--only equiv`` or ``--only frozen``, each in its own folder, and ``-D
-build`` naming a folder whose ``final.odb`` is the unrouted result. The
-overflow flags' ``frozen`` start was the time window's unrouted result, since
-no routed one exists yet. Both ``frozen`` runs found every ``except`` name of
-the drafts among the changes, so the names stand as written.
+Both changes ran through ``make eco-netlist-CHANGE eco-apply-CHANGE`` with
+``FLOW_CORES=3 NUM_CORES=3`` on revision A's routed final database (194,783
+instances without fill), the time window with
+``ECO_START_time_window=/var/cache/segfit/build/direct/final.odb`` and the
+overflow flags on its result
+(``ECO_START_overflow_flags=build/segfit_time_window/5_2_route.odb``), with
+the scripts of commit 2c882c1. Each synthesis took about 6 minutes. The
+``eco-apply`` runs took 4 min 27 s and 1 min 16 s, two minutes of the first in
+the proof of 1,139 control cones. The equivalence and frozen figures are from
+``signoff run`` of each change's configuration in its patched tree (the
+``eco-time_window`` and ``eco-b`` copies), with ``-j 3``, ``--only equiv`` or
+``--only frozen``, each in its own folder, and ``-D build`` naming a folder
+whose ``final.odb`` is the unrouted result. The time window's ``frozen`` start
+was revision A's final database (``-D start``), and the overflow flags' was
+the time window's unrouted result, since no routed one exists yet. Both
+``frozen`` runs found every ``except`` name of the drafts among the changes.
+
+The earlier figures are from the record of the scripts of commit 211e0dd on
+the same database, whose moved count was taken over the 194,550 instances
+that the removal left.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Time window
-     - Overflow flags
-   * - changed registers
-     - ``rank_compete`` of each engine, ``rdata[9:0]``
-     - ``rdata[3:0]``
-   * - flops added
-     - 8, ``cfg[56:49]`` (``sdfstp_1``)
-     - 4, ``overflow_flags[3:0]`` (``sdfrtp_1``)
+     - Time window, before
+     - Time window, after
+     - Overflow flags, before
+     - Overflow flags, after
    * - cells added (estimate)
      - 478 (124)
+     - 132
      - 113 (20)
+     - 24
    * - cells removed
      - 233
+     - 0
      - 61
+     - 0
    * - cells moved
-     - 0 of 194,550
-     - 0 of 194,967
+     - 0
+     - 0 of 194,783
+     - 0
+     - 0 of 194,915
    * - nets for the route
      - 846
+     - 236
      - 227
-   * - ``check_placement``
-     - pass
-     - pass
+     - 49
+   * - proof rounds
+     - 2
+     - 7
+     - 2
+     - 2
    * - ``equiv``
-     - pass, 13,460 registers, 85 s
+     - pass, 85 s
+     - pass, 13,460 registers, 74 s
      - pass, 92 s
+     - pass, 13,464 registers, 74 s
    * - ``frozen``
-     - pass, ``cells_added`` 478, ``cells_moved`` 0
-     - pass, ``cells_added`` 113, ``cells_moved`` 0
+     - pass, ``cells_added`` 478
+     - pass, ``cells_added`` 132, ``cells_moved`` 0, 299 s
+     - pass, ``cells_added`` 113
+     - pass, ``cells_added`` 24, ``cells_moved`` 0, 257 s
 
-The time window adds 175 cells in ``u_cfg`` (the eight flops, their write
-decode and the read path of ``rdata[9:0]``, whose ``REVISION`` field changes
-too) and 54 to 83 in each engine. The engines' estimate of 26 cells counted
-the compare alone; ABC maps the whole ``compete`` expression again, and the
-copy reaches back to the first nets whose function the database already has.
-The read path of ``rdata`` is copied almost whole, because ABC restructured
-the read multiplexer and few of its nets keep a function of the old one. The
-overflow flags add 4 flops, their set and clear logic and the read path of
-``rdata[3:0]``. Both counts exceed the drafts' ``cells_added`` goals (160 and
-60), which stand unchanged and will fail in the ``goals`` check. The route
-repair will add its own buffers on top.
+Both changes now stay within the drafts' ``cells_added`` goals (160 and 60),
+which were left as they were. The ``goals`` check itself has not run. The
+changed registers are those of the earlier runs: ``rank_compete`` of each
+engine and ``rdata[9:0]`` for the time window, ``rdata[3:0]`` for the
+overflow flags. Every one of them was reduced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hierarchy
+     - Reduced next state
+     - Cells
+   * - ``engine[k].u_engine`` (each of 4)
+     - ``rank_compete`` as the old ``compete`` AND the window compare
+     - 23, 25, 25, 25
+   * - ``u_cfg``, time window
+     - ``rdata[7:0]`` and ``rdata[9]`` by OR, ``rdata[8]`` by AND; write
+       path of ``cfg[56:49]`` (8 ``mux2``)
+     - 26, with 8 flops
+   * - ``u_cfg``, overflow flags
+     - ``rdata[3:0]`` by OR; set and clear of the flags
+     - 20, with 4 flops
+
+The engines' 23 to 25 cells are close to the 26 of the window compare
+synthesized by itself. The earlier copy reached back through the whole
+``compete`` expression and the read multiplexer of ``rdata``, whose nets ABC
+had restructured. The time window's count of 132 is 8 above the estimate of
+124, and the overflow flags' 24 is 4 above the estimate of 20. The first
+proof round of each change still finds nets of the ``rdata`` cones that
+simulation matched wrongly (10 and 4), as before.
 
 Synthesis of the patched RTL keeps ``hit_last`` of each engine where revision
 A kept ``hit_old`` (two registers of equal next state, merged). The script
@@ -116,18 +175,20 @@ New flops and their places:
      - Clock leaf net
      - Chain (new length)
    * - ``cfg[56:49]``
-     - ``clknet_6_33_0_clk_regs``, of ``engine[1].u_engine/beta_minus``
-     - 4 in chain3, 4 in chain4 (1,677 each)
+     - ``clknet_leaf_437_clk_regs``, of ``engine[0].u_engine`` registers
+     - 7 in chain4 (1,680), 1 in chain3
    * - ``overflow_flags[3:0]``
-     - ``clknet_leaf_341_clk_regs``, of ``station[1].u_builder/intime_due``
-     - chain3 (1,681)
+     - ``clknet_leaf_332_clk_regs``, of ``u_correlator/candidate_low[1]``
+     - chain3 (1,678)
 
 Every new flop is clocked by ``clk`` without a gate in the patched netlist,
 and its leaf net is one of the start database's (the script stops otherwise).
-The ``cfg`` flops feed all four engines and land between them, near engine 1.
+The ``cfg`` flops feed all four engines and land near engine 0, and the flags
+land beside the correlator, because the reduced logic that they connect to
+lies elsewhere than the earlier copy did.
 ``scripts/scan_shift.sh`` on the netlist of the second result (``eco.v``,
-with both changes) and its ``scan_chains.json`` passed every chain, chain3 at
-1,681 flops and chain4 at 1,677.
+with both changes) and its ``scan_chains.json`` passed every chain in 6
+minutes, chain3 at 1,678 flops and chain4 at 1,680.
 
 Failing once
 ------------
@@ -135,7 +196,7 @@ Failing once
 The proof inside the script failed on its first patch for both changes: 10
 and 4 matched nets of the ``rdata`` cones were equal under the random
 patterns but not in function, and the second round copied those. On a
-scratch copy of the time window's result with the ``D`` pin of
+scratch copy of the earlier time window result with the ``D`` pin of
 ``cfg[49]`` moved to the net of ``cfg[50]`` (not committed), ``equiv``
 failed:
 
@@ -147,6 +208,27 @@ failed:
 A copy of revision A's synthesized netlist with one ``and2`` of ``u_cfg``
 turned into an ``or2`` gave one changed register (``range_drops[11]``) and a
 patch of 5 cells, against none for the netlist as synthesized.
+
+The reductions failed the proof of the patch in six rounds of the time
+window's run before the seventh proved, each time on reductions that
+simulation had accepted, and the counterexamples steered the next round:
+
+.. code-block:: text
+
+   patch_cones: 14 cut points failed the proof of the patch (4 reduced), 10 of 25 matched nets wrong
+   patch_cones: 4 cut points failed the proof of the patch (4 reduced), 0 of 19 matched nets wrong
+   patch_cones: 2 cut points failed the proof of the patch (2 reduced), 0 of 16 matched nets wrong
+   patch_cones: 2 cut points failed the proof of the patch (2 reduced), 0 of 17 matched nets wrong
+   patch_cones: 1 cut points failed the proof of the patch (1 reduced), 0 of 16 matched nets wrong
+   patch_cones: 1 cut points failed the proof of the patch (1 reduced), 0 of 15 matched nets wrong
+   patch_cones: 14 cut points changed (10 of 1139 suspects by proof), 8 registers added, 4 renamed,
+     0 without counterpart, 132 cells to copy (22 register inputs reduced), proved in 7 rounds
+
+In a development run that allowed fewer counterexamples (no neighbours), one
+engine and two ``rdata`` bits used up their eight tries and were copied, and
+the patch grew to 220 cells. The counterexample search gave ``a = 1, b = 0``
+for a flop fed by ``and2(a, b)`` against the same flop fed by ``or2(a, b)``,
+and nothing for a netlist against itself (a scratch test, not committed).
 
 Routing, not run
 ----------------
@@ -160,7 +242,7 @@ machine. The result is written as ``5_2_route.odb``, the name that
   ``flow/extract.tcl`` with ``EXTRACT_SOURCE=5_2_route`` (the new nets are
   unrouted there and get no parasitics), or a switch to go without them;
 - a list of nets whose wires go (``eco_nets.txt``) in place of every signal
-  wire, so that only 846 and 227 nets are routed again;
+  wire, so that only 236 and 49 nets are routed again;
 - a way to run outside ``make route-repair``, whose content stamps would
   rebuild the stages from synthesis in that folder.
 
@@ -174,4 +256,10 @@ Open
 - The changed-register search proves control cones only. Cones of over 400
   gates are judged by random simulation, and the whole netlist rests on
   ``equiv`` of the result, which passed for both changes.
-- Rerouting, timing and antennas have not run.
+- Rerouting, timing and antennas have not run. A reduced register's next
+  state passes through its old next-state net and then one more gate, so the
+  ``rank_compete`` paths of the engines and the ``rdata`` paths are one gate
+  longer than in a resynthesized netlist. Their slack has not been read.
+- The reduction's choices rest on simulation and are kept only where the
+  proof of the patch passes. A run can take up to eleven proof rounds, and a
+  register that uses up its tries is copied whole, as before.

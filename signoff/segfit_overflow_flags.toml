@@ -9,8 +9,8 @@ start = "build/segfit_time_window"
 
 # Ports, pins, outline and the clock tree stay as after the time window. The
 # four overflow flags are the only new clock sinks: eco/apply.tcl puts them on
-# an existing leaf net of the ungated clk tree, one that also clocks the
-# station 1 candidate builder, and into scan chain 3.
+# an existing leaf net of the ungated clk tree, one that also clocks
+# correlator registers, and into scan chain 3.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -23,7 +23,7 @@ except = [
 reason = "overflow_flags[3:0] are the four sticky flags that the change adds, one per out-of-time buffer; each is a new sink on an existing leaf net of the ungated clk tree and needs no synchronizer, since the drop events and the register read are in clk"
 
 # 2% of the 194,783 placed instances of revision A, fill aside; the time
-# window adds 245 net (478 added, 233 removed), which would raise the bound by 4
+# window adds 132 and removes none, which would raise the bound by 3
 [[goal]]
 figure = "cells_moved"
 max = 3895
