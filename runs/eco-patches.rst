@@ -101,6 +101,19 @@ without the change or with a deliberately broken change (not committed):
 The comparison of regenerated and patched cases failed, as it should, on a
 copy of the cases with one record changed.
 
+On the remade patches only revision A's RTL was run again, in a copy of the
+``eco-time_window`` tree with ``rtl/`` taken back to revision A and the
+patched ``design.json`` kept. Two runs failed, the rest passed:
+
+.. code-block:: text
+
+   fail run/test=ring: BENCH FAIL ring read of 0001 returned 0104, expected 0204
+   fail run/test=window: BENCH FAIL ring read of 0008 returned 0000, expected 00ff
+
+The other broken changes of the table were not run again. That the bench
+reads operation 18 is shown by the passing ``window`` runs above, whose log
+names record 48 as the first with the outcome after the write.
+
 Quick synthesis
 ---------------
 
