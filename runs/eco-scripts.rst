@@ -71,7 +71,8 @@ instances without fill), the time window with
 ``ECO_START_time_window=/var/cache/segfit/build/direct/final.odb`` and the
 overflow flags on its result
 (``ECO_START_overflow_flags=build/segfit_time_window/5_2_route.odb``), with
-the scripts of commit 2c882c1. Each synthesis took about 6 minutes. The
+the scripts of commit 2c882c1, whose proofs run three Yosys jobs at a time
+(four before). Each synthesis took about 6 minutes. The
 ``eco-apply`` runs took 4 min 27 s and 1 min 16 s, two minutes of the first in
 the proof of 1,139 control cones. The equivalence and frozen figures are from
 ``signoff run`` of each change's configuration in its patched tree (the
