@@ -2,8 +2,11 @@ source [file dirname [info script]]/settings.tcl
 
 # The antenna round reads the routed database in a session of its own, so
 # that a failure in it loses no route.
+set antenna_source [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_route"}]
+set antenna_output [expr {[info exists ::env(ANTENNA_OUTPUT)] ? $::env(ANTENNA_OUTPUT) : "5_3_repair"}]
+
 source $flow_dir/scripts/libraries.tcl
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/$antenna_source.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 
@@ -11,7 +14,7 @@ source $flow_dir/scripts/clock_diodes.tcl
 
 # one antenna round, with no diode left on a clock net
 set reports $build_dir/reports
-set route_args [list -output_drc $reports/5_3_antennas_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/${antenna_output}_antennas_drc.rpt -verbose 1]
 if {[check_antennas]} {
     set cells [llength [[ord::get_db_block] getInsts]]
     repair_antennas -ratio_margin 10
@@ -20,8 +23,8 @@ if {[check_antennas]} {
         detailed_route {*}$route_args
     }
 }
-check_antennas -report_file $reports/5_3_antennas.rpt
+check_antennas -report_file $reports/${antenna_output}_antennas.rpt
 if {![design_is_routed]} {
     utl::error FLW 42 "unrouted nets remain after the antenna round"
 }
-write_db $build_dir/5_3_repair.odb
+write_db $build_dir/$antenna_output.odb

@@ -1,7 +1,14 @@
 source [file dirname [info script]]/settings.tcl
 
+# The stage reads 5_2_route and writes 5_3_route. A late change or a second
+# round names its own databases, and reroutes only the nets that it touched.
+set repair_source [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOURCE) : "5_2_route"}]
+set repair_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_route"}]
+set repair_spef   [expr {[info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : $repair_source}]
+set reroute_all   [expr {![info exists ::env(REPAIR_REROUTE)] || $::env(REPAIR_REROUTE) eq "all"}]
+
 source $flow_dir/scripts/libraries.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$repair_source.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 
@@ -9,11 +16,11 @@ source $flow_dir/scripts/session.tcl
 # for the slow corner and minimum RC for the fast one: extract_parasitics
 # rewrites the router's patches, which the router then reads as
 # non-orthogonal wires (DRT-1010).
-read_spef -corner slow $build_dir/5_2_route.slow.spef
-read_spef -corner fast $build_dir/5_2_route.fast.spef
+read_spef -corner slow $build_dir/$repair_spef.slow.spef
+read_spef -corner fast $build_dir/$repair_spef.fast.spef
 set reports $build_dir/reports
 file mkdir $reports
-set prefix $reports/5_3_before
+set prefix $reports/${repair_output}_before
 source $flow_dir/scripts/report_paths.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -51,35 +58,126 @@ foreach inst $locked {
 }
 global_connect
 set added 0
-set changed 0
+set changed_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
         incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $places $name] ne [$inst getLocation]} {
-        incr changed
+    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName] && [dict get $places $name] eq [$inst getLocation]} {
+        continue
     }
+    lappend changed_insts $inst
 }
-utl::report "route repair: $added cells added, $changed resized or moved"
+utl::report "route repair: $added cells added, [expr {[llength $changed_insts] - $added}] resized or moved"
 global_route -end_incremental
 
-# Every signal wire is routed again from the guides. Wires kept on nets
-# beside the changed cells stalled the router at 11,450 shorts, while a
-# route from the guides converges as the first detailed route did.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+# In the flow every signal wire is routed again from the guides. Wires kept
+# on nets beside 1,700 changed cells stalled the router at 11,450 shorts,
+# while a route from the guides converges as the first detailed route did.
+# A small change keeps every wire but those of the nets that it touched.
+set touched {}
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
     }
 }
-utl::report "route repair: $destroyed nets routed again"
+if {[info exists ::env(REPAIR_NETS)]} {
+    set names [open $::env(REPAIR_NETS)]
+    foreach name [split [string trim [read $names]] "\n"] {
+        dict set touched $name 1
+    }
+    close $names
+}
+proc destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
 
-set route_args [list -output_drc $reports/5_3_repair_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+# A pin left without an access point on an untouched net stops the router
+# (DRT-1231). The log names the pin, and the nets of its cell and of the
+# cells beside it lose their wires before the route runs again.
+proc nets_around {insts reach} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set bins {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+    }
+    set nets {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
+            for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
+                if {![dict exists $bins "$column $row"]} continue
+                foreach neighbour [dict get $bins "$column $row"] {
+                    set other [$neighbour getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                    foreach iterm [$neighbour getITerms] {
+                        if {[$iterm getNet] ne "NULL"} {
+                            dict set nets [$iterm getNet] 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+proc blocked_insts {log} {
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set insts {}
+    foreach {match pin} $pins {
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+# Wires kept beside a changed cell can take its pins' access, so the nets of
+# its abutting neighbours are routed again with it.
+if {$reroute_all} {
+    set nets [[ord::get_db_block] getNets]
+} else {
+    set nets [nets_around $changed_insts 1.0]
+    foreach name [dict keys $touched] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+}
+utl::report "route repair: [destroy_wires [lsort -unique $nets]] nets routed again, [dict size $touched] touched"
+
+set route_args [list -output_drc $reports/${repair_output}_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set log $build_dir/logs/$repair_output.log
+for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    set blocked [blocked_insts $log]
+    if {![string match *DRT-1231* $message] || $attempt >= 3 || [llength $blocked] == 0} {
+        error $message
+    }
+    utl::report "route repair: [destroy_wires [nets_around $blocked 5.0]] nets beside pins without access routed again"
+}
 if {![design_is_routed]} {
     utl::error FLW 41 "unrouted nets remain after the route repair"
 }
-write_db $build_dir/5_3_route.odb
+write_db $build_dir/$repair_output.odb
