@@ -48,20 +48,26 @@ ci:
 ci-parts: model-test mutants ci-place early fourstate
 
 # The whole sign-off: every stage from a clean checkout to GDS and the
-# hand-off views, the command, then the project's own scripts. The command's
-# verdict is printed last but does not stop the scripts.
+# hand-off views, the command, then the project's own scripts, for revision A
+# and then for each late change on the result before it. A verdict is printed
+# where it falls but does not stop what follows.
+FLOORPLAN ?= $(SEGFIT_BUILD)/2_floorplan.odb
+
 scan-shift: $(SEGFIT_BUILD)/final.odb
-	scripts/scan_shift.sh $(SEGFIT_BUILD)/final.v $(SEGFIT_BUILD)/scan_chains.json build/scan_shift
+	scripts/scan_shift.sh $(SEGFIT_BUILD)/final.v $(SEGFIT_BUILD)/scan_chains.json $(SEGFIT_BUILD)/scan_shift
 
 fourstate-final: $(SEGFIT_BUILD)/final.odb
-	scripts/fourstate.sh $(SEGFIT_BUILD)/final.v build/fourstate_final
+	scripts/fourstate.sh $(SEGFIT_BUILD)/final.v $(SEGFIT_BUILD)/fourstate_final
 
 check-final: $(SEGFIT_BUILD)/final.odb
-	openroad -python -exit scripts/check_floorplan.py $(SEGFIT_BUILD)/2_floorplan.odb $(SEGFIT_BUILD)/final.odb
+	openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN) $(SEGFIT_BUILD)/final.odb $(SEGFIT_BUILD)/scan_chains.json
 
-signoff: gds views
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/segfit; status=$$?; \
+signoff: handoff
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/segfit; status=$$?; \
 	$(MAKE) --no-print-directory scan-shift fourstate-final check-final || status=1; \
+	for change in $(ECO_CHANGES); do \
+	    $(MAKE) --no-print-directory eco-signoff-$$change || status=1; \
+	done; \
 	exit $$status
 
 clean:
@@ -104,7 +110,7 @@ ECO_PATCHES_overflow_flags := $(ECO_PATCHES_b)
 ECO_START_time_window      := build/segfit/final.odb
 ECO_START_overflow_flags   := build/segfit_time_window/final.odb
 
-.PHONY: $(addprefix eco-netlist-,$(ECO_CHANGES)) $(addprefix eco-apply-,$(ECO_CHANGES))
+.PHONY: $(addprefix eco-netlist-,$(ECO_CHANGES)) $(addprefix eco-apply-,$(ECO_CHANGES)) $(addprefix eco-route-,$(ECO_CHANGES))
 
 $(addprefix eco-netlist-,$(ECO_CHANGES)): eco-netlist-%:
 	rm -rf build/eco_rtl/$*
@@ -124,3 +130,36 @@ $(addprefix eco-apply-,$(ECO_CHANGES)): eco-apply-%: build/eco_rtl/%/build/segfi
 	    $(flow_openroad) -log build/segfit_$*/logs/eco_flatten.log eco/flatten.tcl
 	FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views NUM_CORES=$(FLOW_CORES) ECO_CHANGE=$* ECO_START=$(ECO_START_$*) \
 	    $(flow_openroad) -log build/segfit_$*/logs/eco_apply.log eco/apply.tcl
+
+# Each change is routed by the second round of the route repair, which keeps
+# every wire but those of the nets that it touches, on the start database's
+# parasitics. The antenna round and the final stage follow as for revision A,
+# then the parasitics, reports, GDS and views of the change's folder.
+eco_env = FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views TMPDIR=/tmp
+
+$(addprefix eco-route-,$(ECO_CHANGES)): eco-route-%:
+	cp $(basename $(ECO_START_$*)).slow.spef build/segfit_$*/start.slow.spef
+	cp $(basename $(ECO_START_$*)).fast.spef build/segfit_$*/start.fast.spef
+	$(eco_env) NUM_CORES=$(ROUTE_CORES) REPAIR_SOURCE=5_2_route REPAIR_SPEF=start REPAIR_OUTPUT=5_4_route \
+	    REPAIR_REROUTE=touched REPAIR_NETS=build/segfit_$*/eco_nets.txt \
+	    $(flow_openroad) -log build/segfit_$*/logs/5_4_route.log flow/route_repair.tcl
+	$(eco_env) NUM_CORES=$(ROUTE_CORES) ANTENNA_SOURCE=5_4_route ANTENNA_OUTPUT=5_5_route \
+	    $(flow_openroad) -log build/segfit_$*/logs/5_5_route.log flow/route_antennas.tcl
+	$(eco_env) NUM_CORES=$(FLOW_CORES) FINAL_SOURCE=5_5_route $(flow_openroad) -log build/segfit_$*/logs/6_final.log flow/final.tcl
+	mkdir -p build/segfit_$*/views
+	cp $(SEGFIT_BUILD)/views/* build/segfit_$*/views/
+	$(MAKE) --no-print-directory SEGFIT_BUILD=build/segfit_$* FINAL_GIVEN=1 final handoff
+
+# A change's sign-off runs in its patched tree, against its start database.
+ECO_TREE_time_window    := time_window
+ECO_TREE_overflow_flags := b
+
+.PHONY: $(addprefix eco-signoff-,$(ECO_CHANGES))
+
+$(addprefix eco-signoff-,$(ECO_CHANGES)): eco-signoff-%:
+	$(MAKE) --no-print-directory eco-$(ECO_TREE_$*) eco-netlist-$* eco-apply-$* eco-route-$*
+	cd build/eco/$(ECO_TREE_$*) && signoff run $(ECO_CONFIG_$(ECO_TREE_$*)) -D build=$(CURDIR)/build/segfit_$* \
+	    -D start=$(CURDIR)/$(patsubst %/,%,$(dir $(ECO_START_$*))) --out $(CURDIR)/$(SIGNOFF_OUT)/$*; status=$$?; \
+	$(MAKE) --no-print-directory SEGFIT_BUILD=build/segfit_$* FINAL_GIVEN=1 FLOORPLAN=$(FLOORPLAN) \
+	    scan-shift fourstate-final check-final || status=1; \
+	exit $$status

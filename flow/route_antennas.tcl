@@ -2,8 +2,8 @@ source [file dirname [info script]]/settings.tcl
 
 # The antenna round reads the routed database in a session of its own, so
 # that a failure in it loses no route.
-set antenna_source [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_route"}]
-set antenna_output [expr {[info exists ::env(ANTENNA_OUTPUT)] ? $::env(ANTENNA_OUTPUT) : "5_3_repair"}]
+set antenna_source [expr {[info exists ::env(ANTENNA_SOURCE)] ? $::env(ANTENNA_SOURCE) : "5_4_route"}]
+set antenna_output [expr {[info exists ::env(ANTENNA_OUTPUT)] ? $::env(ANTENNA_OUTPUT) : "5_5_route"}]
 
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/$antenna_source.odb
@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 
 source $flow_dir/scripts/clock_diodes.tcl
+source $flow_dir/scripts/route_retry.tcl
 
 # one antenna round, with no diode left on a clock net
 set reports $build_dir/reports
@@ -20,7 +21,7 @@ if {[check_antennas]} {
     repair_antennas -ratio_margin 10
     utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
     if {[llength [[ord::get_db_block] getInsts]] != $cells} {
-        detailed_route {*}$route_args
+        detailed_route_retry $route_args $build_dir/logs/$antenna_output.log
     }
 }
 check_antennas -report_file $reports/${antenna_output}_antennas.rpt

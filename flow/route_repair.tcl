@@ -91,68 +91,8 @@ if {[info exists ::env(REPAIR_NETS)]} {
     }
     close $names
 }
-proc destroy_wires {nets} {
-    set destroyed 0
-    foreach net $nets {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    return $destroyed
-}
+source $flow_dir/scripts/route_retry.tcl
 
-# A pin left without an access point on an untouched net stops the router
-# (DRT-1231). The log names the pin, and the nets of its cell and of the
-# cells beside it lose their wires before the route runs again.
-proc nets_around {insts reach} {
-    set block [ord::get_db_block]
-    set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
-    set bin [expr {20 * [$block getDbUnitsPerMicron]}]
-    set bins {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
-    }
-    set nets {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
-            for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
-                if {![dict exists $bins "$column $row"]} continue
-                foreach neighbour [dict get $bins "$column $row"] {
-                    set other [$neighbour getBBox]
-                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-                    foreach iterm [$neighbour getITerms] {
-                        if {[$iterm getNet] ne "NULL"} {
-                            dict set nets [$iterm getNet] 1
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return [dict keys $nets]
-}
-proc blocked_insts {log} {
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set insts {}
-    foreach {match pin} $pins {
-        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst ne "NULL"} {
-            lappend insts $inst
-        }
-    }
-    return $insts
-}
 # Wires kept beside a changed cell can take its pins' access, so the nets of
 # its abutting neighbours are routed again with it.
 if {$reroute_all} {
@@ -169,14 +109,7 @@ if {$reroute_all} {
 utl::report "route repair: [destroy_wires [lsort -unique $nets]] nets routed again, [dict size $touched] touched"
 
 set route_args [list -output_drc $reports/${repair_output}_drc.rpt -drc_report_iter_step 5 -verbose 1]
-set log $build_dir/logs/$repair_output.log
-for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-    set blocked [blocked_insts $log]
-    if {![string match *DRT-1231* $message] || $attempt >= 3 || [llength $blocked] == 0} {
-        error $message
-    }
-    utl::report "route repair: [destroy_wires [nets_around $blocked 5.0]] nets beside pins without access routed again"
-}
+detailed_route_retry $route_args $build_dir/logs/$repair_output.log
 if {![design_is_routed]} {
     utl::error FLW 41 "unrouted nets remain after the route repair"
 }

@@ -1,0 +1,73 @@
+# A pin left without an access point on an untouched net stops the router
+# (DRT-1231). The log names the pin, and the nets of its cell and of the
+# cells beside it lose their wires before the route runs again.
+proc destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+proc nets_around {insts reach} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+    set bins {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+    }
+    set nets {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
+            for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
+                if {![dict exists $bins "$column $row"]} continue
+                foreach neighbour [dict get $bins "$column $row"] {
+                    set other [$neighbour getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                    foreach iterm [$neighbour getITerms] {
+                        if {[$iterm getNet] ne "NULL"} {
+                            dict set nets [$iterm getNet] 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+proc blocked_insts {log} {
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set insts {}
+    foreach {match pin} $pins {
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# Retry after DRT-1231, at most three times.
+proc detailed_route_retry {route_args log} {
+    for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+        set blocked [blocked_insts $log]
+        if {![string match *DRT-1231* $message] || $attempt >= 3 || [llength $blocked] == 0} {
+            error $message
+        }
+        utl::report "route: [destroy_wires [nets_around $blocked 5.0]] nets beside pins without access routed again"
+    }
+}
