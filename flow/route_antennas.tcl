@@ -21,7 +21,7 @@ if {[check_antennas]} {
     repair_antennas -ratio_margin 10
     utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
     if {[llength [[ord::get_db_block] getInsts]] != $cells} {
-        detailed_route_retry $route_args $build_dir/logs/$antenna_output.log
+        detailed_route_retry $route_args
     }
 }
 check_antennas -report_file $reports/${antenna_output}_antennas.rpt

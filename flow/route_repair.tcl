@@ -109,7 +109,7 @@ if {$reroute_all} {
 utl::report "route repair: [destroy_wires [lsort -unique $nets]] nets routed again, [dict size $touched] touched"
 
 set route_args [list -output_drc $reports/${repair_output}_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route_retry $route_args $build_dir/logs/$repair_output.log
+detailed_route_retry $route_args
 if {![design_is_routed]} {
     utl::error FLW 41 "unrouted nets remain after the route repair"
 }

@@ -1,6 +1,8 @@
 # A pin left without an access point on an untouched net stops the router
-# (DRT-1231). The log names the pin, and the nets of its cell and of the
-# cells beside it lose their wires before the route runs again.
+# (DRT-1231). Its message names the pin, and the nets of its cell and of the
+# cells beside it lose their wires before the route runs again. The messages
+# are taken with tee, because the log file can still lack the line when the
+# error returns.
 proc destroy_wires {nets} {
     set destroyed 0
     foreach net $nets {
@@ -47,10 +49,8 @@ proc nets_around {insts reach} {
     }
     return [dict keys $nets]
 }
-proc blocked_insts {log} {
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
+proc blocked_insts {messages} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
     set insts {}
     foreach {match pin} $pins {
         set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -62,9 +62,9 @@ proc blocked_insts {log} {
 }
 
 # Retry after DRT-1231, at most three times.
-proc detailed_route_retry {route_args log} {
-    for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-        set blocked [blocked_insts $log]
+proc detailed_route_retry {route_args} {
+    for {set attempt 0} {[catch {tee -variable ::route_messages [list detailed_route {*}$route_args]} message]} {incr attempt} {
+        set blocked [blocked_insts $::route_messages]
         if {![string match *DRT-1231* $message] || $attempt >= 3 || [llength $blocked] == 0} {
             error $message
         }
