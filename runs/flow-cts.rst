@@ -181,3 +181,28 @@ registers lie more than 0.5 ns from the mean, on an early leaf of the tree:
         station[0].u_ingest/head_word[26]$_DFFE_PP_/CLK at 4.171, mean 4.805; 2 of 347 port registers over
 
 The ``ring_clk`` port registers passed. The miss stands in the open items.
+
+Clock gate enables at the gate
+------------------------------
+
+After the full route, the worst setup path ends at a correlator slot gate's
+enable, and the gate's clock arrives 1.8 ns before the registers that
+launch the enable (final report of the full route, slow corner):
+
+.. code-block:: text
+
+   5.188 ^ u_correlator/update_rank[10]$_DFF_P_/CLK           (launch)
+   3.377 ^ u_correlator/g_entry[2].g_station[1].slot_gate/gate/CLK   (capture, one period earlier)
+   -0.582 slack, 9.7 ns of enable logic
+
+Below the gate the tree builder left one root buffer and eight leaf buffers
+for the slot's registers, which spread over 200 by 190 um: gate 0.34 ns,
+root 0.50 ns, leaves 0.51 ns. Taking the root buffer out would let the
+balance step put its delay in front of the gate instead. That was tried on
+the clock tree database of commit 6615c53 in a scratch session, and made it
+worse: the gate then drove the eight leaf buffers and the tree's dummy
+loads, its own delay rose from 0.33 to 1.10 ns, its clock input came 0.5 ns
+earlier (3.83 to 3.32 ns), and the worst gated group ended 1.48 ns late of
+the ungated mean. The change was not kept. The enable is repaired instead on
+its cells after routing, by the second repair round (runs/flow-route.rst),
+which keeps the wires that the full route had made.

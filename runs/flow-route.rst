@@ -495,3 +495,51 @@ keep a margin on paths this close to the router's changes; the clock-gate
 enables need a cycle of margin at the gate itself (their clock arrives up to
 2.2 ns ahead of their registers), and a second, smaller repair round after
 this route would have to keep the wires of unchanged nets.
+
+Second repair round on the nets it touched
+------------------------------------------
+
+The route repair stage now runs twice. The first round routes every signal
+wire again, as above. The second reads that database with its own
+extraction, repairs again, and routes only the nets of the new, resized and
+moved cells and of the cells that abut them, keeping every other wire
+(``REPAIR_REROUTE=touched``, commit 8f09de7). The slot gate enable that the
+full route had taken from +0.064 to -0.582 ns is the case it was made for.
+
+It ran on the database of the full route above (``5_3_route``, with the
+extraction of its finished copy), 8 threads, with global routing of a new
+build running beside it. The repair read and did:
+
+.. code-block:: text
+
+   worst slack max -0.582   worst slack min 0.038
+   repair_design    433 slew, 1 capacitance (275 resized, 62 buffers in 174 nets)
+   repair_timing    16 endpoints, -0.582 to +0.055 (9 resized, 3 cloned, 3 pin swaps)
+   repair_timing    hold, 14 endpoints, 15 buffers, to +0.051
+   route repair: 307 cells added, 282 resized or moved
+
+Its first route freed only the 152 touched nets that still had wires and
+stopped at the end of the first pass on a pin that no change had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_timebase/bx_low\[4\]$_DFFE_PN0P_/RESET_B does not have access point
+   Error: route_repair.tcl, 137 DRT-1231
+
+The kept wire of an abutting cell takes the pin's access. The round now also
+frees the nets of every cell that abuts a changed one (within 1 um), and a
+router stop on DRT-1231 frees the nets of the cells within 5 um of the
+named pin and routes again, at most three times, with the message taken
+through ``tee`` (``flow/scripts/route_retry.tcl``). The second run freed
+4,657 nets and routed them clean in 8 passes:
+
+.. code-block:: text
+
+   pass        0       1      2      3    4    5   6   7
+   violations  24,674  6,651  5,267  835  148  57  6   0
+   minutes     7.4     6.1    4.0    4.6  1.3  0.6 0.1 0.0
+
+Pin access took 11 minutes and the passes 24 minutes on 8 threads, against
+1 h 23 min for the full route on 12. The antenna round that followed (208
+diodes, 52 taken off clock nets) stopped on DRT-1231 in the same way, and
+now uses the same retry.
