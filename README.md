@@ -47,10 +47,12 @@ clock branch that the move of the SRAM registers had lengthened; that move
 was taken out again and the rebuild has not been carried further
 (runs/flow-rebuild.rst). The two late changes stand as patches in `eco/`
 with their bench runs (runs/eco-patches.rst), and `eco/apply.tcl` applies
-each to a copy of the routed database: on the final database of commit
-6615c53 it added 478 and 113 cells (against estimates of about 124 and 20),
-moved none, and sign-off's `equiv` and `frozen` checks pass on the result;
-the changes have not been routed (runs/eco-scripts.rst).
+each to a copy of the routed database. Each changed register's new next
+state is written as its old next-state net combined with a small proven
+function, so on the final database of commit 6615c53 the time window adds
+132 cells and the overflow flags 24 (against estimates of about 124 and 20),
+none moved or removed, and sign-off's `equiv` and `frozen` checks pass on
+the results (runs/eco-scripts.rst). The changes have not been routed.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -119,14 +121,11 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   passes, a coefficient digit select and a reference-height load); the
   specification's verification plan argues that no port shows them. The
   pedestal collision hold is now caught by the ring run.
-- `make eco-time_window` and `make eco-b` no longer apply: the patches'
-  testbench, model, case and document hunks were written against the tree
-  before the ring run's new stall check and must be made again on the
-  present tree. The netlist targets apply only the RTL hunks, which still
-  apply.
-- The scripted changes add about four times the estimated cells, because
-  the patched RTL's synthesis maps the whole changed expressions anew; their
-  `cells_added` goals (160 and 60) fail.
+- The scripted changes have not yet been routed on revision A's database
+  with `make eco-route-CHANGE`, nor signed off. Each reduced register of the
+  smaller patch gains one gate after its old next-state net, on the engines'
+  `rank_compete` paths and the ring read data, and the slack there has not
+  been read. Coverage and mutants were not rerun on the remade patches.
 - A drop in the same cycle as a clear of its overflow flag (revision B)
   cannot be placed from the ports, since the clear comes from the
   asynchronous ring clock; the rule rests on one RTL line.
@@ -162,26 +161,38 @@ and a failing part fails `make ci`.
 hand-off views, runs `signoff run signoff/segfit.toml`, then the project's own
 scripts: the scan shift through every chain and the four-state simulation on
 the final netlist, and the floorplan, keep-out and utilization check on the
-final database. It takes hours and runs outside CI.
+final database. It then makes revision B: the time window on revision A's
+final database and the overflow flags on that result, each patched,
+synthesized, applied, routed and finished in its own build folder and signed
+off in its patched tree with its own configuration, followed by the same
+scripts. It takes hours and runs outside CI, and a failing verdict does not
+stop the steps after it.
 
 Other targets: `make cases` regenerates the bench stimulus from the model;
 `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`,
 `detail-route`, `route-repair`, `final`, `gds` and `views` build the stages into
 `build/segfit/`, each from the previous stage's database, and a stage is built
-again when the content of its inputs changes. The routing stages use 12
+again when the content of its inputs changes. The repair after routing runs
+in three sessions: a repair that routes every signal wire again
+(`5_3_route`), a second repair that routes only the nets it touched
+(`5_4_route`) and the antenna round (`5_5_route`). The routing stages use 12
 threads, the others 4. `make final ROUTE_REPAIR=0` finishes from the
-detailed-route database and leaves out the repair after routing. `runs/segfit-place.png` draws the placed layout.
-`make eco-time_window` and `make eco-b` copy the tree to `build/eco/`, apply
-the late changes of `eco/` and run the model test and the bench there;
-`make eco-netlist-CHANGE` and `eco-apply-CHANGE` synthesize a change's RTL
-and apply it to a copy of the routed database in `build/segfit_CHANGE/`.
+detailed-route database and leaves out the repair after routing.
+`runs/segfit-place.png` draws the placed layout. `make eco-time_window` and
+`make eco-b` copy the tree to `build/eco/`, apply the late changes of `eco/`
+and run the model test and the bench there; `make eco-netlist-CHANGE`,
+`eco-apply-CHANGE` and `eco-route-CHANGE` synthesize a change's RTL, apply
+it to a copy of its start database in `build/segfit_CHANGE/`, and route and
+finish it there.
 
-Hand-off views in `build/segfit/`: `final.gds`, `segfit.lef` (abstract),
-`segfit_slow.lib` and `segfit_fast.lib` (timing models, one session per
-corner), `final.v` (netlist), `final.slow.spef` and `final.fast.spef` (the
-kit's maximum- and minimum-RC extraction), `final.def`, the SDC of each mode
-in `constraints/`, and `scan_chains.json` (the scan description: chains,
-ports, clock, length and the ordered flops of each chain).
+`make handoff` collects the hand-off set of a build folder (`SEGFIT_BUILD`,
+`build/segfit/` by default) in its `handoff/` folder: `final.gds`,
+`segfit.lef` (abstract), `segfit_slow.lib` and `segfit_fast.lib` (timing
+models, one session per corner), `final.v` (netlist), `final.slow.spef` and
+`final.fast.spef` (the kit's maximum- and minimum-RC extraction), the SDC of
+each mode, and `scan_chains.json` (the scan description: chains, ports,
+clock, length and the ordered flops of each chain). Revision B's set is made
+in `build/segfit_overflow_flags/handoff/`.
 
 ## Layout of the repository
 
