@@ -27,14 +27,10 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
 source $flow_dir/scripts/clock_diodes.tcl
+source $flow_dir/scripts/route_retry.tcl
 
 # slew, setup and hold
-set masters {}
-set places {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
-}
+set snapshot [cell_snapshot]
 utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
@@ -45,7 +41,7 @@ repair_timing -hold -hold_margin 0.05
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -57,17 +53,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_connect
-set added 0
-set changed_insts {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName] && [dict get $places $name] eq [$inst getLocation]} {
-        continue
-    }
-    lappend changed_insts $inst
-}
+set changed_insts [changed_cells $snapshot]
+set added [llength [lmap inst $changed_insts {
+    if {[dict exists $snapshot [$inst getName]]} continue
+    set inst
+}]]
 utl::report "route repair: $added cells added, [expr {[llength $changed_insts] - $added}] resized or moved"
 global_route -end_incremental
 
@@ -91,8 +81,6 @@ if {[info exists ::env(REPAIR_NETS)]} {
     }
     close $names
 }
-source $flow_dir/scripts/route_retry.tcl
-
 # Wires kept beside a changed cell can take its pins' access, so the nets of
 # its abutting neighbours are routed again with it.
 if {$reroute_all} {

@@ -71,3 +71,23 @@ proc detailed_route_retry {route_args} {
         utl::report "route: [destroy_wires [nets_around $blocked 5.0]] nets beside pins without access routed again"
     }
 }
+
+# cells as they stand, and those added, resized or moved since
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+proc changed_cells {snapshot} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name]
+            && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        lappend changed $inst
+    }
+    return $changed
+}
