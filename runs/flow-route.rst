@@ -543,3 +543,37 @@ Pin access took 11 minutes and the passes 24 minutes on 8 threads, against
 1 h 23 min for the full route on 12. The antenna round that followed (208
 diodes, 52 taken off clock nets) stopped on DRT-1231 in the same way, and
 now uses the same retry.
+
+The antenna round then ran to its end without converging. Only the new
+diodes' nets were free, and the count stopped at 1,348 (1,150 shorts and 198
+spacing violations) from the fifth pass on, each later pass taking no time,
+for 64 passes:
+
+.. code-block:: text
+
+   pass        0      1      2      3      4      5 ... 63
+   violations  3,377  1,648  1,566  1,371  1,348  1,348 ... 1,348
+
+This is the same stall as the early route repair's 11,450: the router does
+not rip up wires of nets that were not freed where they pass a new cell. The
+antenna round now frees the nets of every cell that abuts a new or moved
+one, as the second repair round does (commit of this record). That database
+(``5_5_route`` of this line, 19 antenna nets left) was finished and signed
+off as it stands, to read the other classes; its DRC is expected to fail on
+those shorts.
+
+Final report of that database, slow corner (kit's extraction, one corner a
+session):
+
+.. code-block:: text
+
+   worst slack max -0.352   tns max -1.284
+   worst slack min -0.033   tns min -0.283
+   -0.352  u_correlator/update_rank[1]$_DFF_P_/Q -> u_correlator/g_entry[1].g_station[1].slot_gate/gate/GATE
+   -0.343  u_correlator/update_rank[19]$_DFF_P_/Q -> u_correlator/g_entry[2].g_station[1].slot_gate/gate/GATE
+   max slew  ANTENNA_5174/DIODE  0.75  3.87  -3.12 (VIOLATED)
+
+The second round had repaired the slot gate enables to +0.055 ns on its
+estimate. After its partial route and the antenna round they read -0.35 ns:
+each route moves these paths by several hundred picoseconds, so a repair
+margin of 0.05 ns does not hold them.
