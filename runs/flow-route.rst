@@ -557,7 +557,7 @@ for 64 passes:
 This is the same stall as the early route repair's 11,450: the router does
 not rip up wires of nets that were not freed where they pass a new cell. The
 antenna round now frees the nets of every cell that abuts a new or moved
-one, as the second repair round does (commit of this record). That database
+one, as the second repair round does (commit b387476). That database
 (``5_5_route`` of this line, 19 antenna nets left) was finished and signed
 off as it stands, to read the other classes; its DRC is expected to fail on
 those shorts.
