@@ -252,3 +252,23 @@ not exist at that stage.
      - 136 cells added, 1,732 resized or moved
      - flow-route.rst
 
+   * - second repair round on touched nets, antenna round, final (database of the full route above)
+     - 8f09de7, e89cf53
+     - repair to +0.055 (estimate), 4,657 nets routed to 0 violations in 8 passes (35 min on 8 threads); antenna round stalled at 1,348; final reports on the kit's extraction
+     - -0.352
+     - -1.284
+     - -0.033
+     - -
+     - 1,348 after the antenna round; 19 antenna nets
+     - 307 cells added, 282 resized or moved; 208 diodes
+     - flow-route.rst
+   * - third build, current flow (commit 7d4a1fb tree), through global routing
+     - 7d4a1fb
+     - placement -0.034 (ideal clocks); clock tree -0.004 / +0.031; global route after repair
+     - -0.575
+     - -145.0
+     - -0.033
+     - 0
+     - -
+     - 84 leaves split, 2 port balance buffers at the tree
+     - flow-rebuild.rst
