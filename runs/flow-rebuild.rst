@@ -99,3 +99,32 @@ clock slew steps stay. A build without the move was started; it is not part
 of this record.
 
 Not run in this build: detailed routing and sign-off.
+
+Third build
+-----------
+
+The stages from the floorplan on were built again on commit 7d4a1fb's flow
+(synthesis unchanged, md5 c0dd7c9…), without the SRAM register move and the
+clock wire repair, with the port register and clock pin slew steps. Its
+figures, all from the stage reports at the slow corner on the fitted layer
+values:
+
+.. code-block:: text
+
+   stage              setup (ns)   TNS (ns)    hold (ns)
+   placement          -0.034       -0.078      (ideal clocks)
+   clock tree         -0.004       -0.004      +0.031
+   global route       -0.575       -145.0      -0.033
+
+The clock tree stage balanced 77 gates against 6,218 ungated registers (120
+buffers in front of gates, 109 gates fed from further up, worst gated group
++0.393 ns), put the 339 port registers between 4.854 and 5.296 ns about a
+mean of 5.099 ns with 2 buffers, and split 84 leaves for clock pin slew (8
+nets over 0.22 ns left). Global routing ended with no overflow after 26
+extra iterations (met1 38.9%, met2 34.4%, met3 29.3%, met4 13.9%), and its
+repair left 832 endpoints failing, the worst in the station builders
+(``pass_store`` to ``cand_entry[8]``). Antenna repair there inserted 4,445
+diodes in five rounds and took 217 off clock nets again. The layers and the
+diode count are as in the first build, so cases 5 and 6 are unchanged by
+this build. Detailed routing of this build was running when this was
+written.
