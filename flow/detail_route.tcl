@@ -11,13 +11,14 @@ set route_args [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_ste
 detailed_route {*}$route_args
 
 # Antennas that routing leaves get diodes and a further route, at most three
-# rounds. A round that leaves only clock nets over the limit routes nothing.
-source $flow_dir/scripts/clock_diodes.tcl
+# rounds. Diodes on clock nets stay until the repair after routing, which
+# takes them off in a session of its own: removed and renamed between two
+# routes of one session, they stopped the router (DRT-0297, a diode not
+# found in the database).
 set round 0
 while {[check_antennas] && $round < 3} {
     set cells [llength [[ord::get_db_block] getInsts]]
     repair_antennas -ratio_margin 10
-    utl::report "detailed route: [remove_clock_diodes] diodes taken off clock nets"
     if {[llength [[ord::get_db_block] getInsts]] == $cells} break
     detailed_route {*}$route_args
     incr round
