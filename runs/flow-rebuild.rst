@@ -126,5 +126,27 @@ repair left 832 endpoints failing, the worst in the station builders
 (``pass_store`` to ``cand_entry[8]``). Antenna repair there inserted 4,445
 diodes in five rounds and took 217 off clock nets again. The layers and the
 diode count are as in the first build, so cases 5 and 6 are unchanged by
-this build. Detailed routing of this build was running when this was
-written.
+this build.
+
+Detailed routing (12 threads) routed clean in 10 passes:
+
+.. code-block:: text
+
+   pass        0       1       2       3      4    5   6   7   8   9
+   violations  74,727  37,344  34,995  5,940  572  51  33  32  32  0
+
+Its first antenna round (175 nets, 329 diodes, 96 taken off clock nets)
+routed clean in 5 passes (7,549, 1,596, 1,108, 142, 0). The second round
+then stopped the stage before any database was written:
+
+.. code-block:: text
+
+   [ERROR DRT-0297] inst ANTENNA_4545 not found in db
+   Error: detail_route.tcl, 24 DRT-0297
+
+The clock diodes had been removed and the remaining diodes renamed into the
+gaps between two routes of one session, and the router's own record of the
+design still held the old names. The stage now keeps clock diodes through
+its antenna rounds; the repair after routing takes them off, each time in a
+session of its own (commit 3d5da80). Detailed routing was started
+again with that fix; it had not finished when this was written.
