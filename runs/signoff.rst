@@ -74,3 +74,71 @@ figures come from the specification's analysis values; static IR drop was
 
 The repair after routing stopped twice on this database (DRT-1231, see the
 routing record), so no run was made on a repaired database.
+
+Second whole run, after the repair after routing
+------------------------------------------------
+
+The second whole run read the first build's routed database after the full
+repair, the second repair round on touched nets and one antenna round
+(scripts of commit e89cf53; the antenna round's route had stalled at 1,348
+violations, runs/flow-route.rst), finished by the flow's final stage and
+GDS in a build folder of its own, with ``signoff run signoff/segfit.toml -D
+build=FOLDER -j 6`` and no ``--record``. It shared the machine with a
+detailed route and the third build.
+
+.. code-block:: text
+
+   FAIL  slack        44 of 47 items passed
+         fail setup/func/ss_100C_1v60: -0.35208 ns (at least 0), u_correlator/update_rank[1]$_DFF_P_/Q
+              to u_correlator/g_entry[1].g_station[1].slot_gate/gate/GATE; 5 of 27250 endpoints miss, by 0.9441 ns in all
+         fail pending/hold/func/ff_n40C_1v95: nothing fails under the pending row ...: remove the row
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 250 pins over; worst ANTENNA_5174/DIODE 3.875 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 7 pins over; worst u_dispatch/wire10943/X 212.5 fF (at most 81.49)
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/ss_100C_1v60/clk: 0.64122 ns (at most 0.5), station[0].u_ingest/head_word[26]$_DFFE_PP_/CLK at 4.162, mean 4.803
+         fail slew/func/tt_025C_1v80: 969.22 ps (at most 150), u_ring/ring_dout$_DFF_P_/CLK; 176 of 13452 pins over
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 19 nets break an antenna rule: clk on met4 at clkbuf_regs_0_clk/A (ratio 1150.60, at most 400.00),
+              ring_clk on met4 at clkbuf_0_ring_clk/A (ratio 962.05, at most 400.00), ...
+
+Lock, design, size, structure, bench, equiv, coverage, crossings, placement,
+grid, gatesim, mutants, macros, parasitics, corners, rtl, power,
+constrained, exceptions, sdc and ir passed. Hold at ff_n40C_1v95 passes with
+a worst slack of +0.0128 ns, so both hold rows left the open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - first run (6615c53, no repair)
+     - second run (after the repair)
+   * - setup, ss_100C_1v60
+     - -0.605 ns, 90 endpoints, TNS -22.94 ns
+     - -0.352 ns, 5 endpoints, TNS -0.944 ns
+   * - hold, ff_n40C_1v95
+     - -0.011 ns, 1 endpoint
+     - +0.013 ns
+   * - slew pins at ss, tt, ff
+     - 1,106, 87, 69
+     - 250, 42, 34
+   * - capacitance pins at ss
+     - 1
+     - 7
+   * - clock pin slew at tt
+     - 200 pins, 1,276.8 ps
+     - 176 pins, 969.2 ps
+   * - port register skew
+     - 0.635 ns, 2 of 347
+     - 0.641 ns, 1 of 347
+   * - antenna nets
+     - 1
+     - 19
+
+The worst slew pins are diodes that the antenna round placed on long nets
+after the last repair, and the capacitance misses are repair buffers whose
+nets that round rerouted. Both classes therefore need the repair after the
+antenna round, or diodes with slew margin, not another repair before it.
+The clock classes are unchanged in kind, since this database keeps the first
+build's tree. Two of the antenna nets are the clock roots, which keep no
+diode by design and have nothing else to mend them yet.

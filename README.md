@@ -17,35 +17,36 @@ the logic between them and the southeast keep-out (made by
 `make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
 The design is **not signed off**. The RTL is frozen. The whole design has
-been built from a clean build folder to the GDS and the hand-off views, and
-one whole `signoff run` has been made on it (commit 6615c53, final database
-without the repair after routing). DRC and LVS pass. Its misses stand in
-`signoff/pending` with their figures: setup at the slow corner, a hold miss
-of 11 ps, slew on the long SRAM data nets and their antenna diodes, the slew
-of one `ring_clk` leaf net, port register skew at two station registers and
-one antenna net. The project's own scripts pass on that final netlist and
-database (scan shift through all nine chains, four-state simulation, and the
-floorplan, keep-out and utilization check). The stages were run one by one
-through make; `make signoff` itself has not been run as one command from a
-fresh checkout.
+been built from a clean build folder to the GDS and the hand-off views
+(commit 6615c53), and `make signoff` itself has not yet been run as one
+command from a fresh checkout. The latest whole `signoff run` was made on
+that build's routed database after the repair after routing: a repair that
+routed every signal wire again, a second repair that routed only the nets it
+touched, and one antenna round (scripts of commit e89cf53, in a build
+folder of their own). Against the first whole run (commit 6615c53, without
+the repair) it reads setup -0.352 ns at 5 endpoints (TNS -0.944 ns, was
+-0.605 ns and -22.94 ns), hold +0.013 ns at ff (was -0.011 ns), 250 slew
+pins (was 1,106) and 7 capacitance pins. Still open in `signoff/pending`:
+setup on two correlator slot clock-gate enables, slew at antenna diodes of
+long nets, the clock pin slew at 176 pins (worst 969 ps on a `ring_clk`
+leaf), port register skew of 0.641 ns at one station register, and 19
+antenna nets (two clock roots, and signal nets that the antenna round left
+when its route stalled). That antenna round's route stopped at 1,348 shorts
+and spacing violations with only the diodes' nets freed; the round now frees
+the nets of their neighbours, and its rerun has not finished. The clock tree
+of that database predates the port register balance and clock pin slew
+steps, which a third build of the present flow runs; that build has passed
+global routing with no overflow (setup -0.575 ns before the routes' repair)
+and routed clean, but its detailed route stopped in the second antenna
+round on the renamed clock diodes (DRT-0297). That is mended, and the route
+was running again when this was written (runs/flow-route.rst,
+runs/flow-rebuild.rst).
 
-Since that run, the flow extracts each corner with the kit's own rules, as
-sign-off does, and its final report now reads sign-off's worst 20 endpoints
-to the picosecond on that database (it was up to 0.49 ns optimistic). On
-those parasitics the repair after routing reached +0.064 ns of setup and
-+0.050 ns of hold on its own estimate and routed every wire again to 0
-violations; after that route the flow's final report reads -0.582 ns of
-setup (TNS -1.73 ns against -22.94) and -0.029 ns of hold, still on a
-correlator clock-gate enable, with no sign-off run on it yet. Its antenna
-round crashed on the diode names that the removal of clock diodes left; that
-is mended and tested on the routed database, and not yet run as part of the
-stage (runs/flow-route.rst). Placement, the clock tree and
-global routing now estimate wire with layer values fitted to that extraction,
-per corner, and a second build on them reached the clock tree with +0.046 ns
-of setup and +0.040 ns of hold, but global routing's repair stalled on a
-clock branch that the move of the SRAM registers had lengthened; that move
-was taken out again and the rebuild has not been carried further
-(runs/flow-rebuild.rst). The two late changes stand as patches in `eco/`
+The flow's final report reads sign-off's worst 20 endpoints to the
+picosecond on the same database, since each corner is extracted with the
+kit's own rules in a session of its own.
+
+The two late changes stand as patches in `eco/`
 with their bench runs (runs/eco-patches.rst), and `eco/apply.tcl` applies
 each to a copy of the routed database. Each changed register's new next
 state is written as its old next-state net combined with a small proven
@@ -67,10 +68,10 @@ reason from a report, a review or a failing test, written in its commit.
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed, 3 survivors argued in the specification | `make mutants`, commit 190386d (same draw as the whole run) |
 | Equivalence, structure, crossings | proofs on both netlists | pass; `rtl` rests on 20,000 random cycles for 94 of 41,470 points | whole `signoff run`, commit 6615c53 |
 | Planned size | 74,000 cells, synthesis within 1.5 times | 113,381 cells, 108,726 logic cells | whole `signoff run`, commit 6615c53 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.605 ns**, 90 endpoints, TNS -22.94 ns | whole `signoff run`, commit 6615c53 (no repair after routing) |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | **-0.011 ns**, 1 endpoint | whole `signoff run`, commit 6615c53 (no repair after routing) |
-| Slew, capacitance | library and SDC limits | **1,106 pins** over the slew limit at ss, 1 over capacitance | whole `signoff run`, commit 6615c53 |
-| Clock slew, port register skew | 150 ps, 0.5 ns | **1,276.8 ps** on one `ring_clk` leaf net, **0.635 ns** at 2 of 347 port registers | whole `signoff run`, commit 6615c53 |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.352 ns**, 5 endpoints, TNS -0.944 ns | whole `signoff run`, second repair round database (scripts of e89cf53) |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.013 ns | whole `signoff run`, second repair round database (scripts of e89cf53) |
+| Slew, capacitance | library and SDC limits | **250 pins** over the slew limit at ss, **7** over capacitance | whole `signoff run`, second repair round database (scripts of e89cf53) |
+| Clock slew, port register skew | 150 ps, 0.5 ns | **969.2 ps**, 176 pins over, **0.641 ns** at 1 of 347 port registers | whole `signoff run`, second repair round database (scripts of e89cf53) |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained and timed in `func` and `shift` | whole `signoff run`, commit 6615c53 |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained; `constrained`, `sdc` and `exceptions` pass | whole `signoff run`, commit 6615c53 |
 | Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, CI |
@@ -79,7 +80,7 @@ reason from a report, a review or a failing test, written in its commit.
 | Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63; shift passes through every chain | `scripts/check_floorplan.py` in CI; `scripts/scan_shift.sh` on the final netlist, commit 6615c53 |
 | Static IR drop | 3% per rail | 0.39% on VDD, 0.37% on VSS (estimate: SRAM power from the specification's figures) | whole `signoff run`, commit 6615c53 |
 | Global routing, met1 to met4 | no overflow | 0 overflow, 8.40 m of wire | `make global-route`, commit c866530 |
-| Detailed routing, antennas | no violation | 0 router violations; **1 antenna net** (ratio 427.55 against 400) | whole `signoff run`, commit 6615c53 |
+| Detailed routing, antennas | no violation | **1,348** router violations left by the antenna round; **19 antenna nets** (worst `clk` root, ratio 1150.6 against 400) | flow report and whole `signoff run`, second repair round database (scripts of e89cf53) |
 | LVS | clean | pass, 11 of 11 | whole `signoff run`, commit 6615c53 |
 | DRC | clean | pass, 0 violations of 236 KLayout rules; GDS matches the database | whole `signoff run`, commit 6615c53 |
 
@@ -88,25 +89,27 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
-- The repair after routing (`make route-repair`) has not completed. Its two
-  runs on the kit's extraction routed every wire again to 0 violations, and
-  both then crashed (signal 11) in `repair_antennas`, whose next diode name
-  was still taken after the clock diodes had been removed. The removal now
-  closes up the names, which let the same repair finish on the routed
-  database; the whole stage has not run since. Until it completes, the final
-  database is built without it (`make final ROUTE_REPAIR=0`).
-- The correlator's slot clock-gate enables stay within a few hundred
-  picoseconds of the period: after the second route the worst reads
-  -0.582 ns in the flow's final report.
-- Global routing's antenna repair put diodes on clock nets too: one
-  `ring_clk` leaf net (`clknet_3_3_0_ring_clk`) carries 66 of them for 9
-  clock pins, and its slew reaches 1.28 ns at the typical corner. Every
-  antenna repair now takes diodes off clock nets; the database of commit
-  6615c53 still has them.
+- The repair after routing has run as a whole only outside `make`, on the
+  first build's routed database: the full repair, the second round on
+  touched nets and the antenna round each finished, but the antenna round's
+  route stalled at 1,348 violations. Its fix (free the neighbours of the new
+  diodes) has not finished a run yet. In the third build, `make
+  route-repair` was running again from the detailed route when this was
+  written.
+- The correlator's slot clock-gate enables lose several hundred picoseconds
+  in each route after a repair: the second round repaired them to +0.055 ns
+  on its estimate, and sign-off then read -0.352 ns. The gate's clock
+  arrives about 1.8 ns ahead of the registers that launch the enable. Taking
+  out the root buffer below the gate made the gate slower and was not kept
+  (runs/flow-cts.rst); a larger repair margin on those paths, or the enable
+  a cycle earlier in the RTL, is not yet tried.
+- Two clock roots (`clk` at `clkbuf_regs_0_clk/A` and `ring_clk`) break the
+  antenna rule on met4, because every diode is taken off clock nets and
+  nothing else mends them yet.
 - The clock tree is the tree builder's with the gated groups, port registers
   and clock pin slew balanced afterwards. The port register and slew steps
-  are written and have been run through the clock tree stage of a new build
-  only; 11 leaves stay over 0.22 ns at ss in the flow's estimate there.
+  have run in the third build only (8 leaves over 0.22 ns at ss in the
+  flow's estimate at the tree); no sign-off has read them.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
