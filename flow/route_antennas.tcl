@@ -16,16 +16,11 @@ source $flow_dir/scripts/route_retry.tcl
 # one antenna round, with no diode left on a clock net
 set reports $build_dir/reports
 set route_args [list -output_drc $reports/${antenna_output}_antennas_drc.rpt -verbose 1]
-# The new diodes' nets and those of the cells that abut them are routed
-# again. With only the diodes' nets freed, the router stalled at 1,348
-# shorts and spacing violations against the kept wires.
 if {[check_antennas]} {
-    set snapshot [cell_snapshot]
+    set cells [llength [[ord::get_db_block] getInsts]]
     repair_antennas -ratio_margin 10
     utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
-    set changed [changed_cells $snapshot]
-    if {[llength $changed] > 0} {
-        utl::report "route repair: [destroy_wires [nets_around $changed 1.0]] nets beside [llength $changed] new or moved cells routed again"
+    if {[llength [[ord::get_db_block] getInsts]] != $cells} {
         detailed_route_retry $route_args
     }
 }
