@@ -554,10 +554,25 @@ for 64 passes:
    pass        0      1      2      3      4      5 ... 63
    violations  3,377  1,648  1,566  1,371  1,348  1,348 ... 1,348
 
-This is the same stall as the early route repair's 11,450: the router does
-not rip up wires of nets that were not freed where they pass a new cell. The
-antenna round now frees the nets of every cell that abuts a new or moved
-one, as the second repair round does (commit b387476). That database
+It looked like the early route repair's 11,450: wires of nets that were not
+freed where they pass a new cell. The antenna round was then made to free
+the nets of every cell that abuts a new diode, as the second repair round
+does (commit b387476), and run again on the same database (4 threads): it
+freed 1,234 nets beside 156 diodes and stalled at 5,237 for 60 passes
+(13,568, 6,528, 6,165, 5,352, 5,275, 5,249, 5,240, 5,237, ...). The shorts
+of the first try lie between untouched signal nets all over the die, for
+example:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_timebase/_00253_ net:u_timebase/_00990_
+     bbox = (320.2300, 1468.2200) - (320.5500, 1468.3600) on Layer met1
+
+so the diodes' neighbours are not the cause, and the change was taken out
+again. The second round's database reads clean in the session that routed
+it; whether a fresh session's router reads shorts in it before any diode is
+added has not been checked, and is the next step. That database
 (``5_5_route`` of this line, 19 antenna nets left) was finished and signed
 off as it stands, to read the other classes; its DRC is expected to fail on
 those shorts.
