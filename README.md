@@ -32,8 +32,7 @@ long nets, the clock pin slew at 176 pins (worst 969 ps on a `ring_clk`
 leaf), port register skew of 0.641 ns at one station register, and 19
 antenna nets (two clock roots, and signal nets that the antenna round left
 when its route stalled). That antenna round's route stopped at 1,348 shorts
-and spacing violations with only the diodes' nets freed; the round now frees
-the nets of their neighbours, and its rerun has not finished. The clock tree
+and spacing violations, whose cause is not yet found. The clock tree
 of that database predates the port register balance and clock pin slew
 steps, which a third build of the present flow runs; that build has passed
 global routing with no overflow (setup -0.575 ns before the routes' repair)
@@ -92,8 +91,9 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 - The repair after routing has run as a whole only outside `make`, on the
   first build's routed database: the full repair, the second round on
   touched nets and the antenna round each finished, but the antenna round's
-  route stalled at 1,348 violations. Its fix (free the neighbours of the new
-  diodes) has not finished a run yet. In the third build, `make
+  route stalled at 1,348 violations, shorts between untouched nets across
+  the die. Freeing the new diodes' neighbours made it worse (5,237) and was
+  taken out; the cause is not found. In the third build, `make
   route-repair` was running again from the detailed route when this was
   written.
 - The correlator's slot clock-gate enables lose several hundred picoseconds
