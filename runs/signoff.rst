@@ -104,7 +104,18 @@ detailed route and the third build.
 
 Lock, design, size, structure, bench, equiv, coverage, crossings, placement,
 grid, gatesim, mutants, macros, parasitics, corners, rtl, power,
-constrained, exceptions, sdc and ir passed. Hold at ff_n40C_1v95 passes with
+constrained, exceptions, sdc and ir passed. The run did not end: after these
+verdicts the kernel killed the command out of memory, with 15.6 GB resident,
+while a detailed route and an antenna round of about 9 GB each and CI ran
+beside it:
+
+.. code-block:: text
+
+   Out of memory: Killed process 29274 (python3) total-vm:19810856kB, anon-rss:15572648kB
+
+So routing, DRC, LVS, goals and the remaining checks of this run have no
+verdict, and this database's DRC and LVS are not judged. A whole run needs
+the machine's memory to itself beside at most one route. Hold at ff_n40C_1v95 passes with
 a worst slack of +0.0128 ns, so both hold rows left the open items.
 
 .. list-table::

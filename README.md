@@ -26,7 +26,9 @@ touched, and one antenna round (scripts of commit e89cf53, in a build
 folder of their own). Against the first whole run (commit 6615c53, without
 the repair) it reads setup -0.352 ns at 5 endpoints (TNS -0.944 ns, was
 -0.605 ns and -22.94 ns), hold +0.013 ns at ff (was -0.011 ns), 250 slew
-pins (was 1,106) and 7 capacitance pins. Still open in `signoff/pending`:
+pins (was 1,106) and 7 capacitance pins. That run was killed out of memory
+before its routing, DRC and LVS verdicts, so those stand from the first
+run only. Still open in `signoff/pending`:
 setup on two correlator slot clock-gate enables, slew at antenna diodes of
 long nets, the clock pin slew at 176 pins (worst 969 ps on a `ring_clk`
 leaf), port register skew of 0.641 ns at one station register, and 19
