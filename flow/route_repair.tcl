@@ -16,6 +16,11 @@ source $flow_dir/scripts/session.tcl
 # for the slow corner and minimum RC for the fast one: extract_parasitics
 # rewrites the router's patches, which the router then reads as
 # non-orthogonal wires (DRT-1010).
+# With only the SPEF loaded, the resizer gives every net that it creates or
+# changes no wire at all, so a buffer on a long net was sized for its pin
+# loads and was a nanosecond slow once routed. The placement estimate goes
+# in first and stands for those nets.
+estimate_parasitics -placement
 read_spef -corner slow $build_dir/$repair_spef.slow.spef
 read_spef -corner fast $build_dir/$repair_spef.fast.spef
 set reports $build_dir/reports
@@ -34,7 +39,7 @@ set snapshot [cell_snapshot]
 utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # Unchanged cells are locked while the new and resized ones are legalized.
