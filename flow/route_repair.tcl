@@ -12,14 +12,22 @@ read_db $build_dir/$repair_source.odb
 set ::clock_tree_built 1
 source $flow_dir/scripts/session.tcl
 
+source $flow_dir/scripts/clock_diodes.tcl
+source $flow_dir/scripts/route_retry.tcl
+
+set snapshot [cell_snapshot]
+utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
+global_route -start_incremental
+
 # Parasitics come from sessions of their own (extract.tcl), at maximum RC
 # for the slow corner and minimum RC for the fast one: extract_parasitics
 # rewrites the router's patches, which the router then reads as
 # non-orthogonal wires (DRT-1010).
 # With only the SPEF loaded, the resizer gives every net that it creates or
 # changes no wire at all, so a buffer on a long net was sized for its pin
-# loads and was a nanosecond slow once routed. The placement estimate goes
-# in first and stands for those nets.
+# loads and was a nanosecond slow once routed. The placement estimate stands
+# for those nets. It must follow global_route -start_incremental, since
+# repair_design stops with EST-0104 when the estimate comes first.
 estimate_parasitics -placement
 read_spef -corner slow $build_dir/$repair_spef.slow.spef
 read_spef -corner fast $build_dir/$repair_spef.fast.spef
@@ -31,13 +39,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-source $flow_dir/scripts/clock_diodes.tcl
-source $flow_dir/scripts/route_retry.tcl
-
 # slew, setup and hold
-set snapshot [cell_snapshot]
-utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
