@@ -101,10 +101,11 @@ if {$reroute_all} {
         }
     }
 }
-utl::report "route repair: [destroy_wires [lsort -unique $nets]] nets routed again, [dict size $touched] touched"
+set nets [lsort -unique $nets]
+utl::report "route repair: [destroy_wires $nets] nets routed again, [dict size $touched] touched"
 
 set route_args [list -output_drc $reports/${repair_output}_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route_retry $route_args
+detailed_route_retry $route_args $nets
 if {![design_is_routed]} {
     utl::error FLW 41 "unrouted nets remain after the route repair"
 }

@@ -61,14 +61,17 @@ proc blocked_insts {messages} {
     return $insts
 }
 
-# Retry after DRT-1231, at most three times.
-proc detailed_route_retry {route_args} {
+# Retry after DRT-1231, at most three times. The stopped route has already
+# written its first pass into the database, so the nets that were freed for
+# it lose those wires again. Kept, they held the second repair round at the
+# 7,286 violations of the stopped pass for 58 passes.
+proc detailed_route_retry {route_args {freed {}}} {
     for {set attempt 0} {[catch {tee -variable ::route_messages [list detailed_route {*}$route_args]} message]} {incr attempt} {
         set blocked [blocked_insts $::route_messages]
         if {![string match *DRT-1231* $message] || $attempt >= 3 || [llength $blocked] == 0} {
             error $message
         }
-        utl::report "route: [destroy_wires [nets_around $blocked 5.0]] nets beside pins without access routed again"
+        utl::report "route: [destroy_wires [lsort -unique [concat $freed [nets_around $blocked 5.0]]]] nets freed again, with those beside pins without access"
     }
 }
 
