@@ -148,5 +148,21 @@ The clock diodes had been removed and the remaining diodes renamed into the
 gaps between two routes of one session, and the router's own record of the
 design still held the old names. The stage now keeps clock diodes through
 its antenna rounds; the repair after routing takes them off, each time in a
-session of its own (commit 3d5da80). Detailed routing was started
-again with that fix; it had not finished when this was written.
+session of its own (commit 3d5da80).
+
+The build folder of that run was lost with its machine, so the third build
+was made again from synthesis on commit 4b65d74 (same netlist, md5
+c0dd7c9…). Placement and the tree read as before (-0.034 and -0.004 / +0.031
+ns); global routing read -0.473 ns setup, TNS -123.6 ns and +0.010 ns hold
+after its repair. Detailed routing (12 threads, 46 minutes in all) routed
+clean in 9 passes in 27 minutes:
+
+.. code-block:: text
+
+   pass        0       1       2       3      4    5    6   7   8
+   violations  76,024  36,976  34,942  5,578  578  128  13  13  0
+
+Its first antenna round (206 nets, 342 diodes) routed clean in 8 passes, its
+second (9 nets, 27 diodes) in 7, and ``check_antennas`` then found no
+violation. The repair after routing on this database is recorded in
+runs/flow-route.rst.

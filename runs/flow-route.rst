@@ -592,3 +592,105 @@ The second round had repaired the slot gate enables to +0.055 ns on its
 estimate. After its partial route and the antenna round they read -0.35 ns:
 each route moves these paths by several hundred picoseconds, so a repair
 margin of 0.05 ns does not hold them.
+
+Repair after routing on the third build
+---------------------------------------
+
+Post-route buffers sized without wire
+.....................................
+
+The worst sign-off path of the second repair round's database (-0.352 ns,
+``u_correlator/update_rank[1]`` to a slot clock-gate enable) passes three
+buffers that the repair after routing had inserted, each of the smallest
+size:
+
+.. code-block:: text
+
+   wire10906  clkbuf_1  0.071 pF  slew 1.31 ns  1.104 ns
+   wire10905                                     0.88 ns
+   wire10769                                     0.62 ns
+
+With only the two SPEFs loaded, the resizer has no wire model for a net that
+it creates or changes (repair_design warns EST-0027 and falls back to wire
+load), so these buffers were sized for their pin loads. The placement
+estimate is now loaded under the SPEFs (commit 4b65d74). Loaded ahead of
+``global_route -start_incremental`` it stopped ``repair_design`` at once:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Three orders were tried on this build's detailed-route database, each up to
+the end of ``repair_design``. With the estimate first the error came back;
+with the estimate after the incremental start (commit d6536dd), or with the
+SPEFs alone and the parasitics source set to placement, ``repair_design``
+ran to the end with the same result (1,255 slew violations found, 1,136
+cells resized, 41 buffers).
+
+The repair rounds
+.................
+
+``make route-repair`` then ran on this build's detailed route (database
+-0.260 ns on the kit's extraction before the repair):
+
+.. code-block:: text
+
+   route repair: 94 diodes removed from clock nets
+   repair_timing   -0.210 to +0.064 ns (estimate), 88 endpoints, all slot gate enables
+   repair_timing   hold, 69 buffers, to +0.050 ns
+   route repair: 118 cells added, 1223 resized or moved
+   route repair: 127286 nets routed again, 4576 touched
+
+The full route converged in 10 passes (77,117, 38,905, 36,308, 5,642, 612,
+140, 39, 18, 18, 0), and the stage took 37 minutes on 12 threads. The second
+round (15 cells added, 239 resized or moved, 2,601 nets freed) stopped in its
+first pass on a pin that no change had touched:
+
+.. code-block:: text
+
+       Completing 50% with 3949 violations.
+   [ERROR DRT-1231] Pin u_cfg/late_drops\[57\]$_DFF_PN0_/RESET_B does not have access point
+       Completing 60% with 7286 violations.
+   route: 44 nets beside pins without access routed again
+
+and the retry stood at exactly 7,286 violations (6,175 shorts, 1,101
+spacing) from its first pass to its 58th. The stopped route had already
+written its first pass into the database, and the retry freed only the 44
+nets beside the pin, so the router kept the other nets' unfinished wires as
+they were. The earlier line's antenna round, which stalled at 1,348, used the same
+retry after DRT-1231; its log was lost with the machine, so whether its
+stall had the same cause is not known. The retry now frees again every net that
+the round had freed (commit ba74704). That fix has not yet been run: a new
+route repair was started on it and had not finished when this was written.
+
+The antenna round on the stalled database routed its 157 new diodes' nets
+clean in 7 passes (30 diodes taken off clock nets again) and left 18
+antenna nets in the flow's check.
+
+Final report of that database (kit's extraction, one corner a session):
+
+.. code-block:: text
+
+   worst slack max -0.217   tns max -0.241
+   worst slack min  0.002
+   -0.2173  u_correlator/g_entry[5].g_station[0].slot_gate/gate/GATE
+   -0.0164  u_correlator/g_entry[2].g_station[1].slot_gate/gate/GATE
+   -0.0069  u_correlator/g_entry[5].g_station[3].slot_gate/gate/GATE
+   max slew  clkbuf_regs_0_clk/A  0.75  1.16  (VIOLATED)
+   max cap   station[2].u_late/u_ram/u_macro/dout1[1]  0.03  0.07  (VIOLATED)
+
+Against the earlier line's -0.352 ns and TNS -0.944 ns (sign-off), three
+endpoints fail, all slot clock-gate enables. No sign-off run has been made
+on this database, and its router violations stand until the route repair
+is run again with the retry fix.
+
+Sign-off's routing check on the earlier line
+............................................
+
+``signoff run --only routing`` on the earlier line's final database (the
+antenna round stalled at 1,348) passed, 6 of 6 with no open or short, so
+the router's in-session count was not seen by that check. Its DRC run was
+started on the same database and lost with the machine before it ended;
+that result is not known. An antenna round run by hand on that line's
+second-round database added 208 diodes, moved or resized no cell, and freed
+the wires of 164 nets, so cell movement was not the cause of that stall.

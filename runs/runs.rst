@@ -272,3 +272,23 @@ not exist at that stage.
      - -
      - 84 leaves split, 2 port balance buffers at the tree
      - flow-rebuild.rst
+   * - third build again from synthesis, new build folder, through detailed routing
+     - 4b65d74
+     - detailed route, 9 passes to 0 violations, two antenna rounds (369 diodes), no antenna violation
+     - -0.473 (global route)
+     - -123.6
+     - +0.010
+     - 0
+     - 0
+     - design area 3,283,082 um2 with macros, 44%
+     - flow-rebuild.rst
+   * - repair after routing and final, on the detailed route above
+     - d6536dd
+     - full repair routed clean in 10 passes; second round stalled at 7,286 (cause found, mended in ba74704); antenna round clean; final reports on the kit's extraction
+     - -0.217
+     - -0.241
+     - +0.002
+     - -
+     - 7,286 left by the second round; 18 antenna nets in the flow's check
+     - 118 cells added and 1,223 resized or moved, then 15 and 239; 157 diodes
+     - flow-route.rst

@@ -39,9 +39,9 @@ of that database predates the port register balance and clock pin slew
 steps, which a third build of the present flow runs; that build has passed
 global routing with no overflow (setup -0.575 ns before the routes' repair)
 and routed clean, but its detailed route stopped in the second antenna
-round on the renamed clock diodes (DRT-0297). That is mended, and the route
-was running again when this was written (runs/flow-route.rst,
-runs/flow-rebuild.rst).
+round on the renamed clock diodes (DRT-0297). That is mended, and the
+build has since routed clean and been repaired and finished (see below,
+runs/flow-rebuild.rst and runs/flow-route.rst).
 
 The flow's final report reads sign-off's worst 20 endpoints to the
 picosecond on the same database, since each corner is extracted with the
@@ -90,14 +90,15 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
-- The repair after routing has run as a whole only outside `make`, on the
-  first build's routed database: the full repair, the second round on
-  touched nets and the antenna round each finished, but the antenna round's
-  route stalled at 1,348 violations, shorts between untouched nets across
-  the die. Freeing the new diodes' neighbours made it worse (5,237) and was
-  taken out; the cause is not found. In the third build, `make
-  route-repair` was running again from the detailed route when this was
-  written.
+- The third build was made again from synthesis in a new build folder and
+  `make route-repair` and `make final` ran on it (commits d6536dd and
+  4b65d74): the flow's final report, which reads sign-off's figures on the
+  same database, gives setup -0.217 ns at 3 slot gate enables (TNS -0.241
+  ns) and hold +0.002 ns. Its second repair round stalled at 7,286 router
+  violations because a retry after DRT-1231 kept the stopped pass's wires;
+  the retry is mended (commit ba74704) but not yet run, and no sign-off run
+  has been made on this build (runs/flow-route.rst).
+- `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd).
 - The correlator's slot clock-gate enables lose several hundred picoseconds
   in each route after a repair: the second round repaired them to +0.055 ns
   on its estimate, and sign-off then read -0.352 ns. The gate's clock
