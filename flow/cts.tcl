@@ -29,6 +29,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+# a buffer beside each clock port, ahead of the root buffer
+source $flow_dir/scripts/clock_port_buffer.tcl
+foreach port {clk ring_clk} {
+    utl::report "clock port $port: buffer drives [buffer_clock_port $port $clock_root_buffer] loads"
+}
+
 # gated groups and SRAMs against the ungated registers
 set_propagated_clock [all_clocks]
 set clock_balance_clock clk
