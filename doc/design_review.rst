@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
+The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,8 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - C4
      - Correlator slot clock-gate enables missed setup by up to 0.605 ns at ss.
      - serious
-     - None at the gate: with sign-off's parasitics the repair after routing closed them by upsizing 34 cells (a nand2_1 into 88 fF had 1.41 ns of slew).
-     - repair after routing on commit 6615c53's database (runs/flow-route.rst), sign-off slack
+     - None at the gate yet. The tree builder moves every clock gate from its placement towards its registers (all 77, up to 631 um), which stretches the enable nets; putting the gates back after the tree made their groups land up to 1.5 ns late and global routing worse (-0.911 against -0.800 ns), so it was not kept. The repairs buffer the enable nets instead.
+     - tree runs of the fourth build (runs/flow-cts.rst); repair after routing (runs/flow-route.rst); sign-off slack
      - open: +0.064 ns on the repair's estimate, -0.582 ns in the flow's final report after its full route (no sign-off run on it)
 
    * - C5
@@ -251,3 +251,10 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - Every assertion is armed only after its unit has seen reset, by a package flag that synthesis does not build.
      - bench runs from an all-ones and a random start; netlist compared byte for byte
      - passed
+
+   * - C9
+     - The ``clk`` and ``ring_clk`` root wires broke the antenna rule on met4 (ratio 1,150.6 and 962.1 against 400), since diodes are kept off clock nets and a port has no diffusion.
+     - serious
+     - A ``clkbuf_16`` beside each clock port drives the root wire, so that the wire hangs on the buffer's output diffusion.
+     - sign-off antenna group on the fourth build
+     - open: in the flow from commit 4b1c47c, not yet read by sign-off

@@ -206,3 +206,76 @@ earlier (3.83 to 3.32 ns), and the worst gated group ended 1.48 ns late of
 the ungated mean. The change was not kept. The enable is repaired instead on
 its cells after routing, by the second repair round (runs/flow-route.rst),
 which keeps the wires that the full route had made.
+
+Clock port buffers
+------------------
+
+Sign-off read the ``clk`` root wire, from the port on the south edge to the
+tree's first buffer, at an antenna ratio of 1,150.6 against 400 on met4, and
+``ring_clk`` at 962.1, because diodes are kept off clock nets and a port has
+no diffusion to take the charge. The third build's final report also gave
+that pin (``clkbuf_regs_0_clk/A``) the worst slew, 1.16 ns, set by the
+port's assumed driving cell through the wire. The tree step now puts a
+``clkbuf_16`` beside each clock port once the tree is built
+(``flow/scripts/clock_port_buffer.tcl``), so the long wire hangs on the
+buffer's output diffusion and its slew is set by an on-chip driver.
+
+On the fourth build's placement (commit 4b1c47c) the ``clk`` buffer drives
+the tree's two top buffers and the ``ring_clk`` buffer one. The balance step
+then read an ungated mean arrival of 4.855 ns, the worst gated group
++0.393 ns from it, and port register arrivals of 4.600 to 5.036 ns about a
+mean of 4.844 ns; the tree stage ended at +0.036 ns setup and +0.040 ns hold
+in the flow's estimate. In that estimate the buffer drives 0.437 pF at
+0.663 ns of slew at ss, so the root wire's sinks are still far above the
+150 ps that sign-off allows clock pins at tt; repeaters along the wire are
+not written.
+
+Clock gates held at their placement (not kept)
+----------------------------------------------
+
+Reading the fourth build's tree database showed why the gate enables fail:
+the tree builder moves each clock gate from where placement put it, beside
+its enable logic, towards its registers. All 77 gates moved, the farthest by
+631.4 um (``engine[2].u_engine/best_gate`` by 467 um, the
+``g_entry[3].g_station[1]`` slot gate by 253 um). The enable nets that it
+stretched were the worst slew pins after the tree (``best_gate`` enable at
+3.68 ns; the slot gate enable driven by a ``nor2_1`` into 57 fF at 1.66 ns,
+whose setup time alone was 0.69 ns), and 87 pins broke the slew limit
+against 12 at placement.
+
+The tree step was run once with each gate put back at its placed location
+after the tree was built, in the same build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Pins over the slew limit after the tree
+     - Setup before repair after the tree
+     - Worst gated group after balance
+     - Global route after repair: WNS / TNS / hold
+   * - gates where the tree builder left them (commit 4b1c47c)
+     - 87
+     - -2.087 ns (gate enables)
+     - +0.393 ns
+     - -0.800 ns / -130.7 ns / -0.036 ns (3 threads; runs/flow-rebuild.rst, fourth build)
+   * - gates back at their placement
+     - 16
+     - -1.537 ns (``scan_group`` registers)
+     - +1.279 ns
+     - -0.911 ns / -274.7 ns / -0.024 ns
+
+Back at their placement, the gates drove their registers' subtrees over
+wires of up to 631 um, 222 moves up the tree could not bring the late
+groups back, and groups of the engines and the correlator landed 0.5 to
+1.5 ns after the ungated registers (``engine[3].u_engine/best_gate``
++1.499 ns, ``engine[1].u_engine/datapath_gate`` with 706 registers
++0.783 ns, read in a separate session on the tree database). Every path out
+of those groups lost that time, and global routing's repair ended at
+-0.911 ns against -0.800 ns with the gates left where the tree builder put
+them (and -0.473 ns in the third build, without the port buffers). The change was not kept;
+the detailed route of that database was stopped before it had made a pass.
+The enable nets are left to the repairs at global routing and after
+routing, which buffer them. A gate placed between its enable logic and its
+registers' subtree, with the balance step able to move a late group earlier,
+is not yet tried.

@@ -166,3 +166,25 @@ Its first antenna round (206 nets, 342 diodes) routed clean in 8 passes, its
 second (9 nets, 27 diodes) in 7, and ``check_antennas`` then found no
 violation. The repair after routing on this database is recorded in
 runs/flow-route.rst.
+
+Fourth build
+------------
+
+The build folder was lost again with its machine, so the design was built
+once more from synthesis, on commit 4b1c47c: the same netlist (md5
+c0dd7c9…), with a buffer beside each clock port after the tree
+(runs/flow-cts.rst, "Clock port buffers"). Placement read -0.034 ns setup
+and TNS -0.078 ns with ideal clocks, as in the third build; the tree
++0.036 ns setup and +0.040 ns hold in the flow's estimate.
+
+Global routing of that tree ran in a scratch folder at 3 threads, beside
+the experiment with the clock gates (runs/flow-cts.rst, "Clock gates held at
+their placement"), and its databases were then taken into the build folder
+with the stage stamps written for their inputs. ``make`` runs the stage at
+12 threads, which need not give the same route. Before its repair it read
+-1.915 ns setup and -0.196 ns hold; after it -0.800 ns, TNS -130.7 ns and
+-0.036 ns hold (third build: -0.473 ns, -123.6 ns, +0.010 ns). The worst
+paths run inside ``station[2].u_builder`` from ``pass_store`` to
+``cand_entry``, and from the ``scan_en`` and ``test_mode`` ports, which the
+flow times with its own scan budgets and sign-off holds by case analysis in
+the functional mode.
