@@ -188,3 +188,16 @@ paths run inside ``station[2].u_builder`` from ``pass_store`` to
 ``cand_entry``, and from the ``scan_en`` and ``test_mode`` ports, which the
 flow times with its own scan budgets and sign-off holds by case analysis in
 the functional mode.
+
+Detailed routing (``make final`` at 12 threads, commit 1959b77's scripts)
+took 51 minutes and routed clean in 9 passes:
+
+.. code-block:: text
+
+   pass        0       1       2       3      4    5   6   7   8
+   violations  74,892  37,932  34,714  5,841  572  91  19  19  0
+
+Its first antenna round (180 nets, 369 diodes) routed clean in 6 passes
+(8,039 to 0), its second (7 nets, 12 diodes) in 4 (312 to 0), and
+``check_antennas`` then found no violation. The diodes on clock nets are
+taken off again by the repair after routing, which follows.

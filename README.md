@@ -16,32 +16,27 @@ routing (`make final ROUTE_REPAIR=0`): the eight SRAMs in their two banks,
 the logic between them and the southeast keep-out (made by
 `make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
-The design is **not signed off**. The RTL is frozen. The whole design has
-been built from a clean build folder to the GDS and the hand-off views
-(commit 6615c53), and `make signoff` itself has not yet been run as one
-command from a fresh checkout. The latest whole `signoff run` was made on
-that build's routed database after the repair after routing: a repair that
-routed every signal wire again, a second repair that routed only the nets it
-touched, and one antenna round (scripts of commit e89cf53, in a build
-folder of their own). Against the first whole run (commit 6615c53, without
-the repair) it reads setup -0.352 ns at 5 endpoints (TNS -0.944 ns, was
--0.605 ns and -22.94 ns), hold +0.013 ns at ff (was -0.011 ns), 250 slew
-pins (was 1,106) and 7 capacitance pins. That run was killed out of memory
-before its routing, DRC and LVS verdicts, so those stand from the first
-run only. Still open in `signoff/pending`:
-setup on two correlator slot clock-gate enables, slew at antenna diodes of
-long nets, the clock pin slew at 176 pins (worst 969 ps on a `ring_clk`
-leaf), port register skew of 0.641 ns at one station register, and 19
-antenna nets (two clock roots, and signal nets that the antenna round left
-when its route stalled). That antenna round's route stopped at 1,348 shorts
-and spacing violations, whose cause is not yet found. The clock tree
-of that database predates the port register balance and clock pin slew
-steps, which a third build of the present flow runs; that build has passed
-global routing with no overflow (setup -0.575 ns before the routes' repair)
-and routed clean, but its detailed route stopped in the second antenna
-round on the renamed clock diodes (DRT-0297). That is mended, and the
-build has since routed clean and been repaired and finished (see below,
-runs/flow-rebuild.rst and runs/flow-route.rst).
+The design is **not signed off**. The RTL is frozen. `make signoff` has not
+yet been run as one command from a fresh checkout.
+
+The table below gives the latest whole `signoff run`, made on the database
+of the repair after routing of the first build (scripts of commit e89cf53):
+setup -0.352 ns at 5 endpoints, all correlator slot clock-gate enables, hold
++0.013 ns, 250 slew and 7 capacitance pins, 176 clock pins over 150 ps at
+tt, port register skew of 0.641 ns at one register, and 19 antenna nets.
+That run was killed out of memory before its routing, DRC and LVS verdicts,
+so those stand from the first whole run (commit 6615c53). These misses
+stand in `signoff/pending`.
+
+Every build since then has been lost with its machine and made again from
+synthesis. The third build's final report (commit d6536dd) read setup
+-0.217 ns at 3 slot gate enables and hold +0.002 ns. The fourth build
+(commits 4b1c47c and 1959b77) adds a clock buffer beside each clock port,
+against the clock root antennas, and repairs the clock gates' enables with
+0.3 ns more setup margin after routing, since the route after the repair
+took 0.28 ns from them. Its detailed route is clean; its repair after
+routing and its sign-off have not yet run to the end
+(runs/flow-rebuild.rst, runs/flow-cts.rst).
 
 The flow's final report reads sign-off's worst 20 endpoints to the
 picosecond on the same database, since each corner is extracted with the
@@ -101,14 +96,19 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 - `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd).
 - The correlator's slot clock-gate enables lose several hundred picoseconds
   in each route after a repair: the second round repaired them to +0.055 ns
-  on its estimate, and sign-off then read -0.352 ns. The gate's clock
-  arrives about 1.8 ns ahead of the registers that launch the enable. Taking
-  out the root buffer below the gate made the gate slower and was not kept
-  (runs/flow-cts.rst); a larger repair margin on those paths, or the enable
-  a cycle earlier in the RTL, is not yet tried.
-- Two clock roots (`clk` at `clkbuf_regs_0_clk/A` and `ring_clk`) break the
-  antenna rule on met4, because every diode is taken off clock nets and
-  nothing else mends them yet.
+  on its estimate, and sign-off then read -0.352 ns. The tree builder moves
+  every clock gate from its placement towards its registers (all 77, up to
+  631 um), which stretches the enable nets; putting the gates back made the
+  gated groups up to 1.5 ns late and was not kept (runs/flow-cts.rst). The
+  repair after routing now gives the gates' enables 0.3 ns more setup
+  margin (commit 1959b77), not yet run to the final report; the enable a
+  cycle earlier in the RTL is not tried.
+- The clock roots (`clk` at `clkbuf_regs_0_clk/A` and `ring_clk`) broke the
+  antenna rule on met4, because every diode is taken off clock nets. A
+  buffer beside each clock port now drives the root wire (commit 4b1c47c);
+  sign-off has not yet read it. In the flow's estimate that buffer drives
+  0.437 pF at 0.663 ns of slew at ss, and no repeater is placed along the
+  wire.
 - The clock tree is the tree builder's with the gated groups, port registers
   and clock pin slew balanced afterwards. The port register and slew steps
   have run in the third build only (8 leaves over 0.22 ns at ss in the
