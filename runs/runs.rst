@@ -292,3 +292,23 @@ not exist at that stage.
      - 7,286 left by the second round; 18 antenna nets in the flow's check
      - 118 cells added and 1,223 resized or moved, then 15 and 239; 157 diodes
      - flow-route.rst
+   * - fourth build, clock gates put back at their placement after the tree (not kept)
+     - 4b1c47c with the gates' places restored (not committed)
+     - clock tree -1.537 before repair, +0.036 / +0.043 after; global route after repair
+     - -0.911
+     - -274.7
+     - -0.024
+     - -
+     - -
+     - 16 slew pins after the tree (87 without); gated groups up to +1.5 ns late
+     - flow-cts.rst
+   * - fourth build from synthesis, clock port buffers, through detailed routing
+     - 4b1c47c (global route at 3 threads in a scratch folder), 1959b77 (detailed route)
+     - placement -0.034 (ideal clocks); clock tree +0.036 / +0.040; detailed route 9 passes to 0, two antenna rounds (381 diodes), no antenna violation
+     - -0.800 (global route)
+     - -130.7
+     - -0.036
+     - 0
+     - 0
+     - design area 3,275,378 um2 with macros, 44%; 8.44 m of global route
+     - flow-rebuild.rst
