@@ -694,3 +694,29 @@ started on the same database and lost with the machine before it ended;
 that result is not known. An antenna round run by hand on that line's
 second-round database added 208 diodes, moved or resized no cell, and freed
 the wires of 164 nets, so cell movement was not the cause of that stall.
+
+Repair after routing on the fourth build
+----------------------------------------
+
+The fourth build's detailed route (runs/flow-rebuild.rst) read -0.302 ns
+setup and -0.044 ns hold on its own extraction, where the stage's "before"
+reports are taken. The first repair round (scripts of commit 1959b77, 12
+threads) took 105 diodes off clock nets, found 1,279 slew, 2 fanout and 1
+capacitance violations and repaired them with 1,158 resized cells and 45
+buffers on 206 nets. With the clock gates' 0.3 ns margin, ``repair_timing``
+then started from -0.396 ns on 393 endpoints, the worst test_mode's path to
+``engine[3].u_engine/bound_gate``'s SCE pin, and the stage stopped 47
+minutes in, before any database was written:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.396 | -12.1 | -35.1 | 393 | engine\[3\].u_engine/bound_gate/gate/SCE
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: route_repair.tcl, 65 GRT-0703
+
+The message names no net. The third build's round, with the same scripts
+but for the margin, passed this step. Setup paths from ``scan_en`` and
+``test_mode`` are now left out of the repair session's setup repair (commit
+a0d0afd): sign-off holds both ports by case analysis in the functional
+mode, and their shift mode clocks run at 50 ns. The round was started again
+with that change.
