@@ -720,3 +720,30 @@ but for the margin, passed this step. Setup paths from ``scan_en`` and
 a0d0afd): sign-off holds both ports by case analysis in the functional
 mode, and their shift mode clocks run at 50 ns. The round was started again
 with that change.
+
+Started again at commit a0d0afd, the round stopped in the same place:
+``repair_design`` made the same repair (1,158 resized, 45 buffers), and
+``repair_timing`` stopped with GRT-0703 right after its first line, now
+from -0.347 ns on 378 endpoints with a slot gate enable
+(``g_entry[2].g_station[0]``) worst. The scan ports' paths were therefore
+not the cause. What differs from the third build's round, which passed this
+step, is the clock tree with its port buffers and the gate margin; which of
+them, or which net, leads the incremental router to GRT-0703 is not found.
+No repaired database exists for the fourth build.
+
+Final of the fourth build without the repair
+............................................
+
+To read sign-off's clock and antenna verdicts on the fourth build's tree,
+its detailed route was finished without the repair after routing, in a
+folder of its own (``flow/final.tcl`` with ``FINAL_SOURCE=5_2_route``, then
+the extraction, final reports and GDS of the flow, as ``make final
+ROUTE_REPAIR=0`` runs them). Its diodes on clock nets are still in place,
+since only the repair after routing takes them off. Final report:
+
+.. code-block:: text
+
+   slow:  worst slack max -0.303   tns max -1.651
+          max slew  station[2].u_builder/_15320_/A2  0.75  2.21
+          max cap   station[2].u_late/u_ram/u_macro/dout1[19]  0.03  0.10 (fanout 13)
+   fast:  worst slack min -0.149   tns min -4.173
