@@ -60,15 +60,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $gate_enable_margin}] $gate_clock_pins
 utl::report "route repair: [llength $gate_clock_pins] clock gates repaired with $gate_enable_margin ns more setup margin"
 
-# Setup paths from the scan enable and test mode ports are not repaired in
-# this session: in the functional mode sign-off holds both ports by case
-# analysis, and in the shift mode their clocks run at 50 ns. With the gate
-# margin above, the fourth build's worst endpoint was test_mode's path to a
-# clock gate's SCE pin (-0.396 ns), and the stage stopped in repair_timing's
-# first iterations with GRT-0703; that this path's nets caused it is not
-# established. Hold on these paths is still repaired.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
-
 # slew, setup and hold
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
