@@ -729,7 +729,8 @@ from -0.347 ns on 378 endpoints with a slot gate enable
 not the cause. What differs from the third build's round, which passed this
 step, is the clock tree with its port buffers and the gate margin; which of
 them, or which net, leads the incremental router to GRT-0703 is not found.
-No repaired database exists for the fourth build.
+No repaired database exists for the fourth build. The scan port change was
+taken back (commit c46ca9b).
 
 Final of the fourth build without the repair
 ............................................
