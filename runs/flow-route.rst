@@ -748,3 +748,30 @@ since only the repair after routing takes them off. Final report:
           max slew  station[2].u_builder/_15320_/A2  0.75  2.21
           max cap   station[2].u_late/u_ram/u_macro/dout1[19]  0.03  0.10 (fanout 13)
    fast:  worst slack min -0.149   tns min -4.173
+
+``signoff run --only clocks,antenna -j 3`` on that database (its own
+output folder):
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed, 426 s
+           fail pending/nets: nothing fails under the pending row segfit:antenna:nets: remove the row
+   FAIL  clocks       12 of 16 items passed, 1976 s
+           fail port_skew/shift/ss_100C_1v60/ring_clk: 1.6328 ns (at most 1.5), u_ring/ring_dout$_DFF_P_/CLK at 3.695, mean 2.062; 1 of 51 port registers over
+           fail port_skew/func/ss_100C_1v60/clk: 0.5553 ns (at most 0.5), station[0].u_late/u_ram/rd_data[30]$_DFF_P_/CLK at 4.492, mean 5.047; 1 of 347 port registers over
+           fail slew/func/tt_025C_1v80: 318.54 ps (at most 150), u_ring/wait_count[4]$_DFFE_PN0P_/CLK; 91 of 13452 pins over
+           fail slew/shift/tt_025C_1v80: 318.54 ps (at most 150), u_ring/wait_count[4]$_DFFE_PN0P_/CLK; 91 of 13452 pins over
+
+Against the whole run on the first build's repaired database: no antenna
+net is left, the clock roots included (19 nets there, worst the ``clk``
+root at a ratio of 1,150.6), but this database still has its diodes on
+clock nets, which the repair after routing takes off, so the clock leaves'
+verdict without them is not known. Clock pin slew at tt fell from 176 pins
+(worst 969.2 ps) to 91 (worst 318.5 ps, a ``ring_clk`` register), and
+``clk`` port register skew from 0.641 to 0.555 ns, still over 0.5 ns at one
+register (an SRAM read capture of station 0, 0.555 ns early). The shift
+mode's ``ring_clk`` port registers fail for the first time:
+``u_ring/ring_dout`` is clocked 1.63 ns after their mean, against 1.5 ns;
+the balance step holds only ``clk``'s port registers. The pending rows are
+not changed, since this database is not the one that ``make final``
+builds.

@@ -312,3 +312,13 @@ not exist at that stage.
      - 0
      - design area 3,275,378 um2 with macros, 44%; 8.44 m of global route
      - flow-rebuild.rst
+   * - fourth build finished without the repair after routing, in a folder of its own; ``signoff run --only clocks,antenna``
+     - 1959b77 (repair round stopped with GRT-0703, also at a0d0afd)
+     - final from the detailed route; sign-off clocks and antenna groups
+     - -0.303 (final report)
+     - -1.651
+     - -0.149
+     - -
+     - -
+     - 0 antenna nets (clock diodes still in); clock pin slew 91 pins over 150 ps at tt (worst 318.5 ps); port skew 0.555 ns (``clk``), 1.633 ns (``ring_clk``, shift)
+     - flow-route.rst
