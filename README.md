@@ -99,7 +99,9 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   position"), which names no net; the third build's round passed that step.
   Until it is mended, `make final` does not finish on the fourth build and
   the late changes, which route with the same stage, cannot be routed.
-- `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd).
+- `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd),
+  and 14 minutes 45 seconds at commit 599d392 with a sign-off run on 3 cores
+  beside it.
 - The correlator's slot clock-gate enables lose several hundred picoseconds
   in each route after a repair: the second round repaired them to +0.055 ns
   on its estimate, and sign-off then read -0.352 ns. The tree builder moves
@@ -116,9 +118,12 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   0.437 pF at 0.663 ns of slew at ss, and no repeater is placed along the
   wire.
 - The clock tree is the tree builder's with the gated groups, port registers
-  and clock pin slew balanced afterwards. The port register and slew steps
-  have run in the third build only (8 leaves over 0.22 ns at ss in the
-  flow's estimate at the tree); no sign-off has read them.
+  and clock pin slew balanced afterwards. Sign-off's clocks group on the
+  fourth build, finished without the repair after routing, reads 91 clock
+  pins over 150 ps at tt (worst 318.5 ps on a `ring_clk` register), `clk`
+  port register skew of 0.555 ns at one SRAM read capture, and `ring_clk`
+  port register skew of 1.633 ns in the shift mode at `u_ring/ring_dout`,
+  which the balance step does not hold (runs/flow-route.rst).
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
