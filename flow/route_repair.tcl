@@ -39,27 +39,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# The clock gates' enables lost 0.28 ns between this repair's estimate and
-# the final report after the next route in the third build (+0.064 to
-# -0.217 ns at the slot gates): the nets that the repair buffers are sized
-# without their detours. In this session only, their capture clock pins
-# carry 0.3 ns more setup uncertainty than the constraints give, so that
-# the repair leaves them that much more slack.
-set gate_enable_margin 0.30
-set constraints [open $func_sdc]
-if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} [read $constraints] -> clock_setup_uncertainty]} {
-    utl::error FLW 43 "no setup uncertainty found in $func_sdc"
-}
-close $constraints
-set gate_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-        lappend gate_clock_pins [get_pins "[$inst getName]/CLK"]
-    }
-}
-set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $gate_enable_margin}] $gate_clock_pins
-utl::report "route repair: [llength $gate_clock_pins] clock gates repaired with $gate_enable_margin ns more setup margin"
-
 # slew, setup and hold
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
