@@ -220,7 +220,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - C4
      - Correlator slot clock-gate enables missed setup by up to 0.605 ns at ss.
      - serious
-     - None at the gate yet. The tree builder moves every clock gate from its placement towards its registers (all 77, up to 631 um), which stretches the enable nets; putting the gates back after the tree made their groups land up to 1.5 ns late and global routing worse (-0.911 against -0.800 ns), so it was not kept. The repairs buffer the enable nets instead.
+     - None at the gate yet. The tree builder moves every clock gate from its placement towards its registers (all 77, up to 631 um), which stretches the enable nets; putting the gates back after the tree made their groups land up to 1.5 ns late and global routing worse (-0.911 against -0.800 ns), so it was not kept. The repairs buffer the enable nets instead; 0.3 ns more setup margin on the gates in the repair after routing led its repair_timing to GRT-0703 and was taken out.
      - tree runs of the fourth build (runs/flow-cts.rst); repair after routing (runs/flow-route.rst); sign-off slack
      - open: +0.064 ns on the repair's estimate, -0.582 ns in the flow's final report after its full route (no sign-off run on it)
 

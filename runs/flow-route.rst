@@ -732,6 +732,25 @@ them, or which net, leads the incremental router to GRT-0703 is not found.
 No repaired database exists for the fourth build. The scan port change was
 taken back (commit c46ca9b).
 
+The round was then run once more without the gate margin (the third
+build's script with the DRT-1231 retry of commit ba74704), on the same
+detailed route in a scratch folder at 12 threads. It passed the step:
+
+.. code-block:: text
+
+   repair_timing -setup  from -0.222 ns (95 endpoints, station[2].u_builder/cand_entry[8])
+                         to   +0.095 ns (2 endpoints under the 0.1 ns margin), 54 resized, 4 buffers
+   repair_timing -hold   from -0.044 ns (110 endpoints) to +0.050 ns, 112 buffers
+   route repair: 161 cells added, 1,237 resized or moved
+
+So the margin on the gates' clock pins is what leads ``repair_timing`` to
+GRT-0703; why is not found. It was taken out (commit 8a7926a), and the
+stage is again the third build's. Without the margin the slot gate enables
+were not the worst endpoints after ``repair_design`` here: the margin had
+taken 0.3 ns from them and they led at -0.347 ns, so they stood near
+-0.05 ns without it. The detailed route of that scratch round was still
+running at the end of this record; no repaired database was written.
+
 Final of the fourth build without the repair
 ............................................
 

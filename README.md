@@ -34,10 +34,11 @@ synthesis. The third build's final report (commit d6536dd) read setup
 (commits 4b1c47c and 1959b77) adds a clock buffer beside each clock port,
 against the clock root antennas, and repairs the clock gates' enables with
 0.3 ns more setup margin after routing, since the route after the repair
-took 0.28 ns from them. Its detailed route is clean, but its repair after
-routing stopped twice in `repair_timing` with GRT-0703, whose cause is not
-found, so no repaired database of it exists (runs/flow-rebuild.rst,
-runs/flow-cts.rst, runs/flow-route.rst).
+took 0.28 ns from them. Its detailed route is clean, but with that margin
+its repair after routing stopped twice in `repair_timing` with GRT-0703;
+without it the repair passed that step in a scratch run, so the margin is
+taken out again (commit 8a7926a). No repaired database of the fourth build
+exists yet (runs/flow-rebuild.rst, runs/flow-cts.rst, runs/flow-route.rst).
 
 The flow's final report reads sign-off's worst 20 endpoints to the
 picosecond on the same database, since each corner is extracted with the
@@ -94,11 +95,13 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   violations because a retry after DRT-1231 kept the stopped pass's wires;
   the retry is mended (commit ba74704) but not yet run, and no sign-off run
   has been made on this build (runs/flow-route.rst).
-- The fourth build's repair after routing stops in `repair_timing` with
-  GRT-0703 ("No segment was found in the routing that connects to the pin
-  position"), which names no net; the third build's round passed that step.
-  Until it is mended, `make final` does not finish on the fourth build and
-  the late changes, which route with the same stage, cannot be routed.
+- With 0.3 ns more setup uncertainty on the clock gates' clock pins, the
+  repair after routing stopped in `repair_timing` with GRT-0703 ("No
+  segment was found in the routing that connects to the pin position"),
+  which names no net. Without it the step passed in a scratch run, so the
+  margin is out and why it led there is not found. The slot gate enables
+  therefore get no more margin than other endpoints, and `make final` on the
+  fourth build has not been run to its end since.
 - `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd),
   and 14 minutes 45 seconds at commit 599d392 with a sign-off run on 3 cores
   beside it.
@@ -109,8 +112,9 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   631 um), which stretches the enable nets; putting the gates back made the
   gated groups up to 1.5 ns late and was not kept (runs/flow-cts.rst). The
   repair after routing now gives the gates' enables 0.3 ns more setup
-  margin (commit 1959b77); the round with it stopped with GRT-0703 before
-  writing a database. The enable a cycle earlier in the RTL is not tried.
+  margin (commit 1959b77), but with it the round stopped with GRT-0703, and
+  it is taken out again (commit 8a7926a). The enable a cycle earlier in the
+  RTL is not tried.
 - The clock roots (`clk` at `clkbuf_regs_0_clk/A` and `ring_clk`) broke the
   antenna rule on met4, because every diode is taken off clock nets. A
   buffer beside each clock port now drives the root wire (commit 4b1c47c);
