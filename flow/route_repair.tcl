@@ -40,8 +40,11 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # slew, setup and hold
+# Buffer removal is left out. It is the first move that repair_timing tries
+# and the one that joins two nets' global routes, at the removed buffer's
+# pin, and three repairs on routed databases stopped there with GRT-0703.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
 # Unchanged cells are locked while the new and resized ones are legalized.
