@@ -131,17 +131,18 @@ $(addprefix eco-apply-,$(ECO_CHANGES)): eco-apply-%: build/eco_rtl/%/build/segfi
 	FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views NUM_CORES=$(FLOW_CORES) ECO_CHANGE=$* ECO_START=$(ECO_START_$*) \
 	    $(flow_openroad) -log build/segfit_$*/logs/eco_apply.log eco/apply.tcl
 
-# Each change is routed by the second round of the route repair, which keeps
-# every wire but those of the nets that it touches, on the start database's
-# parasitics. The antenna round and the final stage follow as for revision A,
-# then the parasitics, reports, GDS and views of the change's folder.
+# Each change is routed by the route repair on the start database's
+# parasitics, with every signal wire routed again from the guides, because a
+# route that kept the other wires stalled in three builds. The antenna round
+# and the final stage follow as for revision A, then the parasitics, reports,
+# GDS and views of the change's folder.
 eco_env = FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views TMPDIR=/tmp
 
 $(addprefix eco-route-,$(ECO_CHANGES)): eco-route-%:
 	cp $(basename $(ECO_START_$*)).slow.spef build/segfit_$*/start.slow.spef
 	cp $(basename $(ECO_START_$*)).fast.spef build/segfit_$*/start.fast.spef
 	$(eco_env) NUM_CORES=$(ROUTE_CORES) REPAIR_SOURCE=5_2_route REPAIR_SPEF=start REPAIR_OUTPUT=5_4_route \
-	    REPAIR_REROUTE=touched REPAIR_NETS=build/segfit_$*/eco_nets.txt \
+	    REPAIR_REROUTE=all \
 	    $(flow_openroad) -log build/segfit_$*/logs/5_4_route.log flow/route_repair.tcl
 	$(eco_env) NUM_CORES=$(ROUTE_CORES) ANTENNA_SOURCE=5_4_route ANTENNA_OUTPUT=5_5_route \
 	    $(flow_openroad) -log build/segfit_$*/logs/5_5_route.log flow/route_antennas.tcl
