@@ -109,6 +109,19 @@ utl::report "route repair: [destroy_wires $nets] nets routed again, [dict size $
 
 set route_args [list -output_drc $reports/${repair_output}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route_retry $route_args $nets
+
+# Antennas that the route leaves get diodes and a further route in this
+# session, at most three rounds. A route of a routed database read in a new
+# session stalled in every build (986 violations after the antenna round of
+# the fourth), while the rounds in the first route's own session end clean.
+set round 0
+while {[check_antennas] && $round < 3} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    repair_antennas -ratio_margin 10
+    if {[llength [[ord::get_db_block] getInsts]] == $cells} break
+    detailed_route_retry $route_args
+    incr round
+}
 if {![design_is_routed]} {
     utl::error FLW 41 "unrouted nets remain after the route repair"
 }

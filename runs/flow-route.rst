@@ -794,3 +794,87 @@ mode's ``ring_clk`` port registers fail for the first time:
 the balance step holds only ``clk``'s port registers. The pending rows are
 not changed, since this database is not the one that ``make final``
 builds.
+
+Repair after routing on the fourth build, to the end
+....................................................
+
+``make final`` ran on the fourth build from commit ed1d91d, with the route
+stages at 12 threads. The first round repeated the scratch round's repair
+(105 clock diodes off, 161 cells added, 1,237 resized or moved, setup
+-0.222 to +0.095 ns, hold -0.044 to +0.050 ns), routed 127,105 nets again
+from the guides and finished clean in 1 h 04 min:
+
+.. code-block:: text
+
+   pass      0       1       2      3    4    5   6  7
+   DRT    76,885  39,161  37,047  6,189  521  112  29  0
+
+On that database's own extraction the second round's "before" report read
+setup -0.041 ns (``u_correlator/update_rank[6]`` to the
+``g_entry[1].g_station[3]`` slot gate) and hold +0.029 ns.
+
+The second round then stopped in ``repair_timing`` with GRT-0703, on its
+first move, without the gate margin this time:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.025 | -0.0 | -0.0 | 34 | station\[2\].u_builder/cand_entry\[8\]$_DFFE_PP_/D
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+So the margin was not the cause. Buffer removal is the first move of the
+sequence (``UnbufferMove SizeUpMove SwapPinsMove BufferMove CloneMove
+SplitLoadMove``) and the one that joins two nets' global routes, at the
+removed buffer's pin. Commit 67d0ddc leaves it out
+(``-skip_buffer_removal``). The first round's database had been made
+before that change, and its repair had removed one buffer. Its stamp was
+written by hand so that the later stages read it, and a clean build makes
+the first round without buffer removal.
+
+Without buffer removal the second round passed its repair: 222 cells
+resized and 5 buffers on 100 nets for slew, setup from -0.025 to +0.102 ns
+(13 resized, 3 buffers, 7 pin swaps), hold to +0.051 ns with 22 buffers, 30
+cells added and 235 resized or moved in all, and 2,511 nets routed again
+(1,040 touched and the nets of their neighbours). Its route, with every
+other wire kept, stalled:
+
+.. code-block:: text
+
+   pass      0       1       2       3       4       5    6 to 63
+   DRT    26,115  14,268  13,368  10,830  10,341  10,298   10,296
+
+   8,581 shorts, 1,698 spacing, 9 cut shorts, 5 min holes, 3 cut spacing, on 2,061 nets
+   met1 5,647, met2 2,317, met3 2,181, met4 139
+
+The violations lie near the 265 cells that the round changed (median 29 um,
+90% within 67 um) but spread over the whole die. In a session of its own
+the 2,061 nets lost their wires and were routed again: the first pass left
+13,380 violations, and that run was stopped. The second round's route has
+now stalled in three builds (11,450, 7,286 and 10,296 violations), the last
+with no DRT-1231 retry, so the retry was not the cause either, and the cause
+is not found. The default chain therefore leaves the second round out
+(``ROUTE_SECOND=0``, commit 0fb4563): the antenna round reads the first
+round's database. The late changes route every signal wire again from the
+guides, as the first round does.
+
+The antenna round then read the first round's database in a session of its
+own: 116 nets over the antenna rule, diodes on them, 28 diodes taken off
+clock nets again, and a route with every other wire kept. That route
+stalled too, and the round ended with 15 antenna nets left:
+
+.. code-block:: text
+
+   pass      0      1      2      3    4    5 to 63
+   DRT    2,644  1,333  1,235  1,030  989     986
+
+   853 shorts, 133 spacing
+
+Every route of a routed database read in a new session has now stalled
+(the second round's, the 2,061 nets' and this one), while the antenna
+rounds inside the detailed route's own session ended clean in every build
+(two rounds and 0 violations on the fourth). The repair after routing
+therefore runs its antenna rounds in its own session, after its route, as
+the detailed route stage does (commit COMMIT_ANTENNA). Diodes that those
+rounds put on clock nets stay, since taking them off between two routes of
+one session stopped the router (DRT-0297). The antenna stage that follows
+then finds nothing to mend unless the rounds leave a net. The finished
+database of this chain (986 router violations) is not signed off.
