@@ -873,7 +873,7 @@ Every route of a routed database read in a new session has now stalled
 rounds inside the detailed route's own session ended clean in every build
 (two rounds and 0 violations on the fourth). The repair after routing
 therefore runs its antenna rounds in its own session, after its route, as
-the detailed route stage does (commit COMMIT_ANTENNA). Diodes that those
+the detailed route stage does (commit a56ff07). Diodes that those
 rounds put on clock nets stay, since taking them off between two routes of
 one session stopped the router (DRT-0297). The antenna stage that follows
 then finds nothing to mend unless the rounds leave a net. The finished
