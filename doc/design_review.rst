@@ -241,9 +241,9 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - C7
      - The repair after routing stalled at 11,450 shorts for 58 passes with the wires of unchanged nets kept.
      - serious
-     - Every signal wire is routed again from the guides after the repair; the antenna round runs in a session of its own.
-     - route repair run of commit a2ab13b (runs/flow-route.rst)
-     - passed for the route (0 violations in 10 and in 14 passes); the antenna round crashed on diode names, mended and tested on the routed database, the whole stage not rerun
+     - Every signal wire is routed again from the guides after the repair, and the antenna rounds follow in the same session. A route that keeps the other wires in a new session stalled in every build (the second repair round at 10,296 and the antenna round at 986 violations on the fourth), so the second round is off by default.
+     - repair after routing of the fourth build (runs/flow-route.rst)
+     - passed for the first round's route (0 violations in 8 passes); the antenna rounds in the repair's own session run from commit a56ff07
 
    * - C8
      - A correlator assertion fired from an all-ones start, before reset had acted.
@@ -257,4 +257,4 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - A ``clkbuf_16`` beside each clock port drives the root wire, so that the wire hangs on the buffer's output diffusion.
      - sign-off antenna group on the fourth build
-     - open: in the flow from commit 4b1c47c, not yet read by sign-off
+     - passed on the fourth build finished without the repair after routing (no antenna net, clock roots included)

@@ -65,9 +65,40 @@ Revision B is revision A's routed database with two scripted changes, and
 keeps its outline, pins, ports, clocks, port budgets and scan ports. The fit
 engines reject a laterality whose fitted time offset lies outside the window
 set in ``TIME_LIMIT``, and ``OVERFLOW_FLAGS`` holds a sticky flag for each
-out-of-time buffer, cleared by writing one. ``CONFIG`` reads revision 2, so the
-ring master can tell the revisions apart. Until the ring writes ``TIME_LIMIT``,
-revision B fits as revision A does, except that a try more than 1,020 counts
-(797 ns) late no longer competes. Revision B is delivered with its own views.
+out-of-time buffer, cleared by writing one. The registers that differ are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Revision A
+     - Revision B
+     - Reset value in B
+   * - ``CONFIG``
+     - 0x0001
+     - reads 0x0104
+     - reads 0x0204 (revision 2)
+     - 0x0204
+   * - ``TIME_LIMIT``
+     - 0x0008
+     - reserved, reads 0
+     - bits 7:0, the window in steps of 4 counts (3.125 ns)
+     - 255 (797 ns)
+   * - ``OVERFLOW_FLAGS``
+     - 0x0009
+     - reserved, reads 0
+     - bits 3:0, one sticky flag per station's out-of-time buffer, write one to clear
+     - 0
+
+A ring master reads ``CONFIG`` first and takes the ring of either revision
+from there, since every other address and frame is the same. Until the ring
+writes ``TIME_LIMIT``, revision B fits as revision A does, except that a try
+more than 1,020 counts (797 ns) late no longer competes. The flags clear on
+``rst_n``.
+
+The ports and their budgets are the same in both revisions, so the two Liberty
+models have the same pins and constraints, and only their arc values differ
+with the changed cells and routes. Revision B is delivered with its own views.
 Its specification and interface description are the patched documents of the
 ``eco-b`` build.

@@ -279,3 +279,62 @@ The enable nets are left to the repairs at global routing and after
 routing, which buffer them. A gate placed between its enable logic and its
 registers' subtree, with the balance step able to move a late group earlier,
 is not yet tried.
+
+Port registers balanced per clock (not kept)
+............................................
+
+Sign-off counts every register on a port path, the scan ports' first and
+last chain flops included, per clock: ``station[0].u_late/u_ram/rd_data[30]``
+is the last flop of a chain, and ``u_ring/ring_dout`` drives its port. The
+balance step held only the station and track-finder registers of ``clk``,
+and it ran before the clock pin slew step, whose split leaves then moved
+them again. A probe on the fourth build's tree database read, at ss on the
+placement estimate:
+
+.. code-block:: text
+
+   clk       360 port registers  4.257 to 5.208 ns, mean 4.856 (station[0].u_late/read_pointer[5] and rd_data[30] early)
+   ring_clk   52 port registers  2.018 to 4.150 ns, mean 2.291 (u_ring/ring_dout late)
+
+``u_ring/ring_dout`` sits beside its port at the north edge, but its clock
+ran from the port to the ``ring_clk`` root 900 um away, down two levels and
+back through four ``clock_slew_buffer`` cells that the slew step had placed
+at the centroids of ever farther leaf halves.
+
+The step was rewritten to run after the slew step, to take the scan and
+ring ports in, to balance each clock on its own, and to feed a late
+register from the input of its leaf driver, or from a buffer of its own on
+the ancestor net whose arrival comes nearest the mean, undoing any move
+that leaves a slow clock pin. On the same placement, in a scratch folder at
+3 threads, the tree stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth build's tree
+     - Rewritten step
+   * - ``clk`` port registers
+     - 4.257 to 5.208 ns
+     - 4.667 to 5.122 ns (mean 4.902)
+   * - ``ring_clk`` port registers
+     - 2.018 to 4.150 ns
+     - 2.599 to 3.088 ns (mean 2.875)
+   * - clock pins over 0.22 ns at ss after the tree
+     - 23 (13 nets)
+     - 18 (11 nets)
+   * - setup / hold after the tree's repair
+     - +0.036 / +0.040 ns
+     - +0.036 / +0.040 ns
+   * - global route's repair
+     - -0.468 ns in the repair, -0.800 ns at the end
+     - -1.063 ns on ``u_timebase/reach_sum[1]`` after 4,260 moves, stopped
+
+Global routing's repair then held at -1.063 ns from
+``u_correlator/output_queue/count[0]``, a track-finder port register by the
+east edge, to the crossing counter at the west edge, 2.6 mm away. The step
+delays every early port register by a buffer, and such a register's paths
+into the die lose what its launch gains. That run was stopped, and the
+change was not kept. A balance that moves the mean rather than the early
+registers, or that leaves registers with long internal paths alone, is not
+tried.

@@ -322,3 +322,23 @@ not exist at that stage.
      - -
      - 0 antenna nets (clock diodes still in); clock pin slew 91 pins over 150 ps at tt (worst 318.5 ps); port skew 0.555 ns (``clk``), 1.633 ns (``ring_clk``, shift)
      - flow-route.rst
+   * - fourth build, repair after routing, first round, second round and antenna round in sessions of their own
+     - ed1d91d (first round), 67d0ddc (second round), 0fb4563 (antenna round from the first)
+     - first round clean in 8 passes; second round stalled at 10,296 violations; antenna round stalled at 986 violations, 15 antenna nets left
+     - -0.041 (first round's extraction)
+     - -
+     - +0.029
+     - -
+     - 10,296 and 986
+     - 161 cells added, 1,237 resized or moved by the first round
+     - flow-route.rst
+   * - tree stage with the port registers balanced per clock, then global routing, in a scratch folder at 3 threads (not kept)
+     - 1cb48dc (a branch of ed1d91d)
+     - clock tree; global route's repair stopped
+     - -1.063 (global route's repair, stopped)
+     - -
+     - -
+     - -
+     - -
+     - port registers 4.667 to 5.122 ns (``clk``), 2.599 to 3.088 ns (``ring_clk``) at the tree
+     - flow-cts.rst
