@@ -333,7 +333,7 @@ not exist at that stage.
      - 161 cells added, 1,237 resized or moved by the first round
      - flow-route.rst
    * - tree stage with the port registers balanced per clock, then global routing, in a scratch folder at 3 threads (not kept)
-     - 1cb48dc (a branch of ed1d91d)
+     - ed1d91d with the balance step rewritten (not committed)
      - clock tree; global route's repair stopped
      - -1.063 (global route's repair, stopped)
      - -
