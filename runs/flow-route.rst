@@ -878,3 +878,25 @@ rounds put on clock nets stay, since taking them off between two routes of
 one session stopped the router (DRT-0297). The antenna stage that follows
 then finds nothing to mend unless the rounds leave a net. The finished
 database of this chain (986 router violations) is not signed off.
+
+Repair after routing with the antenna rounds in its own session
+...............................................................
+
+``make final`` then ran the first round again from commit 15abda1, with
+buffer removal left out and the antenna rounds after its route. Its repair
+added 161 cells and resized or moved 1,239 (the first run: 161 and 1,237,
+with one buffer removed), routed 127,103 nets again and finished clean in
+1 h 01 min. The antenna rounds in the same session then converged, as those
+of the detailed route stage do:
+
+.. code-block:: text
+
+   route          76,307  39,768  36,706  6,459  475  70  3  3  0
+   round 1, 91 antenna nets, 123 diodes    3,905  852  671  60  21  18  18  0
+   round 2,  6 antenna nets,   9 diodes      247   50   31   2   2   0
+   round 3,  1 antenna net,    1 diode        82    9    1   0
+   antenna check: 0 nets
+
+The antenna stage that follows found no antenna net and wrote the database
+unchanged, so the chain's route has 0 violations and 0 antenna nets. The
+diodes of these rounds that sit on clock nets stay there.
