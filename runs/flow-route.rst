@@ -879,6 +879,35 @@ one session stopped the router (DRT-0297). The antenna stage that follows
 then finds nothing to mend unless the rounds leave a net. The finished
 database of this chain (986 router violations) is not signed off.
 
+Sign-off on the stalled chain's database
+........................................
+
+``signoff run --only slack,electrical,clocks -j 3`` (own output folder)
+read the final database of the chain above, whose antenna round stalled
+at 986 router violations, to see the first round's repair as sign-off
+times it:
+
+.. code-block:: text
+
+   OPEN  slack        44 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.023133 ns, station[2].u_builder/pass_store to cand_entry[8]; 1 of 27247 endpoints miss
+   FAIL  electrical   15 of 20 items passed
+           fail pending/capacitance/*: nothing fails under the pending row
+           fail slew/func/ss_100C_1v60: 30 pins over; worst station[2].u_ped/wire6428/A 1.341 ns (at most 0.75)
+   FAIL  clocks       12 of 16 items passed
+           fail port_skew/shift/ss_100C_1v60/ring_clk: 1.6344 ns (at most 1.5), u_ring/ring_dout at 3.7, mean 2.066
+           fail port_skew/func/ss_100C_1v60/clk: 0.58984 ns (at most 0.5), station[0].u_late/u_ram/rd_data[30] at 4.074, mean 4.663; 2 of 347
+           fail slew/func/tt_025C_1v80: 319.37 ps (at most 150), u_ring/wait_count[4]; 79 of 13452 pins over
+   figures: setup_slack_ns=-0.023133 hold_slack_ns=0.035409
+
+Against the whole run on the first build's repaired database: setup from
+-0.352 ns at 5 endpoints to -0.023 ns at 1, no slot gate enable among the
+misses, hold +0.035 ns, no capacitance pin (7 before), 30 slew pins (250
+before), 79 clock pins over 150 ps (176), and the port register skews above.
+The slew pins are a repair buffer's input on a long net in station 2's
+pedestal interface and scan enable pins of station 2's read captures, which
+the route after the repair left over the limit.
+
 Repair after routing with the antenna rounds in its own session
 ...............................................................
 
@@ -900,3 +929,17 @@ of the detailed route stage do:
 The antenna stage that follows found no antenna net and wrote the database
 unchanged, so the chain's route has 0 violations and 0 antenna nets. The
 diodes of these rounds that sit on clock nets stay there.
+
+The final reports of that database read setup -0.071 ns (TNS -0.258 ns),
+all but two of the 11 misses on the paths from
+``u_correlator/output_queue/count[0]`` at the east edge to the crossing
+counter at the west edge, and hold -0.100 ns (TNS -2.501 ns) at the fast
+corner. The hold misses are on station 0's input registers
+(``spill_word``) and on scan inputs (``SCD``) of station 1's buffer
+writers, in the flow's constraints, where ``scan_en`` and ``test_mode`` are
+free and the station inputs carry their minimum delay. On the previous
+chain's database, with the same repair, the flow's fast report read
+-0.079 ns on the same endpoints while sign-off read hold +0.035 ns, so the
+two do not yet agree on hold; which constraint makes the difference is
+not found.
+

@@ -342,3 +342,13 @@ not exist at that stage.
      - -
      - port registers 4.667 to 5.122 ns (``clk``), 2.599 to 3.088 ns (``ring_clk``) at the tree
      - flow-cts.rst
+   * - fourth build, repair after routing with buffer removal left out and its antenna rounds in its own session
+     - 15abda1
+     - final; route 9 passes to 0, three antenna rounds to 0, no antenna net
+     - -0.071 (final report)
+     - -0.258
+     - -0.100 (fast report, station 0 input and scan endpoints of the flow's constraints)
+     - -
+     - 0
+     - 161 cells added, 1,239 resized or moved by the repair; 133 diodes
+     - flow-route.rst

@@ -20,25 +20,24 @@ The design is **not signed off**. The RTL is frozen. `make signoff` has not
 yet been run as one command from a fresh checkout.
 
 The table below gives the latest whole `signoff run`, made on the database
-of the repair after routing of the first build (scripts of commit e89cf53):
-setup -0.352 ns at 5 endpoints, all correlator slot clock-gate enables, hold
-+0.013 ns, 250 slew and 7 capacitance pins, 176 clock pins over 150 ps at
-tt, port register skew of 0.641 ns at one register, and 19 antenna nets.
-That run was killed out of memory before its routing, DRC and LVS verdicts,
-so those stand from the first whole run (commit 6615c53). These misses
-stand in `signoff/pending`.
+of the repair after routing of the first build (scripts of commit e89cf53).
+Its misses stand in `signoff/pending`. Every build since then has been lost
+with its machine and made again from synthesis.
 
-Every build since then has been lost with its machine and made again from
-synthesis. The third build's final report (commit d6536dd) read setup
--0.217 ns at 3 slot gate enables and hold +0.002 ns. The fourth build
-(commits 4b1c47c and 1959b77) adds a clock buffer beside each clock port,
-against the clock root antennas, and repairs the clock gates' enables with
-0.3 ns more setup margin after routing, since the route after the repair
-took 0.28 ns from them. Its detailed route is clean, but with that margin
-its repair after routing stopped twice in `repair_timing` with GRT-0703;
-without it the repair passed that step in a scratch run, so the margin is
-taken out again (commit 8a7926a). No repaired database of the fourth build
-exists yet (runs/flow-rebuild.rst, runs/flow-cts.rst, runs/flow-route.rst).
+The fourth build (runs/flow-rebuild.rst, runs/flow-route.rst) now runs to
+its final database with the chain of commit 15abda1: the repair after
+routing leaves buffer removal out (it stopped `repair_timing` with GRT-0703
+three times), routes every signal wire again and runs its antenna rounds in
+its own session, and the second repair round is off by default. Every
+route of a routed database read in a new session stalled (the second round
+at 10,296 violations, the antenna round at 986), while that chain ends with
+0 router violations and 0 antenna nets. Its final report reads setup
+-0.071 ns (TNS -0.258 ns) on the crossing counter's paths from the output
+queue, and one slew pin over the limit. `signoff run --only
+slack,electrical,clocks` on the database of the stalled chain, which has
+the same repair, read setup -0.023 ns at 1 endpoint, hold +0.035 ns, 30
+slew pins, no capacitance pin, 79 clock pins over 150 ps at tt, and port
+register skew of 0.590 ns (`clk`) and 1.634 ns (`ring_clk`, shift).
 
 The flow's final report reads sign-off's worst 20 endpoints to the
 picosecond on the same database, since each corner is extracted with the
@@ -87,47 +86,42 @@ SRAM paths and power rest on the macros' typical views and are estimates.
 
 ## Open items and known weaknesses
 
-- The third build was made again from synthesis in a new build folder and
-  `make route-repair` and `make final` ran on it (commits d6536dd and
-  4b65d74): the flow's final report, which reads sign-off's figures on the
-  same database, gives setup -0.217 ns at 3 slot gate enables (TNS -0.241
-  ns) and hold +0.002 ns. Its second repair round stalled at 7,286 router
-  violations because a retry after DRT-1231 kept the stopped pass's wires;
-  the retry is mended (commit ba74704) but not yet run, and no sign-off run
-  has been made on this build (runs/flow-route.rst).
-- With 0.3 ns more setup uncertainty on the clock gates' clock pins, the
-  repair after routing stopped in `repair_timing` with GRT-0703 ("No
-  segment was found in the routing that connects to the pin position"),
-  which names no net. Without it the step passed in a scratch run, so the
-  margin is out and why it led there is not found. The slot gate enables
-  therefore get no more margin than other endpoints, and `make final` on the
-  fourth build has not been run to its end since.
+- A route that keeps the other wires, on a routed database read in a new
+  session, stalled in every build: the second repair round at 7,286 to
+  11,450 violations, the antenna round of the fourth build at 986. The
+  cause is not found. The second round is therefore off by default
+  (`ROUTE_SECOND=1` runs it), so the slew and setup misses that the route
+  after the repair leaves are not repaired again, and the late changes
+  route every signal wire again.
+- The port register balance rewritten per clock, after the slew step and
+  with the scan and ring ports, held the port registers within 0.23 ns of
+  their mean at the tree, but global routing's repair then stuck at
+  -1.063 ns on a track-finder port register's path across the die, so it
+  was not kept (runs/flow-cts.rst).
 - `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd),
   and 14 minutes 45 seconds at commit 599d392 with a sign-off run on 3 cores
   beside it.
-- The correlator's slot clock-gate enables lose several hundred picoseconds
-  in each route after a repair: the second round repaired them to +0.055 ns
-  on its estimate, and sign-off then read -0.352 ns. The tree builder moves
-  every clock gate from its placement towards its registers (all 77, up to
-  631 um), which stretches the enable nets; putting the gates back made the
-  gated groups up to 1.5 ns late and was not kept (runs/flow-cts.rst). The
-  repair after routing now gives the gates' enables 0.3 ns more setup
-  margin (commit 1959b77), but with it the round stopped with GRT-0703, and
-  it is taken out again (commit 8a7926a). The enable a cycle earlier in the
-  RTL is not tried.
-- The clock roots (`clk` at `clkbuf_regs_0_clk/A` and `ring_clk`) broke the
-  antenna rule on met4, because every diode is taken off clock nets. A
-  buffer beside each clock port now drives the root wire (commit 4b1c47c);
-  sign-off has not yet read it. In the flow's estimate that buffer drives
-  0.437 pF at 0.663 ns of slew at ss, and no repeater is placed along the
-  wire.
+- The correlator's slot clock-gate enables lose time in each route after a
+  repair. The tree builder moves every clock gate from its placement
+  towards its registers (all 77, up to 631 um), which stretches the enable
+  nets; putting the gates back made the gated groups up to 1.5 ns late and
+  was not kept (runs/flow-cts.rst). 0.3 ns more setup margin on the gates
+  in the repair after routing was taken out again (commit 8a7926a). On the
+  fourth build's final report the worst slot gate enable is at -0.021 ns,
+  behind the crossing counter's paths from the output queue (-0.071 ns).
+  The enable a cycle earlier in the RTL is not tried.
+- A buffer beside each clock port drives the root wire (commit 4b1c47c),
+  against the `clk` and `ring_clk` root antennas. Sign-off's antenna group
+  found no antenna net on the fourth build finished without the repair
+  after routing. Diodes that the antenna rounds put on clock leaves stay.
 - The clock tree is the tree builder's with the gated groups, port registers
   and clock pin slew balanced afterwards. Sign-off's clocks group on the
-  fourth build, finished without the repair after routing, reads 91 clock
-  pins over 150 ps at tt (worst 318.5 ps on a `ring_clk` register), `clk`
-  port register skew of 0.555 ns at one SRAM read capture, and `ring_clk`
-  port register skew of 1.633 ns in the shift mode at `u_ring/ring_dout`,
-  which the balance step does not hold (runs/flow-route.rst).
+  fourth build's database of the stalled chain reads 79 clock pins over
+  150 ps at tt (worst 319.4 ps on `u_ring/wait_count[4]`), `clk` port
+  register skew of 0.590 ns at two registers (an SRAM read capture of
+  station 0 that ends a scan chain, 0.59 ns early), and `ring_clk` port
+  register skew of 1.634 ns in the shift mode at `u_ring/ring_dout`, which
+  the balance step does not hold (runs/flow-route.rst).
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
@@ -194,9 +188,10 @@ Other targets: `make cases` regenerates the bench stimulus from the model;
 `detail-route`, `route-repair`, `final`, `gds` and `views` build the stages into
 `build/segfit/`, each from the previous stage's database, and a stage is built
 again when the content of its inputs changes. The repair after routing runs
-in three sessions: a repair that routes every signal wire again
-(`5_3_route`), a second repair that routes only the nets it touched
-(`5_4_route`) and the antenna round (`5_5_route`). The routing stages use 12
+in two sessions: a repair that routes every signal wire again and then runs
+its antenna rounds (`5_3_route`), and an antenna check that mends what is
+left (`5_5_route`). `ROUTE_SECOND=1` adds a second repair between them that
+routes only the nets it touched (`5_4_route`). The routing stages use 12
 threads, the others 4. `make final ROUTE_REPAIR=0` finishes from the
 detailed-route database and leaves out the repair after routing.
 `runs/segfit-place.png` draws the placed layout. `make eco-time_window` and
