@@ -11,8 +11,8 @@ with eight SRAM macros at 80.16 MHz.
 
 ![routed layout](runs/segfit-route.png)
 
-The routed design of commit 6615c53, finished without the repair after
-routing (`make final ROUTE_REPAIR=0`): the eight SRAMs in their two banks,
+The final database of the fourth build (commit 15abda1), after the repair
+after routing and its antenna rounds: the eight SRAMs in their two banks,
 the logic between them and the southeast keep-out (made by
 `make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
