@@ -145,10 +145,39 @@ while {[llength $dead]} {
     odb::dbNet_destroy $net
 }
 
+# A new bit of a register that the database already holds goes beside that
+# register's placed bits. Placed at the mean of their connections, the
+# TIME_LIMIT bits of cfg landed among the engines that read them, 1.4 mm
+# from u_cfg's read multiplexer and the other cfg bits, and the read path
+# missed setup by 2.5 ns before its repair.
+set bit_name {^(.*)\\\[[0-9]+\\\](\$.*)?$}
+set vector_bits {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $bit_name $name match stem] || [dict exists $added_names $name] || ![$inst isPlaced]} continue
+    dict lappend vector_bits $stem [$inst getLocation]
+}
+set beside {}
+foreach entry $eco_flops {
+    set name [lindex $entry 0]
+    if {![regexp $bit_name $name match stem] || ![dict exists $vector_bits $stem]} continue
+    set places [dict get $vector_bits $stem]
+    set x [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places])}]
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set beside $name 1
+    utl::report "eco $change: $name beside [llength $places] bits of its register"
+}
+
 # First places: the mean of the placed cells each new cell connects to,
 # over clock nets aside. Cells of the patch that reach only other new
 # cells take theirs from those in later passes.
-set unplaced $added
+set unplaced [lmap inst $added {
+    if {[dict exists $beside [$inst getName]]} continue
+    set inst
+}]
 for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
     set waiting {}
     foreach inst $unplaced {

@@ -264,3 +264,59 @@ Open
 - The reduction's choices rest on simulation and are kept only where the
   proof of the patch passes. A run can take up to eleven proof rounds, and a
   register that uses up its tries is copied whole, as before.
+
+Time window on the fourth build
+-------------------------------
+
+``make eco-apply-time_window`` ran on the fourth build's final database
+(commit 15abda1, 195,305 instances without fill) with the patched netlist
+synthesized in the previous build: 132 cells added, none removed, moved or
+resized, 237 nets for the route, the eight ``TIME_LIMIT`` flops on the leaf
+``clknet_leaf_437_clk_regs`` of ``engine[0].u_engine/done`` and in chain 4.
+``make eco-route-time_window`` then ran the repair after routing on the
+start's parasitics, with every signal wire routed again (12 threads). Its
+repair found the change's read path far too slow:
+
+.. code-block:: text
+
+   worst slack max -0.071 (before the repair, the start database's paths)
+   repair_design: 418 slew, 1 fanout, 22 capacitance violations; 325 resized, 194 buffers on 159 nets
+   repair_timing -setup: 0* ... -2.543 ns  u_cfg/rdata[5]
+                         final  -0.940 ns  u_cfg/rdata[7], 17 endpoints left; 115 resized, 29 buffers, 18 pin swaps
+   repair_timing -hold:  26 buffers, +0.050 ns
+   route repair: 249 cells added, 384 resized or moved; 130,673 nets routed again
+
+The script places each new flop at the mean of its connections, so the
+eight ``TIME_LIMIT`` flops sit among the engines (about (1809, 1248) um),
+1.4 mm from ``u_cfg``'s read multiplexer (``u_cfg/rdata`` at (721, 1572)
+um), and the read path of the new register crosses the die through the
+reduced next-state logic of ``rdata``. Flops beside ``u_cfg``, with the
+compare paths to the four engines taking the distance out of the 3 ns that
+the plan keeps there, are the fix that follows from this; it is not yet
+written. The repair's 249 cells also count against the change's
+``cells_added`` goal (160), since the route's repair adds buffers for the
+start database's own slew misses as well as for the change.
+
+``eco/apply.tcl`` now puts a new bit of a register that the database
+already holds beside that register's placed bits (the 49 bits of
+``u_cfg/cfg`` sit within about 90 um of each other by ``u_cfg``), and
+places the rest of the patch around it as before. Run in a scratch folder
+on the same start database, the change again added 132 cells and moved
+none, with 239 nets for the route. A probe session on that result (3
+threads, the placement estimate for every net, then ``repair_design`` and
+``repair_timing -setup`` as the route stage runs them) read:
+
+.. code-block:: text
+
+   placement estimate                   flops among the engines    flops beside u_cfg
+   worst path to u_cfg/rdata            -1.742 ns                  +2.248 ns
+   worst path from TIME_LIMIT           +4.789 ns                  -5.806 ns (unbuffered)
+   after repair_design and repair_timing (beside u_cfg)
+   worst path to u_cfg/rdata                                       +5.233 ns
+   TIME_LIMIT to engine 0 / 1 / 2 / 3 rank_compete                 +4.124 / +5.244 / +6.014 / +5.216 ns
+
+So beside ``u_cfg`` the compare paths keep more than the 3 ns that the plan
+reserves once their long nets are buffered, and the read path is no longer
+the worst. The route of the time window that was running at this record
+was started with the earlier placement; the change is not yet routed with
+the new one.
