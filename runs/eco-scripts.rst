@@ -257,10 +257,11 @@ Open
 - The changed-register search proves control cones only. Cones of over 400
   gates are judged by random simulation, and the whole netlist rests on
   ``equiv`` of the result, which passed for both changes.
-- Rerouting, timing and antennas have not run. A reduced register's next
-  state passes through its old next-state net and then one more gate, so the
-  ``rank_compete`` paths of the engines and the ``rdata`` paths are one gate
-  longer than in a resynthesized netlist. Their slack has not been read.
+- A reduced register's next state passes through its old next-state net
+  and then one more gate, so the ``rank_compete`` paths of the engines and
+  the ``rdata`` paths are one gate longer than in a resynthesized netlist.
+  Their slack has been read only in the route repair and the probe above;
+  no change has been routed to its end.
 - The reduction's choices rest on simulation and are kept only where the
   proof of the patch passes. A run can take up to eleven proof rounds, and a
   register that uses up its tries is copied whole, as before.

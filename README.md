@@ -50,7 +50,8 @@ state is written as its old next-state net combined with a small proven
 function, so on the final database of commit 6615c53 the time window adds
 132 cells and the overflow flags 24 (against estimates of about 124 and 20),
 none moved or removed, and sign-off's `equiv` and `frozen` checks pass on
-the results (runs/eco-scripts.rst). The changes have not been routed.
+the results (runs/eco-scripts.rst). The changes have not been routed to
+the end or signed off.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -136,11 +137,17 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   passes, a coefficient digit select and a reference-height load); the
   specification's verification plan argues that no port shows them. The
   pedestal collision hold is now caught by the ring run.
-- The scripted changes have not yet been routed on revision A's database
-  with `make eco-route-CHANGE`, nor signed off. Each reduced register of the
-  smaller patch gains one gate after its old next-state net, on the engines'
-  `rank_compete` paths and the ring read data, and the slack there has not
-  been read. Coverage and mutants were not rerun on the remade patches.
+- The scripted changes have not yet been routed to the end on revision A's
+  database, nor signed off. On the fourth build the time window's route
+  repair found its read path to `u_cfg/rdata` at -2.543 ns and left it at
+  -0.940 ns, because the new `TIME_LIMIT` flops were placed among the
+  engines; `eco/apply.tcl` now puts them beside the other `cfg` bits, which
+  a probe repair read at +5.233 ns, with the compare paths at +4.124 ns or
+  more (runs/eco-scripts.rst), but that placement is not yet routed. The
+  route's repair also adds buffers for the start database's own slew
+  misses (249 cells in that run), which count against the change's
+  `cells_added` goal. Coverage and mutants were not rerun on the remade
+  patches.
 - A drop in the same cycle as a clear of its overflow flag (revision B)
   cannot be placed from the ports, since the clear comes from the
   asynchronous ring clock; the rule rests on one RTL line.
