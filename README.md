@@ -19,10 +19,13 @@ the logic between them and the southeast keep-out (made by
 The design is **not signed off**. The RTL is frozen. `make signoff` has not
 yet been run as one command from a fresh checkout.
 
-The table below gives the latest whole `signoff run`, made on the database
-of the repair after routing of the first build (scripts of commit e89cf53).
-Its misses stand in `signoff/pending`. Every build since then has been lost
-with its machine and made again from synthesis.
+The table below gives the latest whole `signoff run`, made on the fourth
+build's final database (commit 15abda1): setup -0.071 ns at 10 endpoints,
+31 slew pins, 79 clock pins over 150 ps at tt, and port register skew of
+0.571 ns (`clk`) and 1.637 ns (`ring_clk` in shift) at one register each.
+Hold, capacitance, antennas, DRC, LVS and IR drop pass. These misses stand
+in `signoff/pending`. Figures that this run did not reach are from the
+commit named in their row.
 
 The fourth build (runs/flow-rebuild.rst, runs/flow-route.rst) now runs to
 its final database with the chain of commit 15abda1: the repair after
@@ -35,9 +38,9 @@ at 10,296 violations, the antenna round at 986), while that chain ends with
 -0.071 ns (TNS -0.258 ns) on the crossing counter's paths from the output
 queue, and one slew pin over the limit. `signoff run --only
 slack,electrical,clocks` on the database of the stalled chain, which has
-the same repair, read setup -0.023 ns at 1 endpoint, hold +0.035 ns, 30
-slew pins, no capacitance pin, 79 clock pins over 150 ps at tt, and port
-register skew of 0.590 ns (`clk`) and 1.634 ns (`ring_clk`, shift).
+the same repair, had read setup -0.023 ns at 1 endpoint; the antenna
+rounds of the final chain then took 0.05 ns from the output queue's paths
+across the die.
 
 The flow's final report reads sign-off's worst 20 endpoints to the
 picosecond on the same database, since each corner is extracted with the
@@ -61,26 +64,26 @@ reason from a report, a review or a failing test, written in its commit.
 | Target (specification) | Value | Result | Run |
 | --- | --- | --- | --- |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, commit 6615c53 |
-| Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, commit 6615c53 |
+| Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, fourth build (commit 15abda1) |
 | Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches | whole `signoff run`, commit 6615c53 |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed, 3 survivors argued in the specification | `make mutants`, commit 190386d (same draw as the whole run) |
-| Equivalence, structure, crossings | proofs on both netlists | pass; `rtl` rests on 20,000 random cycles for 94 of 41,470 points | whole `signoff run`, commit 6615c53 |
+| Equivalence, structure, crossings | proofs on both netlists | `equiv`, `structure` and `crossings` pass | whole `signoff run`, fourth build (commit 15abda1) |
 | Planned size | 74,000 cells, synthesis within 1.5 times | 113,381 cells, 108,726 logic cells | whole `signoff run`, commit 6615c53 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.352 ns**, 5 endpoints, TNS -0.944 ns | whole `signoff run`, second repair round database (scripts of e89cf53) |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.013 ns | whole `signoff run`, second repair round database (scripts of e89cf53) |
-| Slew, capacitance | library and SDC limits | **250 pins** over the slew limit at ss, **7** over capacitance | whole `signoff run`, second repair round database (scripts of e89cf53) |
-| Clock slew, port register skew | 150 ps, 0.5 ns | **969.2 ps**, 176 pins over, **0.641 ns** at 1 of 347 port registers | whole `signoff run`, second repair round database (scripts of e89cf53) |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.071 ns**, 10 endpoints, TNS -0.258 ns (the flow's final report reads the same) | whole `signoff run`, fourth build (commit 15abda1) |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | pass (all hold items of the `slack` group) | whole `signoff run`, fourth build (commit 15abda1) |
+| Slew, capacitance | library and SDC limits | **31 pins** over the slew limit at ss (14 at tt), worst 1.328 ns; capacitance passes | whole `signoff run`, fourth build (commit 15abda1) |
+| Clock slew, port register skew | 150 ps; 0.5 ns (`clk`), 1.5 ns (shift) | **321.7 ps**, 79 pins over; **0.571 ns** at 1 of 347 `clk` port registers; **1.637 ns** at `u_ring/ring_dout` in shift | whole `signoff run`, fourth build (commit 15abda1) |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained and timed in `func` and `shift` | whole `signoff run`, commit 6615c53 |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained; `constrained`, `sdc` and `exceptions` pass | whole `signoff run`, commit 6615c53 |
 | Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, CI |
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py`, CI |
 | Signal layers | met1 to met4, grid on met4 and met5 | pass (`routing`, `grid`) | whole `signoff run`, commit 6615c53 |
 | Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63; shift passes through every chain | `scripts/check_floorplan.py` in CI; `scripts/scan_shift.sh` on the final netlist, commit 6615c53 |
-| Static IR drop | 3% per rail | 0.39% on VDD, 0.37% on VSS (estimate: SRAM power from the specification's figures) | whole `signoff run`, commit 6615c53 |
+| Static IR drop | 3% per rail | 0.39% on VDD, 0.38% on VSS (estimate: SRAM power from the specification's figures) | whole `signoff run`, fourth build (commit 15abda1) |
 | Global routing, met1 to met4 | no overflow | 0 overflow, 8.40 m of wire | `make global-route`, commit c866530 |
-| Detailed routing, antennas | no violation | **1,348** router violations left by the antenna round; **19 antenna nets** (worst `clk` root, ratio 1150.6 against 400) | flow report and whole `signoff run`, second repair round database (scripts of e89cf53) |
-| LVS | clean | pass, 11 of 11 | whole `signoff run`, commit 6615c53 |
-| DRC | clean | pass, 0 violations of 236 KLayout rules; GDS matches the database | whole `signoff run`, commit 6615c53 |
+| Detailed routing, antennas | no violation | 0 router violations, 0 antenna nets (`antenna` group: no net) | flow log and whole `signoff run`, fourth build (commit 15abda1) |
+| LVS | clean | pass, 11 of 11 | whole `signoff run`, fourth build (commit 15abda1) |
+| DRC | clean | pass, 3 of 3 items | whole `signoff run`, fourth build (commit 15abda1) |
 
 Figures marked in bold miss their target and stand in `signoff/pending`.
 SRAM paths and power rest on the macros' typical views and are estimates.
