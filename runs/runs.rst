@@ -352,3 +352,13 @@ not exist at that stage.
      - 0
      - 161 cells added, 1,239 resized or moved by the repair; 133 diodes
      - flow-route.rst
+   * - whole ``signoff run`` on the fourth build's final database
+     - 15abda1
+     - sign-off (mutants, rtl, routing and later groups unfinished at the record)
+     - -0.071 (sign-off)
+     - -0.258
+     - pass
+     - -
+     - 0 (DRC and LVS pass)
+     - 31 slew pins, 79 clock pins over 150 ps, port skew 0.571 and 1.637 ns
+     - signoff.rst

@@ -153,3 +153,41 @@ antenna round, or diodes with slew margin, not another repair before it.
 The clock classes are unchanged in kind, since this database keeps the first
 build's tree. Two of the antenna nets are the clock roots, which keep no
 diode by design and have nothing else to mend them yet.
+
+Whole run on the fourth build
+-----------------------------
+
+``signoff run signoff/segfit.toml -D build=build/segfit --record -j 3``
+(its own output folder) ran on the fourth build's final database, made by
+``make final`` and ``make handoff`` at commit 15abda1: the repair after
+routing once, with its antenna rounds in its own session, and no second
+round. The groups as they finished:
+
+.. code-block:: text
+
+   PASS  design size structure equiv bench crossings placement coverage lvs power
+         grid parasitics corners exceptions constrained sdc drc ir gatesim macros
+   FAIL  antenna      1 of 2 items passed
+           fail pending/nets: nothing fails under the pending row segfit:antenna:nets: remove the row
+   FAIL  electrical   15 of 20 items passed
+           fail pending/capacitance/*: nothing fails under the pending row
+           fail slew/func/ss_100C_1v60: 31 pins over; worst station[2].u_ped/wire6428/A 1.328 ns (at most 0.75)
+   OPEN  slack        44 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.070857 ns, u_correlator/output_queue/count[0] to u_timebase/reach_sum[1]; 10 of 27247 endpoints miss, by 0.2582 ns in all
+   FAIL  clocks       12 of 16 items passed
+           fail port_skew/shift/ss_100C_1v60/ring_clk: 1.6366 ns (at most 1.5), u_ring/ring_dout at 3.702, mean 2.066
+           fail port_skew/func/ss_100C_1v60/clk: 0.57106 ns (at most 0.5), station[0].u_late/u_ram/rd_data[30] at 4.427, mean 4.998
+           fail slew/func/tt_025C_1v80: 321.66 ps (at most 150), u_ring/wait_count[4]; 79 of 13452 pins over
+
+The IR drop reads 0.39% on VDD and 0.38% on VSS. The setup figure and TNS
+equal the flow's final report on the same database (-0.071 ns, -0.258 ns).
+Against the whole run on the first build's repaired database, setup went
+from -0.352 ns at 5 endpoints to -0.071 ns at 10, slew from 250 pins to 31,
+capacitance from 7 pins to none, clock pin slew from 176 pins to 79, and the
+antenna nets from 19 to none; DRC and LVS pass on this database too. The
+misses now are the output queue's paths across the die, the slew that the
+route after the repair leaves and no second round repairs, the clock tree's
+leaf slew, and the two port registers above. The capacitance and antenna
+rows were taken out of the open items. The groups mutants, rtl, routing and
+the rest had not finished when this record was written, and the run's
+verdict line and ``--record`` figures are not part of it.
