@@ -208,21 +208,21 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - Antenna repair keeps diodes off clock nets at every stage; after the tree, leaves over 0.22 ns at ss get a second buffer for their farther half. The gated-group depth itself is unchanged.
      - sign-off clocks group
-     - open: the clock slew step is written and run on a test database only (18 nets left over in the flow's estimate)
+     - open: 79 clock pins over 150 ps at tt, worst 321.7 ps (whole run on the fourth build, commit 15abda1)
 
    * - C3
      - Two station 0 input registers are clocked 0.635 ns ahead of the port registers' mean at ss, against the 0.5 ns that sign-off allows.
      - serious
      - After the tree, port registers clocked more than 0.25 ns ahead of the mean get a clock buffer in front, shared per leaf.
      - sign-off clocks group, port skew at each corner
-     - open: the step gave a spread of -0.25 to +0.21 ns in the flow's estimate after the tree; not yet routed
+     - open: 0.571 ns at a station 0 read capture that ends a scan chain, and 1.637 ns in shift at u_ring/ring_dout (whole run on the fourth build); a per-clock balance with the scan and ring ports cost a cross-die path 1.06 ns at global routing and was not kept
 
    * - C4
      - Correlator slot clock-gate enables missed setup by up to 0.605 ns at ss.
      - serious
      - None at the gate yet. The tree builder moves every clock gate from its placement towards its registers (all 77, up to 631 um), which stretches the enable nets; putting the gates back after the tree made their groups land up to 1.5 ns late and global routing worse (-0.911 against -0.800 ns), so it was not kept. The repairs buffer the enable nets instead; 0.3 ns more setup margin on the gates in the repair after routing led its repair_timing to GRT-0703 and was taken out.
      - tree runs of the fourth build (runs/flow-cts.rst); repair after routing (runs/flow-route.rst); sign-off slack
-     - open: +0.064 ns on the repair's estimate, -0.582 ns in the flow's final report after its full route (no sign-off run on it)
+     - open: the slot gate enables pass in the whole run on the fourth build, whose worst setup is -0.071 ns on the output queue's paths across the die
 
    * - C5
      - Write data, address and read capture nets between the SRAMs and the logic missed slew, worst 1.89 ns at a din pin.
