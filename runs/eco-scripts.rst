@@ -287,6 +287,18 @@ repair found the change's read path far too slow:
    repair_timing -hold:  26 buffers, +0.050 ns
    route repair: 249 cells added, 384 resized or moved; 130,673 nets routed again
 
+The route of every signal wire then converged where the second repair
+round's route had stalled:
+
+.. code-block:: text
+
+   route          79,358  42,353  39,368  7,270  1,035  189  41  9  9  1  1  0
+   round 1, 105 antenna nets, 184 diodes     5,268  1,345  1,084  ...
+
+The antenna rounds, the antenna stage and the final stage were still
+running at this record, so no routed database of the change, final report
+or sign-off run exists yet.
+
 The script places each new flop at the mean of its connections, so the
 eight ``TIME_LIMIT`` flops sit among the engines (about (1809, 1248) um),
 1.4 mm from ``u_cfg``'s read multiplexer (``u_cfg/rdata`` at (721, 1572)
