@@ -354,7 +354,7 @@ not exist at that stage.
      - flow-route.rst
    * - whole ``signoff run`` on the fourth build's final database
      - 15abda1
-     - sign-off (mutants, rtl, routing and later groups unfinished at the record)
+     - sign-off (mutants and later groups unfinished at the record)
      - -0.071 (sign-off)
      - -0.258
      - pass

@@ -167,6 +167,7 @@ round. The groups as they finished:
 
    PASS  design size structure equiv bench crossings placement coverage lvs power
          grid parasitics corners exceptions constrained sdc drc ir gatesim macros
+         rtl routing
    FAIL  antenna      1 of 2 items passed
            fail pending/nets: nothing fails under the pending row segfit:antenna:nets: remove the row
    FAIL  electrical   15 of 20 items passed
@@ -188,6 +189,6 @@ antenna nets from 19 to none; DRC and LVS pass on this database too. The
 misses now are the output queue's paths across the die, the slew that the
 route after the repair leaves and no second round repairs, the clock tree's
 leaf slew, and the two port registers above. The capacitance and antenna
-rows were taken out of the open items. The groups mutants, rtl, routing and
-the rest had not finished when this record was written, and the run's
-verdict line and ``--record`` figures are not part of it.
+rows were taken out of the open items. The mutants group and those after
+it had not finished when this record was written, and the run's verdict
+line and ``--record`` figures are not part of it.
