@@ -354,10 +354,10 @@ not exist at that stage.
      - flow-route.rst
    * - whole ``signoff run`` on the fourth build's final database
      - 15abda1
-     - sign-off (mutants and later groups unfinished at the record)
+     - sign-off, SIGNOFF FAIL (24 groups pass)
      - -0.071 (sign-off)
      - -0.258
-     - pass
+     - +0.023
      - -
      - 0 (DRC and LVS pass)
      - 31 slew pins, 79 clock pins over 150 ps, port skew 0.571 and 1.637 ns

@@ -167,7 +167,7 @@ round. The groups as they finished:
 
    PASS  design size structure equiv bench crossings placement coverage lvs power
          grid parasitics corners exceptions constrained sdc drc ir gatesim macros
-         rtl routing
+         rtl routing mutants goals
    FAIL  antenna      1 of 2 items passed
            fail pending/nets: nothing fails under the pending row segfit:antenna:nets: remove the row
    FAIL  electrical   15 of 20 items passed
@@ -189,6 +189,15 @@ antenna nets from 19 to none; DRC and LVS pass on this database too. The
 misses now are the output queue's paths across the die, the slew that the
 route after the repair leaves and no second round repairs, the clock tree's
 leaf slew, and the two port registers above. The capacitance and antenna
-rows were taken out of the open items. The mutants group and those after
-it had not finished when this record was written, and the run's verdict
-line and ``--record`` figures are not part of it.
+rows were taken out of the open items. The run ended:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_candidate=4 synth_cells=1.1338e+05 die_area_um2=7.6057e+06 cell_area_um2=1.2512e+06
+            wire_length_um=6.3883e+06 power_mw=124.08 setup_slack_ns=-0.070857 hold_slack_ns=0.022943
+   SIGNOFF FAIL segfit (not signed off): 24 passed; failed: antenna, clocks, electrical; open: slack;
+            not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The antenna group failed only on its pending row, which is now removed.
+The run was started from a detached checkout, and sign-off found ``record``
+not applicable there, so ``runs/signoff.csv`` still holds the earlier run.

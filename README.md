@@ -63,14 +63,14 @@ reason from a report, a review or a failing test, written in its commit.
 
 | Target (specification) | Value | Result | Run |
 | --- | --- | --- | --- |
-| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, commit 6615c53 |
+| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, fourth build (commit 15abda1) |
 | Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, fourth build (commit 15abda1) |
 | Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches | whole `signoff run`, commit 6615c53 |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed, 3 survivors argued in the specification | `make mutants`, commit 190386d (same draw as the whole run) |
 | Equivalence, structure, crossings | proofs on both netlists | `equiv`, `structure` and `crossings` pass | whole `signoff run`, fourth build (commit 15abda1) |
 | Planned size | 74,000 cells, synthesis within 1.5 times | 113,381 cells, 108,726 logic cells | whole `signoff run`, commit 6615c53 |
 | Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.071 ns**, 10 endpoints, TNS -0.258 ns (the flow's final report reads the same) | whole `signoff run`, fourth build (commit 15abda1) |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | pass (all hold items of the `slack` group) | whole `signoff run`, fourth build (commit 15abda1) |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.023 ns | whole `signoff run`, fourth build (commit 15abda1) |
 | Slew, capacitance | library and SDC limits | **31 pins** over the slew limit at ss (14 at tt), worst 1.328 ns; capacitance passes | whole `signoff run`, fourth build (commit 15abda1) |
 | Clock slew, port register skew | 150 ps; 0.5 ns (`clk`), 1.5 ns (shift) | **321.7 ps**, 79 pins over; **0.571 ns** at 1 of 347 `clk` port registers; **1.637 ns** at `u_ring/ring_dout` in shift | whole `signoff run`, fourth build (commit 15abda1) |
 | Ring clock, scan shift | 100 ns, 50 ns | constrained and timed in `func` and `shift` | whole `signoff run`, commit 6615c53 |
