@@ -199,5 +199,6 @@ rows were taken out of the open items. The run ended:
             not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The antenna group failed only on its pending row, which is now removed.
-The run was started from a detached checkout, and sign-off found ``record``
-not applicable there, so ``runs/signoff.csv`` still holds the earlier run.
+``runs/signoff.csv`` is this run's ``--record`` output. The ``record``
+check, which compares a run with the last recorded one, had nothing to
+compare against in the checkout where the run started.
