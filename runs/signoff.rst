@@ -199,6 +199,5 @@ rows were taken out of the open items. The run ended:
             not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The antenna group failed only on its pending row, which is now removed.
-``runs/signoff.csv`` is this run's ``--record`` output. The ``record``
-check, which compares a run with the last recorded one, had nothing to
-compare against in the checkout where the run started.
+``runs/signoff.csv`` is this run's ``--record`` output. Sign-off listed
+its ``record`` check as not applicable; why was not looked into.
