@@ -6,6 +6,10 @@ set repair_source [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOUR
 set repair_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_route"}]
 set repair_spef   [expr {[info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : $repair_source}]
 set reroute_all   [expr {![info exists ::env(REPAIR_REROUTE)] || $::env(REPAIR_REROUTE) eq "all"}]
+# REPAIR_LOGIC=0 leaves out the slew, setup and hold repair: a late change
+# routes its own cells, and the repair's moves elsewhere would be revision
+# A's misses mended under the change's name.
+set repair_logic  [expr {![info exists ::env(REPAIR_LOGIC)] || $::env(REPAIR_LOGIC) ne "0"}]
 
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/$repair_source.odb
@@ -43,9 +47,13 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # Buffer removal is left out. It is the first move that repair_timing tries
 # and the one that joins two nets' global routes, at the removed buffer's
 # pin, and three repairs on routed databases stopped there with GRT-0703.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+if {$repair_logic} {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05
+} else {
+    utl::report "route repair: slew, setup and hold repair left out (REPAIR_LOGIC=0)"
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
