@@ -134,10 +134,10 @@ $(addprefix eco-apply-,$(ECO_CHANGES)): eco-apply-%: build/eco_rtl/%/build/segfi
 # Each change is routed by the route repair on the start database's
 # parasitics, with every signal wire routed again from the guides, because a
 # route that kept the other wires stalled in three builds. The repair's slew,
-# setup and hold moves are left out: on the fourth build they added 249 cells
-# across the die for the time window, on its misplaced read path and on
-# revision A's own misses alike, all of which the change's cell count would
-# carry. The change's cells now sit beside their register's other bits. The antenna round
+# setup and hold moves touch only the change's nets and new cells: on the
+# fourth build, free everywhere, they added 249 cells across the die for
+# the time window, on its misplaced read path and on revision A's own
+# misses alike, all of which the change's cell count would carry. The antenna round
 # and the final stage follow as for revision A, then the parasitics, reports,
 # GDS and views of the change's folder.
 eco_env = FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views TMPDIR=/tmp
@@ -146,7 +146,8 @@ $(addprefix eco-route-,$(ECO_CHANGES)): eco-route-%:
 	cp $(basename $(ECO_START_$*)).slow.spef build/segfit_$*/start.slow.spef
 	cp $(basename $(ECO_START_$*)).fast.spef build/segfit_$*/start.fast.spef
 	$(eco_env) NUM_CORES=$(ROUTE_CORES) REPAIR_SOURCE=5_2_route REPAIR_SPEF=start REPAIR_OUTPUT=5_4_route \
-	    REPAIR_REROUTE=all REPAIR_LOGIC=0 \
+	    REPAIR_REROUTE=all REPAIR_LOGIC=change REPAIR_NETS=build/segfit_$*/eco_nets.txt \
+	    REPAIR_KEEP=build/segfit_$*/eco_start.places \
 	    $(flow_openroad) -log build/segfit_$*/logs/5_4_route.log flow/route_repair.tcl
 	$(eco_env) NUM_CORES=$(ROUTE_CORES) ANTENNA_SOURCE=5_4_route ANTENNA_OUTPUT=5_5_route \
 	    $(flow_openroad) -log build/segfit_$*/logs/5_5_route.log flow/route_antennas.tcl

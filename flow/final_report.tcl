@@ -6,8 +6,10 @@ set stage_corners [list $corner]
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
+set ::defer_constraints 1
 source $flow_dir/scripts/session.tcl
 read_spef $build_dir/final.$corner.spef
+read_constraints
 
 set reports $build_dir/reports
 file mkdir $reports

@@ -6,14 +6,20 @@ set repair_source [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOUR
 set repair_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "5_3_route"}]
 set repair_spef   [expr {[info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : $repair_source}]
 set reroute_all   [expr {![info exists ::env(REPAIR_REROUTE)] || $::env(REPAIR_REROUTE) eq "all"}]
-# REPAIR_LOGIC=0 leaves out the slew, setup and hold repair: a late change
-# routes its own cells, and the repair's moves elsewhere would be revision
-# A's misses mended under the change's name.
-set repair_logic  [expr {![info exists ::env(REPAIR_LOGIC)] || $::env(REPAIR_LOGIC) ne "0"}]
+# REPAIR_LOGIC=change (a late change) holds the start database's cells,
+# named in the file REPAIR_KEEP, and every net but those of REPAIR_NETS by
+# dont-touch through the slew, setup and hold repair, so that it buffers and
+# sizes only the change's own nets and cells: its moves elsewhere would be
+# revision A's misses mended under the change's name.
+set repair_logic  [expr {[info exists ::env(REPAIR_LOGIC)] ? $::env(REPAIR_LOGIC) : "all"}]
+if {$repair_logic ni {all change}} {
+    utl::error FLW 42 "REPAIR_LOGIC is all or change, not $repair_logic"
+}
 
 source $flow_dir/scripts/libraries.tcl
 read_db $build_dir/$repair_source.odb
 set ::clock_tree_built 1
+set ::defer_constraints 1
 source $flow_dir/scripts/session.tcl
 
 source $flow_dir/scripts/clock_diodes.tcl
@@ -35,6 +41,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $build_dir/$repair_spef.slow.spef
 read_spef -corner fast $build_dir/$repair_spef.fast.spef
+read_constraints
 set reports $build_dir/reports
 file mkdir $reports
 set prefix $reports/${repair_output}_before
@@ -47,12 +54,39 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # Buffer removal is left out. It is the first move that repair_timing tries
 # and the one that joins two nets' global routes, at the removed buffer's
 # pin, and three repairs on routed databases stopped there with GRT-0703.
-if {$repair_logic} {
-    repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.05
-} else {
-    utl::report "route repair: slew, setup and hold repair left out (REPAIR_LOGIC=0)"
+set held {}
+if {$repair_logic eq "change"} {
+    set names [open $::env(REPAIR_NETS)]
+    set free {}
+    foreach name [split [string trim [read $names]] "\n"] {
+        dict set free $name 1
+    }
+    close $names
+    set places [open $::env(REPAIR_KEEP)]
+    set kept {}
+    foreach line [split [string trim [read $places]] "\n"] {
+        dict set kept [lindex $line 0] 1
+    }
+    close $places
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $free [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $kept [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    utl::report "route repair: the change's [dict size $free] nets free, [llength $held] nets and cells held"
+}
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+foreach object $held {
+    $object setDoNotTouch 0
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.

@@ -1,10 +1,23 @@
 set_thread_count $threads
 
 # the flow's constraints are the functional ones with scan_en and test_mode free
-set ::scan_free 1
-read_sdc $func_sdc
-read_sdc $project_root/constraints/flow_scan.sdc
-read_sdc $project_root/constraints/flow_scan_out.sdc
+# The port budgets take their reference register from the clock arrivals
+# that the session has when it reads them. A stage that reads parasitics
+# sets ::defer_constraints and calls read_constraints after them: read
+# before, on the final database, the fast report took a gated engine
+# register 0.15 ns ahead of the mean and read hold on the station inputs at
+# -0.100 ns, where sign-off, on its own parasitics, read +0.048 ns.
+proc read_constraints {} {
+    uplevel #0 {
+        set ::scan_free 1
+        read_sdc $func_sdc
+        read_sdc $project_root/constraints/flow_scan.sdc
+        read_sdc $project_root/constraints/flow_scan_out.sdc
+    }
+}
+if {![info exists ::defer_constraints] || !$::defer_constraints} {
+    read_constraints
+}
 
 # parasitics and cells
 # Wire values per corner are fitted to the kit's maximum-RC (slow) and
