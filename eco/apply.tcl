@@ -172,8 +172,16 @@ foreach entry $eco_flops {
 }
 
 # First places: the mean of the placed cells each new cell connects to,
-# over clock nets aside. Cells of the patch that reach only other new
-# cells take theirs from those in later passes.
+# over clock nets aside, and of those in its own hierarchy where it has
+# any. Over all its connections, the reduced read logic of u_cfg sat about
+# 350 um from u_cfg, pulled by the TIME_LIMIT nets that also reach the
+# engines, and the read path went through nine repair buffers. Cells of the
+# patch that reach only other new cells take theirs from those in later
+# passes; a cell whose own hierarchy's neighbours are all still unplaced
+# waits for them for four passes.
+proc hierarchy_of {name} {
+    return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
 set unplaced [lmap inst $added {
     if {[dict exists $beside [$inst getName]]} continue
     set inst
@@ -181,23 +189,41 @@ set unplaced [lmap inst $added {
 for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
     set waiting {}
     foreach inst $unplaced {
-        set xs {}
-        set ys {}
+        set own [hierarchy_of [$inst getName]]
+        set places {}
+        set own_places {}
+        set own_waiting 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-                lassign [$neighbour getLocation] x y
-                lappend xs $x
-                lappend ys $y
+                if {$neighbour eq $inst} continue
+                set same [expr {[hierarchy_of [$neighbour getName]] eq $own}]
+                if {![$neighbour isPlaced]} {
+                    if {$same} {
+                        set own_waiting 1
+                    }
+                    continue
+                }
+                set place [$neighbour getLocation]
+                lappend places $place
+                if {$same} {
+                    lappend own_places $place
+                }
             }
         }
-        if {[llength $xs] == 0} {
+        if {[llength $own_places]} {
+            set places $own_places
+        } elseif {$own_waiting && $pass < 4} {
+            set places {}
+        }
+        if {[llength $places] == 0} {
             lappend waiting $inst
             continue
         }
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
         $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
             [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
         $inst setPlacementStatus PLACED

@@ -82,8 +82,15 @@ if {$repair_logic eq "change"} {
     }
     utl::report "route repair: the change's [dict size $free] nets free, [llength $held] nets and cells held"
 }
+# Pin swaps and gate cloning are left out for a change: a pin swap stopped
+# the time window's repair with ODB-0372, disconnecting an input of a held
+# adder from a held net.
+set setup_args {-setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
+if {$repair_logic eq "change"} {
+    lappend setup_args -skip_pin_swap -skip_gate_cloning
+}
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+repair_timing {*}$setup_args
 repair_timing -hold -hold_margin 0.05
 foreach object $held {
     $object setDoNotTouch 0
