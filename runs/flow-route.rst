@@ -940,6 +940,65 @@ writers, in the flow's constraints, where ``scan_en`` and ``test_mode`` are
 free and the station inputs carry their minimum delay. On the previous
 chain's database, with the same repair, the flow's fast report read
 -0.079 ns on the same endpoints while sign-off read hold +0.035 ns, so the
-two do not yet agree on hold; which constraint makes the difference is
-not found.
+two did not agree on hold; the cause, the reference register of the port
+budgets, is in the last section.
 
+
+Flow and sign-off on hold: the port budgets' reference register
+................................................................
+
+The port budgets of the constraints (``at_mean_arrival``) take as reference
+the register whose clock arrival is nearest the mean when the constraints
+are read. The flow's sessions read them before any parasitics, so on the
+fourth build's final database the fast report took
+``engine[3].u_engine/g_row[1].coefficient_row/sums[17]`` on a gated engine
+leaf, at 1.578 ns, as the reference of every ``clk`` port, while sign-off,
+which reads its constraints on the corner's parasitics, took
+``station[1].u_builder/entry_t[126]``. The station input registers behind
+the hold misses sit on ungated leaves at about 1.82 ns, so their inputs
+arrived 0.15 ns earlier in the flow's report. From commit d16107a the final
+report and the repair after routing read the constraints after the
+parasitics (``read_constraints`` in ``flow/scripts/session.tcl``). The final
+report was run again on the same database outside make (the
+``flow/final_report.tcl`` session at each corner, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (fast corner, hold)
+     - flow, before
+     - flow, after
+     - sign-off (whole run)
+   * - ``u_correlator/g_entry[1].g_station[1].slot[3]/D``
+     - +0.0229
+     - +0.0229
+     - +0.0229
+   * - ``u_correlator/g_entry[0].g_station[0].slot[3]/SCD``
+     - +0.0350
+     - +0.0350
+     - +0.0350
+   * - ``u_correlator/g_entry[0].g_station[2].slot[4]/D``
+     - +0.0369
+     - +0.0369
+     - +0.0369
+   * - ``station[0].u_ingest/spill_word[10]/D``
+     - -0.0996
+     - +0.0481
+     - +0.0481
+   * - ``station[1].u_late/write_addr[8]/SCD``
+     - -0.0978
+     - +0.0500
+     - +0.0500
+   * - ``station[0].u_ingest/spill_word[11]/D``
+     - -0.0962
+     - +0.0516
+     - +0.0516
+   * - worst, TNS
+     - -0.100, -2.501 ns
+     - +0.023, 0
+     - +0.023
+
+The slow report's 20 worst endpoints are unchanged (setup -0.071 ns, TNS
+-0.258 ns). The repair after routing reads both corners in one session,
+where the reference is the register nearest the mean at both; that stage
+has not been run on a database with this change.

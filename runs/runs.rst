@@ -352,6 +352,16 @@ not exist at that stage.
      - 0
      - 161 cells added, 1,239 resized or moved by the repair; 133 diodes
      - flow-route.rst
+   * - final reports again on the fourth build's final database, constraints read after the parasitics
+     - d16107a
+     - final reports
+     - -0.071 (final report)
+     - -0.258
+     - +0.023 (fast report, equal to sign-off's 20 worst)
+     - -
+     - -
+     - port budgets on sign-off's reference register
+     - flow-route.rst
    * - whole ``signoff run`` on the fourth build's final database
      - 15abda1
      - sign-off, SIGNOFF FAIL (24 groups pass)
