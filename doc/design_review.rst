@@ -199,9 +199,9 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - C1
      - The flow's final report read setup 0.32 ns better than sign-off on the same database (-0.281 against -0.605 ns), because it extracted with the platform's rules, so no repair could close what sign-off sees.
      - serious
-     - Each corner is extracted in a session of its own with the kit's maximum-RC (slow) or minimum-RC (fast) rules and the kit's cut resistances; the repair after routing, the final reports and the views read them. Placement, clock tree and global routing estimate with layer values fitted to those extractions, per corner.
-     - final report against sign-off on the database of commit 6615c53, 20 worst endpoints (runs/flow-route.rst)
-     - passed: 0.000 ns apart on all 20; the fitted estimates of the earlier stages are not yet in a full run
+     - Each corner is extracted in a session of its own with the kit's maximum-RC (slow) or minimum-RC (fast) rules and the kit's cut resistances; the repair after routing, the final reports and the views read them. Placement, clock tree and global routing estimate with layer values fitted to those extractions, per corner. The final report and the repair after routing read the constraints after the parasitics, since the port budgets take their reference register from the clock arrivals at that moment; read before, the fast report put the station inputs 0.15 ns early and read hold -0.100 ns where sign-off read +0.023 ns.
+     - final report against sign-off on the database of commit 6615c53, 20 worst endpoints; hold at the fast corner on the fourth build's final database (runs/flow-route.rst)
+     - passed: 0.000 ns apart on all 20 setup endpoints, and on hold to the picosecond (worst +0.023 ns in both) from commit d16107a; the fitted estimates of the earlier stages are not yet in a full run
 
    * - C2
      - Clock gates are clocked up to 2.2 ns ahead of their registers, the tree is about 5 ns deep at ss, and 200 clock pins exceed 150 ps of slew at tt, one of them at 1,277 ps on a ring_clk leaf loaded with 66 antenna diodes.
