@@ -10,7 +10,7 @@ start = "build/segfit"
 # Ports, pins, outline and the clock tree stay as in revision A. The eight
 # TIME_LIMIT flops (cfg[56:49], reset to ones) are the only new clock sinks:
 # eco/apply.tcl puts them beside the configuration register's other bits, on
-# an existing leaf net of the ungated clk tree, and into scan chains 3 and 4.
+# an existing leaf net of the ungated clk tree, and into scan chain 0.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
