@@ -120,6 +120,22 @@ set added [llength [lmap inst $changed_insts {
 utl::report "route repair: $added cells added, [expr {[llength $changed_insts] - $added}] resized or moved"
 global_route -end_incremental
 
+# The incremental global route gives guides only to the nets that the
+# repair changed, so a late change's new nets had none, and the detailed
+# router left them unrouted: the time window's whole route ended with
+# FLW-0041 on its 132 new nets. A global route in this session routes the
+# nets that have no guides and keeps the others' (a probe on the time
+# window's database: 132 nets routed in 18 s, none left without guides).
+set unguided [unguided_nets]
+if {[llength $unguided]} {
+    utl::report "route repair: [llength $unguided] nets without guides, such as [[lindex $unguided 0] getName]"
+    global_route -congestion_iterations 100 -congestion_report_file $reports/${repair_output}_congestion.rpt
+    set unguided [unguided_nets]
+    if {[llength $unguided]} {
+        utl::error FLW 44 "[llength $unguided] nets still have no guides, such as [[lindex $unguided 0] getName]"
+    }
+}
+
 # In the flow every signal wire is routed again from the guides. Wires kept
 # on nets beside 1,700 changed cells stalled the router at 11,450 shorts,
 # while a route from the guides converges as the first detailed route did.
@@ -171,7 +187,8 @@ while {[check_antennas] && $round < 3} {
     detailed_route_retry $route_args
     incr round
 }
-if {![design_is_routed]} {
-    utl::error FLW 41 "unrouted nets remain after the route repair"
+if {![design_is_routed -verbose]} {
+    write_db $build_dir/${repair_output}_unrouted.odb
+    utl::error FLW 41 "unrouted nets remain after the route repair (database in ${repair_output}_unrouted.odb)"
 }
 write_db $build_dir/$repair_output.odb

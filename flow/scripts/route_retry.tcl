@@ -16,6 +16,20 @@ proc destroy_wires {nets} {
     return $destroyed
 }
 
+# Signal nets of two pins or more that have no global route guides; the
+# detailed router leaves such a net unrouted without a word.
+proc unguided_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
 proc nets_around {insts reach} {
     set block [ord::get_db_block]
     set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
