@@ -333,3 +333,54 @@ reserves once their long nets are buffered, and the read path is no longer
 the worst. The route of the time window that was running at this record
 was started with the earlier placement; the change is not yet routed with
 the new one.
+
+Time window routed with the flops beside ``u_cfg``
+--------------------------------------------------
+
+``make eco-apply-time_window`` ran again on the fourth build's final
+database with ``eco/apply.tcl`` of commit 5048be6, which places a new cell
+from its own hierarchy's neighbours where it has any. Before that change
+the reduced read logic of ``u_cfg`` had sat about 350 um from ``u_cfg``
+(mean (1050, 1440) um), pulled by the ``TIME_LIMIT`` nets that also reach
+the engines, and a probe repair showed the read path to ``u_cfg/rdata[6]``
+through nine repair buffers. After it, the 26 cells of ``u_cfg`` lie at a
+mean of (742, 1574) um, beside ``u_cfg/rdata`` at about (706, 1569) um, and
+each engine's compare sits in its engine. The apply added 132 cells, moved,
+removed and resized none of the 195,305 start instances, and left 239 nets
+for the route; the eight flops joined leaf ``clknet_leaf_156_clk_regs`` (of
+``u_cfg/cfg[17]``) and chain 0.
+
+The route stage (``flow/route_repair.tcl``, 12 threads) ran three times:
+
+1. Commit d16107a, with the repair held to the change's own nets and new
+   cells (``REPAIR_LOGIC=change``: the start's cells and every other net
+   dont-touch), on the earlier placement: ``repair_design`` buffered 94
+   nets with 402 buffers, and ``repair_timing`` stopped at its first move
+   with ``ODB-0372``, a pin swap disconnecting an input of a held adder
+   from a held net. That placement's read path started the setup repair
+   at -2.849 ns on a path of the flow's constraints only (``test_mode``
+   free, at the ``clk`` port budget).
+2. Commit 5048be6 (new placement, pin swaps and cloning left out for a
+   change). The repair read the start's worst path, -0.071 ns, and:
+
+   .. code-block:: text
+
+      repair_design: 42 resized, 59 buffers on 26 nets
+      repair_timing -setup: start -0.859 ns (u_timebase/bx_now[7] RESET_B), 19 resized, 8 buffers,
+                            final -0.071 ns (u_timebase/reach_sum[1], revision A's own path), 38 endpoints
+      repair_timing -hold: +0.023 ns, nothing to do
+      route repair: 67 cells added, 72 resized or moved (new cells only); 131,775 nets routed again
+
+   The route of every signal wire converged to 0 violations, and the
+   antenna rounds found 76 nets (108 diodes), then 2 diodes, then none.
+   The stage then stopped with ``FLW-0041``, unrouted nets, without
+   writing its database: the incremental global route gives guides only
+   to the nets that the repair changes, so the change's 132 new nets that
+   the repair left alone had none, and the detailed router skips a net
+   without guides silently. A probe on the applied database counted 132
+   such nets; a global route in the same session routed exactly those in
+   18 s and left none.
+3. Commit 1a96136: the stage routes nets without guides globally before
+   the detailed route and stops if any is left; an unrouted result is now
+   written before the stage stops. This run had
+   not finished at this record.
