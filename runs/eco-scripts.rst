@@ -382,5 +382,26 @@ The route stage (``flow/route_repair.tcl``, 12 threads) ran three times:
    18 s and left none.
 3. Commit 1a96136: the stage routes nets without guides globally before
    the detailed route and stops if any is left; an unrouted result is now
-   written before the stage stops. This run had
-   not finished at this record.
+   written before the stage stops. The repair did as in the second run (67
+   cells added, 72 new cells resized or moved), and 88 nets were left
+   without guides (the 132 new nets less those the repair changed); the
+   global route gave them guides. Violations by pass:
+
+   .. code-block:: text
+
+      route                      78,464  40,795  37,522  6,041  627  58  4  3  3  0
+      round 1, 95 antenna nets, 141 diodes    5,067  1,081  820  56  27  23  23  0
+      round 2,  1 antenna net,    2 diodes       55      2    2   1   1   0
+      antenna check: 0 nets
+
+   The stage wrote ``5_4_route.odb`` with every net routed. It removed the
+   start's 21 diodes on clock nets and added 143 antenna diodes, because
+   every signal wire is routed again (the route that keeps the other wires
+   stalls, runs/flow-route.rst).
+
+So the change adds 132 cells of logic and flops, 67 repair cells (59
+buffers on 26 of its nets and 8 setup buffers) and 143 diodes: 342 cells
+against the configuration's ``cells_added`` goal of at most 160, which was
+set from the logic alone. No start cell moved. The antenna stage, the
+final stage, the hand-off views and the change's sign-off run followed
+this record and are not in it.
