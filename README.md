@@ -44,7 +44,11 @@ across the die.
 
 The flow's final report reads sign-off's worst 20 endpoints to the
 picosecond on the same database, since each corner is extracted with the
-kit's own rules in a session of its own.
+kit's own rules in a session of its own. From commit d16107a this holds for
+hold too: the final report and the repair after routing read the port
+budgets after the parasitics, as sign-off does, and the fast report on the
+fourth build's final database reads +0.023 ns, as sign-off does, where it
+read -0.100 ns on the station inputs before (runs/flow-route.rst).
 
 The two late changes stand as patches in `eco/`
 with their bench runs (runs/eco-patches.rst), and `eco/apply.tcl` applies
@@ -53,8 +57,15 @@ state is written as its old next-state net combined with a small proven
 function, so on the final database of commit 6615c53 the time window adds
 132 cells and the overflow flags 24 (against estimates of about 124 and 20),
 none moved or removed, and sign-off's `equiv` and `frozen` checks pass on
-the results (runs/eco-scripts.rst). The changes have not been routed to
-the end or signed off.
+the results (runs/eco-scripts.rst). On the fourth build's final database
+(commit 15abda1) the time window, placed beside `u_cfg` and in its engines
+and repaired on its own nets only, is routed to 0 violations and 0 antenna
+nets (commit 1a96136 and later). It adds 342 cells in all (132 of logic,
+67 repair buffers and resized cells on its own nets, 143 antenna diodes of
+the route of every signal wire) and moves no start cell. Its final stage,
+its hand-off views and its sign-off run had not finished at this writing,
+and the overflow flags are not yet applied to its result. Neither change
+is signed off.
 
 RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -140,17 +151,14 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   passes, a coefficient digit select and a reference-height load); the
   specification's verification plan argues that no port shows them. The
   pedestal collision hold is now caught by the ring run.
-- The scripted changes have not yet been routed to the end on revision A's
-  database, nor signed off. On the fourth build the time window's route
-  repair found its read path to `u_cfg/rdata` at -2.543 ns and left it at
-  -0.940 ns, because the new `TIME_LIMIT` flops were placed among the
-  engines; `eco/apply.tcl` now puts them beside the other `cfg` bits, which
-  a probe repair read at +5.233 ns, with the compare paths at +4.124 ns or
-  more (runs/eco-scripts.rst), but that placement is not yet routed. The
-  route's repair also adds buffers for the start database's own slew
-  misses (249 cells in that run), which count against the change's
-  `cells_added` goal. Coverage and mutants were not rerun on the remade
-  patches.
+- The late changes are not signed off. The time window is routed on the
+  fourth build (runs/eco-scripts.rst), but its sign-off run and the
+  overflow flags' apply, route and sign-off had not run at this writing.
+  Its 342 added cells miss its configuration's `cells_added` goal of 160,
+  which counts the logic only: 59 buffers on the `TIME_LIMIT` nets that
+  cross the die to the four engines, and 143 antenna diodes that the
+  route of every signal wire adds, since the route that keeps the other
+  wires stalls. Coverage and mutants were not rerun on the remade patches.
 - A drop in the same cycle as a clear of its overflow flag (revision B)
   cannot be placed from the ports, since the clear comes from the
   asynchronous ring clock; the rule rests on one RTL line.
