@@ -402,6 +402,22 @@ The route stage (``flow/route_repair.tcl``, 12 threads) ran three times:
 So the change adds 132 cells of logic and flops, 67 repair cells (59
 buffers on 26 of its nets and 8 setup buffers) and 143 diodes: 342 cells
 against the configuration's ``cells_added`` goal of at most 160, which was
-set from the logic alone. No start cell moved. The antenna stage, the
-final stage, the hand-off views and the change's sign-off run followed
-this record and are not in it.
+set from the logic alone. No start cell moved. The antenna stage found no antenna net, and the
+final stage's reports (flow constraints, kit extraction, one corner per
+session) read:
+
+.. code-block:: text
+
+   slow  worst slack max -0.273 ns, TNS -0.817 ns, 8 endpoints
+         u_cfg/rdata[6] -0.273, rdata[5] -0.268, rdata[8] -0.089   (from the test_mode port)
+         u_timebase/reach_sum[1] -0.075, bx_now[11] -0.043, ...      (from output_queue/count[0], revision A's paths)
+         one slew pin over the limit, station[2].u_ped/wire6428/A at 1.31 ns (revision A's)
+   fast  worst slack min +0.025 ns
+
+The three ``rdata`` misses start at the ``test_mode`` port, which the
+flow's constraints leave free at the ``clk`` port budget so that its repair
+sees the shift paths. Sign-off holds ``test_mode`` by case analysis in
+every mode, so these paths do not exist there; what sign-off reads on
+``rdata`` was not run. The remaining misses are revision A's, 4 ps worse
+than on its own final report. The hand-off views and the change's
+sign-off run followed this record and are not in it.

@@ -62,8 +62,11 @@ the results (runs/eco-scripts.rst). On the fourth build's final database
 and repaired on its own nets only, is routed to 0 violations and 0 antenna
 nets (commit 1a96136 and later). It adds 342 cells in all (132 of logic,
 67 repair buffers and resized cells on its own nets, 143 antenna diodes of
-the route of every signal wire) and moves no start cell. Its final stage,
-its hand-off views and its sign-off run had not finished at this writing,
+the route of every signal wire) and moves no start cell. Its final report reads setup -0.273 ns, on
+`u_cfg/rdata` paths from the `test_mode` port that only the flow's
+constraints have (sign-off holds `test_mode` constant), then revision A's
+-0.075 ns, and hold +0.025 ns. Its hand-off views and its sign-off run had
+not finished at this writing,
 and the overflow flags are not yet applied to its result. Neither change
 is signed off.
 
