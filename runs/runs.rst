@@ -362,6 +362,16 @@ not exist at that stage.
      - -
      - port budgets on sign-off's reference register
      - flow-route.rst
+   * - time window on the fourth build's final database: apply by hierarchy, repair of its own nets, route of every signal wire
+     - 1a96136
+     - final; route 10 passes to 0, antenna rounds 95 and 1 nets to 0, no antenna net
+     - -0.273 (final report, flow-only test_mode paths to u_cfg/rdata); -0.075 on revision A's paths
+     - -0.817
+     - +0.025 (fast report)
+     - -
+     - 0
+     - 342 cells added (132 logic, 67 repair, 143 diodes), 0 start cells moved
+     - eco-scripts.rst
    * - whole ``signoff run`` on the fourth build's final database
      - 15abda1
      - sign-off, SIGNOFF FAIL (24 groups pass)
