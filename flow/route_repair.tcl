@@ -89,9 +89,41 @@ set setup_args {-setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal}
 if {$repair_logic eq "change"} {
     lappend setup_args -skip_pin_swap -skip_gate_cloning
 }
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing {*}$setup_args
-repair_timing -hold -hold_margin 0.05
+# A change's net whose driver is a held start cell and that also feeds held
+# cells can't be split, because a buffer before a held load pin is refused:
+# the overflow flags' repair stopped with RSZ-3006 on u_cfg/_0894_, a start
+# gate's output that gained two new loads, and holding the net did not keep
+# the slew repair off it. The held loads that the message names are freed
+# for that step only and the step runs again. Any start cell that the
+# repair changes is listed below.
+proc repair_step {args} {
+    global held repair_logic
+    set freed {}
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {{*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set loads [regexp -all -inline {Load pin '(\S+)' is dont_touch} $output]
+        if {$repair_logic ne "change" || $round > 20 || ![llength $loads]} {
+            error $message
+        }
+        foreach {match pin} $loads {
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
+            $inst setDoNotTouch 0
+            lappend freed $inst
+            utl::report "route repair: [$inst getName] freed for [lindex $args 0], since buffering stopped at its held pin"
+        }
+    }
+    foreach inst $freed {
+        $inst setDoNotTouch 1
+    }
+}
+repair_step repair_design -slew_margin 20 -cap_margin 10
+repair_step repair_timing {*}$setup_args
+repair_step repair_timing -hold -hold_margin 0.05
 foreach object $held {
     $object setDoNotTouch 0
 }
@@ -118,6 +150,14 @@ set added [llength [lmap inst $changed_insts {
     set inst
 }]]
 utl::report "route repair: $added cells added, [expr {[llength $changed_insts] - $added}] resized or moved"
+if {$repair_logic eq "change"} {
+    # diodes are left out, since remove_clock_diodes numbers them again
+    foreach inst $changed_insts {
+        if {[dict exists $kept [$inst getName]] && ![string match *__diode_* [[$inst getMaster] getName]]} {
+            utl::report "route repair: start cell [$inst getName] changed to [[$inst getMaster] getName]"
+        }
+    }
+}
 global_route -end_incremental
 
 # The incremental global route gives guides only to the nets that the

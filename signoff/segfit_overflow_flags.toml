@@ -8,9 +8,9 @@ include = ["signoff/segfit.toml"]
 start = "build/segfit_time_window"
 
 # Ports, pins, outline and the clock tree stay as after the time window. The
-# four overflow flags are the only new clock sinks: eco/apply.tcl puts them on
-# an existing leaf net of the ungated clk tree, one that also clocks
-# correlator registers, and into scan chain 3.
+# four overflow flags are the only new clock sinks: eco/apply.tcl puts them
+# beside the configuration register's other bits, on existing leaf nets of the
+# ungated clk tree, and into scan chain 0.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -22,8 +22,8 @@ except = [
 ]
 reason = "overflow_flags[3:0] are the four sticky flags that the change adds, one per out-of-time buffer; each is a new sink on an existing leaf net of the ungated clk tree and needs no synchronizer, since the drop events and the register read are in clk"
 
-# 2% of the 194,783 placed instances of revision A, fill aside; the time
-# window adds 132 and removes none, which would raise the bound by 3
+# 2% of the 194,783 placed instances of revision A at commit 6615c53, fill
+# aside, kept as the bound; the time window's database has more
 [[goal]]
 figure = "cells_moved"
 max = 3895

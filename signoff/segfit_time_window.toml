@@ -26,7 +26,9 @@ except = [
 ]
 reason = "cfg[56:49] are the eight TIME_LIMIT flops that the time window adds; each is a new sink on an existing leaf net of the ungated clk tree"
 
-# 2% of the 194,783 placed instances of revision A's final database, fill aside
+# 2% of the 194,783 placed instances, fill aside, of revision A's final
+# database at commit 6615c53; the fourth build's has 195,305, whose 2% would
+# be 3,906
 [[goal]]
 figure = "cells_moved"
 max = 3895
