@@ -142,9 +142,14 @@ $(addprefix eco-apply-,$(ECO_CHANGES)): eco-apply-%: build/eco_rtl/%/build/segfi
 # GDS and views of the change's folder.
 eco_env = FLOW_BUILD=build/segfit_$* SRAM_VIEWS=$(SEGFIT_BUILD)/views TMPDIR=/tmp
 
+# The change's nets are left out of the start's parasitics, so that the
+# repair reads them by the placement estimate, new pins included. With the
+# start's wires, the overflow flags' reset pins on the root of the reset
+# tree, 1.4 mm away, went unseen, and the route left that root at 0.378 pF
+# and 1.68 ns of slew.
 $(addprefix eco-route-,$(ECO_CHANGES)): eco-route-%:
-	cp $(basename $(ECO_START_$*)).slow.spef build/segfit_$*/start.slow.spef
-	cp $(basename $(ECO_START_$*)).fast.spef build/segfit_$*/start.fast.spef
+	python3 eco/spef_without.py $(basename $(ECO_START_$*)).slow.spef build/segfit_$*/eco_nets.txt build/segfit_$*/start.slow.spef
+	python3 eco/spef_without.py $(basename $(ECO_START_$*)).fast.spef build/segfit_$*/eco_nets.txt build/segfit_$*/start.fast.spef
 	$(eco_env) NUM_CORES=$(ROUTE_CORES) REPAIR_SOURCE=5_2_route REPAIR_SPEF=start REPAIR_OUTPUT=5_4_route \
 	    REPAIR_REROUTE=all REPAIR_LOGIC=change REPAIR_NETS=build/segfit_$*/eco_nets.txt \
 	    REPAIR_KEEP=build/segfit_$*/eco_start.places \

@@ -255,6 +255,54 @@ foreach entry $eco_flops {
     dict set leaves $name [list [$leaf getName] [[lindex $best 1] getName]]
 }
 
+# A new flop's asynchronous set or reset joins the branch of the buffer tree
+# that feeds the nearest start register from the same net. On the tree's
+# root, the overflow flags' reset pins drew a 1.4 mm wire from the root's
+# driver, and every recovery path through that root lost about 1 ns.
+proc buffer_tree {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+foreach entry $eco_flops {
+    set inst [$block findInst [lindex $entry 0]]
+    lassign [$inst getLocation] x y
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set root [$iterm getNet]
+        set best ""
+        foreach net [buffer_tree $root] {
+            foreach other [$net getITerms] {
+                set register [$other getInst]
+                if {[[$other getMTerm] getName] ni {RESET_B SET_B} || [dict exists $added_names [$register getName]]} continue
+                lassign [$register getLocation] rx ry
+                set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $net [$register getName]]
+                }
+            }
+        }
+        if {$best eq "" || [lindex $best 1] eq $root} continue
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        utl::report "eco $change: [$inst getName] $pin on [[lindex $best 1] getName] (of [lindex $best 2]) instead of [$root getName]"
+    }
+}
+
 # unchanged cells are locked while the new ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
