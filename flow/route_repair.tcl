@@ -65,7 +65,8 @@ if {$repair_logic eq "change"} {
     set places [open $::env(REPAIR_KEEP)]
     set kept {}
     foreach line [split [string trim [read $places]] "\n"] {
-        dict set kept [lindex $line 0] 1
+        # the name as written, since lindex would drop its escapes
+        dict set kept [string range $line 0 [string first " " $line]-1] 1
     }
     close $places
     foreach net [[ord::get_db_block] getNets] {
