@@ -421,3 +421,110 @@ every mode, so these paths do not exist there; what sign-off reads on
 ``rdata`` was not run. The remaining misses are revision A's, 4 ps worse
 than on its own final report. The hand-off views and the change's
 sign-off run followed this record and are not in it.
+
+Sign-off of the time window
+---------------------------
+
+``signoff run signoff/segfit_time_window.toml -j 3`` ran in the patched
+tree against the routed result (``-D build``) and revision A's final
+database (``-D start``). The first run stopped with the session at the
+``frozen`` group; the second ran whole:
+
+.. code-block:: text
+
+   PASS  design bench coverage mutants gatesim size equiv rtl structure crossings frozen placement
+         macros grid routing antenna power ir drc lvs corners parasitics sdc constrained exceptions
+   FAIL  slack        setup/func/ss_100C_1v60: -0.074708 ns, u_correlator/output_queue/count[0] to
+                      u_timebase/reach_sum[1]; 5 of 27263 endpoints miss, by 0.1867 ns in all
+   FAIL  clocks       port_skew clk 0.56656 ns (station[0].u_late/u_ram/rd_data[30]); port_skew ring_clk
+                      in shift 1.6379 ns (u_ring/ring_dout); clock pin slew 320.82 ps, 72 of 13460 pins over
+   FAIL  electrical   slew at ss: 39 pins over, worst station[2].u_ped/wire6428/A 1.307 ns
+   FAIL  goals        cells_added: 199 (at most 160)
+   ERROR record       runs/signoff.csv has no row for segfit_time_window
+   SIGNOFF FAIL segfit_time_window: 25 passed; failed: slack, clocks, electrical, goals, record
+
+Hold reads +0.025 ns, IR drop 0.39%, power 124.14 mW. The timing and clock
+misses are revision A's own (A: -0.071 ns, 0.571 ns, 1.637 ns, 79 clock
+pins). Of the 39 slew pins, 31 are A's kind; the route of every signal wire
+moved a few of them (A's list and this one differ in 17 pins, among them
+engine 2's and the correlator's), and none is on the change's nets.
+
+Sign-off counts 199 cells added (the 132 of the patch and the 67 of the
+repair; diodes are not counted), against the goal of 160 set from the
+logic alone. The goal is kept and the miss stands: 59 of the repair's
+cells are buffers on the ``TIME_LIMIT`` nets that cross the die to the
+four engines, which the estimate left out.
+
+The ``frozen`` figures read 11 start cells moved and 23 resized, where the
+route stage had reported none. The stage read the names of the start's
+cells with ``lindex``, which drops the escapes of names with brackets, so
+every such cell (``engine[1].u_engine/try_toff[11]``, coefficient row
+selects and adders beside the compare) was left free and the repair sized
+some of them up. Commit 12add8e reads the names as written. The time
+window was not routed again with it.
+
+Overflow flags on the time window's final database
+--------------------------------------------------
+
+``make eco-apply-overflow_flags`` ran on the time window's final database
+(195,626 instances without fill): 24 cells added (the four flags as
+``sdfrtp_1`` and 20 cells of reduced set, clear and read logic in
+``u_cfg``), none removed, moved or resized. The flags joined the leaves
+``clknet_leaf_153_clk_regs`` and ``clknet_leaf_155_clk_regs`` of ``u_cfg``'s
+registers, and chain 0. The route stage (12 threads) ran three times.
+
+1. Commit 6030d41. The slew repair stopped at once:
+
+   .. code-block:: text
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_cfg/time_window_reduced6_g1/C' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net u_cfg/_0894_
+
+   ``u_cfg/_0894_`` is the output of a start gate that the change gave two
+   new loads, so it is one of the change's nets, while its driver and old
+   loads are held. Holding the net too did not keep the slew repair off
+   it. From commit 41d72ef the stage frees the held loads that the message
+   names for that repair step only, runs the step again, holds them again
+   afterwards, and lists every start cell that the repair changed.
+
+2. Commit 41d72ef. Three loads were freed in turn, and the repair added 10
+   cells. The route converged (66,498 violations to 0 in 7 passes, 54
+   minutes), the antenna round put 108 diodes on 92 nets and ended at 0
+   in 5 passes, and the antenna check found none. After ``write_db`` of
+   ``5_4_route.odb`` the session ended with ``Error: route_repair.tcl, 234
+   invalid command name "unrouted"``, line 234 being that ``write_db``;
+   the database is whole (written again from a new session it has the
+   same size and ``design_is_routed`` reads 1). The cause was not found: a
+   probe with a caught tool error, ``tee`` and ``write_db`` ended cleanly.
+   The rest of the target was run on it by hand, and the final report
+   read setup -1.220 ns, TNS -235.3 ns:
+
+   .. code-block:: text
+
+      test_mode -> ... u_rst_clk/_7_ (nand2_4, fanout 11, 0.378 pF, slew 1.681 ns, 1.292 ns)
+                -> 15 buffers of the reset tree -> u_timebase/bx_now[7] RESET_B (recovery)
+
+   ``eco/apply.tcl`` had joined the flags' reset pins to ``core_rst_n``, the
+   root of the reset tree at (2151, 1569) um, 1.4 mm from ``u_cfg``, and
+   the repair did not see the new wire, since the start's parasitics of
+   that net were read over the estimate. The time window's ``cfg`` flops
+   had hung on the same root; there the setup repair had rebuffered it.
+   This run's database was set aside.
+
+3. Commit 12add8e. ``eco/apply.tcl`` now joins a new flop's set or reset
+   to the branch of the buffer tree that feeds the nearest start register
+   (three flags on ``net4672`` of ``u_cfg/hit_drops``, one on
+   ``net12230`` of ``u_cfg/cfg[56]``), the Makefile leaves the change's
+   54 nets out of the start's parasitics (30 of them are in the start's
+   SPEF), and the start's cells are held by their names as written (see
+   the time window's sign-off above): 327,710 nets and cells held, where
+   233,572 had been. The repair freed ten held loads in turn and changed
+   no start cell:
+
+   .. code-block:: text
+
+      before the repair    setup -0.280 ns (test_mode -> u_cfg/rdata[6], flow constraints only), hold +0.025 ns
+      repair_design        1 buffer on 2 nets
+      repair_timing -setup 1 resized, 2 buffers; -0.157 ns left on u_cfg/rdata[6]
+      repair_timing -hold  nothing to do
+      route repair: 12 cells added, 22 resized or moved
