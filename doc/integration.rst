@@ -99,6 +99,40 @@ more than 1,020 counts (797 ns) late no longer competes. The flags clear on
 
 The ports and their budgets are the same in both revisions, so the two Liberty
 models have the same pins and constraints, and only their arc values differ
-with the changed cells and routes. Revision B is delivered with its own views.
-Its specification and interface description are the patched documents of the
-``eco-b`` build.
+with the changed cells and routes. The new flops join existing clock leaves
+and scan chain 0, so the scan description of revision B lists chain 0 with
+twelve more flops than revision A's (1,685 against 1,673) and the other
+chains unchanged. Its specification and interface description are the
+patched documents of the ``eco-b`` build.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of revision A into ``build/segfit/handoff/``,
+and the late changes build theirs into ``build/segfit_time_window/handoff/``
+(revision A with the time window only, an intermediate step) and
+``build/segfit_overflow_flags/handoff/`` (revision B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - layout with the standard cells and SRAM macros merged
+   * - ``segfit.lef``
+     - abstract: outline, pins and routing obstructions
+   * - ``segfit_slow.lib``, ``segfit_fast.lib``
+     - timing models at ss_100C_1v60 and ff_n40C_1v95, each written in a session of its own
+   * - ``final.v``
+     - final netlist
+   * - ``final.slow.spef``, ``final.fast.spef``
+     - parasitics at maximum and minimum RC
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of each mode
+   * - ``scan_chains.json``
+     - scan chains with their ports, clock, length and ordered flops
+
+The SRAM timing in both models rests on the macros' typical views and is an
+estimate. Neither revision is signed off; the open items are listed with
+the results in the README.
