@@ -528,3 +528,56 @@ registers, and chain 0. The route stage (12 threads) ran three times.
       repair_timing -setup 1 resized, 2 buffers; -0.157 ns left on u_cfg/rdata[6]
       repair_timing -hold  nothing to do
       route repair: 12 cells added, 22 resized or moved
+
+   The route of every signal wire and its antenna rounds then ran as
+   before, and the stage ended cleanly this time (86 minutes):
+
+   .. code-block:: text
+
+      route                      66,570  40,143  37,834  6,056  546  91  26  26  0   (54 min)
+      round 1, 96 antenna nets, 106 diodes   3,429  935  815  158  4  0
+      round 2,  2 antenna nets,   6 diodes      63    5    8    0
+      antenna check: 0 nets
+
+   The final reports read:
+
+   .. code-block:: text
+
+      slow  worst slack max -0.352 ns, TNS -1.251 ns
+            u_cfg/rdata[5] -0.352, rdata[6] -0.347, overflow_flags[3] -0.202, ...  (from the test_mode port)
+            u_timebase/bx_now[11] -0.026, reach_sum[1] -0.013                       (revision A's paths)
+            one slew pin over the limit, station[2].u_ped/wire6428/A at 1.28 ns (revision A's)
+      fast  worst slack min +0.042 ns
+
+   The misses from ``test_mode`` exist only in the flow's constraints, as
+   for the time window. Revision A's paths read 0.05 ns better than on the
+   time window, because every signal wire was routed again.
+
+Sign-off of revision B
+----------------------
+
+``signoff run signoff/segfit_overflow_flags.toml -j 10 --record`` ran in the
+tree with both patches against revision B's final database and the time
+window's (``-D start``):
+
+.. code-block:: text
+
+   PASS  design size bench structure equiv coverage grid gatesim mutants placement macros frozen
+         crossings antenna power parasitics corners ir exceptions constrained sdc rtl routing lvs drc goals
+   FAIL  electrical   slew at ss: 33 pins over, worst station[2].u_ped/wire6428/A 1.28 ns
+   FAIL  slack        setup/func/ss_100C_1v60: -0.025912 ns, u_correlator/output_queue/count[0] to
+                      u_timebase/bx_now[11]; 2 of 27271 endpoints miss, by 0.03936 ns in all
+   FAIL  clocks       port_skew clk 0.5614 ns (station[0].u_late/u_ram/rd_data[30]); port_skew ring_clk
+                      in shift 1.6263 ns (u_ring/ring_dout); clock pin slew 317.5 ps, 79 of 13464 pins over
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL segfit_overflow_flags: 26 passed; failed: slack, clocks, electrical
+
+The goals pass: 36 cells added (24 of the patch, 12 of the repair) against
+60, none moved, removed or resized, and the frozen ports, pins, outline
+and clock tree are unchanged. Hold reads +0.042 ns, IR drop 0.39%, power
+123.98 mW. Every failing item is of revision A's classes; no failing path
+or slew pin lies on the change. The project's own scripts on the final
+database: the scan shift through all nine chains and the four-state
+simulation pass, and ``scripts/check_floorplan.py`` passes every item but
+the chain balance (chain 0 of 1,685 flops against 1,672 to 1,673), which
+fails on the time window's database too (chain 0 of 1,681).

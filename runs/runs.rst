@@ -382,3 +382,53 @@ not exist at that stage.
      - 0 (DRC and LVS pass)
      - 31 slew pins, 79 clock pins over 150 ps, port skew 0.571 and 1.637 ns
      - signoff.rst
+   * - whole ``signoff run`` of the time window on its final database
+     - 1a96136 (route stage)
+     - sign-off, SIGNOFF FAIL (25 groups pass)
+     - -0.075 (sign-off, revision A's path)
+     - -0.187
+     - +0.025
+     - -
+     - 0 (DRC and LVS pass)
+     - 199 cells added against a goal of 160; 11 start cells moved, 23 resized
+     - eco-scripts.rst
+   * - overflow flags on the time window's final database, first route
+     - 6030d41
+     - route repair, stopped at RSZ-3006
+     - -0.280 (before the repair)
+     - -
+     - -0.308 (before the repair)
+     - -
+     - -
+     - 24 cells added by the apply
+     - eco-scripts.rst
+   * - overflow flags, second route (held loads freed per step)
+     - 41d72ef
+     - final; route 7 passes to 0, antenna round 92 nets to 0
+     - -1.220 (final report, reset tree root loaded from the flags)
+     - -235.3
+     - +0.024 (fast report)
+     - -
+     - 0
+     - 10 repair cells; set aside
+     - eco-scripts.rst
+   * - overflow flags, third route (reset on its branch, change's nets estimated, start cells held by name)
+     - 12add8e
+     - final; route 9 passes to 0, antenna rounds 96 and 2 nets to 0
+     - -0.352 (final report, flow-only test_mode paths); -0.026 on revision A's paths
+     - -1.251
+     - +0.042 (fast report)
+     - -
+     - 0
+     - 12 repair cells, no start cell changed
+     - eco-scripts.rst
+   * - whole ``signoff run`` of revision B on its final database
+     - 12add8e (route stage)
+     - sign-off, SIGNOFF FAIL (26 groups pass)
+     - -0.026 (sign-off, revision A's path)
+     - -0.039
+     - +0.042
+     - -
+     - 0 (DRC and LVS pass)
+     - 36 cells added against a goal of 60; 0 moved, 0 resized
+     - eco-scripts.rst

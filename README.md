@@ -16,91 +16,63 @@ after routing and its antenna rounds: the eight SRAMs in their two banks,
 the logic between them and the southeast keep-out (made by
 `make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
-The design is **not signed off**. The RTL is frozen. `make signoff` has not
-yet been run as one command from a fresh checkout.
+The design is **not signed off**, in either revision. The RTL is frozen at
+commit 9cce355. `make signoff` has not yet been run as one command from a
+clean checkout: the figures below come from the fourth build's final
+database (revision A, commit 15abda1) and from the two late changes made on
+it stage by stage with the same make targets, each run named in its row.
 
-The table below gives the latest whole `signoff run`, made on the fourth
-build's final database (commit 15abda1): setup -0.071 ns at 10 endpoints,
-31 slew pins, 79 clock pins over 150 ps at tt, and port register skew of
-0.571 ns (`clk`) and 1.637 ns (`ring_clk` in shift) at one register each.
-Hold, capacitance, antennas, DRC, LVS and IR drop pass. These misses stand
-in `signoff/pending`. Figures that this run did not reach are from the
-commit named in their row.
-
-The fourth build (runs/flow-rebuild.rst, runs/flow-route.rst) now runs to
-its final database with the chain of commit 15abda1: the repair after
-routing leaves buffer removal out (it stopped `repair_timing` with GRT-0703
-three times), routes every signal wire again and runs its antenna rounds in
-its own session, and the second repair round is off by default. Every
-route of a routed database read in a new session stalled (the second round
-at 10,296 violations, the antenna round at 986), while that chain ends with
-0 router violations and 0 antenna nets. Its final report reads setup
--0.071 ns (TNS -0.258 ns) on the crossing counter's paths from the output
-queue, and one slew pin over the limit. `signoff run --only
-slack,electrical,clocks` on the database of the stalled chain, which has
-the same repair, had read setup -0.023 ns at 1 endpoint; the antenna
-rounds of the final chain then took 0.05 ns from the output queue's paths
-across the die.
-
-The flow's final report reads sign-off's worst 20 endpoints to the
-picosecond on the same database, since each corner is extracted with the
-kit's own rules in a session of its own. From commit d16107a this holds for
-hold too: the final report and the repair after routing read the port
-budgets after the parasitics, as sign-off does, and the fast report on the
-fourth build's final database reads +0.023 ns, as sign-off does, where it
-read -0.100 ns on the station inputs before (runs/flow-route.rst).
-
-The two late changes stand as patches in `eco/`
-with their bench runs (runs/eco-patches.rst), and `eco/apply.tcl` applies
-each to a copy of the routed database. Each changed register's new next
-state is written as its old next-state net combined with a small proven
-function, so on the final database of commit 6615c53 the time window adds
-132 cells and the overflow flags 24 (against estimates of about 124 and 20),
-none moved or removed, and sign-off's `equiv` and `frozen` checks pass on
-the results (runs/eco-scripts.rst). On the fourth build's final database
-(commit 15abda1) the time window, placed beside `u_cfg` and in its engines
-and repaired on its own nets only, is routed to 0 violations and 0 antenna
-nets (commit 1a96136 and later). It adds 342 cells in all (132 of logic,
-67 repair buffers and resized cells on its own nets, 143 antenna diodes of
-the route of every signal wire) and moves no start cell. Its final report reads setup -0.273 ns, on
-`u_cfg/rdata` paths from the `test_mode` port that only the flow's
-constraints have (sign-off holds `test_mode` constant), then revision A's
--0.075 ns, and hold +0.025 ns. Its hand-off views and its sign-off run had
-not finished at this writing,
-and the overflow flags are not yet applied to its result. Neither change
-is signed off.
-
-RTL freeze: commit 9cce355. From that commit on, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+Revision A misses setup by 0.071 ns on one path across the die, 31 slew
+pins, 79 clock pins over 150 ps, and port register skew at one register per
+clock. The attempts at each class are recorded in runs/ (flow-cts.rst,
+flow-route.rst, signoff.rst), and the late changes were made on this best
+routed database. Revision B is revision A with the time
+window (`TIME_LIMIT`) and then the overflow flags (`OVERFLOW_FLAGS`), each
+applied by `eco/apply.tcl` to the routed database before it and routed by
+the repair stage. Both changes keep the outline, pins, ports and clock
+tree, and prove equivalent to their patched RTL. They inherit revision A's
+misses. The time window's whole run passes 25 groups and also misses its
+`cells_added` goal; revision B's passes 26 groups, and its misses are
+revision A's setup path, slew pins and clock classes only
+(runs/eco-scripts.rst). Every miss stands in `signoff/pending`. `signoff run --release` was not
+run, since its bars allow nothing open.
 
 ## Targets and results
 
-| Target (specification) | Value | Result | Run |
-| --- | --- | --- | --- |
-| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | whole `signoff run`, fourth build (commit 15abda1) |
-| Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | whole `signoff run`, fourth build (commit 15abda1) |
-| Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches | whole `signoff run`, commit 6615c53 |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed, 3 survivors argued in the specification | `make mutants`, commit 190386d (same draw as the whole run) |
-| Equivalence, structure, crossings | proofs on both netlists | `equiv`, `structure` and `crossings` pass | whole `signoff run`, fourth build (commit 15abda1) |
-| Planned size | 74,000 cells, synthesis within 1.5 times | 113,381 cells, 108,726 logic cells | whole `signoff run`, commit 6615c53 |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.071 ns**, 10 endpoints, TNS -0.258 ns (the flow's final report reads the same) | whole `signoff run`, fourth build (commit 15abda1) |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.023 ns | whole `signoff run`, fourth build (commit 15abda1) |
-| Slew, capacitance | library and SDC limits | **31 pins** over the slew limit at ss (14 at tt), worst 1.328 ns; capacitance passes | whole `signoff run`, fourth build (commit 15abda1) |
-| Clock slew, port register skew | 150 ps; 0.5 ns (`clk`), 1.5 ns (shift) | **321.7 ps**, 79 pins over; **0.571 ns** at 1 of 347 `clk` port registers; **1.637 ns** at `u_ring/ring_dout` in shift | whole `signoff run`, fourth build (commit 15abda1) |
-| Ring clock, scan shift | 100 ns, 50 ns | constrained and timed in `func` and `shift` | whole `signoff run`, commit 6615c53 |
-| Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | constrained; `constrained`, `sdc` and `exceptions` pass | whole `signoff run`, commit 6615c53 |
-| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | `scripts/check_floorplan.py`, CI |
-| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | `scripts/check_floorplan.py`, CI |
-| Signal layers | met1 to met4, grid on met4 and met5 | pass (`routing`, `grid`) | whole `signoff run`, commit 6615c53 |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63; shift passes through every chain | `scripts/check_floorplan.py` in CI; `scripts/scan_shift.sh` on the final netlist, commit 6615c53 |
-| Static IR drop | 3% per rail | 0.39% on VDD, 0.38% on VSS (estimate: SRAM power from the specification's figures) | whole `signoff run`, fourth build (commit 15abda1) |
-| Global routing, met1 to met4 | no overflow | 0 overflow, 8.40 m of wire | `make global-route`, commit c866530 |
-| Detailed routing, antennas | no violation | 0 router violations, 0 antenna nets (`antenna` group: no net) | flow log and whole `signoff run`, fourth build (commit 15abda1) |
-| LVS | clean | pass, 11 of 11 | whole `signoff run`, fourth build (commit 15abda1) |
-| DRC | clean | pass, 3 of 3 items | whole `signoff run`, fourth build (commit 15abda1) |
+Revision A is the whole `signoff run` on the fourth build's final database
+(commit 15abda1, runs/signoff.rst). Revision B is the whole run of the
+overflow flags' configuration on its final database (route stage of
+commit 12add8e, runs/eco-scripts.rst), whose start was the time window's
+result (route stage of commit 1a96136).
 
-Figures marked in bold miss their target and stand in `signoff/pending`.
-SRAM paths and power rest on the macros' typical views and are estimates.
+| Target (specification) | Value | Revision A | Revision B |
+| --- | --- | --- | --- |
+| Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | 4.00 |
+| Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | bench 14 of 14, gatesim 20 of 20 |
+| Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches (commit 6615c53) | 99.07% of lines, 98.23% of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed | 93.3% and 95% killed |
+| Equivalence, structure, crossings | proofs on both netlists | pass | pass, against the patched RTL resynthesized and the RTL itself |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.071 ns**, 10 endpoints, TNS -0.258 ns | **-0.026 ns**, 2 endpoints, TNS -0.039 ns (revision A's path) |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.023 ns | +0.042 ns |
+| Slew, capacitance | library and SDC limits | **31 pins** over the slew limit at ss, worst 1.328 ns; capacitance passes | **33 pins** at ss, worst 1.28 ns; capacitance passes |
+| Clock pin slew | 150 ps at tt | **321.7 ps**, 79 pins over | **317.5 ps**, 79 pins over |
+| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.571 ns** at 1 of 347 registers; **1.637 ns** at `u_ring/ring_dout` | **0.561 ns** at 1 of 347; **1.626 ns** at `u_ring/ring_dout` |
+| Ring clock, scan shift | 100 ns, 50 ns | timed in `func` and `shift` | timed in `func` and `shift` |
+| Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | `constrained`, `sdc`, `exceptions` pass | `constrained`, `sdc`, `exceptions` pass |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | unchanged (`frozen`) |
+| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | clear |
+| Signal layers | met1 to met4, grid on met4 and met5 | `routing`, `grid` pass | `routing`, `grid` pass |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63; shift passes | 13,458 flops, chain 0 of 1,685, the others 1,672 to 1,673 (**balance fails**); shift passes |
+| Static IR drop | 3% per rail | 0.39% (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
+| Routing, antennas | no violation, no antenna net | 0 and 0 | 0 and 0 |
+| DRC, LVS | clean | pass | pass |
+| Late changes | at most 2% of instances moved; cells near the estimate | | time window: 199 cells added (**goal 160**), 11 moved, 23 resized; overflow flags: 36 added (goal 60), 0 moved, 0 resized |
+
+Figures in bold miss their target and stand in `signoff/pending`. SRAM
+paths and power rest on the macros' typical views and are estimates. The
+scan rows and the outline's utilization come from the project's own
+scripts (`scripts/scan_shift.sh`, `scripts/check_floorplan.py`) on each
+final database.
 
 ## Open items and known weaknesses
 
@@ -154,14 +126,27 @@ SRAM paths and power rest on the macros' typical views and are estimates.
   passes, a coefficient digit select and a reference-height load); the
   specification's verification plan argues that no port shows them. The
   pedestal collision hold is now caught by the ring run.
-- The late changes are not signed off. The time window is routed on the
-  fourth build (runs/eco-scripts.rst), but its sign-off run and the
-  overflow flags' apply, route and sign-off had not run at this writing.
-  Its 342 added cells miss its configuration's `cells_added` goal of 160,
-  which counts the logic only: 59 buffers on the `TIME_LIMIT` nets that
-  cross the die to the four engines, and 143 antenna diodes that the
-  route of every signal wire adds, since the route that keeps the other
-  wires stalls. Coverage and mutants were not rerun on the remade patches.
+- The late changes inherit revision A's setup, slew and clock misses, and
+  the route stage routes every signal wire again for each of them (the
+  route that keeps the other wires stalls), so the slew pins and revision
+  A's path shift a little from one revision to the next.
+- The time window adds 199 cells by sign-off's count against its goal of
+  160: the estimate left out 59 buffers on the `TIME_LIMIT` nets that
+  cross the die to the four engines. Its route ran before commit 12add8e,
+  which read the start cells' names with their escapes, so its repair was
+  free to change start cells whose names hold brackets: sign-off counts
+  11 moved and 23 resized (of 195,305, within the 2% bound). It was not
+  routed again with the fix.
+- `eco/apply.tcl` puts each new flop into the chain nearest to it, so
+  chain 0 is 8 flops longer than the others in the time window's database
+  and 12 in revision B's, and `scripts/check_floorplan.py` fails its chain
+  balance on both. The scan shift passes through every chain.
+- One run of the route stage on the overflow flags stopped after writing
+  its database, with `invalid command name "unrouted"` at its last
+  `write_db`; the cause was not found, and the next run ended cleanly.
+- The sign-off run of the time window with `--record` was stopped by the
+  kernel's out-of-memory killer while a route ran beside it, so
+  `runs/signoff.csv` has no row for it and its `record` check errs.
 - A drop in the same cycle as a clear of its overflow flag (revision B)
   cannot be placed from the ports, since the clear comes from the
   asynchronous ring clock; the rule rests on one RTL line.
