@@ -443,7 +443,10 @@ database (``-D start``). The first run stopped with the session at the
    ERROR record       runs/signoff.csv has no row for segfit_time_window
    SIGNOFF FAIL segfit_time_window: 25 passed; failed: slack, clocks, electrical, goals, record
 
-Hold reads +0.025 ns, IR drop 0.39%, power 124.14 mW. The timing and clock
+A third run with ``--record`` (12 cores, after one at 4 cores beside a
+route was stopped by the kernel's out-of-memory killer) gave the same
+verdict without the ``record`` error and wrote the time window's row of
+``runs/signoff.csv``. Hold reads +0.025 ns, IR drop 0.39%, power 124.14 mW. The timing and clock
 misses are revision A's own (A: -0.071 ns, 0.571 ns, 1.637 ns, 79 clock
 pins). Of the 39 slew pins, 31 are A's kind; the route of every signal wire
 moved a few of them (A's list and this one differ in 17 pins, among them

@@ -144,9 +144,6 @@ final database.
 - One run of the route stage on the overflow flags stopped after writing
   its database, with `invalid command name "unrouted"` at its last
   `write_db`; the cause was not found, and the next run ended cleanly.
-- The sign-off run of the time window with `--record` was stopped by the
-  kernel's out-of-memory killer while a route ran beside it, so
-  `runs/signoff.csv` has no row for it and its `record` check errs.
 - A drop in the same cycle as a clear of its overflow flag (revision B)
   cannot be placed from the ports, since the clear comes from the
   asynchronous ring clock; the rule rests on one RTL line.
