@@ -42,9 +42,14 @@ set clock_balance_tolerance 0.10
 set clock_balance_rounds 12
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_balance_inputs {st*_valid st*_data* trk_ready}
-set clock_balance_outputs {st*_ready trk_valid trk_data*}
+set clock_balance_outputs {st*_ready trk_valid trk_data* scan_out*}
 set clock_balance_port_tolerance 0.25
-set clock_balance_slew 0.22
+set clock_balance_port_slack 0.5
+# Leaves within 0.20 ns at ss read within 150 ps at tt on the tree's
+# estimate. Copies of a leaf driver stop once the net above them reaches
+# 0.50 ns, to keep routing's margin to the 0.75 ns slew limit.
+set clock_balance_slew 0.20
+set clock_balance_copy_slew 0.50
 source $flow_dir/scripts/clock_balance.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -104,6 +104,180 @@ foreach clock_pin $sram_clock_pins {
     $clock_pin connect [[ord::get_db_block] findNet $best]
 }
 
+# clock pin slew
+# Sign-off holds every clock pin to 150 ps at the typical corner. A leaf
+# over clock_balance_slew at the slow corner gets a larger driver, and one
+# already at the largest clock buffer gives part of its sinks to a copy of
+# its driver, fed from the same net so that their depth stays equal. Once
+# the copies have slowed that net to clock_balance_copy_slew, a buffer
+# beside the driver takes the part instead. The sinks are cut in two by
+# place, not by distance from the driver: a far half taken by distance lay
+# on both sides of the driver, and its buffer at their centre, 700 um from
+# each, was a ring_clk leaf at 320 ps.
+proc slow_clock_pins {limit} {
+    set nets {}
+    set gates [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
+    foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $gates -filter "name == CLK"]] {
+        if {[get_property $pin slew_max] > $limit} {
+            dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    return $nets
+}
+
+# the pin's own place, since a macro's origin lies up to 1 mm from its clock pins
+proc pin_place {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return [list $x $y]
+}
+
+proc place_centre {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [pin_place $pin] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# two groups of pins by place, seeded by the two pins farthest apart
+proc split_by_place {pins} {
+    set places [lmap pin $pins {pin_place $pin}]
+    set seeds {}
+    set from [lindex $places 0]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set best -1.0
+        foreach place $places {
+            set distance [expr {abs([lindex $place 0] - [lindex $from 0]) + abs([lindex $place 1] - [lindex $from 1])}]
+            if {$distance > $best} {
+                set best $distance
+                set far $place
+            }
+        }
+        lappend seeds $far
+        set from $far
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set groups [list {} {}]
+        foreach pin $pins place $places {
+            set near 0
+            set best inf
+            foreach seed $seeds index {0 1} {
+                set distance [expr {abs([lindex $place 0] - [lindex $seed 0]) + abs([lindex $place 1] - [lindex $seed 1])}]
+                if {$distance < $best} {
+                    set best $distance
+                    set near $index
+                }
+            }
+            lset groups $near [concat [lindex $groups $near] [list $pin]]
+        }
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} break
+        set seeds [lmap group $groups {place_centre $group}]
+    }
+    return $groups
+}
+
+set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_copies 0
+proc repair_clock_slew {} {
+    global clock_sizes clock_copies clock_balance_slew clock_balance_copy_slew
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set resized 0
+    set copied 0
+    set split 0
+    for {set round 0} {$round < 6} {incr round} {
+        set slow [slow_clock_pins $clock_balance_slew]
+        if {[dict size $slow] == 0} break
+
+        # One copy a round goes on each net, whose slew is read again before the next.
+        set copies {}
+        set fed {}
+        dict for {name pins} $slow {
+            set net [get_nets $name]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            # a port's net, which its driving cell in the constraints sets
+            if {![llength $driver]} continue
+            set cell [get_cells -of_objects $driver]
+            set size [lsearch $clock_sizes [get_property $cell ref_name]]
+            if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+                replace_cell $cell [lindex $clock_sizes [expr {$size + 1}]]
+                incr resized
+                continue
+            }
+            # gates keep their size and their leaves
+            if {$size < 0} continue
+            set sinks [get_pins -of_objects $net -filter "direction == input"]
+            if {[llength $sinks] == 1} {
+                # a lone far sink gets a buffer halfway along its wire
+                lassign [pin_place $driver] driver_x driver_y
+                lassign [pin_place $sinks] x y
+                insert_buffer -buffer_cell [lindex $clock_sizes end] -load_pins $sinks \
+                    -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+                    -buffer_name clock_slew_buffer -net_name clock_slew_net
+                incr split
+                continue
+            }
+            # every sink is cut in two when the driver itself is slow
+            if {[get_property $driver slew_max] > $clock_balance_slew || [llength $pins] == [llength $sinks]} {
+                set groups [split_by_place $sinks]
+                if {[llength [lindex $groups 1]] == 0} continue
+                lassign [pin_place $driver] driver_x driver_y
+                set distances [lmap group $groups {
+                    lassign [place_centre $group] x y
+                    expr {abs($x - $driver_x) + abs($y - $driver_y)}
+                }]
+                set pins [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0]}]]
+            }
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set input_net [get_full_name [get_nets -of_objects $input]]
+            if {[get_property $input slew_max] <= $clock_balance_copy_slew} {
+                if {![dict exists $fed $input_net]} {
+                    dict set fed $input_net 1
+                    lappend copies [list $cell $pins]
+                }
+                continue
+            }
+            # beside the driver, so that the wire to the part leaves the leaf
+            lassign [pin_place $driver] x y
+            insert_buffer -buffer_cell [lindex $clock_sizes end] -load_pins $pins \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name clock_slew_buffer -net_name clock_slew_net
+            incr split
+        }
+        estimate_parasitics -placement
+
+        # copies of drivers on their own input nets
+        foreach entry $copies {
+            lassign $entry cell pins
+            set driver_inst [sta::sta_to_db_inst $cell]
+            incr clock_copies
+            set copy [odb::dbInst_create $block [$driver_inst getMaster] "clock_slew_copy$clock_copies"]
+            set copy_net [odb::dbNet_create $block "clock_slew_copy_net$clock_copies"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+            [$copy findITerm X] connect $copy_net
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            lassign [place_centre $pins] x y
+            $copy setLocation [expr {int($x)}] [expr {int($y)}]
+            $copy setPlacementStatus PLACED
+            incr copied
+        }
+        if {[llength $copies]} {
+            estimate_parasitics -placement
+        }
+    }
+    utl::report [format "clock balance: %d clock drivers resized, %d copied, %d split behind a buffer, %d nets over %.2f ns left" \
+        $resized $copied $split [dict size [slow_clock_pins $clock_balance_slew]] $clock_balance_slew]
+}
+
 estimate_parasitics -placement
 set means [group_means $groups]
 set target [dict get $means root]
@@ -191,16 +365,22 @@ foreach gate $gates {
 utl::report [format "clock balance: %d buffers added, %d gates fed from further up, %d buffers removed, worst gated group %+.3f ns from the ungated mean %.3f ns after %d rounds" \
     $inserted $raised $removed $worst $target $round]
 
+# leaves over the slew limit, before the port registers are set
+repair_clock_slew
+
 # port registers
 # Sign-off holds the clock arrival at every port register within 0.5 ns of
 # their mean, per clock. Registers that the tree clocks early get a clock
-# buffer in front, shared by the early ones on one leaf net.
+# buffer in front, shared by the early ones on one leaf net. The last flop
+# of each chain counts too, since its output reaches scan_out through a
+# gate, and the ring chain's last flop is left to its own clock.
 set port_pins {}
 foreach cell [concat \
         [get_fanout -from [get_ports $clock_balance_inputs] -flat -endpoints_only -only_cells] \
         [get_fanin -to [get_ports $clock_balance_outputs] -flat -startpoints_only -only_cells]] {
     set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-    if {[llength $pin] && ![string match *dlclkp* [get_property $cell ref_name]]} {
+    if {![llength $pin] || [string match *dlclkp* [get_property $cell ref_name]]} continue
+    if {$clock_balance_clock in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
         dict set port_pins [get_full_name $pin] $pin
     }
 }
@@ -211,7 +391,15 @@ proc port_arrivals {pins} {
     }
     return $arrivals
 }
+# A register whose own paths are short of slack keeps its early clock: the
+# output queue's counters, delayed so, left -1.06 ns on their paths across
+# the die to the crossing counter after global routing.
+proc launch_slack {pin} {
+    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    return [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+}
 set port_buffers 0
+set port_kept {}
 for {set round 0} {$round < 3} {incr round} {
     set arrivals [port_arrivals $port_pins]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -219,6 +407,10 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {name arrival} $arrivals {
         if {$arrival < $mean - $clock_balance_port_tolerance} {
             set pin [dict get $port_pins $name]
+            if {[launch_slack $pin] < $clock_balance_port_slack} {
+                dict set port_kept $name $arrival
+                continue
+            }
             dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
@@ -238,67 +430,9 @@ set values [dict values [port_arrivals $port_pins]]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 utl::report [format "clock balance: %d port registers, %d buffers added, arrivals %.3f to %.3f ns about a mean of %.3f ns" \
     [dict size $port_pins] $port_buffers [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+dict for {name arrival} $port_kept {
+    utl::report [format "clock balance: %s kept early at %.3f ns for its own paths" $name $arrival]
+}
 
-# clock pin slew
-# Sign-off holds every clock pin to 150 ps at the typical corner, which the
-# clock buffers' tables put at about 0.22 ns at the slow corner. A leaf over
-# that gets a larger driver, and one already at the largest clock buffer
-# gets a second one for its farther sinks.
-proc slow_clock_pins {limit} {
-    set nets {}
-    set gates [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
-    foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $gates -filter "name == CLK"]] {
-        if {[get_property $pin slew_max] > $limit} {
-            dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-    }
-    return $nets
-}
-set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-                 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set resized 0
-set split 0
-for {set round 0} {$round < 3} {incr round} {
-    set slow [slow_clock_pins $clock_balance_slew]
-    if {[dict size $slow] == 0} break
-    dict for {name pins} $slow {
-        set net [get_nets $name]
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        set size [lsearch $clock_sizes [get_property $cell ref_name]]
-        if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
-            replace_cell $cell [lindex $clock_sizes [expr {$size + 1}]]
-            incr resized
-        } elseif {$size == [llength $clock_sizes] - 1} {
-            # the farther half of the net when its driver is over as well
-            lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
-            set sinks [get_pins -of_objects $net -filter "direction == input"]
-            if {[llength $sinks] < 2} continue
-            if {[get_property $driver slew_max] > $clock_balance_slew || [llength $pins] == [llength $sinks]} {
-                set far {}
-                foreach pin $sinks {
-                    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-                    lappend far [list [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}] $pin]
-                }
-                set far [lsort -real -decreasing -index 0 $far]
-                set pins [lmap entry [lrange $far 0 [expr {[llength $far] / 2 - 1}]] {lindex $entry 1}]
-            }
-            set x 0.0
-            set y 0.0
-            foreach pin $pins {
-                lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
-            }
-            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-            set count [llength $pins]
-            insert_buffer -buffer_cell [lindex $clock_sizes end] -load_pins $pins \
-                -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-                -buffer_name clock_slew_buffer -net_name clock_slew_net
-            incr split
-        }
-    }
-    estimate_parasitics -placement
-}
-utl::report [format "clock balance: %d clock drivers resized, %d leaves split, %d nets over %.2f ns left" \
-    $resized $split [dict size [slow_clock_pins $clock_balance_slew]] $clock_balance_slew]
+# the port buffers, once more
+repair_clock_slew
