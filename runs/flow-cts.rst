@@ -338,3 +338,107 @@ into the die lose what its launch gains. That run was stopped, and the
 change was not kept. A balance that moves the mean rather than the early
 registers, or that leaves registers with long internal paths alone, is not
 tried.
+
+Clock pin slew by copies of the leaf driver
+-------------------------------------------
+
+The build folder was lost with its machine once more, and the stages up to
+placement were built again from commit 4d4295f; the netlist and placement
+stages are those of the fourth build's scripts. A probe read the tree
+database at tt on the placement estimate, since sign-off holds clock pins to
+150 ps there:
+
+.. code-block:: text
+
+   clock pins over 150 ps at tt: 37
+   station[2].u_late/u_ram/clock_slew_net9781   1 pin  0.486 ns   buffer 1,082 um from the macro's clock pin
+   station[3].u_ped/clock_slew_net9788           1 pin  0.345 ns   buffer 865 um from the pin
+   clknet_3_4_0_ring_clk                         9 pins 0.157 ns   driver 350 um from all its flops
+   u_ring/ring_dout  2.322 ns  behind clock_slew_buffer9831, 9849, 9804 and 9832
+
+The slew step had two faults. It placed each new buffer at the mean of its
+sinks' instance origins, and a macro's origin lies up to 1 mm from its
+clock pins, so the buffers of five SRAM clock pins sat at the far corner of
+their macro. It also cut a leaf into the half nearer and the half farther
+from its driver; the farther half of a ``ring_clk`` leaf lay on both sides
+of the driver, its buffer landed between them, 700 to 780 um from each, and
+that half was cut again in the next round. ``u_ring/ring_dout`` thus ran
+behind four buffers in a row, which is the 1.64 ns port register skew of
+the whole run on the fourth build.
+
+The step now reads pin positions, cuts a leaf in two by place (two groups
+about the two sinks farthest apart), and gives one group to a copy of the
+leaf driver fed from the driver's own input net, so the depth stays equal.
+One copy a round goes on each net. Where the copies have slowed the net
+above past 0.50 ns at ss, a buffer beside the driver takes the group
+instead, and a lone far sink gets a buffer halfway along its wire. The
+port balance takes in the last flop of each ``clk`` chain, whose output
+reaches ``scan_out`` through a gate, and it no longer delays an early port
+register whose own paths are short of 0.5 ns of slack, since the output
+queue counters, delayed so, left -1.06 ns on their paths across the die
+(the section above). The step runs after the gate balance and before the
+port balance, and once more at the end.
+
+Tries on the same placement, each a tree stage at 4 threads in a scratch
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result at the tree
+     - Kept
+   * - copies, slew step before the gate balance, leaves to 0.18 ns
+     - worst gated group +0.923 ns (+0.393 ns before), 160 balance buffers
+     - no
+   * - copies after the gate balance, leaves to 0.18 ns
+     - 137 copies, 0 clock pins over 150 ps at tt, but the ``ring_clk`` net
+       above the copies at 1.04 ns at ss and 69 clock buffer inputs over
+       0.5 ns; 9 port buffers, 3 of them on the output queue counters
+     - no
+   * - clock buffer inputs held to 0.18 ns as well
+     - 565 copies and 94 nets left over, port registers 4.97 to 7.10 ns
+     - no
+   * - copies up to 0.40 ns above, else a buffer at the group's centre
+     - a buffer at the far group's centre keeps the long wire on the leaf,
+       and eight buffers in a row formed before ``ring_dout``
+     - no
+   * - copies up to 0.50 ns above, else a buffer beside the driver, leaves
+       to 0.20 ns, a lone far sink buffered halfway (commit 564fa31)
+     - see below
+     - yes
+
+The tree stage of commit 564fa31 in the build folder itself, against that
+of commit 4d4295f on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement estimate)
+     - Commit 4d4295f
+     - Commit 564fa31
+   * - clock pins over 150 ps at tt
+     - 37
+     - 0
+   * - ``u_ring/ring_dout`` clock at tt
+     - 2.322 ns, four buffers in a row
+     - 1.796 ns, a copy and two buffers on its 900 um wire
+   * - ``clk`` port registers at ss
+     - 339, 4.600 to 5.036 ns about 4.844 ns
+     - 347, 4.623 to 5.192 ns about 4.887 ns (two counters kept early)
+   * - leaf repairs
+     - 84 split behind a buffer
+     - 75 copies, 20 buffers
+   * - clock buffer inputs over 0.5 ns at ss (worst)
+     - 14 (0.714 ns)
+     - 39 (0.724 ns)
+   * - gated groups about the ungated mean
+     - -0.07 to +0.78 ns
+     - -0.32 to +0.45 ns
+   * - setup / hold after the tree's repair
+     - +0.036 / +0.040 ns
+     - +0.016 / +0.038 ns
+
+These are figures of the placement estimate. The routed clock pins, port
+registers and clock buffer inputs are read by sign-off on the routed
+database, which this record does not yet have.

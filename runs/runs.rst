@@ -432,3 +432,13 @@ not exist at that stage.
      - 0 (DRC and LVS pass)
      - 36 cells added against a goal of 60; 0 moved, 0 resized
      - eco-scripts.rst
+   * - fifth build: stages to placement again (machine replaced), tree stage with leaf copies
+     - 4d4295f (to placement), 564fa31 (tree)
+     - clock tree; +0.016 / +0.038 ns after its repair
+     - +0.016
+     - 0.000
+     - +0.038
+     - -
+     - -
+     - 0 clock pins over 150 ps at tt on the estimate (37 before); 75 copies, 20 buffers
+     - flow-cts.rst
