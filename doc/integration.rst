@@ -100,9 +100,9 @@ more than 1,020 counts (797 ns) late no longer competes. The flags clear on
 The ports and their budgets are the same in both revisions, so the two Liberty
 models have the same pins and constraints, and only their arc values differ
 with the changed cells and routes. The new flops join existing clock leaves
-and scan chain 0, so the scan description of revision B lists chain 0 with
-twelve more flops than revision A's (1,685 against 1,673) and the other
-chains unchanged. Its specification and interface description are the
+and the scan chains of their clock, which stay within one flop of each
+other, so the scan description of revision B gives other chain orders and
+lengths than revision A's and must be taken from revision B's folder. Its specification and interface description are the
 patched documents of the ``eco-b`` build.
 
 Hand-off views

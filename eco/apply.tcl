@@ -321,13 +321,72 @@ foreach inst $locked {
 # Each new flop goes into the nearest chain of its clock, ahead of the
 # nearest rising-edge flop there, and takes that flop's scan enable.
 set chain_of {}
+set chain_cells {}
+set chain_clock {}
 foreach chain $eco_chains {
     lassign $chain chain_name clock falling cells
+    dict set chain_cells $chain_name $cells
+    dict set chain_clock $chain_name $clock
     foreach cell [lrange $cells $falling end] {
         dict set chain_of $cell [list $chain_name $clock]
     }
 }
-set insertions {}
+
+# the flop ahead of next in its chain
+proc stitch_before {name next chain_name} {
+    global block chain_cells chain_of touched
+    set inst [$block findInst $name]
+    set next_inst [$block findInst $next]
+    set scan_in [$next_inst findITerm SCD]
+    foreach pin {SCD SCE} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    [$inst findITerm SCD] connect [$scan_in getNet]
+    [$inst findITerm SCE] connect [[$next_inst findITerm SCE] getNet]
+    $scan_in disconnect
+    $scan_in connect [[$inst findITerm Q] getNet]
+    lappend touched [[$inst findITerm SCD] getNet] [[$inst findITerm Q] getNet] [[$inst findITerm SCE] getNet]
+    set cells [dict get $chain_cells $chain_name]
+    dict set chain_cells $chain_name [linsert $cells [lsearch -exact $cells $next] $name]
+    dict set chain_of $name [list $chain_name [lindex [dict get $chain_of $next] 1]]
+}
+
+# the flop out of its chain, whose next flop then takes its scan input
+proc unstitch {name chain_name} {
+    global block chain_cells chain_of touched
+    set cells [dict get $chain_cells $chain_name]
+    set position [lsearch -exact $cells $name]
+    set inst [$block findInst $name]
+    set next_pin [[$block findInst [lindex $cells $position+1]] findITerm SCD]
+    set scan_net [[$inst findITerm SCD] getNet]
+    lappend touched [$next_pin getNet] $scan_net
+    $next_pin disconnect
+    $next_pin connect $scan_net
+    dict set chain_cells $chain_name [lreplace $cells $position $position]
+    dict unset chain_of $name
+}
+
+# the chained rising-edge flop nearest to x y, of one chain or one clock,
+# with its chain
+proc nearest_rising {x y field value} {
+    global block chain_of
+    set index [expr {$field eq "chain" ? 0 : 1}]
+    set best ""
+    dict for {cell where} $chain_of {
+        if {[lindex $where $index] ne $value} continue
+        lassign [[$block findInst $cell] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cell [lindex $where 0]]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
 foreach entry $eco_flops {
     lassign $entry name siblings
     set inst [$block findInst $name]
@@ -342,31 +401,62 @@ foreach entry $eco_flops {
         utl::error ECO 4 "no register beside $name is on a scan chain"
     }
     lassign [$inst getLocation] x y
-    set best ""
-    dict for {cell where} $chain_of {
-        if {[lindex $where 1] ne $clock} continue
-        lassign [[$block findInst $cell] getLocation] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $cell [lindex $where 0]]
-        }
-    }
-    lassign $best distance next chain_name
-    set next_inst [$block findInst $next]
-    set scan_in [$next_inst findITerm SCD]
-    [$inst findITerm SCD] connect [$scan_in getNet]
-    [$inst findITerm SCE] connect [[$next_inst findITerm SCE] getNet]
-    $scan_in disconnect
-    $scan_in connect [[$inst findITerm Q] getNet]
-    lappend touched [[$inst findITerm SCD] getNet] [[$inst findITerm Q] getNet]
-    lappend insertions "$chain_name $name $next"
+    lassign [nearest_rising $x $y clock $clock] next chain_name
+    stitch_before $name $next $chain_name
     dict lappend leaves $name $chain_name $next
 }
-set file [open $build_dir/eco_insertions.txt w]
-puts -nonewline $file [join $insertions \n]
+
+# Chains of one clock stay within one flop of each other. A longer chain
+# hands its flop nearest the next strip on to that chain, one strip at a
+# time towards the shortest, so the scan wires stay short. The chains lie
+# in strips from west to east in the order of their names.
+foreach clock [lsort -unique [dict values $chain_clock]] {
+    set names [lsort -dictionary [lmap {chain_name chain_clock_name} $chain_clock {
+        if {$chain_clock_name ne $clock} continue
+        set chain_name
+    }]]
+    for {set move 0} {$move < 1000} {incr move} {
+        set lengths [lmap chain_name $names {llength [dict get $chain_cells $chain_name]}]
+        set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+        set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+        if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+        set toward [expr {$shortest > $longest ? $longest + 1 : $longest - 1}]
+        set from [lindex $names $longest]
+        set to [lindex $names $toward]
+
+        # the rising-edge flop of the longer chain farthest towards the other strip,
+        # neither its first nor its last
+        set cells [dict get $chain_cells $from]
+        set best ""
+        foreach cell [lrange $cells 1 end-1] {
+            if {![dict exists $chain_of $cell]} continue
+            set x [lindex [[$block findInst $cell] getLocation] 0]
+            set key [expr {$toward > $longest ? -$x : $x}]
+            if {$best eq "" || $key < [lindex $best 0]} {
+                set best [list $key $cell]
+            }
+        }
+        set flop [lindex $best 1]
+        lassign [[$block findInst $flop] getLocation] x y
+        set next [lindex [nearest_rising $x $y chain $to] 0]
+        unstitch $flop $from
+        stitch_before $flop $next $to
+        utl::report "eco $change: scan flop $flop moved from $from to $to, ahead of $next"
+    }
+    set lengths [lmap chain_name $names {llength [dict get $chain_cells $chain_name]}]
+    utl::report "eco $change: $clock chains of [join $lengths {, }] flops"
+}
+
+# the scan description with the chains in their new order
+set file [open $build_dir/eco_chain_cells.txt w]
+dict for {chain_name cells} $chain_cells {
+    foreach cell $cells {
+        puts $file "$chain_name $cell"
+    }
+}
 close $file
-exec python3 $eco_dir/scan_chains.py insert [file dirname $start]/scan_chains.json \
-    $build_dir/eco_insertions.txt $build_dir/scan_chains.json
+exec python3 $eco_dir/scan_chains.py orders [file dirname $start]/scan_chains.json \
+    $build_dir/eco_chain_cells.txt $build_dir/scan_chains.json
 
 global_connect
 check_placement -verbose

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Scan description for eco/apply.tcl: the chains as a Tcl list, and the
-description again with the new flops inserted."""
+description again with the chains in their new order."""
 
 import json
 import sys
@@ -20,13 +20,15 @@ def main():
                 cells = " ".join(tcl_word(name) for name in chain["cells"])
                 out.write(f"    {{{chain['name']} {chain['clock']} {chain['falling_edge_flops']} {{{cells}}}}}\n")
             out.write("}\n")
-    elif mode == "insert":
+    elif mode == "orders":
         chains = {chain["name"]: chain for chain in description["chains"]}
+        orders = {name: [] for name in chains}
         for line in open(sys.argv[3]):
-            chain_name, flop, before = line.rstrip("\n").split(" ")
-            cells = chains[chain_name]["cells"]
-            cells.insert(cells.index(before), flop)
-            chains[chain_name]["length"] = len(cells)
+            chain_name, flop = line.rstrip("\n").split(" ", 1)
+            orders[chain_name].append(flop)
+        for name, cells in orders.items():
+            chains[name]["cells"] = cells
+            chains[name]["length"] = len(cells)
         with open(sys.argv[4], "w") as out:
             json.dump(description, out, indent=1)
             out.write("\n")

@@ -58,7 +58,11 @@ their connections. Every
 other cell is locked around ``detailed_placement``. Each new flop takes the
 clock leaf net of the nearest register that shares its clock and gate in the
 new netlist, and enters the nearest chain of its clock, ahead of the nearest
-chained flop, whose scan enable it shares. The script writes
+chained flop, whose scan enable it shares. The chains of a clock are then
+brought back within one flop of each other: the longest chain hands the
+flop of its strip nearest the next strip to that chain, one strip at a
+time towards the shortest, so that no flop moves and no scan wire crosses
+more than a strip boundary. The script writes
 ``5_2_route.odb``, ``eco.v``, ``scan_chains.json`` and ``eco_nets.txt`` (the
 nets that the route must build).
 
@@ -584,3 +588,21 @@ database: the scan shift through all nine chains and the four-state
 simulation pass, and ``scripts/check_floorplan.py`` passes every item but
 the chain balance (chain 0 of 1,685 flops against 1,672 to 1,673), which
 fails on the time window's database too (chain 0 of 1,681).
+
+Chain balance
+-------------
+
+Both changes put every new flop into the chain nearest to it, so chain 0
+ended 8 flops longer than the others on the time window and 12 on revision
+B, and ``scripts/check_floorplan.py`` failed its chain balance (at most one
+flop between the chains of a clock) on both. ``eco/apply.tcl`` now moves
+flops across strip boundaries after the insertion, as described above.
+
+It was run on the tree database of the fifth build (commit 564fa31, placed,
+not routed), in a scratch folder, to read the stitching alone: the time
+window's 8 flops went into chain 0, 28 flops then moved one strip east,
+and the chains ended at 1,674 (seven) and 1,673 (one) flops, with 368 nets
+for the route. ``scripts/check_floorplan.py`` on that database and its scan
+description passed all 23 items, the chain balance and the traced chains
+included. Neither change has been routed or signed off with it yet.
+
