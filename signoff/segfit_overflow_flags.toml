@@ -10,7 +10,7 @@ start = "build/segfit_time_window"
 # Ports, pins, outline and the clock tree stay as after the time window. The
 # four overflow flags are the only new clock sinks: eco/apply.tcl puts them
 # beside the configuration register's other bits, on existing leaf nets of the
-# ungated clk tree, and into scan chain 0.
+# ungated clk tree, and into the clk scan chains.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]

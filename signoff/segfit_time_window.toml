@@ -10,7 +10,7 @@ start = "build/segfit"
 # Ports, pins, outline and the clock tree stay as in revision A. The eight
 # TIME_LIMIT flops (cfg[56:49], reset to ones) are the only new clock sinks:
 # eco/apply.tcl puts them beside the configuration register's other bits, on
-# an existing leaf net of the ungated clk tree, and into scan chain 0.
+# an existing leaf net of the ungated clk tree, and into the clk scan chains.
 [frozen]
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
