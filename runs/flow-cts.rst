@@ -442,3 +442,10 @@ of commit 4d4295f on the same placement:
 These are figures of the placement estimate. The routed clock pins, port
 registers and clock buffer inputs are read by sign-off on the routed
 database, which this record does not yet have.
+
+Global routing of that tree (``make``, 12 threads) ended with no overflow
+and read -2.575 ns setup and -0.040 ns hold before its repair, and
+-0.230 ns (TNS -4.667 ns) and -0.056 ns after it, where the fourth build
+read -0.800 ns (TNS -130.7 ns) and -0.036 ns. The worst paths are the
+correlator's slot gate enables and its regression sums; the output queue's
+paths across the die to the crossing counter read -0.046 to -0.056 ns.

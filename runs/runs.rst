@@ -442,3 +442,13 @@ not exist at that stage.
      - -
      - 0 clock pins over 150 ps at tt on the estimate (37 before); 75 copies, 20 buffers
      - flow-cts.rst
+   * - fifth build, global route of the tree above
+     - 564fa31
+     - global route; -2.575 / -0.040 ns before its repair
+     - -0.230
+     - -4.667
+     - -0.056
+     - 0 (met1 to met4 at 34, 34, 29 and 14%)
+     - -
+     - 4,418 diodes in five rounds, 192 taken off clock nets; 36 nets over the antenna rule left for detailed routing
+     - flow-cts.rst
