@@ -38,6 +38,15 @@ revision A's setup path, slew pins and clock classes only
 run, since its bars allow nothing open. Release 1.0 (tag `v1.0`) is this
 state, handed over with the open items below.
 
+The build folder was lost with its machine, and a fifth build runs from a
+clean checkout: synthesis to placement at commit 4d4295f, and from the
+clock tree on at commit 564fa31, whose tree step cuts slow leaves by place
+and copies their drivers (runs/flow-cts.rst). On the tree's estimate it
+leaves no clock pin over 150 ps at tt (37 before on the same placement),
+and its global route read -0.230 ns after repair against -0.800 ns on the
+fourth build. Its routed and signed-off figures are not in the table yet;
+the table is the fourth build's.
+
 ## Targets and results
 
 Revision A is the whole `signoff run` on the fourth build's final database
@@ -112,7 +121,12 @@ final database.
   register skew of 0.590 ns at two registers (an SRAM read capture of
   station 0 that ends a scan chain, 0.59 ns early), and `ring_clk` port
   register skew of 1.634 ns in the shift mode at `u_ring/ring_dout`, which
-  the balance step does not hold (runs/flow-route.rst).
+  the balance step does not hold (runs/flow-route.rst). The slew step
+  behind the first and the last (buffers at a macro's origin and at the
+  centre of sinks on both sides of a driver) is rewritten at commit
+  564fa31; the `ring_clk` port registers are still not balanced, and the
+  copies leave 39 clock buffer inputs over 0.5 ns at ss on the tree's
+  estimate (14 before), against the 0.75 ns slew limit.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
@@ -138,10 +152,14 @@ final database.
   free to change start cells whose names hold brackets: sign-off counts
   11 moved and 23 resized (of 195,305, within the 2% bound). It was not
   routed again with the fix.
-- `eco/apply.tcl` puts each new flop into the chain nearest to it, so
+- `eco/apply.tcl` put each new flop into the chain nearest to it, so
   chain 0 is 8 flops longer than the others in the time window's database
   and 12 in revision B's, and `scripts/check_floorplan.py` fails its chain
-  balance on both. The scan shift passes through every chain.
+  balance on both. The scan shift passes through every chain. From commit
+  861f56d the script hands flops across strip boundaries until the chains
+  of a clock are within one flop; that was run on the fifth build's tree
+  database (chains of 1,674 and 1,673, the floorplan and scan check
+  passing) but not yet routed or signed off.
 - One run of the route stage on the overflow flags stopped after writing
   its database, with `invalid command name "unrouted"` at its last
   `write_db`; the cause was not found, and the next run ended cleanly.
