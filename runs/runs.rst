@@ -452,3 +452,13 @@ not exist at that stage.
      - -
      - 4,418 diodes in five rounds, 192 taken off clock nets; 36 nets over the antenna rule left for detailed routing
      - flow-cts.rst
+   * - fifth build, detailed route
+     - 564fa31
+     - detailed route, 9 passes to 0 violations (74,377 first), three antenna rounds (209, 14 and 1 nets; 372 diodes) to 0, 45 min at 12 threads
+     - -0.158 (the repair stage's report before its repair)
+     - -
+     - -0.029
+     - 0
+     - 0
+     - -
+     - flow-cts.rst
