@@ -11,10 +11,11 @@ with eight SRAM macros at 80.16 MHz.
 
 ![routed layout](runs/segfit-route.png)
 
-The final database of the fourth build (commit 15abda1), after the repair
-after routing and its antenna rounds: the eight SRAMs in their two banks,
-the logic between them and the southeast keep-out (made by
-`make runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
+The final database of the fifth build (tree and later stages of commit
+564fa31), after the repair after routing and its antenna rounds: the eight
+SRAMs in their two banks, the logic between them and the southeast keep-out
+(made by `make runs/segfit-route.png`; `runs/segfit-place.png` shows the
+placement).
 
 The design is **not signed off**, in either revision. The RTL is frozen at
 commit 9cce355. `make signoff` has not yet been run as one command from a
