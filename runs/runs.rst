@@ -462,3 +462,13 @@ not exist at that stage.
      - 0
      - -
      - flow-cts.rst
+   * - fifth build, repair after routing, antenna rounds, final; whole ``signoff run``
+     - 564fa31
+     - repair (setup -0.130 to +0.108 at 3 endpoints, hold to +0.050, 146 cells added, 1,172 resized or moved), full route in 8 passes to 0, antenna rounds 6 nets to 0; sign-off: electrical and clocks fail, setup passes
+     - +0.081 (sign-off)
+     - 0.000
+     - +0.042 (sign-off)
+     - -
+     - 0 (LVS passes; DRC not finished at the time of writing)
+     - 72 slew pins, 1 capacitance pin, 51 clock pins over 150 ps, clk port skew 0.581 ns
+     - signoff.rst

@@ -201,3 +201,76 @@ rows were taken out of the open items. The run ended:
 The antenna group failed only on its pending row, which is now removed.
 ``runs/signoff.csv`` is this run's ``--record`` output. Sign-off listed
 its ``record`` check as not applicable; why was not looked into.
+
+Whole run on the fifth build
+----------------------------
+
+``make signoff`` ran in a clean clone of commit 564fa31 (fast-forwarded to
+commit 2b2e605 while its route ran, with no change to any file that revision
+A's stages read), in a build folder whose stages up to placement had been
+made by the same make from commit 4d4295f with the same inputs. It built
+the tree, global and detailed routing, the repair after routing with its
+antenna rounds, the final stage, GDS and views, and then started
+``signoff run signoff/segfit.toml --record``. The clone lay outside the
+project's own folder, so the ``lock`` group read no lock file and reported
+itself not applicable. The groups as they finished:
+
+.. code-block:: text
+
+   PASS  design size bench structure antenna equiv coverage gatesim mutants grid crossings placement
+         parasitics corners macros power constrained exceptions sdc rtl ir lvs routing
+   FAIL  electrical   11 of 19 items passed
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst station[3].u_late/u_ram/u_macro/dout1[3] 45.45 fF (at most 27.56)
+           fail slew/func/ss_100C_1v60: 72 pins over; worst station[3].u_builder/_10511_/A 1.075 ns (at most 0.75)
+   FAIL  slack        45 of 46 items passed
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+   FAIL  clocks       13 of 17 items passed
+           fail pending/port_skew/shift/ss_100C_1v60/ring_clk: nothing fails under the pending row
+           fail port_skew/func/ss_100C_1v60/clk: 0.58123 ns (at most 0.5), station[0].u_ingest/correct_layer[1]$_DFF_P_/CLK at 4.132, mean 4.714; 2 of 347 port registers over
+           fail slew/func/tt_025C_1v80: 197.56 ps (at most 150), u_correlator/g_entry[3].g_station[2].slot[37]$_DFF_P_/CLK; 51 of 13452 pins over
+
+Setup now passes at every corner: the worst endpoint at ss_100C_1v60 is a
+correlator slot gate enable at +0.081 ns, and hold at ff_n40C_1v95 reads
++0.042 ns. The ``ring_clk`` port registers pass in the shift mode, since
+``u_ring/ring_dout`` no longer runs behind a row of slew buffers. Both
+pending rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth build (commit 15abda1)
+     - Fifth build (commit 564fa31)
+   * - setup at ss
+     - -0.071 ns, 10 endpoints
+     - +0.081 ns
+   * - hold at ff
+     - +0.023 ns
+     - +0.042 ns
+   * - slew pins at ss
+     - 31, worst 1.328 ns
+     - 72, worst 1.075 ns
+   * - capacitance pins
+     - 0
+     - 1 (an SRAM read data pin, 45.45 fF)
+   * - clock pins over 150 ps at tt
+     - 79, worst 321.7 ps
+     - 51, worst 197.6 ps
+   * - ``clk`` port register skew
+     - 0.571 ns at 1 of 347
+     - 0.581 ns at 2 of 347
+   * - ``ring_clk`` port register skew (shift)
+     - 1.637 ns
+     - passes
+
+Of the 72 slew pins, about half are antenna diodes, several on one net
+(eleven on one, eleven on another), and four are ``clk`` leaf buffer
+inputs of the tree builder's own trunk (``clkbuf_leaf_474`` to ``479``,
+0.778 to 0.803 ns), which the tree stage's estimate had put at about
+0.72 ns. The clock pins over 150 ps at tt are correlator and engine
+registers, although the tree stage's estimate read none over it: the
+routed leaves are slower than the estimate by more than the step's margin.
+The nets behind the slew and capacitance pins and the early port registers
+were not yet read. DRC was still running when this record was written, and
+the run's last lines, ``runs/signoff.csv`` and the project's own scripts
+on this database are not in it.
