@@ -263,8 +263,9 @@ pending rows were removed.
      - 1.637 ns
      - passes
 
-Of the 72 slew pins, about half are antenna diodes, several on one net
-(eleven on one, eleven on another), and four are ``clk`` leaf buffer
+Of the 70 pins in the slow corner's own slew report (sign-off counts 72),
+41 are antenna diodes, eleven of them on one net and eleven on another, and
+four are ``clk`` leaf buffer
 inputs of the tree builder's own trunk (``clkbuf_leaf_474`` to ``479``,
 0.778 to 0.803 ns), which the tree stage's estimate had put at about
 0.72 ns. The clock pins over 150 ps at tt are correlator and engine
