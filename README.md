@@ -45,8 +45,21 @@ clock tree on at commit 564fa31, whose tree step cuts slow leaves by place
 and copies their drivers (runs/flow-cts.rst). On the tree's estimate it
 leaves no clock pin over 150 ps at tt (37 before on the same placement),
 and its global route read -0.230 ns after repair against -0.800 ns on the
-fourth build. Its routed and signed-off figures are not in the table yet;
-the table is the fourth build's.
+fourth build. Its whole `signoff run` (runs/signoff.rst) passes setup and
+the `ring_clk` port skew, where the fourth build missed both, and fails
+the slew, capacitance, clock pin slew and `clk` port skew rows below:
+
+| Target (specification) | Value | Fifth build, revision A |
+| --- | --- | --- |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.081 ns |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.042 ns |
+| Slew, capacitance | library and SDC limits | **72 pins** over the slew limit at ss, worst 1.075 ns; **1 pin** over its capacitance limit (an SRAM read data pin, 45.45 fF) |
+| Clock pin slew | 150 ps at tt | **197.6 ps**, 51 pins over |
+| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.581 ns** at 2 of 347 registers; `ring_clk` passes |
+| Bench, equivalence, LVS, IR drop, routing, antennas | as below | pass (DRC had not finished when this was written) |
+
+The late changes have not yet been made on this build, so revision B and
+the table below still stand on the fourth build.
 
 ## Targets and results
 
