@@ -18,16 +18,18 @@ SRAMs in their two banks, the logic between them and the southeast keep-out
 placement).
 
 The design is **not signed off**, in either revision. The RTL is frozen at
-commit 9cce355. `make signoff` has not yet been run as one command from a
-clean checkout: the figures below come from the fourth build's final
-database (revision A, commit 15abda1) and from the two late changes made on
-it stage by stage with the same make targets, each run named in its row.
+commit 9cce355. `make signoff` has not yet run to its end from a clean
+checkout: the main table comes from the fourth build's final database
+(revision A, commit 15abda1) and from the two late changes made on it stage
+by stage with the same make targets, each run named in its row, and the
+fifth build's revision A, below, from a `make signoff` that had reached
+sign-off's DRC.
 
-Revision A misses setup by 0.071 ns on one path across the die, 31 slew
-pins, 79 clock pins over 150 ps, and port register skew at one register per
-clock. The attempts at each class are recorded in runs/ (flow-cts.rst,
-flow-route.rst, signoff.rst), and the late changes were made on this best
-routed database. Revision B is revision A with the time
+On the fourth build revision A misses setup by 0.071 ns on one path across
+the die, 31 slew pins, 79 clock pins over 150 ps, and port register skew at
+one register per clock. The attempts at each class are recorded in runs/
+(flow-cts.rst, flow-route.rst, signoff.rst), and the late changes were made
+on that routed database. Revision B is revision A with the time
 window (`TIME_LIMIT`) and then the overflow flags (`OVERFLOW_FLAGS`), each
 applied by `eco/apply.tcl` to the routed database before it and routed by
 the repair stage. Both changes keep the outline, pins, ports and clock
