@@ -469,6 +469,6 @@ not exist at that stage.
      - 0.000
      - +0.042 (sign-off)
      - -
-     - 0 (LVS passes; DRC not finished at the time of writing)
+     - 0 (DRC and LVS pass)
      - 72 slew pins, 1 capacitance pin, 51 clock pins over 150 ps, clk port skew 0.581 ns
      - signoff.rst

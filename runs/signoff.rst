@@ -272,6 +272,21 @@ inputs of the tree builder's own trunk (``clkbuf_leaf_474`` to ``479``,
 registers, although the tree stage's estimate read none over it: the
 routed leaves are slower than the estimate by more than the step's margin.
 The nets behind the slew and capacitance pins and the early port registers
-were not yet read. DRC was still running when this record was written, and
-the run's last lines, ``runs/signoff.csv`` and the project's own scripts
-on this database are not in it.
+were not yet read. DRC then passed (3 of 3 items, 47 minutes), and the run
+ended:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_candidate=4 synth_cells=1.1338e+05 die_area_um2=7.6057e+06 core_area_um2=7.4858e+06
+            cell_area_um2=1.2521e+06 wire_length_um=6.3724e+06 power_mw=123.62 period_ns=12.475
+            setup_slack_ns=0.081299 hold_slack_ns=0.041523
+   SIGNOFF FAIL segfit (not signed off): 25 passed; failed: slack, clocks, electrical;
+            not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The slack group failed only on its pending row, now removed. The segfit
+rows of ``runs/signoff.csv`` are this run's ``--record`` output (the rows
+of the two changes are those of their runs on the fourth build). The
+project's own scripts then ran on the final database from the same make:
+the scan shift passed through all nine chains (1,672 to 1,673 and 63
+flops), the four-state simulation passed, and ``scripts/check_floorplan.py``
+passed all 23 items.

@@ -22,8 +22,8 @@ commit 9cce355. `make signoff` has not yet run to its end from a clean
 checkout: the main table comes from the fourth build's final database
 (revision A, commit 15abda1) and from the two late changes made on it stage
 by stage with the same make targets, each run named in its row, and the
-fifth build's revision A, below, from a `make signoff` that had reached
-sign-off's DRC.
+fifth build's revision A, below, from the sign-off part of a `make
+signoff` that had not yet reached the late changes.
 
 On the fourth build revision A misses setup by 0.071 ns on one path across
 the die, 31 slew pins, 79 clock pins over 150 ps, and port register skew at
@@ -58,7 +58,7 @@ the slew, capacitance, clock pin slew and `clk` port skew rows below:
 | Slew, capacitance | library and SDC limits | **72 pins** over the slew limit at ss, worst 1.075 ns; **1 pin** over its capacitance limit (an SRAM read data pin, 45.45 fF) |
 | Clock pin slew | 150 ps at tt | **197.6 ps**, 51 pins over |
 | Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.581 ns** at 2 of 347 registers; `ring_clk` passes |
-| Bench, equivalence, LVS, IR drop, routing, antennas | as below | pass (DRC had not finished when this was written) |
+| Bench, equivalence, DRC, LVS, IR drop, routing, antennas | as below | pass (25 groups in all); scan shift, four-state simulation and the floorplan and scan check pass |
 
 The late changes have not yet been made on this build, so revision B and
 the table below still stand on the fourth build.
