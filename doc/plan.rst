@@ -166,34 +166,56 @@ which lies in -1,782 to 1,781. The age of crossing ``N`` is
 The crossing counter
 --------------------
 
-``bx_now`` is a 12-bit counter of crossings. After reset it is unloaded and
-holds 0. A cycle
-phase bit toggles every cycle, and ``bx_now`` advances by one (modulo 3,564) on
-every second cycle unless the time base is frozen.
+The time base keeps two 12-bit crossing counters. ``bx_live`` follows the
+present crossing as the hits show it. ``bx_now`` is the crossing by which work
+is timed: every age in the block is counted from it. ``lag`` is the number of
+crossings from ``bx_now`` up to ``bx_live``, from 0 to 4,095. After reset both
+counters are unloaded and hold 0, and ``lag`` is 0.
 
-Each cycle, the hits that the four ingest units take from their skid buffers in
-that cycle are presented to the time base, station 0 first. For each hit,
-``d = dist(bx, bx_now)``.
+Each cycle, the hits at the heads of the four skid buffers are presented to the
+time base and judged in station order, station 0 first, with
+``d = dist(bx, bx_live)``:
 
-#. While ``bx_now`` is unloaded, the first presented hit loads it: ``bx_now``
-   becomes that hit's ``bx``, and the hit is in range.
-#. A hit is in range when ``d <= 40 + lag``. A hit out of range is dropped and
-   counted in ``RANGE_DROPS``.
-#. The largest ``d`` among the in-range hits of a cycle, if positive, pulls
-   ``bx_now`` forward by that amount. The regular advance and the pull do not
-   add: the counter moves by the larger of the two.
-#. ``lag`` is a 12-bit count, saturating at 4,095, that grows by one at each
-   advance that a freeze suppresses and shrinks by each pull (not below zero).
-#. A run of out-of-range hits with no in-range hit between them is counted.
-   When that count reaches 4, ``bx_now`` is reloaded from the last of them,
-   ``lag`` and the count are cleared, and that hit is still dropped.
+#. While the counters are unloaded, the first presented hit loads both of them
+   with its ``bx`` and is taken in range.
+#. A hit with ``d > 40`` is out of range. It is dropped and counted in
+   ``RANGE_DROPS``.
+#. A hit in range with ``lag + d > 1024`` lies more than 1,024 crossings ahead
+   of ``bx_now``. It is held: it stays at the head of its skid buffer, is
+   counted nowhere, and is judged again in the next cycle. Any other hit in
+   range is taken.
+#. Out-of-range hits with no taken hit between them form a run. When the run
+   reaches four, both counters are reloaded with the ``bx`` of the last of
+   them, ``lag`` is cleared, and that hit is still dropped.
+#. Taken hits with ``d > 0`` form an ahead run, which any other taken hit and
+   any out-of-range hit end. At the end of a cycle in which the ahead run has
+   reached four, ``bx_live`` is pulled forward to the oldest crossing of the
+   run, if that crossing is still ahead of it, ``lag`` grows by the same
+   amount, and the run starts again. A pull that would take ``lag`` above
+   4,095 is not made.
 
-The time base is frozen while the correlator's output queue is full. A frozen
-time base neither advances nor pulls, so ages stand still and a stall at the
-track finder delays segments without changing them. Hits keep arriving while it
-is frozen and are judged against the frozen ``bx_now`` and the growing ``lag``.
-Note that a hit with a corrupted ``bx`` costs only that hit, and a link gap of
-any length ends after at most four dropped hits.
+Hits of one cycle are judged in station order against the ``bx_live`` and
+``lag`` of the start of the cycle. A hit after a load or a reload in that cycle
+is judged against the new ``bx_live``, with ``lag`` 0. A load, a reload or a
+pull replaces that cycle's advance of the counters that it sets. A reload acts
+while frozen too.
+
+``bx_live`` advances by one (modulo 3,564) once in every two cycles, and which
+of the two is free. The time base is frozen while the correlator's output queue
+is full. A frozen time base holds ``bx_now``, so ages stand still and a stall at
+the track finder delays segments without changing them, while ``bx_live`` runs
+on and ``lag`` grows. Once ``lag`` has reached 4,095, a freeze holds
+``bx_live`` as well. When not frozen, ``bx_now`` advances with ``bx_live``. While
+``lag`` is not zero, it also advances in the other cycle, as long as no
+candidate waits in the dispatcher and every out-of-time buffer is empty, so
+that it catches up by one crossing in two cycles without ageing work that
+waits.
+
+Note that the ahead run keeps a hit with a corrupted ``bx`` from moving the
+counters: such a hit costs only itself. A link gap of any length ends after at
+most four dropped hits. A hit of a crossing far ahead of ``bx_now`` after a
+long stall waits at the port until ``bx_now`` has caught up, so that every age
+stays within half an orbit.
 
 Ingest
 ======
@@ -450,8 +472,13 @@ Crossings
 The correlator holds eight open crossings, each with one slot per station.
 A segment of crossing ``N`` enters the open crossing ``N``; if none is open, a
 free entry opens. If all eight are open, the oldest closes at once, counted in
-``EARLY_CLOSES``, and its entry is reused. A segment of a crossing at or older
-than the last crossing closed is dropped and counted in ``LATE_SEGMENTS``.
+``EARLY_CLOSES``, and its entry is reused. A segment that finds all eight open
+and is older than every open crossing is dropped instead and counted in
+``LATE_SEGMENTS``, so that records still leave in crossing order. A segment of a
+crossing at or older than the last crossing closed is dropped and counted in
+``LATE_SEGMENTS`` too. The last crossing closed is forgotten once its age
+reaches 1,024, since no segment arrives that old, so that a quiet time of any
+length does not make the next segments late.
 
 A station's slot keeps its best segment. A segment is better when it has four
 hits against three, then a lower ``chi2``, then a lower ``|m|``, then a lower
