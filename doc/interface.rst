@@ -248,8 +248,9 @@ A node receives a whole frame before it sends anything. A frame whose ``hop`` is
 not 0 is sent on unchanged except that ``hop`` is decreased by one. A frame whose
 ``hop`` is 0 is executed and sent on with ``hop`` set to 63, so no later node
 executes it, ``done`` set when it completed, and, for a read, the register
-value in ``data``. The frame leaves ``ring_dout`` within 64 ``ring_clk`` cycles
-after its last bit arrived. A node takes no new frame until it has sent the last
+value in ``data``; a write frame keeps its data. The last bit of the frame
+leaves ``ring_dout`` within 64 ``ring_clk`` cycles after the last bit of the
+incoming frame arrived. A node takes no new frame until it has sent the last
 one, so a ring master sends the next frame only after the previous frame
 returned. Within the block the ring holds one node.
 
@@ -396,6 +397,10 @@ Where requests meet
        ``stN_ready``; no record is lost or repeated
    * - store full
      - the builder's input stalls, which reaches ``stN_ready``
+   * - a hit more than 1,024 crossings ahead of ``bx_now`` (after a long
+       stall)
+     - the hit waits in the skid buffer, which reaches ``stN_ready``, until
+       ``bx_now`` has caught up
    * - out-of-time buffer full
      - the late hit is dropped and counted in ``LATE_DROPS``
    * - a counter incremented and read in one cycle
@@ -403,6 +408,8 @@ Where requests meet
 
 Reset
 =====
+
+A reset must stay low over at least two rising edges of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +421,8 @@ Reset
        low; the ring keeps running
    * - ``rst_n`` rises
      - ``stN_ready`` rises on the fourth ``clk`` edge after the rise at the
-       latest; the first hit is then taken normally and loads ``bx_now``
+       latest; the first hit is then taken normally and loads the crossing
+       counters
    * - ``ring_rst_n`` falls
      - from the third ``ring_clk`` edge on, ``ring_dout`` is low; the ``clk``
        domain keeps running

@@ -298,7 +298,9 @@ oldest crossing is taken first; for the same crossing, store 0 (superlayer 0)
 before store 1 (superlayer 2), and the in-time pass before the late pass. After
 an in-time pass, the entries of every emitted four-hit group leave the store,
 since no late hit can join them, and the remaining entries of ``N`` are marked
-as passed. After a late pass, every entry of ``N`` leaves the store.
+as passed. After a late pass, every entry of ``N`` leaves the store. The cycles
+from a pass becoming due to its first tuple, and from its last tuple to its
+entries leaving, are free.
 
 Groups
 ------
@@ -483,7 +485,8 @@ length does not make the next segments late.
 A station's slot keeps its best segment. A segment is better when it has four
 hits against three, then a lower ``chi2``, then a lower ``|m|``, then a lower
 ``sl``, then a lower ``pos``, then a lower ``L``. An equal segment leaves the
-slot unchanged, so the kept segment does not depend on arrival order.
+slot unchanged, so of segments equal in every key the first to arrive is kept,
+and the order of arrival is free.
 
 Closing
 -------
@@ -815,12 +818,13 @@ within its time limit.
        pass of store 0, and with the late front one crossing behind, the
        in-time pass of the newer crossing may run first. Each store still
        runs its in-time pass before its late pass, passes of different stores
-       or crossings share no entry, a slot keeps its best segment whatever
-       the arrival order, and a crossing closes only once no unit holds its
-       work. What moves is the cycle at which some candidates reach an
-       engine. Only with eight crossings open could the arrival order decide
-       which one closes early, and that order also rests on engine timing
-       that the specification leaves open.
+       or crossings share no entry, and a crossing closes only once no unit
+       holds its work. What moves is the cycle at which some candidates reach
+       an engine, and so the order in which segments arrive at the
+       correlator, which the specification leaves free. A slot keeps the
+       better of two segments in either order, and of two segments equal in
+       every key it keeps the first to arrive, so only that free order
+       decides between them.
    * - 26
      - the first select of bit 0 of digit 10 of row 1 in engine 1 stuck at 0
      - The four sums ``c0 + c1 + c2``, ``c0 - c1 + c2``, ``c0 + c1 - c2`` and
