@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
+The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Rows P1 to P6 are faults shown at the ports with legal traffic on the RTL of commit 9cce355. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +150,9 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - B5
      - Four engines at 4,700 to 6,500 cells each exceed 37,000 cells in total.
      - minor
-     - 5,000 per engine with one squarer; planned size corrected at the first synthesis.
-     - cell count of the first synthesis (run table)
-     - run: four engines exceed the plan, see the run records
+     - 5,000 per engine with one squarer, four engines as the throughput floor. The planned size stays the specification's estimate of 37,000 cells.
+     - sign-off size check (synthesized cells against 1.5 times the estimate)
+     - failed: the synthesized netlist is about three times the estimate, listed as a miss
 
    * - R1
      - A late four-hit segment of crossing N arrives at N+47.5 at the earliest, after a fixed close at N+44.
@@ -164,14 +164,14 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - R2
      - One hit with bit 10 of bx flipped pulled bx_now 1,024 crossings ahead, and every later hit was dropped until reset.
      - serious
-     - Pulls beyond 40 crossings plus the frozen lag are refused and counted; four refused hits in a row reload the counter.
+     - Hits more than 40 crossings ahead of ``bx_live`` are refused and counted; four refused hits in a row reload both counters. A pull needs four taken hits ahead in a row (row P1).
      - bench run order (corrupted bx, RANGE_DROPS = 1)
      - passed
 
    * - R3
      - Backpressure made in-time hits arrive after their in-time pass, where they were never grouped and not counted.
      - serious
-     - A full output queue freezes the time base; a hit stored after its in-time pass is marked late and joins the late pass; a full store stalls its input.
+     - A full output queue holds ``bx_now`` while ``bx_live`` runs on, and ``bx_now`` catches up afterwards (rows P2 and P3); a hit stored after its in-time pass is marked late and joins the late pass; a full store stalls its input.
      - bench run backpressure (results equal to the model)
      - passed
 
@@ -258,3 +258,45 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - A ``clkbuf_16`` beside each clock port drives the root wire, so that the wire hangs on the buffer's output diffusion.
      - sign-off antenna group on the fourth build
      - passed on the fourth build finished without the repair after routing (no antenna net, clock roots included)
+
+   * - P1
+     - A theta hit with ``bx`` 36 crossings ahead pulled ``bx_now`` 36 forward, and every later hit entered its store too old and was dropped until reset.
+     - serious
+     - A pull needs four taken hits ahead of ``bx_live`` in a row and goes to the oldest of them, and ``bx_now`` follows only by advancing.
+     - bench run timebase (first phase)
+     - STATUS_P1
+
+   * - P2
+     - After a track-finder stall of 4,980 cycles every new hit read more than half an orbit old, and every hit was dropped until reset.
+     - serious
+     - ``bx_live`` runs on during a freeze and judges the range; a hit more than 1,024 crossings ahead of ``bx_now`` waits at its port until ``bx_now`` has caught up.
+     - bench run timebase (second phase)
+     - STATUS_P2
+
+   * - P3
+     - A stall of 900 to 2,500 cycles amid traffic lost about half of the tracks around it, since the first newer hit after the freeze pulled ``bx_now`` over hits of older crossings still waiting.
+     - serious
+     - ``bx_now`` catches up by advancing in both cycles of a crossing while no candidate waits in the dispatcher and every out-of-time buffer is empty.
+     - bench run timebase (third phase)
+     - STATUS_P3
+
+   * - P4
+     - After more than 1,782 crossings without a close, the last closed crossing read as newer than the present, and the next segments were dropped as late.
+     - serious
+     - The last closed crossing is forgotten once its age reaches 1,024.
+     - bench run quiet (gaps of 600 to 3,700 crossings)
+     - STATUS_P4
+
+   * - P5
+     - The out-of-time buffer was read once in three cycles, so a station with a late hit in every cycle lost half of them to a full buffer.
+     - serious
+     - Reads are issued in every cycle in which the in-time input is idle, with room after the capture register for every read in flight.
+     - bench run late_rate (3,000 late hits, LATE_DROPS = 0)
+     - STATUS_P5
+
+   * - P6
+     - With eight crossings open, a late segment of an older crossing closed the oldest open one early and opened its own entry, so records left out of crossing order.
+     - serious
+     - A segment that finds all eight entries open and is older than every open crossing is dropped and counted in ``LATE_SEGMENTS``.
+     - bench run early_close
+     - STATUS_P6

@@ -346,7 +346,8 @@ Addresses not listed read 0 and ignore writes; such commands complete with
      - ``LATE_SEGMENTS``
      - RO
      - 0
-     - segments of a crossing already closed
+     - segments of a crossing at or older than the last one closed, and
+       segments older than all eight open crossings
    * - 0x001B
      - ``RECORDS``
      - RO

@@ -479,8 +479,9 @@ and is older than every open crossing is dropped instead and counted in
 ``LATE_SEGMENTS``, so that records still leave in crossing order. A segment of a
 crossing at or older than the last crossing closed is dropped and counted in
 ``LATE_SEGMENTS`` too. The last crossing closed is forgotten once its age
-reaches 1,024, since no segment arrives that old, so that a quiet time of any
-length does not make the next segments late.
+reaches 1,024, since no segment arrives that old, or once its age is negative,
+which only a reload of the crossing counters can make. A quiet time of any
+length therefore does not make the next segments late.
 
 A station's slot keeps its best segment. A segment is better when it has four
 hits against three, then a lower ``chi2``, then a lower ``|m|``, then a lower
@@ -782,6 +783,20 @@ record bit for bit, and runs these cases:
        cycles after a command's request; a pedestal write to the entry that a
        station reads in every cycle holds that read for one cycle, and a
        write to another entry holds none
+   * - ``timebase``
+     - a theta hit 36 crossings ahead between tracks, a track-finder stall of
+       4,980 cycles with no hits and then hits held at the ports, and a stall
+       of 2,009 cycles amid a track every 10 crossings; every track gives its
+       record
+   * - ``quiet``
+     - quiet times of 600 to 3,700 crossings between tracks, each track with
+       its record
+   * - ``late_rate``
+     - 3,000 late hits on a station at one per cycle, all read from the buffer
+       and none lost to a full buffer
+   * - ``early_close``
+     - a late segment older than eight open crossings, dropped and counted,
+       with the records in crossing order
 
 Assertions
 ----------

@@ -43,7 +43,7 @@ Fixes
 - RTL (commit 9cce355): each of the 32 slots compares its own rank with the
   update, so the gate enable no longer passes the read multiplexers. The
   synthesized netlist grew from 107,616 to 113,389 cells (108,735 without
-  buffers and ties, within the 111,000 of 1.5 times the planned size).
+  buffers and ties, within the 111,000 cells that the limits then allowed).
 - The SRAM clock pins are disconnected before the tree is built and each joins
   the nearest leaf net of the ungated registers afterwards.
 - ``flow/scripts/clock_balance.tcl`` moves each gate's clock input until the

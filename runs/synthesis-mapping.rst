@@ -4,8 +4,8 @@ Synthesis mapping and the first cell count
 The first full synthesis used the flow's settings in ``flow/config.mk``:
 ABC's area script with its delay mapping (``ABC_AREA = 1``), no adder map and
 no ABC pass inside ``synth`` (``SYNTH_ARGS = -noabc``), hierarchical. It gave
-108,972 standard cells for the RTL of commit 4ad6ce7, against a planned size of
-74,000 in the specification's limits and about 43,000 in the plan's unit table.
+108,972 standard cells for the RTL of commit 4ad6ce7, against the specification's
+estimate of about 37,000 and about 43,000 in the plan's unit table.
 
 Per unit, from ``reports/synth_stat.txt`` of that run (cells):
 
@@ -40,8 +40,11 @@ Per unit, from ``reports/synth_stat.txt`` of that run (cells):
 The correlator was then clock-gated (slot, queue and record storage behind 53
 gates), which took it to about 15,000 cells, and the engines were narrowed. The
 synthesis of 20:03 on commit d4df27c read 110,502 cells with buffers and ties
-(4,447 of them), so about 106,000 logic cells against the sign-off bound of 1.5
-times 74,000 (111,000).
+(4,447 of them), so about 106,000 logic cells, 2.9 times the estimate and
+nearly twice the sign-off bar of 1.5 times the estimate (55,500). The limits
+of that time set 74,000 cells, on the unsupported reason that synthesis
+settings alone move the count by half, and so allowed 111,000. They now set
+the estimate, and the size check fails (see the table of targets).
 
 Default mapping tried and rejected
 ----------------------------------
@@ -62,7 +65,7 @@ The worst paths run through chains of ``sky130_fd_sc_hd__fa_1`` at 1.0 to
 1.1 ns each: a 16-bit saturating counter in the register file (16 carry cells
 in series) and the velocity fit's multiply-accumulate (25.2 ns from the wheel
 register). The area script keeps adders as prefix trees, so the flow stays on
-it, and the cell count above is the planned size that this mapping gives.
+it. The default mapping's 71,685 cells would also miss the bar of 55,500.
 
 The same run showed a 25 ns path from a builder store bit through the
 builder's ready, the ingest head, the time base's range judgment and a counter
@@ -71,4 +74,4 @@ ingest head no longer waits on the builder's take of the same cycle (commit
 d4df27c).
 
 The engine count stays at 4, the floor that the throughput target sets, since
-four engines already exceed the planned size.
+four engines already exceed the estimate.
