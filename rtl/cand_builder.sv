@@ -30,6 +30,7 @@ module cand_builder
 );
 
   localparam int SLOTS = 8;
+  localparam int READS = 3;
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
   localparam logic [2:0] FOUR_HIT = 3'd0;
   localparam logic [2:0] LAST_PHASE = 3'd4;
@@ -79,8 +80,11 @@ module cand_builder
 
   // inputs
   late_hit_t                    late_word;
-  late_hit_t                    wait_word;
-  logic                         wait_valid;
+  late_hit_t [READS-1:0]        queue_word;
+  logic [READS-1:0]             queue_valid;
+  logic [READS-1:0]             queue_kept;
+  logic                         queue_pull;
+  logic                         queue_push;
   logic                         offer_valid;
   late_hit_t                    offer;
   logic [1:0]                   one_free;
@@ -88,8 +92,6 @@ module cand_builder
   logic [1:0]                   room;
   logic                         late_take;
   logic                         hit_take;
-  logic                         pop_sent;
-  logic                         pop_wait;
   logic [2:0]                   since_pop;
   logic                         pop_allowed;
 
@@ -193,10 +195,12 @@ module cand_builder
   logic [3:0]                   cand_mask;
   logic                         emit_done;
 
-  // late hit offer
+  // Late hit offer, the oldest queued read first. A read arrives three cycles
+  // after its pop, so the queue takes the refused hit and the two reads
+  // behind it.
   assign late_word = late_data;
-  assign offer_valid = late_valid || wait_valid;
-  assign offer = wait_valid ? wait_word : late_word;
+  assign offer_valid = late_valid || queue_valid[0];
+  assign offer = queue_valid[0] ? queue_word[0] : late_word;
 
   // room, less the entering hit
   always_comb begin
@@ -212,38 +216,53 @@ module cand_builder
   assign hit_ready = hit_valid && !offer_valid && room[hit.sl];
   assign hit_take = hit_valid && hit_ready;
 
+  // read queue, head in entry 0
+  assign queue_pull = queue_valid[0] && late_take;
+  assign queue_push = late_valid && (queue_valid[0] || !late_take);
+  assign queue_kept = queue_pull ? queue_valid >> 1 : queue_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_valid <= 1'b0;
+      queue_valid <= '0;
+    end else if (queue_push) begin
+      queue_valid <= {queue_kept[READS-2:0], 1'b1};
     end else begin
-      wait_valid <= offer_valid && !late_take;
+      queue_valid <= queue_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (late_valid) begin
-      wait_word <= late_word;
+    for (int k = 0; k < READS; k++) begin
+      if (queue_push && !queue_kept[k] && (k == 0 || queue_kept[k - 1])) begin
+        queue_word[k] <= late_word;
+      end else if (queue_pull && k < READS - 1) begin
+        queue_word[k] <= queue_word[k + 1];
+      end
     end
   end
 
-  // One read is in flight at a time. It is taken when the in-time input is
-  // idle, and forced once three cycles have passed without one.
-  assign pop_allowed = !pop_sent && !pop_wait && (!offer_valid || late_take);
+  // Reads are issued while the offer is taken or absent, so once a hit is
+  // refused at most two more arrive, and the queue never overflows. The in-time
+  // input goes first, but a read is forced once three cycles have passed
+  // without one.
+  assign pop_allowed = !offer_valid || late_take;
   assign late_pop = !late_empty && pop_allowed && (!hit_take || since_pop == 3'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_sent <= 1'b0;
-      pop_wait <= 1'b0;
       since_pop <= 3'd4;
     end else begin
-      pop_sent <= late_pop;
-      pop_wait <= pop_sent;
       if (late_pop) begin
         since_pop <= 3'd1;
       end else if (since_pop != 3'd4) begin
         since_pop <= since_pop + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!segfit_pkg::reset_applied || !queue_push || !queue_kept[READS-1]);
     end
   end
 
