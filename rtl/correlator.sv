@@ -171,6 +171,8 @@ module correlator
 
   logic                                 last_closed_valid;
   logic [11:0]                          last_closed_bx;
+  logic signed [12:0]                   last_closed_gap;
+  logic                                 last_closed_stale;
   logic                                 early_request;
   logic                                 normal_close;
   logic                                 close_start;
@@ -614,14 +616,25 @@ module correlator
   assign close_start = normal_close || early_request;
   assign close_read_next = close_start || (fit_reading && fit_station != 2'd3);
 
+  // The last crossing closed is forgotten unless its age is 0 to 1,023, so a
+  // negative age, which only a reload makes, forgets it as well. Without the
+  // modulo such an age shows as a gap of 0 to 1,023 or -3,564 to -2,541. A
+  // close clears the registered flag, since the crossing changes.
+  assign last_closed_gap = signed'({1'b0, bx_now}) - signed'({1'b0, last_closed_bx});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_closed_valid <= 1'b0;
+      last_closed_stale <= 1'b0;
       early_close <= 1'b0;
     end else begin
       if (close_start) begin
         last_closed_valid <= 1'b1;
+      end else if (last_closed_stale) begin
+        last_closed_valid <= 1'b0;
       end
+      last_closed_stale <= !close_start && !(last_closed_gap >= 13'sd0 && last_closed_gap <= 13'sd1023)
+                           && last_closed_gap > -13'sd2541;
       early_close <= early_request && !normal_close;
     end
   end
