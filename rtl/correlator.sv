@@ -115,6 +115,8 @@ module correlator
   logic                                 take;
   logic                                 early_head;
   logic [ENGINE_BITS-1:0]               early_engine;
+  logic                                 early_older;
+  logic                                 early_late;
 
   logic [ENTRIES-1:0]                   head_hit;
   logic [2:0]                           hit_entry;
@@ -250,9 +252,10 @@ module correlator
     end
   end
 
-  // One result per cycle, rotating over the engines. A segment that closed
-  // the oldest crossing early keeps its place until the freed entry takes it,
-  // and it is not judged late again against the crossing it closed.
+  // One result per cycle, rotating over the engines. A segment that finds all
+  // eight crossings open and none of its own keeps its place until it leaves,
+  // first for a cycle in which it is compared with the oldest open crossing,
+  // then until the freed entry takes it if it closed that crossing early.
   always_comb begin
     engine = first_engine;
     engine_found = 1'b0;
@@ -281,7 +284,11 @@ module correlator
     end
   end
 
-  assign head_late = last_closed_valid && bx_at_or_older(head.bx, last_closed_bx) && !early_head;
+  // A held segment older than every open crossing is late as well. Its
+  // compare was registered in the cycle before, and while all eight stay open
+  // neither the oldest crossing nor the held segment changes.
+  assign early_late = early_head && early_older && entry_open == '1;
+  assign head_late = (last_closed_valid && bx_at_or_older(head.bx, last_closed_bx)) || early_late;
 
   // A segment enters its open crossing or a free entry. The slot update takes
   // the next cycle, which must not be a station read of a closing crossing.
@@ -534,6 +541,8 @@ module correlator
     if (rst_n) begin
       assert (!segfit_pkg::reset_applied || !(update_valid && fit_reading));
       assert (!segfit_pkg::reset_applied || !(record_valid && freeze));
+      assert (!segfit_pkg::reset_applied || !early_request || (head_found && head_hit == '0 && bx_older(oldest_bx, head.bx)));
+      assert (!segfit_pkg::reset_applied || !close_start || !last_closed_valid || bx_older(last_closed_bx, oldest_bx));
     end
   end
 
@@ -612,7 +621,7 @@ module correlator
 
   // closing
   assign normal_close = scan_done && candidate_fresh && !searching && !fit_busy && !freeze;
-  assign early_request = head_found && !head_late && head_hit == '0 && entry_open == '1 && !searching && !fit_busy && !freeze;
+  assign early_request = early_head && !early_older && entry_open == '1 && !searching && !fit_busy && !freeze;
   assign close_start = normal_close || early_request;
   assign close_read_next = close_start || (fit_reading && fit_station != 2'd3);
 
@@ -639,20 +648,22 @@ module correlator
     end
   end
 
+  // held segment
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_head <= 1'b0;
     end else if (take) begin
       early_head <= 1'b0;
-    end else if (early_request) begin
+    end else if (head_found && !head_late && head_hit == '0 && entry_open == '1) begin
       early_head <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (early_request) begin
+    if (!early_head) begin
       early_engine <= engine;
     end
+    early_older <= head_oldest;
   end
 
   always_ff @(posedge clk) begin
