@@ -276,7 +276,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P3
      - A stall of 900 to 2,500 cycles amid traffic lost about half of the tracks around it, since the first newer hit after the freeze pulled ``bx_now`` over hits of older crossings still waiting.
      - serious
-     - ``bx_now`` catches up by advancing in both cycles of a crossing while no candidate waits in the dispatcher and every out-of-time buffer is empty.
+     - ``bx_now`` catches up by advancing in both cycles of a crossing while no candidate waits in the dispatcher, no open crossing has reached its close delay and every out-of-time buffer is empty.
      - bench run timebase (third phase)
      - STATUS_P3
 

@@ -207,9 +207,10 @@ the track finder delays segments without changing them, while ``bx_live`` runs
 on and ``lag`` grows. Once ``lag`` has reached 4,095, a freeze holds
 ``bx_live`` as well. When not frozen, ``bx_now`` advances with ``bx_live``. While
 ``lag`` is not zero, it also advances in the other cycle, as long as no
-candidate waits in the dispatcher and every out-of-time buffer is empty, so
-that it catches up by one crossing in two cycles without ageing work that
-waits.
+candidate waits in the dispatcher, no open crossing of the correlator has
+reached its close delay, and every out-of-time buffer is empty. It then
+catches up by one crossing in two cycles without ageing work that waits, and
+without closing crossings faster than the correlator can.
 
 Note that the ahead run keeps a hit with a corrupted ``bx`` from moving the
 counters: such a hit costs only itself. A link gap of any length ends after at
