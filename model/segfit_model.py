@@ -399,16 +399,28 @@ def record_view(segment):
 
 # event-level simulation
 #
-# A hit is taken at the cycle in which it is first offered. The timing below only places events
-# roughly; stimulus is kept at least two crossings clear of every threshold that timing could move,
-# and gen_cases.py checks that the outcome is the same under the early, nominal and late settings.
+# The timing below only places events roughly; stimulus is kept at least two crossings clear of every
+# threshold that timing could move, and gen_cases.py checks that the outcome is the same under the early,
+# nominal and late settings. Backpressure from a full store is taken after the time base has judged the hit,
+# and a freeze stops the correlator's input at once.
+
+RANGE_AHEAD = 40
+HOLD_AHEAD = 1024
+MAX_LAG = 4095
+RUN_LENGTH = 4
+BUFFER_DEPTH = 512
+QUEUE_DEPTH = 4
+FORGET_AGE = 1024
+
+TRK_READY, TRK_TOGGLE, TRK_RANDOM, TRK_LOW = range(4)
+
 
 @dataclass(frozen=True)
 class Timing:
     present: int = 2
     intime_latency: int = 4
     late_latency: int = 8
-    buffer_interval: int = 1
+    buffer_interval: int = 4
     parity: int = 0
     load_advance: int = 0
     pass_delay: int = 2
@@ -430,6 +442,7 @@ class Stimulus:
     pedestals: dict                 # (station, entry) -> value
     config: Config = field(default_factory=Config)
     changes: list = field(default_factory=list)   # (cycle, register name, value)
+    trk: list = field(default_factory=list)       # (cycle, mode, parameter)
 
 
 @dataclass
@@ -444,6 +457,13 @@ class Result:
     max_open: int = 0
     max_store: int = 0
     stalls: int = 0
+    live_trace: list = field(default_factory=list)
+    lag_trace: list = field(default_factory=list)
+    frozen_cycles: int = 0
+    holds: int = 0
+    pulls: int = 0
+    max_lag: int = 0
+    max_buffer: int = 0
 
 
 class Simulation:
@@ -454,29 +474,44 @@ class Simulation:
         self.counters = {name: 0 for name in COUNTERS}
         self.hazards = []
         self.bx_now = None
+        self.bx_live = None
         self.lag = 0
         self.out_of_range_run = 0
+        self.ahead_run = []
         self.bx_trace = []
+        self.live_trace = []
+        self.lag_trace = []
+        self.ports = [[] for _ in range(4)]
         self.stores = {(station, sl): [] for station in range(4) for sl in range(2)}
         self.insertions = {}
         self.waiting = [[] for _ in range(4)]
         self.stalls = 0
-        self.buffer_free = [0] * 4
+        self.buffers = [[] for _ in range(4)]
+        self.last_read = [-1000] * 4
         self.builder_free = [0] * 4
         self.leaving = []
         self.engine_free = [0] * NUM_ENGINES
         self.dispatch_free = 0
+        self.dispatch_waits = []
         self.arrivals = {}
         self.inflight = {}
         self.active_pass = {}
         self.open = {}
         self.last_closed = None
         self.records = []
+        self.queue = []
+        self.output = None
+        self.trk_mode = (TRK_READY, 0, 0)
         self.close_cycles = []
         self.last_close = -1000
         self.candidates = 0
         self.max_open = 0
         self.max_store = 0
+        self.frozen_cycles = 0
+        self.holds = 0
+        self.pulls = 0
+        self.max_lag = 0
+        self.max_buffer = 0
 
     def hazard(self, cycle, text):
         self.hazards.append(f"cycle {cycle}: {text}")
@@ -487,36 +522,57 @@ class Simulation:
 
     # time base and ingest
 
-    def present(self, cycle, hits):
-        pull = 0
-        loaded_now = False
-        for station, word in hits:
+    def load(self, bx):
+        self.bx_live = bx
+        self.bx_now = bx
+        self.lag = 0
+        self.out_of_range_run = 0
+        self.ahead_run = []
+
+    def present(self, cycle):
+        heads = [(station, port[0][1]) for station, port in enumerate(self.ports) if port and port[0][0] <= cycle]
+        loaded = False
+        for station, word in heads:
             hit = Hit.decode(word)
-            if self.bx_now is None:
-                if len(hits) > 1:
+            if self.bx_live is None:
+                if len(heads) > 1:
                     self.hazard(cycle, "several hits while the time base is unloaded")
-                self.bx_now = hit.bx
-                loaded_now = True
-                in_range = True
+                self.load(hit.bx)
+                loaded = True
+                taken = True
             else:
-                distance = dist(hit.bx, self.bx_now)
-                in_range = distance <= 40 + self.lag
-                if in_range:
-                    self.out_of_range_run = 0
-                    pull = max(pull, distance)
-                else:
-                    if len(hits) > 1:
+                ahead = dist(hit.bx, self.bx_live)
+                if ahead > RANGE_AHEAD:
+                    if len(heads) > 1:
                         self.hazard(cycle, "an out-of-range hit shares its cycle")
                     self.counters["RANGE_DROPS"] += 1
+                    self.ahead_run = []
                     self.out_of_range_run += 1
-                    if self.out_of_range_run == 4:
-                        self.bx_now = hit.bx
-                        self.lag = 0
-                        self.out_of_range_run = 0
-                        loaded_now = True
-            if in_range:
+                    if self.out_of_range_run == RUN_LENGTH:
+                        self.load(hit.bx)
+                        loaded = True
+                    taken = False
+                elif self.lag + ahead > HOLD_AHEAD:
+                    self.holds += 1
+                    continue
+                else:
+                    taken = True
+                    self.out_of_range_run = 0
+                    if ahead > 0:
+                        self.ahead_run.append(hit.bx)
+                    else:
+                        self.ahead_run = []
+            self.ports[station].pop(0)
+            if taken:
                 self.ingest(cycle, station, hit)
-        return pull, loaded_now
+        pull = 0
+        if len(self.ahead_run) >= RUN_LENGTH:
+            oldest = min(dist(bx, self.bx_live) for bx in self.ahead_run)
+            if oldest > 0 and self.lag + oldest <= MAX_LAG:
+                pull = oldest
+                self.pulls += 1
+            self.ahead_run = []
+        return loaded, pull
 
     def ingest(self, cycle, station, hit):
         if hit.superlayer in (1, 3):
@@ -531,13 +587,27 @@ class Simulation:
             self.counters[f"HIT_DROPS{station}"] += 1
         elif time <= self.config.intime_window:
             self.schedule(cycle + self.timing.intime_latency, station, sl, hit, time, False)
+        elif len(self.buffers[station]) >= BUFFER_DEPTH:
+            self.counters[f"LATE_DROPS{station}"] += 1
         else:
-            when = max(cycle + self.timing.late_latency, self.buffer_free[station])
-            self.buffer_free[station] = when + self.timing.buffer_interval
-            self.schedule(when, station, sl, hit, time, True)
+            self.buffers[station].append((cycle + self.timing.late_latency - 2, sl, hit, time))
+            self.max_buffer = max(self.max_buffer, len(self.buffers[station]))
 
     def schedule(self, cycle, station, sl, hit, time, from_buffer):
         self.insertions.setdefault(cycle, []).append((station, sl, hit, time, from_buffer))
+
+    # The builder reads its buffer in every cycle in which no in-time hit reaches it, and at least once in
+    # buffer_interval cycles otherwise, but never while one of its hits waits for room in a store.
+    def read_buffers(self, cycle):
+        busy = {item[0] for item in self.insertions.get(cycle, []) if not item[4]}
+        for station, buffer in enumerate(self.buffers):
+            if not buffer or buffer[0][0] > cycle or self.waiting[station]:
+                continue
+            if station in busy and cycle - self.last_read[station] < self.timing.buffer_interval:
+                continue
+            _, sl, hit, time = buffer.pop(0)
+            self.last_read[station] = cycle
+            self.schedule(cycle + 2, station, sl, hit, time, True)
 
     # a hit that finds its store full waits, and so does every later hit of its station
     def insert(self, cycle):
@@ -604,6 +674,7 @@ class Simulation:
             tries = 1 << candidate.nhits()
             self.engine_free[engine] = start + tries
             self.dispatch_free = start + 1
+            self.dispatch_waits.append((cycle + number, start + 1))
             arrival = start + tries + 8 + self.timing.fit_extra
             finish = max(finish, start + 1)
             self.candidates += 1
@@ -650,6 +721,9 @@ class Simulation:
             if bx not in self.open:
                 if len(self.open) >= OPEN_CROSSINGS:
                     oldest = max(self.open, key=self.age)
+                    if self.age(bx) > self.age(oldest):
+                        self.counters["LATE_SEGMENTS"] += 1
+                        continue
                     self.counters["EARLY_CLOSES"] += 1
                     self.close(cycle, oldest)
                 self.open[bx] = {}
@@ -668,10 +742,14 @@ class Simulation:
         busy.update(bx for _, bx in self.active_pass.values())
         for items in [*self.insertions.values(), *self.waiting]:
             busy.update(hit.bx for _, _, hit, _, _ in items)
+        for buffer in self.buffers:
+            busy.update(hit.bx for _, _, hit, _ in buffer)
         return busy
 
     def close_due(self, cycle):
         if not self.open or cycle < self.last_close + self.timing.close_interval:
+            return
+        if len(self.queue) >= QUEUE_DEPTH:
             return
         oldest = max(self.open, key=self.age)
         age = self.age(oldest)
@@ -684,54 +762,113 @@ class Simulation:
     def close(self, cycle, bx):
         slots = self.open.pop(bx)
         self.last_closed = bx
-        self.records.append(build_record(bx, slots, self.config))
+        record = build_record(bx, slots, self.config)
+        self.records.append(record)
+        self.queue.append(record)
         self.close_cycles.append(cycle)
         self.last_close = cycle
         self.counters["RECORDS"] += 1
 
+    # output queue and track finder
+
+    def trk_ready(self, cycle):
+        mode, start, parameter = self.trk_mode
+        if mode == TRK_LOW:
+            return cycle >= start + parameter
+        if mode in (TRK_TOGGLE, TRK_RANDOM):
+            return cycle % 2 == 0
+        return True
+
+    def output_step(self, cycle):
+        if self.output is not None and self.trk_ready(cycle):
+            self.output = None
+        if self.output is None and self.queue:
+            self.output = self.queue.pop(0)
+
+    # counters
+
+    def dispatcher_waits(self, cycle):
+        self.dispatch_waits = [(begin, end) for begin, end in self.dispatch_waits if end > cycle]
+        return any(begin <= cycle for begin, _ in self.dispatch_waits)
+
+    def advance(self, cycle, frozen, loaded, pull):
+        if loaded and not self.timing.load_advance:
+            return
+        step = (cycle + self.timing.parity) % 2 == 0
+        live = pull if pull else int(step and not (frozen and self.lag >= MAX_LAG))
+        now = 0
+        if not frozen:
+            if step:
+                now = 1
+            elif self.lag > 0 and not self.dispatcher_waits(cycle) and not any(self.buffers):
+                now = 1
+        if loaded:
+            live = now = int(step)
+        self.bx_live = (self.bx_live + live) % ORBIT
+        self.bx_now = (self.bx_now + now) % ORBIT
+        self.lag = self.lag + live - now
+        if self.lag < 0:
+            self.hazard(cycle, "bx_now passes bx_live")
+            self.bx_now = self.bx_live
+            self.lag = 0
+        self.max_lag = max(self.max_lag, self.lag)
+
     # main loop
 
     def run(self):
-        presentations = {}
         for offer, station, word in sorted(self.stimulus.hits):
-            presentations.setdefault(offer + self.timing.present, []).append((station, word))
+            self.ports[station].append((offer + self.timing.present, word))
         changes = {}
         for cycle, name, value in self.stimulus.changes:
             changes.setdefault(cycle, []).append((name, value))
-        last_event = max([0, *presentations, *changes])
+        trk = {}
+        for cycle, mode, parameter in self.stimulus.trk:
+            trk[cycle] = (mode, cycle, parameter)
+        last_event = max([0, *changes, *trk, *(offer + self.timing.present for offer, _, _ in self.stimulus.hits)])
         cycle = 0
         while True:
             for name, value in changes.get(cycle, []):
                 self.config = self.config.write(name, value)
+            if cycle in trk:
+                self.trk_mode = trk[cycle]
             self.bx_trace.append(self.bx_now)
-            hits = sorted(presentations.get(cycle, []))
-            pull, loaded_now = self.present(cycle, hits) if hits else (0, False)
+            self.live_trace.append(self.bx_live)
+            self.lag_trace.append(self.lag)
+            self.output_step(cycle)
+            frozen = len(self.queue) >= QUEUE_DEPTH
+            self.frozen_cycles += frozen
+            loaded, pull = self.present(cycle)
             if self.bx_now is not None:
+                if self.last_closed is not None and self.age(self.last_closed) >= FORGET_AGE:
+                    self.last_closed = None
                 self.retire(cycle)
+                self.read_buffers(cycle)
                 self.insert(cycle)
                 for station in range(4):
                     if self.builder_free[station] <= cycle:
                         self.run_pass(station, cycle)
-                self.receive(cycle)
-                self.close_due(cycle)
-                advance = 1 if (cycle + self.timing.parity) % 2 == 0 else 0
-                if loaded_now and not self.timing.load_advance:
-                    advance = 0
-                step = max(advance, pull)
-                self.bx_now = (self.bx_now + step) % ORBIT
-                if pull > 0:
-                    self.lag = max(0, self.lag - pull)
+                if frozen:
+                    if cycle in self.arrivals:
+                        self.arrivals.setdefault(cycle + 1, []).extend(self.arrivals.pop(cycle))
+                else:
+                    self.receive(cycle)
+                    self.close_due(cycle)
+                self.advance(cycle, frozen, loaded, pull)
             cycle += 1
             idle = not (self.open or self.insertions or self.arrivals or self.leaving or self.inflight
-                        or any(self.stores.values()) or any(self.waiting))
+                        or any(self.stores.values()) or any(self.waiting) or any(self.ports)
+                        or any(self.buffers) or self.queue or self.output is not None or self.lag)
             if cycle > last_event and idle:
                 break
-            if cycle > last_event + 20000:
+            if cycle > last_event + 40000:
                 self.hazard(cycle, "simulation does not drain")
                 break
         self.bx_trace.append(self.bx_now)
+        self.live_trace.append(self.bx_live)
+        self.lag_trace.append(self.lag)
         return Result(self.records, self.counters, self.hazards, self.bx_trace, self.close_cycles,
-                      self.candidates, cycle, self.max_open, self.max_store, self.stalls)
+                      self.candidates, cycle, self.max_open, self.max_store, self.stalls, self.live_trace,
+                      self.lag_trace, self.frozen_cycles, self.holds, self.pulls, self.max_lag, self.max_buffer)
 
 
 def simulate(stimulus, timing=NOMINAL):

@@ -3,8 +3,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (Candidate, Config, Hit, Record, Segment, Stimulus, build_record, coefficients, dist,
-                          fit_candidate, fit_try, null_vector, pedestal_entry, regression, residual_gain, simulate)
+from segfit_model import (NOMINAL, ORBIT, TRK_LOW, VARIANTS, Candidate, Config, Hit, Record, Segment, Simulation,
+                          Stimulus, build_record, coefficients, dist, fit_candidate, fit_try, null_vector,
+                          pedestal_entry, regression, residual_gain, simulate)
 
 
 def test_crossing_distance():
@@ -94,6 +95,180 @@ def test_slow_track_split_two_and_two():
     assert len(result.records) == 1
     assert result.records[0].four_hit == 0b0001
     assert result.counters["HIT_DROPS0"] == 0
+
+
+# time base
+
+def time_base(live, lag=0):
+    sim = Simulation(Stimulus([], {}), NOMINAL)
+    sim.load(live)
+    sim.bx_now = (live - lag) % ORBIT
+    sim.lag = lag
+    return sim
+
+
+def offer(sim, cycle, *crossings):
+    for station, bx in crossings:
+        sim.ports[station].append((cycle, Hit(1, 0, 0, bx % ORBIT, 0).word()))
+
+
+def test_lone_hit_ahead_moves_nothing():
+    sim = time_base(1000)
+    offer(sim, 0, (1, 1036))
+    assert sim.present(0) == (False, 0)
+    offer(sim, 1, (0, 998), (2, 1030), (3, 1031))
+    assert sim.present(1) == (False, 0)
+    assert sim.ahead_run == [1030, 1031]
+    offer(sim, 2, (0, 997))
+    sim.present(2)
+    assert (sim.bx_live, sim.bx_now, sim.ahead_run) == (1000, 1000, [])
+
+
+def test_run_of_four_pulls_to_its_oldest_crossing():
+    sim = time_base(1000)
+    offer(sim, 0, (0, 1026), (1, 1020), (2, 1029), (3, 1023))
+    assert sim.present(0) == (False, 20)
+    sim.advance(0, False, False, 20)
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (1020, 1001, 19)
+    # an out-of-range hit ends a run ahead
+    offer(sim, 1, (0, 1030), (1, 1031), (2, 1080))
+    offer(sim, 2, (0, 1032), (1, 1033))
+    assert sim.present(1) == (False, 0)
+    assert sim.present(2) == (False, 0)
+    assert sim.counters["RANGE_DROPS"] == 1
+
+
+def test_pull_across_the_end_of_the_orbit():
+    sim = time_base(3560)
+    offer(sim, 1, (0, 3), (1, 5), (2, 4), (3, 3566))
+    assert sim.present(1) == (False, 6)
+    sim.advance(1, False, False, 6)
+    assert (sim.bx_live, sim.lag) == (2, 6)
+
+
+def test_four_out_of_range_reload_unless_a_hit_is_taken():
+    sim = time_base(1000)
+    offer(sim, 0, (0, 1100), (1, 1200), (2, 1300))
+    offer(sim, 1, (0, 999), (1, 1400))
+    sim.present(0)
+    sim.present(1)
+    assert sim.bx_live == 1000
+    offer(sim, 2, (0, 1500), (1, 1600), (2, 1700))
+    assert sim.present(2) == (True, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (1700, 1700, 0)
+    assert sim.counters["RANGE_DROPS"] == 7
+
+
+def test_hit_beyond_1024_ahead_of_bx_now_is_held():
+    sim = time_base(2000, lag=1000)
+    offer(sim, 0, (0, 2030), (1, 2020))
+    sim.present(0)
+    assert len(sim.ports[0]) == 1 and not sim.ports[1]
+    assert sim.counters["RANGE_DROPS"] == 0
+    sim.lag = 990
+    sim.present(1)
+    assert not sim.ports[0]
+
+
+def test_freeze_holds_bx_now_and_lag_grows():
+    sim = time_base(500)
+    for cycle in range(10):
+        sim.advance(cycle, True, False, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (505, 500, 5)
+    sim.lag = 4095
+    for cycle in range(10):
+        sim.advance(cycle, True, False, 0)
+    assert sim.bx_live == 505
+
+
+def test_catch_up_waits_for_empty_buffers():
+    sim = time_base(500, lag=10)
+    sim.buffers[2].append((0, 0, Hit(0, 0, 0, 480, 600), 600))
+    for cycle in range(10):
+        sim.advance(cycle, False, False, 0)
+    assert (sim.bx_live, sim.lag) == (505, 10)
+    sim.buffers[2].clear()
+    for cycle in range(10, 40):
+        sim.advance(cycle, False, False, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (520, 520, 0)
+
+
+# whole block
+
+def track_hits(offer_cycle, station, superlayer, bx):
+    times = (200, 312, 200, 312)
+    return [(offer_cycle + layer, station, Hit(superlayer, layer, 3, bx, time).word()) for layer, time in enumerate(times)]
+
+
+def zero_pedestals():
+    return {(station, pedestal_entry(superlayer, layer, 3)): 0
+            for station in range(4) for superlayer in (0, 2) for layer in range(4)}
+
+
+def offer_cycle(first, bx, age):
+    # the loader of crossing first is offered in cycle 0
+    return 2 * (bx - first + age)
+
+
+def test_quiet_time_forgets_the_last_closed_crossing():
+    first = 100
+    hits = [(0, 0, Hit(1, 0, 0, first, 0).word())]
+    hits += track_hits(offer_cycle(first, first + 3, 3), 0, 0, first + 3)
+    hits += track_hits(offer_cycle(first, first + 1853, 3), 1, 0, (first + 1853) % ORBIT)
+    result = simulate(Stimulus(hits, zero_pedestals()))
+    assert not result.hazards
+    assert [record.bx for record in result.records] == [first + 3, (first + 1853) % ORBIT]
+    assert result.counters["LATE_SEGMENTS"] == 0
+
+
+def test_segment_older_than_eight_open_crossings_is_dropped():
+    first = 1000
+    crossing = first + 4
+    config = Config(intime_delay=18, late_delay=100, close_delay=127)
+    hits = [(0, 3, Hit(1, 0, 0, first, 0).word())]
+    hits += track_hits(offer_cycle(first, crossing, 22), 0, 0, crossing)
+    stores = [(0, 2), (1, 0), (1, 2), (2, 0), (2, 2), (3, 0), (3, 2), (1, 0)]
+    for index, (station, superlayer) in enumerate(stores):
+        bx = crossing + 1 + 4 * index
+        hits += track_hits(offer_cycle(first, bx, 3) + 8 * (station == 0), station, superlayer, bx)
+    for name, timing in VARIANTS.items():
+        result = simulate(Stimulus(hits, zero_pedestals(), config), timing)
+        assert not result.hazards, name
+        assert [record.bx for record in result.records] == [crossing + 1 + 4 * index for index in range(8)], name
+        assert (result.counters["LATE_SEGMENTS"], result.counters["EARLY_CLOSES"]) == (1, 0), name
+
+
+def test_buffer_is_read_in_every_idle_cycle():
+    first = 2000
+    hits = [(0, 0, Hit(1, 0, 0, first, 0).word())]
+    pedestals = zero_pedestals()
+    pedestals[(2, pedestal_entry(0, 1, 7))] = 0
+    for index in range(3000):
+        cycle = 20 + index
+        bx = (first + (cycle - 2) // 2 - 100) % ORBIT
+        hits.append((cycle, 2, Hit(0, 1, 7, bx, 800).word()))
+    for name, timing in VARIANTS.items():
+        result = simulate(Stimulus(hits, pedestals), timing)
+        assert not result.hazards, name
+        assert (result.counters["LATE_DROPS2"], result.counters["HIT_DROPS2"]) == (0, 3000), name
+
+
+def test_stall_at_the_track_finder_loses_nothing():
+    first = 300
+    hits = [(0, 0, Hit(1, 0, 0, first, 0).word())]
+    crossings = [first + 4 + 9 * index for index in range(24)]
+    for index, bx in enumerate(crossings[:12]):
+        hits += track_hits(offer_cycle(first, bx, 3), index % 4, 0, bx)
+    stall = offer_cycle(first, crossings[4], 44)
+    release = stall + 4000
+    for index, bx in enumerate(crossings[12:]):
+        bx += (release - offer_cycle(first, first, 0)) // 2
+        hits += track_hits(offer_cycle(first, bx, 3), index % 4, 0, bx % ORBIT)
+    result = simulate(Stimulus(hits, zero_pedestals(), trk=[(stall, TRK_LOW, 4000)]))
+    assert not result.hazards
+    assert len(result.records) == 24
+    assert result.max_lag > 1024 and result.holds > 0
+    assert result.lag_trace[-1] == 0 and not any(result.counters[f"HIT_DROPS{s}"] for s in range(4))
 
 
 if __name__ == "__main__":
