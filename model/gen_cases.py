@@ -8,9 +8,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, VARIANTS, Candidate, Config, Entry, Hit, Stimulus,
-                          Segment, build_record, fit_candidate, fit_try, group_valid, pedestal_address,
-                          pedestal_entry, present_layers, residual_gain, round_half_away, simulate, wire)
+from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE, VARIANTS,
+                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate, fit_try,
+                          group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
+                          round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -40,8 +41,6 @@ OP_STALLS = 17
 DONE_CLEAR, DONE_SET, DONE_EITHER, DONE_LOST = range(4)
 CHECK_NONE, CHECK_EXACT, CHECK_RANGE, CHECK_BY_DONE, CHECK_EITHER, CHECK_BX, CHECK_SAME = range(7)
 COLLIDE_NONE, COLLIDE_CLK, COLLIDE_RING = range(3)
-
-TRK_READY, TRK_TOGGLE, TRK_RANDOM, TRK_LOW = range(4)
 
 SENTINEL = 0xFFFFFFFF_FFFFFFFF
 RING_CYCLES = 1000           # clk cycles that one ring command may take, with margin
@@ -173,11 +172,13 @@ class Phase:
         self.hits = []
         self.pending = []
         self.changes = []
+        self.trk_changes = []
         self.steps = []
         self.records_before = len(run.expected)
         self.now = 0
         self.load = None
         self.stalls_allowed = False
+        self.timing_free = set()
         self.extra_records = []
 
     # stimulus
@@ -245,7 +246,7 @@ class Phase:
 
     def stimulus(self):
         hits = [(offer, station, hit_word) for offer, station, hit_word, modelled in self.hits if modelled]
-        return Stimulus(hits, dict(self.run.pedestals), self.initial, list(self.changes))
+        return Stimulus(hits, dict(self.run.pedestals), self.initial, list(self.changes), list(self.trk_changes))
 
     def simulate(self):
         results = {name: simulate(self.stimulus(), timing) for name, timing in VARIANTS.items()}
@@ -258,7 +259,8 @@ class Phase:
             if result.records != nominal.records:
                 raise ValueError(f"{self.run.name}: records depend on timing ({name}): "
                                  f"{len(result.records)} against {len(nominal.records)}")
-            if result.counters != nominal.counters:
+            fixed = {name: value for name, value in result.counters.items() if name not in self.timing_free}
+            if fixed != {name: nominal.counters[name] for name in fixed}:
                 raise ValueError(f"{self.run.name}: counters depend on timing ({name}): "
                                  f"{result.counters} against {nominal.counters}")
         return results
@@ -291,6 +293,7 @@ class Phase:
         self.now = cycle
 
     def trk(self, mode, param=0):
+        self.trk_changes.append((self.now, mode, param))
         self.steps.append(("op", word(OP_TRK, a=mode, b=param)))
 
     def finish(self, counters=True, bx_check=True, cut=None, during_reset=(), before_counters=(), skip=(),
@@ -340,7 +343,7 @@ class Phase:
             run.now += RING_CYCLES
         if counters:
             for name in COUNTERS:
-                if name not in skip:
+                if name not in skip and name not in self.timing_free:
                     run.read(name, counted[name] & 0xFFFF)
         for item in after_counters:
             run.ops.append(item)
@@ -979,41 +982,22 @@ def late_run():
     overflow.finish(bx_check=False, skip=("LATE_DROPS2", "HIT_DROPS2"),
                     before_counters=[word(OP_WAIT_CYCLES, a=3000)], after_counters=drops)
 
-    # Third phase: a freeze leaves 500 crossings of lag, which outlast a pull of 100, the end of the orbit and a pull
-    # of 30, so a track 150 crossings ahead is still in range. The counter after the freeze is known to a few
-    # crossings, which the margins allow for.
+    # Third phase: a freeze of 1,400 cycles leaves some 630 crossings of lag across the end of the orbit. A track
+    # sent in its own crossing after the release waits in its stores until bx_now has caught up, and BX_NOW is
+    # read once the catch-up is over.
     reset_clk(run)
     lagging = Phase(run)
     lagging.loader(0, 3, 2, 0, 3, 3300)
-    lagging.trk(TRK_LOW, 1000000)
+    release = 1400
+    lagging.trk(TRK_LOW, release)
     for index in range(6):
         lagging.track(Track(3303 + 5 * index, 3072 + 140 + 30 * index, -2, stations=(0, 1),
                             superlayers={0: index % 2, 1: index % 2}), age=3)
+    lagging.track(Track(lagging.bx_at(release + 40), 3072 + 230, 3, stations=(0, 1)), age=3)
     lagging.segment()
-
-    # freeze
-    nominal = lagging.simulate()["nominal"]
-    frozen = nominal.close_cycles[4]
-    release = frozen + 1000
-    lagging.until(release)
-    lagging.trk(TRK_READY)
-
-    # pulls, the end of the orbit between them
-    first_pull = release + 40
-    bx = nominal.bx_trace[frozen] + (first_pull - release) // 2 + 100
-    lagging.hit(first_pull, 2, 1, 0, 5, bx, time=100, modelled=False)
-    second_pull = first_pull + 300
-    bx += (second_pull - first_pull) // 2 + 30
-    lagging.hit(second_pull, 2, 1, 0, 5, bx, time=100, modelled=False)
-
-    # track ahead
-    start = second_pull + 40
-    ahead = Track(bx + (start - second_pull) // 2 + 150, 3072 + 230, 3, stations=(0, 1))
-    for station, superlayer, layer, cell, time in ahead.hits(0):
-        lagging.hit(start + 2 * layer + station, station, superlayer, layer, cell, ahead.bx, time, modelled=False)
-    lagging.extra_records = lone_records(run, ahead)
-    lagging.segment()
-    lagging.finish(bx_check=False)
+    result = lagging.finish()
+    if result.max_lag < 600:
+        raise ValueError("late: the freeze leaves too little lag")
     return run
 
 
@@ -1088,34 +1072,30 @@ def order_run():
     phase.sustained(window_tracks(rng, 3, first_bx=first, spacing=8))
     phase.segment()
 
-    # a hit 30 crossings ahead pulls the counter; hits of a crossing ten crossings old then miss the late pass
-    phase.sync()
-    pulled = phase.now + 10
-    before = phase.bx_at(pulled)
-    phase.hit(pulled, 3, 1, 0, 3, before + 30, time=100)
-    for layer in range(4):
-        phase.hit(pulled + 10 + layer, 2, 0, layer, 3, before - 10, time=150)
-    phase.segment()
-    phase.start_clock(pulled, before + 30)
-
-    # After a pull the range ends 40 crossings ahead again, whatever another station offered before it. Each probe
-    # out of range is followed by a hit behind, so that no reload follows.
+    # a lone hit 30 crossings ahead moves neither counter, so hits of a crossing ten crossings old still make
+    # their record
     phase.sync()
     start = phase.now + 10
-    phase.hit(start, 3, 1, 0, 5, phase.bx_at(start) + 1024, time=100)
-
-    # pulls of 20, 30 and 20
-    for offset, station, ahead in ((4, 1, 20), (10, 2, 30), (20, 0, 20)):
-        bx = phase.bx_at(start + offset) + ahead
-        phase.hit(start + offset, station, 1, 0, 5, bx, time=100)
-        phase.start_clock(start + offset, bx)
-
-    # probes out of range
-    for index, ahead in enumerate((100, 300, 600, 1000, 1500)):
-        probe = start + 26 + 6 * index
-        phase.hit(probe, 0, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
-        phase.hit(probe + 3, 0, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
+    before = phase.bx_at(start)
+    phase.hit(start, 3, 1, 0, 3, before + 30, time=100)
+    phase.track(Track(before - 10, 3072 + 150, 2, stations=(2,)), age=10)
     phase.segment()
+
+    # Four hits ahead pull bx_live to the oldest of them. The range then ends 40 crossings ahead of the new
+    # bx_live. Each probe is followed by a hit behind, so that no reload follows.
+    phase.sync()
+    start = phase.now + 10
+    base = phase.bx_at(start)
+    for index, ahead in enumerate((26, 20, 29, 23)):
+        phase.hit(start + index, 3, 1, 0, 5, base + ahead, time=100)
+    phase.start_clock(start + 3, base + 20)
+    for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500)):
+        probe = start + 40 + 6 * index
+        phase.hit(probe, index % 3, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
+        phase.hit(probe + 3, index % 3, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
+    phase.segment()
+    if phase.sync().pulls != 1:
+        raise ValueError("order: the run ahead does not pull bx_live once")
 
     # eight open crossings, each with station 3 and one more
     phase.sync()
@@ -1169,6 +1149,7 @@ def sustained_phase(run, count, first_bx, writes=()):
 def backpressure_run():
     run = Run("backpressure", 51)
     phase, tracks = sustained_phase(run, 160, 600)
+    phase.stalls_allowed = True
     phase.trk(TRK_TOGGLE)
     phase.segment()
     phase.until(phase.cycle_for(tracks[50].bx, 0))
