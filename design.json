@@ -66,7 +66,11 @@
       "+test=backpressure",
       "+test=reset_clk",
       "+test=reset_ring",
-      "+test=ring"
+      "+test=ring",
+      "+test=timebase",
+      "+test=quiet",
+      "+test=late_rate",
+      "+test=early_close"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1341,6 +1341,134 @@ def ring_run():
     return run
 
 
+# time base: a corrupted crossing, stalls at the track finder, quiet times
+
+def station_tracks(rng, count, first_bx, spacing):
+    """Four-hit tracks of one station each, the stations in turn."""
+    return [window_tracks(rng, 1, first_bx=first_bx + spacing * index, spacing=0, stations=(index % 4,))[0]
+            for index in range(count)]
+
+
+def spread(phase, track, rng, latest=6):
+    """Each hit of a track is sent 0 to latest crossings after the track's crossing."""
+    start = phase.cycle_for(track.bx, 0)
+    hits = track.hits(phase.config.wheel)
+    for station in sorted({hit[0] for hit in hits}):
+        own = [hit for hit in hits if hit[0] == station]
+        for hit, delay in zip(own, rng.sample(range(2 * latest + 1), len(own))):
+            phase.hit(start + delay, *hit[:4], track.bx, hit[4])
+
+
+def timebase_run():
+    run = Run("timebase", 91)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.loader(0, 0, 1, 0, 3, 1200)
+
+    # a theta hit 36 crossings ahead between tracks costs only itself
+    first = 1204
+    tracks = station_tracks(rng, 20, first, 9)
+    for track in tracks:
+        spread(phase, track, rng)
+    corrupted = phase.cycle_for(tracks[9].bx, 7)
+    phase.hit(corrupted, 1, 1, 2, 5, phase.bx_at(corrupted) + 36, time=100)
+    phase.segment()
+
+    # trk_ready low for 4,980 cycles from the first close, with no hit meanwhile: the lag passes 1,024 crossings,
+    # so the first hits after the release wait at the ports until bx_now has caught up
+    phase.sync()
+    first = phase.bx_at(phase.now) + 4
+    tracks = station_tracks(rng, 8, first, 9)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment()
+    stall = phase.cycle_for(first, 44)
+    phase.until(stall)
+    phase.trk(TRK_LOW, 4980)
+    release = stall + 4980
+    first = phase.bx_at(release) + 2
+    for track in station_tracks(rng, 10, first, 9):
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    result = phase.sync()
+    if result.max_lag <= 1024 or not result.holds:
+        raise ValueError("timebase: the long stall holds no hit")
+
+    # A track every 10 crossings throughout a stall of 2,009 cycles. While bx_now catches up, crossings can come
+    # due faster than the correlator closes them, so whether some close early depends on the close time.
+    phase.timing_free.add("EARLY_CLOSES")
+    first = phase.bx_at(phase.now) + 4
+    tracks = station_tracks(rng, 63, first, 10)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    phase.until(phase.cycle_for(tracks[20].bx, 0))
+    phase.trk(TRK_LOW, 2009)
+    result = phase.finish()
+    if result.pulls or result.counters["RANGE_DROPS"]:
+        raise ValueError("timebase: the counters move")
+    return run
+
+
+def quiet_run():
+    run = Run("quiet", 92)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 500)
+    crossing = 504
+    for gap in (600, 1500, 1700, 1850, 2200, 2800, 3300, 3700):
+        for bx, station in ((crossing, 0), (crossing + gap, 1)):
+            track = window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(station,))[0]
+            phase.track(track, age=3)
+        crossing += gap + 60
+    phase.segment()
+    phase.finish()
+    return run
+
+
+def late_rate_run():
+    run = Run("late_rate", 93)
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 2000)
+
+    # late hits 100 crossings old on every station, one a cycle; each is dropped by age when the builder reads it
+    count = 3000
+    start = 20
+    for cycle in range(start, start + count):
+        for station in range(4):
+            phase.hit(cycle, station, 0, 1, 7 + station, phase.bx_at(cycle) - 100, time=700)
+    phase.segment(max_wait=0)
+    result = phase.finish()
+    if any(result.counters[f"HIT_DROPS{station}"] != count for station in range(4)):
+        raise ValueError("late_rate: a late hit is not dropped by age")
+    return run
+
+
+def early_close_run():
+    run = Run("early_close", 94)
+    rng = run.random
+    phase = Phase(run, writes=[("INTIME_DELAY", 18), ("LATE_DELAY", 100), ("CLOSE_DELAY", 127)])
+    phase.loader(0, 3, 1, 0, 3, 3000)
+
+    # the late track of the oldest crossing reaches the correlator when eight newer crossings are open
+    oldest = 3004
+    late = window_tracks(rng, 1, first_bx=oldest, spacing=0, stations=(0,))[0]
+    start = phase.cycle_for(oldest, 22)
+    for index, hit in enumerate(late.hits(0)):
+        phase.hit(start + index, *hit[:4], oldest, hit[4])
+    stores = [(1, 0), (2, 0), (3, 0), (0, 1), (1, 1), (2, 1), (3, 1), (1, 0)]
+    for index, (station, sl) in enumerate(stores):
+        track = window_tracks(rng, 1, first_bx=oldest + 1 + 4 * index, spacing=0, stations=(station,))[0]
+        track.superlayers = {station: sl}
+        spread(phase, track, rng)
+    phase.segment()
+    result = phase.finish()
+    if result.counters["LATE_SEGMENTS"] != 1 or result.max_open != 8:
+        raise ValueError("early_close: the oldest crossing's segment is not dropped")
+    return run
+
+
 RUNS = {
     "workload": workload,
     "fit": fit_run,
@@ -1350,6 +1478,10 @@ RUNS = {
     "reset_clk": reset_clk_run,
     "reset_ring": reset_ring_run,
     "ring": ring_run,
+    "timebase": timebase_run,
+    "quiet": quiet_run,
+    "late_rate": late_rate_run,
+    "early_close": early_close_run,
 }
 
 
