@@ -8,9 +8,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, VARIANTS, Candidate, Config, Entry, Hit, Stimulus,
-                          Segment, build_record, fit_candidate, fit_try, group_valid, pedestal_address,
-                          pedestal_entry, present_layers, residual_gain, round_half_away, simulate, wire)
+from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE, VARIANTS,
+                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate, fit_try,
+                          group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
+                          round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -40,8 +41,6 @@ OP_STALLS = 17
 DONE_CLEAR, DONE_SET, DONE_EITHER, DONE_LOST = range(4)
 CHECK_NONE, CHECK_EXACT, CHECK_RANGE, CHECK_BY_DONE, CHECK_EITHER, CHECK_BX, CHECK_SAME = range(7)
 COLLIDE_NONE, COLLIDE_CLK, COLLIDE_RING = range(3)
-
-TRK_READY, TRK_TOGGLE, TRK_RANDOM, TRK_LOW = range(4)
 
 SENTINEL = 0xFFFFFFFF_FFFFFFFF
 RING_CYCLES = 1000           # clk cycles that one ring command may take, with margin
@@ -173,11 +172,13 @@ class Phase:
         self.hits = []
         self.pending = []
         self.changes = []
+        self.trk_changes = []
         self.steps = []
         self.records_before = len(run.expected)
         self.now = 0
         self.load = None
         self.stalls_allowed = False
+        self.timing_free = set()
         self.extra_records = []
 
     # stimulus
@@ -245,7 +246,7 @@ class Phase:
 
     def stimulus(self):
         hits = [(offer, station, hit_word) for offer, station, hit_word, modelled in self.hits if modelled]
-        return Stimulus(hits, dict(self.run.pedestals), self.initial, list(self.changes))
+        return Stimulus(hits, dict(self.run.pedestals), self.initial, list(self.changes), list(self.trk_changes))
 
     def simulate(self):
         results = {name: simulate(self.stimulus(), timing) for name, timing in VARIANTS.items()}
@@ -258,7 +259,8 @@ class Phase:
             if result.records != nominal.records:
                 raise ValueError(f"{self.run.name}: records depend on timing ({name}): "
                                  f"{len(result.records)} against {len(nominal.records)}")
-            if result.counters != nominal.counters:
+            fixed = {name: value for name, value in result.counters.items() if name not in self.timing_free}
+            if fixed != {name: nominal.counters[name] for name in fixed}:
                 raise ValueError(f"{self.run.name}: counters depend on timing ({name}): "
                                  f"{result.counters} against {nominal.counters}")
         return results
@@ -291,6 +293,7 @@ class Phase:
         self.now = cycle
 
     def trk(self, mode, param=0):
+        self.trk_changes.append((self.now, mode, param))
         self.steps.append(("op", word(OP_TRK, a=mode, b=param)))
 
     def finish(self, counters=True, bx_check=True, cut=None, during_reset=(), before_counters=(), skip=(),
@@ -340,7 +343,7 @@ class Phase:
             run.now += RING_CYCLES
         if counters:
             for name in COUNTERS:
-                if name not in skip:
+                if name not in skip and name not in self.timing_free:
                     run.read(name, counted[name] & 0xFFFF)
         for item in after_counters:
             run.ops.append(item)
@@ -979,41 +982,22 @@ def late_run():
     overflow.finish(bx_check=False, skip=("LATE_DROPS2", "HIT_DROPS2"),
                     before_counters=[word(OP_WAIT_CYCLES, a=3000)], after_counters=drops)
 
-    # Third phase: a freeze leaves 500 crossings of lag, which outlast a pull of 100, the end of the orbit and a pull
-    # of 30, so a track 150 crossings ahead is still in range. The counter after the freeze is known to a few
-    # crossings, which the margins allow for.
+    # Third phase: a freeze of 1,400 cycles leaves some 630 crossings of lag across the end of the orbit. A track
+    # sent in its own crossing after the release waits in its stores until bx_now has caught up, and BX_NOW is
+    # read once the catch-up is over.
     reset_clk(run)
     lagging = Phase(run)
     lagging.loader(0, 3, 2, 0, 3, 3300)
-    lagging.trk(TRK_LOW, 1000000)
+    release = 1400
+    lagging.trk(TRK_LOW, release)
     for index in range(6):
         lagging.track(Track(3303 + 5 * index, 3072 + 140 + 30 * index, -2, stations=(0, 1),
                             superlayers={0: index % 2, 1: index % 2}), age=3)
+    lagging.track(Track(lagging.bx_at(release + 40), 3072 + 230, 3, stations=(0, 1)), age=3)
     lagging.segment()
-
-    # freeze
-    nominal = lagging.simulate()["nominal"]
-    frozen = nominal.close_cycles[4]
-    release = frozen + 1000
-    lagging.until(release)
-    lagging.trk(TRK_READY)
-
-    # pulls, the end of the orbit between them
-    first_pull = release + 40
-    bx = nominal.bx_trace[frozen] + (first_pull - release) // 2 + 100
-    lagging.hit(first_pull, 2, 1, 0, 5, bx, time=100, modelled=False)
-    second_pull = first_pull + 300
-    bx += (second_pull - first_pull) // 2 + 30
-    lagging.hit(second_pull, 2, 1, 0, 5, bx, time=100, modelled=False)
-
-    # track ahead
-    start = second_pull + 40
-    ahead = Track(bx + (start - second_pull) // 2 + 150, 3072 + 230, 3, stations=(0, 1))
-    for station, superlayer, layer, cell, time in ahead.hits(0):
-        lagging.hit(start + 2 * layer + station, station, superlayer, layer, cell, ahead.bx, time, modelled=False)
-    lagging.extra_records = lone_records(run, ahead)
-    lagging.segment()
-    lagging.finish(bx_check=False)
+    result = lagging.finish()
+    if result.max_lag < 600:
+        raise ValueError("late: the freeze leaves too little lag")
     return run
 
 
@@ -1088,34 +1072,30 @@ def order_run():
     phase.sustained(window_tracks(rng, 3, first_bx=first, spacing=8))
     phase.segment()
 
-    # a hit 30 crossings ahead pulls the counter; hits of a crossing ten crossings old then miss the late pass
-    phase.sync()
-    pulled = phase.now + 10
-    before = phase.bx_at(pulled)
-    phase.hit(pulled, 3, 1, 0, 3, before + 30, time=100)
-    for layer in range(4):
-        phase.hit(pulled + 10 + layer, 2, 0, layer, 3, before - 10, time=150)
-    phase.segment()
-    phase.start_clock(pulled, before + 30)
-
-    # After a pull the range ends 40 crossings ahead again, whatever another station offered before it. Each probe
-    # out of range is followed by a hit behind, so that no reload follows.
+    # a lone hit 30 crossings ahead moves neither counter, so hits of a crossing ten crossings old still make
+    # their record
     phase.sync()
     start = phase.now + 10
-    phase.hit(start, 3, 1, 0, 5, phase.bx_at(start) + 1024, time=100)
-
-    # pulls of 20, 30 and 20
-    for offset, station, ahead in ((4, 1, 20), (10, 2, 30), (20, 0, 20)):
-        bx = phase.bx_at(start + offset) + ahead
-        phase.hit(start + offset, station, 1, 0, 5, bx, time=100)
-        phase.start_clock(start + offset, bx)
-
-    # probes out of range
-    for index, ahead in enumerate((100, 300, 600, 1000, 1500)):
-        probe = start + 26 + 6 * index
-        phase.hit(probe, 0, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
-        phase.hit(probe + 3, 0, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
+    before = phase.bx_at(start)
+    phase.hit(start, 3, 1, 0, 3, before + 30, time=100)
+    phase.track(Track(before - 10, 3072 + 150, 2, stations=(2,)), age=10)
     phase.segment()
+
+    # Four hits ahead pull bx_live to the oldest of them. The range then ends 40 crossings ahead of the new
+    # bx_live. Each probe is followed by a hit behind, so that no reload follows.
+    phase.sync()
+    start = phase.now + 10
+    base = phase.bx_at(start)
+    for index, ahead in enumerate((26, 20, 29, 23)):
+        phase.hit(start + index, 3, 1, 0, 5, base + ahead, time=100)
+    phase.start_clock(start + 3, base + 20)
+    for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500)):
+        probe = start + 40 + 6 * index
+        phase.hit(probe, index % 3, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
+        phase.hit(probe + 3, index % 3, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
+    phase.segment()
+    if phase.sync().pulls != 1:
+        raise ValueError("order: the run ahead does not pull bx_live once")
 
     # eight open crossings, each with station 3 and one more
     phase.sync()
@@ -1169,6 +1149,7 @@ def sustained_phase(run, count, first_bx, writes=()):
 def backpressure_run():
     run = Run("backpressure", 51)
     phase, tracks = sustained_phase(run, 160, 600)
+    phase.stalls_allowed = True
     phase.trk(TRK_TOGGLE)
     phase.segment()
     phase.until(phase.cycle_for(tracks[50].bx, 0))
@@ -1360,6 +1341,134 @@ def ring_run():
     return run
 
 
+# time base: a corrupted crossing, stalls at the track finder, quiet times
+
+def station_tracks(rng, count, first_bx, spacing):
+    """Four-hit tracks of one station each, the stations in turn."""
+    return [window_tracks(rng, 1, first_bx=first_bx + spacing * index, spacing=0, stations=(index % 4,))[0]
+            for index in range(count)]
+
+
+def spread(phase, track, rng, latest=6):
+    """Each hit of a track is sent 0 to latest crossings after the track's crossing."""
+    start = phase.cycle_for(track.bx, 0)
+    hits = track.hits(phase.config.wheel)
+    for station in sorted({hit[0] for hit in hits}):
+        own = [hit for hit in hits if hit[0] == station]
+        for hit, delay in zip(own, rng.sample(range(2 * latest + 1), len(own))):
+            phase.hit(start + delay, *hit[:4], track.bx, hit[4])
+
+
+def timebase_run():
+    run = Run("timebase", 91)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.loader(0, 0, 1, 0, 3, 1200)
+
+    # a theta hit 36 crossings ahead between tracks costs only itself
+    first = 1204
+    tracks = station_tracks(rng, 20, first, 9)
+    for track in tracks:
+        spread(phase, track, rng)
+    corrupted = phase.cycle_for(tracks[9].bx, 7)
+    phase.hit(corrupted, 1, 1, 2, 5, phase.bx_at(corrupted) + 36, time=100)
+    phase.segment()
+
+    # trk_ready low for 4,980 cycles from the first close, with no hit meanwhile: the lag passes 1,024 crossings,
+    # so the first hits after the release wait at the ports until bx_now has caught up
+    phase.sync()
+    first = phase.bx_at(phase.now) + 4
+    tracks = station_tracks(rng, 8, first, 9)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment()
+    stall = phase.cycle_for(first, 44)
+    phase.until(stall)
+    phase.trk(TRK_LOW, 4980)
+    release = stall + 4980
+    first = phase.bx_at(release) + 2
+    for track in station_tracks(rng, 10, first, 9):
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    result = phase.sync()
+    if result.max_lag <= 1024 or not result.holds:
+        raise ValueError("timebase: the long stall holds no hit")
+
+    # A track every 10 crossings throughout a stall of 2,009 cycles. While bx_now catches up, crossings can come
+    # due faster than the correlator closes them, so whether some close early depends on the close time.
+    phase.timing_free.add("EARLY_CLOSES")
+    first = phase.bx_at(phase.now) + 4
+    tracks = station_tracks(rng, 63, first, 10)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    phase.until(phase.cycle_for(tracks[20].bx, 0))
+    phase.trk(TRK_LOW, 2009)
+    result = phase.finish()
+    if result.pulls or result.counters["RANGE_DROPS"]:
+        raise ValueError("timebase: the counters move")
+    return run
+
+
+def quiet_run():
+    run = Run("quiet", 92)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 500)
+    crossing = 504
+    for gap in (600, 1500, 1700, 1850, 2200, 2800, 3300, 3700):
+        for bx, station in ((crossing, 0), (crossing + gap, 1)):
+            track = window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(station,))[0]
+            phase.track(track, age=3)
+        crossing += gap + 60
+    phase.segment()
+    phase.finish()
+    return run
+
+
+def late_rate_run():
+    run = Run("late_rate", 93)
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 2000)
+
+    # late hits 100 crossings old on every station, one a cycle; each is dropped by age when the builder reads it
+    count = 3000
+    start = 20
+    for cycle in range(start, start + count):
+        for station in range(4):
+            phase.hit(cycle, station, 0, 1, 7 + station, phase.bx_at(cycle) - 100, time=700)
+    phase.segment(max_wait=0)
+    result = phase.finish()
+    if any(result.counters[f"HIT_DROPS{station}"] != count for station in range(4)):
+        raise ValueError("late_rate: a late hit is not dropped by age")
+    return run
+
+
+def early_close_run():
+    run = Run("early_close", 94)
+    rng = run.random
+    phase = Phase(run, writes=[("INTIME_DELAY", 18), ("LATE_DELAY", 100), ("CLOSE_DELAY", 127)])
+    phase.loader(0, 3, 1, 0, 3, 3000)
+
+    # the late track of the oldest crossing reaches the correlator when eight newer crossings are open
+    oldest = 3004
+    late = window_tracks(rng, 1, first_bx=oldest, spacing=0, stations=(0,))[0]
+    start = phase.cycle_for(oldest, 22)
+    for index, hit in enumerate(late.hits(0)):
+        phase.hit(start + index, *hit[:4], oldest, hit[4])
+    stores = [(1, 0), (2, 0), (3, 0), (0, 1), (1, 1), (2, 1), (3, 1), (1, 0)]
+    for index, (station, sl) in enumerate(stores):
+        track = window_tracks(rng, 1, first_bx=oldest + 1 + 4 * index, spacing=0, stations=(station,))[0]
+        track.superlayers = {station: sl}
+        spread(phase, track, rng)
+    phase.segment()
+    result = phase.finish()
+    if result.counters["LATE_SEGMENTS"] != 1 or result.max_open != 8:
+        raise ValueError("early_close: the oldest crossing's segment is not dropped")
+    return run
+
+
 RUNS = {
     "workload": workload,
     "fit": fit_run,
@@ -1369,6 +1478,10 @@ RUNS = {
     "reset_clk": reset_clk_run,
     "reset_ring": reset_ring_run,
     "ring": ring_run,
+    "timebase": timebase_run,
+    "quiet": quiet_run,
+    "late_rate": late_rate_run,
+    "early_close": early_close_run,
 }
 
 
