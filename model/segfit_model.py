@@ -800,7 +800,8 @@ class Simulation:
         if not frozen:
             if step:
                 now = 1
-            elif self.lag > 0 and not self.dispatcher_waits(cycle) and not any(self.buffers):
+            elif self.lag > 0 and not self.dispatcher_waits(cycle) and not any(self.buffers) \
+                    and not any(self.age(bx) >= self.config.close_delay for bx in self.open):
                 now = 1
         if loaded:
             live = now = int(step)
@@ -839,7 +840,7 @@ class Simulation:
             self.frozen_cycles += frozen
             loaded, pull = self.present(cycle)
             if self.bx_now is not None:
-                if self.last_closed is not None and self.age(self.last_closed) >= FORGET_AGE:
+                if self.last_closed is not None and not 0 <= self.age(self.last_closed) < FORGET_AGE:
                     self.last_closed = None
                 self.retire(cycle)
                 self.read_buffers(cycle)
