@@ -68,9 +68,7 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=timebase",
-      "+test=quiet",
-      "+test=late_rate",
-      "+test=early_close"
+      "+test=late_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -787,17 +787,13 @@ record bit for bit, and runs these cases:
    * - ``timebase``
      - a theta hit 36 crossings ahead between tracks, a track-finder stall of
        4,980 cycles with no hits and then hits held at the ports, and a stall
-       of 2,009 cycles amid a track every 10 crossings; every track gives its
-       record
-   * - ``quiet``
-     - quiet times of 600 to 3,700 crossings between tracks, each track with
-       its record
+       of 2,009 cycles amid a track every 10 crossings, then quiet times of
+       600 to 3,700 crossings between tracks; every track gives its record
    * - ``late_rate``
-     - 3,000 late hits on a station at one per cycle, all read from the buffer
-       and none lost to a full buffer
-   * - ``early_close``
-     - a late segment older than eight open crossings, dropped and counted,
-       with the records in crossing order
+     - 3,000 late hits on each station at one per cycle, all read from the
+       buffer and none lost to a full buffer; then a late segment older than
+       eight open crossings, dropped and counted, with the records in
+       crossing order
 
 Assertions
 ----------

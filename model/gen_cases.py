@@ -1408,11 +1408,13 @@ def timebase_run():
     result = phase.finish()
     if result.pulls or result.counters["RANGE_DROPS"]:
         raise ValueError("timebase: the counters move")
+    quiet_phase(run)
     return run
 
 
-def quiet_run():
-    run = Run("quiet", 92)
+def quiet_phase(run):
+    """Quiet times of 600 to 3,700 crossings between tracks, after a reset of the clk domain."""
+    reset_clk(run)
     rng = run.random
     phase = Phase(run)
     phase.loader(0, 0, 1, 0, 3, 500)
@@ -1424,7 +1426,6 @@ def quiet_run():
         crossing += gap + 60
     phase.segment()
     phase.finish()
-    return run
 
 
 def late_rate_run():
@@ -1442,11 +1443,13 @@ def late_rate_run():
     result = phase.finish()
     if any(result.counters[f"HIT_DROPS{station}"] != count for station in range(4)):
         raise ValueError("late_rate: a late hit is not dropped by age")
+    early_close_phase(run)
     return run
 
 
-def early_close_run():
-    run = Run("early_close", 94)
+def early_close_phase(run):
+    """A late segment older than eight open crossings, after a reset of the clk domain."""
+    reset_clk(run)
     rng = run.random
     phase = Phase(run, writes=[("INTIME_DELAY", 18), ("LATE_DELAY", 100), ("CLOSE_DELAY", 127)])
     phase.loader(0, 3, 1, 0, 3, 3000)
@@ -1466,7 +1469,6 @@ def early_close_run():
     result = phase.finish()
     if result.counters["LATE_SEGMENTS"] != 1 or result.max_open != 8:
         raise ValueError("early_close: the oldest crossing's segment is not dropped")
-    return run
 
 
 RUNS = {
@@ -1479,9 +1481,7 @@ RUNS = {
     "reset_ring": reset_ring_run,
     "ring": ring_run,
     "timebase": timebase_run,
-    "quiet": quiet_run,
     "late_rate": late_rate_run,
-    "early_close": early_close_run,
 }
 
 
