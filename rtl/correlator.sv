@@ -26,6 +26,7 @@ module correlator
   input  logic [1:0]                       wheel,
 
   output logic                             freeze,
+  output logic                             close_due,
   output logic                             trk_valid,
   output logic [63:0]                      trk_data,
   input  logic                             trk_ready,
@@ -548,6 +549,8 @@ module correlator
 
   // close candidate, the oldest open crossing
   assign candidate_age = bx_dist(bx_now, oldest_bx);
+
+  assign close_due = oldest_found && candidate_due;
 
   always_ff @(posedge clk) begin
     candidate_wrap <= oldest_bx < 12'd1781;

@@ -14,6 +14,7 @@ module ingest
   output logic        tb_valid,
   output logic [11:0] tb_bx,
   input  logic        tb_in_range,
+  input  logic        tb_hold,
 
   output logic        ped_rd_en,
   output logic [9:0]  ped_rd_addr,
@@ -45,6 +46,7 @@ module ingest
   logic                          collision;
   logic                          room;
   logic                          advance;
+  logic                          leave;
   logic                          head_load;
   logic                          spill_valid_next;
 
@@ -77,7 +79,8 @@ module ingest
   assign take = st_valid && st_ready;
   assign collision = ped_wr_en && ped_wr_addr == head_word[31:22];
   assign advance = head_valid && !collision && room;
-  assign head_load = !head_valid || advance;
+  assign leave = advance && !tb_hold;
+  assign head_load = !head_valid || leave;
   assign spill_valid_next = head_load ? spill_valid && take : spill_valid || take;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,7 +111,8 @@ module ingest
 
   // The head entry drives the time base and the read pins from its register.
   // A read that meets a ring write of the same entry returns undefined data,
-  // so the hit stays in the head and reads again in the next cycle.
+  // so the hit stays in the head and reads again in the next cycle. A hit
+  // that the time base holds stays in the head too and is presented again.
   assign tb_valid = advance;
   assign tb_bx = head_word[21:10];
   assign ped_rd_en = head_valid;

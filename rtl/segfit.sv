@@ -45,10 +45,12 @@ module segfit
   logic [3:0] tb_valid;
   logic [3:0][11:0] tb_bx;
   logic [3:0] tb_in_range;
+  logic [3:0] tb_hold;
   logic [3:0] range_drop;
   logic [11:0] bx_now;
   logic bx_loaded;
   logic freeze;
+  logic close_due;
 
   // pedestals
   logic [3:0] ped_en;
@@ -136,15 +138,19 @@ module segfit
   assign st3_ready = st_ready[3];
 
   timebase u_timebase (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .hit_valid  (tb_valid),
-    .hit_bx     (tb_bx),
-    .freeze     (freeze),
-    .in_range   (tb_in_range),
-    .bx_now     (bx_now),
-    .bx_loaded  (bx_loaded),
-    .range_drop (range_drop)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .hit_valid    (tb_valid),
+    .hit_bx       (tb_bx),
+    .freeze       (freeze),
+    .close_due    (close_due),
+    .cand_waiting (hold_valid),
+    .late_empty   (late_empty),
+    .in_range     (tb_in_range),
+    .hold         (tb_hold),
+    .bx_now       (bx_now),
+    .bx_loaded    (bx_loaded),
+    .range_drop   (range_drop)
   );
 
   for (genvar s = 0; s < 4; s++) begin : station
@@ -162,6 +168,7 @@ module segfit
       .tb_valid      (tb_valid[s]),
       .tb_bx         (tb_bx[s]),
       .tb_in_range   (tb_in_range[s]),
+      .tb_hold       (tb_hold[s]),
       .ped_rd_en     (ped_rd_en[s]),
       .ped_rd_addr   (ped_rd_addr[s]),
       .ped_rd_data   (ped_rd_data[s]),
@@ -280,6 +287,7 @@ module segfit
     .match_window         (cfg.match_window),
     .wheel                (cfg.wheel),
     .freeze               (freeze),
+    .close_due            (close_due),
     .trk_valid            (trk_valid),
     .trk_data             (trk_data),
     .trk_ready            (trk_ready),

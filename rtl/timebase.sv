@@ -7,327 +7,469 @@ module timebase
   input  logic [3:0]       hit_valid,
   input  logic [3:0][11:0] hit_bx,
   input  logic             freeze,
+  input  logic             close_due,
+  input  logic [3:0]       cand_waiting,
+  input  logic [3:0]       late_empty,
 
   output logic [3:0]       in_range,
+  output logic [3:0]       hold,
+  output logic [3:0]       range_drop,
   output logic [11:0]      bx_now,
-  output logic             bx_loaded,
-  output logic [3:0]       range_drop
+  output logic             bx_loaded
 );
 
-  localparam logic [12:0] BASE_REACH = 13'd40;
-  localparam logic [12:0] MAX_REACH = 13'd4135;
-  localparam logic [12:0] WIDE_REACH = 13'd1781;
+  // A hit is in range up to 40 crossings ahead of bx_live and is held beyond
+  // 1,024 crossings ahead of bx_now. bx_live = bx_now + lag, so the held
+  // window opens at a lag of 985 and covers the whole range from 2,807.
+  localparam logic [11:0] OUT_LOW_STEP = 12'd41;
+  localparam logic [11:0] OUT_HIGH_STEP = 12'd1781;
+  localparam logic [11:0] HOLD_STEP = 12'd1025;
+  localparam logic [11:0] HOLD_SOME_LAG = 12'd985;
+  localparam logic [11:0] HOLD_ALL_LAG = 12'd2807;
+  localparam logic [11:0] LAG_MAX = 12'd4095;
 
-  // The range is kept as crossing numbers, so that each hit needs only
-  // comparisons: bx_low = bx_now + 1782 and reach_top = bx_now + reach,
-  // modulo the orbit. reach_sum = bx_now + reach and reach_low =
-  // reach_sum - 3564 give the reach left after a pull. All of them are set
-  // by the load, so they reset to zero.
+  // The bounds are kept as crossing numbers, so that each hit needs only
+  // comparisons: out_low = bx_live + 41 and out_high = bx_live + 1781 bound
+  // the crossings out of range, hold_low = bx_now + 1025 is the first crossing
+  // held, modulo the orbit. hold_low follows bx_now one cycle late after a
+  // load or a reload, when lag is 0 and no hit is held. ahead_run and
+  // ahead_gap keep the ahead run from earlier cycles: its length and its
+  // oldest crossing, as crossings ahead of bx_live, 0 once no longer ahead.
   logic                    phase;
-  logic [12:0]             reach;
-  logic [11:0]             bx_low;
-  logic [11:0]             reach_top;
-  logic [12:0]             reach_sum;
-  logic signed [13:0]      reach_low;
-  logic [1:0]              run;
+  logic [11:0]             bx_live;
+  logic [11:0]             lag;
+  logic [11:0]             out_low;
+  logic [11:0]             out_high;
+  logic [11:0]             hold_low;
+  logic [1:0]              drop_run;
+  logic [1:0]              ahead_run;
+  logic [5:0]              ahead_gap;
 
-  logic                    wide;
-  logic                    range_wraps;
-  logic                    behind_wraps;
-  logic [3:0]              above_low;
-  logic [3:0]              below_top;
-  logic [3:0]              at_or_below_now;
-  logic [3:0]              near_now;
+  logic                    out_wraps;
+  logic                    ahead_wraps;
+  logic                    hold_wraps;
+  logic                    hold_some;
+  logic                    hold_all;
+  logic [5:0]              wrap_base;
+  logic [3:0]              above_out_low;
+  logic [3:0]              below_out_high;
+  logic [3:0]              above_hold_low;
+  logic [3:0]              above_live;
+  logic [3:0]              out_now;
+  logic [3:0]              held_now;
   logic [3:0]              ahead_now;
+  logic [3:0][5:0]         gap_now;
 
-  logic [3:0][3:0]         near_pair;
+  logic [3:0][3:0]         out_pair;
   logic [3:0][3:0]         ahead_pair;
-  logic [3:0][3:0]         bx_above;
+  logic [3:0][3:0][5:0]    gap_pair;
 
-  logic [3:0][12:0]        shrunk;
-  logic [3:0]              shrink_floor;
-  logic [3:0][12:0]        plus_base;
-  logic [3:0][11:0]        top_base;
-  logic [3:0][11:0]        plus_half;
-  logic [3:0][13:0]        minus_orbit;
+  logic [3:0][11:0]        low_of;
+  logic [3:0][11:0]        high_of;
 
   logic [3:0]              first_hit;
   logic [3:0]              run_ends;
   logic [3:0]              base_mark;
   logic                    base_set;
-  logic [1:0]              base;
-  logic [2:0]              count;
-  logic [3:0]              accepted;
-  logic [3:0]              now_ahead;
-  logic [3:0]              now_winner;
-  logic [3:0][3:0]         pair_ahead;
-  logic [3:0][3:0]         pair_winner;
+  logic [3:0]              taken;
+  logic [3:0]              held;
+  logic [3:0]              dropped;
+  logic [2:0]              drop_count;
+
+  logic [3:0]              taken_now;
+  logic [3:0]              ends_now;
+  logic [3:0]              pull_members;
+  logic [2:0]              pull_count;
+  logic                    reached;
+  logic [3:0]              now_members;
+  logic                    now_kept;
+  logic [2:0]              now_count;
+  logic [2:0][3:0]         after_members;
+  logic [2:0][1:0]         after_count;
+  logic [2:0][5:0]         after_gap;
+  logic [4:0][5:0]         gap_early;
+  logic [4:0][5:0]         gap_later;
+  logic [4:0]              oldest_pull;
+  logic [4:0]              oldest_now;
+  logic [2:0][4:0]         oldest_after;
+  logic [5:0]              oldest_gap;
+  logic [1:0]              run_next;
+  logic [5:0]              gap_next;
+
+  logic                    live_step;
+  logic                    now_step;
   logic                    pull;
-  logic [3:0]              chosen;
+  logic [11:0]             lag_stepped;
+  logic [4:0][11:0]        lag_pulled;
+  logic [11:0]             pull_lag;
+  logic [4:0]              chosen;
   logic [11:0]             chosen_bx;
   logic [11:0]             chosen_low;
-  logic [11:0]             chosen_top;
-  logic [12:0]             chosen_sum;
-  logic [13:0]             chosen_reach_low;
-  logic [12:0]             chosen_shrunk;
-  logic                    chosen_floor;
-  logic                    chosen_wrapped;
-
-  logic [11:0]             now_step;
-  logic [11:0]             low_step;
-  logic [11:0]             top_step;
-  logic [12:0]             sum_step;
-  logic signed [13:0]      low_sum_step;
-  logic signed [13:0]      low_wrap;
-
-  function automatic logic [11:0] orbit_add(input logic [11:0] value, input logic [11:0] amount);
-    logic [12:0] sum;
-    sum = {1'b0, value} + {1'b0, amount};
-    return sum >= 13'd3564 ? 12'(sum - 13'd3564) : sum[11:0];
-  endfunction
-
-  // among candidates ahead of one point, those furthest ahead; a crossing
-  // number below that point's has passed the end of the orbit
-  function automatic logic [3:0] furthest(input logic [3:0] candidates, input logic [3:0] wrapped,
-                                          input logic [3:0][3:0] order);
-    logic [3:0][3:0] beyond;
-    logic [3:0] best;
-    for (int j = 0; j < 4; j++) begin
-      for (int i = 0; i < 4; i++) begin
-        beyond[j][i] = wrapped[j] != wrapped[i] ? wrapped[j] : order[j][i];
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      best[j] = candidates[j];
-      for (int i = 0; i < 4; i++) begin
-        if (i != j && candidates[i]) begin
-          best[j] = best[j] && (i < j ? beyond[j][i] : !beyond[i][j]);
-        end
-      end
-    end
-    return best;
-  endfunction
+  logic [11:0]             chosen_high;
+  logic [11:0]             live_next;
+  logic [11:0]             low_next;
+  logic [11:0]             high_next;
+  logic [11:0]             now_next;
 
   // a >= b on crossing numbers, in two halves
   function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
     return a[11:6] > b[11:6] || (a[11:6] == b[11:6] && a[5:0] >= b[5:0]);
   endfunction
 
-  // range against the counter
-  assign wide = reach >= WIDE_REACH;
-  assign range_wraps = bx_low > reach_top;
-  assign behind_wraps = bx_low > bx_now;
+  function automatic logic [11:0] orbit_next(input logic [11:0] value);
+    return value == 12'(BX_MOD - 1) ? 12'd0 : value + 12'd1;
+  endfunction
+
+  // among the candidates, the one with the fewest crossings ahead, the
+  // lowest-numbered of equals
+  function automatic logic [4:0] fewest(input logic [4:0] candidates, input logic [4:0][5:0] ahead_by);
+    logic [4:0] best;
+    for (int c = 0; c < 5; c++) begin
+      best[c] = candidates[c];
+      for (int o = 0; o < 5; o++) begin
+        if (o != c && candidates[o]) begin
+          best[c] = best[c] && (o < c ? ahead_by[c] < ahead_by[o] : ahead_by[c] <= ahead_by[o]);
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // windows against the counters
+  assign out_wraps = out_low > out_high;
+  assign ahead_wraps = out_low < bx_live;
+  assign hold_wraps = at_least(hold_low, out_low);
+  assign hold_some = lag >= HOLD_SOME_LAG;
+  assign hold_all = lag >= HOLD_ALL_LAG;
+  // bx_live - 3564, modulo 64
+  assign wrap_base = bx_live[5:0] + 6'd20;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      above_low[j] = at_least(hit_bx[j], bx_low);
-      below_top[j] = at_least(reach_top, hit_bx[j]);
-      at_or_below_now[j] = at_least(bx_now, hit_bx[j]);
-      if (range_wraps) begin
-        near_now[j] = wide || above_low[j] || below_top[j];
+      above_out_low[j] = at_least(hit_bx[j], out_low);
+      below_out_high[j] = at_least(out_high, hit_bx[j]);
+      above_hold_low[j] = at_least(hit_bx[j], hold_low);
+      above_live[j] = !at_least(bx_live, hit_bx[j]);
+      if (out_wraps) begin
+        out_now[j] = above_out_low[j] || below_out_high[j];
       end else begin
-        near_now[j] = wide || (above_low[j] && below_top[j]);
+        out_now[j] = above_out_low[j] && below_out_high[j];
       end
-      if (behind_wraps) begin
-        ahead_now[j] = !(above_low[j] || at_or_below_now[j]);
+      if (hold_wraps) begin
+        held_now[j] = hold_some && !out_now[j] && (hold_all || above_hold_low[j] || !above_out_low[j]);
       end else begin
-        ahead_now[j] = !(above_low[j] && at_or_below_now[j]);
+        held_now[j] = hold_some && !out_now[j] && (hold_all || (above_hold_low[j] && !above_out_low[j]));
       end
+      if (ahead_wraps) begin
+        ahead_now[j] = above_live[j] || !above_out_low[j];
+      end else begin
+        ahead_now[j] = above_live[j] && !above_out_low[j];
+      end
+      gap_now[j] = above_live[j] ? hit_bx[j][5:0] - bx_live[5:0] : hit_bx[j][5:0] - wrap_base;
     end
   end
 
-  // Between hits of one cycle the reach is 40, so the raw difference is
-  // tested against the ranges that wrap to 41 .. 1781 ahead.
+  // Between hits of one cycle the lag is 0, so the raw difference is tested
+  // against the ranges that wrap to 41 .. 1781 ahead.
   always_comb begin
-    near_pair = '0;
+    out_pair = '0;
     ahead_pair = '0;
-    bx_above = '0;
+    gap_pair = '0;
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < j; i++) begin
         logic signed [12:0] difference;
         difference = $signed({1'b0, hit_bx[j]}) - $signed({1'b0, hit_bx[i]});
-        bx_above[j][i] = difference > 13'sd0;
-        bx_above[i][j] = difference < 13'sd0;
-        near_pair[j][i] = !(difference >= 13'sd41 && difference <= 13'sd1781)
-                          && !(difference >= -13'sd3523 && difference <= -13'sd1783);
+        out_pair[j][i] = (difference >= 13'sd41 && difference <= 13'sd1781)
+                         || (difference >= -13'sd3523 && difference <= -13'sd1783);
         ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd40) || difference <= -13'sd3524;
+        gap_pair[j][i] = difference > 13'sd0 ? difference[5:0] : difference[5:0] + 6'd44;
       end
     end
   end
 
-  // state after a pull to each hit, worked out before the winner is known
+  // bounds after a load, a reload or a pull to each hit
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      shrunk[j] = at_or_below_now[j] ? 13'(reach_low - $signed({2'b00, hit_bx[j]}))
-                                     : reach_sum - {1'b0, hit_bx[j]};
-      shrink_floor[j] = shrunk[j] < BASE_REACH;
-      plus_base[j] = {1'b0, hit_bx[j]} + BASE_REACH;
-      top_base[j] = orbit_add(hit_bx[j], 12'(BASE_REACH));
-      plus_half[j] = orbit_add(hit_bx[j], 12'd1782);
-      minus_orbit[j] = $signed({2'b00, hit_bx[j]}) - 14'sd3524;
+      low_of[j] = bx_add(hit_bx[j], OUT_LOW_STEP);
+      high_of[j] = bx_add(hit_bx[j], OUT_HIGH_STEP);
     end
   end
 
   // Hits are judged in station order. A load, or the fourth out-of-range hit
   // in a row, makes that hit the base of the hits after it in the same cycle,
-  // judged with no lag. At most one of the two happens in a cycle.
+  // judged with no lag, so never held. At most one of the two happens in a
+  // cycle. Held hits neither count in the run nor end it.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic any_before;
-      logic near_before;
-      logic [2:0] valid_before;
+      logic taken_before;
+      logic [2:0] drops_before;
       any_before = 1'b0;
-      near_before = 1'b0;
-      valid_before = 3'd0;
+      taken_before = 1'b0;
+      drops_before = {1'b0, drop_run};
       for (int i = 0; i < j; i++) begin
         any_before = any_before || hit_valid[i];
-        near_before = near_before || (hit_valid[i] && near_now[i]);
-        valid_before = valid_before + 3'(hit_valid[i]);
+        taken_before = taken_before || (hit_valid[i] && !out_now[i] && !held_now[i]);
+        drops_before = drops_before + 3'(hit_valid[i] && out_now[i]);
       end
       first_hit[j] = !bx_loaded && hit_valid[j] && !any_before;
-      // with no accepted hit before it, every hit before it is out of range
-      run_ends[j] = bx_loaded && hit_valid[j] && !near_now[j] && !near_before
-                    && valid_before + {1'b0, run} == 3'd3;
+      run_ends[j] = bx_loaded && hit_valid[j] && out_now[j] && !taken_before && drops_before == 3'd3;
     end
   end
 
   assign base_mark = first_hit | run_ends;
   assign base_set = base_mark != 4'b0000;
 
-  always_comb begin
-    base = 2'd0;
-    for (int j = 0; j < 4; j++) begin
-      if (base_mark[j]) begin
-        base = 2'(j);
-      end
-    end
-  end
-
+  // the judgement
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic after_base;
-      logic near_base;
+      logic out_base;
       after_base = 1'b0;
-      near_base = 1'b0;
+      out_base = 1'b0;
       for (int i = 0; i < j; i++) begin
         after_base = after_base || base_mark[i];
-        near_base = near_base || (base_mark[i] && near_pair[j][i]);
+        out_base = out_base || (base_mark[i] && out_pair[j][i]);
       end
-      accepted[j] = first_hit[j] || (hit_valid[j] && (after_base ? near_base : bx_loaded && near_now[j]));
+      if (first_hit[j]) begin
+        taken[j] = 1'b1;
+        held[j] = 1'b0;
+        dropped[j] = 1'b0;
+      end else if (after_base) begin
+        taken[j] = hit_valid[j] && !out_base;
+        held[j] = 1'b0;
+        dropped[j] = hit_valid[j] && out_base;
+      end else begin
+        taken[j] = hit_valid[j] && !out_now[j] && !held_now[j];
+        held[j] = hit_valid[j] && held_now[j];
+        dropped[j] = hit_valid[j] && out_now[j];
+      end
     end
   end
+
+  assign in_range = taken;
+  assign hold = held;
+  assign range_drop = dropped;
 
   // out-of-range run after this cycle
   always_comb begin
-    count = base_set ? 3'd0 : {1'b0, run};
+    drop_count = {1'b0, drop_run};
     for (int j = 0; j < 4; j++) begin
-      if (base_mark[j] || accepted[j]) begin
-        count = 3'd0;
-      end else if (hit_valid[j]) begin
-        count = count + 3'd1;
+      if (base_mark[j] || taken[j]) begin
+        drop_count = 3'd0;
+      end else if (dropped[j]) begin
+        drop_count = drop_count + 3'd1;
       end
     end
   end
 
-  assign in_range = accepted;
-  assign range_drop = hit_valid & ~accepted;
+  // Counter steps. bx_live advances in the phase cycle unless a freeze holds
+  // it at the top of lag. bx_now advances with it when not frozen and, to
+  // catch up, in the other cycle too while no work waits and no crossing is
+  // due to close.
+  assign live_step = bx_loaded && phase && !(freeze && lag == LAG_MAX);
+  assign now_step = bx_loaded && !freeze
+                    && (phase || (lag != 12'd0 && !close_due && cand_waiting == 4'b0000 && late_empty == 4'b1111));
 
-  // The pull goes to the accepted hit furthest ahead, searched for without
-  // waiting for the station order: against the counter, and behind each hit
-  // that could become the base.
+  // The ahead run. Entry 4 of a set is the part of the run from earlier
+  // cycles. The run reaches four when the ahead hits before the first hit
+  // that ends it, with the earlier part, make four; later ahead hits of the
+  // cycle join it until a hit ends it, and the run then starts again whether
+  // or not the pull is made. A cycle with a load or a reload never completes
+  // a run: a reload needs four dropped hits with no taken hit between, and an
+  // earlier part of a run only exists when the last hit that was not held was
+  // taken. So the pull is found from the hits as judged against the counters.
   always_comb begin
-    now_ahead = hit_valid & near_now & ahead_now;
-    now_winner = furthest(now_ahead, at_or_below_now, bx_above);
-    for (int b = 0; b < 4; b++) begin
-      logic [3:0] behind_base;
-      for (int j = 0; j < 4; j++) begin
-        pair_ahead[b][j] = j > b && hit_valid[j] && ahead_pair[j][b];
-        behind_base[j] = !bx_above[j][b];
+    for (int j = 0; j < 4; j++) begin
+      taken_now[j] = hit_valid[j] && !out_now[j] && !held_now[j];
+      ends_now[j] = hit_valid[j] && (out_now[j] || (!held_now[j] && !ahead_now[j]));
+    end
+    for (int j = 0; j < 4; j++) begin
+      logic before_end;
+      before_end = 1'b1;
+      for (int i = 0; i < j; i++) begin
+        before_end = before_end && !ends_now[i];
       end
-      pair_winner[b] = furthest(pair_ahead[b], behind_base, bx_above);
+      pull_members[j] = taken_now[j] && ahead_now[j] && before_end;
+    end
+    pull_count = {1'b0, ahead_run};
+    for (int j = 0; j < 4; j++) begin
+      pull_count = pull_count + 3'(pull_members[j]);
     end
   end
 
-  assign pull = !freeze && (base_set ? pair_ahead[base] != 4'b0000 : bx_loaded && now_ahead != 4'b0000);
+  assign reached = bx_loaded && pull_count[2];
+
+  // The run left after a cycle with neither a pull nor a load or a reload:
+  // the ahead hits after the last hit that ends it, and the earlier part
+  // when no hit ends it.
+  always_comb begin
+    now_kept = ahead_run != 2'd0;
+    for (int j = 0; j < 4; j++) begin
+      logic after_end;
+      after_end = 1'b1;
+      for (int i = j + 1; i < 4; i++) begin
+        after_end = after_end && !ends_now[i];
+      end
+      now_members[j] = taken_now[j] && ahead_now[j] && after_end;
+      now_kept = now_kept && !ends_now[j];
+    end
+    now_count = {1'b0, now_kept ? ahead_run : 2'd0};
+    for (int j = 0; j < 4; j++) begin
+      now_count = now_count + 3'(now_members[j]);
+    end
+  end
+
+  // Each member's crossings ahead of bx_live, and of the next bx_live, are
+  // known before the run is, so the oldest member is found by comparisons
+  // made alongside the judgement.
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      gap_early[c] = c < 4 ? gap_now[c] : ahead_gap;
+      gap_later[c] = live_step && gap_early[c] != 6'd0 ? gap_early[c] - 6'd1 : gap_early[c];
+    end
+  end
+
+  assign oldest_pull = fewest({ahead_run != 2'd0, pull_members}, gap_early);
+  assign oldest_now = fewest({now_kept, now_members}, gap_early);
+
+  // The run left after a load or a reload at hit i: the ahead hits after it,
+  // judged against its crossing, after the last hit that ends the run.
+  always_comb begin
+    after_members = '0;
+    after_count = '0;
+    after_gap = '0;
+    for (int i = 0; i < 3; i++) begin
+      logic [4:0][5:0] gaps;
+      gaps = '0;
+      for (int j = i + 1; j < 4; j++) begin
+        logic after_end;
+        after_end = 1'b1;
+        for (int k = j + 1; k < 4; k++) begin
+          after_end = after_end && !(hit_valid[k] && !ahead_pair[k][i]);
+        end
+        after_members[i][j] = hit_valid[j] && ahead_pair[j][i] && after_end;
+        after_count[i] = after_count[i] + 2'(after_members[i][j]);
+        gaps[j] = gap_pair[j][i];
+      end
+      oldest_after[i] = fewest({1'b0, after_members[i]}, gaps);
+      for (int j = i + 1; j < 4; j++) begin
+        after_gap[i] = after_gap[i] | (oldest_after[i][j] ? gaps[j] : 6'd0);
+      end
+    end
+  end
+
+  // the run's length and oldest crossing against the next bx_live
+  always_comb begin
+    run_next = now_count[1:0];
+    gap_next = '0;
+    for (int c = 0; c < 5; c++) begin
+      gap_next = gap_next | (oldest_now[c] ? gap_later[c] : 6'd0);
+    end
+    if (base_set) begin
+      run_next = '0;
+      gap_next = '0;
+      for (int i = 0; i < 3; i++) begin
+        run_next = run_next | (base_mark[i] ? after_count[i] : 2'd0);
+        gap_next = gap_next | (base_mark[i] ? after_gap[i] : 6'd0);
+      end
+    end
+    if (reached) begin
+      run_next = '0;
+    end
+  end
+
+  // A pull is made only to a crossing still ahead of bx_live. A taken hit
+  // has lag + d <= 1024, and lag + ahead_gap stays within that as the
+  // counters step, so a pull never takes lag above 1,024, let alone 4,095.
+  assign pull = reached && !(oldest_pull[4] && ahead_gap == 6'd0);
+  assign lag_stepped = lag - 12'(now_step);
 
   always_comb begin
-    if (!base_set) begin
-      chosen = now_winner;
-    end else if (pull) begin
-      chosen = pair_winner[base];
-    end else begin
-      chosen = base_mark;
+    oldest_gap = '0;
+    pull_lag = '0;
+    for (int c = 0; c < 5; c++) begin
+      lag_pulled[c] = lag_stepped + 12'(gap_early[c]);
+      if (oldest_pull[c]) begin
+        oldest_gap = oldest_gap | gap_early[c];
+        pull_lag = pull_lag | lag_pulled[c];
+      end
     end
-    chosen_bx = '0;
-    chosen_low = '0;
-    chosen_top = '0;
-    chosen_sum = '0;
-    chosen_reach_low = '0;
-    chosen_shrunk = '0;
+  end
+
+  always_comb begin
+    chosen = {1'b0, base_mark} | (pull ? oldest_pull : 5'b00000);
+    chosen_bx = chosen[4] ? bx_add(bx_live, {6'd0, ahead_gap}) : '0;
+    chosen_low = chosen[4] ? bx_add(out_low, {6'd0, ahead_gap}) : '0;
+    chosen_high = chosen[4] ? bx_add(out_high, {6'd0, ahead_gap}) : '0;
     for (int j = 0; j < 4; j++) begin
       if (chosen[j]) begin
         chosen_bx = chosen_bx | hit_bx[j];
-        chosen_low = chosen_low | plus_half[j];
-        chosen_top = chosen_top | top_base[j];
-        chosen_sum = chosen_sum | plus_base[j];
-        chosen_reach_low = chosen_reach_low | minus_orbit[j];
-        chosen_shrunk = chosen_shrunk | shrunk[j];
+        chosen_low = chosen_low | low_of[j];
+        chosen_high = chosen_high | high_of[j];
       end
     end
-    chosen_floor = (chosen & shrink_floor) != 4'b0000;
-    chosen_wrapped = (chosen & at_or_below_now) != 4'b0000;
   end
 
-  // regular advance and lag growth
-  assign now_step = orbit_add(bx_now, 12'd1);
-  assign low_step = orbit_add(bx_low, 12'd1);
-  assign top_step = orbit_add(reach_top, 12'd1);
-  assign low_wrap = reach_low - 14'sd3564;
-  assign sum_step = bx_now == 12'd3563 ? 13'(reach_low + 14'sd1) : reach_sum + 13'd1;
-  assign low_sum_step = bx_now == 12'd3563 ? low_wrap + 14'sd1 : reach_low + 14'sd1;
+  // regular steps
+  assign live_next = live_step ? orbit_next(bx_live) : bx_live;
+  assign low_next = live_step ? orbit_next(out_low) : out_low;
+  assign high_next = live_step ? orbit_next(out_high) : out_high;
+  assign now_next = now_step ? orbit_next(bx_now) : bx_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
-      bx_now <= 12'd0;
       bx_loaded <= 1'b0;
-      bx_low <= 12'd0;
-      reach_top <= 12'd0;
-      reach <= 13'd0;
-      reach_sum <= 13'd0;
-      reach_low <= 14'sd0;
-      run <= 2'd0;
+      bx_live <= 12'd0;
+      bx_now <= 12'd0;
+      lag <= 12'd0;
+      out_low <= 12'd0;
+      out_high <= 12'd0;
+      hold_low <= 12'd0;
+      drop_run <= 2'd0;
+      ahead_run <= 2'd0;
+      ahead_gap <= 6'd0;
     end else begin
       phase <= !phase;
-      run <= count[1:0];
       bx_loaded <= bx_loaded || base_set;
-      if (base_set || pull) begin
+      drop_run <= drop_count[1:0];
+      ahead_run <= run_next;
+      ahead_gap <= gap_next;
+      hold_low <= bx_add(now_next, HOLD_STEP);
+      if (base_set) begin
+        bx_live <= chosen_bx;
         bx_now <= chosen_bx;
-        bx_low <= chosen_low;
-        if (base_set || chosen_floor) begin
-          reach <= BASE_REACH;
-          reach_top <= chosen_top;
-          reach_sum <= chosen_sum;
-          reach_low <= chosen_reach_low;
-        end else begin
-          reach <= chosen_shrunk;
-          if (chosen_wrapped) begin
-            reach_sum <= 13'(reach_low);
-            reach_low <= low_wrap;
-          end
-        end
-      end else if (bx_loaded && phase && !freeze) begin
-        bx_now <= now_step;
-        bx_low <= low_step;
-        reach_top <= top_step;
-        reach_sum <= sum_step;
-        reach_low <= low_sum_step;
-      end else if (bx_loaded && phase && reach != MAX_REACH) begin
-        reach <= reach + 13'd1;
-        reach_top <= top_step;
-        reach_sum <= reach_sum + 13'd1;
-        reach_low <= reach_low + 14'sd1;
+        lag <= 12'd0;
+        out_low <= chosen_low;
+        out_high <= chosen_high;
+      end else if (pull) begin
+        bx_live <= chosen_bx;
+        bx_now <= now_next;
+        lag <= pull_lag;
+        out_low <= chosen_low;
+        out_high <= chosen_high;
+      end else begin
+        bx_live <= live_next;
+        bx_now <= now_next;
+        lag <= lag + 12'(live_step) - 12'(now_step);
+        out_low <= low_next;
+        out_high <= high_next;
       end
+    end
+  end
+
+  // checks from the first reset on, armed by a package flag that synthesis builds nothing for
+  always_ff @(posedge clk) begin
+    assert (rst_n) else segfit_pkg::reset_applied <= 1'b1;
+    if (rst_n && bx_loaded) begin
+      assert (!segfit_pkg::reset_applied || bx_live == bx_add(bx_now, 12'(int'(lag) % BX_MOD)));
+      assert (!segfit_pkg::reset_applied || out_low == bx_add(bx_live, OUT_LOW_STEP));
+      assert (!segfit_pkg::reset_applied || out_high == bx_add(bx_live, OUT_HIGH_STEP));
+      assert (!segfit_pkg::reset_applied || !hold_some || hold_low == bx_add(bx_now, HOLD_STEP));
+      assert (!segfit_pkg::reset_applied || $onehot0(base_mark));
+      assert (!segfit_pkg::reset_applied || !(reached && base_set));
+      assert (!segfit_pkg::reset_applied || !pull || 13'(lag) + 13'(oldest_gap) <= 13'd1024);
     end
   end
 
