@@ -264,39 +264,39 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - A pull needs four taken hits ahead of ``bx_live`` in a row and goes to the oldest of them, and ``bx_now`` follows only by advancing.
      - bench run timebase (the corrupted hit)
-     - STATUS_P1
+     - passed from commit 985b58a; on the RTL of commit 9cce355 the run missed 10 of 20 records after the corrupted hit
 
    * - P2
      - After a track-finder stall of 4,980 cycles every new hit read more than half an orbit old, and every hit was dropped until reset.
      - serious
      - ``bx_live`` runs on during a freeze and judges the range; a hit more than 1,024 crossings ahead of ``bx_now`` waits at its port until ``bx_now`` has caught up.
      - bench run timebase (the stall of 4,980 cycles)
-     - STATUS_P2
+     - passed from commit 985b58a; on the RTL of commit 9cce355 a run with this stall alone gave none of the 10 records after it
 
    * - P3
      - A stall of 900 to 2,500 cycles amid traffic lost about half of the tracks around it, since the first newer hit after the freeze pulled ``bx_now`` over hits of older crossings still waiting.
      - serious
      - ``bx_now`` catches up by advancing in both cycles of a crossing while no candidate waits in the dispatcher, no open crossing has reached its close delay and every out-of-time buffer is empty.
      - bench run timebase (the stall of 2,009 cycles)
-     - STATUS_P3
+     - passed from commit 985b58a; on the RTL of commit 9cce355 a run with this stall alone lost 28 tracks around it
 
    * - P4
      - After more than 1,782 crossings without a close, the last closed crossing read as newer than the present, and the next segments were dropped as late.
      - serious
      - The last closed crossing is forgotten once its age reaches 1,024.
      - bench run timebase (quiet times of 600 to 3,700 crossings)
-     - STATUS_P4
+     - passed from commit 985b58a; on the RTL of commit 9cce355 the second track of the 1,850-crossing gap had no record
 
    * - P5
      - The out-of-time buffer was read once in three cycles, so a station with a late hit in every cycle lost half of them to a full buffer.
      - serious
      - Reads are issued in every cycle in which the in-time input is idle, with room after the capture register for every read in flight.
      - bench run late_rate (3,000 late hits a station, LATE_DROPS = 0)
-     - STATUS_P5
+     - passed from commit 985b58a; on the RTL of commit 9cce355 LATE_DROPS read 1,488
 
    * - P6
      - With eight crossings open, a late segment of an older crossing closed the oldest open one early and opened its own entry, so records left out of crossing order.
      - serious
      - A segment that finds all eight entries open and is older than every open crossing is dropped and counted in ``LATE_SEGMENTS``.
      - bench run late_rate (the older late segment)
-     - STATUS_P6
+     - passed from commit 985b58a; on the RTL of commit 9cce355 the record of the oldest crossing left after a newer one

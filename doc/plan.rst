@@ -646,28 +646,44 @@ Cells
    * - Unit
      - Count
      - Cells each (plan)
+     - Cells each (synthesized)
    * - ``ingest`` with skid buffer and buffer control
      - 4
      - 700
+     - 1,394
    * - ``cand_builder``
      - 4
      - 3,000
+     - 10,236
    * - ``dispatch``
      - 1
      - 1,500
+     - 1,670
    * - ``fit_engine``
      - 4
      - 5,000
-   * - ``correlator``
+     - 8,868
+   * - ``correlator`` with velocity fit and output queue
      - 1
      - 5,000
+     - 21,835
+   * - ``timebase``
+     - 1
+     - (in ingest)
+     - 5,928
    * - ring node, bridge and registers
      - 1
      - 1,500
+     - 2,445
 
-The planned sum is about 43,000 cells against the 37,000 of the specification's
-estimate. The engine count is held at 4, its throughput floor, so the planned
-size follows the first synthesis, recorded in the run table.
+The planned sum is about 43,000 cells against the specification's estimate of
+about 37,000, and the engine count is held at 4, its throughput floor. The
+synthesized column comes from the synthesis of commit 985b58a (115,035 cells,
+110,360 without buffers and ties), which is three times the estimate and twice
+the 55,500 cells that sign-off allows (1.5 times the estimate). The size
+target is therefore missed. The builders' stores and pass logic, the engines'
+coefficient rows and the correlator's slots are each two to four times their
+plan.
 
 Engine timing
 -------------
