@@ -1063,12 +1063,17 @@ def order_run():
     # four hits out of range reload the time base, 300 crossings on
     phase.sync()
     now = phase.bx_at(phase.now)
+    # Station 3's hit in the reload's cycle is judged against the new crossing. It lies beyond the end of the
+    # orbit and out of range, so its crossing number is the lower of the two.
     start = phase.now + 10
+    ahead = next(ahead for ahead in range(300, 1700) if 1800 <= (now + ahead + 3) % ORBIT <= 3520)
+    reload = now + ahead + 3
     for index in range(4):
-        phase.hit(start + 3 * index, 2, 0, 0, 3, now + 300 + index, time=100)
+        phase.hit(start + 3 * index, 2, 0, 0, 3, reload - 3 + index, time=100)
+    phase.hit(start + 9, 3, 1, 0, 3, reload - reload % ORBIT + ORBIT + 5, time=100)
     phase.segment()
-    phase.start_clock(start + 9, now + 303)
-    first = now + 303 + 4
+    phase.start_clock(start + 9, reload)
+    first = reload + 4
     phase.sustained(window_tracks(rng, 3, first_bx=first, spacing=8))
     phase.segment()
 
@@ -1089,7 +1094,7 @@ def order_run():
     for index, ahead in enumerate((26, 20, 29, 23)):
         phase.hit(start + index, 3, 1, 0, 5, base + ahead, time=100)
     phase.start_clock(start + 3, base + 20)
-    for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500)):
+    for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500, 1778, 1779, 1780, 1781, -1782, -1781, -1780, -1779)):
         probe = start + 40 + 6 * index
         phase.hit(probe, index % 3, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
         phase.hit(probe + 3, index % 3, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
@@ -1107,7 +1112,11 @@ def order_run():
             track = Track(first + 6 * index, 3072 + rng.randint(50, 450), rng.randint(-2, 2), t0=rng.randint(0, 40),
                           speed=Fraction(rng.randint(0, 300), 100), stations=(other, 3),
                           superlayers={other: index // 3 % 2, 3: index % 2})
-            if all(hit[4] <= 480 for hit in track.hits(phase.config.wheel)):
+            try:
+                hits = track.hits(phase.config.wheel)
+            except ValueError:
+                continue
+            if all(hit[4] <= 480 for hit in hits):
                 break
         phase.track(track, age=3)
     phase.segment()

@@ -543,8 +543,6 @@ class Simulation:
             else:
                 ahead = dist(hit.bx, self.bx_live)
                 if ahead > RANGE_AHEAD:
-                    if len(heads) > 1:
-                        self.hazard(cycle, "an out-of-range hit shares its cycle")
                     self.counters["RANGE_DROPS"] += 1
                     self.ahead_run = []
                     self.out_of_range_run += 1
