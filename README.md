@@ -17,51 +17,32 @@ SRAMs in their two banks, the logic between them and the southeast keep-out
 (made by `make runs/segfit-route.png`; `runs/segfit-place.png` shows the
 placement).
 
-The design is **not signed off**, in either revision. The RTL is frozen at
-commit 9cce355. `make signoff` has not yet run to its end from a clean
-checkout: the main table comes from the fourth build's final database
-(revision A, commit 15abda1) and from the two late changes made on it stage
-by stage with the same make targets, each run named in its row, and the
-fifth build's revision A, below, from the sign-off part of a `make
-signoff` that had not yet reached the late changes.
+The design is **not signed off**, in either revision. Six faults were shown
+at the ports with legal traffic on the RTL of commit 9cce355: hits lost after
+a corrupted crossing number, after a long track-finder stall and around a
+shorter one, records lost after a long quiet time, an out-of-time buffer read
+at a third of its rate, and records out of crossing order after an early
+close. The RTL was mended at commit 985b58a (runs/port-faults.rst, design
+review rows P1 to P6). The crossing counter now keeps `bx_live` and `bx_now`,
+the correlator forgets an old last close and drops a segment older than eight
+open crossings, and the builder reads its buffer in every idle cycle. The two
+late changes' patches were carried onto that RTL (commit bcf898b) and pass
+their benches.
 
-On the fourth build revision A misses setup by 0.071 ns on one path across
-the die, 31 slew pins, 79 clock pins over 150 ps, and port register skew at
-one register per clock. The attempts at each class are recorded in runs/
-(flow-cts.rst, flow-route.rst, signoff.rst), and the late changes were made
-on that routed database. Revision B is revision A with the time
-window (`TIME_LIMIT`) and then the overflow flags (`OVERFLOW_FLAGS`), each
-applied by `eco/apply.tcl` to the routed database before it and routed by
-the repair stage. Both changes keep the outline, pins, ports and clock
-tree, and prove equivalent to their patched RTL. They inherit revision A's
-misses. The time window's whole run passes 25 groups and also misses its
-`cells_added` goal; revision B's passes 26 groups, and its misses are
-revision A's setup path, slew pins and clock classes only
-(runs/eco-scripts.rst). Every miss stands in `signoff/pending`. `signoff run --release` was not
-run, since its bars allow nothing open. Release 1.0 (tag `v1.0`) is this
-state, handed over with the open items below.
+The synthesized netlist of that RTL has 110,360 cells without buffers and
+ties, three times the specification's estimate of about 37,000 and twice the
+55,500 that sign-off allows (the Size row below). No change to meet that bar
+has been made, and the miss stands in `signoff/pending`.
 
-The build folder was lost with its machine, and a fifth build runs from a
-clean checkout: synthesis to placement at commit 4d4295f, and from the
-clock tree on at commit 564fa31, whose tree step cuts slow leaves by place
-and copies their drivers (runs/flow-cts.rst). On the tree's estimate it
-leaves no clock pin over 150 ps at tt (37 before on the same placement),
-and its global route read -0.230 ns after repair against -0.800 ns on the
-fourth build. Its whole `signoff run` (runs/signoff.rst) passes setup and
-the `ring_clk` port skew, where the fourth build missed both, and fails
-the slew, capacitance, clock pin slew and `clk` port skew rows below:
-
-| Target (specification) | Value | Fifth build, revision A |
-| --- | --- | --- |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.081 ns |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.042 ns |
-| Slew, capacitance | library and SDC limits | **72 pins** over the slew limit at ss, worst 1.075 ns; **1 pin** over its capacitance limit (an SRAM read data pin, 45.45 fF) |
-| Clock pin slew | 150 ps at tt | **197.6 ps**, 51 pins over |
-| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.581 ns** at 2 of 347 registers; `ring_clk` passes |
-| Bench, equivalence, DRC, LVS, IR drop, routing, antennas | as below | pass (25 groups in all); scan shift, four-state simulation and the floorplan and scan check pass |
-
-The late changes have not yet been made on this build, so revision B and
-the table below still stand on the fourth build.
+The sixth build, the first layout of the present RTL, is made by `make
+signoff` from a clean checkout at commit 985b58a and has not finished. Every
+layout figure below therefore comes from builds of the RTL of commit 9cce355,
+which the present RTL replaces: revision A on the fourth build (commit
+15abda1) and both late changes on it, each run named in its row. The fifth
+build of that RTL (commit 564fa31) passed setup and the `ring_clk` port skew
+where the fourth missed them, and missed 72 slew pins, one capacitance pin,
+51 clock pins over 150 ps and the `clk` port skew at two registers
+(runs/signoff.rst).
 
 ## Targets and results
 
