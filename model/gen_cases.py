@@ -1418,6 +1418,7 @@ def timebase_run():
     if result.pulls or result.counters["RANGE_DROPS"]:
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
+    busy_stall_phase(run)
     return run
 
 
@@ -1435,6 +1436,29 @@ def quiet_phase(run):
         crossing += gap + 60
     phase.segment()
     phase.finish()
+
+
+def busy_stall_phase(run):
+    """Tracks through random sets of stations every 10 crossings, around a track-finder stall of 2,000 cycles,
+    after a reset of the clk domain. Hits of older crossings still wait for their builders when the stall ends."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.timing_free.add("EARLY_CLOSES")
+    phase.loader(0, 0, 1, 0, 3, 2200)
+    tracks = []
+    for index in range(160):
+        stations = tuple(sorted(rng.sample(range(4), rng.randint(1, 4))))
+        tracks.append(window_tracks(rng, 1, first_bx=2204 + 10 * index, spacing=0, stations=stations)[0])
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    phase.until(phase.cycle_for(tracks[20].bx, 0))
+    phase.trk(TRK_LOW, 2000)
+    result = phase.finish()
+    if len(result.records) != len(tracks):
+        raise ValueError("timebase: a track around the busy stall has no record")
 
 
 def late_rate_run():
