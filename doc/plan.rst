@@ -172,8 +172,9 @@ is timed: every age in the block is counted from it. ``lag`` is the number of
 crossings from ``bx_now`` up to ``bx_live``, from 0 to 4,095. After reset both
 counters are unloaded and hold 0, and ``lag`` is 0.
 
-Each cycle, the hits at the heads of the four skid buffers are presented to the
-time base and judged in station order, station 0 first, with
+Each cycle, the hits at the heads of the four skid buffers that can leave in
+that cycle (ingest has room behind the head and no pedestal write collides) are
+presented to the time base and judged in station order, station 0 first, with
 ``d = dist(bx, bx_live)``:
 
 #. While the counters are unloaded, the first presented hit loads both of them
@@ -190,9 +191,11 @@ time base and judged in station order, station 0 first, with
 #. Taken hits with ``d > 0`` form an ahead run, which any other taken hit and
    any out-of-range hit end. At the end of a cycle in which the ahead run has
    reached four, ``bx_live`` is pulled forward to the oldest crossing of the
-   run, if that crossing is still ahead of it, ``lag`` grows by the same
-   amount, and the run starts again. A pull that would take ``lag`` above
-   4,095 is not made.
+   run, if that crossing is still ahead of it, and ``lag`` stays the distance
+   from ``bx_now`` to ``bx_live``. The pull is made even when a later hit of
+   that cycle ended the run, and the run is empty in the next cycle whether or
+   not the pull was made. Since every taken hit has ``lag + d <= 1024``, a
+   pull leaves ``lag`` at most 1,024.
 
 Hits of one cycle are judged in station order against the ``bx_live`` and
 ``lag`` of the start of the cycle. A hit after a load or a reload in that cycle
@@ -216,7 +219,11 @@ Note that the ahead run keeps a hit with a corrupted ``bx`` from moving the
 counters: such a hit costs only itself. A link gap of any length ends after at
 most four dropped hits. A hit of a crossing far ahead of ``bx_now`` after a
 long stall waits at the port until ``bx_now`` has caught up, so that every age
-stays within half an orbit.
+stays within half an orbit. Crossing numbers repeat after one orbit, so a hit
+that has waited since before a stall is told from a new one only while
+``lag`` stays below about 1,740 crossings. A stall amid traffic therefore
+loses no hit up to about 3,400 cycles. After a longer one, hits that waited
+through it read as out of range, and four of them reload the counters.
 
 Ingest
 ======
