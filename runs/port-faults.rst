@@ -78,18 +78,47 @@ shown on the old RTL in runs generated without the phases before them. Those
 runs are not kept. At commit 985b58a the ten runs take 16.4 s together
 (``ring`` the longest at 4.0 s), within the bench's 40 s.
 
-Directed simulations of the units, outside the bench, showed the buffer read
-at one per cycle (one in 3.0 cycles before), no overflow of the read queue in
-2,000 late hits mixed with in-time hits against refusing stores, and every
-record of the quiet-time gaps with a reset before each pair and in one chained
-run.
+Directed simulations outside the bench, at the top level with a track every
+10 crossings, gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of commit 9cce355
+     - Commit 985b58a
+   * - one theta hit 36 crossings ahead among 100 tracks
+     - 79 tracks lost
+     - 100 of 100 records
+   * - freeze of 4,980 cycles with no hits, then 50 tracks
+     - 50 tracks lost
+     - every record; hits held at the ports while ``lag`` peaked at 2,490
+   * - freezes of 1,000, 2,000, 2,000 and 2,500 cycles amid 400 tracks
+       through random station sets, with 0 to 12 theta hits a track on
+       station 3
+     - 26, 56, 69 and 89 tracks without a record
+     - 400 of 400 in each
+   * - 3,000 late hits on one station at one per cycle
+     - one buffer read in 3.0 cycles
+     - one read a cycle; 2,000 late hits mixed with in-time hits against
+       refusing stores kept their order with no queue overflow
+
+The same freezes amid traffic with a catch-up that waited only for the
+dispatcher and the out-of-time buffers, before the wait for a crossing due
+to close was added, lost 25 to 85 tracks: ``bx_now`` ran ahead while hits of
+older crossings still waited at the ports. A catch-up that also waits while
+any ``stN_ready`` is low, or while any in-time hit waits for its builder,
+gave 400 of 400 as well; neither is in the design, since the wait for a
+crossing due to close alone gave every record.
 
 Not checked
 -----------
 
-- The time base's timing: only unsized synthesis of the units was read. The
-  layout of this RTL is the next build.
+- The time base's timing: only unsized synthesis of the units was read
+  before the layout of this RTL.
 - ``EARLY_CLOSES`` in the ``timebase`` run depends on the close time while
   ``bx_now`` catches up, so the run does not read it.
-- The time base's own directed simulation of a long stall with and without
-  the mend did not finish in the time given to it.
+- A freeze of 7,000 cycles amid traffic lost 59 tracks in a directed run, as
+  the specification now states for stalls beyond about 3,400 cycles.
+- The catch-up does not wait for in-time hits that a full store refuses. No
+  run has shown a loss from it.
