@@ -118,7 +118,8 @@ Not checked
   before the layout of this RTL.
 - ``EARLY_CLOSES`` in the ``timebase`` run depends on the close time while
   ``bx_now`` catches up, so the run does not read it.
-- A freeze of 7,000 cycles amid traffic lost 59 tracks in a directed run, as
-  the specification now states for stalls beyond about 3,400 cycles.
+- A freeze of 7,000 cycles amid traffic lost 59 tracks in a directed run (on
+  the time base before the close-due wait), as the specification now states
+  for stalls beyond about 3,400 cycles.
 - The catch-up does not wait for in-time hits that a full store refuses. No
   run has shown a loss from it.
