@@ -83,6 +83,23 @@ final database.
 
 ## Open items and known weaknesses
 
+- The synthesized netlist is three times the specification's estimate
+  (110,360 cells without buffers and ties against a bar of 55,500). The
+  builders, the engines and the correlator each came out two to four times
+  their plan (the specification's cell table). No change to meet the bar has
+  been made.
+- The late changes have not been made on a layout of the present RTL. Their
+  patches apply to it and their benches pass (`make eco-time_window`,
+  `make eco-b`), but their netlists, layouts and sign-off runs are those of
+  the RTL of commit 9cce355.
+- After a freeze, `bx_now` catches up only while no candidate waits in the
+  dispatcher, no crossing is due to close and every out-of-time buffer is
+  empty. It does not wait for in-time hits that a full store refuses; no run
+  has shown a loss from that. A stall amid traffic longer than about 3,400
+  cycles loses the hits that waited through it, since crossing numbers repeat
+  after one orbit (the specification's crossing counter).
+- `EARLY_CLOSES` is not read in the `timebase` run, since while `bx_now`
+  catches up it depends on the close time.
 - A route that keeps the other wires, on a routed database read in a new
   session, stalled in every build: the second repair round at 7,286 to
   11,450 violations, the antenna round of the fourth build at 986. The
