@@ -472,3 +472,13 @@ not exist at that stage.
      - 0 (DRC and LVS pass)
      - 72 slew pins, 1 capacitance pin, 51 clock pins over 150 ps, clk port skew 0.581 ns
      - signoff.rst
+   * - sixth build: ``make signoff`` from a clean checkout of the mended RTL, stages to the clock tree
+     - 985b58a
+     - clock tree; -0.011 / +0.023 ns after its repair
+     - -0.011
+     - -0.011
+     - +0.023
+     - -
+     - -
+     - 115,035 synthesized; port registers 4.532 to 5.551 ns about a mean of 4.991 ns on the estimate, 61 leaf nets over 0.20 ns left at ss
+     - port-faults.rst
