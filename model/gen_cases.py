@@ -998,7 +998,39 @@ def late_run():
     result = lagging.finish()
     if result.max_lag < 600:
         raise ValueError("late: the freeze leaves too little lag")
+    late_flag_phase(run)
     return run
+
+
+def late_flag_phase(run):
+    """An in-time delay of 24, after a reset of the clk domain. The layer-3 hit of each track is sent at age 18,
+    so it is stored in time and its group beats the noisy one sent with the other hits."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run, writes=[("INTIME_DELAY", 24)])
+    phase.loader(0, 3, 1, 0, 3, 1000)
+    cases = []
+    for station in range(4):
+        bx = 1004 + 8 * station
+        superlayer = 2 * (station % 2)
+        while True:
+            hits, clean = slot_group(rng, station, superlayer, "clean")
+            noisy = hits[3][:4] + (hits[3][4] + rng.randint(9, 20),)
+            worse = fit_candidate(candidate_of(hits[:3] + [noisy]))
+            if noisy[4] > 500 or worse is None:
+                continue
+            if build_record(bx, {station: worse}, phase.config) != build_record(bx, {station: clean}, phase.config):
+                break
+        phase.place(bx, hits[:3] + [noisy], age=3)
+        phase.hit(phase.cycle_for(bx, 18), *hits[3][:4], bx, hits[3][4])
+        cases.append((bx, station, clean, worse))
+    phase.segment()
+    records = phase.finish().records
+    for bx, station, clean, worse in cases:
+        if build_record(bx, {station: clean}, phase.config) not in records:
+            raise ValueError(f"late: crossing {bx} does not keep the group of its last hit")
+        if build_record(bx, {station: worse}, phase.config) in records:
+            raise ValueError(f"late: crossing {bx} keeps the noisy group")
 
 
 # ordering, silence, corrupted crossings and the wheel settings
@@ -1170,7 +1202,39 @@ def backpressure_run():
     phase.until(phase.cycle_for(tracks[140].bx, 0))
     phase.trk(TRK_RANDOM, 0x1234)
     phase.finish(bx_check=False)
+    shared_engines_phase(run)
     return run
+
+
+def crowded_store(rng, station, superlayer):
+    """Two vertical tracks through cell 3 of every layer, which give sixteen four-hit groups."""
+    hits = []
+    for _ in range(2):
+        x = 3072 + rng.randint(40, 470)
+        hits += layer_hits(station, superlayer, (3, 3, 3, 3), line_times(x, [3, 3, 3, 3], rng.randint(0, 30)))
+    return hits
+
+
+def shared_engines_phase(run):
+    """Builders 2 and 3 keep the engines busy for some 250 cycles, after a reset of the clk domain. Builder 0's
+    third candidate must still be taken within a few hand-offs, or the lone hits behind its pass fill a store
+    and wait at the port."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 3, 1, 0, 3, 700)
+    crossing = 740
+    three = line_hits(0, 0, 3072 + 200, 0, 10) + [(0, 0, 3, 3, rng.randint(100, 400)) for _ in range(2)]
+    phase.place(crossing, three, age=3)
+    for station in (2, 3):
+        phase.place(crossing, crowded_store(rng, station, 0) + crowded_store(rng, station, 2), age=3)
+    for index in range(-5, 26):
+        bx = crossing + 4 + 8 * index
+        phase.hit(phase.cycle_for(bx, 3), 0, 2, 0, 20 + index, bx, time=100)
+    phase.segment()
+    result = phase.finish()
+    if result.candidates != 67 or result.counters["HIT_DROPS0"]:
+        raise ValueError("backpressure: the shared engines phase does not load the engines as planned")
 
 
 def reset_clk_run():
