@@ -792,13 +792,21 @@ record bit for bit, and runs these cases:
    * - ``late``
      - a slow track split two and two, a saturated station with a late track,
        a late segment that must join its crossing, the buffer overflowing and
-       its drop counter
+       its drop counter, a freeze of 1,400 cycles caught up across the end of
+       the orbit, and an in-time delay of 24 with layer-3 hits stored at ages
+       18 to 23, still in time, that make the better group
    * - ``order``
      - interleaved crossings on one station, two stations silent for 10 us,
-       a corrupted ``bx``, each wheel setting
+       a corrupted ``bx``, each wheel setting, a reload with a hit of the
+       same cycle beyond the end of the orbit, a lone hit 30 crossings ahead
+       that costs only itself, four hits ahead that pull ``bx_live``, and
+       probes at both ends of the range
    * - ``backpressure``
      - ``trk_ready`` toggling every cycle, at random, and held low for 100
-       cycles at full load; records counted in and out
+       cycles at full load; records counted in and out; builders 2 and 3
+       with 64 four-hit candidates of one crossing beside three of builder 0,
+       whose hits must not wait at its port, so that the rotating priority
+       serves builder 0 in turn
    * - ``reset_clk``, ``reset_ring``
      - each reset alone in mid-traffic and an access in the first cycle after
        it ends
@@ -834,10 +842,9 @@ checks leave the netlist unchanged.
 Mutants that no port shows
 --------------------------
 
-Three mutants that survived the whole sign-off run of commit 6615c53 change
-nothing at the ports that the specification fixes, so no bench case is written
-for them. The sign-off's equivalence proof gave no answer for any of them
-within its time limit.
+Three mutants that survive the sign-off's mutant run on the RTL of commit
+985b58a change nothing at the ports that the specification fixes, so no bench
+case is written for them. The first was drawn as mutant 5 on the earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +852,7 @@ within its time limit.
    * - Mutant
      - Change
      - Why no port shows it
-   * - 5
+   * - 4
      - bit 0 of the in-range correction of ``bx_dist`` stuck at 1 where
        station 0's builder compares its in-time and late fronts
      - An even gap between the fronts reads one larger. With both fronts on
@@ -878,3 +885,10 @@ of a read that meets a ring write of its entry. The kit's SRAM model returns
 the old value in that case, so the hit is corrected as if the write had come
 one cycle later, and only the lost stall shows. The ``ring`` run checks that
 stall on every station.
+
+Mutant 106 of the control draw, the wrapped term of the time base's pair
+range inverted, also survives. The ``order`` run presents a hit in a reload's
+cycle whose crossing number lies beyond the end of the orbit, and a copy of
+the RTL with that term inverted for every pair of stations fails it. Which
+pair the sign-off's mutant changes has not been found, and no case is yet
+written for the other pairs.
