@@ -151,10 +151,13 @@ final database.
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
-- Three mutants survive (a crossing-distance bit that only reorders two due
-  passes, a coefficient digit select and a reference-height load); the
-  specification's verification plan argues that no port shows them. The
-  pedestal collision hold is now caught by the ring run.
+- Four mutants survive the mutant run of the present RTL (a crossing-distance
+  bit that only reorders two due passes, a coefficient digit select, a
+  reference-height load, and the wrapped term of the time base's pair range).
+  The specification's verification plan argues that no port shows the first
+  three. The fourth is caught by the `order` run when made by hand for every
+  pair of stations, but the sign-off's mutant of it survives, and which pair
+  it changes was not found.
 - The late changes inherit revision A's setup, slew and clock misses, and
   the route stage routes every signal wire again for each of them (the
   route that keeps the other wires stalls), so the slew pins and revision
