@@ -1432,6 +1432,15 @@ def spread(phase, track, rng, latest=6):
             phase.hit(start + delay, *hit[:4], track.bx, hit[4])
 
 
+def stall_amid(phase, tracks, rng, index, cycles):
+    """Sends the tracks and holds trk_ready low for some cycles from the crossing of one of them."""
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    phase.until(phase.cycle_for(tracks[index].bx, 0))
+    phase.trk(TRK_LOW, cycles)
+
+
 def timebase_run():
     run = Run("timebase", 91)
     rng = run.random
@@ -1472,12 +1481,7 @@ def timebase_run():
     # due faster than the correlator closes them, so whether some close early depends on the close time.
     phase.timing_free.add("EARLY_CLOSES")
     first = phase.bx_at(phase.now) + 4
-    tracks = station_tracks(rng, 63, first, 10)
-    for track in tracks:
-        spread(phase, track, rng)
-    phase.segment(max_wait=0)
-    phase.until(phase.cycle_for(tracks[20].bx, 0))
-    phase.trk(TRK_LOW, 2009)
+    stall_amid(phase, station_tracks(rng, 63, first, 10), rng, 20, 2009)
     result = phase.finish()
     if result.pulls or result.counters["RANGE_DROPS"]:
         raise ValueError("timebase: the counters move")
@@ -1515,11 +1519,7 @@ def busy_stall_phase(run):
     for index in range(160):
         stations = tuple(sorted(rng.sample(range(4), rng.randint(1, 4))))
         tracks.append(window_tracks(rng, 1, first_bx=2204 + 10 * index, spacing=0, stations=stations)[0])
-    for track in tracks:
-        spread(phase, track, rng)
-    phase.segment(max_wait=0)
-    phase.until(phase.cycle_for(tracks[20].bx, 0))
-    phase.trk(TRK_LOW, 2000)
+    stall_amid(phase, tracks, rng, 20, 2000)
     result = phase.finish()
     if len(result.records) != len(tracks):
         raise ValueError("timebase: a track around the busy stall has no record")
