@@ -54,6 +54,7 @@ result (route stage of commit 1a96136).
 
 | Target (specification) | Value | Revision A | Revision B |
 | --- | --- | --- | --- |
+| Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **110,360** at commit 985b58a, 3.0 times the estimate (115,035 with buffers and ties) | **111,290** with both late changes on that RTL |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | 4.00 |
 | Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | bench 14 of 14, gatesim 20 of 20 |
 | Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches (commit 6615c53) | 99.07% of lines, 98.23% of branches |
