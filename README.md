@@ -50,7 +50,10 @@ Revision A is the whole `signoff run` on the fourth build's final database
 (commit 15abda1, runs/signoff.rst). Revision B is the whole run of the
 overflow flags' configuration on its final database (route stage of
 commit 12add8e, runs/eco-scripts.rst), whose start was the time window's
-result (route stage of commit 1a96136).
+result (route stage of commit 1a96136). Both stand on the RTL of commit
+9cce355. The size row alone is of the present RTL, whose synthesis the
+sign-off's size check read (commit 985b58a, and the patched RTL of both late
+changes on it).
 
 | Target (specification) | Value | Revision A | Revision B |
 | --- | --- | --- | --- |
