@@ -482,3 +482,13 @@ not exist at that stage.
      - -
      - 115,035 synthesized; port registers 4.532 to 5.551 ns about a mean of 4.991 ns on the estimate, 61 leaf nets over 0.20 ns left at ss
      - port-faults.rst
+   * - sixth build, global route
+     - 985b58a
+     - global route; -3.302 / -0.072 ns before its repair
+     - -0.487
+     - -72.565 (largest share on reset pins behind ``test_mode``, which sign-off's modes hold)
+     - -0.025
+     - 0 (met1 to met4 at 39, 35, 29 and 14%)
+     - -
+     - 5,042 diodes in five rounds, 192 taken off clock nets; worst paths from ``bx_now`` to the builders' late flags at -0.39 ns
+     - port-faults.rst
