@@ -829,10 +829,14 @@ record bit for bit, and runs these cases:
 Assertions
 ----------
 
-The dispatcher, the fit engines and the correlator carry immediate assertions
-on their own invariants: credits, result queue room, the group rule of a
-candidate, the engine latency, the read port of the slots and the field widths
-of a result. A unit checks them only in cycles where its ``rst_n`` is high and
+The time base, the builders, the dispatcher, the fit engines and the
+correlator carry immediate assertions on their own invariants: ``bx_live``
+equal to ``bx_now`` plus ``lag`` and the range bounds that follow them, one
+load or reload a cycle and no pull beside it, ``lag`` at most 1,024 after a
+pull, the builder's read queue never overrun, credits, result queue room, the
+group rule of a candidate, the engine latency, early closes only for a newer
+segment and closes in crossing order, the read port of the slots and the field
+widths of a result. A unit checks them only in cycles where its ``rst_n`` is high and
 only after the ``clk`` domain has been through reset once, so that no start
 state of the registers trips them before reset has acted. The reset is
 recorded in a package variable from an assertion's action block. Synthesis
