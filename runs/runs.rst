@@ -492,3 +492,13 @@ not exist at that stage.
      - -
      - 5,042 diodes in five rounds, 192 taken off clock nets; worst paths from ``bx_now`` to the builders' late flags at -0.39 ns
      - port-faults.rst
+   * - sixth build, detailed route
+     - 985b58a
+     - detailed route, 10 passes to 0 violations (75,265 first), three antenna rounds (200, 12 and 1 nets; 315 diodes) to 0, 71 min at 12 threads
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - port-faults.rst
