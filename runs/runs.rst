@@ -481,7 +481,7 @@ not exist at that stage.
      - -
      - -
      - 115,035 synthesized; port registers 4.532 to 5.551 ns about a mean of 4.991 ns on the estimate, 61 leaf nets over 0.20 ns left at ss
-     - port-faults.rst
+     - flow-sixth.rst
    * - sixth build, global route
      - 985b58a
      - global route; -3.302 / -0.072 ns before its repair
@@ -491,7 +491,7 @@ not exist at that stage.
      - 0 (met1 to met4 at 39, 35, 29 and 14%)
      - -
      - 5,042 diodes in five rounds, 192 taken off clock nets; worst paths from ``bx_now`` to the builders' late flags at -0.39 ns
-     - port-faults.rst
+     - flow-sixth.rst
    * - sixth build, detailed route
      - 985b58a
      - detailed route, 10 passes to 0 violations (75,265 first), three antenna rounds (200, 12 and 1 nets; 315 diodes) to 0, 71 min at 12 threads
@@ -501,4 +501,4 @@ not exist at that stage.
      - 0
      - 0
      - -
-     - port-faults.rst
+     - flow-sixth.rst

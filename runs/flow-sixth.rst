@@ -1,0 +1,58 @@
+Sixth build: the mended RTL through the flow
+============================================
+
+The sixth build is ``make signoff`` from a clean clone of commit 985b58a, the
+first layout of the mended time base, correlator and builder read queue. The
+flow's scripts and settings are those of the fifth build (tree and later
+stages of commit 564fa31), so the differences below come from the RTL.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fifth build (RTL of commit 9cce355)
+     - Sixth build (commit 985b58a)
+   * - synthesis
+     - 113,389 cells
+     - 115,035 cells (time base 5,928, builders 10,236 each)
+   * - clock tree, after its repair
+     - setup +0.016, hold +0.038 ns; port registers 4.623 to 5.192 ns
+     - setup -0.011, hold +0.023 ns; port registers 4.532 to 5.551 ns about
+       a mean of 4.991 ns
+   * - global route, before and after its repair
+     - -2.575 and -0.230 ns (TNS -4.667)
+     - -3.302 and -0.487 ns (TNS -72.565)
+   * - detailed route
+     - 9 passes to 0, antenna rounds of 209, 14 and 1 nets, 45 minutes
+     - 10 passes to 0, antenna rounds of 200, 12 and 1 nets, 71 minutes
+   * - repair after routing, before and after its repair
+     - setup -0.130 to +0.108 ns, hold to +0.050 ns
+     - setup -0.037 to +0.057 ns (11 endpoints), hold -0.045 to +0.050 ns
+       (119 cells resized, no buffer)
+
+Global route
+------------
+
+The worst paths at global routing run from ``bx_now`` to the builders' late
+flags and to the correlator's close test::
+
+   -0.393  clk  u_timebase -> station[3].u_builder  u_timebase/bx_now[2]$_DFF_PN0_/Q -> station[3].u_builder/late[0]$_DFFE_PN0P_/D
+   -0.335  clk  u_timebase -> u_correlator          u_timebase/bx_now[2]$_DFF_PN0_/Q -> u_correlator/candidate_due$_DFF_P_/D
+
+``bx_now`` feeds every age compare in the block, as before. Why these paths
+are slower than on the fifth build has not been read from the placement. The
+largest share
+of the negative total lies on reset pins reached from ``test_mode`` through
+the reset synchronizers' bypass, which the flow leaves free and sign-off's
+modes hold. The repair after routing, on the extracted parasitics, started
+from -0.037 ns and ended at +0.057 ns.
+
+Not yet run
+-----------
+
+The route that the repair after routing makes, its antenna rounds, the final
+stage, the hand-off views and the whole ``signoff run`` of this build had not
+finished when this record was written, nor had either late change on it.
