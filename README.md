@@ -35,14 +35,17 @@ ties, three times the specification's estimate of about 37,000 and twice the
 has been made, and the miss stands in `signoff/pending`.
 
 The sixth build, the first layout of the present RTL, is made by `make
-signoff` from a clean checkout at commit 985b58a and has not finished. Every
-layout figure below therefore comes from builds of the RTL of commit 9cce355,
-which the present RTL replaces: revision A on the fourth build (commit
-15abda1) and both late changes on it, each run named in its row. The fifth
-build of that RTL (commit 564fa31) passed setup and the `ring_clk` port skew
-where the fourth missed them, and missed 72 slew pins, one capacitance pin,
-51 clock pins over 150 ps and the `clk` port skew at two registers
-(runs/signoff.rst).
+signoff` from a clean checkout at commit 985b58a. Its detailed route ended
+with no violation and no antenna net, and its repair after routing took setup
+from -0.037 to +0.057 ns and hold to +0.050 ns on the extracted parasitics.
+The route after that repair, the final stage and the whole sign-off run had
+not finished when this was written (runs/flow-sixth.rst). Every other layout figure below comes from builds of
+the RTL of commit 9cce355, which the present RTL replaces: revision A on the
+fourth build (commit 15abda1) and both late changes on it, each run named in
+its row. The fifth build of that RTL (commit 564fa31) passed setup and the
+`ring_clk` port skew where the fourth missed them, and missed 72 slew pins,
+one capacitance pin, 51 clock pins over 150 ps and the `clk` port skew at two
+registers (runs/signoff.rst).
 
 ## Targets and results
 
