@@ -35,7 +35,7 @@ Stages
    * - route after that repair
      - 8 passes to 0, antenna rounds clean
      - 12 passes to 0 (77,523 first), antenna rounds of 125, 5 and 1 nets
-       (153 diodes), each routed again to 0 but the last
+       (153 diodes), each routed again to 0, and one antenna net left
 
 Global route
 ------------
@@ -57,8 +57,8 @@ from -0.037 ns and ended at +0.057 ns.
 Not yet run
 -----------
 
-The last antenna round's route, the final stage, the hand-off views and the
-whole ``signoff run`` of this build had not finished when this record was
-written, nor had either late change on it. The tree's estimate put one port
+The antenna check stage (one net, one diode, routed again), the final stage,
+the hand-off views and the whole ``signoff run`` of this build had not
+finished when this record was written, nor had either late change on it. The tree's estimate put one port
 register 0.56 ns after the mean of the port registers, against the 0.5 ns
 that sign-off allows, so the ``clk`` port skew may fail again.

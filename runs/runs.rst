@@ -504,11 +504,11 @@ not exist at that stage.
      - flow-sixth.rst
    * - sixth build, repair after routing
      - 985b58a
-     - repair (setup -0.037 to +0.057 at 11 endpoints, hold -0.045 to +0.050 ns by 119 resized cells, slew repair 1,083 resized and 49 buffers), full route in 12 passes to 0 (77,523 first), antenna rounds of 125, 5 and 1 nets (153 diodes), the last still routing at landing; final stage and sign-off not reached
+     - repair (setup -0.037 to +0.057 at 11 endpoints, hold -0.045 to +0.050 ns by 119 resized cells, slew repair 1,083 resized and 49 buffers), full route in 12 passes to 0 (77,523 first), antenna rounds of 125, 5 and 1 nets (153 diodes) with one antenna net left for the antenna check stage, which was still routing; final stage and sign-off not reached
      - +0.057 (the repair's own report)
      - 0.000
      - +0.050
      - -
-     - 0 after the second antenna round
+     - 0 after the third antenna round
      - -
      - flow-sixth.rst

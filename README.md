@@ -38,9 +38,10 @@ The sixth build, the first layout of the present RTL, is made by `make
 signoff` from a clean checkout at commit 985b58a. Its detailed route ended
 with no violation and no antenna net, and its repair after routing took setup
 from -0.037 to +0.057 ns and hold to +0.050 ns on the extracted parasitics.
-The route after that repair reached no violation and went through two of
-its antenna rounds; the last round, the final stage and the whole sign-off
-run had not finished when this was written (runs/flow-sixth.rst). Every other layout figure below comes from builds of
+The route after that repair reached no violation and went through three
+antenna rounds, which left one antenna net for the antenna check stage. That
+stage, the final stage and the whole sign-off run had not finished when this
+was written (runs/flow-sixth.rst). Every other layout figure below comes from builds of
 the RTL of commit 9cce355, which the present RTL replaces: revision A on the
 fourth build (commit 15abda1) and both late changes on it, each run named in
 its row. The fifth build of that RTL (commit 564fa31) passed setup and the
