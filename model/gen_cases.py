@@ -9,9 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE, VARIANTS,
-                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate, fit_try,
-                          group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
-                          round_half_away, simulate, wire)
+                          Candidate, Config, Entry, Hit, Simulation, Stimulus, Segment, build_record,
+                          fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry, present_layers,
+                          residual_gain, round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -179,6 +179,7 @@ class Phase:
         self.load = None
         self.stalls_allowed = False
         self.timing_free = set()
+        self.allowed_hazards = ()
         self.extra_records = []
 
     # stimulus
@@ -252,8 +253,9 @@ class Phase:
         results = {name: simulate(self.stimulus(), timing) for name, timing in VARIANTS.items()}
         nominal = results["nominal"]
         for name, result in results.items():
-            if result.hazards:
-                raise ValueError(f"{self.run.name}: {name} timing: {result.hazards[:3]}")
+            hazards = [text for text in result.hazards if not text.endswith(self.allowed_hazards)]
+            if hazards:
+                raise ValueError(f"{self.run.name}: {name} timing: {hazards[:3]}")
             if result.stalls and not self.stalls_allowed:
                 raise ValueError(f"{self.run.name}: {name} timing: a store fills")
             if result.records != nominal.records:
@@ -1487,6 +1489,9 @@ def timebase_run():
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
     busy_stall_phase(run)
+    shared_base_phase(run, 0, 3520, {1: -6, 2: 80, 3: 2}, [(2, {3: -5}), (1, {2: None, 3: -7})])
+    shared_base_phase(run, 1, 3490, {2: -3, 3: 100},
+                      [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None})])
     return run
 
 
@@ -1523,6 +1528,121 @@ def busy_stall_phase(run):
     result = phase.finish()
     if len(result.records) != len(tracks):
         raise ValueError("timebase: a track around the busy stall has no record")
+
+
+UNLOADED_HAZARD = "several hits while the time base is unloaded"
+
+
+class BaseWatch(Simulation):
+    """The model, noting for every load and reload its crossing, its station and the stations judged after it
+    in the same cycle."""
+
+    def __init__(self, stimulus, timing):
+        super().__init__(stimulus, timing)
+        self.bases = []
+        self.new_base = None
+
+    def load(self, bx):
+        super().load(bx)
+        self.new_base = bx
+
+    def present(self, cycle):
+        heads = [(station, Hit.decode(port[0][1]).bx) for station, port in enumerate(self.ports)
+                 if port and port[0][0] <= cycle]
+        self.new_base = None
+        loaded, pull = super().present(cycle)
+        if loaded:
+            makers = [station for station, bx in heads if bx == self.new_base]
+            station = makers[0] if len(makers) == 1 else None
+            later = tuple(other for other, _ in heads if other > station) if station is not None else ()
+            self.bases.append((self.new_base, station, later))
+        return loaded, pull
+
+
+def send_split(phase, track, first, rest):
+    """The first hit of a one-station track in cycle first, its other hits one a cycle from cycle rest."""
+    hits = track.hits(phase.config.wheel)
+    phase.hit(first, *hits[0][:4], track.bx, hits[0][4])
+    for offset, hit in enumerate(hits[1:]):
+        phase.hit(rest + offset, *hit[:4], track.bx, hit[4])
+
+
+def shared_base_phase(run, station, crossing, load_later, reloads):
+    """A load and then reloads, each with hits of higher stations in its own cycle, after a reset of the clk
+    domain. load_later maps each such station of the load to the offset of its track from the loading crossing.
+    A reload is made by four hits out of range on one station and maps each later station to the offset of its
+    track from the new crossing, or to None for a lone hit out of range. A reload with such a hit needs its
+    crossing from 1,900 to 3,400, so the reload before it may have to move the counters near there."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.allowed_hazards = (UNLOADED_HAZARD,)
+    expected = []
+    four_hit = []
+    three_hit = []
+
+    # the load: the first hit of a track on every station in cycle 0
+    phase.start_clock(0, crossing)
+    for other, offset in sorted({station: 0, **load_later}.items()):
+        bx = crossing + offset
+        track = window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(other,))[0]
+        if offset <= 40:
+            send_split(phase, track, 0, 1)
+            four_hit.append((bx, other))
+        else:
+            # Out of range across the end of the orbit, so its crossing number is below the loading one. The rest
+            # of the track comes once the crossing is three crossings old and gives a three-hit segment.
+            send_split(phase, track, 0, phase.cycle_for(bx, 3))
+            three_hit.append((bx, other))
+    expected.append((crossing % ORBIT, station, tuple(sorted(load_later))))
+    phase.segment()
+
+    for maker, later in reloads:
+        phase.sync()
+        now = phase.bx_at(phase.now)
+        start = phase.now + 10
+        ahead = 1000
+        if None in later.values():
+            ahead = next((ahead for ahead in range(300, 1700) if 1900 <= (now + ahead) % ORBIT <= 3400), None)
+            if ahead is None:
+                raise ValueError(f"timebase: no reload from crossing {now % ORBIT} reaches 1,900 to 3,400")
+        reload = now + ahead
+        for index in range(4):
+            phase.hit(start + 3 * index, maker, 1, 0, 3, reload - 3 + index, time=100)
+        base = start + 9
+        phase.start_clock(base, reload)
+        for other, offset in sorted(later.items()):
+            if offset is None:
+                # beyond the end of the orbit and out of range, so the crossing number is the lower
+                phase.hit(base, other, 1, 0, 3, reload - reload % ORBIT + ORBIT + 5 + other, time=100)
+            else:
+                track = window_tracks(rng, 1, first_bx=reload + offset, spacing=0, stations=(other,))[0]
+                send_split(phase, track, base, base + 1)
+                four_hit.append((reload + offset, other))
+
+        # a track on the reloading station ends the run of dropped hits
+        track = window_tracks(rng, 1, first_bx=reload - 1, spacing=0, stations=(maker,))[0]
+        send_split(phase, track, base + 1, base + 2)
+        four_hit.append((reload - 1, maker))
+        expected.append((reload % ORBIT, maker, tuple(sorted(later))))
+        phase.segment()
+    result = phase.finish()
+
+    # each base landed as planned in every timing, and each track has its record
+    for name, timing in VARIANTS.items():
+        watch = BaseWatch(phase.stimulus(), timing)
+        watch.run()
+        if watch.bases != expected:
+            raise ValueError(f"timebase: bases {watch.bases} under {name} timing, {expected} planned")
+    if result.pulls:
+        raise ValueError("timebase: a pull after a shared base")
+    records = {record.bx: record for record in result.records}
+    for tracks, four in ((four_hit, True), (three_hit, False)):
+        for bx, other in tracks:
+            record = records.get(bx % ORBIT)
+            if record is None or record.mask != 1 << other or bool(record.four_hit) != four:
+                raise ValueError(f"timebase: the track of crossing {bx % ORBIT} on station {other} "
+                                 f"has no {'four' if four else 'three'}-hit record")
 
 
 def late_rate_run():
