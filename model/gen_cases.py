@@ -9,9 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE, VARIANTS,
-                          Candidate, Config, Entry, Hit, Simulation, Stimulus, Segment, build_record,
-                          fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry, present_layers,
-                          residual_gain, round_half_away, simulate, wire)
+                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate, fit_try,
+                          group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
+                          round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -177,9 +177,9 @@ class Phase:
         self.records_before = len(run.expected)
         self.now = 0
         self.load = None
+        self.allowed_hazards = ()
         self.stalls_allowed = False
         self.timing_free = set()
-        self.allowed_hazards = ()
         self.extra_records = []
 
     # stimulus
@@ -1533,30 +1533,36 @@ def busy_stall_phase(run):
 UNLOADED_HAZARD = "several hits while the time base is unloaded"
 
 
-class BaseWatch(Simulation):
-    """The model, noting for every load and reload its crossing, its station and the stations judged after it
-    in the same cycle."""
+def watch_bases(stimulus, timing):
+    """Runs the model and lists every load and reload: its crossing, its station and the stations judged after
+    it in the same cycle."""
+    from segfit_model import Simulation
 
-    def __init__(self, stimulus, timing):
-        super().__init__(stimulus, timing)
-        self.bases = []
-        self.new_base = None
+    class Watch(Simulation):
+        def __init__(self):
+            super().__init__(stimulus, timing)
+            self.bases = []
+            self.new_base = None
 
-    def load(self, bx):
-        super().load(bx)
-        self.new_base = bx
+        def load(self, bx):
+            super().load(bx)
+            self.new_base = bx
 
-    def present(self, cycle):
-        heads = [(station, Hit.decode(port[0][1]).bx) for station, port in enumerate(self.ports)
-                 if port and port[0][0] <= cycle]
-        self.new_base = None
-        loaded, pull = super().present(cycle)
-        if loaded:
-            makers = [station for station, bx in heads if bx == self.new_base]
-            station = makers[0] if len(makers) == 1 else None
-            later = tuple(other for other, _ in heads if other > station) if station is not None else ()
-            self.bases.append((self.new_base, station, later))
-        return loaded, pull
+        def present(self, cycle):
+            heads = [(station, Hit.decode(port[0][1]).bx) for station, port in enumerate(self.ports)
+                     if port and port[0][0] <= cycle]
+            self.new_base = None
+            loaded, pull = super().present(cycle)
+            if loaded:
+                makers = [station for station, bx in heads if bx == self.new_base]
+                station = makers[0] if len(makers) == 1 else None
+                later = tuple(other for other, _ in heads if other > station) if station is not None else ()
+                self.bases.append((self.new_base, station, later))
+            return loaded, pull
+
+    watch = Watch()
+    watch.run()
+    return watch.bases
 
 
 def send_split(phase, track, first, rest):
@@ -1592,6 +1598,8 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
         else:
             # Out of range across the end of the orbit, so its crossing number is below the loading one. The rest
             # of the track comes once the crossing is three crossings old and gives a three-hit segment.
+            if bx < ORBIT:
+                raise ValueError(f"timebase: crossing {bx} out of range of the load does not pass the orbit's end")
             send_split(phase, track, 0, phase.cycle_for(bx, 3))
             three_hit.append((bx, other))
     expected.append((crossing % ORBIT, station, tuple(sorted(load_later))))
@@ -1630,10 +1638,9 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
 
     # each base landed as planned in every timing, and each track has its record
     for name, timing in VARIANTS.items():
-        watch = BaseWatch(phase.stimulus(), timing)
-        watch.run()
-        if watch.bases != expected:
-            raise ValueError(f"timebase: bases {watch.bases} under {name} timing, {expected} planned")
+        bases = watch_bases(phase.stimulus(), timing)
+        if bases != expected:
+            raise ValueError(f"timebase: bases {bases} under {name} timing, {expected} planned")
     if result.pulls:
         raise ValueError("timebase: a pull after a shared base")
     records = {record.bx: record for record in result.records}
