@@ -883,16 +883,10 @@ case is written for them. The first was drawn as mutant 5 on the earlier RTL.
        itself, and the height counts only for a valid match, which needs the
        reference found.
 
-The fourth survivor, the pedestal write enable of station 3 stuck at 0 where
-the ingest unit compares it with its read address, drops the one-cycle hold
-of a read that meets a ring write of its entry. The kit's SRAM model returns
-the old value in that case, so the hit is corrected as if the write had come
-one cycle later, and only the lost stall shows. The ``ring`` run checks that
-stall on every station.
-
 Mutant 106 of the control draw, the wrapped term of the time base's pair
-range inverted, also survives. The ``order`` run presents a hit in a reload's
-cycle whose crossing number lies beyond the end of the orbit, and a copy of
-the RTL with that term inverted for every pair of stations fails it. Which
-pair the sign-off's mutant changes has not been found, and no case is yet
-written for the other pairs.
+range inverted, is caught by the ``timebase`` run. Its last two phases load
+and reload the time base with hits of higher stations in the same cycle, for
+every pair of a base station and a later station, both in range and out of
+range across the end of the orbit. A hit out of range in a load's cycle is
+the first hit of a track, so a wrong judgement changes a record. At a reload
+it is a lone hit, and a wrong judgement shows only in ``RANGE_DROPS``.

@@ -160,13 +160,14 @@ final database.
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
-- Four mutants survive the mutant run of the present RTL (a crossing-distance
-  bit that only reorders two due passes, a coefficient digit select, a
-  reference-height load, and the wrapped term of the time base's pair range).
-  The specification's verification plan argues that no port shows the first
-  three. The fourth is caught by the `order` run when made by hand for every
-  pair of stations, but the sign-off's mutant of it survives, and which pair
-  it changes was not found.
+- Three mutants survive the mutant run of the present RTL (a crossing-distance
+  bit that only reorders two due passes, a coefficient digit select and a
+  reference-height load). The specification's verification plan argues that
+  no port shows them. The `timebase` run catches the fourth of the earlier
+  draw, the wrapped term of the time base's pair range, but its out-of-range
+  hits at a reload are lone hits, so a wrong judgement there shows only in
+  `RANGE_DROPS`. The model flags several hits in the cycle of a load as a
+  hazard, which the two phases of that case accept.
 - The late changes inherit revision A's setup, slew and clock misses, and
   the route stage routes every signal wire again for each of them (the
   route that keeps the other wires stalls), so the slew pins and revision
