@@ -13,15 +13,43 @@ source $flow_dir/scripts/session.tcl
 source $flow_dir/scripts/clock_diodes.tcl
 source $flow_dir/scripts/route_retry.tcl
 
-# one antenna round, with no diode left on a clock net
+# one antenna round, with no new diode on a clock net
+# Only this round's own clock diodes are taken off, before they are routed.
+# Diodes that the repair's rounds left on clock nets keep their wires, since
+# removing a routed diode here left stubs that stopped the route (DRT-0206).
 set reports $build_dir/reports
 set route_args [list -output_drc $reports/${antenna_output}_antennas_drc.rpt -verbose 1]
 if {[check_antennas]} {
-    set cells [llength [[ord::get_db_block] getInsts]]
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
     repair_antennas -ratio_margin 10
-    utl::report "route repair: [remove_clock_diodes] diodes taken off clock nets again"
-    if {[llength [[ord::get_db_block] getInsts]] != $cells} {
-        detailed_route_retry $route_args
+    set added 0
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        incr added
+        if {[on_clock_net $inst]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    utl::report "antenna round: $added diodes added, $removed of them on clock nets taken off"
+
+    # A route of a routed database read in a new session has stalled in
+    # every build (8 met1 and met2 violations in every pass on the sixth),
+    # so a route that is not clean after a few passes is given up, and the
+    # repair's database goes on unchanged with its antenna nets.
+    set antenna_route_passes 10
+    if {$added > $removed} {
+        set failed [catch {detailed_route_retry [concat $route_args [list -droute_end_iter $antenna_route_passes]]} message]
+        if {$failed || [detailed_route_num_drvs] > 0} {
+            set reason [expr {$failed ? $message : "[detailed_route_num_drvs] violations left"}]
+            utl::warn FLW 43 "antenna round given up ($reason), $antenna_source goes on as $antenna_output"
+            file copy -force $build_dir/$antenna_source.odb $build_dir/$antenna_output.odb
+            exit
+        }
     }
 }
 check_antennas -report_file $reports/${antenna_output}_antennas.rpt
