@@ -30,7 +30,10 @@ if {[check_antennas]} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]]} continue
         incr added
-        if {[on_clock_net $inst]} {
+        set types [lmap iterm [$inst getITerms] {
+            expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getSigType]}
+        }]
+        if {"CLOCK" in $types} {
             odb::dbInst_destroy $inst
             incr removed
         }

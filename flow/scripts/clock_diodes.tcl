@@ -5,23 +5,17 @@
 # diodes already placed, and crashed (signal 11 in setDiodeLoc) when that name
 # was still taken by a diode above a gap that this removal had left. The
 # diodes above the count are therefore renamed into the gaps.
-proc on_clock_net {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc remove_clock_diodes {} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match *__diode_* [[$inst getMaster] getName]]} continue
-        if {[on_clock_net $inst]} {
-            odb::dbInst_destroy $inst
-            incr removed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
         }
     }
 
