@@ -54,6 +54,39 @@ the reset synchronizers' bypass, which the flow leaves free and sign-off's
 modes hold. The repair after routing, on the extracted parasitics, started
 from -0.037 ns and ended at +0.057 ns.
 
+Antenna check stage
+-------------------
+
+The route after the repair left one antenna net, ``late_push_data[82]``,
+whose met1 side-area ratio at the scan input of
+``station[2].u_late/write_addr[0]`` reads 591 against 400. Each of the
+repair's three antenna rounds gave it a diode, and none brought it under.
+
+The antenna check stage reads that database in a session of its own. As
+written at commit 985b58a it added one diode and then took off every diode
+on a clock net, 33 of them, which the repair's own rounds had placed and
+routed. Their wires stayed behind as stubs. The route stopped once at a pin
+of an untouched cell and ran again with the cell's neighbours freed, and then
+ended on the stubs::
+
+   [ERROR DRT-1231] Pin u_cfg/records\[2\]$_DFF_PN0_/RESET_B does not have access point
+   route: 33 nets freed again, with those beside pins without access
+   [INFO DRT-0199]   Number of violations = 98.
+   [ERROR DRT-0206] checkConnectivity error.
+
+Commit cac529f takes off only the stage's own new diodes on clock nets,
+before they are routed. Run outside the build with no pass limit, the route
+then stopped at the same pin, ran again, and held 8 violations (5 met1
+shorts, 2 met1 spacings, 1 met2 short) from its second pass to its 60th.
+That is the stall that a route of a routed database in a new session has
+shown in every build. The stage now gives up after 10 passes and hands the
+repair's database on unchanged::
+
+   [WARNING FLW-0043] antenna round given up (8 violations left), 5_3_route goes on as 5_5_route
+
+So the sixth build's final database carries the one antenna net, and the
+33 clock diodes of the repair's rounds stay on their clock nets.
+
 Not yet run
 -----------
 

@@ -504,11 +504,41 @@ not exist at that stage.
      - flow-sixth.rst
    * - sixth build, repair after routing
      - 985b58a
-     - repair (setup -0.037 to +0.057 at 11 endpoints, hold -0.045 to +0.050 ns by 119 resized cells, slew repair 1,083 resized and 49 buffers), full route in 12 passes to 0 (77,523 first), antenna rounds of 125, 5 and 1 nets (153 diodes) with one antenna net left for the antenna check stage, which was still routing; final stage and sign-off not reached
+     - repair (setup -0.037 to +0.057 at 11 endpoints, hold -0.045 to +0.050 ns by 119 resized cells, slew repair 1,083 resized and 49 buffers), full route in 12 passes to 0 (77,523 first), antenna rounds of 125, 5 and 1 nets (153 diodes) with one antenna net left
      - +0.057 (the repair's own report)
      - 0.000
      - +0.050
      - -
      - 0 after the third antenna round
+     - -
+     - flow-sixth.rst
+   * - sixth build, antenna check stage as at commit 985b58a
+     - 985b58a
+     - stopped: one diode added, 33 routed clock diodes taken off, route stopped at DRT-1231, ran again and ended at DRT-0206 (98 violations)
+     - -
+     - -
+     - -
+     - -
+     - 98
+     - -
+     - flow-sixth.rst
+   * - sixth build, antenna check stage with only its own clock diodes taken off, outside the build, no pass limit
+     - 571e1f4
+     - route held 8 violations from its second pass to its 60th, then stopped on the scratch folder's missing report folder (ODB-0269)
+     - -
+     - -
+     - -
+     - -
+     - 8
+     - -
+     - flow-sixth.rst
+   * - sixth build, antenna check stage given up after 10 passes, final stage and views
+     - cac529f
+     - final; the repair's database goes on with one antenna net (FLW-0043)
+     - -
+     - -
+     - -
+     - -
+     - 0 in the database handed on
      - -
      - flow-sixth.rst
