@@ -51,6 +51,8 @@ if {[check_antennas]} {
             set reason [expr {$failed ? $message : "[detailed_route_num_drvs] violations left"}]
             utl::warn FLW 43 "antenna round given up ($reason), $antenna_source goes on as $antenna_output"
             file copy -force $build_dir/$antenna_source.odb $build_dir/$antenna_output.odb
+            # the copy keeps the source's date, which make would take as out of date
+            file mtime $build_dir/$antenna_output.odb [clock seconds]
             exit
         }
     }
