@@ -87,11 +87,19 @@ repair's database on unchanged::
 So the sixth build's final database carries the one antenna net, and the
 33 clock diodes of the repair's rounds stay on their clock nets.
 
+Final stage and sign-off
+------------------------
+
+The final stage, GDS and views followed, and the whole ``signoff run``
+ended SIGNOFF FAIL with 24 groups passing. Setup (+0.066 ns) and hold
+(+0.011 ns) pass at every corner. The misses are one antenna net, the
+``clk`` port skew of a correlator slot register behind a chain of four
+slew buffers (1.622 ns at ss), 38 clock pins over 150 ps at tt, and 88
+slew and 2 capacitance pins, which sign-off counts as open. runs/signoff.rst
+has the run.
+
 Not yet run
 -----------
 
-The antenna check stage (one net, one diode, routed again), the final stage,
-the hand-off views and the whole ``signoff run`` of this build had not
-finished when this record was written, nor had either late change on it. The tree's estimate put one port
-register 0.56 ns after the mean of the port registers, against the 0.5 ns
-that sign-off allows, so the ``clk`` port skew may fail again.
+Neither late change had been made on this build when this record was
+written.

@@ -542,3 +542,13 @@ not exist at that stage.
      - 0 in the database handed on
      - -
      - flow-sixth.rst
+   * - whole ``signoff run`` on the sixth build's final database
+     - cac529f (flow), RTL of 985b58a
+     - sign-off, SIGNOFF FAIL (24 groups pass)
+     - +0.066 (sign-off)
+     - 0.000
+     - +0.011
+     - -
+     - 0 (DRC and LVS pass)
+     - 1,277,032 um2 of cells; 1 antenna net; port skew 1.622 ns; 38 clock pins over 150 ps; 88 slew pins
+     - signoff.rst

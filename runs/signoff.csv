@@ -1,18 +1,18 @@
 name,figure,value
 segfit,bench_cycles_per_candidate,4
-segfit,cell_area_um2,1.25209e+06
+segfit,cell_area_um2,1.27703e+06
 segfit,core_area_um2,7.48577e+06
 segfit,die_area_um2,7.60567e+06
-segfit,excepted_endpoints,2978
+segfit,excepted_endpoints,2986
 segfit,exceptions,16
-segfit,hold_slack_ns,0.041523
+segfit,hold_slack_ns,0.011116
 segfit,max_delays_ns,22
 segfit,period_ns,12.475
-segfit,power_mw,123.624
-segfit,setup_slack_ns,0.081299
-segfit,synth_cells,113381
-segfit,timed_endpoints,57129
-segfit,wire_length_um,6.37244e+06
+segfit,power_mw,125.441
+segfit,setup_slack_ns,0.066498
+segfit,synth_cells,115027
+segfit,timed_endpoints,58159
+segfit,wire_length_um,6.44262e+06
 segfit_overflow_flags,bench_cycles_per_candidate,4
 segfit_overflow_flags,cell_area_um2,1.255e+06
 segfit_overflow_flags,core_area_um2,7.48577e+06

@@ -290,3 +290,96 @@ project's own scripts then ran on the final database from the same make:
 the scan shift passed through all nine chains (1,672 to 1,673 and 63
 flops), the four-state simulation passed, and ``scripts/check_floorplan.py``
 passed all 23 items.
+
+Whole run on the sixth build
+----------------------------
+
+The sixth build is the first layout of the RTL of commit 985b58a
+(runs/flow-sixth.rst). ``make signoff`` ran in a clean clone outside the
+project's folder, so ``lock`` again read no lock file. The clone was brought
+to commit cac529f for the antenna check stage, whose route was given up, so
+the repair's database with one antenna net went on to the final stage.
+The sign-off ran with the bench of that commit, whose ``timebase`` run
+holds the shared-base phases:
+
+.. code-block:: text
+
+   PASS  design bench structure crossings equiv placement coverage gatesim mutants grid
+         parasitics slack corners macros power rtl exceptions constrained sdc ir routing lvs drc goals
+   OPEN  size         1 of 2 items passed
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 88 pins over; worst u_correlator/_15304_/A 1.913 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_correlator/_15303_/Y 172.9 fF (at most 130.9)
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: late_push_data[82] on met1 at
+                station[2].u_late/write_addr[0]$_DFF_P_/SCD (ratio 591.26, at most 400.00)
+   FAIL  clocks       10 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/clk: 1.622 ns (at most 0.5),
+                u_correlator/g_entry[1].g_station[0].slot[21]$_DFF_P_/CLK at 6.407, mean 4.785; 2 of 347 port registers over
+           fail port_skew/func/tt_025C_1v80/clk: 0.85725 ns (at most 0.5), the same register
+           fail port_skew/func/ff_n40C_1v95/clk: 0.56409 ns (at most 0.5), the same register
+           fail port_skew/shift/ss_100C_1v60/clk: 1.622 ns (at most 1.5), the same register
+           fail slew/func/tt_025C_1v80: 173.05 ps (at most 150), u_correlator/g_entry[1].g_station[0].slot[7]$_DFF_P_/CLK; 38 of 13707 pins over
+   SIGNOFF FAIL segfit (not signed off): 24 passed; failed: antenna, clocks; open: size, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth build (RTL of commit 9cce355)
+     - Sixth build (RTL of commit 985b58a)
+   * - setup at ss
+     - +0.081 ns
+     - +0.066 ns (an SRAM read capture of station 3)
+   * - hold at ff
+     - +0.042 ns
+     - +0.011 ns
+   * - slew pins at ss
+     - 72, worst 1.075 ns
+     - 88, worst 1.913 ns
+   * - capacitance pins
+     - 1 (an SRAM read data pin)
+     - 2 (correlator gates)
+   * - clock pins over 150 ps at tt
+     - 51, worst 197.6 ps
+     - 38, worst 173.05 ps
+   * - ``clk`` port register skew
+     - 0.581 ns at 2 of 347
+     - 1.622 ns at 2 of 347
+   * - antenna nets
+     - 0
+     - 1
+   * - mutants, control mutants
+     - 93.3% and 95%
+     - 93.3% and 95% (survivors 4, 26 and 99)
+   * - power (workload, tt), IR drop
+     - 123.62 mW
+     - 125.44 mW, 0.39% (estimate)
+
+The late port register is the last flop of a scan chain in a correlator
+slot group. Its clock passes the slot gate, two leaves of the gated tree
+and then a copy of a leaf driver followed by four ``clkbuf_16`` in a row,
+each driving only the next, which add 0.83 ns at ss. The tree stage's slew
+step gives a lone sink a buffer halfway along its wire. A rerun of the tree
+stage from the same placement, with a print in that step, showed the slew
+read at such a sink unchanged after each new buffer (0.214 ns at
+``engine[3].u_engine/res[82]`` in four rounds), so the step buffered the
+same sink again in every round. That rerun did not reproduce the sixth
+build's tree exactly (64 against 87 buffers split off in the first slew step), so the tree stage is
+not repeatable from run to run at 4 threads.
+
+The two worst slew pins and both capacitance pins lie on two-pin correlator
+nets whose parasitics carry 171 fF and 136 fF of wire for pins 163 um and
+127 um apart. That points to detours of the order of a millimetre in the
+route after the repair, which routes every signal wire again and is not
+followed by a further repair. The routes themselves were not read.
+
+``runs/signoff.csv`` holds this run's ``--record`` rows for segfit. The
+project's own scripts ran on the final database by hand, since the make
+that would have run them started the antenna check stage again (the
+database that the stage hands on unchanged kept its source's date, mended
+at commit 7ab52be).
+The scan shift passed through all nine chains (1,704 to 1,705 and 63
+flops), the four-state simulation passed, and ``scripts/check_floorplan.py``
+passed all 23 items (44.98% utilization on the floorplan, less the
+keep-out).
