@@ -11,76 +11,71 @@ with eight SRAM macros at 80.16 MHz.
 
 ![routed layout](runs/segfit-route.png)
 
-The final database of the fifth build (tree and later stages of commit
-564fa31), after the repair after routing and its antenna rounds: the eight
-SRAMs in their two banks, the logic between them and the southeast keep-out
-(made by `make runs/segfit-route.png`; `runs/segfit-place.png` shows the
-placement).
+The final database of the sixth build (the RTL of commit 985b58a through
+the flow of commit cac529f): the eight SRAMs in their two banks, the logic
+between them and the southeast keep-out (made by `make
+runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
-The design is **not signed off**, in either revision. Six faults were shown
-at the ports with legal traffic on the RTL of commit 9cce355: hits lost after
-a corrupted crossing number, after a long track-finder stall and around a
-shorter one, records lost after a long quiet time, an out-of-time buffer read
-at a third of its rate, and records out of crossing order after an early
-close. The RTL was mended at commit 985b58a (runs/port-faults.rst, design
-review rows P1 to P6). The crossing counter now keeps `bx_live` and `bx_now`,
-the correlator forgets an old last close and drops a segment older than eight
-open crossings, and the builder reads its buffer in every idle cycle. The two
-late changes' patches were carried onto that RTL (commit bcf898b) and pass
-their benches.
+The design is **not signed off**, in either revision. The whole sign-off of
+revision A on the sixth build ends SIGNOFF FAIL (runs/signoff.rst). Setup
+and hold pass at every corner, with DRC, LVS, routing, IR drop and every
+function group. It misses the size bar, one antenna net, the `clk` port
+register skew (a correlator slot register behind a chain of four slew
+buffers that the tree stage added, 1.622 ns at ss), 38 clock pins over
+150 ps at tt, 88 slew pins and 2 capacitance pins. Each miss stands in
+`signoff/pending` with its cause.
+
+That RTL mends six faults that were shown at the ports with legal traffic on
+the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
+a long track-finder stall and around a shorter one, records lost after a
+long quiet time, an out-of-time buffer read at a third of its rate, and
+records out of crossing order after an early close (runs/port-faults.rst,
+design review rows P1 to P6). The crossing counter keeps `bx_live` and
+`bx_now`, the correlator forgets an old last close and drops a segment older
+than eight open crossings, and the builder reads its buffer in every idle
+cycle.
 
 The synthesized netlist of that RTL has 110,360 cells without buffers and
 ties, three times the specification's estimate of about 37,000 and twice the
 55,500 that sign-off allows (the Size row below). No change to meet that bar
-has been made, and the miss stands in `signoff/pending`.
+has been made.
 
-The sixth build, the first layout of the present RTL, is made by `make
-signoff` from a clean checkout at commit 985b58a. Its detailed route ended
-with no violation and no antenna net, and its repair after routing took setup
-from -0.037 to +0.057 ns and hold to +0.050 ns on the extracted parasitics.
-The route after that repair reached no violation and went through three
-antenna rounds, which left one antenna net for the antenna check stage. That
-stage, the final stage and the whole sign-off run had not finished when this
-was written (runs/flow-sixth.rst). Every other layout figure below comes from builds of
-the RTL of commit 9cce355, which the present RTL replaces: revision A on the
-fourth build (commit 15abda1) and both late changes on it, each run named in
-its row. The fifth build of that RTL (commit 564fa31) passed setup and the
-`ring_clk` port skew where the fourth missed them, and missed 72 slew pins,
-one capacitance pin, 51 clock pins over 150 ps and the `clk` port skew at two
-registers (runs/signoff.rst).
+Both late changes' patches apply to the present RTL and pass their benches
+(`make eco-time_window`, `make eco-b`). Their layouts and sign-off runs in
+the table below are still those made on the fourth build, from the RTL of
+commit 9cce355. The late changes have not yet been made on the sixth build.
 
 ## Targets and results
 
-Revision A is the whole `signoff run` on the fourth build's final database
-(commit 15abda1, runs/signoff.rst). Revision B is the whole run of the
-overflow flags' configuration on its final database (route stage of
-commit 12add8e, runs/eco-scripts.rst), whose start was the time window's
-result (route stage of commit 1a96136). Both stand on the RTL of commit
-9cce355. The size row alone is of the present RTL, whose synthesis the
-sign-off's size check read (commit 985b58a, and the patched RTL of both late
-changes on it).
+Revision A is the whole `signoff run` on the sixth build's final database
+(RTL of commit 985b58a, flow of commit cac529f, runs/signoff.rst). Revision B
+is the whole run of the overflow flags' configuration on its final database
+(route stage of commit 12add8e, runs/eco-scripts.rst), whose start was the
+time window's result on the fourth build (route stage of commit 1a96136).
+Revision B's column therefore stands on the RTL of commit 9cce355, except
+its size row, which is of the present RTL with both patches.
 
 | Target (specification) | Value | Revision A | Revision B |
 | --- | --- | --- | --- |
 | Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **110,360** at commit 985b58a, 3.0 times the estimate (115,035 with buffers and ties) | **111,290** with both late changes on that RTL |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | 4.00 |
-| Bench on the RTL and both netlists | every run passes | bench 12 of 12, gatesim 16 of 16 | bench 14 of 14, gatesim 20 of 20 |
-| Coverage | 90% of lines and branches | 99.06% of lines, 98.18% of branches (commit 6615c53) | 99.07% of lines, 98.23% of branches |
+| Bench on the RTL and both netlists | every run passes | bench 14 of 14, gatesim 20 of 20 | bench 14 of 14, gatesim 20 of 20 |
+| Coverage | 90% of lines and branches | 99.68% of lines, 98.74% of branches | 99.07% of lines, 98.23% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed | 93.3% and 95% killed |
 | Equivalence, structure, crossings | proofs on both netlists | pass | pass, against the patched RTL resynthesized and the RTL itself |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.071 ns**, 10 endpoints, TNS -0.258 ns | **-0.026 ns**, 2 endpoints, TNS -0.039 ns (revision A's path) |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.023 ns | +0.042 ns |
-| Slew, capacitance | library and SDC limits | **31 pins** over the slew limit at ss, worst 1.328 ns; capacitance passes | **33 pins** at ss, worst 1.28 ns; capacitance passes |
-| Clock pin slew | 150 ps at tt | **321.7 ps**, 79 pins over | **317.5 ps**, 79 pins over |
-| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.571 ns** at 1 of 347 registers; **1.637 ns** at `u_ring/ring_dout` | **0.561 ns** at 1 of 347; **1.626 ns** at `u_ring/ring_dout` |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.066 ns | **-0.026 ns**, 2 endpoints, TNS -0.039 ns (revision A's path on the fourth build) |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.011 ns | +0.042 ns |
+| Slew, capacitance | library and SDC limits | **88 pins** over the slew limit at ss, worst 1.913 ns; **2 pins** over their capacitance limit, worst 172.9 fF against 130.9 fF | **33 pins** at ss, worst 1.28 ns; capacitance passes |
+| Clock pin slew | 150 ps at tt | **173.05 ps**, 38 pins over | **317.5 ps**, 79 pins over |
+| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **1.622 ns** at 2 of 347 `clk` registers at ss (also over at tt, ff and in shift); `ring_clk` passes | **0.561 ns** at 1 of 347; **1.626 ns** at `u_ring/ring_dout` |
 | Ring clock, scan shift | 100 ns, 50 ns | timed in `func` and `shift` | timed in `func` and `shift` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | `constrained`, `sdc`, `exceptions` pass | `constrained`, `sdc`, `exceptions` pass |
-| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.76% | unchanged (`frozen`) |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.98% | unchanged (`frozen`) |
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | clear |
 | Signal layers | met1 to met4, grid on met4 and met5 | `routing`, `grid` pass | `routing`, `grid` pass |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,446 flops, chains of 1,672 to 1,673 and 63; shift passes | 13,458 flops, chain 0 of 1,685, the others 1,672 to 1,673 (**balance fails**); shift passes |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,701 flops, chains of 1,704 to 1,705 and 63; shift passes | 13,458 flops, chain 0 of 1,685, the others 1,672 to 1,673 (**balance fails**); shift passes |
 | Static IR drop | 3% per rail | 0.39% (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
-| Routing, antennas | no violation, no antenna net | 0 and 0 | 0 and 0 |
+| Routing, antennas | no violation, no antenna net | 0 violations; **1 antenna net** | 0 and 0 |
 | DRC, LVS | clean | pass | pass |
 | Late changes | at most 2% of instances moved; cells near the estimate | | time window: 199 cells added (**goal 160**), 11 moved, 23 resized; overflow flags: 36 added (goal 60), 0 moved, 0 resized |
 
@@ -97,10 +92,10 @@ final database.
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
-- The late changes have not been made on a layout of the present RTL. Their
-  patches apply to it and their benches pass (`make eco-time_window`,
-  `make eco-b`), but their netlists, layouts and sign-off runs are those of
-  the RTL of commit 9cce355.
+- The late changes have not been made on the sixth build. Their patches
+  apply to the present RTL and their benches pass (`make eco-time_window`,
+  `make eco-b`), but their netlists, layouts and sign-off runs in the table
+  are those of the RTL of commit 9cce355 on the fourth build.
 - After a freeze, `bx_now` catches up only while no candidate waits in the
   dispatcher, no crossing is due to close and every out-of-time buffer is
   empty. It does not wait for in-time hits that a full store refuses; no run
@@ -111,11 +106,19 @@ final database.
   catches up it depends on the close time.
 - A route that keeps the other wires, on a routed database read in a new
   session, stalled in every build: the second repair round at 7,286 to
-  11,450 violations, the antenna round of the fourth build at 986. The
-  cause is not found. The second round is therefore off by default
-  (`ROUTE_SECOND=1` runs it), so the slew and setup misses that the route
-  after the repair leaves are not repaired again, and the late changes
-  route every signal wire again.
+  11,450 violations, the antenna round of the fourth build at 986, and the
+  antenna check stage of the sixth at 8. The cause is not found. The second
+  round is therefore off by default (`ROUTE_SECOND=1` runs it), so the slew
+  and setup misses that the route after the repair leaves are not repaired
+  again, and the late changes route every signal wire again. The antenna
+  check stage gives up after 10 passes and hands the repair's database on,
+  so an antenna net that the repair's own rounds leave stays, as on the
+  sixth build.
+- The 88 slew pins and 2 capacitance pins of the sixth build are mostly
+  left by the route after the repair. The worst lie on two-pin correlator
+  nets whose parasitics carry 136 to 171 fF of wire for pins 127 to 163 um
+  apart, which points to detours of the order of a millimetre. Those routes
+  were not read, and no repair follows that route.
 - The port register balance rewritten per clock, after the slew step and
   with the scan and ring ports, held the port registers within 0.23 ns of
   their mean at the tree, but global routing's repair then stuck at
@@ -124,32 +127,24 @@ final database.
 - `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd),
   and 14 minutes 45 seconds at commit 599d392 with a sign-off run on 3 cores
   beside it.
-- The correlator's slot clock-gate enables lose time in each route after a
-  repair. The tree builder moves every clock gate from its placement
-  towards its registers (all 77, up to 631 um), which stretches the enable
-  nets; putting the gates back made the gated groups up to 1.5 ns late and
-  was not kept (runs/flow-cts.rst). 0.3 ns more setup margin on the gates
-  in the repair after routing was taken out again (commit 8a7926a). On the
-  fourth build's final report the worst slot gate enable is at -0.021 ns,
-  behind the crossing counter's paths from the output queue (-0.071 ns).
-  The enable a cycle earlier in the RTL is not tried.
+- The tree builder moves every clock gate from its placement towards its
+  registers (all 77, up to 631 um), which stretches the enable nets;
+  putting the gates back made the gated groups up to 1.5 ns late and was
+  not kept (runs/flow-cts.rst). On the sixth build setup passes at every
+  corner, and the worst endpoint at ss is an SRAM read capture.
 - A buffer beside each clock port drives the root wire (commit 4b1c47c),
   against the `clk` and `ring_clk` root antennas. Sign-off's antenna group
   found no antenna net on the fourth build finished without the repair
   after routing. Diodes that the antenna rounds put on clock leaves stay.
 - The clock tree is the tree builder's with the gated groups, port registers
-  and clock pin slew balanced afterwards. Sign-off's clocks group on the
-  fourth build's database of the stalled chain reads 79 clock pins over
-  150 ps at tt (worst 319.4 ps on `u_ring/wait_count[4]`), `clk` port
-  register skew of 0.590 ns at two registers (an SRAM read capture of
-  station 0 that ends a scan chain, 0.59 ns early), and `ring_clk` port
-  register skew of 1.634 ns in the shift mode at `u_ring/ring_dout`, which
-  the balance step does not hold (runs/flow-route.rst). The slew step
-  behind the first and the last (buffers at a macro's origin and at the
-  centre of sinks on both sides of a driver) is rewritten at commit
-  564fa31; the `ring_clk` port registers are still not balanced, and the
-  copies leave 39 clock buffer inputs over 0.5 ns at ss on the tree's
-  estimate (14 before), against the 0.75 ns slew limit.
+  and clock pin slew balanced afterwards. On the sixth build, sign-off reads
+  38 clock pins over 150 ps at tt, and the `clk` port skew of 1.622 ns at
+  a correlator slot register that ends a scan chain. That register sits
+  behind four slew buffers in a row, which the slew step added one a round
+  because the slew that it read at the lone sink stayed at its first value
+  (runs/signoff.rst). The port balance step moves only early registers,
+  so a port register in a late gated group is not corrected, and the tree
+  stage does not repeat exactly from run to run at 4 threads.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
