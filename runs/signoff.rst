@@ -356,8 +356,10 @@ holds the shared-base phases:
      - 123.62 mW
      - 125.44 mW, 0.39% (estimate)
 
-The late port register is the last flop of a scan chain in a correlator
-slot group. Its clock passes the slot gate, two leaves of the gated tree
+The late port register is the first flop of scan chain 7, in a correlator
+slot group. It is a port register because its scan input comes from
+``scan_in[7]``, which the tree stage's port balance does not count among
+its inputs. Its clock passes the slot gate, two leaves of the gated tree
 and then a copy of a leaf driver followed by four ``clkbuf_16`` in a row,
 each driving only the next, which add 0.83 ns at ss. The tree stage's slew
 step gives a lone sink a buffer halfway along its wire. A rerun of the tree

@@ -182,8 +182,9 @@ proc split_by_place {pins} {
 set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_copies 0
+set clock_lone_sinks {}
 proc repair_clock_slew {} {
-    global clock_sizes clock_copies clock_balance_slew clock_balance_copy_slew
+    global clock_sizes clock_copies clock_balance_slew clock_balance_copy_slew clock_lone_sinks
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
@@ -212,7 +213,13 @@ proc repair_clock_slew {} {
             if {$size < 0} continue
             set sinks [get_pins -of_objects $net -filter "direction == input"]
             if {[llength $sinks] == 1} {
-                # a lone far sink gets a buffer halfway along its wire
+                # A lone far sink gets a buffer halfway along its wire, once.
+                # The slew read at such a sink kept its first value after each
+                # new buffer, so a chain of four grew in front of one register
+                # and made it 0.83 ns later on the routed sixth build.
+                set sink_name [get_full_name $sinks]
+                if {[dict exists $clock_lone_sinks $sink_name]} continue
+                dict set clock_lone_sinks $sink_name 1
                 lassign [pin_place $driver] driver_x driver_y
                 lassign [pin_place $sinks] x y
                 insert_buffer -buffer_cell [lindex $clock_sizes end] -load_pins $sinks \

@@ -138,13 +138,15 @@ final database.
   after routing. Diodes that the antenna rounds put on clock leaves stay.
 - The clock tree is the tree builder's with the gated groups, port registers
   and clock pin slew balanced afterwards. On the sixth build, sign-off reads
-  38 clock pins over 150 ps at tt, and the `clk` port skew of 1.622 ns at
-  a correlator slot register that ends a scan chain. That register sits
-  behind four slew buffers in a row, which the slew step added one a round
-  because the slew that it read at the lone sink stayed at its first value
-  (runs/signoff.rst). The port balance step moves only early registers,
-  so a port register in a late gated group is not corrected, and the tree
-  stage does not repeat exactly from run to run at 4 threads.
+  38 clock pins over 150 ps at tt, and the `clk` port skew of 1.622 ns at a
+  correlator slot register that starts a scan chain (its scan input comes
+  from `scan_in[7]`, which the tree stage's port balance does not count).
+  That register sits behind four slew buffers in a row, which the slew step
+  added one a round because the slew that it read at the lone sink stayed
+  at its first value (runs/signoff.rst). The port balance step moves only
+  early registers, so a port register in a late gated group is not
+  corrected, and the tree stage does not repeat exactly from run to run at
+  4 threads.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
