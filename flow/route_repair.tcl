@@ -108,6 +108,20 @@ proc repair_step {args} {
             break
         }
         set loads [regexp -all -inline {Load pin '(\S+)' is dont_touch} $output]
+        # The hold repair names no load when every load that it would delay
+        # is held (RSZ-3009, no loads specified), so the held loads of the
+        # driver's net are freed instead: the time window's repair on the
+        # sixth build stopped so at a scan net that the change restitched.
+        foreach {match pin} [regexp -all -inline {insert_buffer failed on drvr_pin '(\S+)'} $output] {
+            set driver [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
+            if {$driver eq "NULL"} continue
+            set net [[$driver findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                    lappend loads held "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
         if {$repair_logic ne "change" || $round > 20 || ![llength $loads]} {
             error $message
         }
