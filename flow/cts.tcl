@@ -41,7 +41,7 @@ set clock_balance_clock clk
 set clock_balance_tolerance 0.10
 set clock_balance_rounds 12
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_balance_inputs {st*_valid st*_data* trk_ready}
+set clock_balance_inputs {st*_valid st*_data* trk_ready scan_in*}
 set clock_balance_outputs {st*_ready trk_valid trk_data* scan_out*}
 set clock_balance_port_tolerance 0.25
 set clock_balance_port_slack 0.5

@@ -98,6 +98,45 @@ slew buffers (1.622 ns at ss), 38 clock pins over 150 ps at tt, and 88
 slew and 2 capacitance pins, which sign-off counts as open. runs/signoff.rst
 has the run.
 
+Tree stage with the slew step and port balance mended
+-----------------------------------------------------
+
+The late port register of the sign-off run comes from two faults of the tree
+stage's balance script. The slew step buffered a lone sink again in every
+round, since the slew that it read there stayed at its first value, and the
+port balance counted neither the chain heads behind ``scan_in`` nor any late
+register. The script now gives a lone sink one buffer at most, counts
+``scan_in`` among the port inputs, feeds a late port register from the input
+of the buffer that drives it (never across a clock gate or an inverter, and
+not where the paths that end at it have less than 0.5 ns), and removes the
+buffers left without loads in turn.
+
+The tree stage ran again from the sixth build's placement with these changes,
+outside the build, and was measured on the placement estimate at ss with the
+same script for both databases. It was not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth build's tree
+     - Mended tree
+   * - port registers (with the chain heads)
+     - 355, 4.480 to 6.542 ns about 4.969 ns
+     - 355, 4.508 to 5.267 ns about 4.964 ns
+   * - ``u_correlator/g_entry[1].g_station[0].slot[21]``
+     - 6.542 ns
+     - 5.218 ns
+   * - register clock pins over 0.20 ns at ss
+     - 27
+     - 21
+   * - setup and hold after the stage's repair
+     - -0.011 and +0.023 ns
+     - +0.014 and +0.033 ns
+
+The one register still 0.46 ns early, ``station[0].u_late/write_addr[8]``,
+is kept for the slack of its own paths, as before.
+
 Not yet run
 -----------
 

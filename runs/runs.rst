@@ -552,3 +552,13 @@ not exist at that stage.
      - 0 (DRC and LVS pass)
      - 1,277,032 um2 of cells; 1 antenna net; port skew 1.622 ns; 38 clock pins over 150 ps; 88 slew pins
      - signoff.rst
+   * - sixth build's placement, tree stage with the slew step's lone-sink buffer once, ``scan_in`` chain heads and late port registers balanced, outside the build
+     - the commit after 31e786e
+     - clock tree; +0.014 / +0.033 ns after its repair
+     - +0.014
+     - 0.000
+     - +0.033
+     - -
+     - -
+     - port registers 4.508 to 5.267 ns about 4.964 ns (sixth build 4.480 to 6.542); not routed
+     - flow-sixth.rst

@@ -343,24 +343,41 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 
 # Buffers left without loads go only now, because removing a net under the
 # running estimate stops it (EST-0104).
-set removed 0
-foreach inst [lsort -unique $bypassed] {
-    set output [[$inst findITerm X] getNet]
-    set loads 0
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
+# A removed buffer can leave the one in front of it without loads, so the
+# drivers of removed buffers are looked at in turn.
+proc remove_unloaded {insts} {
+    set removed 0
+    set gone {}
+    set pending [lsort -unique $insts]
+    while {[llength $pending]} {
+        set next {}
+        foreach inst $pending {
+            if {[dict exists $gone $inst]} continue
+            set output [[$inst findITerm X] getNet]
+            set loads 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads > 0} continue
+            set driver [net_driver [[$inst findITerm A] getNet]]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            dict set gone $inst 1
+            incr removed
+            if {$driver ne "NULL" && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+                lappend next [$driver getInst]
+            }
         }
+        set pending [lsort -unique $next]
     }
-    if {$loads == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
+    if {$removed > 0} {
+        estimate_parasitics -placement
     }
+    return $removed
 }
-if {$removed > 0} {
-    estimate_parasitics -placement
-}
+set removed [remove_unloaded $bypassed]
 
 set worst 0.0
 foreach gate $gates {
@@ -378,9 +395,10 @@ repair_clock_slew
 # port registers
 # Sign-off holds the clock arrival at every port register within 0.5 ns of
 # their mean, per clock. Registers that the tree clocks early get a clock
-# buffer in front, shared by the early ones on one leaf net. The last flop
-# of each chain counts too, since its output reaches scan_out through a
-# gate, and the ring chain's last flop is left to its own clock.
+# buffer in front, shared by the early ones on one leaf net, and late ones
+# are fed from further up. The first and last flops of each chain count
+# too, since scan_in and scan_out are timed in the functional mode, and the
+# ring chain's flops are left to their own clock.
 set port_pins {}
 foreach cell [concat \
         [get_fanout -from [get_ports $clock_balance_inputs] -flat -endpoints_only -only_cells] \
@@ -398,30 +416,61 @@ proc port_arrivals {pins} {
     }
     return $arrivals
 }
-# A register whose own paths are short of slack keeps its early clock: the
-# output queue's counters, delayed so, left -1.06 ns on their paths across
-# the die to the crossing counter after global routing.
+# A register whose own paths are short of slack keeps its clock: the output
+# queue's counters, delayed so, left -1.06 ns on their paths across the die
+# to the crossing counter after global routing. A late register is judged by
+# the paths that end at it, since an earlier clock takes time from them.
 proc launch_slack {pin} {
     set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
     return [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
 }
+proc capture_slack {pin} {
+    set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && name != CLK"]
+    return [tcl::mathfunc::min {*}[lmap input $inputs {get_property $input slack_max}]]
+}
 set port_buffers 0
+set port_raised 0
 set port_kept {}
+set port_bypassed {}
 for {set round 0} {$round < 3} {incr round} {
     set arrivals [port_arrivals $port_pins]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set early {}
+    set late {}
     dict for {name arrival} $arrivals {
+        set pin [dict get $port_pins $name]
         if {$arrival < $mean - $clock_balance_port_tolerance} {
-            set pin [dict get $port_pins $name]
             if {[launch_slack $pin] < $clock_balance_port_slack} {
                 dict set port_kept $name $arrival
                 continue
             }
             dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        } elseif {$arrival > $mean + $clock_balance_port_tolerance} {
+            if {[capture_slack $pin] < $clock_balance_port_slack} {
+                dict set port_kept $name $arrival
+                continue
+            }
+            lappend late $pin
         }
     }
-    if {[dict size $early] == 0} break
+    if {[dict size $early] == 0 && [llength $late] == 0} break
+
+    # Late: the clock from the input of the buffer that drives it. Only a
+    # buffer is passed, never a clock gate or an inverter.
+    foreach pin $late {
+        set clock_pin [sta::sta_to_db_pin $pin]
+        set driver [net_driver [$clock_pin getNet]]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match *clkbuf* [[$buffer getMaster] getName]]} continue
+        $clock_pin disconnect
+        $clock_pin connect [[$buffer findITerm A] getNet]
+        lappend port_bypassed $buffer
+        incr port_raised
+    }
+    if {[llength $late] > 0} {
+        estimate_parasitics -placement
+    }
     dict for {net pins} $early {
         set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
         lassign [$inst getLocation] x y
@@ -433,12 +482,13 @@ for {set round 0} {$round < 3} {incr round} {
     }
     estimate_parasitics -placement
 }
+set removed [remove_unloaded $port_bypassed]
 set values [dict values [port_arrivals $port_pins]]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-utl::report [format "clock balance: %d port registers, %d buffers added, arrivals %.3f to %.3f ns about a mean of %.3f ns" \
-    [dict size $port_pins] $port_buffers [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+utl::report [format "clock balance: %d port registers, %d buffers added, %d fed from further up, %d buffers removed, arrivals %.3f to %.3f ns about a mean of %.3f ns" \
+    [dict size $port_pins] $port_buffers $port_raised $removed [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
 dict for {name arrival} $port_kept {
-    utl::report [format "clock balance: %s kept early at %.3f ns for its own paths" $name $arrival]
+    utl::report [format "clock balance: %s kept at %.3f ns for its own paths" $name $arrival]
 }
 
 # the port buffers, once more
