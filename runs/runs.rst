@@ -553,7 +553,7 @@ not exist at that stage.
      - 1,277,032 um2 of cells; 1 antenna net; port skew 1.622 ns; 38 clock pins over 150 ps; 88 slew pins
      - signoff.rst
    * - sixth build's placement, tree stage with the slew step's lone-sink buffer once, ``scan_in`` chain heads and late port registers balanced, outside the build
-     - the commit after 31e786e
+     - 9b8dd44
      - clock tree; +0.014 / +0.033 ns after its repair
      - +0.014
      - 0.000
