@@ -43,7 +43,9 @@ has been made.
 Both late changes' patches apply to the present RTL and pass their benches
 (`make eco-time_window`, `make eco-b`). Their layouts and sign-off runs in
 the table below are still those made on the fourth build, from the RTL of
-commit 9cce355. The late changes have not yet been made on the sixth build.
+commit 9cce355. The late changes have not yet been made on the sixth build. The flow of
+the present commit differs from the sixth build's in its tree stage (commit
+9b8dd44), which has been run on its own only.
 
 ## Targets and results
 
@@ -140,13 +142,16 @@ final database.
   and clock pin slew balanced afterwards. On the sixth build, sign-off reads
   38 clock pins over 150 ps at tt, and the `clk` port skew of 1.622 ns at a
   correlator slot register that starts a scan chain (its scan input comes
-  from `scan_in[7]`, which the tree stage's port balance does not count).
-  That register sits behind four slew buffers in a row, which the slew step
-  added one a round because the slew that it read at the lone sink stayed
-  at its first value (runs/signoff.rst). The port balance step moves only
-  early registers, so a port register in a late gated group is not
-  corrected, and the tree stage does not repeat exactly from run to run at
-  4 threads.
+  from `scan_in[7]`). That register sits behind four slew buffers in a row,
+  which the slew step added one a round because the slew that it read at
+  the lone sink stayed at its first value (runs/signoff.rst). Commit 9b8dd44
+  gives a lone sink one buffer at most, counts the `scan_in` chain heads as
+  port registers and feeds late port registers from further up. Run on the
+  sixth build's placement, that tree holds the port registers within 0.31 ns
+  above and 0.46 ns below their mean on the placement estimate, but it has
+  not been routed or signed off, so the sixth build's layout and figures
+  come from the tree stage before it. The tree stage does not repeat exactly
+  from run to run at 4 threads.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
