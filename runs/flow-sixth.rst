@@ -61,6 +61,10 @@ The route after the repair left one antenna net, ``late_push_data[82]``,
 whose met1 side-area ratio at the scan input of
 ``station[2].u_late/write_addr[0]`` reads 591 against 400. Each of the
 repair's three antenna rounds gave it a diode, and none brought it under.
+The three diodes sit in the row beside the flop, whose driver
+(``station[2].u_ingest/late_data[18]``) lies 172 um away. Whether the
+route joins the diodes to the met1 piece that reaches the gate was not
+read.
 
 The antenna check stage reads that database in a session of its own. As
 written at commit 985b58a it added one diode and then took off every diode
