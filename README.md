@@ -126,9 +126,8 @@ final database.
   their mean at the tree, but global routing's repair then stuck at
   -1.063 ns on a track-finder port register's path across the die, so it
   was not kept (runs/flow-cts.rst).
-- `make ci` took 7 minutes 47 seconds from a clean clone (commit d6536dd),
-  and 14 minutes 45 seconds at commit 599d392 with a sign-off run on 3 cores
-  beside it.
+- `make ci` took 9 minutes 36 seconds from a clean clone with an empty
+  `HOME` at commit 10f1bc1, with a route of 12 threads running beside it.
 - The tree builder moves every clock gate from its placement towards its
   registers (all 77, up to 631 um), which stretches the enable nets;
   putting the gates back made the gated groups up to 1.5 ns late and was
