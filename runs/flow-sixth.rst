@@ -141,6 +141,17 @@ same script for both databases. It was not routed.
 The one register still 0.46 ns early, ``station[0].u_late/write_addr[8]``,
 is kept for the slack of its own paths, as before.
 
+Global routing then ran on that tree, outside the build and at 3 threads
+rather than the stage's 12, so it is not an exact comparison. After its
+repair it read -0.588 ns (TNS -140.9 ns) against the sixth build's -0.487 ns
+(TNS -72.6 ns), and hold -0.034 against -0.025 ns::
+
+   -0.588  clk  u_correlator -> u_correlator  u_correlator/update_slot[36]$_DFF_P_/Q -> u_correlator/g_entry[5].g_station[3].slot_gate/gate/GATE
+   -0.491  clk  port -> station[3].u_builder  scan_en -> station[3].u_builder/entry_bx[188]$_DFFE_PP_/SCE
+
+Whether the mended tree costs the slot gate enables this setup, or the
+thread count does, has not been separated.
+
 Not yet run
 -----------
 

@@ -562,3 +562,13 @@ not exist at that stage.
      - -
      - port registers 4.508 to 5.267 ns about 4.964 ns (sixth build 4.480 to 6.542); not routed
      - flow-sixth.rst
+   * - global route on the mended tree, outside the build, 3 threads
+     - 9b8dd44
+     - global route; -3.775 ns before its repair
+     - -0.588
+     - -140.908
+     - -0.034
+     - -
+     - -
+     - worst a correlator slot gate enable; the sixth build read -0.487 at 12 threads
+     - flow-sixth.rst
