@@ -606,3 +606,86 @@ for the route. ``scripts/check_floorplan.py`` on that database and its scan
 description passed all 23 items, the chain balance and the traced chains
 included. Neither change has been routed or signed off with it yet.
 
+
+Time window on the sixth build
+------------------------------
+
+``make signoff`` went on from revision A's sign-off to the time window on the
+sixth build's final database. The apply placed 156 cells and moved no start
+cell. The route repair then stopped in its hold step::
+
+   [INFO RSZ-0046] Found 72 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |  -0.130 |  -0.286 | engine[3].u_engine/res[85]$_DFF_P_/SCD
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_correlator/g_engine\[0\].tail_entry\[66\]$_DFF_P_/Q'.
+
+The driver's net is one of the scan nets that the change stitched anew, and
+every load that the hold repair would delay is a held start cell, so it
+named none. The step already freed held loads named by ODB-1211; commit
+31e786e frees the held loads of a driver named by RSZ-3009 in the same way.
+The overflow flags, which start from the time window's result, stopped at
+their apply for want of that database.
+
+``make eco-route-time_window`` then ran again from the apply's database. The
+hold step freed the loads of three such drivers and ended at -0.046 ns on
+the repair's estimate with 3 hold buffers. The repair added 78 cells and
+resized or moved 57, the route of every signal wire reached no violation in
+its passes, and the antenna rounds went from 79 nets to 3 to none, so the
+antenna check stage had nothing to do. The sign-off ran in the patched tree
+with ``--record``:
+
+.. code-block:: text
+
+   PASS  design bench structure antenna equiv mutants coverage gatesim frozen placement crossings
+         parasitics corners power grid constrained exceptions sdc macros rtl ir routing lvs drc
+   OPEN  size goals
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 113 pins over; worst u_correlator/_15304_/A 1.869 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_correlator/_15303_/Y 168.8 fF (at most 130.9)
+   FAIL  slack        45 of 46 items passed
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+   FAIL  clocks       10 of 17 items passed
+           fail port_skew/func/ss_100C_1v60/clk: 1.6336 ns (at most 0.5),
+                u_correlator/g_entry[1].g_station[0].slot[21]$_DFF_P_/CLK at 6.41, mean 4.777
+           fail slew/func/tt_025C_1v80: 175.25 ps (at most 150); 69 of 13715 pins over
+           fail pending/port_skew/shift/ss_100C_1v60/ring_clk: nothing fails under the pending row
+   OPEN  goals        fail cells_added: 234 (at most 160)
+   SIGNOFF FAIL segfit_time_window (not signed off): 24 passed; failed: slack, clocks, electrical; open: size, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A, sixth build
+     - Time window on it
+   * - setup at ss, hold at ff
+     - +0.066 and +0.011 ns
+     - +0.061 and +0.014 ns
+   * - slew and capacitance pins at ss
+     - 88 and 2
+     - 113 and 2
+   * - clock pins over 150 ps at tt
+     - 38
+     - 69
+   * - ``clk`` port skew at ss
+     - 1.622 ns
+     - 1.634 ns, the same register
+   * - antenna nets
+     - 1
+     - 0
+   * - cells added, moved
+     -
+     - 234 (goal 160), 0 moved; the tree unchanged (``frozen``)
+
+Setup passes, so the time window's setup row and its ``ring_clk`` port skew
+row are removed, and the rows of the new items are added. The worst slew and
+capacitance pins are revision A's detoured correlator nets again, routed
+anew. The clock pins over 150 ps rose from 38 to 69 when the clock wires
+were routed again; which of them changed was not read. The antenna net of
+revision A was routed anew without a violation.
+
+The project's own scripts then passed on the time window's final database:
+the scan shift through all nine chains, the four-state simulation, and
+``scripts/check_floorplan.py`` with the chains at 1,705 to 1,706 flops, so
+the chain balance now holds and its pending row is removed. Revision B on
+this result had not been made when this record was written.

@@ -572,3 +572,23 @@ not exist at that stage.
      - -
      - worst a correlator slot gate enable; the sixth build read -0.487 at 12 threads
      - flow-sixth.rst
+   * - time window on the sixth build's final database: route repair stopped at RSZ-3009 in its hold step
+     - cac529f
+     - route repair, stopped
+     - +0.066 (before the repair)
+     - -
+     - -0.130 (before the repair)
+     - -
+     - -
+     - 156 cells placed by the apply, 0 start cells moved
+     - eco-scripts.rst
+   * - time window on the sixth build, route again with the held loads of an RSZ-3009 driver freed, and its whole ``signoff run``
+     - 31e786e
+     - sign-off, SIGNOFF FAIL (24 groups pass)
+     - +0.061 (sign-off)
+     - 0.000
+     - +0.014
+     - -
+     - 0 (DRC and LVS pass)
+     - 234 cells added (goal 160), 0 moved; antenna rounds 79, 3 and 0 nets; 113 slew pins, 69 clock pins over 150 ps
+     - eco-scripts.rst

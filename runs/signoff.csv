@@ -28,16 +28,16 @@ segfit_overflow_flags,synth_cells,113492
 segfit_overflow_flags,timed_endpoints,57198
 segfit_overflow_flags,wire_length_um,6.4238e+06
 segfit_time_window,bench_cycles_per_candidate,4
-segfit_time_window,cell_area_um2,1.25436e+06
+segfit_time_window,cell_area_um2,1.28027e+06
 segfit_time_window,core_area_um2,7.48577e+06
 segfit_time_window,die_area_um2,7.60567e+06
-segfit_time_window,excepted_endpoints,3020
+segfit_time_window,excepted_endpoints,3036
 segfit_time_window,exceptions,16
-segfit_time_window,hold_slack_ns,0.024666
+segfit_time_window,hold_slack_ns,0.014264
 segfit_time_window,max_delays_ns,22
 segfit_time_window,period_ns,12.475
-segfit_time_window,power_mw,124.142
-segfit_time_window,setup_slack_ns,-0.074708
-segfit_time_window,synth_cells,113736
-segfit_time_window,timed_endpoints,57174
-segfit_time_window,wire_length_um,6.42355e+06
+segfit_time_window,power_mw,125.52
+segfit_time_window,setup_slack_ns,0.061107
+segfit_time_window,synth_cells,115854
+segfit_time_window,timed_endpoints,58208
+segfit_time_window,wire_length_um,6.47405e+06
