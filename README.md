@@ -41,9 +41,13 @@ ties, three times the specification's estimate of about 37,000 and twice the
 has been made.
 
 Both late changes' patches apply to the present RTL and pass their benches
-(`make eco-time_window`, `make eco-b`). Their layouts and sign-off runs in
-the table below are still those made on the fourth build, from the RTL of
-commit 9cce355. The late changes have not yet been made on the sixth build. The flow of
+(`make eco-time_window`, `make eco-b`). The time window has been made on the
+sixth build and signed off there (SIGNOFF FAIL, runs/eco-scripts.rst): setup
++0.061 ns and hold +0.014 ns pass, no antenna net is left, the tree is
+unchanged, and 234 cells were added against the goal of 160. It carries
+revision A's clock, slew and capacitance misses. The overflow flags, and so
+revision B, have not yet been made on it; the Revision B column below is
+still that of the fourth build, from the RTL of commit 9cce355. The flow of
 the present commit differs from the sixth build's in its tree stage (commit
 9b8dd44), which has been run on its own only.
 
@@ -79,7 +83,7 @@ its size row, which is of the present RTL with both patches.
 | Static IR drop | 3% per rail | 0.39% (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
 | Routing, antennas | no violation, no antenna net | 0 violations; **1 antenna net** | 0 and 0 |
 | DRC, LVS | clean | pass | pass |
-| Late changes | at most 2% of instances moved; cells near the estimate | | time window: 199 cells added (**goal 160**), 11 moved, 23 resized; overflow flags: 36 added (goal 60), 0 moved, 0 resized |
+| Late changes | at most 2% of instances moved; cells near the estimate | | overflow flags on the fourth build's time window: 36 added (goal 60), 0 moved, 0 resized; the time window on the sixth build: 234 added (**goal 160**), 0 moved |
 
 Figures in bold miss their target and stand in `signoff/pending`. SRAM
 paths and power rest on the macros' typical views and are estimates. The
@@ -94,10 +98,16 @@ final database.
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
-- The late changes have not been made on the sixth build. Their patches
-  apply to the present RTL and their benches pass (`make eco-time_window`,
-  `make eco-b`), but their netlists, layouts and sign-off runs in the table
-  are those of the RTL of commit 9cce355 on the fourth build.
+- Revision B has not been made on the sixth build: the overflow flags wait
+  for the time window's result, which was finished late in the run. Their
+  patch applies and its bench passes (`make eco-b`), but revision B's
+  netlist, layout and sign-off run in the table are those of the RTL of
+  commit 9cce355 on the fourth build.
+- The time window on the sixth build adds 234 cells by sign-off's count
+  against its goal of 160 (156 from the patched netlist, 78 from the route
+  repair, 52 of those buffers on 13 of the change's nets), and its clock
+  pins over 150 ps rose from revision A's 38 to 69 when the clock wires were
+  routed again.
 - After a freeze, `bx_now` catches up only while no candidate waits in the
   dispatcher, no crossing is due to close and every out-of-time buffer is
   empty. It does not wait for in-time hits that a full store refuses; no run
@@ -169,25 +179,16 @@ final database.
   hits at a reload are lone hits, so a wrong judgement there shows only in
   `RANGE_DROPS`. The model flags several hits in the cycle of a load as a
   hazard, which the two phases of that case accept.
-- The late changes inherit revision A's setup, slew and clock misses, and
-  the route stage routes every signal wire again for each of them (the
-  route that keeps the other wires stalls), so the slew pins and revision
-  A's path shift a little from one revision to the next.
-- The time window adds 199 cells by sign-off's count against its goal of
-  160: the estimate left out 59 buffers on the `TIME_LIMIT` nets that
-  cross the die to the four engines. Its route ran before commit 12add8e,
-  which read the start cells' names with their escapes, so its repair was
-  free to change start cells whose names hold brackets: sign-off counts
-  11 moved and 23 resized (of 195,305, within the 2% bound). It was not
-  routed again with the fix.
-- `eco/apply.tcl` put each new flop into the chain nearest to it, so
-  chain 0 is 8 flops longer than the others in the time window's database
-  and 12 in revision B's, and `scripts/check_floorplan.py` fails its chain
-  balance on both. The scan shift passes through every chain. From commit
-  861f56d the script hands flops across strip boundaries until the chains
-  of a clock are within one flop; that was run on the fifth build's tree
-  database (chains of 1,674 and 1,673, the floorplan and scan check
-  passing) but not yet routed or signed off.
+- The late changes inherit revision A's clock, slew and capacitance
+  misses, and the route stage routes every signal wire again for each of
+  them (the route that keeps the other wires stalls), so the slew pins
+  shift a little from one revision to the next.
+- On the fourth build, revision B's chain 0 was 12 flops longer than the
+  others, since `eco/apply.tcl` then put each new flop into the chain
+  nearest to it, and `scripts/check_floorplan.py` failed its chain balance
+  there. From commit 861f56d the script hands flops across strip
+  boundaries; the time window on the sixth build has chains of 1,705 to
+  1,706 flops and passes the check.
 - One run of the route stage on the overflow flags stopped after writing
   its database, with `invalid command name "unrouted"` at its last
   `write_db`; the cause was not found, and the next run ended cleanly.
