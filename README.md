@@ -47,9 +47,11 @@ sixth build and signed off there (SIGNOFF FAIL, runs/eco-scripts.rst): setup
 unchanged, and 234 cells were added against the goal of 160. It carries
 revision A's clock, slew and capacitance misses. The overflow flags, and so
 revision B, have not yet been made on it; the Revision B column below is
-still that of the fourth build, from the RTL of commit 9cce355. The flow of
-the present commit differs from the sixth build's in its tree stage (commit
-9b8dd44), which has been run on its own only.
+still that of the fourth build, from the RTL of commit 9cce355. The time
+window's route used the late changes' route repair of commit 31e786e. The
+flow of the present commit differs from the sixth build's in its tree stage
+(commit 9b8dd44), which has been run through global routing on its own
+only.
 
 ## Targets and results
 
