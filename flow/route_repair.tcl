@@ -191,6 +191,19 @@ if {[llength $unguided]} {
     }
 }
 
+# A net that a scan restitch left with its driver alone keeps the guides and
+# wires of its old load, and the detailed router stops at the driver's pin,
+# which they no longer reach (DRT-0222 at wire9153/X on the overflow flags).
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} continue
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    destroy_wires [list $net]
+    utl::report "route repair: [$net getName] has one pin, its guides and wires go"
+}
+
 # In the flow every signal wire is routed again from the guides. Wires kept
 # on nets beside 1,700 changed cells stalled the router at 11,450 shorts,
 # while a route from the guides converges as the first detailed route did.
