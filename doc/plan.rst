@@ -174,34 +174,51 @@ counters are unloaded and hold 0, and ``lag`` is 0.
 
 Each cycle, the hits at the heads of the four skid buffers that can leave in
 that cycle (ingest has room behind the head and no pedestal write collides) are
-presented to the time base and judged in station order, station 0 first, with
-``d = dist(bx, bx_live)``:
+presented to the time base and judged in station order, station 0 first. A hit
+is placed by its distance ahead of ``bx_now``,
+
+.. math::
+
+   f = (\mathrm{bx} - \mathrm{bx\_now}) \bmod 3564,
+
+which lies in 0 to 3,563, and it is ahead of ``bx_live`` when
+``lag < f <= lag + 40``. With ``top = min(lag + 1781, 3523)``, the hit is
+
+- in the window when ``f <= lag + 40``, so it lies between ``bx_now`` and 40
+  crossings past ``bx_live``;
+- out of range when ``lag + 41 <= f <= top``, more than 40 crossings past
+  ``bx_live``;
+- behind otherwise, older than ``bx_now`` by at most ``1782 - lag`` crossings,
+  and by at most 40 once ``lag`` has reached 1,742.
+
+The out-of-range part is empty once ``lag`` exceeds 3,482. The rules are:
 
 #. While the counters are unloaded, the first presented hit loads both of them
-   with its ``bx`` and is taken in range.
-#. A hit with ``d > 40`` is out of range. It is dropped and counted in
-   ``RANGE_DROPS``.
-#. A hit in range with ``lag + d > 1024`` lies more than 1,024 crossings ahead
+   with its ``bx`` and is taken.
+#. A hit out of range is dropped and counted in ``RANGE_DROPS``.
+#. A hit in the window with ``f > 1024`` lies more than 1,024 crossings ahead
    of ``bx_now``. It is held: it stays at the head of its skid buffer, is
-   counted nowhere, and is judged again in the next cycle. Any other hit in
-   range is taken.
+   counted nowhere, and is judged again in the next cycle. Every other hit in
+   the window, and every hit behind, is taken.
 #. Out-of-range hits with no taken hit between them form a run. When the run
-   reaches four, both counters are reloaded with the ``bx`` of the last of
-   them, ``lag`` is cleared, and that hit is still dropped.
-#. Taken hits with ``d > 0`` form an ahead run, which any other taken hit and
-   any out-of-range hit end. At the end of a cycle in which the ahead run has
-   reached four, ``bx_live`` is pulled forward to the oldest crossing of the
-   run, if that crossing is still ahead of it, and ``lag`` stays the distance
-   from ``bx_now`` to ``bx_live``. The pull is made even when a later hit of
-   that cycle ended the run, and the run is empty in the next cycle whether or
-   not the pull was made. Since every taken hit has ``lag + d <= 1024``, a
-   pull leaves ``lag`` at most 1,024.
+   holds at least four hits and hits of at least two stations, both counters
+   are reloaded with the ``bx`` of the hit that completed it, ``lag`` is
+   cleared, and that hit is still dropped.
+#. Taken hits ahead of ``bx_live`` form an ahead run, which any other taken hit
+   and any out-of-range hit end. At the end of a cycle in which the ahead run
+   holds at least four hits and hits of at least two stations, ``bx_live`` is
+   pulled forward to the oldest crossing of the run, if that crossing is still
+   ahead of it, and ``lag`` stays the distance from ``bx_now`` to ``bx_live``.
+   The pull is made even when a later hit of that cycle ended the run, and the
+   run is empty in the next cycle whether or not the pull was made. Since every
+   taken hit in the window has ``f <= 1024``, a pull leaves ``lag`` at most
+   1,024.
 
-Hits of one cycle are judged in station order against the ``bx_live`` and
-``lag`` of the start of the cycle. A hit after a load or a reload in that cycle
-is judged against the new ``bx_live``, with ``lag`` 0. A load, a reload or a
-pull replaces that cycle's advance of the counters that it sets. A reload acts
-while frozen too.
+Held hits neither join a run nor end one. Hits of one cycle are judged in
+station order against the counters and ``lag`` of the start of the cycle. A hit
+after a load or a reload in that cycle is judged against the new counters, with
+``lag`` 0. A load, a reload or a pull replaces that cycle's advance of the
+counters that it sets. A reload acts while frozen too.
 
 ``bx_live`` advances by one (modulo 3,564) once in every two cycles, and which
 of the two is free. The time base is frozen while the correlator's output queue
@@ -215,15 +232,19 @@ reached its close delay, and every out-of-time buffer is empty. It then
 catches up by one crossing in two cycles without ageing work that waits, and
 without closing crossings faster than the correlator can.
 
-Note that the ahead run keeps a hit with a corrupted ``bx`` from moving the
-counters: such a hit costs only itself. A link gap of any length ends after at
-most four dropped hits. A hit of a crossing far ahead of ``bx_now`` after a
-long stall waits at the port until ``bx_now`` has caught up, so that every age
-stays within half an orbit. Crossing numbers repeat after one orbit, so a hit
-that has waited since before a stall is told from a new one only while
-``lag`` stays below about 1,740 crossings. A stall amid traffic therefore
-loses no hit up to about 3,400 cycles. After a longer one, hits that waited
-through it read as out of range, and four of them reload the counters.
+Note that the counters move only on the hits of two stations or more, so a
+hit with a corrupted ``bx``, or a burst of them on one link, costs only those
+hits. When the counters are wrong, four hits out of range on two stations
+reload them. A hit is placed from ``bx_now``, so one that waited at its port
+through a stall lies in the window however long ``bx_live`` ran on, and one of
+a crossing far ahead of ``bx_now`` waits there until ``bx_now`` has caught up.
+Crossing numbers repeat after one orbit, so once ``lag`` is above 3,523 a hit
+is placed in the earliest orbit in which it is not behind. A hit that waited at
+its port is placed right by that rule when it lies less than 2,500 crossings
+after the hit before it on its link, since that hit was taken within 1,024
+crossings of ``bx_now``. The first hit of a link that sent nothing through a
+freeze of more than 3,523 crossings (about 7,050 cycles) is placed one orbit
+early, and its segment is lost.
 
 Ingest
 ======
