@@ -406,13 +406,19 @@ def record_view(segment):
 
 RANGE_AHEAD = 40
 HOLD_AHEAD = 1024
+RANGE_TOP = 3523
 MAX_LAG = 4095
 RUN_LENGTH = 4
+RUN_STATIONS = 2
 BUFFER_DEPTH = 512
 QUEUE_DEPTH = 4
 FORGET_AGE = 1024
 
 TRK_READY, TRK_TOGGLE, TRK_RANDOM, TRK_LOW = range(4)
+
+
+def full_run(stations):
+    return len(stations) >= RUN_LENGTH and len(set(stations)) >= RUN_STATIONS
 
 
 @dataclass(frozen=True)
@@ -476,7 +482,7 @@ class Simulation:
         self.bx_now = None
         self.bx_live = None
         self.lag = 0
-        self.out_of_range_run = 0
+        self.out_of_range_run = []
         self.ahead_run = []
         self.bx_trace = []
         self.live_trace = []
@@ -526,12 +532,22 @@ class Simulation:
         self.bx_live = bx
         self.bx_now = bx
         self.lag = 0
-        self.out_of_range_run = 0
+        self.out_of_range_run = []
         self.ahead_run = []
+
+    # where a hit lies from bx_now: "window", "out" or "behind"
+    def place(self, bx):
+        ahead = (bx - self.bx_now) % ORBIT
+        if ahead <= self.lag + RANGE_AHEAD:
+            return "window", ahead
+        if ahead <= min(self.lag + ORBIT // 2 - 1, RANGE_TOP):
+            return "out", ahead
+        return "behind", ahead
 
     def present(self, cycle):
         heads = [(station, port[0][1]) for station, port in enumerate(self.ports) if port and port[0][0] <= cycle]
         loaded = False
+        complete = []
         for station, word in heads:
             hit = Hit.decode(word)
             if self.bx_live is None:
@@ -541,31 +557,35 @@ class Simulation:
                 loaded = True
                 taken = True
             else:
-                ahead = dist(hit.bx, self.bx_live)
-                if ahead > RANGE_AHEAD:
+                part, ahead = self.place(hit.bx)
+                if part == "out":
                     self.counters["RANGE_DROPS"] += 1
                     self.ahead_run = []
-                    self.out_of_range_run += 1
-                    if self.out_of_range_run == RUN_LENGTH:
+                    self.out_of_range_run.append(station)
+                    if full_run(self.out_of_range_run):
                         self.load(hit.bx)
                         loaded = True
                     taken = False
-                elif self.lag + ahead > HOLD_AHEAD:
+                elif part == "window" and ahead > HOLD_AHEAD:
                     self.holds += 1
                     continue
                 else:
                     taken = True
-                    self.out_of_range_run = 0
-                    if ahead > 0:
-                        self.ahead_run.append(hit.bx)
+                    self.out_of_range_run = []
+                    if part == "window" and ahead > self.lag:
+                        self.ahead_run.append((hit.bx, station))
+                        if full_run([other for _, other in self.ahead_run]):
+                            complete = list(self.ahead_run)
                     else:
                         self.ahead_run = []
             self.ports[station].pop(0)
             if taken:
                 self.ingest(cycle, station, hit)
+
+        # a run that was complete at any point of the cycle pulls, even if a later hit ended it
         pull = 0
-        if len(self.ahead_run) >= RUN_LENGTH:
-            oldest = min(dist(bx, self.bx_live) for bx in self.ahead_run)
+        if complete:
+            oldest = min(dist(bx, self.bx_live) for bx, _ in complete)
             if oldest > 0 and self.lag + oldest <= MAX_LAG:
                 pull = oldest
                 self.pulls += 1

@@ -118,7 +118,7 @@ def test_lone_hit_ahead_moves_nothing():
     assert sim.present(0) == (False, 0)
     offer(sim, 1, (0, 998), (2, 1030), (3, 1031))
     assert sim.present(1) == (False, 0)
-    assert sim.ahead_run == [1030, 1031]
+    assert sim.ahead_run == [(1030, 2), (1031, 3)]
     offer(sim, 2, (0, 997))
     sim.present(2)
     assert (sim.bx_live, sim.bx_now, sim.ahead_run) == (1000, 1000, [])
@@ -159,13 +159,87 @@ def test_four_out_of_range_reload_unless_a_hit_is_taken():
     assert sim.counters["RANGE_DROPS"] == 7
 
 
+def test_burst_on_one_station_moves_nothing():
+    sim = time_base(1000)
+    for cycle, ahead in enumerate((26, 20, 29, 23)):
+        offer(sim, cycle, (1, 1000 + ahead))
+        assert sim.present(cycle) == (False, 0)
+    assert len(sim.ahead_run) == 4
+    offer(sim, 4, (2, 1031))
+    assert sim.present(4) == (False, 20)
+    assert sim.ahead_run == []
+
+    sim = time_base(1000)
+    for cycle in range(4):
+        offer(sim, cycle, (2, 1500 + cycle))
+        assert sim.present(cycle) == (False, 0)
+    assert (sim.bx_live, sim.counters["RANGE_DROPS"]) == (1000, 4)
+    offer(sim, 4, (0, 1600))
+    assert sim.present(4) == (True, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag, sim.counters["RANGE_DROPS"]) == (1600, 1600, 0, 5)
+
+
+def test_three_and_one_station_pull_and_reload():
+    sim = time_base(1000)
+    offer(sim, 0, (1, 1026), (1, 1020), (1, 1029))
+    for cycle in range(3):
+        sim.present(cycle)
+    offer(sim, 3, (3, 1023))
+    assert sim.present(3) == (False, 20)
+
+    sim = time_base(1000)
+    offer(sim, 0, (3, 1500), (3, 1501), (3, 1502))
+    for cycle in range(3):
+        sim.present(cycle)
+    offer(sim, 3, (1, 1503))
+    assert sim.present(3) == (True, 0)
+    assert (sim.bx_live, sim.counters["RANGE_DROPS"]) == (1503, 4)
+
+
+def test_pull_when_a_later_hit_ends_the_run():
+    sim = time_base(1000)
+    offer(sim, 0, (0, 1026), (1, 1030))
+    sim.present(0)
+    offer(sim, 1, (0, 1027), (1, 1025), (2, 1200), (3, 1031))
+    assert sim.present(1) == (False, 25)
+    assert sim.ahead_run == [] and sim.counters["RANGE_DROPS"] == 1
+
+
+def test_hit_waiting_through_a_long_freeze_is_in_the_window():
+    sim = time_base(500)
+    for cycle in range(5000):
+        sim.advance(cycle, True, False, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (3000, 500, 2500)
+    offer(sim, 0, (0, 503), (1, 3000), (2, 498), (3, 3100))
+    sim.present(0)
+    assert [len(port) for port in sim.ports] == [0, 1, 0, 0]
+    assert (sim.counters["RANGE_DROPS"], sim.holds) == (1, 1)
+
+
+def test_out_of_range_part_follows_the_lag():
+    parts = {0: (41, 1781), 1000: (1041, 2781), 1742: (1783, 3523), 3000: (3041, 3523), 3483: None}
+    for lag, bounds in parts.items():
+        sim = time_base((2000 + lag) % ORBIT, lag)
+        placed = [sim.place((2000 + ahead) % ORBIT)[0] for ahead in range(ORBIT)]
+        out = [ahead for ahead, part in enumerate(placed) if part == "out"]
+        if bounds is None:
+            assert not out, lag
+        else:
+            assert out == list(range(bounds[0], bounds[1] + 1)), lag
+        assert all(part == "window" for part in placed[:lag + 41]), lag
+        behind = min(lag + 1782, 3524) if bounds else lag + 41
+        assert all(part == "behind" for part in placed[behind:]), lag
+    sim = time_base(400, 3600)
+    assert all(sim.place(bx)[0] == "window" for bx in range(ORBIT))
+
+
 def test_hit_beyond_1024_ahead_of_bx_now_is_held():
     sim = time_base(2000, lag=1000)
     offer(sim, 0, (0, 2030), (1, 2020))
     sim.present(0)
     assert len(sim.ports[0]) == 1 and not sim.ports[1]
     assert sim.counters["RANGE_DROPS"] == 0
-    sim.lag = 990
+    sim.bx_now, sim.lag = 1010, 990
     sim.present(1)
     assert not sim.ports[0]
 
