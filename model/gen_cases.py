@@ -1094,7 +1094,7 @@ def order_run():
     phase.track(kept, age=3)
     phase.segment()
 
-    # four hits out of range reload the time base, 300 crossings on
+    # four hits out of range on stations 1 and 2 reload the time base, 300 crossings on
     phase.sync()
     now = phase.bx_at(phase.now)
     # Station 3's hit in the reload's cycle is judged against the new crossing. It lies beyond the end of the
@@ -1103,7 +1103,7 @@ def order_run():
     ahead = next(ahead for ahead in range(300, 1700) if 1800 <= (now + ahead + 3) % ORBIT <= 3520)
     reload = now + ahead + 3
     for index in range(4):
-        phase.hit(start + 3 * index, 2, 0, 0, 3, reload - 3 + index, time=100)
+        phase.hit(start + 3 * index, 1 + index % 2, 0, 0, 3, reload - 3 + index, time=100)
     phase.hit(start + 9, 3, 1, 0, 3, reload - reload % ORBIT + ORBIT + 5, time=100)
     phase.segment()
     phase.start_clock(start + 9, reload)
@@ -1120,13 +1120,13 @@ def order_run():
     phase.track(Track(before - 10, 3072 + 150, 2, stations=(2,)), age=10)
     phase.segment()
 
-    # Four hits ahead pull bx_live to the oldest of them. The range then ends 40 crossings ahead of the new
-    # bx_live. Each probe is followed by a hit behind, so that no reload follows.
+    # Four hits ahead on stations 2 and 3 pull bx_live to the oldest of them. The range then ends 40 crossings
+    # ahead of the new bx_live. Each probe is followed by a hit behind, so that no reload follows.
     phase.sync()
     start = phase.now + 10
     base = phase.bx_at(start)
     for index, ahead in enumerate((26, 20, 29, 23)):
-        phase.hit(start + index, 3, 1, 0, 5, base + ahead, time=100)
+        phase.hit(start + index, 3 - index % 2, 1, 0, 5, base + ahead, time=100)
     phase.start_clock(start + 3, base + 20)
     for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500, 1778, 1779, 1780, 1781, -1782, -1781, -1780, -1779)):
         probe = start + 40 + 6 * index
@@ -1576,8 +1576,9 @@ def send_split(phase, track, first, rest):
 def shared_base_phase(run, station, crossing, load_later, reloads):
     """A load and then reloads, each with hits of higher stations in its own cycle, after a reset of the clk
     domain. load_later maps each such station of the load to the offset of its track from the loading crossing.
-    A reload is made by four hits out of range on one station and maps each later station to the offset of its
-    track from the new crossing, or to None for a lone hit out of range. A reload with such a hit needs its
+    A reload is made by four hits out of range, the first on another station and the other three on the
+    reloading one, and maps each later station to the offset of its track from the new crossing, or to None for
+    a lone hit out of range. A reload with such a hit needs its
     crossing from 1,900 to 3,400, so the reload before it may have to move the counters near there."""
     reset_clk(run)
     rng = run.random
@@ -1615,8 +1616,9 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
             if ahead is None:
                 raise ValueError(f"timebase: no reload from crossing {now % ORBIT} reaches 1,900 to 3,400")
         reload = now + ahead
+        helper = 3 if maker == 0 else 0
         for index in range(4):
-            phase.hit(start + 3 * index, maker, 1, 0, 3, reload - 3 + index, time=100)
+            phase.hit(start + 3 * index, maker if index else helper, 1, 0, 3, reload - 3 + index, time=100)
         base = start + 9
         phase.start_clock(base, reload)
         for other, offset in sorted(later.items()):
