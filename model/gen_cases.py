@@ -1492,6 +1492,10 @@ def timebase_run():
     shared_base_phase(run, 0, 3520, {1: -6, 2: 80, 3: 2}, [(2, {3: -5}), (1, {2: None, 3: -7})])
     shared_base_phase(run, 1, 3490, {2: -3, 3: 100},
                       [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None})])
+    for ahead in (33, 36, 40, 100):
+        burst_phase(run, ahead)
+    long_stall_phase(run, 4000)
+    long_stall_phase(run, 6800)
     return run
 
 
@@ -1652,6 +1656,58 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
             if record is None or record.mask != 1 << other or bool(record.four_hit) != four:
                 raise ValueError(f"timebase: the track of crossing {bx % ORBIT} on station {other} "
                                  f"has no {'four' if four else 'three'}-hit record")
+
+
+def every_record(result, tracks, name):
+    records = {record.bx: record for record in result.records}
+    lost = [track.bx % ORBIT for track in tracks
+            if track.bx % ORBIT not in records or records[track.bx % ORBIT].mask != 1 << track.stations[0]]
+    if lost or len(result.records) != len(tracks):
+        raise ValueError(f"timebase: {name}: {len(lost)} of {len(tracks)} tracks have no record, "
+                         f"crossings {lost[:8]}")
+
+
+def burst_phase(run, ahead):
+    """Four theta hits on one station, each with a crossing some way ahead of the present one, amid tracks of one
+    station each, after a reset of the clk domain. They come from one link, so they move neither counter and cost
+    only themselves."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 1700)
+    tracks = station_tracks(rng, 13, 1704, 9)
+    slot = tracks.pop(4).bx
+    for track in tracks:
+        spread(phase, track, rng)
+
+    # the burst has a track slot to itself, so no other hit shares its cycles
+    start = phase.cycle_for(slot, 0)
+    for cycle in range(start, start + 4):
+        phase.hit(cycle, 2, 1, 0, 5, phase.bx_at(cycle) + ahead, time=100)
+    phase.segment()
+    result = phase.finish()
+    every_record(result, tracks, f"burst {ahead} ahead")
+    drops = 4 if ahead > 40 else 0
+    if result.pulls or result.counters["RANGE_DROPS"] != drops:
+        raise ValueError(f"timebase: the burst {ahead} ahead moves the counters or is not dropped as planned")
+
+
+def long_stall_phase(run, cycles):
+    """A track every 10 crossings, the stations in turn, through a track-finder stall long enough for the lag to
+    pass half an orbit, and for 60 track slots after it, after a reset of the clk domain. Hits that waited at their
+    ports through the stall are still placed in the window, so every track has its record."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.timing_free.add("EARLY_CLOSES")
+    phase.loader(0, 0, 1, 0, 3, 2600)
+    tracks = station_tracks(rng, 20 + cycles // 20 + 60, 2604, 10)
+    stall_amid(phase, tracks, rng, 20, cycles)
+    result = phase.finish()
+    every_record(result, tracks, f"stall of {cycles} cycles")
+    if result.max_lag <= ORBIT // 2:
+        raise ValueError(f"timebase: the stall of {cycles} cycles leaves the lag at {result.max_lag}")
 
 
 def late_rate_run():
