@@ -838,9 +838,14 @@ record bit for bit, and runs these cases:
        write to another entry holds none
    * - ``timebase``
      - a theta hit 36 crossings ahead between tracks, a track-finder stall of
-       4,980 cycles with no hits and then hits held at the ports, and a stall
-       of 2,009 cycles amid a track every 10 crossings, then quiet times of
-       600 to 3,700 crossings between tracks; every track gives its record
+       4,980 cycles with no hits and then hits held at the ports, stalls of
+       2,009 and 2,000 cycles amid a track every 10 crossings, quiet times of
+       600 to 3,700 crossings between tracks, loads and reloads with hits of
+       later stations in the same cycle, each reload made by hits out of range
+       on two stations, bursts of four theta hits on one link 33, 36, 40 and
+       100 crossings ahead that move neither counter, and stalls of 4,000 and
+       6,800 cycles amid a track every 10 crossings that take ``lag`` past
+       half an orbit; every track gives its record
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, all read from the
        buffer and none lost to a full buffer; then a late segment older than
