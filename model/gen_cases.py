@@ -1094,7 +1094,7 @@ def order_run():
     phase.track(kept, age=3)
     phase.segment()
 
-    # four hits out of range reload the time base, 300 crossings on
+    # four hits out of range on stations 1 and 2 reload the time base, 300 crossings on
     phase.sync()
     now = phase.bx_at(phase.now)
     # Station 3's hit in the reload's cycle is judged against the new crossing. It lies beyond the end of the
@@ -1103,7 +1103,7 @@ def order_run():
     ahead = next(ahead for ahead in range(300, 1700) if 1800 <= (now + ahead + 3) % ORBIT <= 3520)
     reload = now + ahead + 3
     for index in range(4):
-        phase.hit(start + 3 * index, 2, 0, 0, 3, reload - 3 + index, time=100)
+        phase.hit(start + 3 * index, 1 + index % 2, 0, 0, 3, reload - 3 + index, time=100)
     phase.hit(start + 9, 3, 1, 0, 3, reload - reload % ORBIT + ORBIT + 5, time=100)
     phase.segment()
     phase.start_clock(start + 9, reload)
@@ -1120,13 +1120,13 @@ def order_run():
     phase.track(Track(before - 10, 3072 + 150, 2, stations=(2,)), age=10)
     phase.segment()
 
-    # Four hits ahead pull bx_live to the oldest of them. The range then ends 40 crossings ahead of the new
-    # bx_live. Each probe is followed by a hit behind, so that no reload follows.
+    # Four hits ahead on stations 2 and 3 pull bx_live to the oldest of them. The range then ends 40 crossings
+    # ahead of the new bx_live. Each probe is followed by a hit behind, so that no reload follows.
     phase.sync()
     start = phase.now + 10
     base = phase.bx_at(start)
     for index, ahead in enumerate((26, 20, 29, 23)):
-        phase.hit(start + index, 3, 1, 0, 5, base + ahead, time=100)
+        phase.hit(start + index, 3 - index % 2, 1, 0, 5, base + ahead, time=100)
     phase.start_clock(start + 3, base + 20)
     for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500, 1778, 1779, 1780, 1781, -1782, -1781, -1780, -1779)):
         probe = start + 40 + 6 * index
@@ -1492,6 +1492,10 @@ def timebase_run():
     shared_base_phase(run, 0, 3520, {1: -6, 2: 80, 3: 2}, [(2, {3: -5}), (1, {2: None, 3: -7})])
     shared_base_phase(run, 1, 3490, {2: -3, 3: 100},
                       [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None})])
+    for ahead in (33, 36, 40, 100):
+        burst_phase(run, ahead)
+    long_stall_phase(run, 4000)
+    long_stall_phase(run, 6800)
     return run
 
 
@@ -1576,8 +1580,9 @@ def send_split(phase, track, first, rest):
 def shared_base_phase(run, station, crossing, load_later, reloads):
     """A load and then reloads, each with hits of higher stations in its own cycle, after a reset of the clk
     domain. load_later maps each such station of the load to the offset of its track from the loading crossing.
-    A reload is made by four hits out of range on one station and maps each later station to the offset of its
-    track from the new crossing, or to None for a lone hit out of range. A reload with such a hit needs its
+    A reload is made by four hits out of range, the first on another station and the other three on the
+    reloading one, and maps each later station to the offset of its track from the new crossing, or to None for
+    a lone hit out of range. A reload with such a hit needs its
     crossing from 1,900 to 3,400, so the reload before it may have to move the counters near there."""
     reset_clk(run)
     rng = run.random
@@ -1615,8 +1620,9 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
             if ahead is None:
                 raise ValueError(f"timebase: no reload from crossing {now % ORBIT} reaches 1,900 to 3,400")
         reload = now + ahead
+        helper = 3 if maker == 0 else 0
         for index in range(4):
-            phase.hit(start + 3 * index, maker, 1, 0, 3, reload - 3 + index, time=100)
+            phase.hit(start + 3 * index, maker if index else helper, 1, 0, 3, reload - 3 + index, time=100)
         base = start + 9
         phase.start_clock(base, reload)
         for other, offset in sorted(later.items()):
@@ -1650,6 +1656,58 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
             if record is None or record.mask != 1 << other or bool(record.four_hit) != four:
                 raise ValueError(f"timebase: the track of crossing {bx % ORBIT} on station {other} "
                                  f"has no {'four' if four else 'three'}-hit record")
+
+
+def every_record(result, tracks, name):
+    records = {record.bx: record for record in result.records}
+    lost = [track.bx % ORBIT for track in tracks
+            if track.bx % ORBIT not in records or records[track.bx % ORBIT].mask != 1 << track.stations[0]]
+    if lost or len(result.records) != len(tracks):
+        raise ValueError(f"timebase: {name}: {len(lost)} of {len(tracks)} tracks have no record, "
+                         f"crossings {lost[:8]}")
+
+
+def burst_phase(run, ahead):
+    """Four theta hits on one station, each with a crossing some way ahead of the present one, amid tracks of one
+    station each, after a reset of the clk domain. They come from one link, so they move neither counter and cost
+    only themselves."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 1700)
+    tracks = station_tracks(rng, 13, 1704, 9)
+    slot = tracks.pop(4).bx
+    for track in tracks:
+        spread(phase, track, rng)
+
+    # the burst has a track slot to itself, so no other hit shares its cycles
+    start = phase.cycle_for(slot, 0)
+    for cycle in range(start, start + 4):
+        phase.hit(cycle, 2, 1, 0, 5, phase.bx_at(cycle) + ahead, time=100)
+    phase.segment()
+    result = phase.finish()
+    every_record(result, tracks, f"burst {ahead} ahead")
+    drops = 4 if ahead > 40 else 0
+    if result.pulls or result.counters["RANGE_DROPS"] != drops:
+        raise ValueError(f"timebase: the burst {ahead} ahead moves the counters or is not dropped as planned")
+
+
+def long_stall_phase(run, cycles):
+    """A track every 10 crossings, the stations in turn, through a track-finder stall long enough for the lag to
+    pass half an orbit, and for 60 track slots after it, after a reset of the clk domain. Hits that waited at their
+    ports through the stall are still placed in the window, so every track has its record."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.timing_free.add("EARLY_CLOSES")
+    phase.loader(0, 0, 1, 0, 3, 2600)
+    tracks = station_tracks(rng, 20 + cycles // 20 + 60, 2604, 10)
+    stall_amid(phase, tracks, rng, 20, cycles)
+    result = phase.finish()
+    every_record(result, tracks, f"stall of {cycles} cycles")
+    if result.max_lag <= ORBIT // 2:
+        raise ValueError(f"timebase: the stall of {cycles} cycles leaves the lag at {result.max_lag}")
 
 
 def late_rate_run():
