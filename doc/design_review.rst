@@ -262,14 +262,14 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P1
      - A theta hit with ``bx`` 36 crossings ahead pulled ``bx_now`` 36 forward, and every later hit entered its store too old and was dropped until reset.
      - serious
-     - A pull needs four taken hits ahead of ``bx_live`` in a row and goes to the oldest of them, and ``bx_now`` follows only by advancing.
+     - A pull needs four taken hits ahead of ``bx_live`` in a row, from two stations or more (row P7), and goes to the oldest of them, and ``bx_now`` follows only by advancing.
      - bench run timebase (the corrupted hit)
      - passed from commit 985b58a; on the RTL of commit 9cce355 the run missed 10 of 20 records after the corrupted hit
 
    * - P2
      - After a track-finder stall of 4,980 cycles every new hit read more than half an orbit old, and every hit was dropped until reset.
      - serious
-     - ``bx_live`` runs on during a freeze and judges the range; a hit more than 1,024 crossings ahead of ``bx_now`` waits at its port until ``bx_now`` has caught up.
+     - ``bx_live`` runs on during a freeze, and a hit is placed by its distance ahead of ``bx_now`` (row P8); a hit more than 1,024 crossings ahead of ``bx_now`` waits at its port until ``bx_now`` has caught up.
      - bench run timebase (the stall of 4,980 cycles)
      - passed from commit 985b58a; on the RTL of commit 9cce355 a run with this stall alone gave none of the 10 records after it
 
@@ -300,3 +300,17 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - A segment that finds all eight entries open and is older than every open crossing is dropped and counted in ``LATE_SEGMENTS``.
      - bench run late_rate (the older late segment)
      - passed from commit 985b58a; on the RTL of commit 9cce355 the record of the oldest crossing left after a newer one
+
+   * - P7
+     - Four hits on one link with ``bx`` 33 to 40 crossings ahead pulled ``bx_live`` to their crossing, and the hits after them entered their stores too old; four out of range on one link reloaded both counters to their crossing.
+     - serious
+     - A pull and a reload need at least four hits of the run and hits of at least two stations among them.
+     - bench run timebase (the bursts on one link, 33, 36, 40 and 100 crossings ahead)
+     - passed from commit 6793e15; on the RTL of commit 985b58a the burst 40 ahead lost 3 of the 8 tracks after it, the burst 100 ahead all 8, and those 33 and 36 ahead one hit each
+
+   * - P8
+     - A track-finder stall of more than about 3,400 cycles amid traffic lost most tracks, since the hits that waited through it read as out of range of ``bx_live``, and every fourth of them reloaded both counters.
+     - serious
+     - A hit is placed by its distance ahead of ``bx_now``, between ``bx_now`` and 40 crossings past ``bx_live``, so a hit that waited through a freeze stays in the window up to a ``lag`` of one orbit.
+     - bench run timebase (stalls of 4,000 and 6,800 cycles amid a track every 10 crossings)
+     - passed from commit 6793e15; on the RTL of commit 985b58a each stall lost the tracks of crossings 2924 to 2954, where the bench stops at its first missing record

@@ -191,7 +191,9 @@ which lies in 0 to 3,563, and it is ahead of ``bx_live`` when
 - behind otherwise, older than ``bx_now`` by at most ``1782 - lag`` crossings,
   and by at most 40 once ``lag`` has reached 1,742.
 
-The out-of-range part is empty once ``lag`` exceeds 3,482. The rules are:
+The out-of-range part is empty once ``lag`` exceeds 3,482, the behind part
+shrinks from then on, and from a ``lag`` of 3,524 the window covers the whole
+orbit. The rules are:
 
 #. While the counters are unloaded, the first presented hit loads both of them
    with its ``bx`` and is taken.
@@ -203,7 +205,8 @@ The out-of-range part is empty once ``lag`` exceeds 3,482. The rules are:
 #. Out-of-range hits with no taken hit between them form a run. When the run
    holds at least four hits and hits of at least two stations, both counters
    are reloaded with the ``bx`` of the hit that completed it, ``lag`` is
-   cleared, and that hit is still dropped.
+   cleared, and that hit is still dropped. A load or a reload empties both
+   runs, and the hits judged after it in that cycle start them anew.
 #. Taken hits ahead of ``bx_live`` form an ahead run, which any other taken hit
    and any out-of-range hit end. At the end of a cycle in which the ahead run
    holds at least four hits and hits of at least two stations, ``bx_live`` is
@@ -232,19 +235,19 @@ reached its close delay, and every out-of-time buffer is empty. It then
 catches up by one crossing in two cycles without ageing work that waits, and
 without closing crossings faster than the correlator can.
 
-Note that the counters move only on the hits of two stations or more, so a
-hit with a corrupted ``bx``, or a burst of them on one link, costs only those
-hits. When the counters are wrong, four hits out of range on two stations
-reload them. A hit is placed from ``bx_now``, so one that waited at its port
-through a stall lies in the window however long ``bx_live`` ran on, and one of
-a crossing far ahead of ``bx_now`` waits there until ``bx_now`` has caught up.
-Crossing numbers repeat after one orbit, so once ``lag`` is above 3,523 a hit
-is placed in the earliest orbit in which it is not behind. A hit that waited at
-its port is placed right by that rule when it lies less than 2,500 crossings
-after the hit before it on its link, since that hit was taken within 1,024
-crossings of ``bx_now``. The first hit of a link that sent nothing through a
-freeze of more than 3,523 crossings (about 7,050 cycles) is placed one orbit
-early, and its segment is lost.
+Note that the counters move only on the hits of two stations or more, so a hit
+with a corrupted ``bx``, or a burst of them on one link, costs only those hits.
+When the counters are wrong, four hits out of range on two stations reload
+them. A hit is placed from ``bx_now``, so one that waited at its port through a
+stall lies in the window however long ``bx_live`` ran on, and one of a crossing
+far ahead of ``bx_now`` waits there until ``bx_now`` has caught up. Crossing
+numbers repeat after one orbit, so once the window covers the whole orbit a hit
+is placed ``f`` crossings ahead of ``bx_now``, in the orbit that follows it. A
+hit that waited at its port is placed right by that rule when it lies less than
+2,500 crossings after the hit before it on its link, since that hit was taken
+within 1,024 crossings of ``bx_now``. The first hit of a link that sent nothing
+through a freeze of more than 3,523 crossings (about 7,050 cycles) is placed
+one orbit early, and its segment is lost.
 
 Ingest
 ======
@@ -910,7 +913,7 @@ case is written for them. The first was drawn as mutant 5 on the earlier RTL.
        reference found.
 
 Mutant 106 of the control draw, the wrapped term of the time base's pair
-range inverted, is caught by the ``timebase`` run. Its last two phases load
+range inverted, is caught by the ``timebase`` run. Its shared-base phases load
 and reload the time base with hits of higher stations in the same cycle, for
 every pair of a base station and a later station, both in range and out of
 range across the end of the orbit. A hit out of range in a load's cycle is
