@@ -1496,6 +1496,7 @@ def timebase_run():
         burst_phase(run, ahead)
     long_stall_phase(run, 4000)
     long_stall_phase(run, 6800)
+    same_cycle_reload_phase(run)
     return run
 
 
@@ -1538,8 +1539,8 @@ UNLOADED_HAZARD = "several hits while the time base is unloaded"
 
 
 def watch_bases(stimulus, timing):
-    """Runs the model and lists every load and reload: its crossing, its station and the stations judged after
-    it in the same cycle."""
+    """Runs the model and lists every load and reload: its crossing, its station, the stations whose hits were
+    dropped out of range before it in the same cycle, and the stations judged after it in that cycle."""
     from segfit_model import Simulation
 
     class Watch(Simulation):
@@ -1547,21 +1548,35 @@ def watch_bases(stimulus, timing):
             super().__init__(stimulus, timing)
             self.bases = []
             self.new_base = None
+            self.parts = []
 
         def load(self, bx):
             super().load(bx)
             self.new_base = bx
 
+        def place(self, bx):
+            found = super().place(bx)
+            self.parts.append(found[0])
+            return found
+
         def present(self, cycle):
             heads = [(station, Hit.decode(port[0][1]).bx) for station, port in enumerate(self.ports)
                      if port and port[0][0] <= cycle]
+
+            # the hit that loads an unloaded time base is not placed
+            judged = heads[1:] if self.bx_live is None else heads
             self.new_base = None
+            self.parts = []
             loaded, pull = super().present(cycle)
             if loaded:
                 makers = [station for station, bx in heads if bx == self.new_base]
                 station = makers[0] if len(makers) == 1 else None
-                later = tuple(other for other, _ in heads if other > station) if station is not None else ()
-                self.bases.append((self.new_base, station, later))
+                earlier = later = ()
+                if station is not None:
+                    earlier = tuple(other for (other, _), part in zip(judged, self.parts)
+                                    if other < station and part == "out")
+                    later = tuple(other for other, _ in heads if other > station)
+                self.bases.append((self.new_base, station, earlier, later))
             return loaded, pull
 
     watch = Watch()
@@ -1607,7 +1622,7 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
                 raise ValueError(f"timebase: crossing {bx} out of range of the load does not pass the orbit's end")
             send_split(phase, track, 0, phase.cycle_for(bx, 3))
             three_hit.append((bx, other))
-    expected.append((crossing % ORBIT, station, tuple(sorted(load_later))))
+    expected.append((crossing % ORBIT, station, (), tuple(sorted(load_later))))
     phase.segment()
 
     for maker, later in reloads:
@@ -1638,7 +1653,7 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
         track = window_tracks(rng, 1, first_bx=reload - 1, spacing=0, stations=(maker,))[0]
         send_split(phase, track, base + 1, base + 2)
         four_hit.append((reload - 1, maker))
-        expected.append((reload % ORBIT, maker, tuple(sorted(later))))
+        expected.append((reload % ORBIT, maker, (), tuple(sorted(later))))
         phase.segment()
     result = phase.finish()
 
@@ -1708,6 +1723,61 @@ def long_stall_phase(run, cycles):
     every_record(result, tracks, f"stall of {cycles} cycles")
     if result.max_lag <= ORBIT // 2:
         raise ValueError(f"timebase: the stall of {cycles} cycles leaves the lag at {result.max_lag}")
+
+
+def same_cycle_reload_phase(run):
+    """A reload whose run has two hits of station 3 from earlier cycles and, in its own cycle, a hit of station 0
+    judged before the hit of station 3 that completes it, after a reset of the clk domain. The next track lies a
+    few crossings after the new base and out of range of the old one, so its record shows whether the hit of
+    station 0 counted as the run's second station."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 0, 1, 0, 3, 1000)
+    tracks = station_tracks(rng, 4, 1004, 9)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment()
+    phase.sync()
+
+    # the run, all theta hits out of range
+    reload = phase.bx_at(phase.now) + 1000
+    start = phase.now + 10
+    run_hits = [(start, 3, reload - 3), (start + 3, 3, reload - 2), (start + 6, 0, reload - 1), (start + 6, 3, reload)]
+    for offer, station, bx in run_hits:
+        phase.hit(offer, station, 1, 0, 3, bx, time=100)
+    phase.start_clock(start + 6, reload)
+
+    # tracks on the new base, the first 4 crossings after it
+    later = [window_tracks(rng, 1, first_bx=reload + offset, spacing=0, stations=(station,))[0]
+             for offset, station in ((4, 1), (13, 2), (22, 0))]
+    for track in later:
+        phase.track(track)
+    phase.segment()
+    result = phase.finish()
+
+    expected = [(1000, 0, (), ()), (reload % ORBIT, 3, (0,), ())]
+    for name, timing in VARIANTS.items():
+        bases = watch_bases(phase.stimulus(), timing)
+        if bases != expected:
+            raise ValueError(f"timebase: same-cycle reload: bases {bases} under {name} timing, {expected} planned")
+    if result.pulls or result.counters["RANGE_DROPS"] != len(run_hits):
+        raise ValueError("timebase: same-cycle reload: a pull, or hits other than the run's are dropped")
+    every_record(result, tracks + later, "same-cycle reload")
+    deciding = later[0].bx % ORBIT
+    if not any(record.bx == deciding and record.four_hit for record in result.records):
+        raise ValueError(f"timebase: same-cycle reload: the track of crossing {deciding} has no four-hit record")
+
+    # Without the hit of station 0 the run has one station, so the first hit of the deciding track reloads
+    # instead and its record loses that hit.
+    alone = phase.stimulus()
+    alone.hits = [hit for hit in alone.hits if (hit[0], hit[1]) != (start + 6, 0)]
+    for name, timing in VARIANTS.items():
+        bases = watch_bases(alone, timing)
+        if bases[1:] != [(deciding, 1, (), ())]:
+            raise ValueError(f"timebase: same-cycle reload: without station 0 the bases are {bases} ({name})")
+        if simulate(alone, timing).records == result.records:
+            raise ValueError("timebase: same-cycle reload: the records do not depend on the hit of station 0")
 
 
 def late_rate_run():
