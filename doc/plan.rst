@@ -846,9 +846,10 @@ record bit for bit, and runs these cases:
        600 to 3,700 crossings between tracks, loads and reloads with hits of
        later stations in the same cycle, each reload made by hits out of range
        on two stations, bursts of four theta hits on one link 33, 36, 40 and
-       100 crossings ahead that move neither counter, and stalls of 4,000 and
+       100 crossings ahead that move neither counter, stalls of 4,000 and
        6,800 cycles amid a track every 10 crossings that take ``lag`` past
-       half an orbit; every track gives its record
+       half an orbit, and a reload at a hit of station 3 whose second station
+       is a hit of station 0 in the same cycle; every track gives its record
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, all read from the
        buffer and none lost to a full buffer; then a late segment older than
