@@ -876,8 +876,8 @@ checks leave the netlist unchanged.
 Mutants that no port shows
 --------------------------
 
-Three mutants that survive the sign-off's mutant run on the RTL of commit
-985b58a change nothing at the ports that the specification fixes, so no bench
+Three mutants that survive the sign-off's mutant run on the RTL of commits
+985b58a and 6793e15 change nothing at the ports that the specification fixes, so no bench
 case is written for them. The first was drawn as mutant 5 on the earlier RTL.
 
 .. list-table::

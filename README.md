@@ -35,6 +35,15 @@ design review rows P1 to P6). The crossing counter keeps `bx_live` and
 than eight open crossings, and the builder reads its buffer in every idle
 cycle.
 
+The present RTL (commit 6793e15) mends two more faults of the time base that
+were shown at the ports on the RTL of commit 985b58a: four hits with a wrong
+crossing number on one link shifted the time base for good, and a
+track-finder stall of more than about 3,400 cycles amid traffic lost most
+tracks (runs/time-base-bursts-stalls.rst, design review rows P7 and P8). A
+pull and a reload now need hits of two stations, and a hit is placed by its
+distance ahead of `bx_now`. That RTL has not been laid out yet: every layout
+figure in this README is of the RTL of commit 985b58a.
+
 The synthesized netlist of that RTL has 110,360 cells without buffers and
 ties, three times the specification's estimate of about 37,000 and twice the
 55,500 that sign-off allows (the Size row below). No change to meet that bar
@@ -113,9 +122,21 @@ final database.
 - After a freeze, `bx_now` catches up only while no candidate waits in the
   dispatcher, no crossing is due to close and every out-of-time buffer is
   empty. It does not wait for in-time hits that a full store refuses; no run
-  has shown a loss from that. A stall amid traffic longer than about 3,400
-  cycles loses the hits that waited through it, since crossing numbers repeat
-  after one orbit (the specification's crossing counter).
+  has shown a loss from that.
+- Crossing numbers repeat after one orbit, so the first hit of a link that
+  sent nothing through a freeze of more than 3,523 crossings (about 7,050
+  cycles) is placed one orbit early and its segment is lost, as is a hit
+  that waited more than 2,500 crossings after the one before it on its link
+  (the specification's crossing counter). No bench run reaches a `lag` above
+  3,482; the longest stall takes it to about 3,355.
+- A load takes a single hit, and the counters move only forward. A first hit
+  after reset with a crossing number 1 to 40 crossings ahead of the present
+  is never brought back, and every later hit is then dropped at its store.
+  With one station alone the counters never move on its hits, so counters
+  that are wrong stay so until a second station shows hits.
+- The reference model judges a hit when it is offered, before backpressure,
+  where the RTL judges it when it leaves its skid buffer. The stall phases
+  give the same records in both.
 - `EARLY_CLOSES` is not read in the `timebase` run, since while `bx_now`
   catches up it depends on the close time.
 - A route that keeps the other wires, on a routed database read in a new
