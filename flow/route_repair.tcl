@@ -27,6 +27,26 @@ source $flow_dir/scripts/route_retry.tcl
 
 set snapshot [cell_snapshot]
 utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
+
+# A change's nets keep the guides of their pins before the change. Station
+# 3's read_addr[6] took a scan load across its SRAM in the overflow flags'
+# restitch, and its route ran along the old guides over the macro (three
+# met2 shorts). Their guides go, so the global route of unguided nets below
+# routes them anew.
+if {[info exists ::env(REPAIR_NETS)]} {
+    set names [open $::env(REPAIR_NETS)]
+    set unrouted 0
+    foreach name [split [string trim [read $names]] "\n"] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} continue
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        incr unrouted
+    }
+    close $names
+    utl::report "route repair: guides of $unrouted change nets removed"
+}
 global_route -start_incremental
 
 # Parasitics come from sessions of their own (extract.tcl), at maximum RC
