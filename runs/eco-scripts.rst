@@ -689,3 +689,103 @@ the scan shift through all nine chains, the four-state simulation, and
 ``scripts/check_floorplan.py`` with the chains at 1,705 to 1,706 flops, so
 the chain balance now holds and its pending row is removed. Revision B on
 this result had not been made when this record was written.
+
+Overflow flags on the sixth build
+---------------------------------
+
+``make eco-b``, ``make eco-netlist-overflow_flags`` and ``make
+eco-apply-overflow_flags`` ran on the time window's final database of the
+sixth build, and the apply placed the change's cells. The route repair then
+stopped at the detailed route::
+
+   route repair: 21 nets without guides, such as u_cfg/overflow_flags_reduced1_n0
+   [ERROR DRT-0222] Pin wire9153/X is not visited by any guide
+
+``wire9153`` drives ``net9143``, whose one load, a scan input of station 3's
+``read_addr[1]``, the change's restitch had moved to another net. The net was
+left with its driver alone and the guides of its old load. Commit 453ca22
+removes the guides and wires of every net with one pin before the detailed
+route. The rerun, on the tree of commit 31e786e with that route repair,
+listed 46 such nets: 32 bits of ``res``, 8 of ``eng_cand``, the lowest
+``product_sum`` bit of each engine, ``net9143`` and the clock leaf net
+``clknet_leaf_3_clk``, whose buffer drives no sink in revision A's final
+database too. Only ``net9143`` came from the change. The buffers on it and on the clock leaf stay, driving
+nothing.
+
+The repair added 2 cells and resized or moved 16, the route of every signal
+wire ended its 64 passes at 2 violations and the antenna round's route at 3
+met2 shorts, and the antenna check stage found no antenna net. The sign-off
+ran in the patched tree with ``--record``:
+
+.. code-block:: text
+
+   PASS  design structure equiv crossings placement frozen antenna bench coverage grid power
+         gatesim parasitics corners ir macros rtl exceptions constrained sdc mutants goals
+   OPEN  size
+   FAIL  lvs          10 of 11 items passed
+           fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 11 faults at the macro's edge: a wire touches its inner met2 at (638.76, 720.46), ...
+   FAIL  electrical   13 of 19 items passed
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_correlator/_15303_/Y 171.8 fF (at most 130.9)
+           fail slew/func/ss_100C_1v60: 94 pins over; worst u_correlator/_15304_/A 1.901 ns (at most 0.75)
+   FAIL  slack        45 of 46 items passed
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+   FAIL  drc          3 of 4 items passed
+           fail rule/m2.2: 1 of 'm2.2 : min. m2 spacing : 0.14um' at (638.62, 1016.64) in segfit
+   FAIL  clocks       10 of 17 items passed
+           fail port_skew/func/ss_100C_1v60/clk: 1.6258 ns (at most 0.5),
+                u_correlator/g_entry[1].g_station[0].slot[21]$_DFF_P_/CLK at 6.405, mean 4.779; 2 of 347 port registers over
+           fail slew/func/tt_025C_1v80: 176.7 ps (at most 150); 69 of 13719 pins over
+           fail pending/port_skew/shift/ss_100C_1v60/ring_clk: nothing fails under the pending row
+   FAIL  routing      5 of 6 items passed
+           fail rules/Short/met2: 1 ...: inst:station[3].u_late/u_ram/u_macro and station[3].u_late/read_addr[6] at 638.710 827.530 um
+   SIGNOFF FAIL segfit_overflow_flags (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical; open: size
+
+The shorts lie on ``station[3].u_late/read_addr[6]``. Its driver sits south
+of station 3's out-of-time SRAM, and the restitch gave it the scan input of
+``read_addr[1]`` north of the macro, 430 um away. The net kept the guides of
+its pins before the change, which the repair's global routes leave alone,
+so the detailed router ran the new connection along the macro's met2
+(x 637.7 to 639.7 um, y 620 to 1,035 um). Commit 10033e7 removes the guides
+of a change's nets before the repair, so that the global route of unguided
+nets routes them with their new pins. It has not been run on this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Time window on the sixth build
+     - Overflow flags on it
+   * - setup at ss, hold at ff
+     - +0.061 and +0.014 ns
+     - +0.065 and +0.008 ns
+   * - slew and capacitance pins at ss
+     - 113 and 2
+     - 94 and 2
+   * - clock pins over 150 ps at tt
+     - 69
+     - 69
+   * - ``clk`` port skew at ss
+     - 1.634 ns
+     - 1.626 ns, the same register
+   * - routing, DRC, LVS
+     - pass
+     - 1 short, 1 spacing fault, 11 macro-edge faults, all on one net
+   * - cells added, moved
+     - 234 (goal 160), 0 moved
+     - 25 (goal 60), 0 moved, 0 resized; the tree unchanged (``frozen``)
+   * - mutants, control mutants
+     - 93.3% and 95%
+     - 93.3% and 95%
+   * - power (workload, tt), IR drop
+     -
+     - 125.36 mW, 0.39% (estimate)
+
+Setup and the ``ring_clk`` port skew in shift pass, so their pending rows
+are removed; the rows of the new items are added. This sign-off ran the
+bench of the patched tree of commit 31e786e, before the time base's
+two-station runs.
+
+The project's own scripts then passed on revision B's final database: the
+scan shift through all nine chains, the four-state simulation, and
+``scripts/check_floorplan.py`` with 13,713 flops on chains of 1,706 to 1,707
+and 63, so the chain balance holds for revision B as well.

@@ -592,3 +592,33 @@ not exist at that stage.
      - 0 (DRC and LVS pass)
      - 234 cells added (goal 160), 0 moved; antenna rounds 79, 3 and 0 nets; 113 slew pins, 69 clock pins over 150 ps
      - eco-scripts.rst
+   * - overflow flags on the sixth build's time window: route repair stopped at DRT-0222, a restitched net left with one pin
+     - 31e786e
+     - route repair, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 cells placed by the apply, 0 start cells moved
+     - eco-scripts.rst
+   * - overflow flags, route again with one-pin nets cleared (route repair of 453ca22), and its whole ``signoff run``
+     - 31e786e, 453ca22
+     - sign-off, SIGNOFF FAIL (22 groups pass)
+     - +0.065 (sign-off)
+     - 0.000
+     - +0.008
+     - -
+     - 1 short, 1 met2 spacing, 11 SRAM-edge LVS faults on one restitched net
+     - 25 cells added (goal 60), 0 moved; 94 slew pins, 69 clock pins over 150 ps
+     - eco-scripts.rst
+   * - seventh build, RTL of the time base's two-station runs, tree stage of 9b8dd44: global route
+     - 10033e7
+     - global route (detailed route running)
+     - -0.500 (after repair; -2.120 before)
+     - -15.3
+     - -
+     - -
+     - -
+     - 19 setup endpoints left; the worst during the repair on the time base's ``out_end``, behind the freeze wire from the correlator
+     - time-base-bursts-stalls.rst

@@ -14,19 +14,19 @@ segfit,synth_cells,115027
 segfit,timed_endpoints,58159
 segfit,wire_length_um,6.44262e+06
 segfit_overflow_flags,bench_cycles_per_candidate,4
-segfit_overflow_flags,cell_area_um2,1.255e+06
+segfit_overflow_flags,cell_area_um2,1.28075e+06
 segfit_overflow_flags,core_area_um2,7.48577e+06
 segfit_overflow_flags,die_area_um2,7.60567e+06
-segfit_overflow_flags,excepted_endpoints,3044
+segfit_overflow_flags,excepted_endpoints,3062
 segfit_overflow_flags,exceptions,16
-segfit_overflow_flags,hold_slack_ns,0.042315
+segfit_overflow_flags,hold_slack_ns,0.007647
 segfit_overflow_flags,max_delays_ns,22
 segfit_overflow_flags,period_ns,12.475
-segfit_overflow_flags,power_mw,123.985
-segfit_overflow_flags,setup_slack_ns,-0.025912
-segfit_overflow_flags,synth_cells,113492
-segfit_overflow_flags,timed_endpoints,57198
-segfit_overflow_flags,wire_length_um,6.4238e+06
+segfit_overflow_flags,power_mw,125.357
+segfit_overflow_flags,setup_slack_ns,0.064878
+segfit_overflow_flags,synth_cells,115960
+segfit_overflow_flags,timed_endpoints,58233
+segfit_overflow_flags,wire_length_um,6.47476e+06
 segfit_time_window,bench_cycles_per_candidate,4
 segfit_time_window,cell_area_um2,1.28027e+06
 segfit_time_window,core_area_um2,7.48577e+06

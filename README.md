@@ -50,51 +50,50 @@ ties, three times the specification's estimate of about 37,000 and twice the
 has been made.
 
 Both late changes' patches apply to the present RTL and pass their benches
-(`make eco-time_window`, `make eco-b`). The time window has been made on the
-sixth build and signed off there (SIGNOFF FAIL, runs/eco-scripts.rst): setup
-+0.061 ns and hold +0.014 ns pass, no antenna net is left, the tree is
-unchanged, and 234 cells were added against the goal of 160. It carries
-revision A's clock, slew and capacitance misses. The overflow flags, and so
-revision B, have not yet been made on it; the Revision B column below is
-still that of the fourth build, from the RTL of commit 9cce355. The time
-window's route used the late changes' route repair of commit 31e786e. The
-flow of the present commit differs from the sixth build's in its tree stage
-(commit 9b8dd44), which has been run through global routing on its own
-only.
+(`make eco-time_window`, `make eco-b`). Both have been made on the sixth
+build and signed off there (runs/eco-scripts.rst). The time window (route
+repair of commit 31e786e) ends SIGNOFF FAIL with setup +0.061 ns and hold
++0.014 ns, no antenna net, the tree unchanged and 234 cells added against
+the goal of 160. The overflow flags on its result, revision B (the tree of
+commit 31e786e with the route repair of commit 453ca22), end SIGNOFF FAIL
+with setup +0.065 ns and hold +0.008 ns, 25 cells added against 60 and none
+moved, but one restitched scan net routed over an SRAM's edge fails
+routing, DRC and LVS. Commit 10033e7 mends the cause in the route repair and
+has not been run. Both carry revision A's clock, slew and capacitance
+misses. The flow of the present commit differs from the sixth build's in
+its tree stage (commit 9b8dd44) and in the late changes' route repair.
 
 ## Targets and results
 
 Revision A is the whole `signoff run` on the sixth build's final database
 (RTL of commit 985b58a, flow of commit cac529f, runs/signoff.rst). Revision B
-is the whole run of the overflow flags' configuration on its final database
-(route stage of commit 12add8e, runs/eco-scripts.rst), whose start was the
-time window's result on the fourth build (route stage of commit 1a96136).
-Revision B's column therefore stands on the RTL of commit 9cce355, except
-its size row, which is of the present RTL with both patches.
+is the whole run of the overflow flags' configuration on its final database,
+made on the time window's result on the sixth build (runs/eco-scripts.rst),
+so both columns stand on the RTL of commit 985b58a.
 
 | Target (specification) | Value | Revision A | Revision B |
 | --- | --- | --- | --- |
 | Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **110,360** at commit 985b58a, 3.0 times the estimate (115,035 with buffers and ties) | **111,290** with both late changes on that RTL |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | 4.00 |
-| Bench on the RTL and both netlists | every run passes | bench 14 of 14, gatesim 20 of 20 | bench 14 of 14, gatesim 20 of 20 |
-| Coverage | 90% of lines and branches | 99.68% of lines, 98.74% of branches | 99.07% of lines, 98.23% of branches |
+| Bench on the RTL and both netlists | every run passes | bench 14 of 14, gatesim 20 of 20 | bench 16 of 16, gatesim 24 of 24 |
+| Coverage | 90% of lines and branches | 99.68% of lines, 98.74% of branches | 99.68% of lines, 98.75% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed | 93.3% and 95% killed |
 | Equivalence, structure, crossings | proofs on both netlists | pass | pass, against the patched RTL resynthesized and the RTL itself |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.066 ns | **-0.026 ns**, 2 endpoints, TNS -0.039 ns (revision A's path on the fourth build) |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.011 ns | +0.042 ns |
-| Slew, capacitance | library and SDC limits | **88 pins** over the slew limit at ss, worst 1.913 ns; **2 pins** over their capacitance limit, worst 172.9 fF against 130.9 fF | **33 pins** at ss, worst 1.28 ns; capacitance passes |
-| Clock pin slew | 150 ps at tt | **173.05 ps**, 38 pins over | **317.5 ps**, 79 pins over |
-| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **1.622 ns** at 2 of 347 `clk` registers at ss (also over at tt, ff and in shift); `ring_clk` passes | **0.561 ns** at 1 of 347; **1.626 ns** at `u_ring/ring_dout` |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.066 ns | +0.065 ns |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.011 ns | +0.008 ns |
+| Slew, capacitance | library and SDC limits | **88 pins** over the slew limit at ss, worst 1.913 ns; **2 pins** over their capacitance limit, worst 172.9 fF against 130.9 fF | **94 pins** at ss, worst 1.901 ns; **2 pins** over, worst 171.8 fF against 130.9 fF |
+| Clock pin slew | 150 ps at tt | **173.05 ps**, 38 pins over | **176.7 ps**, 69 pins over |
+| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **1.622 ns** at 2 of 347 `clk` registers at ss (also over at tt, ff and in shift); `ring_clk` passes | **1.626 ns** at 2 of 347 `clk` registers at ss, revision A's register (also over at tt, ff and in shift); `ring_clk` passes |
 | Ring clock, scan shift | 100 ns, 50 ns | timed in `func` and `shift` | timed in `func` and `shift` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | `constrained`, `sdc`, `exceptions` pass | `constrained`, `sdc`, `exceptions` pass |
 | Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.98% | unchanged (`frozen`) |
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | clear |
 | Signal layers | met1 to met4, grid on met4 and met5 | `routing`, `grid` pass | `routing`, `grid` pass |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,701 flops, chains of 1,704 to 1,705 and 63; shift passes | 13,458 flops, chain 0 of 1,685, the others 1,672 to 1,673 (**balance fails**); shift passes |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,701 flops, chains of 1,704 to 1,705 and 63; shift passes | 13,713 flops, chains of 1,706 to 1,707 and 63; shift passes |
 | Static IR drop | 3% per rail | 0.39% (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
-| Routing, antennas | no violation, no antenna net | 0 violations; **1 antenna net** | 0 and 0 |
-| DRC, LVS | clean | pass | pass |
-| Late changes | at most 2% of instances moved; cells near the estimate | | overflow flags on the fourth build's time window: 36 added (goal 60), 0 moved, 0 resized; the time window on the sixth build: 234 added (**goal 160**), 0 moved |
+| Routing, antennas | no violation, no antenna net | 0 violations; **1 antenna net** | **1 short** (a restitched scan net over an SRAM's edge); no antenna net |
+| DRC, LVS | clean | pass | **1 met2 spacing fault; 11 faults at that SRAM's edge** |
+| Late changes | at most 2% of instances moved; cells near the estimate | | the time window: 234 added (**goal 160**), 0 moved; the overflow flags on it: 25 added (goal 60), 0 moved, 0 resized |
 
 Figures in bold miss their target and stand in `signoff/pending`. SRAM
 paths and power rest on the macros' typical views and are estimates. The
@@ -109,11 +108,15 @@ final database.
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
-- Revision B has not been made on the sixth build: the overflow flags wait
-  for the time window's result, which was finished late in the run. Their
-  patch applies and its bench passes (`make eco-b`), but revision B's
-  netlist, layout and sign-off run in the table are those of the RTL of
-  commit 9cce355 on the fourth build.
+- Revision B on the sixth build fails routing, DRC and LVS on one net. The
+  restitch gave station 3's `read_addr[6]` a scan load across its
+  out-of-time SRAM, and the route repair kept the net's old guides, so the
+  detailed route ran along the macro's met2. Commit 10033e7 removes a
+  change's guides before its repair; no build has run it. The restitch also
+  left `wire9153` driving nothing. The route repair also found a clock leaf
+  buffer (`clkbuf_leaf_3_clk`) with no sink, which revision A's tree stage
+  left on the sixth build. Whether the next build has one is not yet
+  known.
 - The time window on the sixth build adds 234 cells by sign-off's count
   against its goal of 160 (156 from the patched netlist, 78 from the route
   repair, 52 of those buffers on 13 of the change's nets), and its clock
@@ -206,12 +209,6 @@ final database.
   misses, and the route stage routes every signal wire again for each of
   them (the route that keeps the other wires stalls), so the slew pins
   shift a little from one revision to the next.
-- On the fourth build, revision B's chain 0 was 12 flops longer than the
-  others, since `eco/apply.tcl` then put each new flop into the chain
-  nearest to it, and `scripts/check_floorplan.py` failed its chain balance
-  there. From commit 861f56d the script hands flops across strip
-  boundaries; the time window on the sixth build has chains of 1,705 to
-  1,706 flops and passes the check.
 - One run of the route stage on the overflow flags stopped after writing
   its database, with `invalid command name "unrouted"` at its last
   `write_db`; the cause was not found, and the next run ended cleanly.
