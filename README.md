@@ -41,10 +41,11 @@ crossing number on one link shifted the time base for good, and a
 track-finder stall of more than about 3,400 cycles amid traffic lost most
 tracks (runs/time-base-bursts-stalls.rst, design review rows P7 and P8). A
 pull and a reload now need hits of two stations, and a hit is placed by its
-distance ahead of `bx_now`. That RTL has not been laid out yet: every layout
-figure in this README is of the RTL of commit 985b58a.
+distance ahead of `bx_now`. A layout of that RTL, the seventh build, has
+reached the route and is not finished: every layout figure in this README is
+of the RTL of commit 985b58a.
 
-The synthesized netlist of that RTL has 110,360 cells without buffers and
+The synthesized netlist of the RTL of commit 985b58a has 110,360 cells without buffers and
 ties, three times the specification's estimate of about 37,000 and twice the
 55,500 that sign-off allows (the Size row below). No change to meet that bar
 has been made.
