@@ -621,4 +621,14 @@ not exist at that stage.
      - -
      - -
      - 19 setup endpoints left; the worst during the repair on the time base's ``out_end``, behind the freeze wire from the correlator
-     - time-base-bursts-stalls.rst
+     - flow-seventh.rst
+   * - seventh build: detailed route, route repair, final and whole ``signoff run`` (``make signoff``)
+     - 10033e7
+     - sign-off, SIGNOFF FAIL (24 groups pass)
+     - +0.172 (sign-off)
+     - 0.000
+     - +0.049
+     - -
+     - 0 (DRC, LVS and routing pass)
+     - 110,010 cells; 52 slew pins, 19 clock pins over 150 ps, ``clk`` port skew 0.501 ns; no antenna net
+     - flow-seventh.rst

@@ -1,18 +1,18 @@
 name,figure,value
 segfit,bench_cycles_per_candidate,4
-segfit,cell_area_um2,1.27703e+06
+segfit,cell_area_um2,1.27199e+06
 segfit,core_area_um2,7.48577e+06
 segfit,die_area_um2,7.60567e+06
-segfit,excepted_endpoints,2986
+segfit,excepted_endpoints,3058
 segfit,exceptions,16
-segfit,hold_slack_ns,0.011116
+segfit,hold_slack_ns,0.049332
 segfit,max_delays_ns,22
 segfit,period_ns,12.475
-segfit,power_mw,125.441
-segfit,setup_slack_ns,0.066498
-segfit,synth_cells,115027
-segfit,timed_endpoints,58159
-segfit,wire_length_um,6.44262e+06
+segfit,power_mw,126.266
+segfit,setup_slack_ns,0.171962
+segfit,synth_cells,114636
+segfit,timed_endpoints,58375
+segfit,wire_length_um,6.37896e+06
 segfit_overflow_flags,bench_cycles_per_candidate,4
 segfit_overflow_flags,cell_area_um2,1.28075e+06
 segfit_overflow_flags,core_area_um2,7.48577e+06

@@ -376,7 +376,8 @@ nets whose parasitics carry 171 fF and 136 fF of wire for pins 163 um and
 route after the repair, which routes every signal wire again and is not
 followed by a further repair. The routes themselves were not read.
 
-``runs/signoff.csv`` holds this run's ``--record`` rows for segfit. The
+This run's ``--record`` rows for segfit went to ``runs/signoff.csv``, where
+the seventh build's run has since replaced them. The
 project's own scripts ran on the final database by hand, since the make
 that would have run them started the antenna check stage again (the
 database that the stage hands on unchanged kept its source's date, mended

@@ -99,17 +99,7 @@ would show the same mutant and are not in the bench.
 Layout
 ------
 
-A seventh build of this RTL, with the tree stage of commit 9b8dd44, was
-started from a clean clone (commit 10033e7). Synthesis, placement and the
-tree stage passed, and the global route's repair ended at -0.500 ns with a
-TNS of -15.3 ns at 19 endpoints (-2.120 ns before it), where the sixth build
-read -0.487 ns and -72.6 ns. For a while the worst endpoint of that repair
-was ``u_timebase/out_end[9]``. On the tree stage's database with the
-placement estimate, that path starts at the correlator's output queue
-count, crosses the die on the freeze signal through 17 wire buffers
-(4.5 ns) and then passes 18 gates of the time base, which choose the next
-bound from the lag, with +0.213 ns of slack. The rest of the build had not
-ended when this record was written.
+The seventh build lays out this RTL. Its record is runs/flow-seventh.rst.
 
 Not checked
 -----------

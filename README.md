@@ -11,19 +11,20 @@ with eight SRAM macros at 80.16 MHz.
 
 ![routed layout](runs/segfit-route.png)
 
-The final database of the sixth build (the RTL of commit 985b58a through
-the flow of commit cac529f): the eight SRAMs in their two banks, the logic
+The final database of the seventh build (the RTL of commit 6793e15 through
+the flow of commit 10033e7): the eight SRAMs in their two banks, the logic
 between them and the southeast keep-out (made by `make
 runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
 The design is **not signed off**, in either revision. The whole sign-off of
-revision A on the sixth build ends SIGNOFF FAIL (runs/signoff.rst). Setup
-and hold pass at every corner, with DRC, LVS, routing, IR drop and every
-function group. It misses the size bar, one antenna net, the `clk` port
-register skew (a correlator slot register behind a chain of four slew
-buffers that the tree stage added, 1.622 ns at ss), 38 clock pins over
-150 ps at tt, 88 slew pins and 2 capacitance pins. Each miss stands in
-`signoff/pending` with its cause.
+revision A on the seventh build, the layout of the present RTL, ends SIGNOFF
+FAIL (runs/flow-seventh.rst). Setup (+0.172 ns) and hold (+0.049 ns) pass at
+every corner, with DRC, LVS, routing, antennas, capacitance, IR drop and
+every function group. It misses the size bar, the `clk` port register skew
+at ss by 0.9 ps (0.501 ns at one register), 19 clock pins over 150 ps at tt
+(worst 155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands
+in `signoff/pending` with its cause. Neither late change has been made on
+the seventh build yet, so revision B below is that of the sixth build.
 
 That RTL mends six faults that were shown at the ports with legal traffic on
 the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
@@ -41,9 +42,8 @@ crossing number on one link shifted the time base for good, and a
 track-finder stall of more than about 3,400 cycles amid traffic lost most
 tracks (runs/time-base-bursts-stalls.rst, design review rows P7 and P8). A
 pull and a reload now need hits of two stations, and a hit is placed by its
-distance ahead of `bx_now`. A layout of that RTL, the seventh build, has
-reached the route and is not finished: every layout figure in this README is
-of the RTL of commit 985b58a.
+distance ahead of `bx_now`. The seventh build lays out that RTL; revision
+B's figures are of the RTL of commit 985b58a on the sixth build.
 
 The synthesized netlist of the RTL of commit 985b58a has 110,360 cells without buffers and
 ties, three times the specification's estimate of about 37,000 and twice the
@@ -60,39 +60,39 @@ commit 31e786e with the route repair of commit 453ca22), end SIGNOFF FAIL
 with setup +0.065 ns and hold +0.008 ns, 25 cells added against 60 and none
 moved, but one restitched scan net routed over an SRAM's edge fails
 routing, DRC and LVS. Commit 10033e7 mends the cause in the route repair and
-has not been run. Both carry revision A's clock, slew and capacitance
+has not been run. Both carry the sixth build's clock, slew and capacitance
 misses. The flow of the present commit differs from the sixth build's in
 its tree stage (commit 9b8dd44) and in the late changes' route repair.
 
 ## Targets and results
 
-Revision A is the whole `signoff run` on the sixth build's final database
-(RTL of commit 985b58a, flow of commit cac529f, runs/signoff.rst). Revision B
-is the whole run of the overflow flags' configuration on its final database,
-made on the time window's result on the sixth build (runs/eco-scripts.rst),
-so both columns stand on the RTL of commit 985b58a.
+Revision A is the whole `signoff run` made by `make signoff` on the seventh
+build's final database (RTL of commit 6793e15, flow of commit 10033e7,
+runs/flow-seventh.rst). Revision B is the whole run of the overflow flags'
+configuration on its final database, made on the time window's result on
+the sixth build (RTL of commit 985b58a, runs/eco-scripts.rst).
 
 | Target (specification) | Value | Revision A | Revision B |
 | --- | --- | --- | --- |
-| Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **110,360** at commit 985b58a, 3.0 times the estimate (115,035 with buffers and ties) | **111,290** with both late changes on that RTL |
+| Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **110,010** at commit 6793e15, 3.0 times the estimate (114,636 with buffers and ties) | **111,290** with both late changes on the RTL of commit 985b58a |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | 4.00 |
 | Bench on the RTL and both netlists | every run passes | bench 14 of 14, gatesim 20 of 20 | bench 16 of 16, gatesim 24 of 24 |
-| Coverage | 90% of lines and branches | 99.68% of lines, 98.74% of branches | 99.68% of lines, 98.75% of branches |
+| Coverage | 90% of lines and branches | 99.69% of lines, 98.28% of branches | 99.68% of lines, 98.75% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed | 93.3% and 95% killed |
 | Equivalence, structure, crossings | proofs on both netlists | pass | pass, against the patched RTL resynthesized and the RTL itself |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.066 ns | +0.065 ns |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.011 ns | +0.008 ns |
-| Slew, capacitance | library and SDC limits | **88 pins** over the slew limit at ss, worst 1.913 ns; **2 pins** over their capacitance limit, worst 172.9 fF against 130.9 fF | **94 pins** at ss, worst 1.901 ns; **2 pins** over, worst 171.8 fF against 130.9 fF |
-| Clock pin slew | 150 ps at tt | **173.05 ps**, 38 pins over | **176.7 ps**, 69 pins over |
-| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **1.622 ns** at 2 of 347 `clk` registers at ss (also over at tt, ff and in shift); `ring_clk` passes | **1.626 ns** at 2 of 347 `clk` registers at ss, revision A's register (also over at tt, ff and in shift); `ring_clk` passes |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.172 ns | +0.065 ns |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.049 ns | +0.008 ns |
+| Slew, capacitance | library and SDC limits | **52 pins** over the slew limit at ss, worst 1.119 ns; capacitance passes | **94 pins** at ss, worst 1.901 ns; **2 pins** over, worst 171.8 fF against 130.9 fF |
+| Clock pin slew | 150 ps at tt | **155.65 ps**, 19 pins over | **176.7 ps**, 69 pins over |
+| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.501 ns** at 1 of 347 `clk` registers at ss (tt, ff and shift pass); `ring_clk` passes | **1.626 ns** at 2 of 347 `clk` registers at ss, revision A's register (also over at tt, ff and in shift); `ring_clk` passes |
 | Ring clock, scan shift | 100 ns, 50 ns | timed in `func` and `shift` | timed in `func` and `shift` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | `constrained`, `sdc`, `exceptions` pass | `constrained`, `sdc`, `exceptions` pass |
-| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.98% | unchanged (`frozen`) |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.94% | unchanged (`frozen`) |
 | Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | clear |
 | Signal layers | met1 to met4, grid on met4 and met5 | `routing`, `grid` pass | `routing`, `grid` pass |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,701 flops, chains of 1,704 to 1,705 and 63; shift passes | 13,713 flops, chains of 1,706 to 1,707 and 63; shift passes |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,737 flops, chains of 1,709 to 1,710 and 63; shift passes | 13,713 flops, chains of 1,706 to 1,707 and 63; shift passes |
 | Static IR drop | 3% per rail | 0.39% (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
-| Routing, antennas | no violation, no antenna net | 0 violations; **1 antenna net** | **1 short** (a restitched scan net over an SRAM's edge); no antenna net |
+| Routing, antennas | no violation, no antenna net | 0 violations, no antenna net | **1 short** (a restitched scan net over an SRAM's edge); no antenna net |
 | DRC, LVS | clean | pass | **1 met2 spacing fault; 11 faults at that SRAM's edge** |
 | Late changes | at most 2% of instances moved; cells near the estimate | | the time window: 234 added (**goal 160**), 0 moved; the overflow flags on it: 25 added (goal 60), 0 moved, 0 resized |
 
@@ -116,8 +116,7 @@ final database.
   change's guides before its repair; no build has run it. The restitch also
   left `wire9153` driving nothing. The route repair also found a clock leaf
   buffer (`clkbuf_leaf_3_clk`) with no sink, which revision A's tree stage
-  left on the sixth build. Whether the next build has one is not yet
-  known.
+  left on the sixth build. The seventh build has none.
 - The time window on the sixth build adds 234 cells by sign-off's count
   against its goal of 160 (156 from the patched netlist, 78 from the route
   repair, 52 of those buffers on 13 of the change's nets), and its clock
@@ -153,11 +152,11 @@ final database.
   check stage gives up after 10 passes and hands the repair's database on,
   so an antenna net that the repair's own rounds leave stays, as on the
   sixth build.
-- The 88 slew pins and 2 capacitance pins of the sixth build are mostly
-  left by the route after the repair. The worst lie on two-pin correlator
-  nets whose parasitics carry 136 to 171 fF of wire for pins 127 to 163 um
-  apart, which points to detours of the order of a millimetre. Those routes
-  were not read, and no repair follows that route.
+- The 52 slew pins of the seventh build (worst 1.119 ns, at a dispatcher
+  wire buffer and a builder gate) are left by the route after the repair,
+  which no repair follows; their nets were not read. On the sixth build the
+  worst lay on two-pin correlator nets whose routes carried about 1 mm of
+  wire for pins 127 to 163 um apart.
 - The port register balance rewritten per clock, after the slew step and
   with the scan and ring ports, held the port registers within 0.23 ns of
   their mean at the tree, but global routing's repair then stuck at
@@ -168,26 +167,21 @@ final database.
 - The tree builder moves every clock gate from its placement towards its
   registers (all 77, up to 631 um), which stretches the enable nets;
   putting the gates back made the gated groups up to 1.5 ns late and was
-  not kept (runs/flow-cts.rst). On the sixth build setup passes at every
-  corner, and the worst endpoint at ss is an SRAM read capture.
+  not kept (runs/flow-cts.rst). On the seventh build setup passes at every
+  corner.
 - A buffer beside each clock port drives the root wire (commit 4b1c47c),
   against the `clk` and `ring_clk` root antennas. Sign-off's antenna group
   found no antenna net on the fourth build finished without the repair
   after routing. Diodes that the antenna rounds put on clock leaves stay.
 - The clock tree is the tree builder's with the gated groups, port registers
-  and clock pin slew balanced afterwards. On the sixth build, sign-off reads
-  38 clock pins over 150 ps at tt, and the `clk` port skew of 1.622 ns at a
-  correlator slot register that starts a scan chain (its scan input comes
-  from `scan_in[7]`). That register sits behind four slew buffers in a row,
-  which the slew step added one a round because the slew that it read at
-  the lone sink stayed at its first value (runs/signoff.rst). Commit 9b8dd44
-  gives a lone sink one buffer at most, counts the `scan_in` chain heads as
-  port registers and feeds late port registers from further up. Run on the
-  sixth build's placement, that tree holds the port registers within 0.31 ns
-  above and 0.46 ns below their mean on the placement estimate, but it has
-  not been routed or signed off, so the sixth build's layout and figures
-  come from the tree stage before it. The tree stage does not repeat exactly
-  from run to run at 4 threads.
+  and clock pin slew balanced afterwards. From commit 9b8dd44 the tree stage
+  gives a lone sink one buffer at most, counts the `scan_in` chain heads
+  among the port registers and feeds late port registers from further up,
+  against the sixth build's 1.622 ns at a chain head behind four slew
+  buffers. On the seventh build the port registers lie within 0.501 ns of
+  their mean at ss (one register 0.9 ps over the 0.5 ns limit), and 19 clock
+  pins exceed 150 ps at tt. The tree stage does not repeat exactly from run
+  to run at 4 threads.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
