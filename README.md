@@ -26,8 +26,8 @@ at ss by 0.9 ps (0.501 ns at one register), 19 clock pins over 150 ps at tt
 in `signoff/pending` with its cause. Neither late change has been made on
 the seventh build yet, so revision B below is that of the sixth build.
 
-That RTL mends six faults that were shown at the ports with legal traffic on
-the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
+The RTL of commit 985b58a mends six faults that were shown at the ports with
+legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
 a long track-finder stall and around a shorter one, records lost after a
 long quiet time, an out-of-time buffer read at a third of its rate, and
 records out of crossing order after an early close (runs/port-faults.rst,
@@ -45,14 +45,14 @@ pull and a reload now need hits of two stations, and a hit is placed by its
 distance ahead of `bx_now`. The seventh build lays out that RTL; revision
 B's figures are of the RTL of commit 985b58a on the sixth build.
 
-The synthesized netlist of the RTL of commit 985b58a has 110,360 cells without buffers and
-ties, three times the specification's estimate of about 37,000 and twice the
-55,500 that sign-off allows (the Size row below). No change to meet that bar
+The synthesized netlist of the present RTL has 110,010 cells without buffers
+and ties, three times the specification's estimate of about 37,000 and twice
+the 55,500 that sign-off allows (the Size row below). No change to meet that bar
 has been made.
 
 Both late changes' patches apply to the present RTL and pass their benches
 (`make eco-time_window`, `make eco-b`). Both have been made on the sixth
-build and signed off there (runs/eco-scripts.rst). The time window (route
+build and run through sign-off there (runs/eco-scripts.rst). The time window (route
 repair of commit 31e786e) ends SIGNOFF FAIL with setup +0.061 ns and hold
 +0.014 ns, no antenna net, the tree unchanged and 234 cells added against
 the goal of 160. The overflow flags on its result, revision B (the tree of
