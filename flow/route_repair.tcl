@@ -127,7 +127,10 @@ proc repair_step {args} {
         if {!$failed} {
             break
         }
-        set loads [regexp -all -inline {Load pin '(\S+)' is dont_touch} $output]
+        set pins {}
+        foreach {match pin} [regexp -all -inline {Load pin '(\S+)' is dont_touch} $output] {
+            lappend pins $pin
+        }
         # The hold repair names no load when every load that it would delay
         # is held (RSZ-3009, no loads specified), so the held loads of the
         # driver's net are freed instead: the time window's repair on the
@@ -138,18 +141,33 @@ proc repair_step {args} {
             set net [[$driver findITerm [string range $pin [string last / $pin]+1 end]] getNet]
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
-                    lappend loads held "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 }
             }
         }
-        if {$repair_logic ne "change" || $round > 20 || ![llength $loads]} {
-            error $message
-        }
-        foreach {match pin} $loads {
+        # A named load pin frees every held load of its net at once: the
+        # time window's repair on the seventh build named one load a round
+        # of nets such as engine[3].u_engine/try_toff[7], whose loads are
+        # many held comparators, and ran out of rounds.
+        set count 0
+        foreach pin $pins {
             set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
-            $inst setDoNotTouch 0
-            lappend freed $inst
-            utl::report "route repair: [$inst getName] freed for [lindex $args 0], since buffering stopped at its held pin"
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [$load isDoNotTouch] && [lsearch -exact $held $load] >= 0} {
+                    $load setDoNotTouch 0
+                    lappend freed $load
+                    incr count
+                    utl::report "route repair: [$load getName] freed for [lindex $args 0], since buffering stopped at a held load of [$net getName]"
+                }
+            }
+        }
+        # A round that frees nothing would fail the same way again.
+        if {$repair_logic ne "change" || $round > 50 || !$count} {
+            error $message
         }
     }
     foreach inst $freed {
