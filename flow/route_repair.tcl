@@ -31,21 +31,25 @@ utl::report "route repair: [remove_clock_diodes] diodes removed from clock nets"
 # A change's nets keep the guides of their pins before the change. Station
 # 3's read_addr[6] took a scan load across its SRAM in the overflow flags'
 # restitch, and its route ran along the old guides over the macro (three
-# met2 shorts). Their guides go, so the global route of unguided nets below
-# routes them anew.
+# met2 shorts). Their guides go, and their wires with them, so the global
+# route of unguided nets below routes them anew: that route passes over a
+# net that still has wires, and the time window's repair on the seventh
+# build stopped with FLW-0044 on 189 change nets whose guides alone had
+# gone (a probe on its database: a global route routed the 138 change nets
+# that had no wires and left the 252 that had).
 if {[info exists ::env(REPAIR_NETS)]} {
     set names [open $::env(REPAIR_NETS)]
-    set unrouted 0
+    set stripped {}
     foreach name [split [string trim [read $names]] "\n"] {
         set net [[ord::get_db_block] findNet $name]
         if {$net eq "NULL"} continue
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
-        incr unrouted
+        lappend stripped $net
     }
     close $names
-    utl::report "route repair: guides of $unrouted change nets removed"
+    utl::report "route repair: guides of [llength $stripped] change nets removed, and [destroy_wires $stripped] of their wires"
 }
 global_route -start_incremental
 
