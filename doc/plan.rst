@@ -169,44 +169,69 @@ The crossing counter
 The time base keeps two 12-bit crossing counters. ``bx_live`` follows the
 present crossing as the hits show it. ``bx_now`` is the crossing by which work
 is timed: every age in the block is counted from it. ``lag`` is the number of
-crossings from ``bx_now`` up to ``bx_live``, from 0 to 4,095. After reset both
-counters are unloaded and hold 0, and ``lag`` is 0.
+crossings from ``bx_now`` up to ``bx_live``, from 0 to 65,535, so it can span
+more than one orbit. After reset both counters are unloaded and hold 0, and
+``lag`` is 0.
 
 Each cycle, the hits at the heads of the four skid buffers that can leave in
 that cycle (ingest has room behind the head and no pedestal write collides) are
-presented to the time base and judged in station order, station 0 first. A hit
-is placed by its distance ahead of ``bx_now``,
+presented to the time base and judged in station order, station 0 first. A
+held hit stays at the head of its skid buffer, is counted nowhere, and is
+presented again.
+
+While the counters are unloaded, every presented hit is held. Two presented
+hits of different stations agree when their crossings lie at most 40 apart,
+``|dist(a, b)| <= 40``. At the end of a cycle in which two presented hits
+agree, both counters are loaded with the older crossing of the first agreeing
+pair in the order (0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3), the
+lower-numbered station's when the two are equal, and ``lag`` is 0. The hits of
+that cycle are held, and are judged against the loaded counters from the next
+cycle on. A hit that is held in 64 cycles while the counters are unloaded is
+dropped in the 64th, unless the counters are loaded in that cycle, and
+counted in ``RANGE_DROPS``.
+
+Each station keeps a base, the oldest crossing that its next hit is taken to
+have, as ``reach``, the number of crossings from the base up to ``bx_live``.
+After the judgements of a cycle:
+
+- a load or a reload sets every station's base 40 crossings before the new
+  crossing, so ``reach`` is 40, and no other base changes in that cycle;
+- otherwise a station that is idle in the cycle, with its skid buffer empty
+  and no hit offered at its port, has its base set 40 crossings before the
+  ``bx_live`` of the start of the cycle;
+- otherwise a taken hit whose crossing lies more than 40 crossings past its
+  station's base moves the base to 40 crossings before that crossing, or
+  before ``bx_live`` when the hit is ahead of it;
+- ``reach`` then grows as ``bx_live`` advances or is pulled, and is cut to
+  ``lag + 1782``, so the base follows ``bx_now`` once it lies 1,782 crossings
+  behind it.
+
+A hit is judged against the bases of the start of its cycle. It is placed by
+its distance past its station's base,
 
 .. math::
 
-   f = (\mathrm{bx} - \mathrm{bx\_now}) \bmod 3564,
+   g = (\mathrm{bx} - \mathrm{base}) \bmod 3564,
 
-which lies in 0 to 3,563, and it is ahead of ``bx_live`` when
-``lag < f <= lag + 40``. With ``top = min(lag + 1781, 3523)``, the hit is
+which lies in 0 to 3,563. It then lies ``p = lag - reach + g`` crossings
+past ``bx_now``, and it is
 
-- in the window when ``f <= lag + 40``, so it lies between ``bx_now`` and 40
-  crossings past ``bx_live``;
-- out of range when ``lag + 41 <= f <= top``, more than 40 crossings past
-  ``bx_live``;
-- behind otherwise, older than ``bx_now`` by at most ``1782 - lag`` crossings,
-  and by at most 40 once ``lag`` has reached 1,742.
+- in the window when ``g <= reach + 40``, so it lies between the base and 40
+  crossings past ``bx_live``: behind when ``p < 0`` and ahead of ``bx_live``
+  when ``p > lag``;
+- out of range otherwise, more than 40 crossings past ``bx_live``.
 
-The out-of-range part is empty once ``lag`` exceeds 3,482, the behind part
-shrinks from then on, and from a ``lag`` of 3,524 the window covers the whole
-orbit. The rules are:
+Once ``reach`` exceeds 3,522, the window covers the whole orbit. The rules for
+loaded counters are:
 
-#. While the counters are unloaded, the first presented hit loads both of them
-   with its ``bx`` and is taken.
 #. A hit out of range is dropped and counted in ``RANGE_DROPS``.
-#. A hit in the window with ``f > 1024`` lies more than 1,024 crossings ahead
-   of ``bx_now``. It is held: it stays at the head of its skid buffer, is
-   counted nowhere, and is judged again in the next cycle. Every other hit in
-   the window, and every hit behind, is taken.
+#. A hit in the window with ``p > 1024`` lies more than 1,024 crossings ahead
+   of ``bx_now``. It is held. Every other hit in the window is taken.
 #. Out-of-range hits with no taken hit between them form a run. When the run
    holds at least four hits and hits of at least two stations, both counters
    are reloaded with the ``bx`` of the hit that completed it, ``lag`` is
-   cleared, and that hit is still dropped. A load or a reload empties both
-   runs, and the hits judged after it in that cycle start them anew.
+   cleared, and that hit is still dropped. A reload empties both runs, and the
+   hits judged after it in that cycle start them anew.
 #. Taken hits ahead of ``bx_live`` form an ahead run, which any other taken hit
    and any out-of-range hit end. At the end of a cycle in which the ahead run
    holds at least four hits and hits of at least two stations, ``bx_live`` is
@@ -214,40 +239,38 @@ orbit. The rules are:
    ahead of it, and ``lag`` stays the distance from ``bx_now`` to ``bx_live``.
    The pull is made even when a later hit of that cycle ended the run, and the
    run is empty in the next cycle whether or not the pull was made. Since every
-   taken hit in the window has ``f <= 1024``, a pull leaves ``lag`` at most
-   1,024.
+   taken hit has ``p <= 1024``, a pull leaves ``lag`` at most 1,024.
 
 Held hits neither join a run nor end one. Hits of one cycle are judged in
 station order against the counters and ``lag`` of the start of the cycle. A hit
-after a load or a reload in that cycle is judged against the new counters, with
-``lag`` 0. A load, a reload or a pull replaces that cycle's advance of the
-counters that it sets. A reload acts while frozen too.
+after a reload in that cycle is judged against the new counters, with ``lag``
+0 and every base 40 crossings before the new crossing. A load, a reload or a
+pull replaces that cycle's advance of the counters that it sets. A reload acts
+while frozen too.
 
 ``bx_live`` advances by one (modulo 3,564) once in every two cycles, and which
 of the two is free. The time base is frozen while the correlator's output queue
 is full. A frozen time base holds ``bx_now``, so ages stand still and a stall at
 the track finder delays segments without changing them, while ``bx_live`` runs
-on and ``lag`` grows. Once ``lag`` has reached 4,095, a freeze holds
-``bx_live`` as well. When not frozen, ``bx_now`` advances with ``bx_live``. While
-``lag`` is not zero, it also advances in the other cycle, as long as no
-candidate waits in the dispatcher, no open crossing of the correlator has
-reached its close delay, and every out-of-time buffer is empty. It then
-catches up by one crossing in two cycles without ageing work that waits, and
-without closing crossings faster than the correlator can.
+on and ``lag`` grows. Once ``lag`` has reached 65,535, after a freeze of about
+131,000 cycles, a freeze holds ``bx_live`` as well. When not frozen, ``bx_now``
+advances with ``bx_live``. While ``lag`` is not zero, it also advances in the
+other cycle, as long as no candidate waits in the dispatcher, no open crossing
+of the correlator has reached its close delay, and every out-of-time buffer is
+empty. It then catches up by one crossing in two cycles without ageing work
+that waits, and without closing crossings faster than the correlator can.
 
-Note that the counters move only on the hits of two stations or more, so a hit
-with a corrupted ``bx``, or a burst of them on one link, costs only those hits.
-When the counters are wrong, four hits out of range on two stations reload
-them. A hit is placed from ``bx_now``, so one that waited at its port through a
-stall lies in the window however long ``bx_live`` ran on, and one of a crossing
-far ahead of ``bx_now`` waits there until ``bx_now`` has caught up. Crossing
-numbers repeat after one orbit, so once the window covers the whole orbit a hit
-is placed ``f`` crossings ahead of ``bx_now``, in the orbit that follows it. A
-hit that waited at its port is placed right by that rule when it lies less than
-2,500 crossings after the hit before it on its link, since that hit was taken
-within 1,024 crossings of ``bx_now``. The first hit of a link that sent nothing
-through a freeze of more than 3,523 crossings (about 7,050 cycles) is placed
-one orbit early, and its segment is lost.
+Note that the counters load and move only on the hits of two stations or more,
+so a hit with a corrupted ``bx``, or a burst of them on one link, costs only
+those hits, whether it comes first after reset or later. When the counters are
+wrong, four hits out of range on two stations reload them. Hits of one link
+interleave over at most 32 crossings, so a base 40 crossings before the
+link's last hit, or before the present crossing while the link is idle, lies
+before its next hit. A hit is therefore placed in the right orbit however far
+``bx_live`` ran on through a freeze: one that waited at its port follows the
+hit before it on its link, and the first hit of a link that was idle lies near
+``bx_live``. A hit more than 1,024 crossings ahead of ``bx_now`` waits at its
+port until ``bx_now`` has caught up.
 
 Ingest
 ======
