@@ -15,6 +15,7 @@ module ingest
   output logic [11:0] tb_bx,
   input  logic        tb_in_range,
   input  logic        tb_hold,
+  output logic        tb_idle,
 
   output logic        ped_rd_en,
   output logic [9:0]  ped_rd_addr,
@@ -115,6 +116,7 @@ module ingest
   // that the time base holds stays in the head too and is presented again.
   assign tb_valid = advance;
   assign tb_bx = head_word[21:10];
+  assign tb_idle = !head_valid && !st_valid;
   assign ped_rd_en = head_valid;
   assign ped_rd_addr = head_word[31:22];
 

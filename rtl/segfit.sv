@@ -46,6 +46,7 @@ module segfit
   logic [3:0][11:0] tb_bx;
   logic [3:0] tb_in_range;
   logic [3:0] tb_hold;
+  logic [3:0] tb_idle;
   logic [3:0] range_drop;
   logic [11:0] bx_now;
   logic bx_loaded;
@@ -142,6 +143,7 @@ module segfit
     .rst_n        (core_rst_n),
     .hit_valid    (tb_valid),
     .hit_bx       (tb_bx),
+    .idle         (tb_idle),
     .freeze       (freeze),
     .close_due    (close_due),
     .cand_waiting (hold_valid),
@@ -169,6 +171,7 @@ module segfit
       .tb_bx         (tb_bx[s]),
       .tb_in_range   (tb_in_range[s]),
       .tb_hold       (tb_hold[s]),
+      .tb_idle       (tb_idle[s]),
       .ped_rd_en     (ped_rd_en[s]),
       .ped_rd_addr   (ped_rd_addr[s]),
       .ped_rd_data   (ped_rd_data[s]),

@@ -6,6 +6,7 @@ module timebase
 
   input  logic [3:0]       hit_valid,
   input  logic [3:0][11:0] hit_bx,
+  input  logic [3:0]       idle,
   input  logic             freeze,
   input  logic             close_due,
   input  logic [3:0]       cand_waiting,
@@ -18,74 +19,84 @@ module timebase
   output logic             bx_loaded
 );
 
-  // A hit is placed by f = bx - bx_now modulo the orbit. The window runs from
-  // bx_now to 40 crossings past bx_live, the out-of-range part from there to
-  // min(lag + 1781, 3523) and the rest is behind. Window hits with f above
-  // 1,024 are held, which starts at a lag of 985. The out-of-range part ends
-  // at bx_now - 41 from a lag of 1,742 and is empty above 3,482, and the
-  // window covers the whole orbit from 3,524.
-  localparam logic [11:0] OUT_LOW_STEP = 12'd41;
-  localparam logic [11:0] OUT_HIGH_STEP = 12'd1781;
-  localparam logic [11:0] OUT_CLIP_STEP = 12'd3523;
+  // A hit is placed by g = bx - base modulo the orbit, from its station's
+  // base, which lies reach crossings before bx_live. The window runs from the
+  // base to 40 crossings past bx_live and covers the whole orbit once reach
+  // exceeds 3,522. A window hit lies p = lag - reach + g crossings past
+  // bx_now and is held when p exceeds 1,024, which starts at a lag of 985
+  // and takes the whole window once the base itself lies 1,025 or more
+  // crossings past bx_now.
+  localparam logic [11:0] WINDOW_STEP = 12'd41;
   localparam logic [11:0] HOLD_STEP = 12'd1025;
-  localparam logic [11:0] HOLD_SOME_LAG = 12'd985;
-  localparam logic [11:0] OUT_CLIP_LAG = 12'd1742;
-  localparam logic [11:0] OUT_EMPTY_LAG = 12'd3483;
-  localparam logic [11:0] WINDOW_WHOLE_LAG = 12'd3524;
-  localparam logic [11:0] LAG_MAX = 12'd4095;
+  localparam logic [11:0] BASE_STEP = 12'(BX_MOD - 40);
+  localparam logic [11:0] FOLLOW_STEP = 12'(BX_MOD - BX_HALF);
+  localparam logic [11:0] BASE_SPAN = 12'd40;
+  localparam logic [15:0] HOLD_SOME_LAG = 16'd985;
+  localparam logic [15:0] FOLLOW_WHOLE_LAG = 16'd1741;
+  localparam logic [15:0] LAG_MAX = 16'hffff;
+  localparam logic [16:0] REACH_START = 17'd40;
+  localparam logic [16:0] REACH_LIMIT = 17'(BX_HALF);
+  localparam logic [16:0] HOLD_ALL_REACH = 17'd1025;
+  localparam logic [16:0] WHOLE_REACH = 17'd3523;
+  localparam logic [5:0]  WAIT_LAST = 6'd63;
 
   // The bounds are kept as crossing numbers, so that each hit needs only
-  // comparisons against registers: out_low = bx_live + 41, out_high =
-  // bx_live + 1781 and hold_low = bx_now + 1025, modulo the orbit.
-  // window_end is the first crossing past the window, out_low or bx_now
-  // once the window covers the orbit. out_end is the last crossing out of
-  // range, out_high or bx_now + 3523 from a lag of 1,742. hold_low follows
-  // bx_now one cycle late after a load or a reload, when lag is 0 and no hit
-  // is held. The runs keep their length, saturated at four, and their
-  // stations. ahead_gap is the oldest crossing of the ahead run, as crossings
-  // ahead of bx_live, 0 once no longer ahead.
+  // comparisons against registers: window_end = bx_live + 41, hold_low =
+  // bx_now + 1025 and base per station, modulo the orbit. The held part is
+  // hold_low up to window_end - 1, or up to base - 1 once the window covers
+  // the orbit. hold_low follows bx_now one cycle late after a load or a
+  // reload, when lag is 0 and no hit is held. whole, all_held and hold_some
+  // are set from the next reach and lag. The runs keep their length,
+  // saturated at four, and their stations. ahead_gap is the oldest crossing
+  // of the ahead run, as crossings ahead of bx_live, 0 once no longer ahead.
   logic                    phase;
   logic [11:0]             bx_live;
-  logic [11:0]             lag;
-  logic [11:0]             out_low;
-  logic [11:0]             out_high;
+  logic [15:0]             lag;
   logic [11:0]             window_end;
-  logic [11:0]             out_end;
   logic [11:0]             hold_low;
-  logic                    out_empty;
-  logic                    window_whole;
+  logic                    hold_some;
+  logic [3:0][11:0]        base;
+  logic [3:0][16:0]        reach;
+  logic [3:0]              whole;
+  logic [3:0]              all_held;
+  logic [3:0][5:0]         wait_cycles;
   logic [2:0]              drop_run;
   logic [3:0]              drop_stations;
   logic [2:0]              ahead_run;
   logic [3:0]              ahead_stations;
   logic [5:0]              ahead_gap;
 
-  logic                    out_wraps;
   logic                    ahead_wraps;
   logic                    hold_wraps;
-  logic                    hold_some;
+  logic [3:0]              base_wraps;
+  logic [3:0]              hold_base_wraps;
   logic [5:0]              wrap_base;
   logic [3:0]              past_window;
-  logic [3:0]              below_out_end;
+  logic [3:0]              past_base;
   logic [3:0]              above_hold_low;
   logic [3:0]              above_live;
+  logic [3:0]              in_window;
+  logic [3:0]              in_hold_part;
   logic [3:0]              out_now;
   logic [3:0]              held_now;
   logic [3:0]              ahead_now;
   logic [3:0][5:0]         gap_now;
 
-  logic [3:0][3:0]         out_pair;
+  logic [3:0][3:0]         agree_pair;
   logic [3:0][3:0]         ahead_pair;
   logic [3:0][3:0][5:0]    gap_pair;
 
-  logic [3:0][11:0]        low_of;
-  logic [3:0][11:0]        high_of;
+  logic [3:0][11:0]        end_of;
+  logic [3:0][11:0]        back_of;
 
-  logic [3:0]              first_hit;
+  logic                    load;
+  logic [3:0]              load_mark;
+  logic [3:0]              wait_due;
+
   logic [3:0]              run_full;
   logic [3:0]              run_ends;
-  logic [3:0]              base_mark;
   logic                    base_set;
+  logic                    restart;
   logic [3:0]              taken;
   logic [3:0]              held;
   logic [3:0]              dropped;
@@ -117,22 +128,48 @@ module timebase
   logic                    live_step;
   logic                    now_step;
   logic                    pull;
-  logic [11:0]             lag_stepped;
-  logic [11:0]             lag_next;
-  logic [4:0][11:0]        lag_pulled;
-  logic [11:0]             pull_lag;
+  logic [15:0]             lag_stepped;
+  logic [15:0]             lag_next;
+  logic [4:0][15:0]        lag_pulled;
+  logic [15:0]             pull_lag;
   logic [4:0]              chosen;
   logic [11:0]             chosen_bx;
-  logic [11:0]             chosen_low;
-  logic [11:0]             chosen_high;
+  logic [11:0]             chosen_end;
+  logic [11:0]             restart_bx;
+  logic [11:0]             restart_end;
+  logic [11:0]             restart_back;
   logic [11:0]             live_next;
-  logic [11:0]             low_next;
-  logic [11:0]             high_next;
+  logic [11:0]             end_next;
   logic [11:0]             now_next;
+  logic [15:0]             lag_final;
+  logic [11:0]             follow_base;
+  logic                    hold_some_next;
+  logic                    pull_hold_some;
+  logic [16:0]             reach_limit;
+  logic [16:0]             follow_reach;
+  logic                    follow_whole;
+
+  logic [3:0][11:0]        past_by;
+  logic [3:0]              moves;
+  logic [3:0]              from_live;
+  logic [3:0][11:0]        base_kept;
+  logic [3:0][16:0]        reach_kept;
+  logic [3:0][16:0]        reach_stepped;
+  logic [3:0][16:0]        reach_pulled;
+  logic [3:0]              cut;
+  logic [3:0][11:0]        base_next;
+  logic [3:0][16:0]        reach_next;
+  logic [3:0]              whole_next;
+  logic [3:0]              all_held_next;
 
   // a >= b on crossing numbers, in two halves
   function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
     return a[11:6] > b[11:6] || (a[11:6] == b[11:6] && a[5:0] >= b[5:0]);
+  endfunction
+
+  // low <= value < high on the orbit, for low != high
+  function automatic logic between(input logic wraps, input logic from_low, input logic from_high);
+    return wraps ? from_low || !from_high : from_low && !from_high;
   endfunction
 
   function automatic logic [11:0] orbit_next(input logic [11:0] value);
@@ -162,55 +199,50 @@ module timebase
     return best;
   endfunction
 
-  // Zones against the counters. The window is bx_now up to window_end - 1,
-  // the out-of-range part window_end up to out_end and the held part
-  // hold_low up to window_end - 1. ahead_now is cleared once the window
-  // covers the orbit, because the crossings just past bx_live are then those
-  // just past bx_now, and a taken hit ahead of bx_live needs lag < f <= 1024.
-  assign out_wraps = window_end > out_end;
+  // Zones against the counters. Every bound pair differs while it is used:
+  // base equals window_end only with reach at 3,523, where the window is
+  // whole, and hold_low equals window_end only at a lag of 984. ahead_now is
+  // cleared once the window is whole, because reach then exceeds lag by more
+  // than 1,740 and every hit ahead of bx_live is held.
   assign ahead_wraps = window_end < bx_live;
   assign hold_wraps = at_least(hold_low, window_end);
-  assign hold_some = lag >= HOLD_SOME_LAG;
   // bx_live - 3564, modulo 64
   assign wrap_base = bx_live[5:0] + 6'd20;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      base_wraps[j] = at_least(base[j], window_end);
+      hold_base_wraps[j] = at_least(hold_low, base[j]);
       past_window[j] = at_least(hit_bx[j], window_end);
-      below_out_end[j] = at_least(out_end, hit_bx[j]);
+      past_base[j] = at_least(hit_bx[j], base[j]);
       above_hold_low[j] = at_least(hit_bx[j], hold_low);
       above_live[j] = !at_least(bx_live, hit_bx[j]);
-      if (out_wraps) begin
-        out_now[j] = !out_empty && (past_window[j] || below_out_end[j]);
+      in_window[j] = whole[j] || between(base_wraps[j], past_base[j], past_window[j]);
+      if (whole[j]) begin
+        in_hold_part[j] = between(hold_base_wraps[j], above_hold_low[j], past_base[j]);
       end else begin
-        out_now[j] = !out_empty && past_window[j] && below_out_end[j];
+        in_hold_part[j] = between(hold_wraps, above_hold_low[j], past_window[j]);
       end
-      if (hold_wraps) begin
-        held_now[j] = hold_some && (above_hold_low[j] || !past_window[j]);
-      end else begin
-        held_now[j] = hold_some && above_hold_low[j] && !past_window[j];
-      end
-      if (ahead_wraps) begin
-        ahead_now[j] = !window_whole && (above_live[j] || !past_window[j]);
-      end else begin
-        ahead_now[j] = !window_whole && above_live[j] && !past_window[j];
-      end
+      out_now[j] = !in_window[j];
+      held_now[j] = all_held[j] ? in_window[j] : hold_some && in_hold_part[j];
+      ahead_now[j] = !whole[j] && between(ahead_wraps, above_live[j], past_window[j]);
       gap_now[j] = above_live[j] ? hit_bx[j][5:0] - bx_live[5:0] : hit_bx[j][5:0] - wrap_base;
     end
   end
 
-  // Between hits of one cycle the lag is 0, so the raw difference is tested
-  // against the ranges that wrap to 41 .. 1781 ahead.
+  // Between hits of one cycle the raw difference is tested against 40
+  // crossings either way, both for two hits that agree and for a hit judged
+  // after a reload, which has lag 0 and the base 40 crossings back.
   always_comb begin
-    out_pair = '0;
+    agree_pair = '0;
     ahead_pair = '0;
     gap_pair = '0;
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < j; i++) begin
         logic signed [12:0] difference;
         difference = $signed({1'b0, hit_bx[j]}) - $signed({1'b0, hit_bx[i]});
-        out_pair[j][i] = (difference >= 13'sd41 && difference <= 13'sd1781)
-                         || (difference >= -13'sd3523 && difference <= -13'sd1783);
+        agree_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd40)
+                           || difference >= 13'sd3524 || difference <= -13'sd3524;
         ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd40) || difference <= -13'sd3524;
         gap_pair[j][i] = difference > 13'sd0 ? difference[5:0] : difference[5:0] + 6'd44;
       end
@@ -220,34 +252,56 @@ module timebase
   // bounds after a load, a reload or a pull to each hit
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      low_of[j] = bx_add(hit_bx[j], OUT_LOW_STEP);
-      high_of[j] = bx_add(hit_bx[j], OUT_HIGH_STEP);
+      end_of[j] = bx_add(hit_bx[j], WINDOW_STEP);
+      back_of[j] = bx_add(hit_bx[j], BASE_STEP);
     end
   end
 
-  // Hits are judged in station order. A load, or the out-of-range hit that
-  // gives the run four hits and two stations, makes that hit the base of the
-  // hits after it in the same cycle, judged with no lag, so never held. Only
-  // the first such hit of a cycle counts, because the run starts again after
-  // it. Held hits neither count in the run nor end it.
+  // The load takes the older hit of the first pair that agrees, the lower
+  // station's when both are equal. Every hit of the cycle is held, and one
+  // held in its 64th cycle is dropped unless the load is made.
+  always_comb begin
+    load = 1'b0;
+    load_mark = 4'b0000;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (!bx_loaded && !load && hit_valid[i] && hit_valid[j] && agree_pair[j][i]) begin
+          load = 1'b1;
+          if (ahead_pair[j][i] || hit_bx[j] == hit_bx[i]) begin
+            load_mark[i] = 1'b1;
+          end else begin
+            load_mark[j] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic any_before;
+      wait_due[j] = wait_cycles[j] == WAIT_LAST;
+    end
+  end
+
+  // Hits are judged in station order. The out-of-range hit that gives the
+  // run four hits and two stations makes its crossing the base of the hits
+  // after it in the same cycle, judged with no lag, so never held. Only the
+  // first such hit of a cycle counts, because the run starts again after it.
+  // Held hits neither count in the run nor end it.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
       logic taken_before;
       logic [3:0] drops_to;
       logic [3:0] stations_to;
-      any_before = 1'b0;
       taken_before = 1'b0;
       drops_to = {1'b0, drop_run} + 4'(hit_valid[j] && out_now[j]);
       stations_to = drop_stations;
       stations_to[j] = stations_to[j] || (hit_valid[j] && out_now[j]);
       for (int i = 0; i < j; i++) begin
-        any_before = any_before || hit_valid[i];
         taken_before = taken_before || (hit_valid[i] && !out_now[i] && !held_now[i]);
         drops_to = drops_to + 4'(hit_valid[i] && out_now[i]);
         stations_to[i] = stations_to[i] || (hit_valid[i] && out_now[i]);
       end
-      first_hit[j] = !bx_loaded && hit_valid[j] && !any_before;
       run_full[j] = bx_loaded && hit_valid[j] && out_now[j] && !taken_before
                     && drops_to >= 4'd4 && two_stations(stations_to);
     end
@@ -263,8 +317,8 @@ module timebase
     end
   end
 
-  assign base_mark = first_hit | run_ends;
-  assign base_set = base_mark != 4'b0000;
+  assign base_set = run_ends != 4'b0000;
+  assign restart = load || base_set;
 
   // the judgement
   always_comb begin
@@ -274,13 +328,13 @@ module timebase
       after_base = 1'b0;
       out_base = 1'b0;
       for (int i = 0; i < j; i++) begin
-        after_base = after_base || base_mark[i];
-        out_base = out_base || (base_mark[i] && out_pair[j][i]);
+        after_base = after_base || run_ends[i];
+        out_base = out_base || (run_ends[i] && !agree_pair[j][i]);
       end
-      if (first_hit[j]) begin
-        taken[j] = 1'b1;
-        held[j] = 1'b0;
-        dropped[j] = 1'b0;
+      if (!bx_loaded) begin
+        taken[j] = 1'b0;
+        held[j] = hit_valid[j] && (load || !wait_due[j]);
+        dropped[j] = hit_valid[j] && !load && wait_due[j];
       end else if (after_base) begin
         taken[j] = hit_valid[j] && !out_base;
         held[j] = 1'b0;
@@ -302,10 +356,10 @@ module timebase
     drop_count = drop_run;
     drop_mask = drop_stations;
     for (int j = 0; j < 4; j++) begin
-      if (base_mark[j] || taken[j]) begin
+      if (run_ends[j] || taken[j]) begin
         drop_count = 3'd0;
         drop_mask = 4'b0000;
-      end else if (dropped[j]) begin
+      end else if (dropped[j] && bx_loaded) begin
         drop_count = drop_count == 3'd4 ? 3'd4 : drop_count + 3'd1;
         drop_mask[j] = 1'b1;
       end
@@ -318,20 +372,20 @@ module timebase
   // due to close.
   assign live_step = bx_loaded && phase && !(freeze && lag == LAG_MAX);
   assign now_step = bx_loaded && !freeze
-                    && (phase || (lag != 12'd0 && !close_due && cand_waiting == 4'b0000 && late_empty == 4'b1111));
+                    && (phase || (lag != 16'd0 && !close_due && cand_waiting == 4'b0000 && late_empty == 4'b1111));
 
   // The ahead run. Entry 4 of a set is the part of the run from earlier
   // cycles. The run is complete when the ahead hits before the first hit
   // that ends it, with the earlier part, make four hits of two stations.
   // Later ahead hits of the cycle join it until a hit ends it, and the run
-  // then starts again whether or not the pull is made. A cycle with a load or
-  // a reload never completes a run: a reload needs four dropped hits with no
-  // taken hit between, and an earlier part of a run only exists when the last
-  // hit that was not held was taken. So the pull is found from the hits as
+  // then starts again whether or not the pull is made. A cycle with a reload
+  // never completes a run: a reload needs four dropped hits with no taken
+  // hit between, and an earlier part of a run only exists when the last hit
+  // that was not held was taken. So the pull is found from the hits as
   // judged against the counters.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      taken_now[j] = hit_valid[j] && !out_now[j] && !held_now[j];
+      taken_now[j] = bx_loaded && hit_valid[j] && !out_now[j] && !held_now[j];
       ends_now[j] = hit_valid[j] && (out_now[j] || (!held_now[j] && !ahead_now[j]));
     end
     for (int j = 0; j < 4; j++) begin
@@ -350,9 +404,9 @@ module timebase
 
   assign reached = bx_loaded && pull_count >= 4'd4 && two_stations(ahead_stations | pull_members);
 
-  // The run left after a cycle with neither a pull nor a load or a reload:
-  // the ahead hits after the last hit that ends it, and the earlier part
-  // when no hit ends it.
+  // The run left after a cycle with neither a pull nor a reload: the ahead
+  // hits after the last hit that ends it, and the earlier part when no hit
+  // ends it.
   always_comb begin
     now_kept = ahead_run != 3'd0;
     for (int j = 0; j < 4; j++) begin
@@ -384,8 +438,8 @@ module timebase
   assign oldest_pull = fewest({ahead_run != 3'd0, pull_members}, gap_early);
   assign oldest_now = fewest({now_kept, now_members}, gap_early);
 
-  // The run left after a load or a reload at hit i: the ahead hits after it,
-  // judged against its crossing, after the last hit that ends the run.
+  // The run left after a reload at hit i: the ahead hits after it, judged
+  // against its crossing, after the last hit that ends the run.
   always_comb begin
     after_members = '0;
     after_count = '0;
@@ -418,14 +472,14 @@ module timebase
     for (int c = 0; c < 5; c++) begin
       gap_next = gap_next | (oldest_now[c] ? gap_later[c] : 6'd0);
     end
-    if (base_set) begin
+    if (restart) begin
       run_next = '0;
       stations_next = '0;
       gap_next = '0;
       for (int i = 0; i < 3; i++) begin
-        run_next = run_next | (base_mark[i] ? {1'b0, after_count[i]} : 3'd0);
-        stations_next = stations_next | (base_mark[i] ? after_members[i] : 4'b0000);
-        gap_next = gap_next | (base_mark[i] ? after_gap[i] : 6'd0);
+        run_next = run_next | (run_ends[i] ? {1'b0, after_count[i]} : 3'd0);
+        stations_next = stations_next | (run_ends[i] ? after_members[i] : 4'b0000);
+        gap_next = gap_next | (run_ends[i] ? after_gap[i] : 6'd0);
       end
     end
     if (reached) begin
@@ -435,43 +489,109 @@ module timebase
   end
 
   // A pull is made only to a crossing still ahead of bx_live. A taken hit
-  // ahead of bx_live has f = lag + gap <= 1024, and lag + ahead_gap stays
+  // ahead of bx_live has p = lag + gap <= 1024, and lag + ahead_gap stays
   // within that as the counters step, so a pull never takes lag above 1,024.
   assign pull = reached && !(oldest_pull[4] && ahead_gap == 6'd0);
-  assign lag_stepped = lag - 12'(now_step);
-  assign lag_next = lag_stepped + 12'(live_step);
+  assign lag_stepped = lag - 16'(now_step);
+  assign lag_next = lag_stepped + 16'(live_step);
 
   always_comb begin
     oldest_gap = '0;
     pull_lag = '0;
+    pull_hold_some = 1'b0;
     for (int c = 0; c < 5; c++) begin
-      lag_pulled[c] = lag_stepped + 12'(gap_early[c]);
+      lag_pulled[c] = lag_stepped + 16'(gap_early[c]);
       if (oldest_pull[c]) begin
         oldest_gap = oldest_gap | gap_early[c];
         pull_lag = pull_lag | lag_pulled[c];
+        pull_hold_some = pull_hold_some || lag_pulled[c] >= HOLD_SOME_LAG;
       end
     end
   end
 
   always_comb begin
-    chosen = {1'b0, base_mark} | (pull ? oldest_pull : 5'b00000);
+    chosen = {1'b0, run_ends} | (pull ? oldest_pull : 5'b00000);
     chosen_bx = chosen[4] ? bx_add(bx_live, {6'd0, ahead_gap}) : '0;
-    chosen_low = chosen[4] ? bx_add(out_low, {6'd0, ahead_gap}) : '0;
-    chosen_high = chosen[4] ? bx_add(out_high, {6'd0, ahead_gap}) : '0;
+    chosen_end = chosen[4] ? bx_add(window_end, {6'd0, ahead_gap}) : '0;
     for (int j = 0; j < 4; j++) begin
       if (chosen[j]) begin
         chosen_bx = chosen_bx | hit_bx[j];
-        chosen_low = chosen_low | low_of[j];
-        chosen_high = chosen_high | high_of[j];
+        chosen_end = chosen_end | end_of[j];
+      end
+    end
+  end
+
+  // crossing and bounds of a load or a reload
+  always_comb begin
+    restart_bx = '0;
+    restart_end = '0;
+    restart_back = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (load_mark[j] || run_ends[j]) begin
+        restart_bx = restart_bx | hit_bx[j];
+        restart_end = restart_end | end_of[j];
+        restart_back = restart_back | back_of[j];
       end
     end
   end
 
   // regular steps
   assign live_next = live_step ? orbit_next(bx_live) : bx_live;
-  assign low_next = live_step ? orbit_next(out_low) : out_low;
-  assign high_next = live_step ? orbit_next(out_high) : out_high;
+  assign end_next = live_step ? orbit_next(window_end) : window_end;
   assign now_next = now_step ? orbit_next(bx_now) : bx_now;
+  assign lag_final = restart ? 16'd0 : pull ? pull_lag : lag_next;
+  assign hold_some_next = !restart && (pull ? pull_hold_some : lag_next >= HOLD_SOME_LAG);
+
+  // Bases. An idle station, or a taken hit ahead of bx_live, sets the base 40
+  // crossings before bx_live, and any other taken hit more than 40 crossings
+  // past its base sets it 40 before the hit. reach then moves with bx_live.
+  // The cut and the all-held test are made against lag after bx_now's step
+  // alone, because bx_live's move adds the same to reach and to lag. That lag
+  // is -1 after a step at a lag of 0, so bx_now's step is added to reach
+  // instead of taken from lag. A pull leaves
+  // lag at most 1,024 and reach at most 2,806, so it never makes the window
+  // whole, and the pull only selects among sums made beside it.
+  assign follow_base = bx_add(now_next, FOLLOW_STEP);
+  assign reach_limit = 17'(lag) + REACH_LIMIT;
+  assign follow_reach = 17'(lag_next) + REACH_LIMIT;
+  assign follow_whole = lag_next >= FOLLOW_WHOLE_LAG;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      past_by[s] = at_least(hit_bx[s], base[s]) ? hit_bx[s] - base[s] : hit_bx[s] - base[s] + 12'(BX_MOD);
+      moves[s] = taken[s] && past_by[s] > BASE_SPAN;
+      from_live[s] = idle[s] || (moves[s] && ahead_now[s]);
+      if (from_live[s]) begin
+        base_kept[s] = bx_add(bx_live, BASE_STEP);
+        reach_kept[s] = REACH_START;
+      end else if (moves[s]) begin
+        base_kept[s] = back_of[s];
+        reach_kept[s] = reach[s] - 17'(past_by[s]) + REACH_START;
+      end else begin
+        base_kept[s] = base[s];
+        reach_kept[s] = reach[s];
+      end
+      cut[s] = reach_kept[s] + 17'(now_step) > reach_limit;
+      reach_stepped[s] = reach_kept[s] + 17'(live_step);
+      reach_pulled[s] = reach_kept[s] + 17'(oldest_gap);
+      if (restart) begin
+        base_next[s] = restart_back;
+        reach_next[s] = REACH_START;
+        whole_next[s] = 1'b0;
+        all_held_next[s] = 1'b0;
+      end else if (cut[s]) begin
+        base_next[s] = follow_base;
+        reach_next[s] = pull ? 17'(pull_lag) + REACH_LIMIT : follow_reach;
+        whole_next[s] = !pull && follow_whole;
+        all_held_next[s] = 1'b0;
+      end else begin
+        base_next[s] = base_kept[s];
+        reach_next[s] = pull ? reach_pulled[s] : reach_stepped[s];
+        whole_next[s] = !pull && reach_stepped[s] >= WHOLE_REACH;
+        all_held_next[s] = 17'(lag) >= reach_kept[s] + 17'(now_step) + HOLD_ALL_REACH;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -479,14 +599,15 @@ module timebase
       bx_loaded <= 1'b0;
       bx_live <= 12'd0;
       bx_now <= 12'd0;
-      lag <= 12'd0;
-      out_low <= 12'd0;
-      out_high <= 12'd0;
+      lag <= 16'd0;
       window_end <= 12'd0;
-      out_end <= 12'd0;
       hold_low <= 12'd0;
-      out_empty <= 1'b0;
-      window_whole <= 1'b0;
+      hold_some <= 1'b0;
+      base <= '0;
+      reach <= '0;
+      whole <= 4'b0000;
+      all_held <= 4'b0000;
+      wait_cycles <= '0;
       drop_run <= 3'd0;
       drop_stations <= 4'b0000;
       ahead_run <= 3'd0;
@@ -494,44 +615,40 @@ module timebase
       ahead_gap <= 6'd0;
     end else begin
       phase <= !phase;
-      bx_loaded <= bx_loaded || base_set;
+      bx_loaded <= bx_loaded || load;
       drop_run <= drop_count;
       drop_stations <= drop_mask;
       ahead_run <= run_next;
       ahead_stations <= stations_next;
       ahead_gap <= gap_next;
       hold_low <= bx_add(now_next, HOLD_STEP);
-      // a pull leaves lag at most 1,024, below every flag
-      if (base_set) begin
-        bx_live <= chosen_bx;
-        bx_now <= chosen_bx;
-        lag <= 12'd0;
-        out_low <= chosen_low;
-        out_high <= chosen_high;
-        window_end <= chosen_low;
-        out_end <= chosen_high;
-        out_empty <= 1'b0;
-        window_whole <= 1'b0;
+      hold_some <= hold_some_next;
+      lag <= lag_final;
+      for (int s = 0; s < 4; s++) begin
+        if (bx_loaded || load) begin
+          wait_cycles[s] <= 6'd0;
+        end else if (hit_valid[s]) begin
+          wait_cycles[s] <= wait_due[s] ? 6'd0 : wait_cycles[s] + 6'd1;
+        end
+      end
+      if (bx_loaded || load) begin
+        base <= base_next;
+        reach <= reach_next;
+        whole <= whole_next;
+        all_held <= all_held_next;
+      end
+      if (restart) begin
+        bx_live <= restart_bx;
+        bx_now <= restart_bx;
+        window_end <= restart_end;
       end else if (pull) begin
         bx_live <= chosen_bx;
         bx_now <= now_next;
-        lag <= pull_lag;
-        out_low <= chosen_low;
-        out_high <= chosen_high;
-        window_end <= chosen_low;
-        out_end <= chosen_high;
-        out_empty <= 1'b0;
-        window_whole <= 1'b0;
+        window_end <= chosen_end;
       end else begin
         bx_live <= live_next;
         bx_now <= now_next;
-        lag <= lag_next;
-        out_low <= low_next;
-        out_high <= high_next;
-        window_end <= lag_next >= WINDOW_WHOLE_LAG ? now_next : low_next;
-        out_end <= lag_next >= OUT_CLIP_LAG ? bx_add(now_next, OUT_CLIP_STEP) : high_next;
-        out_empty <= lag_next >= OUT_EMPTY_LAG;
-        window_whole <= lag_next >= WINDOW_WHOLE_LAG;
+        window_end <= end_next;
       end
     end
   end
@@ -541,19 +658,25 @@ module timebase
     assert (rst_n) else segfit_pkg::reset_applied <= 1'b1;
     if (rst_n && bx_loaded) begin
       assert (!segfit_pkg::reset_applied || bx_live == bx_add(bx_now, 12'(int'(lag) % BX_MOD)));
-      assert (!segfit_pkg::reset_applied || out_low == bx_add(bx_live, OUT_LOW_STEP));
-      assert (!segfit_pkg::reset_applied || out_high == bx_add(bx_live, OUT_HIGH_STEP));
+      assert (!segfit_pkg::reset_applied || window_end == bx_add(bx_live, WINDOW_STEP));
+      assert (!segfit_pkg::reset_applied || hold_some == (lag >= HOLD_SOME_LAG));
       assert (!segfit_pkg::reset_applied || !hold_some || hold_low == bx_add(bx_now, HOLD_STEP));
-      assert (!segfit_pkg::reset_applied || window_end == (window_whole ? bx_now : out_low));
-      assert (!segfit_pkg::reset_applied
-              || out_end == (lag >= OUT_CLIP_LAG ? bx_add(bx_now, OUT_CLIP_STEP) : out_high));
-      assert (!segfit_pkg::reset_applied || out_empty == (lag >= OUT_EMPTY_LAG));
-      assert (!segfit_pkg::reset_applied || window_whole == (lag >= WINDOW_WHOLE_LAG));
+      for (int s = 0; s < 4; s++) begin
+        assert (!segfit_pkg::reset_applied || bx_live == bx_add(base[s], 12'(int'(reach[s]) % BX_MOD)));
+        assert (!segfit_pkg::reset_applied || (reach[s] >= REACH_START && reach[s] <= 17'(lag) + REACH_LIMIT));
+        assert (!segfit_pkg::reset_applied || whole[s] == (reach[s] >= WHOLE_REACH));
+        assert (!segfit_pkg::reset_applied || all_held[s] == (17'(lag) >= reach[s] + HOLD_ALL_REACH));
+        assert (!segfit_pkg::reset_applied || wait_cycles[s] == 6'd0);
+      end
       assert (!segfit_pkg::reset_applied || !(drop_run == 3'd4 && two_stations(drop_stations)));
       assert (!segfit_pkg::reset_applied || !(ahead_run == 3'd4 && two_stations(ahead_stations)));
-      assert (!segfit_pkg::reset_applied || $onehot0(base_mark));
+      assert (!segfit_pkg::reset_applied || $onehot0(run_ends));
       assert (!segfit_pkg::reset_applied || !(reached && base_set));
-      assert (!segfit_pkg::reset_applied || !pull || 13'(lag) + 13'(oldest_gap) <= 13'd1024);
+      assert (!segfit_pkg::reset_applied || !pull || 17'(lag) + 17'(oldest_gap) <= 17'd1024);
+    end
+    if (rst_n && !bx_loaded) begin
+      assert (!segfit_pkg::reset_applied || (lag == 16'd0 && drop_run == 3'd0 && ahead_run == 3'd0));
+      assert (!segfit_pkg::reset_applied || $onehot0(load_mark));
     end
   end
 
