@@ -30,7 +30,6 @@ module timebase
   localparam logic [11:0] HOLD_STEP = 12'd1025;
   localparam logic [11:0] BASE_STEP = 12'(BX_MOD - 40);
   localparam logic [11:0] FOLLOW_STEP = 12'(BX_MOD - BX_HALF);
-  localparam logic [11:0] BASE_SPAN = 12'd40;
   localparam logic [15:0] HOLD_SOME_LAG = 16'd985;
   localparam logic [15:0] FOLLOW_WHOLE_LAG = 16'd1741;
   localparam logic [15:0] LAG_MAX = 16'hffff;
@@ -145,17 +144,26 @@ module timebase
   logic [11:0]             follow_base;
   logic                    hold_some_next;
   logic                    pull_hold_some;
-  logic [16:0]             reach_limit;
   logic [16:0]             follow_reach;
   logic                    follow_whole;
 
-  logic [3:0][11:0]        past_by;
+  logic [11:0]             live_base;
+  logic                    live_held;
+  logic [3:0][11:0]        near_end;
+  logic [3:0]              near_wraps;
   logic [3:0]              moves;
   logic [3:0]              from_live;
+  logic [3:0][16:0]        reach_back;
+  logic [3:0][16:0]        reach_moved;
+  logic [3:0]              at_limit;
+  logic [3:0]              kept_held;
+  logic [3:0]              kept_whole;
+  logic [3:0]              moved_whole;
   logic [3:0][11:0]        base_kept;
   logic [3:0][16:0]        reach_kept;
-  logic [3:0][16:0]        reach_stepped;
-  logic [3:0][16:0]        reach_pulled;
+  logic [3:0][10:0]        reach_kept_up;
+  logic [5:0]              reach_grows;
+  logic [3:0][6:0]         grow_low;
   logic [3:0]              cut;
   logic [3:0][11:0]        base_next;
   logic [3:0][16:0]        reach_next;
@@ -544,36 +552,57 @@ module timebase
 
   // Bases. An idle station, or a taken hit ahead of bx_live, sets the base 40
   // crossings before bx_live, and any other taken hit more than 40 crossings
-  // past its base sets it 40 before the hit. reach then moves with bx_live.
-  // The cut and the all-held test are made against lag after bx_now's step
-  // alone, because bx_live's move adds the same to reach and to lag. That lag
-  // is -1 after a step at a lag of 0, so bx_now's step is added to reach
-  // instead of taken from lag. A pull leaves
-  // lag at most 1,024 and reach at most 2,806, so it never makes the window
-  // whole, and the pull only selects among sums made beside it.
+  // past its base sets it 40 before the hit. reach then moves with bx_live,
+  // which adds the same to lag, so the cut and the all-held flag depend on
+  // bx_now's step alone. A base moved by a hit lies below the cut and is
+  // never all held, because the hit was taken. A pull leaves lag at most
+  // 1,024 and reach at most 2,806, so it never makes the window whole.
+  // Everything that depends on the hit is worked out beside the judgement,
+  // which then only selects. A reload sets every base, so the hits are taken
+  // as judged against the counters.
   assign follow_base = bx_add(now_next, FOLLOW_STEP);
-  assign reach_limit = 17'(lag) + REACH_LIMIT;
-  assign follow_reach = 17'(lag_next) + REACH_LIMIT;
+  assign follow_reach = 17'(lag_final) + REACH_LIMIT;
   assign follow_whole = lag_next >= FOLLOW_WHOLE_LAG;
+  assign live_base = bx_add(bx_live, BASE_STEP);
+  assign reach_grows = pull ? oldest_gap : 6'(live_step);
+  assign live_held = 17'(lag) >= REACH_START + HOLD_ALL_REACH + 17'(now_step);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      past_by[s] = at_least(hit_bx[s], base[s]) ? hit_bx[s] - base[s] : hit_bx[s] - base[s] + 12'(BX_MOD);
-      moves[s] = taken[s] && past_by[s] > BASE_SPAN;
+      near_end[s] = bx_add(base[s], WINDOW_STEP);
+      near_wraps[s] = at_least(base[s], near_end[s]);
+      moves[s] = taken_now[s] && !between(near_wraps[s], past_base[s], at_least(hit_bx[s], near_end[s]));
       from_live[s] = idle[s] || (moves[s] && ahead_now[s]);
+
+      // reach - (hit - base) + 40, one orbit less when the hit wraps past the base
+      reach_back[s] = reach[s] + 17'(base[s]) + REACH_START;
+      reach_moved[s] = past_base[s] ? reach_back[s] - 17'(hit_bx[s])
+                                    : reach_back[s] - 17'(BX_MOD) - 17'(hit_bx[s]);
+
+      at_limit[s] = reach[s] == 17'(lag) + REACH_LIMIT;
+      kept_held[s] = 17'(lag) >= reach[s] + HOLD_ALL_REACH + 17'(now_step);
+      kept_whole[s] = reach[s] + 17'(live_step) >= WHOLE_REACH;
+      moved_whole[s] = reach_moved[s] + 17'(live_step) >= WHOLE_REACH;
+
       if (from_live[s]) begin
-        base_kept[s] = bx_add(bx_live, BASE_STEP);
+        base_kept[s] = live_base;
         reach_kept[s] = REACH_START;
+        reach_kept_up[s] = 11'(REACH_START[16:6] + 11'd1);
       end else if (moves[s]) begin
         base_kept[s] = back_of[s];
-        reach_kept[s] = reach[s] - 17'(past_by[s]) + REACH_START;
+        reach_kept[s] = reach_moved[s];
+        reach_kept_up[s] = reach_moved[s][16:6] + 11'd1;
       end else begin
         base_kept[s] = base[s];
         reach_kept[s] = reach[s];
+        reach_kept_up[s] = reach[s][16:6] + 11'd1;
       end
-      cut[s] = reach_kept[s] + 17'(now_step) > reach_limit;
-      reach_stepped[s] = reach_kept[s] + 17'(live_step);
-      reach_pulled[s] = reach_kept[s] + 17'(oldest_gap);
+      cut[s] = !from_live[s] && !moves[s] && at_limit[s] && now_step;
+
+      // reach grows by at most 63 in a cycle, and the pull's gap comes late,
+      // so the upper bits only take the carry of the lower six
+      grow_low[s] = {1'b0, reach_kept[s][5:0]} + {1'b0, reach_grows};
+
       if (restart) begin
         base_next[s] = restart_back;
         reach_next[s] = REACH_START;
@@ -581,14 +610,14 @@ module timebase
         all_held_next[s] = 1'b0;
       end else if (cut[s]) begin
         base_next[s] = follow_base;
-        reach_next[s] = pull ? 17'(pull_lag) + REACH_LIMIT : follow_reach;
+        reach_next[s] = follow_reach;
         whole_next[s] = !pull && follow_whole;
         all_held_next[s] = 1'b0;
       end else begin
         base_next[s] = base_kept[s];
-        reach_next[s] = pull ? reach_pulled[s] : reach_stepped[s];
-        whole_next[s] = !pull && reach_stepped[s] >= WHOLE_REACH;
-        all_held_next[s] = 17'(lag) >= reach_kept[s] + 17'(now_step) + HOLD_ALL_REACH;
+        reach_next[s] = {grow_low[s][6] ? reach_kept_up[s] : reach_kept[s][16:6], grow_low[s][5:0]};
+        whole_next[s] = !pull && !from_live[s] && (moves[s] ? moved_whole[s] : kept_whole[s]);
+        all_held_next[s] = from_live[s] ? live_held : !moves[s] && kept_held[s];
       end
     end
   end
