@@ -8,9 +8,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE, VARIANTS,
-                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate, fit_try,
-                          group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
+from segfit_model import (COUNTERS, DISTANCES, ORBIT, PAIRS, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE,
+                          VARIANTS, Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate,
+                          fit_try, group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
                           round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -45,6 +45,7 @@ COLLIDE_NONE, COLLIDE_CLK, COLLIDE_RING = range(3)
 SENTINEL = 0xFFFFFFFF_FFFFFFFF
 RING_CYCLES = 1000           # clk cycles that one ring command may take, with margin
 DRAIN_MARGIN = 64
+LOADER_PEDESTAL = 32
 
 
 def word(op, flags=0, a=0, b=0, c=0, d=0):
@@ -204,9 +205,11 @@ class Phase:
         load_cycle, load_bx = self.load
         return load_cycle + 2 + 2 * (bx - load_bx + age)
 
-    # a lone hit that loads the time base and forms no group
-    def loader(self, offer, station, superlayer, layer, cell, bx):
-        self.hit(offer, station, superlayer, layer, cell, bx, time=100)
+    # Two theta hits of one crossing on two stations agree, so they load the time base, and they form no group.
+    # Their pedestal is fixed, so that the loader draws nothing from the run's random sequence.
+    def loader(self, offer, bx, stations=(0, 1)):
+        for station in stations:
+            self.hit(offer, station, 1, 0, 3, bx, time=100, pedestal=LOADER_PEDESTAL)
         self.start_clock(offer, bx)
 
     def place(self, bx, hits, age=3, gap=1):
@@ -402,19 +405,13 @@ def fits_window(track):
     return True
 
 
-def first_address(track, station=0):
-    found = next(hit for hit in track.hits(0) if hit[0] == station)
-    return found[1], found[2], found[3]
-
-
 # runs
 
 def workload():
     run = Run("workload", 11)
     tracks = window_tracks(run.random, 400, first_bx=3400, spacing=8)
     phase = Phase(run)
-    superlayer, layer, cell = first_address(tracks[0])
-    phase.loader(0, 0, superlayer, layer, cell, tracks[0].bx - 3)
+    phase.loader(0, tracks[0].bx - 3)
     phase.sustained(tracks)
     phase.segment()
     phase.finish()
@@ -510,7 +507,7 @@ def fit_run():
     run = Run("fit", 21)
     rng = run.random
     phase = Phase(run, writes=[("MATCH_WINDOW", 700)])
-    phase.loader(0, 0, 0, 0, 0, 100)
+    phase.loader(0, 100)
     cases = []
 
     # the specification's three-hit example: wires 0, 512 and 0, vertical track at 256
@@ -879,7 +876,7 @@ def window_boundary_case(rng, window):
 
 def lone_records(run, track):
     alone = Phase(run)
-    alone.loader(0, 3, 2, 0, 3, track.bx - 6)
+    alone.loader(0, track.bx - 6, stations=(2, 3))
     alone.track(track, age=3)
     alone.segment()
     return alone.simulate()["nominal"].records
@@ -889,7 +886,7 @@ def late_run():
     run = Run("late", 31)
     rng = run.random
     phase = Phase(run)
-    phase.loader(0, 3, 2, 0, 3, 200)
+    phase.loader(0, 200, stations=(2, 3))
 
     # a slow track, 1/beta = 4, split two and two in every station
     slow = Track(204, 3072 + 38, 0, t0=0, speed=Fraction(3))
@@ -898,17 +895,21 @@ def late_run():
     # all four hits of station 2 late: its segment comes from the late pass and joins the crossing
     phase.track(Track(224, 3072 + 200, 0, stations=(0, 1, 2), extra={2: 400}), age=3)
 
-    # station 3 saturated by hits past their late pass, while its late track waits in the buffer
+    # Station 3 saturated by hits past their late pass, while its late track waits in the buffer. The hits are 40
+    # crossings old, so that the link's crossings span no more than 40 around those of the late track. Theta hits
+    # of one crossing keep the link busy before them, which keeps its base more than 40 crossings back.
     joined = Track(244, 3072 + 150, 1, stations=(0, 1, 3), extra={3: 420})
     start = phase.track(Track(244, 3072 + 150, 1, stations=(0, 1)), age=3)
     late_hits = joined.hits(0)[8:]
     cycle = phase.cycle_for(244, 3)
+    for prelude in range(24, cycle):
+        phase.hit(prelude, 3, 1, 0, 3, 190, time=100)
     for index in range(140):
-        if 2 <= index < 6:
-            station, superlayer, layer, cell, time = late_hits[index - 2]
+        if 24 <= index < 28:
+            station, superlayer, layer, cell, time = late_hits[index - 24]
             phase.hit(cycle + index, station, superlayer, layer, cell, 244, time)
         else:
-            phase.hit(cycle + index, 3, 0, 1, 3, 244 - 60 + index // 2, time=100)
+            phase.hit(cycle + index, 3, 0, 1, 3, phase.bx_at(cycle + index) - 40, time=100)
 
     # offsets that clamp t0 and 1/beta
     phase.track(Track(334, 3072 + 250, 0, stations=(1,), extra={1: 640}), age=3)
@@ -951,7 +952,7 @@ def late_run():
     # second phase: records stall the time base, and a late flood overflows the out-of-time buffer
     reset_clk(run)
     overflow = Phase(run)
-    overflow.loader(0, 3, 2, 0, 3, 500)
+    overflow.loader(0, 500, stations=(2, 3))
     overflow.trk(TRK_LOW, 1000000)
     for index in range(6):
         sl = index % 2
@@ -989,7 +990,7 @@ def late_run():
     # read once the catch-up is over.
     reset_clk(run)
     lagging = Phase(run)
-    lagging.loader(0, 3, 2, 0, 3, 3300)
+    lagging.loader(0, 3300, stations=(2, 3))
     release = 1400
     lagging.trk(TRK_LOW, release)
     for index in range(6):
@@ -1010,7 +1011,7 @@ def late_flag_phase(run):
     reset_clk(run)
     rng = run.random
     phase = Phase(run, writes=[("INTIME_DELAY", 24)])
-    phase.loader(0, 3, 1, 0, 3, 1000)
+    phase.loader(0, 1000, stations=(2, 3))
     cases = []
     for station in range(4):
         bx = 1004 + 8 * station
@@ -1044,7 +1045,7 @@ def order_run():
     run = Run("order", 41)
     rng = run.random
     phase = Phase(run)
-    phase.loader(0, 3, 2, 0, 3, 2100)
+    phase.loader(0, 2100, stations=(2, 3))
 
     # crossings N and N + 8 interleaved on station 0: large drift times of N arrive with small ones of N + 8
     bx = 2106
@@ -1121,14 +1122,17 @@ def order_run():
     phase.segment()
 
     # Four hits ahead on stations 2 and 3 pull bx_live to the oldest of them. The range then ends 40 crossings
-    # ahead of the new bx_live. Each probe is followed by a hit behind, so that no reload follows.
+    # ahead of the new bx_live, and starts 40 crossings behind it on a link that was idle before its probe, so
+    # that the probes far behind are out of range too. Each probe is followed by a hit behind, so that no reload
+    # follows.
     phase.sync()
     start = phase.now + 10
     base = phase.bx_at(start)
     for index, ahead in enumerate((26, 20, 29, 23)):
         phase.hit(start + index, 3 - index % 2, 1, 0, 5, base + ahead, time=100)
     phase.start_clock(start + 3, base + 20)
-    for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500, 1778, 1779, 1780, 1781, -1782, -1781, -1780, -1779)):
+    for index, ahead in enumerate((37, 44, 100, 300, 1000, 1500, 1778, 1779, 1780, 1781, -1782, -1781, -1780, -1779,
+                                     -44, -36)):
         probe = start + 40 + 6 * index
         phase.hit(probe, index % 3, 1, 0, 5, phase.bx_at(probe) + ahead, time=100)
         phase.hit(probe + 3, index % 3, 1, 0, 5, phase.bx_at(probe + 3) - 2, time=100)
@@ -1183,8 +1187,7 @@ def order_run():
 def sustained_phase(run, count, first_bx, writes=()):
     tracks = window_tracks(run.random, count, first_bx=first_bx, spacing=8)
     phase = Phase(run, writes=writes)
-    superlayer, layer, cell = first_address(tracks[0])
-    phase.loader(0, 0, superlayer, layer, cell, tracks[0].bx - 3)
+    phase.loader(0, tracks[0].bx - 3)
     phase.sustained(tracks)
     return phase, tracks
 
@@ -1224,7 +1227,7 @@ def shared_engines_phase(run):
     reset_clk(run)
     rng = run.random
     phase = Phase(run)
-    phase.loader(0, 3, 1, 0, 3, 700)
+    phase.loader(0, 700, stations=(2, 3))
     crossing = 740
     three = line_hits(0, 0, 3072 + 200, 0, 10) + [(0, 0, 3, 3, rng.randint(100, 400)) for _ in range(2)]
     phase.place(crossing, three, age=3)
@@ -1257,8 +1260,7 @@ def reset_clk_run():
     fresh = window_tracks(run.random, 30, first_bx=300, spacing=8)
     fresh = [track for track in fresh if all((hit[0], pedestal_entry(*hit[1:4])) in run.pedestals
                                              for hit in track.hits(0))]
-    superlayer, layer, cell = first_address(fresh[0])
-    after.loader(0, 0, superlayer, layer, cell, fresh[0].bx - 3)
+    after.loader(0, fresh[0].bx - 3)
     after.sustained(fresh)
     after.segment()
     checks = [ring_word(write=0, addr=register("INTIME_DELAY"), check=CHECK_EXACT, low=18),
@@ -1357,7 +1359,7 @@ def ring_run():
 
     # counters after a little traffic
     phase = Phase(run)
-    phase.loader(0, 0, 0, 0, 3, 3000)
+    phase.loader(0, 3000)
     phase.track(Track(3004, 3072 + 100, 2, stations=(0, 2)), age=3)
     phase.hit(phase.cycle_for(3004, 12), 1, 0, 2, 5, 3004, time=-17, pedestal=40)
     phase.hit(phase.cycle_for(3004, 20), 2, 0, 2, 3, 3004 + 100, time=10)
@@ -1404,7 +1406,8 @@ def ring_run():
     # station 1 in every cycle; the bench makes these hits itself, with crossings that follow the time base
     reset_clk(run)
     saturation = Phase(run)
-    saturation.start_clock(0, 100)
+    saturation.loader(0, 100, stations=(2, 3))
+    saturation.segment()
     count = 65600
     saturation.op(OP_BX_REF, a=0, b=99)
     saturation.op(OP_STREAM, 0, a=count, b=Hit(2, 2, 41, 0, 10).word(), c=-2, d=0, cycles=count)
@@ -1448,7 +1451,7 @@ def timebase_run():
     rng = run.random
     phase = Phase(run)
     phase.stalls_allowed = True
-    phase.loader(0, 0, 1, 0, 3, 1200)
+    phase.loader(0, 1200)
 
     # a theta hit 36 crossings ahead between tracks costs only itself
     first = 1204
@@ -1489,9 +1492,11 @@ def timebase_run():
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
     busy_stall_phase(run)
-    shared_base_phase(run, 0, 3520, {1: -6, 2: 80, 3: 2}, [(2, {3: -5}), (1, {2: None, 3: -7})])
-    shared_base_phase(run, 1, 3490, {2: -3, 3: 100},
-                      [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None})])
+    shared_base_phase(run, 3550, {0: 0, 1: 96, 2: 66, 3: 36},
+                      [(2, {3: -5}), (1, {2: None, 3: -7}), (1, {2: -4, 3: None})])
+    shared_base_phase(run, 3544, {0: 200, 1: 30, 2: -24, 3: 0},
+                      [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None}),
+                       (0, {1: -3, 2: None, 3: -6})])
     for ahead in (33, 36, 40, 100):
         burst_phase(run, ahead)
     long_stall_phase(run, 4000)
@@ -1505,7 +1510,7 @@ def quiet_phase(run):
     reset_clk(run)
     rng = run.random
     phase = Phase(run)
-    phase.loader(0, 0, 1, 0, 3, 500)
+    phase.loader(0, 500)
     crossing = 504
     for gap in (600, 1500, 1700, 1850, 2200, 2800, 3300, 3700):
         for bx, station in ((crossing, 0), (crossing + gap, 1)):
@@ -1524,7 +1529,7 @@ def busy_stall_phase(run):
     phase = Phase(run)
     phase.stalls_allowed = True
     phase.timing_free.add("EARLY_CLOSES")
-    phase.loader(0, 0, 1, 0, 3, 2200)
+    phase.loader(0, 2200)
     tracks = []
     for index in range(160):
         stations = tuple(sorted(rng.sample(range(4), rng.randint(1, 4))))
@@ -1535,12 +1540,10 @@ def busy_stall_phase(run):
         raise ValueError("timebase: a track around the busy stall has no record")
 
 
-UNLOADED_HAZARD = "several hits while the time base is unloaded"
-
-
 def watch_bases(stimulus, timing):
-    """Runs the model and lists every load and reload: its crossing, its station, the stations whose hits were
-    dropped out of range before it in the same cycle, and the stations judged after it in that cycle."""
+    """Runs the model and lists every load and reload. A load gives its crossing and the stations whose hits were
+    presented in its cycle. A reload gives its crossing, its station, the stations whose hits were dropped out of
+    range before it in the same cycle, and the stations judged after it in that cycle."""
     from segfit_model import Simulation
 
     class Watch(Simulation):
@@ -1554,27 +1557,25 @@ def watch_bases(stimulus, timing):
             super().load(bx)
             self.new_base = bx
 
-        def place(self, bx):
-            found = super().place(bx)
-            self.parts.append(found[0])
+        def place(self, station, bx):
+            found = super().place(station, bx)
+            self.parts.append((station, found[0]))
             return found
 
         def present(self, cycle):
-            heads = [(station, Hit.decode(port[0][1]).bx) for station, port in enumerate(self.ports)
-                     if port and port[0][0] <= cycle]
-
-            # the hit that loads an unloaded time base is not placed
-            judged = heads[1:] if self.bx_live is None else heads
+            heads = [(station, Hit.decode(word).bx) for station, word in self.heads(cycle)]
+            unloaded = self.bx_live is None
             self.new_base = None
             self.parts = []
             loaded, pull = super().present(cycle)
-            if loaded:
+            if loaded and unloaded:
+                self.bases.append((self.new_base, tuple(station for station, _ in heads)))
+            elif loaded:
                 makers = [station for station, bx in heads if bx == self.new_base]
                 station = makers[0] if len(makers) == 1 else None
                 earlier = later = ()
                 if station is not None:
-                    earlier = tuple(other for (other, _), part in zip(judged, self.parts)
-                                    if other < station and part == "out")
+                    earlier = tuple(other for other, part in self.parts if other < station and part == "out")
                     later = tuple(other for other, _ in heads if other > station)
                 self.bases.append((self.new_base, station, earlier, later))
             return loaded, pull
@@ -1592,37 +1593,42 @@ def send_split(phase, track, first, rest):
         phase.hit(rest + offset, *hit[:4], track.bx, hit[4])
 
 
-def shared_base_phase(run, station, crossing, load_later, reloads):
-    """A load and then reloads, each with hits of higher stations in its own cycle, after a reset of the clk
-    domain. load_later maps each such station of the load to the offset of its track from the loading crossing.
+def shared_base_phase(run, crossing, load, reloads):
+    """A load by the first agreeing pair of four hits in one cycle, and then reloads, each with hits of higher
+    stations in its own cycle, after a reset of the clk domain.
+
+    load maps each station to the offset of its hit from the loading crossing, which is the older of the pair.
+    Every hit of the load's cycle is judged in the next cycle against the loaded counters. A hit within 36
+    crossings is the first of a track with a four-hit record. A hit more than 40 ahead lies beyond the end of the
+    orbit, and is the first hit of a track whose three-hit record shows it dropped. The other hits agree in pairs
+    that come later in station order, so a load at another pair, or at the newer crossing of the pair, moves some
+    hit into or out of range.
+
     A reload is made by four hits out of range, the first on another station and the other three on the
     reloading one, and maps each later station to the offset of its track from the new crossing, or to None for
-    a lone hit out of range. A reload with such a hit needs its
-    crossing from 1,900 to 3,400, so the reload before it may have to move the counters near there."""
+    a lone hit out of range. A reload with such a hit needs its crossing from 1,900 to 3,400, so the reload
+    before it may have to move the counters near there."""
     reset_clk(run)
     rng = run.random
     phase = Phase(run)
-    phase.allowed_hazards = (UNLOADED_HAZARD,)
     expected = []
     four_hit = []
     three_hit = []
 
-    # the load: the first hit of a track on every station in cycle 0
+    # the load: one hit on every station in cycle 0, the rest of each track after the load
     phase.start_clock(0, crossing)
-    for other, offset in sorted({station: 0, **load_later}.items()):
+    for station, offset in sorted(load.items()):
         bx = crossing + offset
-        track = window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(other,))[0]
-        if offset <= 40:
+        track = window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(station,))[0]
+        if abs(offset) <= 36:
             send_split(phase, track, 0, 1)
-            four_hit.append((bx, other))
-        else:
-            # Out of range across the end of the orbit, so its crossing number is below the loading one. The rest
-            # of the track comes once the crossing is three crossings old and gives a three-hit segment.
-            if bx < ORBIT:
-                raise ValueError(f"timebase: crossing {bx} out of range of the load does not pass the orbit's end")
+            four_hit.append((bx, station))
+        elif offset > 40 and bx >= ORBIT:
             send_split(phase, track, 0, phase.cycle_for(bx, 3))
-            three_hit.append((bx, other))
-    expected.append((crossing % ORBIT, station, (), tuple(sorted(load_later))))
+            three_hit.append((bx, station))
+        else:
+            raise ValueError(f"timebase: the hit of station {station} at {offset} from the load is not as planned")
+    expected.append((crossing % ORBIT, tuple(sorted(load))))
     phase.segment()
 
     for maker, later in reloads:
@@ -1672,6 +1678,32 @@ def shared_base_phase(run, station, crossing, load_later, reloads):
                 raise ValueError(f"timebase: the track of crossing {bx % ORBIT} on station {other} "
                                  f"has no {'four' if four else 'three'}-hit record")
 
+    # a load at any other agreeing pair, or at the newer crossing of the first, changes the records or RANGE_DROPS
+    agreeing = [(first, second) for first, second in PAIRS if first in load and second in load
+                and abs(load[first] - load[second]) <= 40]
+    if min(load[station] for station in agreeing[0]) != 0:
+        raise ValueError(f"timebase: the first agreeing pair {agreeing[0]} does not load crossing {crossing}")
+    others = {crossing + min(load[first], load[second]) for first, second in agreeing[1:]}
+    others.add(crossing + max(load[station] for station in agreeing[0]))
+    for other in sorted(others - {crossing}):
+        wrong = load_elsewhere(phase.stimulus(), other % ORBIT)
+        if (wrong.records, wrong.counters) == (result.records, result.counters):
+            raise ValueError(f"timebase: a load at crossing {other % ORBIT} gives the same records and counters")
+
+
+def load_elsewhere(stimulus, crossing):
+    """The model with its load moved to another crossing."""
+    from segfit_model import Simulation
+
+    class Elsewhere(Simulation):
+        def present_unloaded(self, heads):
+            loaded = super().present_unloaded(heads)
+            if loaded:
+                self.load(crossing)
+            return loaded
+
+    return Elsewhere(stimulus, VARIANTS["nominal"]).run()
+
 
 def every_record(result, tracks, name):
     records = {record.bx: record for record in result.records}
@@ -1689,7 +1721,7 @@ def burst_phase(run, ahead):
     reset_clk(run)
     rng = run.random
     phase = Phase(run)
-    phase.loader(0, 0, 1, 0, 3, 1700)
+    phase.loader(0, 1700)
     tracks = station_tracks(rng, 13, 1704, 9)
     slot = tracks.pop(4).bx
     for track in tracks:
@@ -1716,7 +1748,7 @@ def long_stall_phase(run, cycles):
     phase = Phase(run)
     phase.stalls_allowed = True
     phase.timing_free.add("EARLY_CLOSES")
-    phase.loader(0, 0, 1, 0, 3, 2600)
+    phase.loader(0, 2600)
     tracks = station_tracks(rng, 20 + cycles // 20 + 60, 2604, 10)
     stall_amid(phase, tracks, rng, 20, cycles)
     result = phase.finish()
@@ -1733,7 +1765,7 @@ def same_cycle_reload_phase(run):
     reset_clk(run)
     rng = run.random
     phase = Phase(run)
-    phase.loader(0, 0, 1, 0, 3, 1000)
+    phase.loader(0, 1000)
     tracks = station_tracks(rng, 4, 1004, 9)
     for track in tracks:
         spread(phase, track, rng)
@@ -1756,7 +1788,7 @@ def same_cycle_reload_phase(run):
     phase.segment()
     result = phase.finish()
 
-    expected = [(1000, 0, (), ()), (reload % ORBIT, 3, (0,), ())]
+    expected = [(1000, (0, 1)), (reload % ORBIT, 3, (0,), ())]
     for name, timing in VARIANTS.items():
         bases = watch_bases(phase.stimulus(), timing)
         if bases != expected:
@@ -1783,11 +1815,17 @@ def same_cycle_reload_phase(run):
 def late_rate_run():
     run = Run("late_rate", 93)
     phase = Phase(run)
-    phase.loader(0, 0, 1, 0, 3, 2000)
+    phase.loader(0, 2000)
 
-    # late hits 100 crossings old on every station, one a cycle; each is dropped by age when the builder reads it
+    # Late hits 100 crossings old on every station, one a cycle; each is dropped by age when the builder reads it.
+    # Theta hits of one crossing come first, one a cycle, until that crossing is 100 old, so that the base of each
+    # link stays behind the late hits.
     count = 3000
-    start = 20
+    early = phase.bx_at(20) - 20
+    start = phase.cycle_for(early, 100)
+    for cycle in range(20, start):
+        for station in range(4):
+            phase.hit(cycle, station, 1, 2, 3, early, time=100)
     for cycle in range(start, start + count):
         for station in range(4):
             phase.hit(cycle, station, 0, 1, 7 + station, phase.bx_at(cycle) - 100, time=700)
@@ -1804,7 +1842,7 @@ def early_close_phase(run):
     reset_clk(run)
     rng = run.random
     phase = Phase(run, writes=[("INTIME_DELAY", 18), ("LATE_DELAY", 100), ("CLOSE_DELAY", 127)])
-    phase.loader(0, 3, 1, 0, 3, 3000)
+    phase.loader(0, 3000, stations=(2, 3))
 
     # the late track of the oldest crossing reaches the correlator when eight newer crossings are open
     oldest = 3004

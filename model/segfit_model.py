@@ -406,8 +406,11 @@ def record_view(segment):
 
 RANGE_AHEAD = 40
 HOLD_AHEAD = 1024
-RANGE_TOP = 3523
-MAX_LAG = 4095
+MAX_LAG = 65535
+REACH_BEHIND = 1782
+UNLOADED_HOLD = 64
+AGREEMENT = 40
+PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 RUN_LENGTH = 4
 RUN_STATIONS = 2
 BUFFER_DEPTH = 512
@@ -484,6 +487,9 @@ class Simulation:
         self.lag = 0
         self.out_of_range_run = []
         self.ahead_run = []
+        self.base = [0] * 4
+        self.reach = [0] * 4
+        self.unloaded_waits = [0] * 4
         self.bx_trace = []
         self.live_trace = []
         self.lag_trace = []
@@ -534,53 +540,59 @@ class Simulation:
         self.lag = 0
         self.out_of_range_run = []
         self.ahead_run = []
+        self.base = [(bx - RANGE_AHEAD) % ORBIT] * 4
+        self.reach = [RANGE_AHEAD] * 4
+        self.unloaded_waits = [0] * 4
 
-    # where a hit lies from bx_now: "window", "out" or "behind"
-    def place(self, bx):
-        ahead = (bx - self.bx_now) % ORBIT
-        if ahead <= self.lag + RANGE_AHEAD:
-            return "window", ahead
-        if ahead <= min(self.lag + ORBIT // 2 - 1, RANGE_TOP):
-            return "out", ahead
-        return "behind", ahead
+    # the part a hit lies in, its crossings past bx_now (none when out of range) and its distance past the base
+    def place(self, station, bx):
+        past_base = (bx - self.base[station]) % ORBIT
+        if past_base > self.reach[station] + RANGE_AHEAD:
+            return "out", None, past_base
+        return "window", self.lag - self.reach[station] + past_base, past_base
+
+    def heads(self, cycle):
+        return [(station, port[0][1]) for station, port in enumerate(self.ports) if port and port[0][0] <= cycle]
 
     def present(self, cycle):
-        heads = [(station, port[0][1]) for station, port in enumerate(self.ports) if port and port[0][0] <= cycle]
+        heads = self.heads(cycle)
+        if self.bx_live is None:
+            return self.present_unloaded(heads), 0
+
         loaded = False
         complete = []
+        moves = {}
         for station, word in heads:
             hit = Hit.decode(word)
-            if self.bx_live is None:
-                if len(heads) > 1:
-                    self.hazard(cycle, "several hits while the time base is unloaded")
-                self.load(hit.bx)
-                loaded = True
-                taken = True
+            part, ahead, past_base = self.place(station, hit.bx)
+            if part == "out":
+                self.counters["RANGE_DROPS"] += 1
+                self.ahead_run = []
+                self.out_of_range_run.append(station)
+                if full_run(self.out_of_range_run):
+                    self.load(hit.bx)
+                    loaded = True
+                taken = False
+            elif ahead > HOLD_AHEAD:
+                self.holds += 1
+                continue
             else:
-                part, ahead = self.place(hit.bx)
-                if part == "out":
-                    self.counters["RANGE_DROPS"] += 1
-                    self.ahead_run = []
-                    self.out_of_range_run.append(station)
-                    if full_run(self.out_of_range_run):
-                        self.load(hit.bx)
-                        loaded = True
-                    taken = False
-                elif part == "window" and ahead > HOLD_AHEAD:
-                    self.holds += 1
-                    continue
+                taken = True
+                self.out_of_range_run = []
+                if ahead > self.lag:
+                    self.ahead_run.append((hit.bx, station))
+                    if full_run([other for _, other in self.ahead_run]):
+                        complete = list(self.ahead_run)
                 else:
-                    taken = True
-                    self.out_of_range_run = []
-                    if part == "window" and ahead > self.lag:
-                        self.ahead_run.append((hit.bx, station))
-                        if full_run([other for _, other in self.ahead_run]):
-                            complete = list(self.ahead_run)
-                    else:
-                        self.ahead_run = []
+                    self.ahead_run = []
+                if not loaded and past_base > RANGE_AHEAD:
+                    moves[station] = (hit.bx, ahead > self.lag)
             self.ports[station].pop(0)
             if taken:
                 self.ingest(cycle, station, hit)
+
+        if not loaded:
+            self.move_bases({station for station, _ in heads}, moves)
 
         # a run that was complete at any point of the cycle pulls, even if a later hit ended it
         pull = 0
@@ -591,6 +603,40 @@ class Simulation:
                 self.pulls += 1
             self.ahead_run = []
         return loaded, pull
+
+    # Unloaded, every presented hit is held, and the first agreeing pair loads. A hit counts its cycles from its
+    # present cycle, where the RTL counts them from its arrival at the head of the skid buffer.
+    def present_unloaded(self, heads):
+        crossings = {station: Hit.decode(word).bx for station, word in heads}
+        for first, second in PAIRS:
+            if first in crossings and second in crossings:
+                gap = dist(crossings[first], crossings[second])
+                if abs(gap) <= AGREEMENT:
+                    self.load(crossings[first] if gap <= 0 else crossings[second])
+                    return True
+        for station in crossings:
+            self.unloaded_waits[station] += 1
+            if self.unloaded_waits[station] >= UNLOADED_HOLD:
+                self.counters["RANGE_DROPS"] += 1
+                self.ports[station].pop(0)
+                self.unloaded_waits[station] = 0
+        return False
+
+    # Bases after the judgements of a cycle without a load or a reload. An idle station is one with no hit whose
+    # present cycle has come, which the RTL sees as an empty skid buffer and an idle port.
+    def move_bases(self, presented, moves):
+        for station in range(4):
+            if station not in presented:
+                self.base[station] = (self.bx_live - RANGE_AHEAD) % ORBIT
+                self.reach[station] = RANGE_AHEAD
+            elif station in moves:
+                bx, ahead = moves[station]
+                if ahead:
+                    self.base[station] = (self.bx_live - RANGE_AHEAD) % ORBIT
+                    self.reach[station] = RANGE_AHEAD
+                else:
+                    self.reach[station] -= (bx - RANGE_AHEAD - self.base[station]) % ORBIT
+                    self.base[station] = (bx - RANGE_AHEAD) % ORBIT
 
     def ingest(self, cycle, station, hit):
         if hit.superlayer in (1, 3):
@@ -831,6 +877,14 @@ class Simulation:
             self.bx_now = self.bx_live
             self.lag = 0
         self.max_lag = max(self.max_lag, self.lag)
+        self.grow_reach(live)
+
+    # a base more than 1,782 crossings behind bx_now follows it
+    def grow_reach(self, live):
+        for station in range(4):
+            reach = min(self.reach[station] + live, self.lag + REACH_BEHIND)
+            self.base[station] = (self.base[station] + self.reach[station] + live - reach) % ORBIT
+            self.reach[station] = reach
 
     # main loop
 

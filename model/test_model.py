@@ -88,13 +88,16 @@ def test_slow_track_split_two_and_two():
     pedestals = {(0, pedestal_entry(0, layer, 3)): 10 for layer in range(4)}
     times = (115, 550, 115, 550)
     hits = [(20 + 2 * layer, 0, Hit(0, layer, 3, 200, time + 10).word()) for layer, time in enumerate(times)]
-    hits.insert(0, (0, 0, Hit(1, 0, 0, 196, 0).word()))
-    pedestals[(0, pedestal_entry(1, 0, 0))] = 0
+    hits[:0] = loader_hits(196)
     result = simulate(Stimulus(hits, pedestals, Config()))
     assert not result.hazards
     assert len(result.records) == 1
     assert result.records[0].four_hit == 0b0001
     assert result.counters["HIT_DROPS0"] == 0
+
+
+def loader_hits(bx, cycle=0, stations=(0, 1)):
+    return [(cycle, station, Hit(1, 0, 0, bx % ORBIT, 0).word()) for station in stations]
 
 
 # time base
@@ -105,6 +108,62 @@ def time_base(live, lag=0):
     sim.bx_now = (live - lag) % ORBIT
     sim.lag = lag
     return sim
+
+
+def unloaded():
+    return Simulation(Stimulus([], {}), NOMINAL)
+
+
+def test_agreeing_pair_loads_at_its_older_crossing():
+    # 41 crossings apart do not agree, and every hit is held
+    sim = unloaded()
+    offer(sim, 0, (0, 100), (2, 141))
+    assert sim.present(0) == (False, 0)
+    assert sim.bx_live is None and [len(port) for port in sim.ports] == [1, 0, 1, 0]
+
+    # 22 apart across the end of the orbit agree; the older crossing loads and the hits wait a cycle
+    sim = unloaded()
+    offer(sim, 0, (1, 3562), (3, 20))
+    assert sim.present(0) == (True, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag, sim.base, sim.reach) == (3562, 3562, 0, [3522] * 4, [40] * 4)
+    assert [len(port) for port in sim.ports] == [0, 1, 0, 1]
+    assert sim.present(1) == (False, 0)
+    assert not any(sim.ports) and sim.counters["RANGE_DROPS"] == 0
+    assert sim.ahead_run == [(20, 3)]
+
+
+def test_first_agreeing_pair_in_station_order():
+    cases = [
+        ({0: 100, 1: 200, 2: 130, 3: 195}, 100),
+        ({1: 500, 2: 600, 3: 520}, 500),
+        ({0: 900, 2: 850, 3: 880}, 880),
+        ({2: 40, 3: 40}, 40),
+        ({0: 3000, 1: 3040, 2: 3001}, 3000),
+        ({0: 10, 1: 3550}, 3550),
+    ]
+    for crossings, loaded in cases:
+        sim = unloaded()
+        offer(sim, 0, *crossings.items())
+        assert sim.present(0) == (True, 0), crossings
+        assert sim.bx_live == loaded, crossings
+
+
+def test_unloaded_hit_is_dropped_in_its_64th_cycle():
+    sim = unloaded()
+    offer(sim, 0, (2, 700))
+    offer(sim, 0, (2, 702))
+    for cycle in range(63):
+        assert sim.present(cycle) == (False, 0)
+    assert len(sim.ports[2]) == 2 and sim.counters["RANGE_DROPS"] == 0
+    sim.present(63)
+    assert len(sim.ports[2]) == 1 and sim.counters["RANGE_DROPS"] == 1
+
+    # the next hit counts its own cycles, and a load in its 64th cycle keeps it
+    for cycle in range(64, 127):
+        sim.present(cycle)
+    offer(sim, 127, (0, 690))
+    assert sim.present(127) == (True, 0)
+    assert sim.bx_live == 690 and len(sim.ports[2]) == 1 and sim.counters["RANGE_DROPS"] == 1
 
 
 def offer(sim, cycle, *crossings):
@@ -209,28 +268,133 @@ def test_hit_waiting_through_a_long_freeze_is_in_the_window():
     sim = time_base(500)
     for cycle in range(5000):
         sim.advance(cycle, True, False, 0)
-    assert (sim.bx_live, sim.bx_now, sim.lag) == (3000, 500, 2500)
+    assert (sim.bx_live, sim.bx_now, sim.lag, sim.reach) == (3000, 500, 2500, [2540] * 4)
     offer(sim, 0, (0, 503), (1, 3000), (2, 498), (3, 3100))
     sim.present(0)
     assert [len(port) for port in sim.ports] == [0, 1, 0, 0]
     assert (sim.counters["RANGE_DROPS"], sim.holds) == (1, 1)
 
 
-def test_out_of_range_part_follows_the_lag():
-    parts = {0: (41, 1781), 1000: (1041, 2781), 1742: (1783, 3523), 3000: (3041, 3523), 3483: None}
-    for lag, bounds in parts.items():
-        sim = time_base((2000 + lag) % ORBIT, lag)
-        placed = [sim.place((2000 + ahead) % ORBIT)[0] for ahead in range(ORBIT)]
-        out = [ahead for ahead, part in enumerate(placed) if part == "out"]
-        if bounds is None:
-            assert not out, lag
-        else:
-            assert out == list(range(bounds[0], bounds[1] + 1)), lag
-        assert all(part == "window" for part in placed[:lag + 41]), lag
-        behind = min(lag + 1782, 3524) if bounds else lag + 41
-        assert all(part == "behind" for part in placed[behind:]), lag
-    sim = time_base(400, 3600)
-    assert all(sim.place(bx)[0] == "window" for bx in range(ORBIT))
+def test_placement_from_the_base():
+    sim = time_base(2000, lag=300)
+    sim.base[1], sim.reach[1] = 1500, 500
+    assert sim.place(1, 1500) == ("window", -200, 0)
+    assert sim.place(1, 1700) == ("window", 0, 200)
+    assert sim.place(1, 2000) == ("window", 300, 500)
+    assert sim.place(1, 2040) == ("window", 340, 540)
+    assert sim.place(1, 2041)[0] == "out"
+    assert sim.place(1, 1499) == ("out", None, 3563)
+
+    # across the end of the orbit
+    sim = time_base(20, lag=10)
+    sim.base[2], sim.reach[2] = 3500, 84
+    assert sim.place(2, 3563) == ("window", -11, 63)
+    assert sim.place(2, 60) == ("window", 50, 124)
+    assert sim.place(2, 61)[0] == "out"
+
+    # a reach above 3,522 covers the whole orbit, each crossing once
+    sim = time_base(1000, lag=4000)
+    sim.base[0], sim.reach[0] = (1000 - 3600) % ORBIT, 3600
+    placed = [sim.place(0, bx) for bx in range(ORBIT)]
+    assert all(part == "window" for part, _, _ in placed)
+    assert sorted(ahead for _, ahead, _ in placed) == list(range(400, 400 + ORBIT))
+
+
+def test_idle_station_base_follows_bx_live():
+    sim = time_base(1000)
+    for cycle in range(40):
+        sim.advance(cycle, False, False, 0)
+    assert (sim.bx_live, sim.base, sim.reach) == (1020, [960] * 4, [60] * 4)
+
+    # station 1 holds a hit and keeps its base, the idle stations move to 40 before bx_live
+    sim.bx_now, sim.lag = 3484, 1100
+    offer(sim, 40, (1, 1010))
+    sim.present(40)
+    assert sim.ports[1] and sim.base == [980, 960, 980, 980] and sim.reach == [40, 60, 40, 40]
+    sim.advance(40, True, False, 0)
+    assert sim.reach == [41, 61, 41, 41]
+
+
+def test_taken_hit_moves_the_base():
+    sim = time_base(1000)
+    for cycle in range(200):
+        sim.advance(cycle, False, False, 0)
+    assert sim.reach == [140] * 4 and sim.base == [960] * 4
+
+    # 40 past the base keeps it, more moves it to 40 before the hit, ahead of bx_live to 40 before bx_live
+    offer(sim, 200, (0, 1000), (1, 1001), (2, 1130), (3, 1115))
+    sim.present(200)
+    assert sim.base == [960, 961, 1060, 1060]
+    assert sim.reach == [140, 139, 40, 40]
+
+    # a hit out of range moves nothing, and a reload sets every base
+    sim = time_base(1000)
+    offer(sim, 0, (1, 1001), (2, 1300))
+    sim.present(0)
+    assert sim.base == [960] * 4
+    offer(sim, 1, (0, 1400), (1, 1500))
+    offer(sim, 2, (0, 1700), (1, 1710), (3, 1735))
+    sim.present(1)
+    assert sim.present(2) == (True, 0)
+    assert (sim.bx_live, sim.base, sim.reach) == (1700, [1660] * 4, [40] * 4)
+    assert sim.ahead_run == [(1710, 1), (1735, 3)]
+
+
+def test_reach_is_cut_to_lag_and_1782():
+    sim = time_base(1000)
+    for cycle in range(4000):
+        sim.advance(cycle, False, False, 0)
+    assert (sim.bx_live, sim.lag) == (3000, 0)
+    assert sim.reach == [1782] * 4 and sim.base == [1218] * 4
+
+    # a freeze lets the reach grow with the lag, and the catch-up cuts it again
+    for cycle in range(4000, 5000):
+        sim.advance(cycle, True, False, 0)
+    assert (sim.lag, sim.reach) == (500, [2282] * 4)
+    for cycle in range(5000, 5400):
+        sim.advance(cycle, False, False, 0)
+    assert (sim.bx_now, sim.lag, sim.reach[0], sim.base[0]) == (3400, 300, 2082, 1618)
+    assert (sim.bx_now - sim.base[0]) % ORBIT == 1782
+
+
+def test_freeze_past_4095_crossings_of_lag():
+    # station 3 holds a hit 1,090 crossings ahead of bx_now through the freeze, and its base stays
+    sim = time_base(1500, lag=1100)
+    offer(sim, 0, (3, 1490))
+    for cycle in range(10000):
+        sim.present(cycle)
+        sim.advance(cycle, True, False, 0)
+    assert (sim.bx_now, sim.lag, sim.bx_live) == (400, 6100, (1500 + 5000) % ORBIT)
+    assert (sim.base[3], sim.reach[3]) == (1460, 5040) and sim.holds == 10000
+    assert sim.place(3, 1490) == ("window", 1090, 30)
+    assert sim.place(0, sim.bx_live - 3) == ("window", 6097, 37)
+
+    # the lag stops at 65,535, and then bx_live with it
+    sim.lag = 65534
+    live = sim.bx_live
+    for cycle in range(10000, 10010):
+        sim.advance(cycle, True, False, 0)
+    assert sim.lag == 65535 and sim.bx_live == (live + 1) % ORBIT
+
+
+def test_idle_link_through_a_freeze_of_more_than_an_orbit():
+    sim = time_base(500)
+    for cycle in range(8000):
+        sim.present(cycle)
+        sim.advance(cycle, True, False, 0)
+    assert (sim.bx_now, sim.lag, sim.bx_live) == (500, 4000, 936)
+
+    # the first hit of the idle link lies near bx_live and waits for the catch-up
+    offer(sim, 8000, (2, 933))
+    assert sim.place(2, 933) == ("window", 3997, 37)
+    sim.present(8000)
+    assert sim.ports[2] and sim.holds == 1
+    cycle = 8001
+    while sim.ports[2]:
+        sim.advance(cycle - 1, False, False, 0)
+        sim.present(cycle)
+        cycle += 1
+    assert sim.counters["RANGE_DROPS"] == 0 and 1023 <= dist(933, sim.bx_now) <= 1024
 
 
 def test_hit_beyond_1024_ahead_of_bx_now_is_held():
@@ -249,7 +413,7 @@ def test_freeze_holds_bx_now_and_lag_grows():
     for cycle in range(10):
         sim.advance(cycle, True, False, 0)
     assert (sim.bx_live, sim.bx_now, sim.lag) == (505, 500, 5)
-    sim.lag = 4095
+    sim.lag = 65535
     for cycle in range(10):
         sim.advance(cycle, True, False, 0)
     assert sim.bx_live == 505
@@ -286,7 +450,7 @@ def offer_cycle(first, bx, age):
 
 def test_quiet_time_forgets_the_last_closed_crossing():
     first = 100
-    hits = [(0, 0, Hit(1, 0, 0, first, 0).word())]
+    hits = loader_hits(first)
     hits += track_hits(offer_cycle(first, first + 3, 3), 0, 0, first + 3)
     hits += track_hits(offer_cycle(first, first + 1853, 3), 1, 0, (first + 1853) % ORBIT)
     result = simulate(Stimulus(hits, zero_pedestals()))
@@ -299,7 +463,7 @@ def test_segment_older_than_eight_open_crossings_is_dropped():
     first = 1000
     crossing = first + 4
     config = Config(intime_delay=18, late_delay=100, close_delay=127)
-    hits = [(0, 3, Hit(1, 0, 0, first, 0).word())]
+    hits = loader_hits(first, stations=(2, 3))
     hits += track_hits(offer_cycle(first, crossing, 22), 0, 0, crossing)
     stores = [(0, 2), (1, 0), (1, 2), (2, 0), (2, 2), (3, 0), (3, 2), (1, 0)]
     for index, (station, superlayer) in enumerate(stores):
@@ -314,11 +478,15 @@ def test_segment_older_than_eight_open_crossings_is_dropped():
 
 def test_buffer_is_read_in_every_idle_cycle():
     first = 2000
-    hits = [(0, 0, Hit(1, 0, 0, first, 0).word())]
+    hits = loader_hits(first)
     pedestals = zero_pedestals()
     pedestals[(2, pedestal_entry(0, 1, 7))] = 0
+
+    # theta hits of one crossing keep the link busy and its base in place until the crossing is 100 old
+    for cycle in range(20, 180):
+        hits.append((cycle, 2, Hit(1, 0, 0, first - 11, 0).word()))
     for index in range(3000):
-        cycle = 20 + index
+        cycle = 180 + index
         bx = (first + (cycle - 2) // 2 - 100) % ORBIT
         hits.append((cycle, 2, Hit(0, 1, 7, bx, 800).word()))
     for name, timing in VARIANTS.items():
@@ -328,21 +496,24 @@ def test_buffer_is_read_in_every_idle_cycle():
 
 
 def test_stall_at_the_track_finder_loses_nothing():
+    # the longer stall runs bx_live more than an orbit past bx_now
     first = 300
-    hits = [(0, 0, Hit(1, 0, 0, first, 0).word())]
-    crossings = [first + 4 + 9 * index for index in range(24)]
-    for index, bx in enumerate(crossings[:12]):
-        hits += track_hits(offer_cycle(first, bx, 3), index % 4, 0, bx)
-    stall = offer_cycle(first, crossings[4], 44)
-    release = stall + 4000
-    for index, bx in enumerate(crossings[12:]):
-        bx += (release - offer_cycle(first, first, 0)) // 2
-        hits += track_hits(offer_cycle(first, bx, 3), index % 4, 0, bx % ORBIT)
-    result = simulate(Stimulus(hits, zero_pedestals(), trk=[(stall, TRK_LOW, 4000)]))
-    assert not result.hazards
-    assert len(result.records) == 24
-    assert result.max_lag > 1024 and result.holds > 0
-    assert result.lag_trace[-1] == 0 and not any(result.counters[f"HIT_DROPS{s}"] for s in range(4))
+    for cycles in (4000, 8000):
+        hits = loader_hits(first)
+        crossings = [first + 4 + 9 * index for index in range(24)]
+        for index, bx in enumerate(crossings[:12]):
+            hits += track_hits(offer_cycle(first, bx, 3), index % 4, 0, bx)
+        stall = offer_cycle(first, crossings[4], 44)
+        release = stall + cycles
+        for index, bx in enumerate(crossings[12:]):
+            bx += (release - offer_cycle(first, first, 0)) // 2
+            hits += track_hits(offer_cycle(first, bx, 3), index % 4, 0, bx % ORBIT)
+        result = simulate(Stimulus(hits, zero_pedestals(), trk=[(stall, TRK_LOW, cycles)]))
+        assert not result.hazards, cycles
+        assert len(result.records) == 24, cycles
+        assert result.max_lag > cycles // 2 - 100 and result.holds > 0, cycles
+        assert result.lag_trace[-1] == 0 and not any(result.counters[f"HIT_DROPS{s}"] for s in range(4)), cycles
+        assert result.counters["RANGE_DROPS"] == 0, cycles
 
 
 if __name__ == "__main__":
