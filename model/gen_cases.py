@@ -966,9 +966,10 @@ def late_run():
     for index in range(flood):
         overflow.hit(frozen + 20 + index, 2, 0, 0, 10, crossing, time=700, modelled=False)
 
-    # after the flood, still frozen: a track 80 crossings ahead of the frozen counter is in range through the lag
-    ahead = Track(503 + 150, 3072 + 210, -2, stations=(0, 1))
+    # After the flood, still frozen: a track of the present crossing, some 280 crossings ahead of the frozen
+    # counter, is in range through the lag. Its links were idle, so their bases lie just before bx_live.
     start = frozen + 20 + flood + 10
+    ahead = Track(overflow.bx_at(start) - 3, 3072 + 210, -2, stations=(0, 1))
     for station, superlayer, layer, cell, time in ahead.hits(0):
         overflow.hit(start + 2 * layer + station, station, superlayer, layer, cell, ahead.bx, time, modelled=False)
     overflow.extra_records = lone_records(run, ahead)
