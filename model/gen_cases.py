@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from segfit_model import (COUNTERS, DISTANCES, ORBIT, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE, VARIANTS,
-                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, fit_candidate, fit_try,
-                          group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
+                          Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, dist, fit_candidate,
+                          fit_try, group_valid, pedestal_address, pedestal_entry, present_layers, residual_gain,
                           round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -1497,6 +1497,12 @@ def timebase_run():
     long_stall_phase(run, 4000)
     long_stall_phase(run, 6800)
     same_cycle_reload_phase(run)
+    for ahead, station in ((34, 2), (36, 1), (40, 0), (-30, 0), (500, 3)):
+        corrupted_first_phase(run, ahead, station)
+    for cycles in (7906, 11000):
+        quiet_freeze_phase(run, cycles)
+    for idle in (1, 3):
+        idle_link_phase(run, idle, 7880)
     return run
 
 
@@ -1778,6 +1784,109 @@ def same_cycle_reload_phase(run):
             raise ValueError(f"timebase: same-cycle reload: without station 0 the bases are {bases} ({name})")
         if simulate(alone, timing).records == result.records:
             raise ValueError("timebase: same-cycle reload: the records do not depend on the hit of station 0")
+
+
+def records_in_place(result, tracks, name):
+    """The records leave one per track, in the order of the tracks' crossings."""
+    planned = [track.bx % ORBIT for track in sorted(tracks, key=lambda track: track.bx)]
+    seen = [record.bx for record in result.records]
+    backward = [(earlier, later) for earlier, later in zip(seen, seen[1:]) if dist(later, earlier) <= 0]
+    if backward:
+        raise ValueError(f"timebase: {name}: {len(backward)} records leave before an older crossing, "
+                         f"{backward[:4]}")
+    misplaced = [index for index, bx in enumerate(seen) if index >= len(planned) or planned[index] != bx]
+    if misplaced:
+        index = misplaced[0]
+        belongs = planned[index] if index < len(planned) else None
+        raise ValueError(f"timebase: {name}: {len(misplaced)} records out of place, the first is record {index} "
+                         f"of crossing {seen[index]} where crossing {belongs} belongs")
+
+
+def corrupted_first_phase(run, ahead, station):
+    """A theta hit some crossings ahead of the present one, or behind it, is the first hit after a reset of the clk
+    domain, with no hit before it to load the time base. Tracks of one station each follow 20 cycles later. One
+    hit never loads the counters, so it costs at most itself."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.start_clock(0, 1500)
+    start = 10
+    phase.hit(start, station, 1, 0, 5, phase.bx_at(start) + ahead, time=100)
+    tracks = station_tracks(rng, 12, phase.bx_at(start + 20), 9)
+    for track in tracks:
+        spread(phase, track, rng)
+
+    # the corrupted hit is held at its head, and so are the hits behind it on its link
+    phase.segment(max_wait=0)
+    result = phase.finish()
+    name = f"first hit {ahead:+d} crossings on station {station}"
+    every_record(result, tracks, name)
+    three_hit = [record.bx for record in result.records if record.four_hit != record.mask]
+    lost = result.counters["RANGE_DROPS"] + sum(result.counters[f"HIT_DROPS{other}"] for other in range(4))
+    if three_hit or lost > 1:
+        raise ValueError(f"timebase: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit records")
+
+
+def quiet_freeze_phase(run, cycles):
+    """Tracks of one station each, then a track-finder stall with no hit sent through it, long enough for the lag
+    to pass one orbit, and tracks of the present crossings after it, after a reset of the clk domain. The first
+    hits after the stall lie near bx_live, more than 1,024 crossings ahead of bx_now, and wait at the ports."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.loader(0, 0, 1, 0, 3, 800)
+    first = 804
+    before = station_tracks(rng, 5, first, 9)
+    for track in before:
+        spread(phase, track, rng)
+    phase.segment()
+
+    # Low one crossing before the first close, so that the five records fill the output queue in every timing
+    # and the last hit has been sent.
+    stall = phase.cycle_for(first, 43)
+    phase.until(stall)
+    phase.trk(TRK_LOW, cycles)
+    release = stall + cycles
+    after = station_tracks(rng, 10, phase.bx_at(release) + 2, 9)
+    for track in after:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    result = phase.finish()
+    name = f"quiet stall of {cycles} cycles"
+    every_record(result, before + after, name)
+    if result.counters["RANGE_DROPS"]:
+        raise ValueError(f"timebase: {name}: {result.counters['RANGE_DROPS']} hits out of range")
+    if result.max_lag < cycles // 2 - 100 or not result.holds:
+        raise ValueError(f"timebase: {name}: the lag reaches only {result.max_lag}, {result.holds} holds")
+
+
+def idle_link_phase(run, idle, cycles):
+    """A track every 10 crossings, the stations in turn, through a track-finder stall long enough for the lag to
+    pass one orbit, after a reset of the clk domain. One station sends nothing from the start of the stall until
+    250 cycles before its end, so its first hits after that lie near bx_live while the other stations' hits wait
+    at their ports."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.timing_free.add("EARLY_CLOSES")
+    phase.loader(0, 0, 1, 0, 3, 2600)
+    tracks = station_tracks(rng, 20 + cycles // 20 + 60, 2604, 10)
+    stall = phase.cycle_for(tracks[20].bx, 0)
+    quiet = range(stall, stall + cycles - 250)
+    tracks = [track for track in tracks if track.stations[0] != idle or phase.cycle_for(track.bx, 0) not in quiet]
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    phase.until(stall)
+    phase.trk(TRK_LOW, cycles)
+    result = phase.finish()
+    name = f"station {idle} idle through a stall of {cycles} cycles"
+    every_record(result, tracks, name)
+    records_in_place(result, tracks, name)
+    if result.max_lag <= ORBIT:
+        raise ValueError(f"timebase: {name}: the lag reaches only {result.max_lag}")
 
 
 def late_rate_run():
