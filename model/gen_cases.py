@@ -1883,7 +1883,16 @@ def quiet_freeze_phase(run, cycles):
     after = station_tracks(rng, 10, phase.bx_at(release) + 2, 9)
     for track in after:
         spread(phase, track, rng)
+    stations = sorted({track.stations[0] for track in after})
+    for station in stations:
+        phase.op(OP_STALLS, station, a=0, b=0xFFFFFFFF)
     phase.segment(max_wait=0)
+
+    # Each link waits while bx_now closes the lag down to 1,024 crossings, two cycles a crossing, so its ready
+    # must be low with a hit offered for at least half of that.
+    phase.op(OP_WAIT_HITS, a=100000)
+    for station in stations:
+        phase.op(OP_STALLS, station, a=cycles // 2 - 1024, b=0xFFFFFFFF)
     result = phase.finish()
     name = f"quiet stall of {cycles} cycles"
     every_record(result, before + after, name)
