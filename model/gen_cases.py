@@ -1889,11 +1889,11 @@ def quiet_freeze_phase(run, cycles):
         phase.op(OP_STALLS, station, a=0, b=0xFFFFFFFF)
     phase.segment(max_wait=0)
 
-    # Each link waits while bx_now closes the lag down to 1,024 crossings, two cycles a crossing, so its ready
-    # must be low with a hit offered for at least half of that.
+    # Each link waits while bx_now, catching up by one crossing a cycle, closes the lag down to 1,024 crossings,
+    # so its ready must be low with a hit offered for at least half that time.
     phase.op(OP_WAIT_HITS, a=100000)
     for station in stations:
-        phase.op(OP_STALLS, station, a=cycles // 2 - 1024, b=0xFFFFFFFF)
+        phase.op(OP_STALLS, station, a=(cycles // 2 - 1024) // 2, b=0xFFFFFFFF)
     result = phase.finish()
     name = f"quiet stall of {cycles} cycles"
     every_record(result, before + after, name)
