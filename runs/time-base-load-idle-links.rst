@@ -1,0 +1,131 @@
+Time base: the load, quiet freezes and idle links
+=================================================
+
+On the RTL of commit 6793e15 the first hit after reset loads both crossing
+counters alone. A corrupted first hit 34 or more crossings ahead of the
+present crossing therefore sets ``bx_now`` ahead, every later good hit reads
+as too old at its store, and no record leaves until ``rst_n``. ``lag`` had 12
+bits, so a freeze of more than about 8,200 cycles also held ``bx_live``. Hits
+were placed from ``bx_now``, so the first hit of a link that was idle through
+a freeze of more than 3,523 crossings was placed one orbit early, and its
+record left among those of the earlier orbit.
+
+The specification's crossing counter was rewritten. A load needs hits of two
+stations within 40 crossings, and every hit is held until then. ``lag`` has
+16 bits, and each station places its hits from a base that follows its idle
+cycles and its last taken hit. The reference model of commit aaaf556 and the
+time base of commit 0540dbb follow it.
+
+Phases
+------
+
+Three phases were added to the ``timebase`` run, each after a reset of the
+``clk`` domain with the default settings. Tracks are four-hit tracks of one
+station each, the stations in turn, with every hit sent 0 to 6 crossings after
+its crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Checked
+   * - corrupted first hit
+     - a theta hit at the present crossing plus 34 (station 2), 36
+       (station 1), 40 (station 0), -30 (station 0) or 500 (station 3),
+       with no hit before it, then 12 tracks one crossing in nine from 20
+       cycles later; station 0 carries the first track
+     - every track has a four-hit record, and at most one hit is counted in
+       ``RANGE_DROPS`` and ``HIT_DROPS``
+   * - quiet freeze
+     - 5 tracks, ``trk_ready`` low for 7,906 or 11,000 cycles from one
+       crossing before the first close with no hit sent meanwhile, then 10
+       tracks of the present crossings
+     - every track has its record, ``RANGE_DROPS`` stays 0, ``lag`` follows
+       the freeze and the first hits after it are held; at the ports each
+       station with hits after the stall must show ``stN_ready`` low with a
+       hit offered for at least half of ``lag`` - 1,024 cycles
+   * - idle link
+     - a track every 10 crossings, ``trk_ready`` low for 7,880 cycles after
+       the 20th; station 1 (or station 3) sends nothing from the start of the
+       stall until 250 cycles before its end
+     - every track has its record, and the records leave in the order of
+       the tracks' crossings, each in its own place
+
+In the model the quiet freezes reach a ``lag`` of 3,915 and 5,462 and the idle
+links 3,895. The corrupted hits of -30 and 500 are counted in ``RANGE_DROPS``,
+and the others are taken after the load and discarded as theta hits.
+
+Runs
+----
+
+With the model of commit 6793e15 the generator rejected eight of the nine
+variants. The first hits of +34, +36, +40 and +500 left 12 of 12 tracks
+without a record (for +34 the check that the counters do not depend on timing
+fails first). The quiet freeze of 7,906 cycles gave every record and was
+rejected only because no hit was held. The freeze of 11,000 cycles stopped at
+a ``lag`` of 4,095. The idle links gave every record, but 308 of them were out
+of place, the first being record 42 of crossing 3090 where 3104 belongs (with
+nominal timing alone, since with all three timings the records already depend
+on timing). The first hit of -30 passed every check, because the later hits
+read as ahead of ``bx_live`` and pulled it forward.
+
+The bench, ``signoff run --only lock,design,bench``, ran with the cases of the
+new model. For the RTL of commit 6793e15 the ``timebase`` run was generated
+with one variant alone, since the run stops at its first missing record. The
+watchdog of the first-hit variants was lengthened so that the bench reports
+the missing records. Those runs are not kept. The whole ``timebase`` run stops
+on that RTL in the shared-base phases, at 287 of 291 records, before the new
+phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - RTL of commit 6793e15
+     - Commit 0540dbb
+   * - first hit +34, +36, +40, +500
+     - ``missing records: 0 of 12 arrived, next expected bx 1514``
+     - pass
+   * - first hit -30
+     - every record, then ``ring read of 0018 returned 0000, expected
+       0001`` (``RANGE_DROPS``)
+     - pass
+   * - quiet freeze of 7,906 cycles
+     - every record, then ``station 0 stalled 0 cycles, expected 1464``
+     - pass
+   * - quiet freeze of 11,000 cycles
+     - every record, then ``station 0 stalled 921 cycles, expected 2238``;
+       without the wait check, ``BX_NOW read 3303, -366 crossings from the
+       expected value``
+     - pass
+   * - station 1 idle
+     - ``record 42 mismatch: bx 3104/3090 mask 0100/0010``
+     - pass
+   * - station 3 idle
+     - ``record 41 mismatch: bx 3084/3070 mask 0001/1000``
+     - pass
+   * - the other nine runs
+     - ``order`` fails on ``RANGE_DROPS`` (0010 against 0014), the others pass
+     - pass
+
+With all phases the bench passed 14 of 14 items at commit 0540dbb. The
+``timebase`` run took 5.2 s and the ten runs 16.9 s of simulation together.
+The first bound on the quiet freezes' wait counted two cycles a crossing and
+failed on the new RTL with ``station 2 stalled 2894 cycles, expected 2929``,
+since ``bx_now`` catches up by one crossing a cycle. The bound is half of that
+time.
+
+Not checked
+-----------
+
+- On the RTL of commit 6793e15 the first hit of -30 and the quiet freeze of
+  7,906 cycles lose no record. They fail there only on ``RANGE_DROPS`` and on
+  the wait at the ports.
+- The freeze of 7,906 cycles reaches a ``lag`` of 3,915, below 4,095. Only the
+  freeze of 11,000 cycles passes 4,095, and none comes near 65,535.
+- A first hit 30 crossings behind on a station other than the first track's
+  agrees with that track's first hit at exactly 40 crossings and loads the
+  counters 40 crossings back. That case is not in the bench.
+- The RTL of commit 0540dbb has not been through the mutant draw, coverage or
+  sign-off as a netlist or a layout.
