@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Rows P1 to P6 are faults shown at the ports with legal traffic on the RTL of commit 9cce355. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
+The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Rows P1 to P6 are faults shown at the ports with legal traffic on the RTL of commit 9cce355, rows P7 and P8 on that of commit 985b58a, and rows P9 to P11 on that of commit 6793e15. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P2
      - After a track-finder stall of 4,980 cycles every new hit read more than half an orbit old, and every hit was dropped until reset.
      - serious
-     - ``bx_live`` runs on during a freeze, and a hit is placed by its distance ahead of ``bx_now`` (row P8); a hit more than 1,024 crossings ahead of ``bx_now`` waits at its port until ``bx_now`` has caught up.
+     - ``bx_live`` runs on during a freeze, and a hit is placed from its station's base (rows P8 and P11); a hit more than 1,024 crossings ahead of ``bx_now`` waits at its port until ``bx_now`` has caught up.
      - bench run timebase (the stall of 4,980 cycles)
      - passed from commit 985b58a; on the RTL of commit 9cce355 a run with this stall alone gave none of the 10 records after it
 
@@ -311,6 +311,27 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P8
      - A track-finder stall of more than about 3,400 cycles amid traffic lost most tracks, since the hits that waited through it read as out of range of ``bx_live``, and every fourth of them reloaded both counters.
      - serious
-     - A hit is placed by its distance ahead of ``bx_now``, between ``bx_now`` and 40 crossings past ``bx_live``, so a hit that waited through a freeze stays in the window up to a ``lag`` of one orbit.
+     - A hit is placed from its station's base, which lies 40 crossings before the station's last taken hit, so a hit that waited through a freeze lies in the window however far ``bx_live`` ran on.
      - bench run timebase (stalls of 4,000 and 6,800 cycles amid a track every 10 crossings)
      - passed from commit 6793e15; on the RTL of commit 985b58a each stall lost the tracks of crossings 2924 to 2954, where the bench stops at its first missing record
+
+   * - P9
+     - A corrupted theta hit first after reset, 34 to 40 crossings ahead of the present, loaded both counters alone, and every later hit entered its store too old until reset.
+     - serious
+     - The counters load only on two hits of different stations within 40 crossings of each other, at the earlier crossing, and every hit is held until then.
+     - bench run timebase (a corrupted first hit 34, 36, 40, -30 and 500 crossings off)
+     - passed from commit 0540dbb; on the RTL of commit 6793e15 the hits 34 to 500 ahead left 12 of 12 tracks without a record, and the hit 30 behind passed but for ``RANGE_DROPS``
+
+   * - P10
+     - A freeze of more than about 8,200 cycles held ``bx_live`` once ``lag`` had reached 4,095, so after the catch-up the first hits of the present read as out of range and four of them reloaded the counters.
+     - serious
+     - ``lag`` has 16 bits, so ``bx_live`` runs on through a freeze of up to about 131,000 cycles.
+     - bench run timebase (quiet freezes of 7,906 and 11,000 cycles)
+     - passed from commit 0540dbb; on the RTL of commit 6793e15 the freeze of 11,000 cycles left ``bx_now`` 366 crossings off and the first hits after it unheld, with every record
+
+   * - P11
+     - The first hit of a link idle through a freeze of more than 3,523 crossings of ``lag`` was placed one orbit early, and its record left among those of the earlier orbit.
+     - serious
+     - Each station places its hits from its base, which an idle cycle sets 40 crossings before ``bx_live``, so the first hit of an idle link lies near ``bx_live``.
+     - bench run timebase (station 1 or station 3 idle through a freeze of 7,880 cycles)
+     - passed from commit 0540dbb; on the RTL of commit 6793e15 records 42 and 41 left out of their place

@@ -867,16 +867,21 @@ record bit for bit, and runs these cases:
      - a theta hit 36 crossings ahead between tracks, a track-finder stall of
        4,980 cycles with no hits and then hits held at the ports, stalls of
        2,009 and 2,000 cycles amid a track every 10 crossings, quiet times of
-       600 to 3,700 crossings between tracks, loads and reloads with hits of
-       later stations in the same cycle, each reload made by hits out of range
-       on two stations, bursts of four theta hits on one link 33, 36, 40 and
-       100 crossings ahead that move neither counter, stalls of 4,000 and
-       6,800 cycles amid a track every 10 crossings that take ``lag`` past
-       half an orbit, and a reload at a hit of station 3 whose second station
-       is a hit of station 0 in the same cycle; every track gives its record
+       600 to 3,700 crossings between tracks, loads by the first agreeing
+       pair of four hits in one cycle and reloads with hits of later stations
+       in the same cycle, each reload made by hits out of range on two
+       stations, bursts of four theta hits on one link 33, 36, 40 and 100
+       crossings ahead that move neither counter, stalls of 4,000 and 6,800
+       cycles amid a track every 10 crossings that take ``lag`` past half an
+       orbit, a reload at a hit of station 3 whose second station is a hit of
+       station 0 in the same cycle, a corrupted theta hit first after reset,
+       quiet freezes that take ``lag`` past 4,095, and a link idle through a
+       freeze of more than one orbit of ``lag``; every track gives its
+       record, in crossing order
    * - ``late_rate``
-     - 3,000 late hits on each station at one per cycle, all read from the
-       buffer and none lost to a full buffer; then a late segment older than
+     - 3,000 late hits on each station at one per cycle, behind theta hits of
+       one crossing that keep each link busy, all read from the buffer and
+       none lost to a full buffer; then a late segment older than
        eight open crossings, dropped and counted, with the records in
        crossing order
 
@@ -938,9 +943,11 @@ case is written for them. The first was drawn as mutant 5 on the earlier RTL.
        reference found.
 
 Mutant 106 of the control draw, the wrapped term of the time base's pair
-range inverted, is caught by the ``timebase`` run. Its shared-base phases load
-and reload the time base with hits of higher stations in the same cycle, for
-every pair of a base station and a later station, both in range and out of
-range across the end of the orbit. A hit out of range in a load's cycle is
-the first hit of a track, so a wrong judgement changes a record. At a reload
-it is a lone hit, and a wrong judgement shows only in ``RANGE_DROPS``.
+range inverted, is caught by the ``timebase`` run. Its shared-base phases
+reload the time base with hits of higher stations in the same cycle, for
+every pair of a reloading station and a later station, both in range and out
+of range across the end of the orbit. A hit out of range in a reload's cycle
+is either the first hit of a track, so that a wrong judgement changes a
+record, or a lone hit, whose wrong judgement shows only in ``RANGE_DROPS``.
+The phases load on four hits in one cycle, where the first agreeing pair
+decides and later pairs that also agree would give other records.
