@@ -1509,6 +1509,11 @@ def timebase_run():
         quiet_freeze_phase(run, cycles)
     for idle in (1, 3):
         idle_link_phase(run, idle, 7880)
+
+    # added variants go last, so that the phases above keep their random draws
+    corrupted_first_phase(run, -45, 2)
+    for cycles, count in ((8600, 200), (9400, 340), (10200, 500)):
+        quiet_freeze_phase(run, cycles, count)
     return run
 
 
@@ -1860,7 +1865,7 @@ def corrupted_first_phase(run, ahead, station):
         raise ValueError(f"timebase: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit records")
 
 
-def quiet_freeze_phase(run, cycles):
+def quiet_freeze_phase(run, cycles, count=10):
     """Tracks of one station each, then a track-finder stall with no hit sent through it, long enough for the lag
     to pass one orbit, and tracks of the present crossings after it, after a reset of the clk domain. The first
     hits after the stall lie near bx_live, more than 1,024 crossings ahead of bx_now, and wait at the ports."""
@@ -1881,7 +1886,7 @@ def quiet_freeze_phase(run, cycles):
     phase.until(stall)
     phase.trk(TRK_LOW, cycles)
     release = stall + cycles
-    after = station_tracks(rng, 10, phase.bx_at(release) + 2, 9)
+    after = station_tracks(rng, count, phase.bx_at(release) + 2, 9)
     for track in after:
         spread(phase, track, rng)
     stations = sorted({track.stations[0] for track in after})
