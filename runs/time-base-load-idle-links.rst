@@ -32,15 +32,16 @@ its crossing.
      - Checked
    * - corrupted first hit
      - a theta hit at the present crossing plus 34 (station 2), 36
-       (station 1), 40 (station 0), -30 (station 0) or 500 (station 3),
-       with no hit before it, then 12 tracks one crossing in nine from 20
-       cycles later; station 0 carries the first track
+       (station 1), 40 (station 0), -30 (station 0), 500 (station 3) or
+       -45 (station 2), with no hit before it, then 12 tracks one crossing
+       in nine from 20 cycles later; station 0 carries the first track
      - every track has a four-hit record, and at most one hit is counted in
        ``RANGE_DROPS`` and ``HIT_DROPS``
    * - quiet freeze
-     - 5 tracks, ``trk_ready`` low for 7,906 or 11,000 cycles from one
-       crossing before the first close with no hit sent meanwhile, then 10
-       tracks of the present crossings
+     - 5 tracks, ``trk_ready`` low from one crossing before the first close
+       with no hit sent meanwhile, then tracks of the present crossings (10
+       after 7,906 or 11,000 cycles, 200 after 8,600, 340 after 9,400 and
+       500 after 10,200)
      - every track has its record, ``RANGE_DROPS`` stays 0, ``lag`` follows
        the freeze and the first hits after it are held; at the ports each
        station with hits after the stall must show ``stN_ready`` low with a
@@ -52,9 +53,21 @@ its crossing.
      - every track has its record, and the records leave in the order of
        the tracks' crossings, each in its own place
 
-In the model the quiet freezes reach a ``lag`` of 3,915 and 5,462 and the idle
-links 3,895. The corrupted hits of -30 and 500 are counted in ``RANGE_DROPS``,
-and the others are taken after the load and discarded as theta hits.
+In the model the quiet freezes reach a ``lag`` of 3,915, 5,462, 4,262, 4,662
+and 5,062 and the idle links 3,895. The corrupted hits of -30, 500 and -45 are
+counted in ``RANGE_DROPS``, and the others are taken after the load and
+discarded as theta hits.
+
+The freezes of 8,600 to 10,200 cycles were added to lose records on 12-bit
+``lag``. There a freeze holds ``bx_live`` from a ``lag`` of 4,095, so it falls
+about 150, 550 and 950 crossings behind the present one. The first hits after
+the stall are placed from ``bx_now`` one orbit short of their distance and are
+taken. Only when ``bx_now`` has caught up far enough do the hits of the
+present crossings lie more than 40 crossings past ``bx_live``. They are then
+dropped as out of range until four of them on two stations reload the
+counters. With 30 tracks after the stall, and with 100, 140 and 190, the
+tracks ended before that point and every record arrived. The counts of 200,
+340 and 500 leave the model's ``lag`` at 2,465, 1,747 and 954 at the last hit.
 
 Runs
 ----
@@ -74,9 +87,11 @@ The bench, ``signoff run --only lock,design,bench``, ran with the cases of the
 new model. For the RTL of commit 6793e15 the ``timebase`` run was generated
 with one variant alone, since the run stops at its first missing record. The
 watchdog of the first-hit variants was lengthened so that the bench reports
-the missing records. Those runs are not kept. The whole ``timebase`` run stops
-on that RTL in the shared-base phases, at 287 of 291 records, before the new
-phases.
+the missing records. Each added variant was generated alone from the random
+state and pedestals that it has in the whole run, and the quiet freezes were
+also run without their ``STALLS`` checks. Those runs are not kept. The whole
+``timebase`` run stops on that RTL in the shared-base phases, at 287 of 291
+records, before the new phases.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +114,25 @@ phases.
        without the wait check, ``BX_NOW read 3303, -366 crossings from the
        expected value``
      - pass
+   * - first hit -45 on station 2
+     - ``record 0 mismatch: bx 1514/1523 mask 0001/0010 four_hit
+       0001/0000``
+     - pass
+   * - quiet freeze of 8,600 cycles, 200 tracks after it
+     - ``record 149 mismatch: four_hit 0001/0000``. With 30 tracks
+       ``station 0 stalled 683 cycles, expected 1638`` and, without the wait
+       check, ``BX_NOW read 2832, -154 crossings from the expected value``
+     - pass
+   * - quiet freeze of 9,400 cycles, 340 tracks after it
+     - ``record 227 mismatch: four_hit 0100/0000``. With 30 tracks
+       ``station 0 stalled 1166 cycles, expected 1838``, then ``BX_NOW read
+       3033, -554 crossings``
+     - pass
+   * - quiet freeze of 10,200 cycles, 500 tracks after it
+     - ``record 309 mismatch: four_hit 0001/0000``. With 30 tracks
+       ``station 0 stalled 1683 cycles, expected 2038``, then ``BX_NOW read
+       3234, -954 crossings``
+     - pass
    * - station 1 idle
      - ``record 42 mismatch: bx 3104/3090 mask 0100/0010``
      - pass
@@ -111,6 +145,9 @@ phases.
 
 With all phases the bench passed 14 of 14 items at commit 0540dbb. The
 ``timebase`` run took 5.2 s and the ten runs 16.9 s of simulation together.
+With the added variants the ``timebase`` run holds 2,970 records and 13,087 hit
+words. On the same RTL it passed in 6.7 s, and the bench again passed 14 of 14
+items.
 The first bound on the quiet freezes' wait counted two cycles a crossing and
 failed on the new RTL with ``station 2 stalled 2894 cycles, expected 2929``,
 since ``bx_now`` catches up by one crossing a cycle. The bound is half of that
@@ -121,11 +158,18 @@ Not checked
 
 - On the RTL of commit 6793e15 the first hit of -30 and the quiet freeze of
   7,906 cycles lose no record. They fail there only on ``RANGE_DROPS`` and on
-  the wait at the ports.
-- The freeze of 7,906 cycles reaches a ``lag`` of 3,915, below 4,095. Only the
-  freeze of 11,000 cycles passes 4,095, and none comes near 65,535.
+  the wait at the ports. The freeze of 11,000 cycles has only 10 tracks after
+  it, and it loses no record there either.
+- No freeze comes near a ``lag`` of 65,535.
+- The added variants were not generated with the model of commit 6793e15.
 - A first hit 30 crossings behind on a station other than the first track's
   agrees with that track's first hit at exactly 40 crossings and loads the
-  counters 40 crossings back. That case is not in the bench.
+  counters 40 crossings back. The generator rejects that variant on stations
+  1, 2 and 3 with ``records depend on timing (early): 12 against 12``. Under
+  nominal timing the first hit of the next track (crossing 1523, station 1)
+  lies 41 crossings past ``bx_live`` before four hits ahead of it on two
+  stations can pull it forward. It is counted in ``RANGE_DROPS``, and that
+  record has three hits. With 20 other seeds the variant was rejected 12
+  times. It is not in the bench, and no RTL was run on it.
 - The RTL of commit 0540dbb has not been through the mutant draw, coverage or
   sign-off as a netlist or a layout.
