@@ -180,12 +180,15 @@ held hit stays at the head of its skid buffer, is counted nowhere, and is
 presented again.
 
 While the counters are unloaded, every presented hit is held. Two presented
-hits of different stations agree when their crossings lie at most 40 apart,
-``|dist(a, b)| <= 40``. At the end of a cycle in which two presented hits
+hits of different stations agree when their crossings lie at most 32 apart,
+``|dist(a, b)| <= 32``. At the end of a cycle in which two presented hits
 agree, both counters are loaded with the earlier crossing of the first
 agreeing pair in the order (0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3),
-the one that the other lies 0 to 40 crossings past (the lower-numbered
-station's when the two are equal), and ``lag`` is 0. The hits of
+the one that the other lies 0 to 32 crossings past (the lower-numbered
+station's when the two are equal), and ``lag`` is 0. A corrupted hit that
+agrees with a good one thus loads at most 32 crossings before it, and the
+hits that follow still lie within 40 crossings past ``bx_live`` as long as
+the good hit was sent within 8 crossings of its crossing. The hits of
 that cycle are held, and are judged against the loaded counters from the next
 cycle on. A hit that is held in 64 cycles while the counters are unloaded is
 dropped in the 64th, unless the counters are loaded in that cycle, and

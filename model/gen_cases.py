@@ -1493,7 +1493,7 @@ def timebase_run():
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
     busy_stall_phase(run)
-    shared_base_phase(run, 3550, {0: 0, 1: 96, 2: 66, 3: 36},
+    shared_base_phase(run, 3550, {0: 0, 1: 92, 2: 62, 3: 30},
                       [(2, {3: -5}), (1, {2: None, 3: -7}), (1, {2: -4, 3: None})])
     shared_base_phase(run, 3544, {0: 200, 1: 30, 2: -24, 3: 0},
                       [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None}),
@@ -1512,6 +1512,8 @@ def timebase_run():
 
     # added variants go last, so that the phases above keep their random draws
     corrupted_first_phase(run, -45, 2)
+    for station in (1, 3):
+        corrupted_first_phase(run, -30, station)
     for cycles, count in ((8600, 200), (9400, 340), (10200, 500)):
         quiet_freeze_phase(run, cycles, count)
     return run

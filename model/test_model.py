@@ -115,11 +115,17 @@ def unloaded():
 
 
 def test_agreeing_pair_loads_at_its_older_crossing():
-    # 41 crossings apart do not agree, and every hit is held
+    # 33 crossings apart do not agree, and every hit is held
     sim = unloaded()
-    offer(sim, 0, (0, 100), (2, 141))
+    offer(sim, 0, (0, 100), (2, 133))
     assert sim.present(0) == (False, 0)
     assert sim.bx_live is None and [len(port) for port in sim.ports] == [1, 0, 1, 0]
+
+    # 32 apart agree
+    sim = unloaded()
+    offer(sim, 0, (0, 132), (2, 100))
+    assert sim.present(0) == (True, 0)
+    assert (sim.bx_live, sim.bx_now) == (100, 100)
 
     # 22 apart across the end of the orbit agree; the older crossing loads and the hits wait a cycle
     sim = unloaded()

@@ -82,6 +82,7 @@ module timebase
   logic [3:0][5:0]         gap_now;
 
   logic [3:0][3:0]         agree_pair;
+  logic [3:0][3:0]         near_pair;
   logic [3:0][3:0]         ahead_pair;
   logic [3:0][3:0][5:0]    gap_pair;
 
@@ -238,19 +239,22 @@ module timebase
     end
   end
 
-  // Between hits of one cycle the raw difference is tested against 40
-  // crossings either way, both for two hits that agree and for a hit judged
-  // after a reload, which has lag 0 and the base 40 crossings back.
+  // Between hits of one cycle the raw difference is tested against 32
+  // crossings either way for two hits that agree, and against 40 for a hit
+  // judged after a reload, which has lag 0 and the base 40 crossings back.
   always_comb begin
     agree_pair = '0;
+    near_pair = '0;
     ahead_pair = '0;
     gap_pair = '0;
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < j; i++) begin
         logic signed [12:0] difference;
         difference = $signed({1'b0, hit_bx[j]}) - $signed({1'b0, hit_bx[i]});
-        agree_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd40)
-                           || difference >= 13'sd3524 || difference <= -13'sd3524;
+        agree_pair[j][i] = (difference >= -13'sd32 && difference <= 13'sd32)
+                           || difference >= 13'sd3532 || difference <= -13'sd3532;
+        near_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd40)
+                          || difference >= 13'sd3524 || difference <= -13'sd3524;
         ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd40) || difference <= -13'sd3524;
         gap_pair[j][i] = difference > 13'sd0 ? difference[5:0] : difference[5:0] + 6'd44;
       end
@@ -337,7 +341,7 @@ module timebase
       out_base = 1'b0;
       for (int i = 0; i < j; i++) begin
         after_base = after_base || run_ends[i];
-        out_base = out_base || (run_ends[i] && !agree_pair[j][i]);
+        out_base = out_base || (run_ends[i] && !near_pair[j][i]);
       end
       if (!bx_loaded) begin
         taken[j] = 1'b0;
