@@ -153,6 +153,27 @@ failed on the new RTL with ``station 2 stalled 2894 cycles, expected 2929``,
 since ``bx_now`` catches up by one crossing a cycle. The bound is half of that
 time.
 
+Agreement within 32 crossings
+-----------------------------
+
+A first hit 30 crossings behind on a station other than the first track's
+agreed with that track's first hit at exactly 40 crossings, and the load then
+set the counters 40 crossings before the present. Under nominal timing the
+first hit of the next track (crossing 1523, station 1) lay 41 crossings past
+``bx_live`` before four hits ahead of it on two stations could pull it
+forward. It was dropped as out of range, and that track's record had three
+hits. The generator rejected the variant on stations 1, 2 and 3 with
+``records depend on timing (early): 12 against 12``.
+
+Commit 7aacc4a lets two hits agree for the load only within 32 crossings, so
+a corrupted hit loads at most 32 crossings before a good one. The first hit
+of -30 on stations 1 and 3 was added to the run, and the shared-base load's
+pair now lies 30 crossings apart. With the rule of 40 crossings restored in
+the RTL alone, in a scratch copy with the cases of commit 7aacc4a, the bench
+fails the ``timebase`` run with ``record 1916 mismatch (expected/received):
+bx 1523/1541 mask 0010/1000 four_hit 0010/0000``. At commit 7aacc4a the bench
+passes 14 of 14 items.
+
 Not checked
 -----------
 
@@ -162,14 +183,5 @@ Not checked
   it, and it loses no record there either.
 - No freeze comes near a ``lag`` of 65,535.
 - The added variants were not generated with the model of commit 6793e15.
-- A first hit 30 crossings behind on a station other than the first track's
-  agrees with that track's first hit at exactly 40 crossings and loads the
-  counters 40 crossings back. The generator rejects that variant on stations
-  1, 2 and 3 with ``records depend on timing (early): 12 against 12``. Under
-  nominal timing the first hit of the next track (crossing 1523, station 1)
-  lies 41 crossings past ``bx_live`` before four hits ahead of it on two
-  stations can pull it forward. It is counted in ``RANGE_DROPS``, and that
-  record has three hits. With 20 other seeds the variant was rejected 12
-  times. It is not in the bench, and no RTL was run on it.
 - The RTL of commit 0540dbb has not been through the mutant draw, coverage or
   sign-off as a netlist or a layout.
