@@ -1509,6 +1509,7 @@ def timebase_run():
         quiet_freeze_phase(run, cycles)
     for idle in (1, 3):
         idle_link_phase(run, idle, 7880)
+    pull_phase(run)
     return run
 
 
@@ -1929,6 +1930,91 @@ def idle_link_phase(run, idle, cycles):
     records_in_place(result, tracks, name)
     if result.max_lag <= ORBIT:
         raise ValueError(f"timebase: {name}: the lag reaches only {result.max_lag}")
+
+
+def pull_elsewhere(stimulus, right, wrong):
+    """The model with its pull to crossing right moved to crossing wrong."""
+    from segfit_model import Simulation
+
+    class Elsewhere(Simulation):
+        def present(self, cycle):
+            loaded, pull = super().present(cycle)
+            if pull and (self.bx_live + pull) % ORBIT == right:
+                pull = dist(wrong, self.bx_live)
+            return loaded, pull
+
+    return Elsewhere(stimulus, VARIANTS["nominal"]).run()
+
+
+def live_jumps(result):
+    """The crossings that bx_live jumps to other than by a load, in order."""
+    trace = result.live_trace
+    return [later for earlier, later in zip(trace, trace[1:])
+            if earlier is not None and later is not None and dist(later, earlier) not in (0, 1)]
+
+
+def pull_phase(run):
+    """Ahead runs of four theta hits 9, 17, 26 and 35 crossings ahead of bx_live, whose oldest hit is not the first
+    judged, each followed by a track 46 crossings past the oldest one, after a reset of the clk domain. The pull
+    to the oldest crossing leaves that track out of range, while a pull to any other hit of the run, or to a
+    crossing past them all, takes it in and gives it a record. Two tracks of present crossings follow each run."""
+    reset_clk(run)
+    rng = run.random
+    phase = Phase(run)
+    phase.loader(0, 1100)
+
+    # each run lists (cycle offset, station, crossings ahead), the track's station and the later tracks' stations
+    runs = [
+        ([(0, 0, 35), (0, 1, 26), (1, 0, 17), (1, 1, 9)], 2, (3, 0)),
+        ([(0, 2, 26), (0, 3, 9), (1, 2, 35), (1, 3, 17)], 0, (1, 2)),
+        ([(0, 0, 26), (0, 1, 35), (0, 2, 9), (0, 3, 17)], 1, (3, 2)),
+    ]
+    start = 20
+    planned = []
+    members = []
+    deciding = []
+    tracks = []
+    for hits, station, later in runs:
+        live = phase.bx_at(start + 2)
+        for offset, other, ahead in hits:
+            phase.hit(start + offset, other, 1, 0, 5, live + ahead, time=100)
+        pulled = start + max(offset for offset, _, _ in hits)
+        oldest = live + min(ahead for _, _, ahead in hits)
+        planned.append(oldest % ORBIT)
+        members.append([(live + ahead) % ORBIT for _, _, ahead in hits])
+
+        # one hit a cycle from the cycle after the pull, so bx_live moves at most 2 crossings meanwhile
+        track = window_tracks(rng, 1, first_bx=oldest + 46, spacing=0, stations=(station,))[0]
+        for offset, hit in enumerate(track.hits(phase.config.wheel)):
+            phase.hit(pulled + 1 + offset, *hit[:4], track.bx, hit[4])
+        deciding.append(track)
+
+        phase.start_clock(pulled, oldest)
+        for offset, other in zip((4, 12), later):
+            kept = window_tracks(rng, 1, first_bx=oldest + offset, spacing=0, stations=(other,))[0]
+            phase.track(kept)
+            tracks.append(kept)
+        start = pulled + 50
+    phase.segment()
+    result = phase.finish()
+
+    # every pull lands on its run's oldest crossing in every timing, and only the tracks past it are dropped
+    for name, variant in phase.simulate().items():
+        if variant.pulls != len(runs) or live_jumps(variant) != planned:
+            raise ValueError(f"pulls: bx_live jumps to {live_jumps(variant)} under {name} timing, {planned} planned")
+    every_record(result, tracks, "pulls")
+    if result.counters["RANGE_DROPS"] != 4 * len(deciding):
+        raise ValueError(f"pulls: {result.counters['RANGE_DROPS']} hits out of range, {4 * len(deciding)} planned")
+
+    # a pull to another hit of the run, or to the bitwise OR of the run's crossings, changes the records
+    for right, crossings in zip(planned, members):
+        combined = 0
+        for crossing in crossings:
+            combined |= crossing
+        for wrong in sorted(set(crossings + [combined]) - {right}):
+            moved = pull_elsewhere(phase.stimulus(), right, wrong)
+            if moved.records == result.records:
+                raise ValueError(f"pulls: a pull to crossing {wrong} rather than {right} gives the same records")
 
 
 def late_rate_run():
