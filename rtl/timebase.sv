@@ -123,33 +123,36 @@ module timebase
   logic [5:0]              oldest_gap;
   logic [2:0]              run_next;
   logic [3:0]              stations_next;
-  logic [5:0]              gap_next;
+  logic [1:0][5:0]         gap_next;
 
   logic                    live_step;
   logic                    now_step;
   logic                    pull;
-  logic [15:0]             lag_stepped;
-  logic [15:0]             lag_next;
-  logic [4:0][15:0]        lag_pulled;
-  logic [15:0]             pull_lag;
+  logic [1:0][15:0]        lag_stepped;
+  logic [1:0][1:0][15:0]   lag_next;
+  logic [1:0][4:0][15:0]   lag_pulled;
+  logic [1:0][15:0]        pull_lag;
+  logic [1:0]              pull_hold_some;
+  logic [1:0][16:0]        pull_reach;
   logic [4:0]              chosen;
   logic [11:0]             chosen_bx;
   logic [11:0]             chosen_end;
   logic [11:0]             restart_bx;
   logic [11:0]             restart_end;
   logic [11:0]             restart_back;
-  logic [11:0]             live_next;
-  logic [11:0]             end_next;
-  logic [11:0]             now_next;
-  logic [15:0]             lag_final;
-  logic [11:0]             follow_base;
-  logic                    hold_some_next;
-  logic                    pull_hold_some;
-  logic [16:0]             follow_reach;
-  logic                    follow_whole;
+  logic [1:0][11:0]        live_next;
+  logic [1:0][11:0]        end_next;
+  logic [1:0][11:0]        now_stepped;
+  logic [1:0][11:0]        now_next;
+  logic [1:0][11:0]        hold_low_next;
+  logic [1:0][1:0][15:0]   lag_final;
+  logic [1:0][1:0]         hold_some_next;
+  logic [1:0][11:0]        follow_base;
+  logic [1:0][1:0][16:0]   follow_reach;
+  logic [1:0][1:0]         follow_whole;
 
   logic [11:0]             live_base;
-  logic                    live_held;
+  logic [1:0]              live_held;
   logic [3:0][11:0]        near_end;
   logic [3:0]              near_wraps;
   logic [3:0]              moves;
@@ -157,19 +160,19 @@ module timebase
   logic [3:0][16:0]        reach_back;
   logic [3:0][16:0]        reach_moved;
   logic [3:0]              at_limit;
-  logic [3:0]              kept_held;
-  logic [3:0]              kept_whole;
-  logic [3:0]              moved_whole;
+  logic [3:0][1:0]         kept_held;
+  logic [3:0][1:0]         kept_whole;
+  logic [3:0][1:0]         moved_whole;
   logic [3:0][11:0]        base_kept;
   logic [3:0][16:0]        reach_kept;
   logic [3:0][10:0]        reach_kept_up;
-  logic [5:0]              reach_grows;
-  logic [3:0][6:0]         grow_low;
+  logic [1:0][5:0]         reach_grows;
+  logic [3:0][1:0][6:0]    grow_low;
   logic [3:0]              cut;
-  logic [3:0][11:0]        base_next;
-  logic [3:0][16:0]        reach_next;
-  logic [3:0]              whole_next;
-  logic [3:0]              all_held_next;
+  logic [3:0][1:0][11:0]   base_next;
+  logic [3:0][1:0][1:0][16:0] reach_next;
+  logic [3:0][1:0][1:0]    whole_next;
+  logic [3:0][1:0]         all_held_next;
 
   // a >= b on crossing numbers, in two halves
   function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
@@ -381,7 +384,9 @@ module timebase
   // Counter steps. bx_live advances in the phase cycle unless a freeze holds
   // it at the top of lag. bx_now advances with it when not frozen and, to
   // catch up, in the other cycle too while no work waits and no crossing is
-  // due to close.
+  // due to close. freeze and the catch-up inputs arrive late from across the
+  // die, so every value that depends on a step is worked out for each pair of
+  // steps and the steps only choose in front of the registers.
   assign live_step = bx_loaded && phase && !(freeze && lag == LAG_MAX);
   assign now_step = bx_loaded && !freeze
                     && (phase || (lag != 16'd0 && !close_due && cand_waiting == 4'b0000 && late_empty == 4'b1111));
@@ -443,7 +448,7 @@ module timebase
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       gap_early[c] = c < 4 ? gap_now[c] : ahead_gap;
-      gap_later[c] = live_step && gap_early[c] != 6'd0 ? gap_early[c] - 6'd1 : gap_early[c];
+      gap_later[c] = gap_early[c] != 6'd0 ? gap_early[c] - 6'd1 : 6'd0;
     end
   end
 
@@ -476,13 +481,15 @@ module timebase
     end
   end
 
-  // the run's length, stations and oldest crossing against the next bx_live
+  // the run's length, stations and oldest crossing against the next bx_live,
+  // for a bx_live that stays and one that steps
   always_comb begin
     run_next = up_to_four(now_count);
     stations_next = now_mask;
     gap_next = '0;
     for (int c = 0; c < 5; c++) begin
-      gap_next = gap_next | (oldest_now[c] ? gap_later[c] : 6'd0);
+      gap_next[0] = gap_next[0] | (oldest_now[c] ? gap_early[c] : 6'd0);
+      gap_next[1] = gap_next[1] | (oldest_now[c] ? gap_later[c] : 6'd0);
     end
     if (restart) begin
       run_next = '0;
@@ -491,8 +498,9 @@ module timebase
       for (int i = 0; i < 3; i++) begin
         run_next = run_next | (run_ends[i] ? {1'b0, after_count[i]} : 3'd0);
         stations_next = stations_next | (run_ends[i] ? after_members[i] : 4'b0000);
-        gap_next = gap_next | (run_ends[i] ? after_gap[i] : 6'd0);
+        gap_next[0] = gap_next[0] | (run_ends[i] ? after_gap[i] : 6'd0);
       end
+      gap_next[1] = gap_next[0];
     end
     if (reached) begin
       run_next = '0;
@@ -504,19 +512,32 @@ module timebase
   // ahead of bx_live has p = lag + gap <= 1024, and lag + ahead_gap stays
   // within that as the counters step, so a pull never takes lag above 1,024.
   assign pull = reached && !(oldest_pull[4] && ahead_gap == 6'd0);
-  assign lag_stepped = lag - 16'(now_step);
-  assign lag_next = lag_stepped + 16'(live_step);
+
+  always_comb begin
+    for (int now = 0; now < 2; now++) begin
+      lag_stepped[now] = lag - 16'(now);
+      for (int live = 0; live < 2; live++) begin
+        lag_next[live][now] = lag_stepped[now] + 16'(live);
+      end
+    end
+  end
 
   always_comb begin
     oldest_gap = '0;
     pull_lag = '0;
-    pull_hold_some = 1'b0;
+    pull_hold_some = '0;
+    pull_reach = '0;
     for (int c = 0; c < 5; c++) begin
-      lag_pulled[c] = lag_stepped + 16'(gap_early[c]);
       if (oldest_pull[c]) begin
         oldest_gap = oldest_gap | gap_early[c];
-        pull_lag = pull_lag | lag_pulled[c];
-        pull_hold_some = pull_hold_some || lag_pulled[c] >= HOLD_SOME_LAG;
+      end
+      for (int now = 0; now < 2; now++) begin
+        lag_pulled[now][c] = lag_stepped[now] + 16'(gap_early[c]);
+        if (oldest_pull[c]) begin
+          pull_lag[now] = pull_lag[now] | lag_pulled[now][c];
+          pull_hold_some[now] = pull_hold_some[now] || lag_pulled[now][c] >= HOLD_SOME_LAG;
+          pull_reach[now] = pull_reach[now] | (17'(lag_pulled[now][c]) + REACH_LIMIT);
+        end
       end
     end
   end
@@ -547,12 +568,22 @@ module timebase
     end
   end
 
-  // regular steps
-  assign live_next = live_step ? orbit_next(bx_live) : bx_live;
-  assign end_next = live_step ? orbit_next(window_end) : window_end;
-  assign now_next = now_step ? orbit_next(bx_now) : bx_now;
-  assign lag_final = restart ? 16'd0 : pull ? pull_lag : lag_next;
-  assign hold_some_next = !restart && (pull ? pull_hold_some : lag_next >= HOLD_SOME_LAG);
+  // counters for each pair of steps
+  always_comb begin
+    for (int live = 0; live < 2; live++) begin
+      live_next[live] = restart ? restart_bx : pull ? chosen_bx : live != 0 ? orbit_next(bx_live) : bx_live;
+      end_next[live] = restart ? restart_end : pull ? chosen_end : live != 0 ? orbit_next(window_end) : window_end;
+    end
+    for (int now = 0; now < 2; now++) begin
+      now_stepped[now] = now != 0 ? orbit_next(bx_now) : bx_now;
+      now_next[now] = restart ? restart_bx : now_stepped[now];
+      hold_low_next[now] = bx_add(now_stepped[now], HOLD_STEP);
+      for (int live = 0; live < 2; live++) begin
+        lag_final[live][now] = restart ? 16'd0 : pull ? pull_lag[now] : lag_next[live][now];
+        hold_some_next[live][now] = !restart && (pull ? pull_hold_some[now] : lag_next[live][now] >= HOLD_SOME_LAG);
+      end
+    end
+  end
 
   // Bases. An idle station, or a taken hit ahead of bx_live, sets the base 40
   // crossings before bx_live, and any other taken hit more than 40 crossings
@@ -564,12 +595,23 @@ module timebase
   // Everything that depends on the hit is worked out beside the judgement,
   // which then only selects. A reload sets every base, so the hits are taken
   // as judged against the counters.
-  assign follow_base = bx_add(now_next, FOLLOW_STEP);
-  assign follow_reach = 17'(lag_final) + REACH_LIMIT;
-  assign follow_whole = lag_next >= FOLLOW_WHOLE_LAG;
   assign live_base = bx_add(bx_live, BASE_STEP);
-  assign reach_grows = pull ? oldest_gap : 6'(live_step);
-  assign live_held = 17'(lag) >= REACH_START + HOLD_ALL_REACH + 17'(now_step);
+
+  // The cut is only taken without a reload, so its reach follows the pulled
+  // or stepped lag and never the reloaded one.
+  always_comb begin
+    for (int now = 0; now < 2; now++) begin
+      follow_base[now] = bx_add(now_stepped[now], FOLLOW_STEP);
+      live_held[now] = 17'(lag) >= REACH_START + HOLD_ALL_REACH + 17'(now);
+      for (int live = 0; live < 2; live++) begin
+        follow_reach[live][now] = pull ? pull_reach[now] : 17'(lag_next[live][now]) + REACH_LIMIT;
+        follow_whole[live][now] = lag_next[live][now] >= FOLLOW_WHOLE_LAG;
+      end
+    end
+    for (int live = 0; live < 2; live++) begin
+      reach_grows[live] = pull ? oldest_gap : 6'(live);
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -584,9 +626,11 @@ module timebase
                                     : reach_back[s] - 17'(BX_MOD) - 17'(hit_bx[s]);
 
       at_limit[s] = reach[s] == 17'(lag) + REACH_LIMIT;
-      kept_held[s] = 17'(lag) >= reach[s] + HOLD_ALL_REACH + 17'(now_step);
-      kept_whole[s] = reach[s] + 17'(live_step) >= WHOLE_REACH;
-      moved_whole[s] = reach_moved[s] + 17'(live_step) >= WHOLE_REACH;
+      for (int step = 0; step < 2; step++) begin
+        kept_held[s][step] = 17'(lag) >= reach[s] + HOLD_ALL_REACH + 17'(step);
+        kept_whole[s][step] = reach[s] + 17'(step) >= WHOLE_REACH;
+        moved_whole[s][step] = reach_moved[s] + 17'(step) >= WHOLE_REACH;
+      end
 
       if (from_live[s]) begin
         base_kept[s] = live_base;
@@ -601,27 +645,40 @@ module timebase
         reach_kept[s] = reach[s];
         reach_kept_up[s] = reach[s][16:6] + 11'd1;
       end
-      cut[s] = !from_live[s] && !moves[s] && at_limit[s] && now_step;
+      cut[s] = !from_live[s] && !moves[s] && at_limit[s];
 
       // reach grows by at most 63 in a cycle, and the pull's gap comes late,
       // so the upper bits only take the carry of the lower six
-      grow_low[s] = {1'b0, reach_kept[s][5:0]} + {1'b0, reach_grows};
+      for (int live = 0; live < 2; live++) begin
+        grow_low[s][live] = {1'b0, reach_kept[s][5:0]} + {1'b0, reach_grows[live]};
+      end
 
-      if (restart) begin
-        base_next[s] = restart_back;
-        reach_next[s] = REACH_START;
-        whole_next[s] = 1'b0;
-        all_held_next[s] = 1'b0;
-      end else if (cut[s]) begin
-        base_next[s] = follow_base;
-        reach_next[s] = follow_reach;
-        whole_next[s] = !pull && follow_whole;
-        all_held_next[s] = 1'b0;
-      end else begin
-        base_next[s] = base_kept[s];
-        reach_next[s] = {grow_low[s][6] ? reach_kept_up[s] : reach_kept[s][16:6], grow_low[s][5:0]};
-        whole_next[s] = !pull && !from_live[s] && (moves[s] ? moved_whole[s] : kept_whole[s]);
-        all_held_next[s] = from_live[s] ? live_held : !moves[s] && kept_held[s];
+      // the cut needs bx_now to step
+      for (int now = 0; now < 2; now++) begin
+        if (restart) begin
+          base_next[s][now] = restart_back;
+          all_held_next[s][now] = 1'b0;
+        end else if (cut[s] && now != 0) begin
+          base_next[s][now] = follow_base[now];
+          all_held_next[s][now] = 1'b0;
+        end else begin
+          base_next[s][now] = base_kept[s];
+          all_held_next[s][now] = from_live[s] ? live_held[now] : !moves[s] && kept_held[s][now];
+        end
+        for (int live = 0; live < 2; live++) begin
+          if (restart) begin
+            reach_next[s][live][now] = REACH_START;
+            whole_next[s][live][now] = 1'b0;
+          end else if (cut[s] && now != 0) begin
+            reach_next[s][live][now] = follow_reach[live][now];
+            whole_next[s][live][now] = !pull && follow_whole[live][now];
+          end else begin
+            reach_next[s][live][now] = {grow_low[s][live][6] ? reach_kept_up[s] : reach_kept[s][16:6],
+                                        grow_low[s][live][5:0]};
+            whole_next[s][live][now] = !pull && !from_live[s]
+                                       && (moves[s] ? moved_whole[s][live] : kept_whole[s][live]);
+          end
+        end
       end
     end
   end
@@ -653,10 +710,10 @@ module timebase
       drop_stations <= drop_mask;
       ahead_run <= run_next;
       ahead_stations <= stations_next;
-      ahead_gap <= gap_next;
-      hold_low <= bx_add(now_next, HOLD_STEP);
-      hold_some <= hold_some_next;
-      lag <= lag_final;
+      ahead_gap <= gap_next[live_step];
+      hold_low <= hold_low_next[now_step];
+      hold_some <= hold_some_next[live_step][now_step];
+      lag <= lag_final[live_step][now_step];
       for (int s = 0; s < 4; s++) begin
         if (bx_loaded || load) begin
           wait_cycles[s] <= 6'd0;
@@ -665,24 +722,16 @@ module timebase
         end
       end
       if (bx_loaded || load) begin
-        base <= base_next;
-        reach <= reach_next;
-        whole <= whole_next;
-        all_held <= all_held_next;
+        for (int s = 0; s < 4; s++) begin
+          base[s] <= base_next[s][now_step];
+          reach[s] <= reach_next[s][live_step][now_step];
+          whole[s] <= whole_next[s][live_step][now_step];
+          all_held[s] <= all_held_next[s][now_step];
+        end
       end
-      if (restart) begin
-        bx_live <= restart_bx;
-        bx_now <= restart_bx;
-        window_end <= restart_end;
-      end else if (pull) begin
-        bx_live <= chosen_bx;
-        bx_now <= now_next;
-        window_end <= chosen_end;
-      end else begin
-        bx_live <= live_next;
-        bx_now <= now_next;
-        window_end <= end_next;
-      end
+      bx_live <= live_next[live_step];
+      bx_now <= now_next[now_step];
+      window_end <= end_next[live_step];
     end
   end
 
