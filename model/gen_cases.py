@@ -1493,7 +1493,7 @@ def timebase_run():
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
     busy_stall_phase(run)
-    shared_base_phase(run, 3550, {0: 0, 1: 96, 2: 66, 3: 36},
+    shared_base_phase(run, 3550, {0: 0, 1: 92, 2: 62, 3: 30},
                       [(2, {3: -5}), (1, {2: None, 3: -7}), (1, {2: -4, 3: None})])
     shared_base_phase(run, 3544, {0: 200, 1: 30, 2: -24, 3: 0},
                       [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None}),
@@ -1509,6 +1509,14 @@ def timebase_run():
         quiet_freeze_phase(run, cycles)
     for idle in (1, 3):
         idle_link_phase(run, idle, 7880)
+
+    # added variants go last, so that the phases above keep their random draws
+    corrupted_first_phase(run, -45, 2)
+    for station in (1, 3):
+        corrupted_first_phase(run, -30, station)
+    for cycles, count in ((8600, 200), (9400, 340), (10200, 500)):
+        quiet_freeze_phase(run, cycles, count)
+    pull_phase(run)
     return run
 
 
@@ -1860,7 +1868,7 @@ def corrupted_first_phase(run, ahead, station):
         raise ValueError(f"timebase: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit records")
 
 
-def quiet_freeze_phase(run, cycles):
+def quiet_freeze_phase(run, cycles, count=10):
     """Tracks of one station each, then a track-finder stall with no hit sent through it, long enough for the lag
     to pass one orbit, and tracks of the present crossings after it, after a reset of the clk domain. The first
     hits after the stall lie near bx_live, more than 1,024 crossings ahead of bx_now, and wait at the ports."""
@@ -1881,7 +1889,7 @@ def quiet_freeze_phase(run, cycles):
     phase.until(stall)
     phase.trk(TRK_LOW, cycles)
     release = stall + cycles
-    after = station_tracks(rng, 10, phase.bx_at(release) + 2, 9)
+    after = station_tracks(rng, count, phase.bx_at(release) + 2, 9)
     for track in after:
         spread(phase, track, rng)
     stations = sorted({track.stations[0] for track in after})
@@ -1929,6 +1937,92 @@ def idle_link_phase(run, idle, cycles):
     records_in_place(result, tracks, name)
     if result.max_lag <= ORBIT:
         raise ValueError(f"timebase: {name}: the lag reaches only {result.max_lag}")
+
+
+def pull_elsewhere(stimulus, right, wrong):
+    """The model with its pull to crossing right moved to crossing wrong."""
+    from segfit_model import Simulation
+
+    class Elsewhere(Simulation):
+        def present(self, cycle):
+            loaded, pull = super().present(cycle)
+            if pull and (self.bx_live + pull) % ORBIT == right:
+                pull = dist(wrong, self.bx_live)
+            return loaded, pull
+
+    return Elsewhere(stimulus, VARIANTS["nominal"]).run()
+
+
+def live_jumps(result):
+    """The crossings that bx_live jumps to other than by a load, in order."""
+    trace = result.live_trace
+    return [later for earlier, later in zip(trace, trace[1:])
+            if earlier is not None and later is not None and dist(later, earlier) not in (0, 1)]
+
+
+def pull_phase(run):
+    """Ahead runs of four theta hits 9, 17, 26 and 35 crossings ahead of bx_live, whose oldest hit is not the first
+    judged, each followed by a track 46 crossings past the oldest one, after a reset of the clk domain. The pull
+    to the oldest crossing leaves that track out of range, while a pull to any other hit of the run, or to a
+    crossing past them all, takes it in and gives it a record. Two tracks of present crossings follow each run."""
+    reset_clk(run)
+    # a draw of its own, so that phases added before it leave its tracks as they are
+    rng = random.Random(109)
+    phase = Phase(run)
+    phase.loader(0, 1100)
+
+    # each run lists (cycle offset, station, crossings ahead), the track's station and the later tracks' stations
+    runs = [
+        ([(0, 0, 35), (0, 1, 26), (1, 0, 17), (1, 1, 9)], 2, (3, 0)),
+        ([(0, 2, 26), (0, 3, 9), (1, 2, 35), (1, 3, 17)], 0, (1, 2)),
+        ([(0, 0, 26), (0, 1, 35), (0, 2, 9), (0, 3, 17)], 1, (3, 2)),
+    ]
+    start = 20
+    planned = []
+    members = []
+    deciding = []
+    tracks = []
+    for hits, station, later in runs:
+        live = phase.bx_at(start + 2)
+        for offset, other, ahead in hits:
+            phase.hit(start + offset, other, 1, 0, 5, live + ahead, time=100)
+        pulled = start + max(offset for offset, _, _ in hits)
+        oldest = live + min(ahead for _, _, ahead in hits)
+        planned.append(oldest % ORBIT)
+        members.append([(live + ahead) % ORBIT for _, _, ahead in hits])
+
+        # one hit a cycle from the cycle after the pull, so bx_live moves at most 2 crossings meanwhile
+        track = window_tracks(rng, 1, first_bx=oldest + 46, spacing=0, stations=(station,))[0]
+        for offset, hit in enumerate(track.hits(phase.config.wheel)):
+            phase.hit(pulled + 1 + offset, *hit[:4], track.bx, hit[4])
+        deciding.append(track)
+
+        phase.start_clock(pulled, oldest)
+        for offset, other in zip((4, 12), later):
+            kept = window_tracks(rng, 1, first_bx=oldest + offset, spacing=0, stations=(other,))[0]
+            phase.track(kept)
+            tracks.append(kept)
+        start = pulled + 50
+    phase.segment()
+    result = phase.finish()
+
+    # every pull lands on its run's oldest crossing in every timing, and only the tracks past it are dropped
+    for name, variant in phase.simulate().items():
+        if variant.pulls != len(runs) or live_jumps(variant) != planned:
+            raise ValueError(f"pulls: bx_live jumps to {live_jumps(variant)} under {name} timing, {planned} planned")
+    every_record(result, tracks, "pulls")
+    if result.counters["RANGE_DROPS"] != 4 * len(deciding):
+        raise ValueError(f"pulls: {result.counters['RANGE_DROPS']} hits out of range, {4 * len(deciding)} planned")
+
+    # a pull to another hit of the run, or to the bitwise OR of the run's crossings, changes the records
+    for right, crossings in zip(planned, members):
+        combined = 0
+        for crossing in crossings:
+            combined |= crossing
+        for wrong in sorted(set(crossings + [combined]) - {right}):
+            moved = pull_elsewhere(phase.stimulus(), right, wrong)
+            if moved.records == result.records:
+                raise ValueError(f"pulls: a pull to crossing {wrong} rather than {right} gives the same records")
 
 
 def late_rate_run():
