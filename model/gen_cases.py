@@ -1932,18 +1932,18 @@ def idle_link_phase(run, idle, cycles):
         raise ValueError(f"timebase: {name}: the lag reaches only {result.max_lag}")
 
 
-def pull_elsewhere(stimulus, right, wrong):
-    """The model with its pull to crossing right moved to crossing wrong."""
+def pull_elsewhere(stimulus, timing, right, wrong):
+    """The model with its pull to crossing right moved to crossing wrong, or not made when wrong is None."""
     from segfit_model import Simulation
 
     class Elsewhere(Simulation):
         def present(self, cycle):
             loaded, pull = super().present(cycle)
             if pull and (self.bx_live + pull) % ORBIT == right:
-                pull = dist(wrong, self.bx_live)
+                pull = 0 if wrong is None else dist(wrong, self.bx_live)
             return loaded, pull
 
-    return Elsewhere(stimulus, VARIANTS["nominal"]).run()
+    return Elsewhere(stimulus, timing).run()
 
 
 def live_jumps(result):
@@ -1955,66 +1955,71 @@ def live_jumps(result):
 
 def pull_phase(run):
     """Ahead runs of four theta hits 9, 17, 26 and 35 crossings ahead of bx_live, whose oldest hit is not the first
-    judged, each followed by a track 46 crossings past the oldest one, after a reset of the clk domain. The pull
-    to the oldest crossing leaves that track out of range, while a pull to any other hit of the run, or to a
-    crossing past them all, takes it in and gives it a record. Two tracks of present crossings follow each run."""
+    judged, after a reset of the clk domain. From the cycle after each pull, one track lies 36 crossings past the
+    oldest crossing and another 46 past it. The pull to the oldest crossing takes in the first and leaves the
+    second out of range. Without the pull the first is out of range too, and a pull to any other hit of the run,
+    or to a crossing past them all, takes in the second. A track of a present crossing follows each run."""
     reset_clk(run)
     rng = run.random
     phase = Phase(run)
     phase.loader(0, 1100)
 
-    # each run lists (cycle offset, station, crossings ahead), the track's station and the later tracks' stations
+    # Each run lists (cycle offset, station, crossings ahead) and the stations of the kept, dropped and later
+    # tracks. A hit of station 3 among the members of a pull's cycle comes last in station order, and the first
+    # and third runs have one beside a younger earlier part and beside no earlier part.
     runs = [
-        ([(0, 0, 35), (0, 1, 26), (1, 0, 17), (1, 1, 9)], 2, (3, 0)),
-        ([(0, 2, 26), (0, 3, 9), (1, 2, 35), (1, 3, 17)], 0, (1, 2)),
-        ([(0, 0, 26), (0, 1, 35), (0, 2, 9), (0, 3, 17)], 1, (3, 2)),
+        ([(0, 0, 35), (0, 3, 26), (1, 0, 17), (1, 3, 9)], (1, 2, 3)),
+        ([(0, 2, 26), (0, 3, 9), (1, 2, 35), (1, 3, 17)], (0, 1, 2)),
+        ([(0, 0, 26), (0, 1, 35), (0, 2, 9), (0, 3, 17)], (2, 0, 1)),
     ]
     start = 20
     planned = []
     members = []
-    deciding = []
-    tracks = []
-    for hits, station, later in runs:
+    kept = []
+    dropped = []
+    for hits, (inside, outside, later) in runs:
         live = phase.bx_at(start + 2)
-        for offset, other, ahead in hits:
-            phase.hit(start + offset, other, 1, 0, 5, live + ahead, time=100)
+        for offset, station, ahead in hits:
+            phase.hit(start + offset, station, 1, 0, 5, live + ahead, time=100)
         pulled = start + max(offset for offset, _, _ in hits)
         oldest = live + min(ahead for _, _, ahead in hits)
         planned.append(oldest % ORBIT)
         members.append([(live + ahead) % ORBIT for _, _, ahead in hits])
 
         # one hit a cycle from the cycle after the pull, so bx_live moves at most 2 crossings meanwhile
-        track = window_tracks(rng, 1, first_bx=oldest + 46, spacing=0, stations=(station,))[0]
-        for offset, hit in enumerate(track.hits(phase.config.wheel)):
-            phase.hit(pulled + 1 + offset, *hit[:4], track.bx, hit[4])
-        deciding.append(track)
+        for past, station, tracks in ((36, inside, kept), (46, outside, dropped)):
+            track = window_tracks(rng, 1, first_bx=oldest + past, spacing=0, stations=(station,))[0]
+            for offset, hit in enumerate(track.hits(phase.config.wheel)):
+                phase.hit(pulled + 1 + offset, *hit[:4], track.bx, hit[4])
+            tracks.append(track)
 
         phase.start_clock(pulled, oldest)
-        for offset, other in zip((4, 12), later):
-            kept = window_tracks(rng, 1, first_bx=oldest + offset, spacing=0, stations=(other,))[0]
-            phase.track(kept)
-            tracks.append(kept)
+        track = window_tracks(rng, 1, first_bx=oldest + 4, spacing=0, stations=(later,))[0]
+        phase.track(track)
+        kept.append(track)
         start = pulled + 50
     phase.segment()
     result = phase.finish()
 
     # every pull lands on its run's oldest crossing in every timing, and only the tracks past it are dropped
-    for name, variant in phase.simulate().items():
+    results = phase.simulate()
+    for name, variant in results.items():
         if variant.pulls != len(runs) or live_jumps(variant) != planned:
             raise ValueError(f"pulls: bx_live jumps to {live_jumps(variant)} under {name} timing, {planned} planned")
-    every_record(result, tracks, "pulls")
-    if result.counters["RANGE_DROPS"] != 4 * len(deciding):
-        raise ValueError(f"pulls: {result.counters['RANGE_DROPS']} hits out of range, {4 * len(deciding)} planned")
+    every_record(result, kept, "pulls")
+    if result.counters["RANGE_DROPS"] != 4 * len(dropped):
+        raise ValueError(f"pulls: {result.counters['RANGE_DROPS']} hits out of range, {4 * len(dropped)} planned")
 
-    # a pull to another hit of the run, or to the bitwise OR of the run's crossings, changes the records
+    # no pull, a pull to another hit of the run, or one to the bitwise OR of the run's crossings changes the records
     for right, crossings in zip(planned, members):
         combined = 0
         for crossing in crossings:
             combined |= crossing
-        for wrong in sorted(set(crossings + [combined]) - {right}):
-            moved = pull_elsewhere(phase.stimulus(), right, wrong)
-            if moved.records == result.records:
-                raise ValueError(f"pulls: a pull to crossing {wrong} rather than {right} gives the same records")
+        for wrong in [None] + sorted(set(crossings + [combined]) - {right}):
+            for name, timing in VARIANTS.items():
+                if pull_elsewhere(phase.stimulus(), timing, right, wrong).records == results[name].records:
+                    raise ValueError(f"pulls: a pull to crossing {wrong} rather than {right} gives the same "
+                                     f"records under {name} timing")
 
 
 def late_rate_run():
