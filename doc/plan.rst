@@ -875,9 +875,11 @@ record bit for bit, and runs these cases:
        cycles amid a track every 10 crossings that take ``lag`` past half an
        orbit, a reload at a hit of station 3 whose second station is a hit of
        station 0 in the same cycle, a corrupted theta hit first after reset,
-       quiet freezes that take ``lag`` past 4,095, and a link idle through a
-       freeze of more than one orbit of ``lag``; every track gives its
-       record, in crossing order
+       quiet freezes that take ``lag`` past 4,095, a link idle through a
+       freeze of more than one orbit of ``lag``, and ahead runs whose oldest
+       hit is not judged first, each pulled to the crossing that keeps a
+       track 36 crossings on and drops one 46 crossings on as out of range;
+       every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of
        one crossing that keep each link busy, all read from the buffer and
