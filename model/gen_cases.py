@@ -1965,8 +1965,8 @@ def pull_phase(run):
     phase.loader(0, 1100)
 
     # Each run lists (cycle offset, station, crossings ahead) and the stations of the kept, dropped and later
-    # tracks. A hit of station 3 among the members of a pull's cycle comes last in station order, and the first
-    # and third runs have one beside a younger earlier part and beside no earlier part.
+    # tracks. The first and third runs are pulled in a cycle with a hit of station 3, which is compared last with
+    # the part of the run from earlier cycles: that part is younger in the first run and empty in the third.
     runs = [
         ([(0, 0, 35), (0, 3, 26), (1, 0, 17), (1, 3, 9)], (1, 2, 3)),
         ([(0, 2, 26), (0, 3, 9), (1, 2, 35), (1, 3, 17)], (0, 1, 2)),
@@ -2005,10 +2005,12 @@ def pull_phase(run):
     results = phase.simulate()
     for name, variant in results.items():
         if variant.pulls != len(runs) or live_jumps(variant) != planned:
-            raise ValueError(f"pulls: bx_live jumps to {live_jumps(variant)} under {name} timing, {planned} planned")
+            raise ValueError(f"timebase: pulls: bx_live jumps to {live_jumps(variant)} under {name} timing, "
+                             f"{planned} planned")
     every_record(result, kept, "pulls")
     if result.counters["RANGE_DROPS"] != 4 * len(dropped):
-        raise ValueError(f"pulls: {result.counters['RANGE_DROPS']} hits out of range, {4 * len(dropped)} planned")
+        raise ValueError(f"timebase: pulls: {result.counters['RANGE_DROPS']} hits out of range, "
+                         f"{4 * len(dropped)} planned")
 
     # no pull, a pull to another hit of the run, or one to the bitwise OR of the run's crossings changes the records
     for right, crossings in zip(planned, members):
@@ -2018,7 +2020,7 @@ def pull_phase(run):
         for wrong in [None] + sorted(set(crossings + [combined]) - {right}):
             for name, timing in VARIANTS.items():
                 if pull_elsewhere(phase.stimulus(), timing, right, wrong).records == results[name].records:
-                    raise ValueError(f"pulls: a pull to crossing {wrong} rather than {right} gives the same "
+                    raise ValueError(f"timebase: pulls: a pull to crossing {wrong} rather than {right} gives the same "
                                      f"records under {name} timing")
 
 
