@@ -911,8 +911,9 @@ Mutants that no port shows
 --------------------------
 
 Three mutants that survive the sign-off's mutant run on the RTL of commits
-985b58a and 6793e15 change nothing at the ports that the specification fixes, so no bench
-case is written for them. The first was drawn as mutant 5 on the earlier RTL.
+985b58a, 6793e15 and 6c9d27e change nothing at the ports that the
+specification fixes, so no bench case is written for them. Their numbers are
+those of the draw on commit 6c9d27e.
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +921,7 @@ case is written for them. The first was drawn as mutant 5 on the earlier RTL.
    * - Mutant
      - Change
      - Why no port shows it
-   * - 4
+   * - 5
      - bit 0 of the in-range correction of ``bx_dist`` stuck at 1 where
        station 0's builder compares its in-time and late fronts
      - An even gap between the fronts reads one larger. With both fronts on
@@ -940,15 +941,15 @@ case is written for them. The first was drawn as mutant 5 on the earlier RTL.
      - The four sums ``c0 + c1 + c2``, ``c0 - c1 + c2``, ``c0 + c1 - c2`` and
        ``c0 - c1 - c2`` of a code differ by even amounts, so bit 0 is the same
        whichever sum a digit selects.
-   * - 99
+   * - 103
      - the correlator's reference height loaded in every cycle until the
        reference is found, not only on the read of a slot with a segment
      - The last load before the reference is found is the reference read
        itself, and the height counts only for a valid match, which needs the
        reference found.
 
-Mutant 106 of the control draw, the wrapped term of the time base's pair
-range inverted, is caught by the ``timebase`` run. Its shared-base phases
+A mutant of an earlier control draw, the wrapped term of the time base's
+pair range inverted, is caught by the ``timebase`` run. Its shared-base phases
 reload the time base with hits of higher stations in the same cycle, for
 every pair of a reloading station and a later station, both in range and out
 of range across the end of the orbit. A hit out of range in a reload's cycle
