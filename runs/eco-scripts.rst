@@ -789,3 +789,40 @@ The project's own scripts then passed on revision B's final database: the
 scan shift through all nine chains, the four-state simulation, and
 ``scripts/check_floorplan.py`` with 13,713 flops on chains of 1,706 to 1,707
 and 63, so the chain balance holds for revision B as well.
+
+Both changes on the seventh build
+---------------------------------
+
+Both changes were made on the seventh build's final database (RTL of commit
+6793e15) with the route repair of commit 65aa741, in the clone of the seventh
+build, by ``make eco-route-time_window`` and then ``make eco-b
+eco-netlist-overflow_flags eco-apply-overflow_flags eco-route-overflow_flags``.
+The first run of the time window's repair, at commit 10033e7, stopped twice:
+
+- ``repair_design`` stopped at RSZ-3006 on change nets such as
+  ``engine[3].u_engine/try_toff[7]``, whose loads are many held comparators.
+  The repair freed one named load a round and ran out of its 20 rounds.
+  Commit 48e0502 frees every held load of the named net at once and stops
+  when a round frees nothing.
+- The global route of unguided nets then ended at FLW-0044 with 189 change
+  nets still unguided. A probe on the change's database showed that
+  ``global_route`` routes only nets with neither guides nor wires: after the
+  guides of the 390 change nets were removed it routed the 138 that had no
+  wires and left the 252 that had. Commit 65aa741 removes a change's wires
+  with its guides.
+
+With both fixes the time window's repair added 82 cells and resized or moved
+80, and the route, the antenna rounds and the final stage ended cleanly. The
+overflow flags' repair added 3 cells and resized or moved 18. The flow's own
+final reports give a worst setup slack at ss of -0.012 ns for the time window
+and -0.214 ns for the overflow flags (``test_mode`` to ``u_cfg/rdata[0]``), and
++0.031 and +0.033 ns of hold at ff.
+
+The overflow flags' configuration was then run with ``--only
+routing,antenna,drc,lvs`` on that database. Routing, antennas, DRC and LVS
+find nothing. Each group fails only on its pending row of the sixth build's
+``read_addr[6]`` short, which nothing fails under, so that net is now routed
+clear of the SRAM. The rows stay, since revision B's sign-off figures are
+still the sixth build's. Neither change was signed off as a whole on the
+seventh build, because the time base has changed since; both are to be made
+again on the eighth.

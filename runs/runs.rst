@@ -632,3 +632,43 @@ not exist at that stage.
      - 0 (DRC, LVS and routing pass)
      - 110,010 cells; 52 slew pins, 19 clock pins over 150 ps, ``clk`` port skew 0.501 ns; no antenna net
      - flow-seventh.rst
+   * - time window on the seventh build: route repair, antennas, final
+     - 65aa741
+     - final (not signed off)
+     - -0.012 (flow report)
+     - -
+     - +0.031
+     - -
+     - -
+     - 82 cells added, 80 resized or moved
+     - eco-scripts.rst
+   * - overflow flags on that result: route repair, final, sign-off groups routing, antenna, DRC, LVS
+     - 65aa741
+     - final; the four groups find nothing
+     - -0.214 (flow report, ``test_mode`` to ``u_cfg/rdata[0]``)
+     - -0.422
+     - +0.033
+     - -
+     - 0 (DRC, LVS and routing find nothing)
+     - 3 cells added, 18 resized or moved
+     - eco-scripts.rst
+   * - eighth build, first start, RTL of commit b725e75 (two-station load, per-station bases)
+     - b725e75
+     - global route repair, stopped for the RTL of commit 6c9d27e
+     - -0.607 after placement, +0.019 after the tree, -1.39 during the global route's repair
+     - -
+     - -
+     - -
+     - -
+     - 121,195 cells with buffers and ties; the worst paths on the time base's ``reach``, ``base`` and ``hold_low``
+     - runs.rst
+   * - eighth build, RTL of commit 6c9d27e, ``make handoff`` from a clean clone
+     - 6c9d27e
+     - running when this table was written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - runs.rst

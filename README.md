@@ -16,53 +16,64 @@ the flow of commit 10033e7): the eight SRAMs in their two banks, the logic
 between them and the southeast keep-out (made by `make
 runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
 
-The design is **not signed off**, in either revision. The whole sign-off of
-revision A on the seventh build, the layout of the present RTL, ends SIGNOFF
-FAIL (runs/flow-seventh.rst). Setup (+0.172 ns) and hold (+0.049 ns) pass at
-every corner, with DRC, LVS, routing, antennas, capacitance, IR drop and
-every function group. It misses the size bar, the `clk` port register skew
-at ss by 0.9 ps (0.501 ns at one register), 19 clock pins over 150 ps at tt
-(worst 155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands
-in `signoff/pending` with its cause. Neither late change has been made on
-the seventh build yet, so revision B below is that of the sixth build.
+The design is **not signed off**, in either revision, and the present RTL
+has no finished layout. The whole sign-off of revision A on the seventh build,
+the layout of the RTL of commit 6793e15, ends SIGNOFF FAIL
+(runs/flow-seventh.rst). Setup (+0.172 ns) and hold (+0.049 ns) pass at every
+corner, with DRC, LVS, routing, antennas, capacitance, IR drop and every
+function group. It misses the size bar, the `clk` port register skew at ss by
+0.9 ps (0.501 ns at one register), 19 clock pins over 150 ps at tt (worst
+155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands in
+`signoff/pending` with its cause. The eighth build, of the present RTL, was
+started from a clean clone at commit 6c9d27e and had not reached its final
+database when this README was written; the table below is of the seventh
+build for revision A and of the sixth for revision B.
 
 The RTL of commit 985b58a mends six faults that were shown at the ports with
 legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
 a long track-finder stall and around a shorter one, records lost after a
 long quiet time, an out-of-time buffer read at a third of its rate, and
 records out of crossing order after an early close (runs/port-faults.rst,
-design review rows P1 to P6). The crossing counter keeps `bx_live` and
-`bx_now`, the correlator forgets an old last close and drops a segment older
-than eight open crossings, and the builder reads its buffer in every idle
-cycle.
+design review rows P1 to P6). Commit 6793e15 mends two more faults of the
+time base shown on the RTL of commit 985b58a: four hits with a wrong crossing
+number on one link shifted the time base for good, and a track-finder stall
+of more than about 3,400 cycles amid traffic lost most tracks
+(runs/time-base-bursts-stalls.rst, rows P7 and P8). A pull and a reload need
+hits of two stations.
 
-The present RTL (commit 6793e15) mends two more faults of the time base that
-were shown at the ports on the RTL of commit 985b58a: four hits with a wrong
-crossing number on one link shifted the time base for good, and a
-track-finder stall of more than about 3,400 cycles amid traffic lost most
-tracks (runs/time-base-bursts-stalls.rst, design review rows P7 and P8). A
-pull and a reload now need hits of two stations, and a hit is placed by its
-distance ahead of `bx_now`. The seventh build lays out that RTL; revision
-B's figures are of the RTL of commit 985b58a on the sixth build.
+The present RTL (commit 6c9d27e) mends three more, shown on the RTL of commit
+6793e15 (runs/time-base-load-idle-links.rst, rows P9 to P11). A corrupted
+first hit after reset loaded the time base ahead for good, a freeze of more
+than about 8,200 cycles held `bx_live` once `lag` reached 4,095 and cost hits
+after it, and the first hit of a link idle through a freeze of more than one
+orbit of `lag` was timed one orbit early. The counters now load only on two
+hits of different stations within 32 crossings, `lag` has 16 bits, and each
+station places its hits from a base that follows its idle cycles and its
+last taken hit. The time base grew from about 3,400 to about 7,900 cells in
+synthesis alone. Its step selection sits in front of its registers (commit
+428f0a2, proven equivalent to the RTL before it), which takes `freeze` off
+its long paths.
 
-The synthesized netlist of the present RTL has 110,010 cells without buffers
-and ties, three times the specification's estimate of about 37,000 and twice
-the 55,500 that sign-off allows (the Size row below). No change to meet that bar
-has been made.
+The eighth build's synthesis of the present RTL (commit 6c9d27e) has
+124,340 cells, 119,213 without buffers and ties by the synthesis report,
+three times the specification's estimate of about 37,000 and more than twice
+the 55,500 that sign-off allows (the Size row below gives sign-off's count
+on the seventh build). No change to meet that bar has been made. Its
+placement ended with a worst setup slack of -0.118 ns, on the correlator,
+where the first start of the build on commit b725e75, before the step
+selection, ended at -0.607 ns with the time base on its worst paths.
 
-Both late changes' patches apply to the present RTL and pass their benches
-(`make eco-time_window`, `make eco-b`). Both have been made on the sixth
-build and run through sign-off there (runs/eco-scripts.rst). The time window (route
-repair of commit 31e786e) ends SIGNOFF FAIL with setup +0.061 ns and hold
-+0.014 ns, no antenna net, the tree unchanged and 234 cells added against
-the goal of 160. The overflow flags on its result, revision B (the tree of
-commit 31e786e with the route repair of commit 453ca22), end SIGNOFF FAIL
-with setup +0.065 ns and hold +0.008 ns, 25 cells added against 60 and none
-moved, but one restitched scan net routed over an SRAM's edge fails
-routing, DRC and LVS. Commit 10033e7 mends the cause in the route repair and
-has not been run. Both carry the sixth build's clock, slew and capacitance
-misses. The flow of the present commit differs from the sixth build's in
-its tree stage (commit 9b8dd44) and in the late changes' route repair.
+Both late changes' patches apply to the present tree and pass their benches
+(`make eco-time_window`, `make eco-b`, at commit c00c927). On the sixth
+build both were made and run through sign-off (runs/eco-scripts.rst): the
+time window ended SIGNOFF FAIL with setup +0.061 ns and hold +0.014 ns, 234
+cells added against the goal of 160, and the overflow flags on its result,
+revision B, with setup +0.065 ns and hold +0.008 ns, 25 cells added against
+60, and one restitched scan net routed over an SRAM's edge that failed
+routing, DRC and LVS. On the seventh build both changes were routed with the
+route repair of commit 65aa741, which removes a change's guides and wires
+before its repair, and the route passed over that net; neither was signed
+off, since the RTL has changed since.
 
 ## Targets and results
 
@@ -105,7 +116,8 @@ final database.
 ## Open items and known weaknesses
 
 - The synthesized netlist is three times the specification's estimate
-  (110,360 cells without buffers and ties against a bar of 55,500). The
+  (119,213 cells without buffers and ties by the synthesis report of commit
+  6c9d27e, against a bar of 55,500). The
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
@@ -126,20 +138,29 @@ final database.
   dispatcher, no crossing is due to close and every out-of-time buffer is
   empty. It does not wait for in-time hits that a full store refuses; no run
   has shown a loss from that.
-- Crossing numbers repeat after one orbit, so the first hit of a link that
-  sent nothing through a freeze of more than 3,523 crossings (about 7,050
-  cycles) is placed one orbit early and its segment is lost, as is a hit
-  that waited more than 2,500 crossings after the one before it on its link
-  (the specification's crossing counter). No bench run reaches a `lag` above
-  3,482; the longest stall takes it to about 3,355.
-- A load takes a single hit, and the counters move only forward. A first hit
-  after reset with a crossing number 1 to 40 crossings ahead of the present
-  is never brought back, and every later hit is then dropped at its store.
-  With one station alone the counters never move on its hits, so counters
-  that are wrong stay so until a second station shows hits.
+- `lag` has 16 bits, so a freeze of more than about 131,000 cycles holds
+  `bx_live`, and after it the first hits of the present read as out of range
+  and reload the counters at a cost of hits. No bench run takes `lag` past
+  about 5,500 crossings (the model's figure for the freeze of 11,000 cycles).
+- The counters load only on hits of two stations within 32 crossings. With
+  one station alone they never load, and each of its hits is dropped after
+  64 held cycles; no bench run reaches that drop. A corrupted hit that
+  agrees with a good one loads at most 32 crossings before it, so the hits
+  after it stay in the window only while the good hit was sent within 8
+  crossings of its crossing; the bench's tracks are sent within 6.
+- A station's base moves to 40 crossings before `bx_live` in every cycle in
+  which the station is idle. A link that lowers its valid while it still
+  holds hits has its later hits placed from the present, and one more than
+  40 crossings older is dropped as out of range. A hit more than 40 crossings
+  older than the hit before it on its link is dropped the same way.
+- Whether the bench reaches the cut of `reach` at `lag + 1782` was not
+  checked. A random test of the time base alone reached it, the whole window
+  and a `lag` of 65,535 while the RTL was written; that test is not kept.
 - The reference model judges a hit when it is offered, before backpressure,
-  where the RTL judges it when it leaves its skid buffer. The stall phases
-  give the same records in both.
+  where the RTL judges it when it leaves its skid buffer, and its idle cycles
+  run 1 to 3 cycles longer than the RTL's, so its bases can be about 2
+  crossings newer. The cases keep 3 to 4 crossings of margin, and the stall
+  phases give the same records in both.
 - `EARLY_CLOSES` is not read in the `timebase` run, since while `bx_now`
   catches up it depends on the close time.
 - A route that keeps the other wires, on a routed database read in a new
@@ -192,14 +213,13 @@ final database.
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
-- Three mutants survive the mutant run of the present RTL (a crossing-distance
-  bit that only reorders two due passes, a coefficient digit select and a
-  reference-height load). The specification's verification plan argues that
-  no port shows them. The `timebase` run catches the fourth of the earlier
-  draw, the wrapped term of the time base's pair range, but its out-of-range
-  hits at a reload are lone hits, so a wrong judgement there shows only in
-  `RANGE_DROPS`. The model flags several hits in the cycle of a load as a
-  hazard, which the two phases of that case accept.
+- Three mutants survive the mutant run of the present RTL, 28 of 30 and 19
+  of 20 caught at commit 6c9d27e (a crossing-distance bit that only reorders
+  two due passes, a coefficient digit select and a reference-height load).
+  The specification's verification plan argues that no port shows them. The
+  `timebase` run catches the wrapped term of the time base's pair range of
+  an earlier draw, but some of its out-of-range hits at a reload are lone
+  hits, whose wrong judgement shows only in `RANGE_DROPS`.
 - The late changes inherit revision A's clock, slew and capacitance
   misses, and the route stage routes every signal wire again for each of
   them (the route that keeps the other wires stalls), so the slew pins
