@@ -183,5 +183,7 @@ Not checked
   it, and it loses no record there either.
 - No freeze comes near a ``lag`` of 65,535.
 - The added variants were not generated with the model of commit 6793e15.
-- The RTL of commit 0540dbb has not been through the mutant draw, coverage or
-  sign-off as a netlist or a layout.
+- The present RTL (commit 6c9d27e) passed the bench, coverage (99.71% of
+  lines, 98.53% of branches) and the mutant draw (28 of 30 and 19 of 20
+  caught), but has not been through the netlist checks or sign-off as a
+  layout.
