@@ -41,9 +41,12 @@ foreach name $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $name] \
         [um $keepout_left] 0 [um $die_width] [um $keepout_side]
 }
+# A row whose lower rail would reach into the keep-out is cut too: with the
+# die of commit 6c9d27e the keep-out's top fell 0.03 um below a row, the
+# grid left that rail out, and the row's taps had no VDD (PSM-0069).
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= [um $keepout_side] || [$box xMax] <= [um $keepout_left]} continue
+    if {[$box yMin] >= [um [expr {$keepout_side + 0.5}]] || [$box xMax] <= [um $keepout_left]} continue
     set site_width [[$row getSite] getWidth]
     set sites [expr {([um $keepout_left] - [$box xMin]) / $site_width}]
     odb::dbRow_create $block [$row getName] [$row getSite] [$box xMin] [$box yMin] \

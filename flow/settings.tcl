@@ -25,11 +25,11 @@ set dont_use {
 }
 
 # floorplan
-# The die is 1.3:1 and sized once, from the first full synthesis, for 44%
-# utilization (standard cells with taps plus macros, over the core less the
-# keep-out, after scan replacement). runs/flow-floorplan.rst has the figures.
-set die_width    3144.4
-set die_height   2418.8
+# The die is 1.3:1 and sized for 44% utilization (standard cells with taps
+# plus macros, over the core less the keep-out, after scan replacement), from
+# the synthesis of commit 6c9d27e. runs/flow-floorplan.rst has the figures.
+set die_width    3206.8
+set die_height   2466.8
 set core_margin  10.0
 set site         unithd
 set keepout_side [expr {sqrt(0.1 * $die_width * $die_height)}]

@@ -70,3 +70,13 @@ The RTL changed after that synthesis, and the outline did not. The floorplans
 that followed read 44.55% (973,935 um2 of cells after scan replacement) and
 44.40% (963,746 um2, 13,446 flops replaced, commit 4507989), inside the
 check's tolerance.
+
+With the time base of commit 6c9d27e the floorplan of the old outline read
+45.66% in ``make ci``, outside the tolerance, so the outline was sized again
+from that synthesis by the same relation, to 3206.8 x 2466.8 um with a
+keep-out of 889.4 um. The keep-out's top then fell 0.03 um below a row, the
+grid left out that row's lower rail over the keep-out, and the check of the
+supply grid failed with PSM-0069 on the row's taps. Rows whose lower rail
+would reach into the keep-out are now cut as well. The floorplan then reads
+43.93% (7,019,326 um2 of core less keep-out) and every floorplan and grid
+check passes.
