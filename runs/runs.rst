@@ -661,14 +661,24 @@ not exist at that stage.
      - -
      - -
      - 121,195 cells with buffers and ties; the worst paths on the time base's ``reach``, ``base`` and ``hold_low``
-     - runs.rst
-   * - eighth build, RTL of commit 6c9d27e, ``make handoff`` from a clean clone
+     - -
+   * - eighth build, RTL of commit 6c9d27e on the outline of the RTL freeze
      - 6c9d27e
+     - placement, stopped for the outline
+     - -0.118 (after placement)
+     - -
+     - -
+     - -
+     - -
+     - 124,340 cells with buffers and ties; the floorplan read 45.66% utilization, outside 44% +/- 1
+     - flow-floorplan.rst
+   * - eighth build, RTL of commit 6c9d27e on the outline sized again, ``make handoff`` from a clean clone
+     - 98ea02b
      - running when this table was written
      - -
      - -
      - -
      - -
      - -
-     - -
-     - runs.rst
+     - floorplan 43.93%
+     - flow-floorplan.rst
