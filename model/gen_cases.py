@@ -9,9 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from segfit_model import (COUNTERS, DISTANCES, ORBIT, PAIRS, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE,
-                          VARIANTS, Candidate, Config, Entry, Hit, Stimulus, Segment, build_record, dist,
-                          fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry, present_layers,
-                          residual_gain, round_half_away, simulate, wire)
+                          UNLOADED_HOLD, VARIANTS, Candidate, Config, Entry, Hit, Stimulus, Segment, build_record,
+                          dist, fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry,
+                          present_layers, residual_gain, round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -1517,6 +1517,8 @@ def timebase_run():
     for cycles, count in ((8600, 200), (9400, 340), (10200, 500)):
         quiet_freeze_phase(run, cycles, count)
     pull_phase(run)
+    lone_first_hit_phase(run)
+    long_run_phase(run)
     return run
 
 
@@ -2030,6 +2032,131 @@ def pull_phase(run):
                 if pull_elsewhere(phase.stimulus(), timing, right, wrong).records == results[name].records:
                     raise ValueError(f"timebase: pulls: a pull to crossing {wrong} rather than {right} gives the same "
                                      f"records under {name} timing")
+
+
+
+def shift_hits(stimulus, stations, first, cycles):
+    """The stimulus with the hits of some stations from cycle first on offered some cycles later."""
+    moved = [(offer + cycles if station in stations and offer >= first else offer, station, hit_word)
+             for offer, station, hit_word in stimulus.hits]
+    return Stimulus(moved, stimulus.pedestals, stimulus.config, stimulus.changes, stimulus.trk)
+
+
+def lone_first_hit_phase(run):
+    """The first hit after a reset of the clk domain is the first hit of a track of station 2, and no other
+    station sends a hit for 127 cycles. The counters stay unloaded, so the hit is dropped in its 64th held cycle
+    and counted in RANGE_DROPS. The next hit of the track takes its place at the head, and tracks of stations 0
+    and 1 load the counters in that hit's own 64th cycle, which keeps it. The track's record lacks only the
+    dropped hit."""
+    reset_clk(run)
+    # a draw of its own, so that phases added before it leave its tracks as they are
+    rng = random.Random(113)
+    phase = Phase(run)
+    crossing = 1300
+    lone = window_tracks(rng, 1, first_bx=crossing - 6, spacing=0, stations=(2,))[0]
+    loading = [window_tracks(rng, 1, first_bx=crossing + offset, spacing=0, stations=(station,))[0]
+               for offset, station in ((0, 0), (4, 1))]
+
+    # the lone track one hit a cycle, the loading tracks from the last held cycle of its second hit
+    start = 10
+    load = start + 2 * UNLOADED_HOLD - 1
+    for offset, hit in enumerate(lone.hits(phase.config.wheel)):
+        phase.hit(start + offset, *hit[:4], lone.bx, hit[4])
+    for track in loading:
+        for offset, hit in enumerate(track.hits(phase.config.wheel)):
+            phase.hit(load + offset, *hit[:4], track.bx, hit[4])
+    phase.start_clock(load, crossing)
+    phase.segment(max_wait=0)
+    result = phase.finish()
+
+    # one drop, a load at the pair of stations 0 and 1 with the second hit of station 2 presented
+    if result.counters["RANGE_DROPS"] != 1 or result.pulls:
+        raise ValueError(f"timebase: lone first hit: {result.counters['RANGE_DROPS']} hits dropped, "
+                         f"{result.pulls} pulls")
+    expected = [(crossing, (0, 1, 2))]
+    for name, timing in VARIANTS.items():
+        bases = watch_bases(phase.stimulus(), timing)
+        if bases != expected:
+            raise ValueError(f"timebase: lone first hit: bases {bases} under {name} timing, {expected} planned")
+    records = {record.bx: record for record in result.records}
+    planned = {track.bx: (1 << track.stations[0], 1 << track.stations[0]) for track in loading}
+    planned[lone.bx] = (1 << 2, 0)
+    found = {bx: (records[bx].mask, records[bx].four_hit) for bx in planned if bx in records}
+    if found != planned or len(result.records) != len(planned):
+        raise ValueError(f"timebase: lone first hit: records {found}, {planned} planned")
+
+    # loaded one cycle later, the second hit is dropped as well and the lone track gives no record
+    later = shift_hits(phase.stimulus(), (0, 1), load, 1)
+    for name, timing in VARIANTS.items():
+        shifted = simulate(later, timing)
+        if shifted.counters["RANGE_DROPS"] != 2 or any(record.bx == lone.bx for record in shifted.records):
+            raise ValueError(f"timebase: lone first hit: a load one cycle later keeps the second hit ({name})")
+
+
+def longest_run(stimulus, timing):
+    """The most hits that a run of one station's out-of-range hits reaches in the model."""
+    from segfit_model import Simulation
+
+    class Longest(Simulation):
+        def __init__(self):
+            super().__init__(stimulus, timing)
+            self.longest = 0
+
+        def present(self, cycle):
+            found = super().present(cycle)
+            if len(set(self.out_of_range_run)) == 1:
+                self.longest = max(self.longest, len(self.out_of_range_run))
+            return found
+
+    watch = Longest()
+    watch.run()
+    return watch.longest
+
+
+def long_run_phase(run):
+    """Eight out-of-range theta hits of station 1 with nothing taken between them, then one of station 2 that
+    gives the run its second station and reloads both counters, after a reset of the clk domain. Tracks a few
+    crossings after the new base lie out of range of the old one, so their records show the reload."""
+    reset_clk(run)
+    rng = random.Random(127)
+    phase = Phase(run)
+    phase.loader(0, 1000)
+    tracks = station_tracks(rng, 4, 1004, 9)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment()
+    phase.sync()
+
+    # Eight hits of one station, so that a run count which wrapped at eight rather than holding at four would
+    # read zero when the hit of station 2 arrives.
+    reload = phase.bx_at(phase.now) + 1000
+    start = phase.now + 10
+    run_hits = [(start + index, 1, reload - 9 + index) for index in range(8)] + [(start + 10, 2, reload)]
+    for offer, station, bx in run_hits:
+        phase.hit(offer, station, 1, 0, 3, bx, time=100)
+    phase.start_clock(start + 10, reload)
+
+    # tracks on the new base
+    later = [window_tracks(rng, 1, first_bx=reload + offset, spacing=0, stations=(station,))[0]
+             for offset, station in ((4, 0), (13, 3), (22, 1))]
+    for track in later:
+        phase.track(track)
+    phase.segment()
+    result = phase.finish()
+
+    expected = [(1000, (0, 1)), (reload % ORBIT, 2, (), ())]
+    for name, timing in VARIANTS.items():
+        bases = watch_bases(phase.stimulus(), timing)
+        if bases != expected:
+            raise ValueError(f"timebase: long run: bases {bases} under {name} timing, {expected} planned")
+        longest = longest_run(phase.stimulus(), timing)
+        if longest != 8:
+            raise ValueError(f"timebase: long run: the run of station 1 reaches {longest} hits ({name})")
+    if result.pulls or result.counters["RANGE_DROPS"] != len(run_hits):
+        raise ValueError("timebase: long run: a pull, or hits other than the run's are dropped")
+    every_record(result, tracks + later, "long run")
+    if not all(record.four_hit == record.mask for record in result.records):
+        raise ValueError("timebase: long run: a track loses a hit")
 
 
 def late_rate_run():
