@@ -879,10 +879,12 @@ record bit for bit, and runs these cases:
        orbit, a reload at a hit of station 3 whose second station is a hit of
        station 0 in the same cycle, a corrupted theta hit first after reset,
        quiet freezes that take ``lag`` past 4,095, a link idle through a
-       freeze of more than one orbit of ``lag``, and ahead runs whose oldest
+       freeze of more than one orbit of ``lag``, ahead runs whose oldest
        hit is not judged first, each pulled to the crossing that keeps a
-       track 36 crossings on and drops one 46 crossings on as out of range;
-       every other track gives its record, in crossing order
+       track 36 crossings on and drops one 46 crossings on as out of range,
+       a lone first hit dropped after 64 unloaded cycles and missing from its
+       track's record, and a reload after eight out-of-range hits of one
+       station; every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of
        one crossing that keep each link busy, all read from the buffer and
