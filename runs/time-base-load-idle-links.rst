@@ -174,6 +174,23 @@ fails the ``timebase`` run with ``record 1916 mismatch (expected/received):
 bx 1523/1541 mask 0010/1000 four_hit 0010/0000``. At commit 7aacc4a the bench
 passes 14 of 14 items.
 
+Branches that no run took
+-------------------------
+
+The coverage run of commit 6c9d27e listed two branches of the time base that
+no bench run took: the drop of a hit held 64 cycles while unloaded, and an
+out-of-range run longer than four hits. Two phases were added to the
+``timebase`` run. In the first, the first hit after reset is a phi hit of a
+station 2 track, and no other station sends for 127 cycles; the hit is
+dropped in its 64th held cycle and its track's record has three hits. In the
+second, eight out-of-range theta hits of station 1 come with nothing taken
+between them, and a hit of station 2 then completes the run and reloads the
+counters. Both branches are now covered (670 of 678 branches). In a scratch
+copy, a hold of 63 cycles fails the bench with ``record 3000 mismatch
+(expected/received): bx 1294/1300``, and a run count that wraps past four
+with ``record 3007 mismatch (expected/received): bx 2117/2126``; with the
+cases from before the two phases both of those RTL changes passed.
+
 Not checked
 -----------
 

@@ -152,7 +152,10 @@ final database.
   about 5,500 crossings (the model's figure for the freeze of 11,000 cycles).
 - The counters load only on hits of two stations within 32 crossings. With
   one station alone they never load, and each of its hits is dropped after
-  64 held cycles; no bench run reaches that drop. A corrupted hit that
+  64 held cycles. The bench's phase of that drop is exact to the cycle: the
+  RTL counts the held cycles from the head of the skid buffer and the model
+  from the hit's offer, which agree there only because the buffers are
+  empty. A corrupted hit that
   agrees with a good one loads at most 32 crossings before it, so the hits
   after it stay in the window only while the good hit was sent within 8
   crossings of its crossing; the bench's tracks are sent within 6.
