@@ -674,9 +674,9 @@ not exist at that stage.
      - flow-floorplan.rst
    * - eighth build, RTL of commit 6c9d27e on the outline sized again, ``make handoff`` from a clean clone
      - 98ea02b
-     - running when this table was written
-     - -
-     - -
+     - global route (running when this table was written)
+     - -0.168 after placement, -0.111 after the tree
+     - -1.6 after the tree
      - -
      - -
      - -
