@@ -72,7 +72,7 @@ at RTL freeze, and the locked die area goal (7.59 to 7.62 mm2) now fails
 for every revision; it stands in `signoff/pending` with that reason.
 
 Both late changes' patches apply to the present tree and pass their benches
-(`make eco-time_window`, `make eco-b`, at commit c00c927). On the sixth
+(`make eco-time_window`, `make eco-b`, at commit ac9d622). On the sixth
 build both were made and run through sign-off (runs/eco-scripts.rst): the
 time window ended SIGNOFF FAIL with setup +0.061 ns and hold +0.014 ns, 234
 cells added against the goal of 160, and the overflow flags on its result,
@@ -80,8 +80,9 @@ revision B, with setup +0.065 ns and hold +0.008 ns, 25 cells added against
 60, and one restitched scan net routed over an SRAM's edge that failed
 routing, DRC and LVS. On the seventh build both changes were routed with the
 route repair of commit 65aa741, which removes a change's guides and wires
-before its repair, and the route passed over that net; neither was signed
-off, since the RTL has changed since.
+before its repair, and on revision B the sign-off groups routing, antenna,
+DRC and LVS found nothing, that scan net included. Neither was signed off
+as a whole, since the RTL has changed since.
 
 ## Targets and results
 
