@@ -674,11 +674,11 @@ not exist at that stage.
      - flow-floorplan.rst
    * - eighth build, RTL of commit 6c9d27e on the outline sized again, ``make handoff`` from a clean clone
      - 98ea02b
-     - global route (running when this table was written)
-     - -0.168 after placement, -0.111 after the tree
-     - -1.6 after the tree
+     - global route; detailed route running when this table was written
+     - -0.168 after placement, -0.111 after the tree, -0.429 after the global route's repair
+     - -1.6 after the tree, -105.5 after the global route (888 endpoints)
      - -
      - -
      - -
-     - floorplan 43.93%
+     - floorplan 43.93%; after the global route the worst paths are the correlator's slot gates (-0.915 ns before its repair), ``u_cfg/cfg[13]`` to the velocity fit, and station 2's ``bx`` to station 0's ingest through the load's pair compare, which decides whether a hit held 64 cycles is dropped
      - flow-floorplan.rst
