@@ -680,5 +680,5 @@ not exist at that stage.
      - -
      - -
      - -
-     - floorplan 43.93%; after the global route the worst paths are the correlator's slot gates (-0.915 ns before its repair), ``u_cfg/cfg[13]`` to the velocity fit, and station 2's ``bx`` to station 0's ingest through the load's pair compare, which decides whether a hit held 64 cycles is dropped
+     - floorplan 43.93%; after the global route the stage's path report gives the correlator's slot gates worst (-0.915 ns, against the repair's own -0.429), ``u_cfg/cfg[13]`` to the velocity fit, and station 2's ``bx`` to station 0's ingest through the load's pair compare, which decides whether a hit held 64 cycles is dropped
      - flow-floorplan.rst
