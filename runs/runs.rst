@@ -674,7 +674,7 @@ not exist at that stage.
      - flow-floorplan.rst
    * - eighth build, RTL of commit 6c9d27e on the outline sized again, ``make handoff`` from a clean clone
      - 98ea02b
-     - global route; detailed route running when this table was written
+     - detailed route, 0 violations; route repair running when this table was written
      - -0.168 after placement, -0.111 after the tree, -0.429 after the global route's repair
      - -1.6 after the tree, -105.5 after the global route (888 endpoints)
      - -
