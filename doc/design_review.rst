@@ -164,7 +164,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - R2
      - One hit with bit 10 of bx flipped pulled bx_now 1,024 crossings ahead, and every later hit was dropped until reset.
      - serious
-     - Hits more than 40 crossings ahead of ``bx_live`` are refused and counted; four refused hits in a row reload both counters. A pull needs four taken hits ahead in a row (row P1).
+     - Hits more than 72 crossings ahead of ``bx_live`` are refused and counted; four refused hits in a row reload both counters. A pull needs four taken hits ahead in a row (row P1).
      - bench run order (corrupted bx, RANGE_DROPS = 1)
      - passed
 
@@ -318,20 +318,20 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P9
      - A corrupted theta hit first after reset, 34 to 40 crossings ahead of the present, loaded both counters alone, and every later hit entered its store too old until reset.
      - serious
-     - The counters load only on two hits of different stations within 32 crossings of each other, at the earlier crossing, and every hit is held until then.
+     - The counters load on two hits of different stations within 32 crossings of each other, at the earlier crossing, and every hit is held until then. One link loads alone only when its first hit has waited 64 cycles with an agreeing hit behind it (row P12).
      - bench run timebase (a corrupted first hit 34, 36, 40, -30, -45 and 500 crossings off, and -30 on a station other than the first track's)
      - passed from commit 7aacc4a; on the RTL of commit 6793e15 the hits 34 to 500 ahead left 12 of 12 tracks without a record, the hit 45 behind changed the first record, and the hit 30 behind passed but for ``RANGE_DROPS``; with agreement within 40 crossings the hit 30 behind on station 1 cost the next track a hit
 
    * - P10
      - A freeze of more than about 8,200 cycles held ``bx_live`` once ``lag`` had reached 4,095, so after the catch-up the first hits of the present read as out of range and four of them reloaded the counters.
      - serious
-     - ``lag`` has 16 bits, so ``bx_live`` runs on through a freeze of up to about 131,000 cycles.
+     - ``lag`` has 16 bits, and past its top it loses an orbit (row P15), so ``bx_live`` runs on through a freeze of any length.
      - bench run timebase (quiet freezes of 7,906 to 11,000 cycles, three of them with 200 to 500 tracks after them)
      - passed from commit 0540dbb; on the RTL of commit 6793e15 the freezes of 8,600, 9,400 and 10,200 cycles each cost a later track a hit (records 149, 227 and 309), and the others left ``bx_now`` off or the first hits after them unheld
 
    * - P11
      - The first hit of a link idle through a freeze of more than 3,523 crossings of ``lag`` was placed one orbit early, and its record left among those of the earlier orbit.
      - serious
-     - Each station places its hits from its base, which an idle cycle sets 40 crossings before ``bx_live``, so the first hit of an idle link lies near ``bx_live``.
+     - Each station places its hits from its base, which an idle link has set 40 crossings before ``bx_live`` once its window would cover the whole orbit (row P13), so the first hit of a link idle that long lies near ``bx_live``.
      - bench run timebase (station 1 or station 3 idle through a freeze of 7,880 cycles)
      - passed from commit 0540dbb; on the RTL of commit 6793e15 records 42 and 41 left out of their place

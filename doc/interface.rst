@@ -423,7 +423,8 @@ A reset must stay low over at least two rising edges of its own clock.
    * - ``rst_n`` rises
      - ``stN_ready`` rises on the fourth ``clk`` edge after the rise at the
        latest; hits are then held at their heads until hits of two stations
-       agree, which loads the crossing counters
+       agree, or a hit held 64 cycles agrees with the next hit of its link,
+       which loads the crossing counters
    * - ``ring_rst_n`` falls
      - from the third ``ring_clk`` edge on, ``ring_dout`` is low; the ``clk``
        domain keeps running

@@ -179,30 +179,38 @@ presented to the time base and judged in station order, station 0 first. A
 held hit stays at the head of its skid buffer, is counted nowhere, and is
 presented again.
 
-While the counters are unloaded, every presented hit is held. Two presented
-hits of different stations agree when their crossings lie at most 32 apart,
-``|dist(a, b)| <= 32``. At the end of a cycle in which two presented hits
-agree, both counters are loaded with the earlier crossing of the first
-agreeing pair in the order (0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3),
-the one that the other lies 0 to 32 crossings past (the lower-numbered
-station's when the two are equal), and ``lag`` is 0. A corrupted hit that
-agrees with a good one thus loads at most 32 crossings before it, and the
-hits that follow still lie within 40 crossings past ``bx_live`` as long as
-the good hit was sent within 8 crossings of its crossing. The hits of
-that cycle are held, and are judged against the loaded counters from the next
-cycle on. A hit that is held in 64 cycles while the counters are unloaded is
-dropped in the 64th, unless the counters are loaded in that cycle, and
-counted in ``RANGE_DROPS``.
+While the counters are unloaded, every presented hit is held. Two crossings
+agree when they lie at most 32 apart, ``|dist(a, b)| <= 32``. At the end of a
+cycle in which two presented hits of different stations agree, both counters
+are loaded with the earlier crossing of the first agreeing pair in the order
+(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3), the one that the other lies 0
+to 32 crossings past (the lower-numbered station's when the two are equal),
+and ``lag`` is 0. A hit that is presented in its 64th held cycle, in a cycle
+with no such pair, loads the counters by itself when the next hit of its link
+is already in the second entry of the skid buffer and agrees with it: the
+lowest such station loads ``bx_now`` with the earlier crossing of its two hits
+and ``bx_live`` with the crossing 32 past it, and ``lag`` is 32. A hit held
+that long was sent at least 32 crossings before, so ``bx_live`` starts at or
+behind the present crossing. Any other hit in its 64th held cycle is dropped,
+unless the counters are loaded in that cycle, and counted in ``RANGE_DROPS``.
+The hits of a loading cycle are held, and are judged against the loaded
+counters from the next cycle on.
+
+A load can lie up to 32 crossings behind the later hit of its pair when the
+earlier one is corrupted, and that hit may have been sent late. The window
+therefore reaches 72 crossings past ``bx_live``: the 32 of the pair and 40 for
+a good hit sent late.
 
 Each station keeps a base, the oldest crossing that its next hit is taken to
 have, as ``reach``, the number of crossings from the base up to ``bx_live``.
 After the judgements of a cycle:
 
-- a load or a reload sets every station's base 40 crossings before the new
-  crossing, so ``reach`` is 40, and no other base changes in that cycle;
+- a load or a reload sets every station's base 40 crossings before the
+  crossing loaded into ``bx_now``, so ``reach`` is 40, or 72 after a load by
+  one link, and no other base changes in that cycle;
 - otherwise a station that is idle in the cycle, with its skid buffer empty
-  and no hit offered at its port, has its base set 40 crossings before the
-  ``bx_live`` of the start of the cycle;
+  and no hit offered at its port, and whose ``reach`` is 3,490 or more, has its
+  base set 40 crossings before the ``bx_live`` of the start of the cycle;
 - otherwise a taken hit whose crossing lies more than 40 crossings past its
   station's base moves the base to 40 crossings before that crossing, or
   before ``bx_live`` when the hit is ahead of it;
@@ -220,12 +228,12 @@ its distance past its station's base,
 which lies in 0 to 3,563. It then lies ``p = lag - reach + g`` crossings
 past ``bx_now``, and it is
 
-- in the window when ``g <= reach + 40``, so it lies between the base and 40
+- in the window when ``g <= reach + 72``, so it lies between the base and 72
   crossings past ``bx_live``: behind when ``p < 0`` and ahead of ``bx_live``
   when ``p > lag``;
-- out of range otherwise, more than 40 crossings past ``bx_live``.
+- out of range otherwise, more than 72 crossings past ``bx_live``.
 
-Once ``reach`` exceeds 3,522, the window covers the whole orbit. The rules for
+Once ``reach`` exceeds 3,490, the window covers the whole orbit. The rules for
 loaded counters are:
 
 #. A hit out of range is dropped and counted in ``RANGE_DROPS``.
@@ -256,23 +264,31 @@ while frozen too.
 of the two is free. The time base is frozen while the correlator's output queue
 is full. A frozen time base holds ``bx_now``, so ages stand still and a stall at
 the track finder delays segments without changing them, while ``bx_live`` runs
-on and ``lag`` grows. Once ``lag`` has reached 65,535, after a freeze of about
-131,000 cycles, a freeze holds ``bx_live`` as well. When not frozen, ``bx_now``
-advances with ``bx_live``. While ``lag`` is not zero, it also advances in the
-other cycle, as long as no candidate waits in the dispatcher, no open crossing
-of the correlator has reached its close delay, and every out-of-time buffer is
-empty. It then catches up by one crossing in two cycles without ageing work
-that waits, and without closing crossings faster than the correlator can.
+on and ``lag`` grows. An advance that would take ``lag`` past 65,535, after a
+freeze of about 131,000 cycles, takes 3,564 off it instead, and 3,563 off every
+``reach`` of 3,603 or more. ``bx_now`` and those bases are then taken to lie one
+orbit later, which changes no crossing number and no hit's distance past
+``bx_now``. Every hit presented in that cycle is held. When not frozen,
+``bx_now`` advances with ``bx_live``. While ``lag`` is not zero, it also
+advances in the other cycle, as long as no candidate waits in the dispatcher,
+no open crossing of the correlator has reached its close delay, and every
+out-of-time buffer is empty. It then catches up by one crossing in two cycles
+without ageing work that waits, and without closing crossings faster than the
+correlator can.
 
-Note that the counters load and move only on the hits of two stations or more,
-so a hit with a corrupted ``bx``, or a burst of them on one link, costs only
-those hits, whether it comes first after reset or later. When the counters are
+Note that the counters move only on the hits of two stations or more, so a hit
+with a corrupted ``bx``, or a burst of them on one link, costs only those
+hits. The counters load on two stations as well, unless a link's first hit
+finds no partner on another link within 64 cycles. When the counters are
 wrong, four hits out of range on two stations reload them. Hits of one link
-interleave over at most 32 crossings, so a base 40 crossings before the
-link's last hit, or before the present crossing while the link is idle, lies
-before its next hit. A hit is therefore placed in the right orbit however far
-``bx_live`` ran on through a freeze: one that waited at its port follows the
-hit before it on its link, and the first hit of a link that was idle lies near
+interleave over at most 32 crossings, so a base 40 crossings before the link's
+last taken hit lies before its next hit, however long the link has been quiet
+and however slowly its sender sends. Only when that base would leave the
+window covering the whole orbit, so that a crossing number alone no longer
+places a hit, is the base of an idle link moved to the present crossing. A hit
+is therefore placed in the right orbit however far ``bx_live`` ran on through
+a freeze: one that waited at its sender follows the hit before it on its link,
+and the first hit of a link that was idle through more than an orbit lies near
 ``bx_live``. A hit more than 1,024 crossings ahead of ``bx_now`` waits at its
 port until ``bx_now`` has caught up.
 

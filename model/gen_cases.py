@@ -8,8 +8,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (COUNTERS, DISTANCES, ORBIT, PAIRS, REGISTERS, TRK_LOW, TRK_RANDOM, TRK_READY, TRK_TOGGLE,
-                          UNLOADED_HOLD, VARIANTS, Candidate, Config, Entry, Hit, Stimulus, Segment, build_record,
+from segfit_model import (AGREEMENT, COUNTERS, DISTANCES, ORBIT, PAIRS, RANGE_AHEAD, REGISTERS, TRK_LOW, TRK_RANDOM,
+                          TRK_READY, TRK_TOGGLE, UNLOADED_HOLD, VARIANTS, Candidate, Config, Entry, Hit, Stimulus, Segment, build_record,
                           dist, fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry,
                           present_layers, residual_gain, round_half_away, simulate, wire)
 
@@ -1493,9 +1493,9 @@ def timebase_run():
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
     busy_stall_phase(run)
-    shared_base_phase(run, 3550, {0: 0, 1: 92, 2: 62, 3: 30},
+    shared_base_phase(run, 3550, {0: 0, 1: 112, 2: 80, 3: 30},
                       [(2, {3: -5}), (1, {2: None, 3: -7}), (1, {2: -4, 3: None})])
-    shared_base_phase(run, 3544, {0: 200, 1: 30, 2: -24, 3: 0},
+    shared_base_phase(run, 3544, {0: 0, 1: 60, 2: 30, 3: -24},
                       [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None}),
                        (0, {1: -3, 2: None, 3: -6})])
     for ahead in (33, 36, 40, 100):
@@ -1570,8 +1570,8 @@ def watch_bases(stimulus, timing):
             self.new_base = None
             self.parts = []
 
-        def load(self, bx):
-            super().load(bx)
+        def load(self, bx, lag=0):
+            super().load(bx, lag)
             self.new_base = bx
 
         def place(self, station, bx):
@@ -1615,8 +1615,8 @@ def shared_base_phase(run, crossing, load, reloads):
     stations in its own cycle, after a reset of the clk domain.
 
     load maps each station to the offset of its hit from the loading crossing, which is the older of the pair.
-    Every hit of the load's cycle is judged in the next cycle against the loaded counters. A hit within 36
-    crossings is the first of a track with a four-hit record. A hit more than 40 ahead lies beyond the end of the
+    Every hit of the load's cycle is judged in the next cycle against the loaded counters. A hit from 36 crossings
+    behind to 64 ahead is the first of a track with a four-hit record. A hit more than 72 ahead lies beyond the end of the
     orbit, and is the first hit of a track whose three-hit record shows it dropped. The other hits agree in pairs
     that come later in station order, so a load at another pair, or at the newer crossing of the pair, moves some
     hit into or out of range.
@@ -1637,10 +1637,10 @@ def shared_base_phase(run, crossing, load, reloads):
     for station, offset in sorted(load.items()):
         bx = crossing + offset
         track = window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(station,))[0]
-        if abs(offset) <= 36:
+        if -36 <= offset <= RANGE_AHEAD - 8:
             send_split(phase, track, 0, 1)
             four_hit.append((bx, station))
-        elif offset > 40 and bx >= ORBIT:
+        elif offset > RANGE_AHEAD and bx >= ORBIT:
             send_split(phase, track, 0, phase.cycle_for(bx, 3))
             three_hit.append((bx, station))
         else:
@@ -1697,7 +1697,7 @@ def shared_base_phase(run, crossing, load, reloads):
 
     # a load at any other agreeing pair, or at the newer crossing of the first, changes the records or RANGE_DROPS
     agreeing = [(first, second) for first, second in PAIRS if first in load and second in load
-                and abs(load[first] - load[second]) <= 40]
+                and abs(load[first] - load[second]) <= AGREEMENT]
     if min(load[station] for station in agreeing[0]) != 0:
         raise ValueError(f"timebase: the first agreeing pair {agreeing[0]} does not load crossing {crossing}")
     others = {crossing + min(load[first], load[second]) for first, second in agreeing[1:]}
@@ -1713,8 +1713,8 @@ def load_elsewhere(stimulus, crossing):
     from segfit_model import Simulation
 
     class Elsewhere(Simulation):
-        def present_unloaded(self, heads):
-            loaded = super().present_unloaded(heads)
+        def present_unloaded(self, cycle, heads):
+            loaded = super().present_unloaded(cycle, heads)
             if loaded:
                 self.load(crossing)
             return loaded
@@ -1964,8 +1964,8 @@ def live_jumps(result):
 
 def pull_phase(run):
     """Ahead runs of four theta hits 9, 17, 26 and 35 crossings ahead of bx_live, whose oldest hit is not the first
-    judged, after a reset of the clk domain. From the cycle after each pull, one track lies 36 crossings past the
-    oldest crossing and another 46 past it. The pull to the oldest crossing takes in the first and leaves the
+    judged, after a reset of the clk domain. From the cycle after each pull, one track lies 68 crossings past the
+    oldest crossing and another 78 past it. The pull to the oldest crossing takes in the first and leaves the
     second out of range. Without the pull the first is out of range too, and a pull to any other hit of the run,
     or to a crossing past them all, takes in the second. A track of a present crossing follows each run."""
     reset_clk(run)
@@ -1997,7 +1997,7 @@ def pull_phase(run):
         members.append([(live + ahead) % ORBIT for _, _, ahead in hits])
 
         # one hit a cycle from the cycle after the pull, so bx_live moves at most 2 crossings meanwhile
-        for past, station, tracks in ((36, inside, kept), (46, outside, dropped)):
+        for past, station, tracks in ((68, inside, kept), (78, outside, dropped)):
             track = window_tracks(rng, 1, first_bx=oldest + past, spacing=0, stations=(station,))[0]
             for offset, hit in enumerate(track.hits(phase.config.wheel)):
                 phase.hit(pulled + 1 + offset, *hit[:4], track.bx, hit[4])
@@ -2044,10 +2044,11 @@ def shift_hits(stimulus, stations, first, cycles):
 
 def lone_first_hit_phase(run):
     """The first hit after a reset of the clk domain is the first hit of a track of station 2, and no other
-    station sends a hit for 127 cycles. The counters stay unloaded, so the hit is dropped in its 64th held cycle
-    and counted in RANGE_DROPS. The next hit of the track takes its place at the head, and tracks of stations 0
-    and 1 load the counters in that hit's own 64th cycle, which keeps it. The track's record lacks only the
-    dropped hit."""
+    station sends a hit for 127 cycles. The second and third hits of the track are offered only after the hit
+    before each has been held 64 cycles, so no next hit of the link agrees with it then. The counters stay unloaded, so the first hit
+    is dropped in its 64th held cycle and counted in RANGE_DROPS. The next hit of the track takes its place at
+    the head, and tracks of stations 0 and 1 load the counters in that hit's own 64th cycle, which keeps it. The
+    track's record lacks only the dropped hit."""
     reset_clk(run)
     # a draw of its own, so that phases added before it leave its tracks as they are
     rng = random.Random(113)
@@ -2057,11 +2058,13 @@ def lone_first_hit_phase(run):
     loading = [window_tracks(rng, 1, first_bx=crossing + offset, spacing=0, stations=(station,))[0]
                for offset, station in ((0, 0), (4, 1))]
 
-    # the lone track one hit a cycle, the loading tracks from the last held cycle of its second hit
+    # the lone track's hits 64 cycles apart and then the last two together, the loading tracks from the last held
+    # cycle of its second hit
     start = 10
     load = start + 2 * UNLOADED_HOLD - 1
-    for offset, hit in enumerate(lone.hits(phase.config.wheel)):
-        phase.hit(start + offset, *hit[:4], lone.bx, hit[4])
+    offers = [start, start + UNLOADED_HOLD, start + 2 * UNLOADED_HOLD, start + 2 * UNLOADED_HOLD + 1]
+    for offer, hit in zip(offers, lone.hits(phase.config.wheel)):
+        phase.hit(offer, *hit[:4], lone.bx, hit[4])
     for track in loading:
         for offset, hit in enumerate(track.hits(phase.config.wheel)):
             phase.hit(load + offset, *hit[:4], track.bx, hit[4])

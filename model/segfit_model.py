@@ -404,12 +404,14 @@ def record_view(segment):
 # nominal and late settings. Backpressure from a full store is taken after the time base has judged the hit,
 # and a freeze stops the correlator's input at once.
 
-RANGE_AHEAD = 40
+BASE_BEHIND = 40
+RANGE_AHEAD = 72
 HOLD_AHEAD = 1024
 MAX_LAG = 65535
 REACH_BEHIND = 1782
 UNLOADED_HOLD = 64
 AGREEMENT = 32
+WHOLE_REACH = ORBIT - RANGE_AHEAD - 1
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 RUN_LENGTH = 4
 RUN_STATIONS = 2
@@ -534,14 +536,14 @@ class Simulation:
 
     # time base and ingest
 
-    def load(self, bx):
-        self.bx_live = bx
+    def load(self, bx, lag=0):
+        self.bx_live = (bx + lag) % ORBIT
         self.bx_now = bx
-        self.lag = 0
+        self.lag = lag
         self.out_of_range_run = []
         self.ahead_run = []
-        self.base = [(bx - RANGE_AHEAD) % ORBIT] * 4
-        self.reach = [RANGE_AHEAD] * 4
+        self.base = [(bx - BASE_BEHIND) % ORBIT] * 4
+        self.reach = [BASE_BEHIND + lag] * 4
         self.unloaded_waits = [0] * 4
 
     # the part a hit lies in, its crossings past bx_now (none when out of range) and its distance past the base
@@ -557,7 +559,7 @@ class Simulation:
     def present(self, cycle):
         heads = self.heads(cycle)
         if self.bx_live is None:
-            return self.present_unloaded(heads), 0
+            return self.present_unloaded(cycle, heads), 0
 
         loaded = False
         complete = []
@@ -585,7 +587,7 @@ class Simulation:
                         complete = list(self.ahead_run)
                 else:
                     self.ahead_run = []
-                if not loaded and past_base > RANGE_AHEAD:
+                if not loaded and past_base > BASE_BEHIND:
                     moves[station] = (hit.bx, ahead > self.lag)
             self.ports[station].pop(0)
             if taken:
@@ -604,9 +606,12 @@ class Simulation:
             self.ahead_run = []
         return loaded, pull
 
-    # Unloaded, every presented hit is held, and the first agreeing pair loads. A hit counts its cycles from its
-    # present cycle, where the RTL counts them from its arrival at the head of the skid buffer.
-    def present_unloaded(self, heads):
+    # Unloaded, every presented hit is held, and the first agreeing pair of two stations loads. A hit counts its
+    # cycles from its present cycle, where the RTL counts them from its arrival at the head of the skid buffer. In
+    # its 64th held cycle a hit loads the counters by itself when the next hit of its link, already offered,
+    # agrees with it. The hit was then sent 32 crossings ago or more, so bx_live starts 32 crossings past the
+    # earlier of the two and bx_now at it. Otherwise the hit is dropped.
+    def present_unloaded(self, cycle, heads):
         crossings = {station: Hit.decode(word).bx for station, word in heads}
         for first, second in PAIRS:
             if first in crossings and second in crossings:
@@ -616,27 +621,38 @@ class Simulation:
                     return True
         for station in crossings:
             self.unloaded_waits[station] += 1
+        for station in sorted(crossings):
+            port = self.ports[station]
+            if self.unloaded_waits[station] >= UNLOADED_HOLD and len(port) > 1 and port[1][0] <= cycle:
+                following = Hit.decode(port[1][1]).bx
+                gap = dist(crossings[station], following)
+                if abs(gap) <= AGREEMENT:
+                    self.load(crossings[station] if gap <= 0 else following, lag=UNLOADED_HOLD // 2)
+                    return True
+        for station in crossings:
             if self.unloaded_waits[station] >= UNLOADED_HOLD:
                 self.counters["RANGE_DROPS"] += 1
                 self.ports[station].pop(0)
                 self.unloaded_waits[station] = 0
         return False
 
-    # Bases after the judgements of a cycle without a load or a reload. An idle station is one with no hit whose
-    # present cycle has come, which the RTL sees as an empty skid buffer and an idle port.
+    # Bases after the judgements of a cycle without a load or a reload. An idle station, one with no hit whose
+    # present cycle has come, which the RTL sees as an empty skid buffer and an idle port, has its base moved to
+    # bx_live only when its window would otherwise take in the whole orbit. Short of that every hit of the link
+    # is placed from its last taken hit, which keeps hits that a slow sender still holds.
     def move_bases(self, presented, moves):
         for station in range(4):
-            if station not in presented:
-                self.base[station] = (self.bx_live - RANGE_AHEAD) % ORBIT
-                self.reach[station] = RANGE_AHEAD
+            if station not in presented and self.reach[station] >= WHOLE_REACH - 1:
+                self.base[station] = (self.bx_live - BASE_BEHIND) % ORBIT
+                self.reach[station] = BASE_BEHIND
             elif station in moves:
                 bx, ahead = moves[station]
                 if ahead:
-                    self.base[station] = (self.bx_live - RANGE_AHEAD) % ORBIT
-                    self.reach[station] = RANGE_AHEAD
+                    self.base[station] = (self.bx_live - BASE_BEHIND) % ORBIT
+                    self.reach[station] = BASE_BEHIND
                 else:
-                    self.reach[station] -= (bx - RANGE_AHEAD - self.base[station]) % ORBIT
-                    self.base[station] = (bx - RANGE_AHEAD) % ORBIT
+                    self.reach[station] -= (bx - BASE_BEHIND - self.base[station]) % ORBIT
+                    self.base[station] = (bx - BASE_BEHIND) % ORBIT
 
     def ingest(self, cycle, station, hit):
         if hit.superlayer in (1, 3):
@@ -859,7 +875,7 @@ class Simulation:
         if loaded and not self.timing.load_advance:
             return
         step = (cycle + self.timing.parity) % 2 == 0
-        live = pull if pull else int(step and not (frozen and self.lag >= MAX_LAG))
+        live = pull if pull else int(step)
         now = 0
         if not frozen:
             if step:
@@ -879,10 +895,18 @@ class Simulation:
         self.max_lag = max(self.max_lag, self.lag)
         self.grow_reach(live)
 
-    # a base more than 1,782 crossings behind bx_now follows it
+    # A base more than 1,782 crossings behind bx_now follows it. Past the top of lag, lag and every reach of an
+    # orbit or more lose one orbit: bx_now and those bases are taken an orbit later, which leaves every crossing
+    # number and every hit's distance past bx_now as it was.
     def grow_reach(self, live):
+        wrap = self.lag > MAX_LAG
+        if wrap:
+            self.lag -= ORBIT
         for station in range(4):
-            reach = min(self.reach[station] + live, self.lag + REACH_BEHIND)
+            grown = self.reach[station] + live
+            if wrap and grown >= ORBIT + BASE_BEHIND:
+                grown -= ORBIT
+            reach = min(grown, self.lag + REACH_BEHIND)
             self.base[station] = (self.base[station] + self.reach[station] + live - reach) % ORBIT
             self.reach[station] = reach
 

@@ -155,9 +155,10 @@ def test_first_agreeing_pair_in_station_order():
 
 
 def test_unloaded_hit_is_dropped_in_its_64th_cycle():
+    # the next hit of the link lies 60 crossings away, so the first is dropped
     sim = unloaded()
     offer(sim, 0, (2, 700))
-    offer(sim, 0, (2, 702))
+    offer(sim, 0, (2, 760))
     for cycle in range(63):
         assert sim.present(cycle) == (False, 0)
     assert len(sim.ports[2]) == 2 and sim.counters["RANGE_DROPS"] == 0
@@ -167,9 +168,29 @@ def test_unloaded_hit_is_dropped_in_its_64th_cycle():
     # the next hit counts its own cycles, and a load in its 64th cycle keeps it
     for cycle in range(64, 127):
         sim.present(cycle)
-    offer(sim, 127, (0, 690))
+    offer(sim, 127, (0, 750))
     assert sim.present(127) == (True, 0)
-    assert sim.bx_live == 690 and len(sim.ports[2]) == 1 and sim.counters["RANGE_DROPS"] == 1
+    assert sim.bx_live == 750 and len(sim.ports[2]) == 1 and sim.counters["RANGE_DROPS"] == 1
+
+
+def test_one_link_loads_in_its_64th_cycle():
+    # the next hit agrees, so the older of the two loads bx_now, and bx_live starts 32 crossings on
+    sim = unloaded()
+    offer(sim, 0, (3, 702))
+    offer(sim, 5, (3, 700))
+    for cycle in range(63):
+        assert sim.present(cycle) == (False, 0)
+    assert sim.present(63) == (True, 0)
+    assert (sim.bx_now, sim.bx_live, sim.lag, sim.base, sim.reach) == (700, 732, 32, [660] * 4, [72] * 4)
+    assert len(sim.ports[3]) == 2 and sim.counters["RANGE_DROPS"] == 0
+
+    # a next hit not yet offered loads nothing
+    sim = unloaded()
+    offer(sim, 0, (1, 702))
+    offer(sim, 64, (1, 700))
+    for cycle in range(64):
+        assert sim.present(cycle) == (False, 0)
+    assert len(sim.ports[1]) == 1 and sim.counters["RANGE_DROPS"] == 1
 
 
 def offer(sim, cycle, *crossings):
@@ -196,7 +217,7 @@ def test_run_of_four_pulls_to_its_oldest_crossing():
     sim.advance(0, False, False, 20)
     assert (sim.bx_live, sim.bx_now, sim.lag) == (1020, 1001, 19)
     # an out-of-range hit ends a run ahead
-    offer(sim, 1, (0, 1030), (1, 1031), (2, 1080))
+    offer(sim, 1, (0, 1030), (1, 1031), (2, 1100))
     offer(sim, 2, (0, 1032), (1, 1033))
     assert sim.present(1) == (False, 0)
     assert sim.present(2) == (False, 0)
@@ -287,18 +308,18 @@ def test_placement_from_the_base():
     assert sim.place(1, 1500) == ("window", -200, 0)
     assert sim.place(1, 1700) == ("window", 0, 200)
     assert sim.place(1, 2000) == ("window", 300, 500)
-    assert sim.place(1, 2040) == ("window", 340, 540)
-    assert sim.place(1, 2041)[0] == "out"
+    assert sim.place(1, 2072) == ("window", 372, 572)
+    assert sim.place(1, 2073)[0] == "out"
     assert sim.place(1, 1499) == ("out", None, 3563)
 
     # across the end of the orbit
     sim = time_base(20, lag=10)
     sim.base[2], sim.reach[2] = 3500, 84
     assert sim.place(2, 3563) == ("window", -11, 63)
-    assert sim.place(2, 60) == ("window", 50, 124)
-    assert sim.place(2, 61)[0] == "out"
+    assert sim.place(2, 92) == ("window", 82, 156)
+    assert sim.place(2, 93)[0] == "out"
 
-    # a reach above 3,522 covers the whole orbit, each crossing once
+    # a reach above 3,490 covers the whole orbit, each crossing once
     sim = time_base(1000, lag=4000)
     sim.base[0], sim.reach[0] = (1000 - 3600) % ORBIT, 3600
     placed = [sim.place(0, bx) for bx in range(ORBIT)]
@@ -306,19 +327,26 @@ def test_placement_from_the_base():
     assert sorted(ahead for _, ahead, _ in placed) == list(range(400, 400 + ORBIT))
 
 
-def test_idle_station_base_follows_bx_live():
+def test_idle_station_base_moves_only_short_of_the_whole_orbit():
     sim = time_base(1000)
     for cycle in range(40):
         sim.advance(cycle, False, False, 0)
     assert (sim.bx_live, sim.base, sim.reach) == (1020, [960] * 4, [60] * 4)
 
-    # station 1 holds a hit and keeps its base, the idle stations move to 40 before bx_live
-    sim.bx_now, sim.lag = 3484, 1100
-    offer(sim, 40, (1, 1010))
+    # idle stations keep their bases until the window would take in the whole orbit
+    sim.bx_now, sim.lag = 2584, 2000
     sim.present(40)
-    assert sim.ports[1] and sim.base == [980, 960, 980, 980] and sim.reach == [40, 60, 40, 40]
+    assert sim.base == [960] * 4 and sim.reach == [60] * 4
+    sim.reach = [3489, 3490, 3490, 3491]
+    sim.base = [(1020 - reach) % ORBIT for reach in sim.reach]
+
+    # station 1 holds a hit and keeps its base, the idle stations at 3,490 or more move to 40 before bx_live
+    offer(sim, 41, (1, 1010))
+    sim.present(41)
+    assert sim.ports[1] and sim.reach == [3489, 3490, 40, 40]
+    assert sim.base[2:] == [980, 980]
     sim.advance(40, True, False, 0)
-    assert sim.reach == [41, 61, 41, 41]
+    assert sim.reach == [3490, 3491, 41, 41]
 
 
 def test_taken_hit_moves_the_base():
@@ -373,14 +401,15 @@ def test_freeze_past_4095_crossings_of_lag():
     assert (sim.bx_now, sim.lag, sim.bx_live) == (400, 6100, (1500 + 5000) % ORBIT)
     assert (sim.base[3], sim.reach[3]) == (1460, 5040) and sim.holds == 10000
     assert sim.place(3, 1490) == ("window", 1090, 30)
-    assert sim.place(0, sim.bx_live - 3) == ("window", 6097, 37)
+    assert 40 <= sim.reach[0] <= 3490
+    assert sim.place(0, sim.bx_live - 3) == ("window", 6097, sim.reach[0] - 3)
 
-    # the lag stops at 65,535, and then bx_live with it
+    # past 65,535 the lag loses an orbit, and bx_live runs on
     sim.lag = 65534
     live = sim.bx_live
     for cycle in range(10000, 10010):
         sim.advance(cycle, True, False, 0)
-    assert sim.lag == 65535 and sim.bx_live == (live + 1) % ORBIT
+    assert sim.lag == 65539 - ORBIT and sim.bx_live == (live + 5) % ORBIT
 
 
 def test_idle_link_through_a_freeze_of_more_than_an_orbit():
@@ -392,7 +421,7 @@ def test_idle_link_through_a_freeze_of_more_than_an_orbit():
 
     # the first hit of the idle link lies near bx_live and waits for the catch-up
     offer(sim, 8000, (2, 933))
-    assert sim.place(2, 933) == ("window", 3997, 37)
+    assert sim.place(2, 933) == ("window", 3997, sim.reach[2] - 3)
     sim.present(8000)
     assert sim.ports[2] and sim.holds == 1
     cycle = 8001
@@ -419,10 +448,16 @@ def test_freeze_holds_bx_now_and_lag_grows():
     for cycle in range(10):
         sim.advance(cycle, True, False, 0)
     assert (sim.bx_live, sim.bx_now, sim.lag) == (505, 500, 5)
+
+
+def test_lag_past_its_top_loses_an_orbit():
+    sim = time_base(500)
     sim.lag = 65535
+    sim.reach = [40, 3602, 3603, 65535 + 1782]
     for cycle in range(10):
         sim.advance(cycle, True, False, 0)
-    assert sim.bx_live == 505
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (505, 500, 65540 - ORBIT)
+    assert sim.reach == [45, 3607, 3608 - ORBIT, 65540 - ORBIT + 1782]
 
 
 def test_catch_up_waits_for_empty_buffers():

@@ -13,6 +13,8 @@ module ingest
 
   output logic        tb_valid,
   output logic [11:0] tb_bx,
+  output logic        tb_next_valid,
+  output logic [11:0] tb_next_bx,
   input  logic        tb_in_range,
   input  logic        tb_hold,
   output logic        tb_idle,
@@ -116,6 +118,8 @@ module ingest
   // that the time base holds stays in the head too and is presented again.
   assign tb_valid = advance;
   assign tb_bx = head_word[21:10];
+  assign tb_next_valid = spill_valid;
+  assign tb_next_bx = spill_word[21:10];
   assign tb_idle = !head_valid && !st_valid;
   assign ped_rd_en = head_valid;
   assign ped_rd_addr = head_word[31:22];

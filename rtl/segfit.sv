@@ -44,6 +44,8 @@ module segfit
   // time base
   logic [3:0] tb_valid;
   logic [3:0][11:0] tb_bx;
+  logic [3:0] tb_next_valid;
+  logic [3:0][11:0] tb_next_bx;
   logic [3:0] tb_in_range;
   logic [3:0] tb_hold;
   logic [3:0] tb_idle;
@@ -143,6 +145,8 @@ module segfit
     .rst_n        (core_rst_n),
     .hit_valid    (tb_valid),
     .hit_bx       (tb_bx),
+    .next_valid   (tb_next_valid),
+    .next_bx      (tb_next_bx),
     .idle         (tb_idle),
     .freeze       (freeze),
     .close_due    (close_due),
@@ -169,6 +173,8 @@ module segfit
       .st_ready      (st_ready[s]),
       .tb_valid      (tb_valid[s]),
       .tb_bx         (tb_bx[s]),
+      .tb_next_valid (tb_next_valid[s]),
+      .tb_next_bx    (tb_next_bx[s]),
       .tb_in_range   (tb_in_range[s]),
       .tb_hold       (tb_hold[s]),
       .tb_idle       (tb_idle[s]),

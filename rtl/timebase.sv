@@ -6,6 +6,8 @@ module timebase
 
   input  logic [3:0]       hit_valid,
   input  logic [3:0][11:0] hit_bx,
+  input  logic [3:0]       next_valid,
+  input  logic [3:0][11:0] next_bx,
   input  logic [3:0]       idle,
   input  logic             freeze,
   input  logic             close_due,
@@ -21,30 +23,43 @@ module timebase
 
   // A hit is placed by g = bx - base modulo the orbit, from its station's
   // base, which lies reach crossings before bx_live. The window runs from the
-  // base to 40 crossings past bx_live and covers the whole orbit once reach
-  // exceeds 3,522. A window hit lies p = lag - reach + g crossings past
-  // bx_now and is held when p exceeds 1,024, which starts at a lag of 985
+  // base to 72 crossings past bx_live and covers the whole orbit once reach
+  // exceeds 3,490. A window hit lies p = lag - reach + g crossings past
+  // bx_now and is held when p exceeds 1,024, which starts at a lag of 953
   // and takes the whole window once the base itself lies 1,025 or more
   // crossings past bx_now.
-  localparam logic [11:0] WINDOW_STEP = 12'd41;
+  localparam logic [11:0] WINDOW_STEP = 12'd73;
+  localparam logic [11:0] MOVE_STEP = 12'd41;
   localparam logic [11:0] HOLD_STEP = 12'd1025;
   localparam logic [11:0] BASE_STEP = 12'(BX_MOD - 40);
   localparam logic [11:0] FOLLOW_STEP = 12'(BX_MOD - BX_HALF);
-  localparam logic [15:0] HOLD_SOME_LAG = 16'd985;
-  localparam logic [15:0] FOLLOW_WHOLE_LAG = 16'd1741;
+  localparam logic [15:0] HOLD_SOME_LAG = 16'd953;
+  localparam logic [15:0] FOLLOW_WHOLE_LAG = 16'd1709;
   localparam logic [15:0] LAG_MAX = 16'hffff;
+  localparam logic [15:0] LAG_WRAP = 16'(65536 - BX_MOD);
   localparam logic [16:0] REACH_START = 17'd40;
   localparam logic [16:0] REACH_LIMIT = 17'(BX_HALF);
   localparam logic [16:0] HOLD_ALL_REACH = 17'd1025;
-  localparam logic [16:0] WHOLE_REACH = 17'd3523;
+  localparam logic [16:0] WHOLE_REACH = 17'd3491;
+  localparam logic [16:0] IDLE_REACH = 17'd3490;
+  localparam logic [16:0] WRAP_REACH = 17'(BX_MOD + 39);
+  localparam logic [16:0] WRAP_WHOLE_REACH = 17'(BX_MOD + 3490);
+  localparam logic [16:0] ORBIT_LESS = 17'(BX_MOD - 1);
   localparam logic [5:0]  WAIT_LAST = 6'd63;
 
+  // A hit held 64 cycles was sent 32 crossings ago or more, so a load by
+  // one link starts bx_live that far ahead of bx_now.
+  localparam logic [11:0] SINGLE_LEAD = 12'd32;
+  localparam logic [11:0] SINGLE_END = 12'd105;
+  localparam logic [15:0] SINGLE_LAG = 16'd32;
+  localparam logic [16:0] SINGLE_REACH = 17'd72;
+
   // The bounds are kept as crossing numbers, so that each hit needs only
-  // comparisons against registers: window_end = bx_live + 41, hold_low =
+  // comparisons against registers: window_end = bx_live + 73, hold_low =
   // bx_now + 1025 and base per station, modulo the orbit. The held part is
   // hold_low up to window_end - 1, or up to base - 1 once the window covers
   // the orbit. hold_low follows bx_now one cycle late after a load or a
-  // reload, when lag is 0 and no hit is held. whole, all_held and hold_some
+  // reload, when lag is 0 or 32 and no hit is held. whole, all_held and hold_some
   // are set from the next reach and lag. The runs keep their length,
   // saturated at four, and their stations. ahead_gap is the oldest crossing
   // of the ahead run, as crossings ahead of bx_live, 0 once no longer ahead.
@@ -63,13 +78,13 @@ module timebase
   logic [3:0]              drop_stations;
   logic [2:0]              ahead_run;
   logic [3:0]              ahead_stations;
-  logic [5:0]              ahead_gap;
+  logic [6:0]              ahead_gap;
 
   logic                    ahead_wraps;
   logic                    hold_wraps;
   logic [3:0]              base_wraps;
   logic [3:0]              hold_base_wraps;
-  logic [5:0]              wrap_base;
+  logic [6:0]              wrap_base;
   logic [3:0]              past_window;
   logic [3:0]              past_base;
   logic [3:0]              above_hold_low;
@@ -79,19 +94,26 @@ module timebase
   logic [3:0]              out_now;
   logic [3:0]              held_now;
   logic [3:0]              ahead_now;
-  logic [3:0][5:0]         gap_now;
+  logic [3:0][6:0]         gap_now;
 
   logic [3:0][3:0]         agree_pair;
   logic [3:0][3:0]         near_pair;
   logic [3:0][3:0]         ahead_pair;
-  logic [3:0][3:0][5:0]    gap_pair;
+  logic [3:0][3:0][6:0]    gap_pair;
 
   logic [3:0][11:0]        end_of;
   logic [3:0][11:0]        back_of;
 
   logic                    load;
+  logic                    load_pair;
+  logic                    load_single;
+  logic [11:0]             single_bx;
   logic [3:0]              load_mark;
   logic [3:0]              wait_due;
+  logic [3:0]              next_agrees;
+  logic [3:0][11:0]        next_earlier;
+  logic                    lag_top;
+  logic                    hold_all;
 
   logic [3:0]              run_full;
   logic [3:0]              run_ends;
@@ -114,16 +136,16 @@ module timebase
   logic [3:0]              now_mask;
   logic [2:0][3:0]         after_members;
   logic [2:0][1:0]         after_count;
-  logic [2:0][5:0]         after_gap;
-  logic [4:0][5:0]         gap_early;
-  logic [4:0][5:0]         gap_later;
+  logic [2:0][6:0]         after_gap;
+  logic [4:0][6:0]         gap_early;
+  logic [4:0][6:0]         gap_later;
   logic [4:0]              oldest_pull;
   logic [4:0]              oldest_now;
   logic [2:0][4:0]         oldest_after;
-  logic [5:0]              oldest_gap;
+  logic [6:0]              oldest_gap;
   logic [2:0]              run_next;
   logic [3:0]              stations_next;
-  logic [1:0][5:0]         gap_next;
+  logic [1:0][6:0]         gap_next;
 
   logic                    live_step;
   logic                    now_step;
@@ -138,6 +160,7 @@ module timebase
   logic [11:0]             chosen_bx;
   logic [11:0]             chosen_end;
   logic [11:0]             restart_bx;
+  logic [11:0]             restart_live;
   logic [11:0]             restart_end;
   logic [11:0]             restart_back;
   logic [1:0][11:0]        live_next;
@@ -165,9 +188,13 @@ module timebase
   logic [3:0][1:0]         moved_whole;
   logic [3:0][11:0]        base_kept;
   logic [3:0][16:0]        reach_kept;
-  logic [3:0][10:0]        reach_kept_up;
-  logic [1:0][5:0]         reach_grows;
-  logic [3:0][1:0][6:0]    grow_low;
+  logic [3:0][9:0]         reach_kept_up;
+  logic [1:0][6:0]         reach_grows;
+  logic [3:0][1:0][7:0]    grow_low;
+  logic [3:0]              reach_top;
+  logic [3:0]              wraps_orbit;
+  logic [3:0][16:0]        reach_wrapped;
+  logic [3:0]              wrapped_whole;
   logic [3:0]              cut;
   logic [3:0][1:0][11:0]   base_next;
   logic [3:0][1:0][1:0][16:0] reach_next;
@@ -188,6 +215,20 @@ module timebase
     return value == 12'(BX_MOD - 1) ? 12'd0 : value + 12'd1;
   endfunction
 
+  // crossings within 32 of each other on the orbit
+  function automatic logic agree(input logic [11:0] a, input logic [11:0] b);
+    logic signed [12:0] difference;
+    difference = $signed({1'b0, a}) - $signed({1'b0, b});
+    return (difference >= -13'sd32 && difference <= 13'sd32) || difference >= 13'sd3532 || difference <= -13'sd3532;
+  endfunction
+
+  // a lies 1 to 32 crossings past b on the orbit
+  function automatic logic ahead(input logic [11:0] a, input logic [11:0] b);
+    logic signed [12:0] difference;
+    difference = $signed({1'b0, a}) - $signed({1'b0, b});
+    return (difference >= 13'sd1 && difference <= 13'sd32) || difference <= -13'sd3532;
+  endfunction
+
   function automatic logic two_stations(input logic [3:0] stations);
     return (stations & (stations - 4'd1)) != 4'b0000;
   endfunction
@@ -198,7 +239,7 @@ module timebase
 
   // among the candidates, the one with the fewest crossings ahead, the
   // lowest-numbered of equals
-  function automatic logic [4:0] fewest(input logic [4:0] candidates, input logic [4:0][5:0] ahead_by);
+  function automatic logic [4:0] fewest(input logic [4:0] candidates, input logic [4:0][6:0] ahead_by);
     logic [4:0] best;
     for (int c = 0; c < 5; c++) begin
       best[c] = candidates[c];
@@ -212,14 +253,14 @@ module timebase
   endfunction
 
   // Zones against the counters. Every bound pair differs while it is used:
-  // base equals window_end only with reach at 3,523, where the window is
-  // whole, and hold_low equals window_end only at a lag of 984. ahead_now is
-  // cleared once the window is whole, because reach then exceeds lag by more
-  // than 1,740 and every hit ahead of bx_live is held.
+  // base equals window_end only with reach at 3,491, where the window is
+  // whole, and hold_low equals window_end only at a lag of 952. ahead_now is
+  // cleared once the window is whole, because lag is then 1,709 or more and
+  // every hit ahead of bx_live is held.
   assign ahead_wraps = window_end < bx_live;
   assign hold_wraps = at_least(hold_low, window_end);
-  // bx_live - 3564, modulo 64
-  assign wrap_base = bx_live[5:0] + 6'd20;
+  // bx_live - 3564, modulo 128
+  assign wrap_base = bx_live[6:0] + 7'd20;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -238,13 +279,14 @@ module timebase
       out_now[j] = !in_window[j];
       held_now[j] = all_held[j] ? in_window[j] : hold_some && in_hold_part[j];
       ahead_now[j] = !whole[j] && between(ahead_wraps, above_live[j], past_window[j]);
-      gap_now[j] = above_live[j] ? hit_bx[j][5:0] - bx_live[5:0] : hit_bx[j][5:0] - wrap_base;
+      gap_now[j] = above_live[j] ? hit_bx[j][6:0] - bx_live[6:0] : hit_bx[j][6:0] - wrap_base;
     end
   end
 
   // Between hits of one cycle the raw difference is tested against 32
-  // crossings either way for two hits that agree, and against 40 for a hit
-  // judged after a reload, which has lag 0 and the base 40 crossings back.
+  // crossings either way for two hits that agree, and for a hit judged after
+  // a reload, which has lag 0, against the window from 40 crossings back to
+  // 72 ahead.
   always_comb begin
     agree_pair = '0;
     near_pair = '0;
@@ -254,13 +296,20 @@ module timebase
       for (int i = 0; i < j; i++) begin
         logic signed [12:0] difference;
         difference = $signed({1'b0, hit_bx[j]}) - $signed({1'b0, hit_bx[i]});
-        agree_pair[j][i] = (difference >= -13'sd32 && difference <= 13'sd32)
-                           || difference >= 13'sd3532 || difference <= -13'sd3532;
-        near_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd40)
-                          || difference >= 13'sd3524 || difference <= -13'sd3524;
-        ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd40) || difference <= -13'sd3524;
-        gap_pair[j][i] = difference > 13'sd0 ? difference[5:0] : difference[5:0] + 6'd44;
+        agree_pair[j][i] = agree(hit_bx[j], hit_bx[i]);
+        near_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd72)
+                          || difference >= 13'sd3524 || difference <= -13'sd3492;
+        ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd72) || difference <= -13'sd3492;
+        gap_pair[j][i] = difference > 13'sd0 ? difference[6:0] : difference[6:0] + 7'd108;
       end
+    end
+  end
+
+  // the two hits at the head of each link, for a load by one link
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      next_agrees[s] = agree(hit_bx[s], next_bx[s]);
+      next_earlier[s] = ahead(hit_bx[s], next_bx[s]) ? next_bx[s] : hit_bx[s];
     end
   end
 
@@ -272,16 +321,19 @@ module timebase
     end
   end
 
-  // The load takes the older hit of the first pair that agrees, the lower
-  // station's when both are equal. Every hit of the cycle is held, and one
-  // held in its 64th cycle is dropped unless the load is made.
+  // The load takes the older hit of the first pair of two stations that
+  // agrees, the lower station's when both are equal. Failing that, a hit in
+  // its 64th held cycle loads by itself when the next hit of its link, in the
+  // skid buffer behind it, agrees with it, from the older of the two, the
+  // lowest station first. Every hit of the cycle is held, and one held in its
+  // 64th cycle is dropped unless a load is made.
   always_comb begin
-    load = 1'b0;
+    load_pair = 1'b0;
     load_mark = 4'b0000;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        if (!bx_loaded && !load && hit_valid[i] && hit_valid[j] && agree_pair[j][i]) begin
-          load = 1'b1;
+        if (!bx_loaded && !load_pair && hit_valid[i] && hit_valid[j] && agree_pair[j][i]) begin
+          load_pair = 1'b1;
           if (ahead_pair[j][i] || hit_bx[j] == hit_bx[i]) begin
             load_mark[i] = 1'b1;
           end else begin
@@ -293,10 +345,30 @@ module timebase
   end
 
   always_comb begin
+    load_single = 1'b0;
+    single_bx = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (!bx_loaded && !load_pair && !load_single && hit_valid[s] && wait_due[s] && next_valid[s]
+          && next_agrees[s]) begin
+        load_single = 1'b1;
+        single_bx = next_earlier[s];
+      end
+    end
+  end
+
+  assign load = load_pair || load_single;
+
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
       wait_due[j] = wait_cycles[j] == WAIT_LAST;
     end
   end
+
+  // At the top of lag, the step of bx_live in a freeze takes an orbit off lag
+  // and off every reach of an orbit or more. Every hit is held in that
+  // cycle, so that no base moves with it, and is judged in the next.
+  assign lag_top = lag == LAG_MAX;
+  assign hold_all = bx_loaded && phase && lag_top;
 
   // Hits are judged in station order. The out-of-range hit that gives the
   // run four hits and two stations makes its crossing the base of the hits
@@ -317,7 +389,7 @@ module timebase
         drops_to = drops_to + 4'(hit_valid[i] && out_now[i]);
         stations_to[i] = stations_to[i] || (hit_valid[i] && out_now[i]);
       end
-      run_full[j] = bx_loaded && hit_valid[j] && out_now[j] && !taken_before
+      run_full[j] = bx_loaded && !hold_all && hit_valid[j] && out_now[j] && !taken_before
                     && drops_to >= 4'd4 && two_stations(stations_to);
     end
   end
@@ -350,6 +422,10 @@ module timebase
         taken[j] = 1'b0;
         held[j] = hit_valid[j] && (load || !wait_due[j]);
         dropped[j] = hit_valid[j] && !load && wait_due[j];
+      end else if (hold_all) begin
+        taken[j] = 1'b0;
+        held[j] = hit_valid[j];
+        dropped[j] = 1'b0;
       end else if (after_base) begin
         taken[j] = hit_valid[j] && !out_base;
         held[j] = 1'b0;
@@ -381,13 +457,13 @@ module timebase
     end
   end
 
-  // Counter steps. bx_live advances in the phase cycle unless a freeze holds
-  // it at the top of lag. bx_now advances with it when not frozen and, to
-  // catch up, in the other cycle too while no work waits and no crossing is
-  // due to close. freeze and the catch-up inputs arrive late from across the
-  // die, so every value that depends on a step is worked out for each pair of
-  // steps and the steps only choose in front of the registers.
-  assign live_step = bx_loaded && phase && !(freeze && lag == LAG_MAX);
+  // Counter steps. bx_live advances in the phase cycle. bx_now advances with
+  // it when not frozen and, to catch up, in the other cycle too while no work
+  // waits and no crossing is due to close. freeze and the catch-up inputs
+  // arrive late from across the die, so every value that depends on a step
+  // is worked out for each pair of steps and the steps only choose in front
+  // of the registers.
+  assign live_step = bx_loaded && phase;
   assign now_step = bx_loaded && !freeze
                     && (phase || (lag != 16'd0 && !close_due && cand_waiting == 4'b0000 && late_empty == 4'b1111));
 
@@ -402,8 +478,8 @@ module timebase
   // judged against the counters.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      taken_now[j] = bx_loaded && hit_valid[j] && !out_now[j] && !held_now[j];
-      ends_now[j] = hit_valid[j] && (out_now[j] || (!held_now[j] && !ahead_now[j]));
+      taken_now[j] = bx_loaded && !hold_all && hit_valid[j] && !out_now[j] && !held_now[j];
+      ends_now[j] = hit_valid[j] && !hold_all && (out_now[j] || (!held_now[j] && !ahead_now[j]));
     end
     for (int j = 0; j < 4; j++) begin
       logic before_end;
@@ -448,7 +524,7 @@ module timebase
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       gap_early[c] = c < 4 ? gap_now[c] : ahead_gap;
-      gap_later[c] = gap_early[c] != 6'd0 ? gap_early[c] - 6'd1 : 6'd0;
+      gap_later[c] = gap_early[c] != 7'd0 ? gap_early[c] - 7'd1 : 7'd0;
     end
   end
 
@@ -462,7 +538,7 @@ module timebase
     after_count = '0;
     after_gap = '0;
     for (int i = 0; i < 3; i++) begin
-      logic [4:0][5:0] gaps;
+      logic [4:0][6:0] gaps;
       gaps = '0;
       for (int j = i + 1; j < 4; j++) begin
         logic after_end;
@@ -476,7 +552,7 @@ module timebase
       end
       oldest_after[i] = fewest({1'b0, after_members[i]}, gaps);
       for (int j = i + 1; j < 4; j++) begin
-        after_gap[i] = after_gap[i] | (oldest_after[i][j] ? gaps[j] : 6'd0);
+        after_gap[i] = after_gap[i] | (oldest_after[i][j] ? gaps[j] : 7'd0);
       end
     end
   end
@@ -488,8 +564,8 @@ module timebase
     stations_next = now_mask;
     gap_next = '0;
     for (int c = 0; c < 5; c++) begin
-      gap_next[0] = gap_next[0] | (oldest_now[c] ? gap_early[c] : 6'd0);
-      gap_next[1] = gap_next[1] | (oldest_now[c] ? gap_later[c] : 6'd0);
+      gap_next[0] = gap_next[0] | (oldest_now[c] ? gap_early[c] : 7'd0);
+      gap_next[1] = gap_next[1] | (oldest_now[c] ? gap_later[c] : 7'd0);
     end
     if (restart) begin
       run_next = '0;
@@ -498,7 +574,7 @@ module timebase
       for (int i = 0; i < 3; i++) begin
         run_next = run_next | (run_ends[i] ? {1'b0, after_count[i]} : 3'd0);
         stations_next = stations_next | (run_ends[i] ? after_members[i] : 4'b0000);
-        gap_next[0] = gap_next[0] | (run_ends[i] ? after_gap[i] : 6'd0);
+        gap_next[0] = gap_next[0] | (run_ends[i] ? after_gap[i] : 7'd0);
       end
       gap_next[1] = gap_next[0];
     end
@@ -511,7 +587,7 @@ module timebase
   // A pull is made only to a crossing still ahead of bx_live. A taken hit
   // ahead of bx_live has p = lag + gap <= 1024, and lag + ahead_gap stays
   // within that as the counters step, so a pull never takes lag above 1,024.
-  assign pull = reached && !(oldest_pull[4] && ahead_gap == 6'd0);
+  assign pull = reached && !(oldest_pull[4] && ahead_gap == 7'd0);
 
   always_comb begin
     for (int now = 0; now < 2; now++) begin
@@ -519,6 +595,9 @@ module timebase
       for (int live = 0; live < 2; live++) begin
         lag_next[live][now] = lag_stepped[now] + 16'(live);
       end
+    end
+    if (lag_top) begin
+      lag_next[1][0] = LAG_WRAP;
     end
   end
 
@@ -544,8 +623,8 @@ module timebase
 
   always_comb begin
     chosen = {1'b0, run_ends} | (pull ? oldest_pull : 5'b00000);
-    chosen_bx = chosen[4] ? bx_add(bx_live, {6'd0, ahead_gap}) : '0;
-    chosen_end = chosen[4] ? bx_add(window_end, {6'd0, ahead_gap}) : '0;
+    chosen_bx = chosen[4] ? bx_add(bx_live, {5'd0, ahead_gap}) : '0;
+    chosen_end = chosen[4] ? bx_add(window_end, {5'd0, ahead_gap}) : '0;
     for (int j = 0; j < 4; j++) begin
       if (chosen[j]) begin
         chosen_bx = chosen_bx | hit_bx[j];
@@ -566,12 +645,19 @@ module timebase
         restart_back = restart_back | back_of[j];
       end
     end
+    restart_live = restart_bx;
+    if (load_single) begin
+      restart_bx = single_bx;
+      restart_live = bx_add(single_bx, SINGLE_LEAD);
+      restart_end = bx_add(single_bx, SINGLE_END);
+      restart_back = bx_add(single_bx, BASE_STEP);
+    end
   end
 
   // counters for each pair of steps
   always_comb begin
     for (int live = 0; live < 2; live++) begin
-      live_next[live] = restart ? restart_bx : pull ? chosen_bx : live != 0 ? orbit_next(bx_live) : bx_live;
+      live_next[live] = restart ? restart_live : pull ? chosen_bx : live != 0 ? orbit_next(bx_live) : bx_live;
       end_next[live] = restart ? restart_end : pull ? chosen_end : live != 0 ? orbit_next(window_end) : window_end;
     end
     for (int now = 0; now < 2; now++) begin
@@ -579,15 +665,18 @@ module timebase
       now_next[now] = restart ? restart_bx : now_stepped[now];
       hold_low_next[now] = bx_add(now_stepped[now], HOLD_STEP);
       for (int live = 0; live < 2; live++) begin
-        lag_final[live][now] = restart ? 16'd0 : pull ? pull_lag[now] : lag_next[live][now];
+        lag_final[live][now] = restart ? (load_single ? SINGLE_LAG : 16'd0) : pull ? pull_lag[now] : lag_next[live][now];
         hold_some_next[live][now] = !restart && (pull ? pull_hold_some[now] : lag_next[live][now] >= HOLD_SOME_LAG);
       end
     end
   end
 
-  // Bases. An idle station, or a taken hit ahead of bx_live, sets the base 40
-  // crossings before bx_live, and any other taken hit more than 40 crossings
-  // past its base sets it 40 before the hit. reach then moves with bx_live,
+  // Bases. A taken hit ahead of bx_live sets the base 40 crossings before
+  // bx_live, and any other taken hit more than 40 crossings past its base
+  // sets it 40 before the hit. An idle link keeps its base until its window
+  // would take in the whole orbit, and then has it set 40 crossings before
+  // bx_live, because a slow sender may still hold hits of the crossings
+  // between. reach then moves with bx_live,
   // which adds the same to lag, so the cut and the all-held flag depend on
   // bx_now's step alone. A base moved by a hit lies below the cut and is
   // never all held, because the hit was taken. A pull leaves lag at most
@@ -609,16 +698,17 @@ module timebase
       end
     end
     for (int live = 0; live < 2; live++) begin
-      reach_grows[live] = pull ? oldest_gap : 6'(live);
+      reach_grows[live] = pull ? oldest_gap : 7'(live);
     end
   end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      near_end[s] = bx_add(base[s], WINDOW_STEP);
+      near_end[s] = bx_add(base[s], MOVE_STEP);
       near_wraps[s] = at_least(base[s], near_end[s]);
       moves[s] = taken_now[s] && !between(near_wraps[s], past_base[s], at_least(hit_bx[s], near_end[s]));
-      from_live[s] = idle[s] || (moves[s] && ahead_now[s]);
+      reach_top[s] = reach[s] >= IDLE_REACH;
+      from_live[s] = (idle[s] && reach_top[s]) || (moves[s] && ahead_now[s]);
 
       // reach - (hit - base) + 40, one orbit less when the hit wraps past the base
       reach_back[s] = reach[s] + 17'(base[s]) + REACH_START;
@@ -635,22 +725,27 @@ module timebase
       if (from_live[s]) begin
         base_kept[s] = live_base;
         reach_kept[s] = REACH_START;
-        reach_kept_up[s] = 11'(REACH_START[16:6] + 11'd1);
+        reach_kept_up[s] = 10'(REACH_START[16:7] + 10'd1);
       end else if (moves[s]) begin
         base_kept[s] = back_of[s];
         reach_kept[s] = reach_moved[s];
-        reach_kept_up[s] = reach_moved[s][16:6] + 11'd1;
+        reach_kept_up[s] = reach_moved[s][16:7] + 10'd1;
       end else begin
         base_kept[s] = base[s];
         reach_kept[s] = reach[s];
-        reach_kept_up[s] = reach[s][16:6] + 11'd1;
+        reach_kept_up[s] = reach[s][16:7] + 10'd1;
       end
       cut[s] = !from_live[s] && !moves[s] && at_limit[s];
 
-      // reach grows by at most 63 in a cycle, and the pull's gap comes late,
-      // so the upper bits only take the carry of the lower six
+      // No hit is taken at the wrap, so its reach comes from the register.
+      wraps_orbit[s] = !from_live[s] && reach[s] >= WRAP_REACH;
+      reach_wrapped[s] = reach[s] - ORBIT_LESS;
+      wrapped_whole[s] = reach[s] >= WRAP_WHOLE_REACH;
+
+      // reach grows by at most 127 in a cycle, and the pull's gap comes late,
+      // so the upper bits only take the carry of the lower seven
       for (int live = 0; live < 2; live++) begin
-        grow_low[s][live] = {1'b0, reach_kept[s][5:0]} + {1'b0, reach_grows[live]};
+        grow_low[s][live] = {1'b0, reach_kept[s][6:0]} + {1'b0, reach_grows[live]};
       end
 
       // the cut needs bx_now to step
@@ -667,14 +762,17 @@ module timebase
         end
         for (int live = 0; live < 2; live++) begin
           if (restart) begin
-            reach_next[s][live][now] = REACH_START;
+            reach_next[s][live][now] = load_single ? SINGLE_REACH : REACH_START;
             whole_next[s][live][now] = 1'b0;
           end else if (cut[s] && now != 0) begin
             reach_next[s][live][now] = follow_reach[live][now];
             whole_next[s][live][now] = !pull && follow_whole[live][now];
+          end else if (lag_top && live != 0 && now == 0 && wraps_orbit[s]) begin
+            reach_next[s][live][now] = reach_wrapped[s];
+            whole_next[s][live][now] = wrapped_whole[s];
           end else begin
-            reach_next[s][live][now] = {grow_low[s][live][6] ? reach_kept_up[s] : reach_kept[s][16:6],
-                                        grow_low[s][live][5:0]};
+            reach_next[s][live][now] = {grow_low[s][live][7] ? reach_kept_up[s] : reach_kept[s][16:7],
+                                        grow_low[s][live][6:0]};
             whole_next[s][live][now] = !pull && !from_live[s]
                                        && (moves[s] ? moved_whole[s][live] : kept_whole[s][live]);
           end
@@ -702,7 +800,7 @@ module timebase
       drop_stations <= 4'b0000;
       ahead_run <= 3'd0;
       ahead_stations <= 4'b0000;
-      ahead_gap <= 6'd0;
+      ahead_gap <= 7'd0;
     end else begin
       phase <= !phase;
       bx_loaded <= bx_loaded || load;
@@ -755,6 +853,7 @@ module timebase
       assert (!segfit_pkg::reset_applied || $onehot0(run_ends));
       assert (!segfit_pkg::reset_applied || !(reached && base_set));
       assert (!segfit_pkg::reset_applied || !pull || 17'(lag) + 17'(oldest_gap) <= 17'd1024);
+      assert (!segfit_pkg::reset_applied || !hold_all || !(pull || base_set || taken != 4'b0000));
     end
     if (rst_n && !bx_loaded) begin
       assert (!segfit_pkg::reset_applied || (lag == 16'd0 && drop_run == 3'd0 && ahead_run == 3'd0));
