@@ -68,7 +68,8 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=timebase",
-      "+test=late_rate"
+      "+test=late_rate",
+      "+test=lag_top"
     ]
   },
   "spec": "doc/plan.rst",

@@ -897,16 +897,25 @@ record bit for bit, and runs these cases:
        quiet freezes that take ``lag`` past 4,095, a link idle through a
        freeze of more than one orbit of ``lag``, ahead runs whose oldest
        hit is not judged first, each pulled to the crossing that keeps a
-       track 36 crossings on and drops one 46 crossings on as out of range,
+       track 68 crossings on and drops one 78 crossings on as out of range,
        a lone first hit dropped after 64 unloaded cycles and missing from its
-       track's record, and a reload after eight out-of-range hits of one
-       station; every other track gives its record, in crossing order
+       track's record, a reload after eight out-of-range hits of one
+       station, four-hit tracks on one station alone after reset, a sender
+       that leaves two cycles with valid low after each transfer through
+       stalls of 1,400, 2,250 and 3,200 cycles, and a corrupted theta hit
+       first after reset, 28 to 32 crossings behind a good hit sent 16 or 17
+       crossings late; every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of
        one crossing that keep each link busy, all read from the buffer and
        none lost to a full buffer; then a late segment older than
        eight open crossings, dropped and counted, with the records in
        crossing order
+   * - ``lag_top``
+     - stalls of 132,000 and 134,000 cycles with no hits, which take ``lag``
+       to 65,535, and tracks of the present crossings after them; every
+       track gives its record once ``bx_now`` has caught up, and no hit is
+       out of range
 
 Assertions
 ----------

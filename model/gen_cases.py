@@ -8,10 +8,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (AGREEMENT, COUNTERS, DISTANCES, ORBIT, PAIRS, RANGE_AHEAD, REGISTERS, TRK_LOW, TRK_RANDOM,
-                          TRK_READY, TRK_TOGGLE, UNLOADED_HOLD, VARIANTS, Candidate, Config, Entry, Hit, Stimulus, Segment, build_record,
-                          dist, fit_candidate, fit_try, group_valid, pedestal_address, pedestal_entry,
-                          present_layers, residual_gain, round_half_away, simulate, wire)
+from segfit_model import (AGREEMENT, COUNTERS, DISTANCES, MAX_LAG, ORBIT, PAIRS, RANGE_AHEAD, REGISTERS, TRK_LOW,
+                          TRK_RANDOM, TRK_READY, TRK_TOGGLE, UNLOADED_HOLD, VARIANTS, Candidate, Config, Entry, Hit,
+                          Stimulus, Segment, build_record, dist, fit_candidate, fit_try, group_valid, pedestal_address,
+                          pedestal_entry, present_layers, residual_gain, round_half_away, simulate, wire)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -36,6 +36,7 @@ OP_LIMIT = 14
 OP_WAIT_RING = 15
 OP_STREAM = 16
 OP_STALLS = 17
+OP_GAP = 18
 
 # ring operation flags
 DONE_CLEAR, DONE_SET, DONE_EITHER, DONE_LOST = range(4)
@@ -174,6 +175,7 @@ class Phase:
         self.pending = []
         self.changes = []
         self.trk_changes = []
+        self.gaps = []
         self.steps = []
         self.records_before = len(run.expected)
         self.now = 0
@@ -250,7 +252,8 @@ class Phase:
 
     def stimulus(self):
         hits = [(offer, station, hit_word) for offer, station, hit_word, modelled in self.hits if modelled]
-        return Stimulus(hits, dict(self.run.pedestals), self.initial, list(self.changes), list(self.trk_changes))
+        return Stimulus(hits, dict(self.run.pedestals), self.initial, list(self.changes), list(self.trk_changes),
+                        list(self.gaps))
 
     def simulate(self):
         results = {name: simulate(self.stimulus(), timing) for name, timing in VARIANTS.items()}
@@ -301,8 +304,21 @@ class Phase:
         self.trk_changes.append((self.now, mode, param))
         self.steps.append(("op", word(OP_TRK, a=mode, b=param)))
 
+    def gap(self, station, cycles):
+        self.gaps.append((self.now, station, cycles))
+        self.steps.append(("op", word(OP_GAP, station, a=cycles)))
+
+    # the bench keeps a gap across phases, so a phase that set one clears it once its hits are taken
+    def clear_gaps(self):
+        final = {}
+        for _, station, cycles in self.gaps:
+            final[station] = cycles
+        for station in sorted(final):
+            if final[station]:
+                self.run.op(OP_GAP, station, a=0)
+
     def finish(self, counters=True, bx_check=True, cut=None, during_reset=(), before_counters=(), skip=(),
-               after_counters=()):
+               after_counters=(), patience=100000):
         if self.pending:
             raise ValueError("hits left outside a segment")
         results = self.simulate()
@@ -331,6 +347,7 @@ class Phase:
             must_have = min(sum(1 for cycle in result.close_cycles if cycle < cut - 150) for result in results.values())
             run.op(OP_WAIT_UNTIL, a=cut)
             run.op(OP_RESET_CLK, 1, a=self.records_before + must_have, b=len(run.expected))
+            self.clear_gaps()
             run.op(OP_WAIT_CYCLES, a=20)
             for item in during_reset:
                 run.ops.append(item)
@@ -340,8 +357,9 @@ class Phase:
             run.summary.append(f"phase cut at {cut}: {len(self.hits)} hits, {len(nominal.records)} records, "
                                f"{must_have} before the reset")
             return nominal
-        run.op(OP_WAIT_HITS, a=100000)
-        run.op(OP_WAIT_RECORDS, a=len(run.expected), b=100000)
+        run.op(OP_WAIT_HITS, a=patience)
+        self.clear_gaps()
+        run.op(OP_WAIT_RECORDS, a=len(run.expected), b=patience)
         run.now = start + max(self.now, max(result.last_cycle for result in results.values())) + 200
         for item in before_counters:
             run.ops.append(item)
@@ -1519,6 +1537,12 @@ def timebase_run():
     pull_phase(run)
     lone_first_hit_phase(run)
     long_run_phase(run)
+    for station, count, crossing, seed in ((2, 3, 1600, 131), (3, 4, 2400, 137), (0, 4, 3530, 139)):
+        lone_station_phase(run, station, count, crossing, seed)
+    for cycles, slow, seed in ((1400, 1, 149), (2250, 2, 151), (3200, 0, 157)):
+        slow_link_phase(run, cycles, slow, seed)
+    for behind, corrupted, partner, seed in ((28, 2, 0, 163), (30, 0, 3, 167), (31, 3, 1, 173), (32, 1, 2, 179)):
+        late_partner_phase(run, behind, corrupted, partner, seed)
     return run
 
 
@@ -1722,12 +1746,12 @@ def load_elsewhere(stimulus, crossing):
     return Elsewhere(stimulus, VARIANTS["nominal"]).run()
 
 
-def every_record(result, tracks, name):
+def every_record(result, tracks, name, run_name="timebase"):
     records = {record.bx: record for record in result.records}
     lost = [track.bx % ORBIT for track in tracks
             if track.bx % ORBIT not in records or records[track.bx % ORBIT].mask != 1 << track.stations[0]]
     if lost or len(result.records) != len(tracks):
-        raise ValueError(f"timebase: {name}: {len(lost)} of {len(tracks)} tracks have no record, "
+        raise ValueError(f"{run_name}: {name}: {len(lost)} of {len(tracks)} tracks have no record, "
                          f"crossings {lost[:8]}")
 
 
@@ -2039,7 +2063,7 @@ def shift_hits(stimulus, stations, first, cycles):
     """The stimulus with the hits of some stations from cycle first on offered some cycles later."""
     moved = [(offer + cycles if station in stations and offer >= first else offer, station, hit_word)
              for offer, station, hit_word in stimulus.hits]
-    return Stimulus(moved, stimulus.pedestals, stimulus.config, stimulus.changes, stimulus.trk)
+    return Stimulus(moved, stimulus.pedestals, stimulus.config, stimulus.changes, stimulus.trk, stimulus.gaps)
 
 
 def lone_first_hit_phase(run):
@@ -2162,6 +2186,134 @@ def long_run_phase(run):
         raise ValueError("timebase: long run: a track loses a hit")
 
 
+def lone_station_phase(run, station, count, crossing, seed):
+    """Four-hit tracks on one station and on no other, after a reset of the clk domain. No two stations ever agree,
+    yet every track must give its record and no hit may be dropped. The hits that queue behind the first while it
+    waits for the load reach the stores together, so a store may fill and hold the port for a while."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.start_clock(0, crossing)
+    bx = phase.bx_at(10) + 2
+    tracks = []
+    for _ in range(count):
+        tracks.append(window_tracks(rng, 1, first_bx=bx, spacing=0, stations=(station,))[0])
+        bx += rng.randint(9, 12)
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    check_ahead(phase, tracks, f"station {station} alone")
+    phase.finish()
+
+
+def check_ahead(phase, tracks, name, in_order=False):
+    """Every track has its record and no hit is out of range, under nominal timing. The check runs ahead of
+    finish, so that a lost record is reported as such and not as records that differ between timings."""
+    result = simulate(phase.stimulus())
+    every_record(result, tracks, name, phase.run.name)
+    if in_order:
+        records_in_place(result, tracks, name)
+    if result.counters["RANGE_DROPS"]:
+        raise ValueError(f"{phase.run.name}: {name}: {result.counters['RANGE_DROPS']} hits out of range")
+    return result
+
+
+def slow_link_phase(run, cycles, slow, seed):
+    """A track every 10 crossings, the stations in turn, through a track-finder stall, after a reset of the clk
+    domain. One station's sender leaves two cycles with valid low after every transfer. Its hits back up at the
+    port during the stall and drain at one in three cycles after it, so the link goes idle between hits that lie
+    far behind bx_live."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.timing_free.add("EARLY_CLOSES")
+    phase.gap(slow, 2)
+    phase.loader(0, 2600)
+    tracks = station_tracks(rng, 20 + cycles // 20 + 60, 2604, 10)
+    stall_amid(phase, tracks, rng, 20, cycles)
+    check_ahead(phase, tracks, f"station {slow} slow through a stall of {cycles} cycles", in_order=True)
+    phase.finish()
+
+
+def late_partner_phase(run, behind, corrupted, partner, seed):
+    """The first hit after a reset of the clk domain is a theta hit some crossings behind crossing C, two after the
+    present one. A track of crossing C on another station follows, its hits sent 16 and 17 crossings after C, in
+    time and close enough that the two stations agree. From C + 20, tracks one crossing in nine, the stations in
+    turn, each hit sent at most 2 crossings after its crossing. Only the theta hit may be lost."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    phase.start_clock(0, 1500)
+    start = 10
+    crossing = phase.bx_at(start) + 2
+    phase.hit(start, corrupted, 1, 0, 5, crossing - behind, time=100)
+
+    # the partner track, one hit a cycle over crossings C + 16 and C + 17
+    first = window_tracks(rng, 1, first_bx=crossing, spacing=0, stations=(partner,))[0]
+    hits = first.hits(phase.config.wheel)
+    rng.shuffle(hits)
+    for offset, hit in enumerate(hits):
+        phase.hit(phase.cycle_for(crossing, 16) + offset, *hit[:4], crossing, hit[4])
+
+    tracks = [first] + station_tracks(rng, 12, crossing + 20, 9)
+    for track in tracks[1:]:
+        spread(phase, track, rng, latest=2)
+    phase.segment(max_wait=0)
+    name = f"theta hit {behind} behind the partner of station {partner} on station {corrupted}"
+    result = simulate(phase.stimulus())
+    every_record(result, tracks, name)
+    three_hit = [record.bx for record in result.records if record.four_hit != record.mask]
+    lost = result.counters["RANGE_DROPS"] + sum(result.counters[f"HIT_DROPS{other}"] for other in range(4))
+    if three_hit or lost > 1:
+        raise ValueError(f"timebase: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit records")
+    phase.finish()
+
+
+def lag_top_run():
+    run = Run("lag_top", 97)
+    for cycles, seed in ((132000, 181), (134000, 191)):
+        lag_top_phase(run, cycles, seed)
+    return run
+
+
+def lag_top_phase(run, cycles, seed):
+    """Tracks one crossing in nine, then a track-finder stall with no hit sent through it, long enough for the lag
+    to reach 65,535 crossings, and tracks of the present crossings after it, after a reset of the clk domain. Every
+    track must give its record once bx_now has caught up."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    phase.stalls_allowed = True
+    phase.loader(0, 800)
+    first = 804
+    before = station_tracks(rng, 5, first, 9)
+    for track in before:
+        spread(phase, track, rng)
+    phase.segment()
+
+    # low one crossing before the first close, as in the quiet freezes of the timebase run
+    stall = phase.cycle_for(first, 43)
+    phase.until(stall)
+    phase.trk(TRK_LOW, cycles)
+    release = stall + cycles
+    after = station_tracks(rng, rng.randint(5, 7), phase.bx_at(release) + 2, 9)
+    for track in after:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    name = f"stall of {cycles} cycles"
+    result = check_ahead(phase, before + after, name)
+    if result.frozen_cycles <= 2 * MAX_LAG:
+        raise ValueError(f"lag_top: {name}: frozen for only {result.frozen_cycles} cycles")
+
+    # The hits after the stall wait at their ports while bx_now catches up by one crossing in two cycles, and the
+    # waits for hits and records start at the beginning of the stall. The last record leaves while lag is still
+    # about half of what the stall left, so BX_NOW is read only once the catch-up has ended in every timing.
+    caught_up = max(variant.last_cycle for variant in phase.simulate().values()) + 200
+    phase.finish(patience=3 * cycles, before_counters=[word(OP_WAIT_UNTIL, a=caught_up)])
+
+
 def late_rate_run():
     run = Run("late_rate", 93)
     phase = Phase(run)
@@ -2222,6 +2374,7 @@ RUNS = {
     "ring": ring_run,
     "timebase": timebase_run,
     "late_rate": late_rate_run,
+    "lag_top": lag_top_run,
 }
 
 

@@ -454,6 +454,7 @@ class Stimulus:
     config: Config = field(default_factory=Config)
     changes: list = field(default_factory=list)   # (cycle, register name, value)
     trk: list = field(default_factory=list)       # (cycle, mode, parameter)
+    gaps: list = field(default_factory=list)      # (cycle, station, idle cycles after each transfer)
 
 
 @dataclass
@@ -496,6 +497,8 @@ class Simulation:
         self.live_trace = []
         self.lag_trace = []
         self.ports = [[] for _ in range(4)]
+        self.gap = [0] * 4
+        self.resume = [0] * 4
         self.stores = {(station, sl): [] for station in range(4) for sl in range(2)}
         self.insertions = {}
         self.waiting = [[] for _ in range(4)]
@@ -553,8 +556,15 @@ class Simulation:
             return "out", None, past_base
         return "window", self.lag - self.reach[station] + past_base, past_base
 
+    # a slow sender keeps valid low for its gap after each transfer
     def heads(self, cycle):
-        return [(station, port[0][1]) for station, port in enumerate(self.ports) if port and port[0][0] <= cycle]
+        return [(station, port[0][1]) for station, port in enumerate(self.ports)
+                if port and port[0][0] <= cycle and self.resume[station] <= cycle]
+
+    def note_transfers(self, cycle, before):
+        for station, port in enumerate(self.ports):
+            if len(port) < before[station]:
+                self.resume[station] = cycle + 1 + self.gap[station]
 
     def present(self, cycle):
         heads = self.heads(cycle)
@@ -921,20 +931,28 @@ class Simulation:
         trk = {}
         for cycle, mode, parameter in self.stimulus.trk:
             trk[cycle] = (mode, cycle, parameter)
-        last_event = max([0, *changes, *trk, *(offer + self.timing.present for offer, _, _ in self.stimulus.hits)])
+        gaps = {}
+        for cycle, station, cycles in self.stimulus.gaps:
+            gaps.setdefault(cycle, []).append((station, cycles))
+        last_event = max([0, *changes, *trk, *gaps,
+                          *(offer + self.timing.present for offer, _, _ in self.stimulus.hits)])
         cycle = 0
         while True:
             for name, value in changes.get(cycle, []):
                 self.config = self.config.write(name, value)
             if cycle in trk:
                 self.trk_mode = trk[cycle]
+            for station, cycles in gaps.get(cycle, []):
+                self.gap[station] = cycles
             self.bx_trace.append(self.bx_now)
             self.live_trace.append(self.bx_live)
             self.lag_trace.append(self.lag)
             self.output_step(cycle)
             frozen = len(self.queue) >= QUEUE_DEPTH
             self.frozen_cycles += frozen
+            waiting = [len(port) for port in self.ports]
             loaded, pull = self.present(cycle)
+            self.note_transfers(cycle, waiting)
             if self.bx_now is not None:
                 if self.last_closed is not None and not 0 <= self.age(self.last_closed) < FORGET_AGE:
                     self.last_closed = None
@@ -957,7 +975,8 @@ class Simulation:
                         or any(self.buffers) or self.queue or self.output is not None or self.lag)
             if cycle > last_event and idle:
                 break
-            if cycle > last_event + 40000:
+            # bx_now catches up one crossing in two cycles, so the bound allows two cycles per crossing of lag
+            if cycle > last_event + 40000 + 2 * self.max_lag:
                 self.hazard(cycle, "simulation does not drain")
                 break
         self.bx_trace.append(self.bx_now)

@@ -557,6 +557,25 @@ def test_stall_at_the_track_finder_loses_nothing():
         assert result.counters["RANGE_DROPS"] == 0, cycles
 
 
+def test_slow_sender_leaves_its_gap_after_each_transfer():
+    hits = loader_hits(300) + [(40 + layer, 2, Hit(1, layer, 0, 305, 0).word()) for layer in range(4)]
+    for gap in (0, 2, 5):
+        sim = Simulation(Stimulus(hits, {}, gaps=[(0, 2, gap)]), NOMINAL)
+        taken = []
+        judge = sim.present
+
+        def present(cycle):
+            waiting = len(sim.ports[2])
+            found = judge(cycle)
+            if len(sim.ports[2]) < waiting:
+                taken.append(cycle)
+            return found
+
+        sim.present = present
+        assert not sim.run().hazards, gap
+        assert [later - earlier for earlier, later in zip(taken, taken[1:])] == [gap + 1] * 3, gap
+
+
 if __name__ == "__main__":
     names = [name for name in sorted(globals()) if name.startswith("test_")]
     for name in names:

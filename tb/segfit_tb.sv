@@ -25,6 +25,7 @@ module segfit_tb;
   localparam logic [7:0] OP_WAIT_RING = 8'd15;
   localparam logic [7:0] OP_STREAM = 8'd16;
   localparam logic [7:0] OP_STALLS = 8'd17;
+  localparam logic [7:0] OP_GAP = 8'd18;
 
   localparam int DONE_CLEAR = 0;
   localparam int DONE_SET = 1;
@@ -146,6 +147,8 @@ module segfit_tb;
   int unsigned stream_start [4] = '{default: 0};
   logic [31:0] stream_hit [4] = '{default: '0};
   int stream_offset [4] = '{default: 0};
+  int unsigned gap [4] = '{default: 0};
+  int unsigned resume [4] = '{default: 0};
   int unsigned bx_ref_cycle = 0;
   int unsigned bx_ref_value = 0;
 
@@ -159,7 +162,13 @@ module segfit_tb;
       logic [63:0] entry;
       int unsigned waited;
       int unsigned sent;
+      int unsigned next_offer;
       pointer = feed_pointer[station];
+      next_offer = resume[station];
+
+      // a slow sender keeps valid low for its gap after every transfer
+      if (st_valid[station] && st_ready[station]) next_offer = cycle + gap[station];
+
       if (stream_sent[station] < stream_total[station]) begin
         sent = stream_sent[station];
         if (st_valid[station] && st_ready[station]) begin
@@ -170,7 +179,7 @@ module segfit_tb;
           sent = stream_total[station];
           abort_seen[station] <= abort_requested;
         end
-        if (sent >= stream_total[station] || cycle < base + stream_start[station]) begin
+        if (sent >= stream_total[station] || cycle < base + stream_start[station] || cycle < next_offer) begin
           st_valid[station] <= 1'b0;
         end else if (!st_valid[station] || st_ready[station]) begin
           st_valid[station] <= 1'b1;
@@ -196,7 +205,7 @@ module segfit_tb;
           st_valid[station] <= 1'b0;
           pointer = pointer + 1;
           feed_finished[station] <= feed_finished[station] + 1;
-        end else if (cycle >= base + entry[63:32]) begin
+        end else if (cycle >= base + entry[63:32] && cycle >= next_offer) begin
           st_valid[station] <= 1'b1;
           st_data[station] <= entry[31:0];
         end else begin
@@ -207,6 +216,7 @@ module segfit_tb;
         abort_seen[station] <= abort_requested;
       end
       feed_pointer[station] <= pointer;
+      resume[station] <= next_offer;
     end
   end
 
@@ -542,6 +552,7 @@ module segfit_tb;
           stream_total[operation[129:128]] += operation[127:96];
         end
         OP_RING: ring_command(operation);
+        OP_GAP: gap[operation[129:128]] = operation[127:96];
         OP_STALLS: begin
           if (stalls[operation[129:128]] < operation[127:96] || stalls[operation[129:128]] > operation[95:64])
             fail($sformatf("station %0d stalled %0d cycles, expected %0d to %0d", operation[129:128],
