@@ -68,8 +68,7 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=timebase",
-      "+test=late_rate",
-      "+test=lag_top"
+      "+test=late_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -873,7 +873,10 @@ record bit for bit, and runs these cases:
        cycles at full load; records counted in and out; builders 2 and 3
        with 64 four-hit candidates of one crossing beside three of builder 0,
        whose hits must not wait at its port, so that the rotating priority
-       serves builder 0 in turn
+       serves builder 0 in turn; stalls of 132,000 and 134,000 cycles with
+       no hits, which take ``lag`` past 65,535, and tracks of the present
+       crossings after them, each giving its record once ``bx_now`` has
+       caught up, with no hit out of range
    * - ``reset_clk``, ``reset_ring``
      - each reset alone in mid-traffic and an access in the first cycle after
        it ends
@@ -911,11 +914,6 @@ record bit for bit, and runs these cases:
        none lost to a full buffer; then a late segment older than
        eight open crossings, dropped and counted, with the records in
        crossing order
-   * - ``lag_top``
-     - stalls of 132,000 and 134,000 cycles with no hits, which take ``lag``
-       to 65,535, and tracks of the present crossings after them; every
-       track gives its record once ``bx_now`` has caught up, and no hit is
-       out of range
 
 Assertions
 ----------

@@ -1227,6 +1227,10 @@ def backpressure_run():
     phase.trk(TRK_RANDOM, 0x1234)
     phase.finish(bx_check=False)
     shared_engines_phase(run)
+
+    # added phases go last, so that the phases above keep their random draws
+    for cycles, seed in ((132000, 181), (134000, 191)):
+        lag_top_phase(run, cycles, seed)
     return run
 
 
@@ -2271,13 +2275,6 @@ def late_partner_phase(run, behind, corrupted, partner, seed):
     phase.finish()
 
 
-def lag_top_run():
-    run = Run("lag_top", 97)
-    for cycles, seed in ((132000, 181), (134000, 191)):
-        lag_top_phase(run, cycles, seed)
-    return run
-
-
 def lag_top_phase(run, cycles, seed):
     """Tracks one crossing in nine, then a track-finder stall with no hit sent through it, long enough for the lag
     to reach 65,535 crossings, and tracks of the present crossings after it, after a reset of the clk domain. Every
@@ -2305,7 +2302,7 @@ def lag_top_phase(run, cycles, seed):
     name = f"stall of {cycles} cycles"
     result = check_ahead(phase, before + after, name)
     if result.frozen_cycles <= 2 * MAX_LAG:
-        raise ValueError(f"lag_top: {name}: frozen for only {result.frozen_cycles} cycles")
+        raise ValueError(f"{run.name}: {name}: frozen for only {result.frozen_cycles} cycles")
 
     # The hits after the stall wait at their ports while bx_now catches up by one crossing in two cycles, and the
     # waits for hits and records start at the beginning of the stall. The last record leaves while lag is still
@@ -2374,7 +2371,6 @@ RUNS = {
     "ring": ring_run,
     "timebase": timebase_run,
     "late_rate": late_rate_run,
-    "lag_top": lag_top_run,
 }
 
 

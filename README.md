@@ -24,11 +24,11 @@ corner, with DRC, LVS, routing, antennas, capacitance, IR drop and every
 function group. It misses the size bar, the `clk` port register skew at ss by
 0.9 ps (0.501 ns at one register), 19 clock pins over 150 ps at tt (worst
 155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands in
-`signoff/pending` with its cause. The eighth build, of the present RTL on an
-outline sized again for it, was started from a clean clone at commit 98ea02b
-and had not reached its final database when this README was written; the
-table below is of the seventh build for revision A and of the sixth for
-revision B.
+`signoff/pending` with its cause. The ninth build, of the present RTL on the
+outline sized again for the RTL of commit 6c9d27e, was started from a clean
+clone of commit a7084f4 and had not reached its final database when this
+README was written; the table below is of the seventh build for revision A
+and of the sixth for revision B.
 
 The RTL of commit 985b58a mends six faults that were shown at the ports with
 legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
@@ -42,30 +42,42 @@ of more than about 3,400 cycles amid traffic lost most tracks
 (runs/time-base-bursts-stalls.rst, rows P7 and P8). A pull and a reload need
 hits of two stations.
 
-The present RTL (commit 6c9d27e) mends three more, shown on the RTL of commit
+Commit 6c9d27e mends three more, shown on the RTL of commit
 6793e15 (runs/time-base-load-idle-links.rst, rows P9 to P11). A corrupted
 first hit after reset loaded the time base ahead for good, a freeze of more
 than about 8,200 cycles held `bx_live` once `lag` reached 4,095 and cost hits
 after it, and the first hit of a link idle through a freeze of more than one
 orbit of `lag` was timed one orbit early. The counters now load only on two
 hits of different stations within 32 crossings, `lag` has 16 bits, and each
-station places its hits from a base that follows its idle cycles and its
-last taken hit. The time base grew from about 3,400 to about 7,900 cells in
+station places its hits from a base that follows its last taken hit. The
+time base grew from about 3,400 to about 7,900 cells in
 synthesis alone. Its step selection sits in front of its registers (commit
 428f0a2, proven equivalent to the RTL before it), which takes `freeze` off
 its long paths.
 
-The eighth build's synthesis of the present RTL (commit 6c9d27e) has
-124,340 cells, 119,213 without buffers and ties by the synthesis report,
+The present RTL (commit a7084f4) mends four more, shown on the RTL of commit
+6c9d27e (runs/time-base-one-link-slow-sender-lag-top.rst, rows P12 to P15).
+Tracks on one station alone never loaded the counters, a sender that left
+valid low between words lost the hits that queued at it through a stall, a
+corrupted first hit behind a good one sent late loaded the counters too far
+back for the next track, and a stall of more than about 131,000 cycles held
+`bx_live`. One link now loads the counters alone when its first hit has
+waited 64 cycles with an agreeing hit behind it, an idle link keeps its base
+until its window would cover the whole orbit, the window reaches 72 crossings
+past `bx_live`, and past its top `lag` loses an orbit.
+
+The ninth build's synthesis of the present RTL (commit a7084f4) has
+124,255 cells, 119,103 without buffers and ties by the synthesis report,
 three times the specification's estimate of about 37,000 and more than twice
 the 55,500 that sign-off allows (the Size row below gives sign-off's count
-on the seventh build). No change to meet that bar has been made. On the
-outline of the RTL freeze its placement ended with a worst setup slack of
+on the seventh build). No change to meet that bar has been made. The eighth
+build's synthesis, of commit 6c9d27e, had 124,340. On the outline of the RTL
+freeze that build's placement ended with a worst setup slack of
 -0.118 ns, on the correlator, where the first start of the build on commit
 b725e75, before the step selection, ended at -0.607 ns with the time base
 on its worst paths.
 
-That outline read 45.66% utilization with the present RTL, outside the
+That outline read 45.66% utilization with the RTL of commit 6c9d27e, outside the
 floorplan check's 44% +/- 1, so the die was sized again to 3206.8 x 2466.8
 um (43.93%, runs/flow-floorplan.rst). The specification fixes the outline
 at RTL freeze, and the locked die area goal (7.59 to 7.62 mm2) now fails
@@ -125,8 +137,8 @@ final database.
 ## Open items and known weaknesses
 
 - The synthesized netlist is three times the specification's estimate
-  (119,213 cells without buffers and ties by the synthesis report of commit
-  6c9d27e, against a bar of 55,500). The
+  (119,103 cells without buffers and ties by the synthesis report of commit
+  a7084f4, against a bar of 55,500). The
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
@@ -147,24 +159,29 @@ final database.
   dispatcher, no crossing is due to close and every out-of-time buffer is
   empty. It does not wait for in-time hits that a full store refuses; no run
   has shown a loss from that.
-- `lag` has 16 bits, so a freeze of more than about 131,000 cycles holds
-  `bx_live`, and after it the first hits of the present read as out of range
-  and reload the counters at a cost of hits. No bench run takes `lag` past
-  about 5,500 crossings (the model's figure for the freeze of 11,000 cycles).
-- The counters load only on hits of two stations within 32 crossings. With
-  one station alone they never load, and each of its hits is dropped after
-  64 held cycles. The bench's phase of that drop is exact to the cycle: the
-  RTL counts the held cycles from the head of the skid buffer and the model
-  from the hit's offer, which agree there only because the buffers are
-  empty. A corrupted hit that
-  agrees with a good one loads at most 32 crossings before it, so the hits
-  after it stay in the window only while the good hit was sent within 8
-  crossings of its crossing; the bench's tracks are sent within 6.
-- A station's base moves to 40 crossings before `bx_live` in every cycle in
-  which the station is idle. A link that lowers its valid while it still
-  holds hits has its later hits placed from the present, and one more than
-  40 crossings older is dropped as out of range. A hit more than 40 crossings
-  older than the hit before it on its link is dropped the same way.
+- Past a `lag` of 65,535 the time base takes an orbit off `lag` and off
+  every `reach` of an orbit or more. The `backpressure` run wraps `lag` once in
+  each of its two long stalls; no run wraps it twice, and no run has hits held
+  at a port through the wrap.
+- One link loads the counters alone only when its first hit has been held
+  64 cycles with an agreeing hit behind it, so with one link alone the
+  first track waits 32 crossings. Two agreeing corrupted hits first on one
+  link, with the other links quiet for those 64 cycles, load the counters
+  wrongly. Loaded ahead of the present by up to 40 crossings, the counters
+  then age every later hit past its in-time pass until a reset; no run
+  covers it. The bench's phases of the one-link load and of the drop are
+  exact to the cycle: the RTL counts the held cycles from the head of the
+  skid buffer and the model from the hit's offer, which agree there only
+  because the buffers are empty.
+- A corrupted hit that agrees with a good one loads at most 32 crossings
+  before it, so the hits after it stay in the 72-crossing window while the
+  good hit was sent within 40 crossings of its crossing.
+- An idle link keeps the base of its last taken hit, and has it moved to 40
+  crossings before `bx_live` only when its window would cover the whole
+  orbit. A sender that then still holds hits of crossings more than about
+  3,450 behind `bx_live` loses them as out of range. A hit more than 40
+  crossings older than the hit before it on its link is dropped the same
+  way.
 - Whether the bench reaches the cut of `reach` at `lag + 1782` was not
   checked. A random test of the time base alone reached it, the whole window
   and a `lag` of 65,535 while the RTL was written; that test is not kept.
