@@ -2072,11 +2072,11 @@ def shift_hits(stimulus, stations, first, cycles):
 
 def lone_first_hit_phase(run):
     """The first hit after a reset of the clk domain is the first hit of a track of station 2, and no other
-    station sends a hit for 127 cycles. The second and third hits of the track are offered only after the hit
-    before each has been held 64 cycles, so no next hit of the link agrees with it then. The counters stay unloaded, so the first hit
-    is dropped in its 64th held cycle and counted in RANGE_DROPS. The next hit of the track takes its place at
-    the head, and tracks of stations 0 and 1 load the counters in that hit's own 64th cycle, which keeps it. The
-    track's record lacks only the dropped hit."""
+    station sends a hit for 128 cycles. The second and third hits of the track are offered only after the hit
+    before each has been held 64 cycles, so no next hit of the link agrees with it then. The counters stay
+    unloaded, so the first hit is dropped in its 65th held cycle and counted in RANGE_DROPS. The next hit of the
+    track takes its place at the head, and tracks of stations 0 and 1 load the counters in that hit's own 64th
+    cycle, which keeps it. The track's record lacks only the dropped hit."""
     reset_clk(run)
     # a draw of its own, so that phases added before it leave its tracks as they are
     rng = random.Random(113)
@@ -2089,8 +2089,8 @@ def lone_first_hit_phase(run):
     # the lone track's hits 64 cycles apart and then the last two together, the loading tracks from the last held
     # cycle of its second hit
     start = 10
-    load = start + 2 * UNLOADED_HOLD - 1
-    offers = [start, start + UNLOADED_HOLD, start + 2 * UNLOADED_HOLD, start + 2 * UNLOADED_HOLD + 1]
+    load = start + 2 * UNLOADED_HOLD
+    offers = [start, start + UNLOADED_HOLD, load + 1, load + 2]
     for offer, hit in zip(offers, lone.hits(phase.config.wheel)):
         phase.hit(offer, *hit[:4], lone.bx, hit[4])
     for track in loading:

@@ -620,31 +620,34 @@ class Simulation:
     # cycles from its present cycle, where the RTL counts them from its arrival at the head of the skid buffer. In
     # its 64th held cycle a hit loads the counters by itself when the next hit of its link, already offered,
     # agrees with it. The hit was then sent 32 crossings ago or more, so bx_live starts 32 crossings past the
-    # earlier of the two and bx_now at it. Otherwise the hit is dropped.
+    # earlier of the two and bx_now at it. A hit still unloaded in its 65th cycle is dropped, and joins no pair.
     def present_unloaded(self, cycle, heads):
         crossings = {station: Hit.decode(word).bx for station, word in heads}
+        for station in crossings:
+            self.unloaded_waits[station] += 1
+        due = [station for station in sorted(crossings) if self.unloaded_waits[station] > UNLOADED_HOLD]
+        loaded = False
         for first, second in PAIRS:
-            if first in crossings and second in crossings:
+            if first in crossings and second in crossings and first not in due and second not in due:
                 gap = dist(crossings[first], crossings[second])
                 if abs(gap) <= AGREEMENT:
                     self.load(crossings[first] if gap <= 0 else crossings[second])
-                    return True
-        for station in crossings:
-            self.unloaded_waits[station] += 1
+                    loaded = True
+                    break
         for station in sorted(crossings):
             port = self.ports[station]
-            if self.unloaded_waits[station] >= UNLOADED_HOLD and len(port) > 1 and port[1][0] <= cycle:
-                following = Hit.decode(port[1][1]).bx
-                gap = dist(crossings[station], following)
-                if abs(gap) <= AGREEMENT:
-                    self.load(crossings[station] if gap <= 0 else following, lag=UNLOADED_HOLD // 2)
-                    return True
-        for station in crossings:
-            if self.unloaded_waits[station] >= UNLOADED_HOLD:
-                self.counters["RANGE_DROPS"] += 1
-                self.ports[station].pop(0)
-                self.unloaded_waits[station] = 0
-        return False
+            if loaded or self.unloaded_waits[station] != UNLOADED_HOLD or len(port) < 2 or port[1][0] > cycle:
+                continue
+            following = Hit.decode(port[1][1]).bx
+            gap = dist(crossings[station], following)
+            if abs(gap) <= AGREEMENT:
+                self.load(crossings[station] if gap <= 0 else following, lag=UNLOADED_HOLD // 2)
+                loaded = True
+        for station in due:
+            self.counters["RANGE_DROPS"] += 1
+            self.ports[station].pop(0)
+            self.unloaded_waits[station] = 0
+        return loaded
 
     # Bases after the judgements of a cycle without a load or a reload. An idle station, one with no hit whose
     # present cycle has come, which the RTL sees as an empty skid buffer and an idle port, has its base moved to

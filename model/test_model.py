@@ -154,23 +154,32 @@ def test_first_agreeing_pair_in_station_order():
         assert sim.bx_live == loaded, crossings
 
 
-def test_unloaded_hit_is_dropped_in_its_64th_cycle():
+def test_unloaded_hit_is_dropped_in_its_65th_cycle():
     # the next hit of the link lies 60 crossings away, so the first is dropped
     sim = unloaded()
     offer(sim, 0, (2, 700))
     offer(sim, 0, (2, 760))
-    for cycle in range(63):
+    for cycle in range(64):
         assert sim.present(cycle) == (False, 0)
     assert len(sim.ports[2]) == 2 and sim.counters["RANGE_DROPS"] == 0
-    sim.present(63)
+    sim.present(64)
     assert len(sim.ports[2]) == 1 and sim.counters["RANGE_DROPS"] == 1
 
     # the next hit counts its own cycles, and a load in its 64th cycle keeps it
-    for cycle in range(64, 127):
+    for cycle in range(65, 128):
         sim.present(cycle)
-    offer(sim, 127, (0, 750))
-    assert sim.present(127) == (True, 0)
+    offer(sim, 128, (0, 750))
+    assert sim.present(128) == (True, 0)
     assert sim.bx_live == 750 and len(sim.ports[2]) == 1 and sim.counters["RANGE_DROPS"] == 1
+
+    # a hit in its 65th cycle is dropped and loads nothing with another
+    sim = unloaded()
+    offer(sim, 0, (2, 700))
+    for cycle in range(64):
+        sim.present(cycle)
+    offer(sim, 64, (1, 705))
+    assert sim.present(64) == (False, 0)
+    assert not sim.ports[2] and sim.counters["RANGE_DROPS"] == 1
 
 
 def test_one_link_loads_in_its_64th_cycle():
@@ -184,11 +193,11 @@ def test_one_link_loads_in_its_64th_cycle():
     assert (sim.bx_now, sim.bx_live, sim.lag, sim.base, sim.reach) == (700, 732, 32, [660] * 4, [72] * 4)
     assert len(sim.ports[3]) == 2 and sim.counters["RANGE_DROPS"] == 0
 
-    # a next hit not yet offered loads nothing
+    # a next hit not yet offered in the 64th cycle loads nothing, and the hit is dropped in its 65th
     sim = unloaded()
     offer(sim, 0, (1, 702))
     offer(sim, 64, (1, 700))
-    for cycle in range(64):
+    for cycle in range(65):
         assert sim.present(cycle) == (False, 0)
     assert len(sim.ports[1]) == 1 and sim.counters["RANGE_DROPS"] == 1
 

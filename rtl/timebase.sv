@@ -45,7 +45,8 @@ module timebase
   localparam logic [16:0] WRAP_REACH = 17'(BX_MOD + 39);
   localparam logic [16:0] WRAP_WHOLE_REACH = 17'(BX_MOD + 3490);
   localparam logic [16:0] ORBIT_LESS = 17'(BX_MOD - 1);
-  localparam logic [5:0]  WAIT_LAST = 6'd63;
+  localparam logic [6:0]  WAIT_SINGLE = 7'd63;
+  localparam logic [6:0]  WAIT_LAST = 7'd64;
 
   // A hit held 64 cycles was sent 32 crossings ago or more, so a load by
   // one link starts bx_live that far ahead of bx_now.
@@ -73,7 +74,7 @@ module timebase
   logic [3:0][16:0]        reach;
   logic [3:0]              whole;
   logic [3:0]              all_held;
-  logic [3:0][5:0]         wait_cycles;
+  logic [3:0][6:0]         wait_cycles;
   logic [2:0]              drop_run;
   logic [3:0]              drop_stations;
   logic [2:0]              ahead_run;
@@ -110,6 +111,7 @@ module timebase
   logic [11:0]             single_bx;
   logic [3:0]              load_mark;
   logic [3:0]              wait_due;
+  logic [3:0]              wait_single;
   logic [3:0]              next_agrees;
   logic [3:0][11:0]        next_earlier;
   logic                    lag_top;
@@ -325,14 +327,16 @@ module timebase
   // agrees, the lower station's when both are equal. Failing that, a hit in
   // its 64th held cycle loads by itself when the next hit of its link, in the
   // skid buffer behind it, agrees with it, from the older of the two, the
-  // lowest station first. Every hit of the cycle is held, and one held in its
-  // 64th cycle is dropped unless a load is made.
+  // lowest station first. Every hit is held while the counters are unloaded,
+  // and one still unloaded in its 65th cycle is dropped and joins no pair,
+  // so that no judgement waits for the load.
   always_comb begin
     load_pair = 1'b0;
     load_mark = 4'b0000;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        if (!bx_loaded && !load_pair && hit_valid[i] && hit_valid[j] && agree_pair[j][i]) begin
+        if (!bx_loaded && !load_pair && hit_valid[i] && hit_valid[j] && !wait_due[i] && !wait_due[j]
+            && agree_pair[j][i]) begin
           load_pair = 1'b1;
           if (ahead_pair[j][i] || hit_bx[j] == hit_bx[i]) begin
             load_mark[i] = 1'b1;
@@ -348,7 +352,7 @@ module timebase
     load_single = 1'b0;
     single_bx = '0;
     for (int s = 0; s < 4; s++) begin
-      if (!bx_loaded && !load_pair && !load_single && hit_valid[s] && wait_due[s] && next_valid[s]
+      if (!bx_loaded && !load_pair && !load_single && hit_valid[s] && wait_single[s] && next_valid[s]
           && next_agrees[s]) begin
         load_single = 1'b1;
         single_bx = next_earlier[s];
@@ -360,6 +364,7 @@ module timebase
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      wait_single[j] = wait_cycles[j] == WAIT_SINGLE;
       wait_due[j] = wait_cycles[j] == WAIT_LAST;
     end
   end
@@ -420,8 +425,8 @@ module timebase
       end
       if (!bx_loaded) begin
         taken[j] = 1'b0;
-        held[j] = hit_valid[j] && (load || !wait_due[j]);
-        dropped[j] = hit_valid[j] && !load && wait_due[j];
+        held[j] = hit_valid[j] && !wait_due[j];
+        dropped[j] = hit_valid[j] && wait_due[j];
       end else if (hold_all) begin
         taken[j] = 1'b0;
         held[j] = hit_valid[j];
@@ -814,9 +819,9 @@ module timebase
       lag <= lag_final[live_step][now_step];
       for (int s = 0; s < 4; s++) begin
         if (bx_loaded || load) begin
-          wait_cycles[s] <= 6'd0;
+          wait_cycles[s] <= 7'd0;
         end else if (hit_valid[s]) begin
-          wait_cycles[s] <= wait_due[s] ? 6'd0 : wait_cycles[s] + 6'd1;
+          wait_cycles[s] <= wait_due[s] ? 7'd0 : wait_cycles[s] + 7'd1;
         end
       end
       if (bx_loaded || load) begin
@@ -846,7 +851,7 @@ module timebase
         assert (!segfit_pkg::reset_applied || (reach[s] >= REACH_START && reach[s] <= 17'(lag) + REACH_LIMIT));
         assert (!segfit_pkg::reset_applied || whole[s] == (reach[s] >= WHOLE_REACH));
         assert (!segfit_pkg::reset_applied || all_held[s] == (17'(lag) >= reach[s] + HOLD_ALL_REACH));
-        assert (!segfit_pkg::reset_applied || wait_cycles[s] == 6'd0);
+        assert (!segfit_pkg::reset_applied || wait_cycles[s] == 7'd0);
       end
       assert (!segfit_pkg::reset_applied || !(drop_run == 3'd4 && two_stations(drop_stations)));
       assert (!segfit_pkg::reset_applied || !(ahead_run == 3'd4 && two_stations(ahead_stations)));
