@@ -1898,13 +1898,9 @@ def corrupted_first_phase(run, ahead, station):
         raise ValueError(f"timebase: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit records")
 
 
-def quiet_freeze_phase(run, cycles, count=10):
-    """Tracks of one station each, then a track-finder stall with no hit sent through it, long enough for the lag
-    to pass one orbit, and tracks of the present crossings after it, after a reset of the clk domain. The first
-    hits after the stall lie near bx_live, more than 1,024 crossings ahead of bx_now, and wait at the ports."""
-    reset_clk(run)
-    rng = run.random
-    phase = Phase(run)
+def quiet_stall(phase, rng, cycles, count):
+    """Five tracks of one station each after a load, then trk_ready low for some cycles with no hit sent, and
+    count() tracks of the present crossings after the stall. Returns the tracks before and after it."""
     phase.stalls_allowed = True
     phase.loader(0, 800)
     first = 804
@@ -1919,9 +1915,19 @@ def quiet_freeze_phase(run, cycles, count=10):
     phase.until(stall)
     phase.trk(TRK_LOW, cycles)
     release = stall + cycles
-    after = station_tracks(rng, count, phase.bx_at(release) + 2, 9)
+    after = station_tracks(rng, count(), phase.bx_at(release) + 2, 9)
     for track in after:
         spread(phase, track, rng)
+    return before, after
+
+
+def quiet_freeze_phase(run, cycles, count=10):
+    """Tracks of one station each, then a track-finder stall with no hit sent through it, long enough for the lag
+    to pass one orbit, and tracks of the present crossings after it, after a reset of the clk domain. The first
+    hits after the stall lie near bx_live, more than 1,024 crossings ahead of bx_now, and wait at the ports."""
+    reset_clk(run)
+    phase = Phase(run)
+    before, after = quiet_stall(phase, run.random, cycles, lambda: count)
     stations = sorted({track.stations[0] for track in after})
     for station in stations:
         phase.op(OP_STALLS, station, a=0, b=0xFFFFFFFF)
@@ -2282,22 +2288,7 @@ def lag_top_phase(run, cycles, seed):
     reset_clk(run)
     rng = random.Random(seed)
     phase = Phase(run)
-    phase.stalls_allowed = True
-    phase.loader(0, 800)
-    first = 804
-    before = station_tracks(rng, 5, first, 9)
-    for track in before:
-        spread(phase, track, rng)
-    phase.segment()
-
-    # low one crossing before the first close, as in the quiet freezes of the timebase run
-    stall = phase.cycle_for(first, 43)
-    phase.until(stall)
-    phase.trk(TRK_LOW, cycles)
-    release = stall + cycles
-    after = station_tracks(rng, rng.randint(5, 7), phase.bx_at(release) + 2, 9)
-    for track in after:
-        spread(phase, track, rng)
+    before, after = quiet_stall(phase, rng, cycles, lambda: rng.randint(5, 7))
     phase.segment(max_wait=0)
     name = f"stall of {cycles} cycles"
     result = check_ahead(phase, before + after, name)

@@ -682,3 +682,23 @@ not exist at that stage.
      - -
      - floorplan 43.93%; after the global route the stage's path report gives the correlator's slot gates worst (-0.915 ns, against the repair's own -0.429), ``u_cfg/cfg[13]`` to the velocity fit, and station 2's ``bx`` to station 0's ingest through the load's pair compare, which decides whether a hit held 64 cycles is dropped
      - flow-floorplan.rst
+   * - eighth build, RTL of commit 6c9d27e, ``make global-route`` from a clean clone of commit a15a0b6 on a machine whose build folders were gone
+     - a15a0b6
+     - placement's design repair, stopped for the RTL of commit a7084f4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 124,340 cells with buffers and ties, as before
+     - -
+   * - ninth build, first start, RTL of commit a7084f4 (one-link load, 72-crossing window)
+     - a7084f4
+     - placement's timing repair, stopped for the RTL of commit 5d6b063
+     - -5.547 at the start of the repair, station 2's ``head_word`` through the load; -1.126 after 1,320 repair passes, on the velocity fit's sums
+     - -647.1 at the start of the repair
+     - -
+     - -
+     - -
+     - 124,255 cells with buffers and ties; the time base 15,354; floorplan 43.95%
+     - time-base-one-link-slow-sender-lag-top.rst

@@ -5,7 +5,7 @@ Four losses were shown at the ports on the RTL of commit 6c9d27e, each with
 legal traffic and the default settings. The bench had no run of any of them.
 Each was then written as phases of the bench's own cases (commit 407eae6),
 and each phase was run alone, as a run of its own, on the RTL of commit
-6c9d27e and on the mended RTL of commit a7084f4, with the bench built by
+6c9d27e and on the mended RTL of commit 5d6b063, with the bench built by
 Verilator as the sign-off command builds it.
 
 One station alone
@@ -30,6 +30,14 @@ one station, so a real track never lacks the second hit.
 The hits that queued behind the first while it waited reach the stores
 together, so a store can fill for a while and hold the port. The phase allows
 that stall; no record is lost.
+
+The first placement of this RTL (commit a7084f4) began its timing repair at
+-5.547 ns, on station 2's head register: the hold of every unloaded hit
+waited for the load, and the load for the six pair compares and the one-link
+compares behind them. Every unloaded hit is now held whatever the load, and a
+hit still unloaded in its 65th cycle is dropped and joins no pair (commit
+5d6b063). A hit that a load in its 64th cycle keeps, and one that a load a
+cycle later drops, stay as they were.
 
 Slow senders
 ------------
@@ -96,7 +104,7 @@ Each phase alone, as its own run (first failure of the bench shown):
 
    * - Phase
      - RTL of commit 6c9d27e
-     - RTL of commit a7084f4
+     - RTL of commit 5d6b063
    * - station 2, 3 or 0 alone
      - watchdog, no record, in all three
      - pass
@@ -110,7 +118,6 @@ Each phase alone, as its own run (first failure of the bench shown):
      - record 5 of the next crossing where the lost track's belongs
      - pass
 
-The whole bench then passed 15 of 15 runs on commit 407eae6.
 
 Phases redrawn for the wider window
 -----------------------------------
@@ -128,8 +135,9 @@ Cost and what was not checked
 -----------------------------
 
 In the flow's synthesis the time base grew from 14,930 cells (commit
-6c9d27e) to 15,354 (commit a7084f4), and the whole design went from 124,340
-to 124,255 cells.
+6c9d27e) to 15,478 (commit 5d6b063), and the whole design went from 124,340
+to 124,045 cells. The floorplan of commit 5d6b063 reads 43.97% utilization
+on the outline sized again for commit 6c9d27e.
 
 A slow sender that still holds hits of crossings more than about 3,450
 behind ``bx_live`` when its link shows an idle cycle loses them, since its

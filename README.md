@@ -26,7 +26,7 @@ function group. It misses the size bar, the `clk` port register skew at ss by
 155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands in
 `signoff/pending` with its cause. The ninth build, of the present RTL on the
 outline sized again for the RTL of commit 6c9d27e, was started from a clean
-clone of commit a7084f4 and had not reached its final database when this
+clone of commit 5d6b063 and had not reached its final database when this
 README was written; the table below is of the seventh build for revision A
 and of the sixth for revision B.
 
@@ -55,7 +55,7 @@ synthesis alone. Its step selection sits in front of its registers (commit
 428f0a2, proven equivalent to the RTL before it), which takes `freeze` off
 its long paths.
 
-The present RTL (commit a7084f4) mends four more, shown on the RTL of commit
+The present RTL (commit 5d6b063) mends four more, shown on the RTL of commit
 6c9d27e (runs/time-base-one-link-slow-sender-lag-top.rst, rows P12 to P15).
 Tracks on one station alone never loaded the counters, a sender that left
 valid low between words lost the hits that queued at it through a stall, a
@@ -66,8 +66,8 @@ waited 64 cycles with an agreeing hit behind it, an idle link keeps its base
 until its window would cover the whole orbit, the window reaches 72 crossings
 past `bx_live`, and past its top `lag` loses an orbit.
 
-The ninth build's synthesis of the present RTL (commit a7084f4) has
-124,255 cells, 119,103 without buffers and ties by the synthesis report,
+The ninth build's synthesis of the present RTL (commit 5d6b063) has
+124,045 cells, 118,859 without buffers and ties by the synthesis report,
 three times the specification's estimate of about 37,000 and more than twice
 the 55,500 that sign-off allows (the Size row below gives sign-off's count
 on the seventh build). No change to meet that bar has been made. The eighth
@@ -137,8 +137,8 @@ final database.
 ## Open items and known weaknesses
 
 - The synthesized netlist is three times the specification's estimate
-  (119,103 cells without buffers and ties by the synthesis report of commit
-  a7084f4, against a bar of 55,500). The
+  (118,859 cells without buffers and ties by the synthesis report of commit
+  5d6b063, against a bar of 55,500). The
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
