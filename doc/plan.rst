@@ -191,10 +191,10 @@ is already in the second entry of the skid buffer and agrees with it: the
 lowest such station loads ``bx_now`` with the earlier crossing of its two hits
 and ``bx_live`` with the crossing 32 past it, and ``lag`` is 32. A hit held
 that long was sent at least 32 crossings before, so ``bx_live`` starts at or
-behind the present crossing. Any other hit in its 64th held cycle is dropped,
-unless the counters are loaded in that cycle, and counted in ``RANGE_DROPS``.
-The hits of a loading cycle are held, and are judged against the loaded
-counters from the next cycle on.
+behind the present crossing. A hit presented in its 65th held cycle while the
+counters are still unloaded is dropped and counted in ``RANGE_DROPS``, and it
+joins no pair in that cycle. The hits of a loading cycle are held, and are
+judged against the loaded counters from the next cycle on.
 
 A load can lie up to 32 crossings behind the later hit of its pair when the
 earlier one is corrupted, and that hit may have been sent late. The window
