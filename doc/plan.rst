@@ -873,10 +873,11 @@ record bit for bit, and runs these cases:
        cycles at full load; records counted in and out; builders 2 and 3
        with 64 four-hit candidates of one crossing beside three of builder 0,
        whose hits must not wait at its port, so that the rotating priority
-       serves builder 0 in turn; stalls of 132,000 and 134,000 cycles with
-       no hits, which take ``lag`` past 65,535, and tracks of the present
-       crossings after them, each giving its record once ``bx_now`` has
-       caught up, with no hit out of range
+       serves builder 0 in turn; stalls of 132,000 and 134,000 cycles,
+       which take ``lag`` past 65,535, the first with no hits and the second
+       with one track on each station held at its port through the wrap,
+       and tracks of the present crossings after them, each giving its
+       record once ``bx_now`` has caught up, with no hit out of range
    * - ``reset_clk``, ``reset_ring``
      - each reset alone in mid-traffic and an access in the first cycle after
        it ends
@@ -935,10 +936,10 @@ checks leave the netlist unchanged.
 Mutants that no port shows
 --------------------------
 
-Three mutants that survive the sign-off's mutant run on the RTL of commits
-985b58a, 6793e15 and 6c9d27e change nothing at the ports that the
-specification fixes, so no bench case is written for them. Their numbers are
-those of the draw on commit 6c9d27e.
+Five mutants that survive the sign-off's mutant run change nothing at the
+ports that the specification fixes, so no bench case is written for them.
+The first three also survived on the RTL of commits 985b58a, 6793e15 and
+6c9d27e. Their numbers are those of the draw on commit 5d6b063.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +962,7 @@ those of the draw on commit 6c9d27e.
        better of two segments in either order, and of two segments equal in
        every key it keeps the first to arrive, so only that free order
        decides between them.
-   * - 26
+   * - 27
      - the first select of bit 0 of digit 10 of row 1 in engine 1 stuck at 0
      - The four sums ``c0 + c1 + c2``, ``c0 - c1 + c2``, ``c0 + c1 - c2`` and
        ``c0 - c1 - c2`` of a code differ by even amounts, so bit 0 is the same
@@ -972,6 +973,18 @@ those of the draw on commit 6c9d27e.
      - The last load before the reference is found is the reference read
        itself, and the height counts only for a valid match, which needs the
        reference found.
+   * - 29
+     - bit 7 of the bound -3,532 inverted in the time base's test of which of
+       a link's two hits lies ahead, for the load by one link
+     - The test is used only for two hits that agree, whose difference lies
+       within 32 either way or beyond 3,531 either way. The changed bound,
+       -3,404, differs only for differences from -3,531 to -3,404, where the
+       two hits do not agree and no load is made.
+   * - 105
+     - ``bx_loaded`` stuck at 1 in the hold of every hit at the wrap of
+       ``lag``
+     - The hold also needs ``lag`` at 65,535, and ``lag`` is 0 while the
+       counters are unloaded.
 
 A mutant of an earlier control draw, the wrapped term of the time base's
 pair range inverted, is caught by the ``timebase`` run. Its shared-base phases

@@ -1229,8 +1229,8 @@ def backpressure_run():
     shared_engines_phase(run)
 
     # added phases go last, so that the phases above keep their random draws
-    for cycles, seed in ((132000, 181), (134000, 191)):
-        lag_top_phase(run, cycles, seed)
+    for cycles, seed, held in ((132000, 181, False), (134000, 191, True)):
+        lag_top_phase(run, cycles, seed, held)
     return run
 
 
@@ -2281,14 +2281,22 @@ def late_partner_phase(run, behind, corrupted, partner, seed):
     phase.finish()
 
 
-def lag_top_phase(run, cycles, seed):
-    """Tracks one crossing in nine, then a track-finder stall with no hit sent through it, long enough for the lag
-    to reach 65,535 crossings, and tracks of the present crossings after it, after a reset of the clk domain. Every
-    track must give its record once bx_now has caught up."""
+def lag_top_phase(run, cycles, seed, held):
+    """Tracks one crossing in nine, then a track-finder stall long enough for the lag to reach 65,535 crossings,
+    and tracks of the present crossings after it, after a reset of the clk domain. With held set, one track on
+    each station is sent 110,000 cycles into the stall and waits at its port through the wrap of lag, so that its
+    station's base stays and its reach loses an orbit; otherwise no hit is sent during the stall. Every track
+    must give its record once bx_now has caught up."""
     reset_clk(run)
     rng = random.Random(seed)
     phase = Phase(run)
     before, after = quiet_stall(phase, rng, cycles, lambda: rng.randint(5, 7))
+    if held:
+        sent = phase.now + 110000
+        during = station_tracks(rng, 4, phase.bx_at(sent) + 2, 9)
+        for track in during:
+            spread(phase, track, rng)
+        after = during + after
     phase.segment(max_wait=0)
     name = f"stall of {cycles} cycles"
     result = check_ahead(phase, before + after, name)

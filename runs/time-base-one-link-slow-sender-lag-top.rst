@@ -85,6 +85,10 @@ that would take ``lag`` past 65,535 now takes 3,564 off it and 3,563 off every
 every hit's distance past ``bx_now`` as it was. Every hit presented in that
 cycle is held, so that no base moves at the wrap, and is judged in the next.
 
+In the second stall one track on each station is sent 110,000 cycles in and
+waits at its port through the wrap, so that the reach of its station (about
+13,900) loses an orbit; the mutant run of commit 5d6b063 first found a bit of
+that subtraction that no run reached (mutant 23), which this stall catches.
 The two stalls, added to the ``backpressure`` run, read ``BX_NOW`` only once
 the catch-up has ended: the
 last record leaves while ``lag`` is still about half of what the stall left,

@@ -161,8 +161,8 @@ final database.
   has shown a loss from that.
 - Past a `lag` of 65,535 the time base takes an orbit off `lag` and off
   every `reach` of an orbit or more. The `backpressure` run wraps `lag` once in
-  each of its two long stalls; no run wraps it twice, and no run has hits held
-  at a port through the wrap.
+  each of its two long stalls, the second with a track on each station held
+  at its port through the wrap; no run wraps it twice.
 - One link loads the counters alone only when its first hit has been held
   64 cycles with an agreeing hit behind it, so with one link alone the
   first track waits 32 crossings. Two agreeing corrupted hits first on one
