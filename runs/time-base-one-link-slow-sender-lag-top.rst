@@ -118,8 +118,11 @@ Each phase alone, as its own run (first failure of the bench shown):
    * - theta hit 28, 30, 31 or 32 behind a late partner
      - record 1 of crossing 1535 where 1526 belongs, in all four
      - pass
-   * - stalls of 132,000 and 134,000 cycles
+   * - stall of 132,000 cycles
      - record 5 of the next crossing where the lost track's belongs
+     - pass
+   * - stall of 134,000 cycles, a track on each station held through it
+     - every record, then ``BX_NOW`` 1,414 crossings behind at the end
      - pass
 
 
