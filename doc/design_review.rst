@@ -361,5 +361,5 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - A track-finder stall of more than about 131,000 cycles held ``bx_live`` once ``lag`` had reached 65,535, so the first hits after it read as out of range and a track was lost.
      - serious
      - An advance past a ``lag`` of 65,535 takes an orbit off ``lag`` and off every ``reach`` of an orbit or more, so ``bx_live`` never stops and no crossing number changes.
-     - bench run backpressure (stalls of 132,000 and 134,000 cycles)
-     - passed at commit 5d6b063; on the RTL of commit 6c9d27e record 5 lost its track in each run
+     - bench run backpressure (stalls of 132,000 and 134,000 cycles, the second with a track on each station held through it)
+     - passed at commit 944ef13; on the RTL of commit 6c9d27e the first stall lost the track of record 5, and the second left ``BX_NOW`` 1,414 crossings behind
