@@ -105,10 +105,19 @@ module timebase
   logic [3:0][11:0]        end_of;
   logic [3:0][11:0]        back_of;
 
-  logic                    load;
   logic                    load_pair;
   logic                    load_single;
   logic [11:0]             single_bx;
+  logic                    load_due;
+  logic                    load_due_single;
+  logic [11:0]             load_now;
+  logic [11:0]             load_live;
+  logic [11:0]             load_end;
+  logic [11:0]             load_back;
+  logic [11:0]             found_now;
+  logic [11:0]             found_live;
+  logic [11:0]             found_end;
+  logic [11:0]             found_back;
   logic [3:0]              load_mark;
   logic [3:0]              wait_due;
   logic [3:0]              wait_single;
@@ -327,15 +336,17 @@ module timebase
   // agrees, the lower station's when both are equal. Failing that, a hit in
   // its 64th held cycle loads by itself when the next hit of its link, in the
   // skid buffer behind it, agrees with it, from the older of the two, the
-  // lowest station first. Every hit is held while the counters are unloaded,
-  // and one still unloaded in its 65th cycle is dropped and joins no pair,
-  // so that no judgement waits for the load.
+  // lowest station first. The load is registered and made in the next
+  // cycle. Every hit is held while the counters are unloaded, and one still
+  // unloaded in its 65th cycle, with no load due, is dropped and joins no
+  // pair, so that neither the judgement nor the counters wait for the pair
+  // compares.
   always_comb begin
     load_pair = 1'b0;
     load_mark = 4'b0000;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        if (!bx_loaded && !load_pair && hit_valid[i] && hit_valid[j] && !wait_due[i] && !wait_due[j]
+        if (!bx_loaded && !load_due && !load_pair && hit_valid[i] && hit_valid[j] && !wait_due[i] && !wait_due[j]
             && agree_pair[j][i]) begin
           load_pair = 1'b1;
           if (ahead_pair[j][i] || hit_bx[j] == hit_bx[i]) begin
@@ -352,7 +363,7 @@ module timebase
     load_single = 1'b0;
     single_bx = '0;
     for (int s = 0; s < 4; s++) begin
-      if (!bx_loaded && !load_pair && !load_single && hit_valid[s] && wait_single[s] && next_valid[s]
+      if (!bx_loaded && !load_due && !load_pair && !load_single && hit_valid[s] && wait_single[s] && next_valid[s]
           && next_agrees[s]) begin
         load_single = 1'b1;
         single_bx = next_earlier[s];
@@ -360,7 +371,26 @@ module timebase
     end
   end
 
-  assign load = load_pair || load_single;
+  // crossings and bounds of the load found in this cycle
+  always_comb begin
+    found_now = '0;
+    found_end = '0;
+    found_back = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (load_mark[j]) begin
+        found_now = found_now | hit_bx[j];
+        found_end = found_end | bx_add(hit_bx[j], WINDOW_STEP);
+        found_back = found_back | bx_add(hit_bx[j], BASE_STEP);
+      end
+    end
+    found_live = found_now;
+    if (load_single) begin
+      found_now = single_bx;
+      found_live = bx_add(single_bx, SINGLE_LEAD);
+      found_end = bx_add(single_bx, SINGLE_END);
+      found_back = bx_add(single_bx, BASE_STEP);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -410,7 +440,7 @@ module timebase
   end
 
   assign base_set = run_ends != 4'b0000;
-  assign restart = load || base_set;
+  assign restart = load_due || base_set;
 
   // the judgement
   always_comb begin
@@ -425,8 +455,8 @@ module timebase
       end
       if (!bx_loaded) begin
         taken[j] = 1'b0;
-        held[j] = hit_valid[j] && !wait_due[j];
-        dropped[j] = hit_valid[j] && wait_due[j];
+        held[j] = hit_valid[j] && (load_due || !wait_due[j]);
+        dropped[j] = hit_valid[j] && !load_due && wait_due[j];
       end else if (hold_all) begin
         taken[j] = 1'b0;
         held[j] = hit_valid[j];
@@ -644,18 +674,18 @@ module timebase
     restart_end = '0;
     restart_back = '0;
     for (int j = 0; j < 4; j++) begin
-      if (load_mark[j] || run_ends[j]) begin
+      if (run_ends[j]) begin
         restart_bx = restart_bx | hit_bx[j];
         restart_end = restart_end | end_of[j];
         restart_back = restart_back | back_of[j];
       end
     end
     restart_live = restart_bx;
-    if (load_single) begin
-      restart_bx = single_bx;
-      restart_live = bx_add(single_bx, SINGLE_LEAD);
-      restart_end = bx_add(single_bx, SINGLE_END);
-      restart_back = bx_add(single_bx, BASE_STEP);
+    if (load_due) begin
+      restart_bx = load_now;
+      restart_live = load_live;
+      restart_end = load_end;
+      restart_back = load_back;
     end
   end
 
@@ -670,7 +700,7 @@ module timebase
       now_next[now] = restart ? restart_bx : now_stepped[now];
       hold_low_next[now] = bx_add(now_stepped[now], HOLD_STEP);
       for (int live = 0; live < 2; live++) begin
-        lag_final[live][now] = restart ? (load_single ? SINGLE_LAG : 16'd0) : pull ? pull_lag[now] : lag_next[live][now];
+        lag_final[live][now] = restart ? (load_due_single ? SINGLE_LAG : 16'd0) : pull ? pull_lag[now] : lag_next[live][now];
         hold_some_next[live][now] = !restart && (pull ? pull_hold_some[now] : lag_next[live][now] >= HOLD_SOME_LAG);
       end
     end
@@ -767,7 +797,7 @@ module timebase
         end
         for (int live = 0; live < 2; live++) begin
           if (restart) begin
-            reach_next[s][live][now] = load_single ? SINGLE_REACH : REACH_START;
+            reach_next[s][live][now] = load_due_single ? SINGLE_REACH : REACH_START;
             whole_next[s][live][now] = 1'b0;
           end else if (cut[s] && now != 0) begin
             reach_next[s][live][now] = follow_reach[live][now];
@@ -790,6 +820,12 @@ module timebase
     if (!rst_n) begin
       phase <= 1'b0;
       bx_loaded <= 1'b0;
+      load_due <= 1'b0;
+      load_due_single <= 1'b0;
+      load_now <= 12'd0;
+      load_live <= 12'd0;
+      load_end <= 12'd0;
+      load_back <= 12'd0;
       bx_live <= 12'd0;
       bx_now <= 12'd0;
       lag <= 16'd0;
@@ -808,7 +844,13 @@ module timebase
       ahead_gap <= 7'd0;
     end else begin
       phase <= !phase;
-      bx_loaded <= bx_loaded || load;
+      bx_loaded <= bx_loaded || load_due;
+      load_due <= load_pair || load_single;
+      load_due_single <= load_single;
+      load_now <= found_now;
+      load_live <= found_live;
+      load_end <= found_end;
+      load_back <= found_back;
       drop_run <= drop_count;
       drop_stations <= drop_mask;
       ahead_run <= run_next;
@@ -818,13 +860,13 @@ module timebase
       hold_some <= hold_some_next[live_step][now_step];
       lag <= lag_final[live_step][now_step];
       for (int s = 0; s < 4; s++) begin
-        if (bx_loaded || load) begin
+        if (bx_loaded || load_due) begin
           wait_cycles[s] <= 7'd0;
         end else if (hit_valid[s]) begin
           wait_cycles[s] <= wait_due[s] ? 7'd0 : wait_cycles[s] + 7'd1;
         end
       end
-      if (bx_loaded || load) begin
+      if (bx_loaded || load_due) begin
         for (int s = 0; s < 4; s++) begin
           base[s] <= base_next[s][now_step];
           reach[s] <= reach_next[s][live_step][now_step];
@@ -863,6 +905,7 @@ module timebase
     if (rst_n && !bx_loaded) begin
       assert (!segfit_pkg::reset_applied || (lag == 16'd0 && drop_run == 3'd0 && ahead_run == 3'd0));
       assert (!segfit_pkg::reset_applied || $onehot0(load_mark));
+      assert (!segfit_pkg::reset_applied || !(load_due && (load_pair || load_single)));
     end
   end
 
