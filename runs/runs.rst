@@ -702,3 +702,13 @@ not exist at that stage.
      - -
      - 124,255 cells with buffers and ties; the time base 15,354; floorplan 43.95%
      - time-base-one-link-slow-sender-lag-top.rst
+   * - ninth build, second start, RTL of commit 5d6b063 (unloaded hits held whatever the load)
+     - 5d6b063
+     - placement's timing repair, stopped for the RTL of commit 362db5e
+     - -5.225 at the start of the repair, on the time base's ``whole``; -1.276 after 1,016 passes, on ``bx_live``
+     - -773.1 at the start of the repair, -187.5 after 1,016 passes
+     - -
+     - -
+     - -
+     - 124,045 cells with buffers and ties; the time base 15,478; floorplan 43.97%
+     - time-base-one-link-slow-sender-lag-top.rst
