@@ -906,9 +906,11 @@ record bit for bit, and runs these cases:
        track's record, a reload after eight out-of-range hits of one
        station, four-hit tracks on one station alone after reset, a sender
        that leaves two cycles with valid low after each transfer through
-       stalls of 1,400, 2,250 and 3,200 cycles, and a corrupted theta hit
+       stalls of 1,400, 2,250 and 3,200 cycles, a corrupted theta hit
        first after reset, 28 to 32 crossings behind a good hit sent 16 or 17
-       crossings late; every other track gives its record, in crossing order
+       crossings late, and for each station a load by one link found in the
+       same cycle as a load by a pair of two other stations, which the pair
+       makes; every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of
        one crossing that keep each link busy, all read from the buffer and
@@ -936,10 +938,10 @@ checks leave the netlist unchanged.
 Mutants that no port shows
 --------------------------
 
-Five mutants that survive the sign-off's mutant run change nothing at the
+Four mutants that survive the sign-off's mutant run change nothing at the
 ports that the specification fixes, so no bench case is written for them.
 The first three also survived on the RTL of commits 985b58a, 6793e15 and
-6c9d27e. Their numbers are those of the draw on commit 5d6b063.
+6c9d27e. Their numbers are those of the draw on commit 362db5e.
 
 .. list-table::
    :header-rows: 1
@@ -962,25 +964,18 @@ The first three also survived on the RTL of commits 985b58a, 6793e15 and
        better of two segments in either order, and of two segments equal in
        every key it keeps the first to arrive, so only that free order
        decides between them.
-   * - 27
+   * - 28
      - the first select of bit 0 of digit 10 of row 1 in engine 1 stuck at 0
      - The four sums ``c0 + c1 + c2``, ``c0 - c1 + c2``, ``c0 + c1 - c2`` and
        ``c0 - c1 - c2`` of a code differ by even amounts, so bit 0 is the same
        whichever sum a digit selects.
-   * - 103
+   * - 102
      - the correlator's reference height loaded in every cycle until the
        reference is found, not only on the read of a slot with a segment
      - The last load before the reference is found is the reference read
        itself, and the height counts only for a valid match, which needs the
        reference found.
-   * - 29
-     - bit 7 of the bound -3,532 inverted in the time base's test of which of
-       a link's two hits lies ahead, for the load by one link
-     - The test is used only for two hits that agree, whose difference lies
-       within 32 either way or beyond 3,531 either way. The changed bound,
-       -3,404, differs only for differences from -3,531 to -3,404, where the
-       two hits do not agree and no load is made.
-   * - 105
+   * - 104
      - ``bx_loaded`` stuck at 1 in the hold of every hit at the wrap of
        ``lag``
      - The hold also needs ``lag`` at 65,535, and ``lag`` is 0 while the

@@ -1547,6 +1547,8 @@ def timebase_run():
         slow_link_phase(run, cycles, slow, seed)
     for behind, corrupted, partner, seed in ((28, 2, 0, 163), (30, 0, 3, 167), (31, 3, 1, 173), (32, 1, 2, 179)):
         late_partner_phase(run, behind, corrupted, partner, seed)
+    for lone, pair, seed in ((2, (0, 1), 197), (3, (0, 1), 199), (0, (2, 3), 211), (1, (2, 3), 223)):
+        pair_before_link_phase(run, lone, pair, seed)
     return run
 
 
@@ -2128,6 +2130,34 @@ def lone_first_hit_phase(run):
         shifted = simulate(later, timing)
         if shifted.counters["RANGE_DROPS"] != 2 or any(record.bx == lone.bx for record in shifted.records):
             raise ValueError(f"timebase: lone first hit: a load one cycle later keeps the second hit ({name})")
+
+
+def pair_before_link_phase(run, station, pair, seed):
+    """A track of one station is the first traffic after a reset of the clk domain, its hits one a cycle, so that
+    its second hit waits behind the first and agrees with it. In the first hit's 64th held cycle, two theta hits
+    of two other stations, 10 crossings before the track, agree as well. The pair loads the counters at its
+    crossing, with lag 0; a load by the track's link would have started bx_live 42 crossings later, which the final
+    BX_NOW read shows."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    crossing = 1700
+    lone = window_tracks(rng, 1, first_bx=crossing + 10, spacing=0, stations=(station,))[0]
+    start = 10
+    for offset, hit in enumerate(lone.hits(phase.config.wheel)):
+        phase.hit(start + offset, *hit[:4], lone.bx, hit[4])
+    load = start + UNLOADED_HOLD - 1
+    for other in pair:
+        phase.hit(load, other, 1, 0, 3, crossing, time=100)
+    phase.start_clock(load, crossing)
+    phase.segment(max_wait=0)
+    result = phase.finish()
+    every_record(result, [lone], "pair before a link")
+    expected = [(crossing, tuple(sorted(pair + (station,))))]
+    for name, timing in VARIANTS.items():
+        bases = watch_bases(phase.stimulus(), timing)
+        if bases != expected:
+            raise ValueError(f"timebase: pair before a link: bases {bases} under {name} timing, {expected} planned")
 
 
 def longest_run(stimulus, timing):
