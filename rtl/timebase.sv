@@ -108,16 +108,17 @@ module timebase
   logic                    load_pair;
   logic                    load_single;
   logic [11:0]             single_bx;
+  logic [11:0]             pair_bx;
+  logic                    pair_due;
+  logic [11:0]             pair_now;
+  logic                    single_due;
+  logic [11:0]             single_now;
   logic                    load_due;
   logic                    load_due_single;
   logic [11:0]             load_now;
   logic [11:0]             load_live;
   logic [11:0]             load_end;
   logic [11:0]             load_back;
-  logic [11:0]             found_now;
-  logic [11:0]             found_live;
-  logic [11:0]             found_end;
-  logic [11:0]             found_back;
   logic [3:0]              load_mark;
   logic [3:0]              wait_due;
   logic [3:0]              wait_single;
@@ -336,11 +337,11 @@ module timebase
   // agrees, the lower station's when both are equal. Failing that, a hit in
   // its 64th held cycle loads by itself when the next hit of its link, in the
   // skid buffer behind it, agrees with it, from the older of the two, the
-  // lowest station first. The load is registered and made in the next
-  // cycle. Every hit is held while the counters are unloaded, and one still
-  // unloaded in its 65th cycle, with no load due, is dropped and joins no
-  // pair, so that neither the judgement nor the counters wait for the pair
-  // compares.
+  // lowest station first. Both are registered with their crossings, and
+  // the load is made in the next cycle, the pair's first. Every hit is held
+  // while the counters are unloaded, and one still unloaded in its 65th
+  // cycle, with no load due, is dropped and joins no pair, so that neither
+  // the judgement nor the counters wait for the pair compares.
   always_comb begin
     load_pair = 1'b0;
     load_mark = 4'b0000;
@@ -363,7 +364,7 @@ module timebase
     load_single = 1'b0;
     single_bx = '0;
     for (int s = 0; s < 4; s++) begin
-      if (!bx_loaded && !load_due && !load_pair && !load_single && hit_valid[s] && wait_single[s] && next_valid[s]
+      if (!bx_loaded && !load_due && !load_single && hit_valid[s] && wait_single[s] && next_valid[s]
           && next_agrees[s]) begin
         load_single = 1'b1;
         single_bx = next_earlier[s];
@@ -371,26 +372,20 @@ module timebase
     end
   end
 
-  // crossings and bounds of the load found in this cycle
   always_comb begin
-    found_now = '0;
-    found_end = '0;
-    found_back = '0;
+    pair_bx = '0;
     for (int j = 0; j < 4; j++) begin
-      if (load_mark[j]) begin
-        found_now = found_now | hit_bx[j];
-        found_end = found_end | bx_add(hit_bx[j], WINDOW_STEP);
-        found_back = found_back | bx_add(hit_bx[j], BASE_STEP);
-      end
-    end
-    found_live = found_now;
-    if (load_single) begin
-      found_now = single_bx;
-      found_live = bx_add(single_bx, SINGLE_LEAD);
-      found_end = bx_add(single_bx, SINGLE_END);
-      found_back = bx_add(single_bx, BASE_STEP);
+      pair_bx = pair_bx | (load_mark[j] ? hit_bx[j] : 12'd0);
     end
   end
+
+  // crossings and bounds of the load due
+  assign load_due = pair_due || single_due;
+  assign load_due_single = !pair_due && single_due;
+  assign load_now = pair_due ? pair_now : single_now;
+  assign load_live = pair_due ? pair_now : bx_add(single_now, SINGLE_LEAD);
+  assign load_end = pair_due ? bx_add(pair_now, WINDOW_STEP) : bx_add(single_now, SINGLE_END);
+  assign load_back = bx_add(load_now, BASE_STEP);
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -820,12 +815,10 @@ module timebase
     if (!rst_n) begin
       phase <= 1'b0;
       bx_loaded <= 1'b0;
-      load_due <= 1'b0;
-      load_due_single <= 1'b0;
-      load_now <= 12'd0;
-      load_live <= 12'd0;
-      load_end <= 12'd0;
-      load_back <= 12'd0;
+      pair_due <= 1'b0;
+      pair_now <= 12'd0;
+      single_due <= 1'b0;
+      single_now <= 12'd0;
       bx_live <= 12'd0;
       bx_now <= 12'd0;
       lag <= 16'd0;
@@ -845,12 +838,10 @@ module timebase
     end else begin
       phase <= !phase;
       bx_loaded <= bx_loaded || load_due;
-      load_due <= load_pair || load_single;
-      load_due_single <= load_single;
-      load_now <= found_now;
-      load_live <= found_live;
-      load_end <= found_end;
-      load_back <= found_back;
+      pair_due <= load_pair;
+      pair_now <= pair_bx;
+      single_due <= load_single;
+      single_now <= single_bx;
       drop_run <= drop_count;
       drop_stations <= drop_mask;
       ahead_run <= run_next;
