@@ -714,7 +714,7 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - ninth build, third start, RTL of commit 362db5e (load registered)
      - 362db5e
-     - placement's timing repair, stopped for the RTL of the next commit
+     - placement's timing repair, stopped for the RTL of commit 304bdb2
      - -4.658 at the start of the repair, on the time base's ``reach``; -0.540 after 1,693 passes and no better at 1,750, on ``load_end``, the load's window end computed from the pair compares
      - -510.0 at the start of the repair, -47.4 after 1,750 passes
      - -
