@@ -341,25 +341,25 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - serious
      - A hit in its 64th held cycle loads the counters by itself when the next hit of its link, in the second entry of the skid buffer, agrees with it: ``bx_now`` at the earlier of the two and ``bx_live`` 32 crossings on.
      - bench run timebase (tracks on station 2, 3 or 0 alone)
-     - passed at commit 5d6b063; on the RTL of commit 6c9d27e each of the three runs ended at the watchdog with no record
+     - passed at commit 304bdb2; on the RTL of commit 6c9d27e each of the three runs ended at the watchdog with no record
 
    * - P13
      - After a stall amid traffic, a station whose sender left two idle cycles after each word lost the hits that had queued at it, since each idle cycle moved its base to 40 crossings before ``bx_live``.
      - serious
      - An idle link keeps the base of its last taken hit until its window would cover the whole orbit, so a hit that waited at a slow sender is placed after the hit before it.
      - bench run timebase (one word in three cycles through stalls of 1,400, 2,250 and 3,200 cycles)
-     - passed at commit 5d6b063; on the RTL of commit 6c9d27e records 37, 38 and 36 lost a station
+     - passed at commit 304bdb2; on the RTL of commit 6c9d27e records 37, 38 and 36 lost a station
 
    * - P14
      - A corrupted first hit 28 to 32 crossings behind a good hit sent 16 or 17 crossings late loaded the counters 44 to 49 crossings behind the present, and the next track fell out of range.
      - serious
      - The window reaches 72 crossings past ``bx_live``, the 32 by which a load can trail the later hit of its pair and 40 for a hit sent late.
      - bench run timebase (the theta hit 28, 30, 31 and 32 crossings behind)
-     - passed at commit 5d6b063; on the RTL of commit 6c9d27e record 1 lost the next track in each run
+     - passed at commit 304bdb2; on the RTL of commit 6c9d27e record 1 lost the next track in each run
 
    * - P15
      - A track-finder stall of more than about 131,000 cycles held ``bx_live`` once ``lag`` had reached 65,535, so the first hits after it read as out of range and a track was lost.
      - serious
      - An advance past a ``lag`` of 65,535 takes an orbit off ``lag`` and off every ``reach`` of an orbit or more, so ``bx_live`` never stops and no crossing number changes.
      - bench run backpressure (stalls of 132,000 and 134,000 cycles, the second with a track on each station held through it)
-     - passed at commit 944ef13; on the RTL of commit 6c9d27e the first stall lost the track of record 5, and the second left ``BX_NOW`` 1,414 crossings behind
+     - passed at commit 304bdb2; on the RTL of commit 6c9d27e the first stall lost the track of record 5, and the second left ``BX_NOW`` 1,414 crossings behind

@@ -5,7 +5,7 @@ Four losses were shown at the ports on the RTL of commit 6c9d27e, each with
 legal traffic and the default settings. The bench had no run of any of them.
 Each was then written as phases of the bench's own cases (commit 407eae6),
 and each phase was run alone, as a run of its own, on the RTL of commit
-6c9d27e and on the mended RTL of commit 5d6b063, with the bench built by
+6c9d27e and on the mended RTL of commit 304bdb2, with the bench built by
 Verilator as the sign-off command builds it.
 
 One station alone
@@ -37,7 +37,14 @@ waited for the load, and the load for the six pair compares and the one-link
 compares behind them. Every unloaded hit is now held whatever the load, and a
 hit still unloaded in its 65th cycle is dropped and joins no pair (commit
 5d6b063). A hit that a load in its 64th cycle keeps, and one that a load a
-cycle later drops, stay as they were.
+cycle later drops, stay as they were. The next placement began at -5.225 ns
+on the counters, which the load selected in the cycle that found it, so the
+load was registered and made a cycle later (commit 362db5e); that placement's
+repair then stopped improving at -0.540 ns on the registered window end, a
+modular add behind the pair compares. The pair's and the link's crossings are
+now registered apart and their bounds are added after the registers (commit
+304bdb2). Loads come once after each reset, so the cycle is not seen at the
+ports.
 
 Slow senders
 ------------
@@ -87,7 +94,7 @@ cycle is held, so that no base moves at the wrap, and is judged in the next.
 
 In the second stall one track on each station is sent 110,000 cycles in and
 waits at its port through the wrap, so that the reach of its station (about
-13,900) loses an orbit; the mutant run of commit 5d6b063 first found a bit of
+13,900) loses an orbit; the mutant run of commit 5d6b063 found a bit of
 that subtraction that no run reached (mutant 23), which this stall catches.
 The two stalls, added to the ``backpressure`` run, read ``BX_NOW`` only once
 the catch-up has ended: the
@@ -108,7 +115,7 @@ Each phase alone, as its own run (first failure of the bench shown):
 
    * - Phase
      - RTL of commit 6c9d27e
-     - RTL of commit 5d6b063
+     - RTL of commit 304bdb2
    * - station 2, 3 or 0 alone
      - watchdog, no record, in all three
      - pass
@@ -141,10 +148,10 @@ it still shows the drop. The model's unit tests follow the same rules.
 Cost and what was not checked
 -----------------------------
 
-In the flow's synthesis the time base grew from 14,930 cells (commit
-6c9d27e) to 15,478 (commit 5d6b063), and the whole design went from 124,340
-to 124,045 cells. The floorplan of commit 5d6b063 reads 43.97% utilization
-on the outline sized again for commit 6c9d27e.
+In the flow's synthesis of commit 5d6b063 the time base grew from 14,930
+cells (commit 6c9d27e) to 15,478, and the whole design went from 124,340 to
+124,045 cells. Its floorplan reads 43.97% utilization on the outline sized
+again for commit 6c9d27e.
 
 A slow sender that still holds hits of crossings more than about 3,450
 behind ``bx_live`` when its link shows an idle cycle loses them, since its
