@@ -180,21 +180,22 @@ held hit stays at the head of its skid buffer, is counted nowhere, and is
 presented again.
 
 While the counters are unloaded, every presented hit is held. Two crossings
-agree when they lie at most 32 apart, ``|dist(a, b)| <= 32``. At the end of a
-cycle in which two presented hits of different stations agree, both counters
-are loaded with the earlier crossing of the first agreeing pair in the order
-(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3), the one that the other lies 0
-to 32 crossings past (the lower-numbered station's when the two are equal),
-and ``lag`` is 0. A hit that is presented in its 64th held cycle, in a cycle
-with no such pair, loads the counters by itself when the next hit of its link
-is already in the second entry of the skid buffer and agrees with it: the
-lowest such station loads ``bx_now`` with the earlier crossing of its two hits
-and ``bx_live`` with the crossing 32 past it, and ``lag`` is 32. A hit held
-that long was sent at least 32 crossings before, so ``bx_live`` starts at or
-behind the present crossing. A hit presented in its 65th held cycle while the
-counters are still unloaded is dropped and counted in ``RANGE_DROPS``, and it
-joins no pair in that cycle. The hits of a loading cycle are held, and are
-judged against the loaded counters from the next cycle on.
+agree when they lie at most 32 apart, ``|dist(a, b)| <= 32``. A cycle in which
+two presented hits of different stations agree finds a load by a pair: the
+earlier crossing of the first agreeing pair in the order (0, 1), (0, 2),
+(0, 3), (1, 2), (1, 3), (2, 3), the one that the other lies 0 to 32 crossings
+past (the lower-numbered station's when the two are equal). A hit presented in
+its 64th held cycle finds a load by its link when the next hit of its link is
+already in the second entry of the skid buffer and agrees with it, the lowest
+such station first: ``bx_now`` is to take the earlier crossing of its two
+hits and ``bx_live`` the crossing 32 past it. A hit held that long was sent at
+least 32 crossings before, so ``bx_live`` starts at or behind the present
+crossing. The counters are loaded at the end of the cycle after the one that
+found the load, by the pair when both were found, with ``lag`` 0 after a pair
+and 32 after a link. A hit presented in its 65th held cycle is dropped and
+counted in ``RANGE_DROPS``, unless a load is made at the end of that cycle,
+and it joins no pair. Every hit presented before the counters are loaded is
+held, and is judged against the loaded counters from the next cycle on.
 
 A load can lie up to 32 crossings behind the later hit of its pair when the
 earlier one is corrupted, and that hit may have been sent late. The window
