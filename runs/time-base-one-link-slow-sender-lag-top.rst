@@ -148,10 +148,10 @@ it still shows the drop. The model's unit tests follow the same rules.
 Cost and what was not checked
 -----------------------------
 
-In the flow's synthesis of commit 5d6b063 the time base grew from 14,930
-cells (commit 6c9d27e) to 15,478, and the whole design went from 124,340 to
-124,045 cells. Its floorplan reads 43.97% utilization on the outline sized
-again for commit 6c9d27e.
+In the flow's synthesis the time base grew from 14,930 cells (commit
+6c9d27e) to 15,297 (commit 304bdb2), and the whole design went from 124,340
+to 123,609 cells. The floorplan of commit 304bdb2 reads 43.92% utilization on
+the outline sized again for commit 6c9d27e.
 
 A slow sender that still holds hits of crossings more than about 3,450
 behind ``bx_live`` when its link shows an idle cycle loses them, since its
