@@ -939,10 +939,10 @@ checks leave the netlist unchanged.
 Mutants that no port shows
 --------------------------
 
-Four mutants that survive the sign-off's mutant run change nothing at the
+Five mutants that survive the sign-off's mutant run change nothing at the
 ports that the specification fixes, so no bench case is written for them.
-The first three also survived on the RTL of commits 985b58a, 6793e15 and
-6c9d27e. Their numbers are those of the draw on commit 362db5e.
+Mutants 5, 27 and 102 also survived on the RTL of commits 985b58a, 6793e15
+and 6c9d27e. The numbers are those of the draw on commit 304bdb2.
 
 .. list-table::
    :header-rows: 1
@@ -965,11 +965,18 @@ The first three also survived on the RTL of commits 985b58a, 6793e15 and
        better of two segments in either order, and of two segments equal in
        every key it keeps the first to arrive, so only that free order
        decides between them.
-   * - 28
+   * - 27
      - the first select of bit 0 of digit 10 of row 1 in engine 1 stuck at 0
      - The four sums ``c0 + c1 + c2``, ``c0 - c1 + c2``, ``c0 + c1 - c2`` and
        ``c0 - c1 - c2`` of a code differ by even amounts, so bit 0 is the same
        whichever sum a digit selects.
+   * - 29
+     - bit 7 of the bound -3,532 inverted in the time base's test of which of
+       a link's two hits lies ahead, for the load by one link
+     - The test is used only for two hits that agree, whose difference lies
+       within 32 either way or beyond 3,531 either way. The changed bound,
+       -3,404, differs only for differences from -3,531 to -3,404, where the
+       two hits do not agree and no load is found.
    * - 102
      - the correlator's reference height loaded in every cycle until the
        reference is found, not only on the read of a slot with a segment

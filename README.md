@@ -242,12 +242,14 @@ final database.
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
-- Four mutants survive the mutant run of the present RTL, 28 of 30 and 18
-  of 20 caught on the draw of commit 362db5e (a crossing-distance bit that
+- Five mutants survive the mutant run of the present RTL, 27 of 30 and 18
+  of 20 caught on the draw of commit 304bdb2 (a crossing-distance bit that
   only reorders two due passes, a coefficient digit select, a
-  reference-height load, and `bx_loaded` in the time base's hold at the wrap
-  of `lag`, which needs a `lag` that is 0 while unloaded). The
-  specification's verification plan argues that no port shows them. The
+  reference-height load, a bound of the one-link load's test that only
+  hits that do not agree could reach, and `bx_loaded` in the time base's
+  hold at the wrap of `lag`, which needs a `lag` that is 0 while
+  unloaded). The specification's verification plan argues that no port
+  shows them. The
   `timebase` run catches the wrapped term of the time base's pair range of
   an earlier draw, but some of its out-of-range hits at a reload are lone
   hits, whose wrong judgement shows only in `RANGE_DROPS`.
