@@ -201,7 +201,8 @@ module timebase
   logic [3:0][11:0]        base_kept;
   logic [3:0][16:0]        reach_kept;
   logic [3:0][9:0]         reach_kept_up;
-  logic [1:0][6:0]         reach_grows;
+  logic [3:0][7:0]         grow_pull;
+  logic [3:0][1:0][7:0]    grow_step;
   logic [3:0][1:0][7:0]    grow_low;
   logic [3:0]              reach_top;
   logic [3:0]              wraps_orbit;
@@ -727,9 +728,6 @@ module timebase
         follow_whole[live][now] = lag_next[live][now] >= FOLLOW_WHOLE_LAG;
       end
     end
-    for (int live = 0; live < 2; live++) begin
-      reach_grows[live] = pull ? oldest_gap : 7'(live);
-    end
   end
 
   always_comb begin
@@ -772,10 +770,13 @@ module timebase
       reach_wrapped[s] = reach[s] - ORBIT_LESS;
       wrapped_whole[s] = reach[s] >= WRAP_WHOLE_REACH;
 
-      // reach grows by at most 127 in a cycle, and the pull's gap comes late,
-      // so the upper bits only take the carry of the lower seven
+      // Reach grows by at most 127 in a cycle, so the upper bits only take
+      // the carry of the lower seven. The pull comes late, so the growth by
+      // its gap and by a step are both added and the pull selects.
+      grow_pull[s] = {1'b0, reach_kept[s][6:0]} + {1'b0, oldest_gap};
       for (int live = 0; live < 2; live++) begin
-        grow_low[s][live] = {1'b0, reach_kept[s][6:0]} + {1'b0, reach_grows[live]};
+        grow_step[s][live] = {1'b0, reach_kept[s][6:0]} + 8'(live);
+        grow_low[s][live] = pull ? grow_pull[s] : grow_step[s][live];
       end
 
       // the cut needs bx_now to step

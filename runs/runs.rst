@@ -722,3 +722,13 @@ not exist at that stage.
      - -
      - the repair had stopped improving on the load's registers
      - time-base-one-link-slow-sender-lag-top.rst
+   * - ninth build, fourth start, RTL of commit 304bdb2 (loads registered apart)
+     - 304bdb2
+     - placement; the tree stage running, stopped for the RTL of the next commit
+     - -0.755 after placement, station 0's ``head_word`` through the time base's pull to station 3's ``reach``; the correlator's fit sums -0.653, engine 1's ``prod_sum`` -0.567
+     - -79.2 after placement
+     - -
+     - -
+     - -
+     - 123,609 cells with buffers and ties; floorplan 43.92%; the paths from ``test_mode`` to reset pins at -0.55, which the sign-off's ``func`` mode holds at 0
+     - time-base-one-link-slow-sender-lag-top.rst
