@@ -724,7 +724,7 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - ninth build, fourth start, RTL of commit 304bdb2 (loads registered apart)
      - 304bdb2
-     - placement; the tree stage running, stopped for the RTL of the next commit
+     - placement; the tree stage running, stopped for the RTL of commit 492f664
      - -0.755 after placement, station 0's ``head_word`` through the time base's pull to station 3's ``reach``; the correlator's fit sums -0.653, engine 1's ``prod_sum`` -0.567
      - -79.2 after placement
      - -
