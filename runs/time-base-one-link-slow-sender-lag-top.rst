@@ -44,7 +44,11 @@ repair then stopped improving at -0.540 ns on the registered window end, a
 modular add behind the pair compares. The pair's and the link's crossings are
 now registered apart and their bounds are added after the registers (commit
 304bdb2). Loads come once after each reset, so the cycle is not seen at the
-ports.
+ports. That placement ended at -0.755 ns, from a station's head word through
+the pull to another station's ``reach``, where the pull chose the growth that
+a 7-bit add then applied. Both growths are now added and the pull selects the
+sum (commit 492f664), proven equivalent to the time base of commit 304bdb2 by
+Yosys's equivalence passes.
 
 Slow senders
 ------------

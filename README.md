@@ -26,7 +26,7 @@ function group. It misses the size bar, the `clk` port register skew at ss by
 155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands in
 `signoff/pending` with its cause. The ninth build, of the present RTL on the
 outline sized again for the RTL of commit 6c9d27e, was started from a clean
-clone of commit 304bdb2 and had not reached its final database when this
+clone of commit 492f664 and had not reached its final database when this
 README was written; the table below is of the seventh build for revision A
 and of the sixth for revision B.
 
@@ -55,7 +55,7 @@ synthesis alone. Its step selection sits in front of its registers (commit
 428f0a2, proven equivalent to the RTL before it), which takes `freeze` off
 its long paths.
 
-The present RTL (commit 304bdb2) mends four more, shown on the RTL of commit
+The present RTL (commit 492f664) mends four more, shown on the RTL of commit
 6c9d27e (runs/time-base-one-link-slow-sender-lag-top.rst, rows P12 to P15).
 Tracks on one station alone never loaded the counters, a sender that left
 valid low between words lost the hits that queued at it through a stall, a
