@@ -942,7 +942,7 @@ Mutants that no port shows
 Five mutants that survive the sign-off's mutant run change nothing at the
 ports that the specification fixes, so no bench case is written for them.
 Mutants 5, 27 and 102 also survived on the RTL of commits 985b58a, 6793e15
-and 6c9d27e. The numbers are those of the draw on commit 304bdb2.
+and 6c9d27e. The numbers are those of the draw on commit 492f664.
 
 .. list-table::
    :header-rows: 1

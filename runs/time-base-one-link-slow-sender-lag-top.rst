@@ -153,9 +153,11 @@ Cost and what was not checked
 -----------------------------
 
 In the flow's synthesis the time base grew from 14,930 cells (commit
-6c9d27e) to 15,297 (commit 304bdb2), and the whole design went from 124,340
-to 123,609 cells. The floorplan of commit 304bdb2 reads 43.92% utilization on
-the outline sized again for commit 6c9d27e.
+6c9d27e) to 15,350 (commit 492f664), and the whole design went from 124,340
+to 123,662 cells. The floorplan of commit 492f664 reads 43.93% utilization on
+the outline sized again for commit 6c9d27e. On commit 492f664 the bench
+reaches 99.72% of the RTL's lines and 98.85% of its branches, and the mutant
+run catches 27 of 30 and 18 of 20.
 
 A slow sender that still holds hits of crossings more than about 3,450
 behind ``bx_live`` when its link shows an idle cycle loses them, since its

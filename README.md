@@ -66,8 +66,8 @@ waited 64 cycles with an agreeing hit behind it, an idle link keeps its base
 until its window would cover the whole orbit, the window reaches 72 crossings
 past `bx_live`, and past its top `lag` loses an orbit.
 
-The ninth build's synthesis of the present RTL (commit 304bdb2) has
-123,609 cells, 118,488 without buffers and ties by the synthesis report,
+The ninth build's synthesis of the present RTL (commit 492f664) has
+123,662 cells, 118,521 without buffers and ties by the synthesis report,
 three times the specification's estimate of about 37,000 and more than twice
 the 55,500 that sign-off allows (the Size row below gives sign-off's count
 on the seventh build). No change to meet that bar has been made. The eighth
@@ -137,8 +137,8 @@ final database.
 ## Open items and known weaknesses
 
 - The synthesized netlist is three times the specification's estimate
-  (118,488 cells without buffers and ties by the synthesis report of commit
-  304bdb2, against a bar of 55,500). The
+  (118,521 cells without buffers and ties by the synthesis report of commit
+  492f664, against a bar of 55,500). The
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
@@ -243,7 +243,7 @@ final database.
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
 - Five mutants survive the mutant run of the present RTL, 27 of 30 and 18
-  of 20 caught on the draw of commit 304bdb2 (a crossing-distance bit that
+  of 20 caught on the draw of commit 492f664 (a crossing-distance bit that
   only reorders two due passes, a coefficient digit select, a
   reference-height load, a bound of the one-link load's test that only
   hits that do not agree could reach, and `bx_loaded` in the time base's
