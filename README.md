@@ -84,7 +84,8 @@ at RTL freeze, and the locked die area goal (7.59 to 7.62 mm2) now fails
 for every revision; it stands in `signoff/pending` with that reason.
 
 Both late changes' patches apply to the present tree and pass their benches
-(`make eco-time_window`, `make eco-b`, at commit ac9d622). On the sixth
+(`make eco-time_window`, 15 of 15 runs, and `make eco-b`, 16 of 16, at
+commit f8299b3). On the sixth
 build both were made and run through sign-off (runs/eco-scripts.rst): the
 time window ended SIGNOFF FAIL with setup +0.061 ns and hold +0.014 ns, 234
 cells added against the goal of 160, and the overflow flags on its result,
