@@ -732,3 +732,13 @@ not exist at that stage.
      - -
      - 123,609 cells with buffers and ties; floorplan 43.92%; the paths from ``test_mode`` to reset pins at -0.55, which the sign-off's ``func`` mode holds at 0
      - time-base-one-link-slow-sender-lag-top.rst
+   * - ninth build, RTL of commit 492f664, ``make signoff`` from a clean clone
+     - 492f664
+     - placement
+     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02
+     - -0.276 after placement
+     - -
+     - -
+     - -
+     - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%
+     - time-base-one-link-slow-sender-lag-top.rst
