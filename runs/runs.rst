@@ -734,10 +734,10 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - ninth build, RTL of commit 492f664, ``make signoff`` from a clean clone
      - 492f664
-     - placement
-     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02
-     - -0.276 after placement
-     - -
+     - clock tree; global route running when this table was written
+     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02; +0.010 after the tree, engine 2's ``prod_sum``
+     - -0.276 after placement, 0 after the tree
+     - +0.031 after the tree
      - -
      - -
      - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%
