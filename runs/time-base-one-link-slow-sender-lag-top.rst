@@ -157,7 +157,10 @@ In the flow's synthesis the time base grew from 14,930 cells (commit
 to 123,662 cells. The floorplan of commit 492f664 reads 43.93% utilization on
 the outline sized again for commit 6c9d27e. On commit 492f664 the bench
 reaches 99.72% of the RTL's lines and 98.85% of its branches, and the mutant
-run catches 27 of 30 and 18 of 20.
+run catches 27 of 30 and 18 of 20. The sign-off's gate simulation of the
+ninth build's synthesized netlist (``signoff run --only gatesim``) passed all
+10 runs in 224 s; its half on the final netlist could not run, since that
+build had no final database yet.
 
 A slow sender that still holds hits of crossings more than about 3,450
 behind ``bx_live`` when its link shows an idle cycle loses them, since its
