@@ -734,11 +734,11 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - ninth build, RTL of commit 492f664, ``make signoff`` from a clean clone
      - 492f664
-     - clock tree; global route running when this table was written
-     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02; +0.010 after the tree, engine 2's ``prod_sum``
-     - -0.276 after placement, 0 after the tree
-     - +0.031 after the tree
+     - global route; detailed route running when this table was written
+     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02; +0.010 after the tree, engine 2's ``prod_sum``; -0.571 at the end of the global route's repair and -1.010 in the stage's own report, station 2's ``head_word`` through the time base to every station's ``reach``
+     - -0.276 after placement, 0 after the tree, -213.3 in the global route's report
+     - +0.031 after the tree, -0.002 after the global route
+     - 0 after the global route's extra iterations
      - -
-     - -
-     - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%
+     - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%; 9.01 m of wire after the global route, 19 antenna nets before its repair; an own report of the worst path on the global route's parasitics and propagated clocks gives -0.402 ns, about 45 gates inside the time base and a capture clock 0.42 ns earlier than the launch
      - time-base-one-link-slow-sender-lag-top.rst

@@ -28,9 +28,12 @@ function group. It misses the size bar, the `clk` port register skew at ss by
 outline sized again for the RTL of commit 6c9d27e, was started from a clean
 clone of commit 492f664. Its placement ended with a worst setup slack of
 -0.135 ns and its tree stage at +0.010 ns setup and +0.031 ns hold, with no
-negative slack left (runs/runs.rst). It had not reached its final database
-when this README was written, so the table below is of the seventh build for
-revision A and of the sixth for revision B.
+negative slack left. Its global route has no overflow and ends at -1.010 ns
+(-213.3 ns in all) in the stage's report, on paths of about 45 gates from a
+station's head word through the time base to each station's `reach`
+(runs/runs.rst). Detailed routing was running when this README was written,
+so the table below is of the seventh build for revision A and of the sixth
+for revision B.
 
 The RTL of commit 985b58a mends six faults that were shown at the ports with
 legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
