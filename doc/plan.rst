@@ -269,7 +269,8 @@ on and ``lag`` grows. An advance that would take ``lag`` past 65,535, after a
 freeze of about 131,000 cycles, takes 3,564 off it instead, and 3,563 off every
 ``reach`` of 3,603 or more. ``bx_now`` and those bases are then taken to lie one
 orbit later, which changes no crossing number and no hit's distance past
-``bx_now``. Every hit presented in that cycle is held. When not frozen,
+``bx_now``. Every hit presented in a cycle in which ``bx_live`` advances with
+``lag`` at 65,535 is held, so that no base moves at the wrap. When not frozen,
 ``bx_now`` advances with ``bx_live``. While ``lag`` is not zero, it also
 advances in the other cycle, as long as no candidate waits in the dispatcher,
 no open crossing of the correlator has reached its close delay, and every
