@@ -38,6 +38,18 @@ clock, asynchronous to ``clk``. Each reset is asynchronous at the port and is
 synchronized inside the block on its own clock, so both clocks must run for a
 reset to act. A reset of one domain leaves the other running.
 
+Station links after reset
+=========================
+
+The block learns the crossing number from the hits themselves. After
+``rst_n`` it holds every hit until hits of two stations agree within 32
+crossings, or until a link's first hit has waited 64 cycles with an agreeing
+hit of the same link behind it, so a sector with one live link sees its first
+records 32 crossings later than one with two. A link receiver may leave
+``stN_valid`` low between words at any rate. The block has no bound on a
+track-finder stall: records wait, and hits wait at the station ports while
+the block catches up after it.
+
 Configuration
 =============
 
