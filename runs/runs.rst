@@ -734,11 +734,11 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - ninth build, RTL of commit 492f664, ``make signoff`` from a clean clone
      - 492f664
-     - global route; detailed route running when this table was written
-     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02; +0.010 after the tree, engine 2's ``prod_sum``; -0.571 at the end of the global route's repair and -1.010 in the stage's own report, station 2's ``head_word`` through the time base to every station's ``reach``
-     - -0.276 after placement, 0 after the tree, -213.3 in the global route's report
-     - +0.031 after the tree, -0.002 after the global route
+     - detailed route, 0 violations and no antenna net; route repair routing its changes when this table was written
+     - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02; +0.010 after the tree, engine 2's ``prod_sum``; -0.571 at the end of the global route's repair and -1.010 in the stage's own report, station 2's ``head_word`` through the time base to every station's ``reach``; -0.448 on the detailed route's extraction, the time base's ``reach``, and +0.101 at the end of the route repair's setup repair, before its route
+     - -0.276 after placement, 0 after the tree, -213.3 in the global route's report, -6.6 on the detailed route's extraction (147 endpoints), 0 after the route repair's setup repair
+     - +0.031 after the tree, -0.002 after the global route, -0.012 on the detailed route's extraction, +0.050 after the route repair's hold repair
      - 0 after the global route's extra iterations
-     - -
-     - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%; 9.01 m of wire after the global route, 19 antenna nets before its repair; an own report of the worst path on the global route's parasitics and propagated clocks gives -0.402 ns, about 45 gates inside the time base and a capture clock 0.42 ns earlier than the launch
+     - 0 after 6 passes (80,276 after the first); the antenna rounds left 7, 2 and then no antenna net
+     - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%; 9.01 m of wire after the global route, 6.81 m after the detailed route, 19 antenna nets before the global route's repair; an own report of the worst path on the global route's parasitics and propagated clocks gives -0.402 ns, about 45 gates inside the time base and a capture clock 0.42 ns earlier than the launch
      - time-base-one-link-slow-sender-lag-top.rst

@@ -30,10 +30,13 @@ clone of commit 492f664. Its placement ended with a worst setup slack of
 -0.135 ns and its tree stage at +0.010 ns setup and +0.031 ns hold, with no
 negative slack left. Its global route has no overflow and ends at -1.010 ns
 (-213.3 ns in all) in the stage's report, on paths of about 45 gates from a
-station's head word through the time base to each station's `reach`
-(runs/runs.rst). Detailed routing was running when this README was written,
-so the table below is of the seventh build for revision A and of the sixth
-for revision B.
+station's head word through the time base to each station's `reach`.
+Detailed routing ended with no violation and no antenna net, at -0.448 ns
+(-6.6 ns in all) and -0.012 ns hold on its extraction, and the route
+repair's setup and hold repair reached +0.101 ns and +0.050 ns on the flow's
+estimate before routing its changes (runs/runs.rst). That route was running
+when this README was written, so the table below is of the seventh build for
+revision A and of the sixth for revision B.
 
 The RTL of commit 985b58a mends six faults that were shown at the ports with
 legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
