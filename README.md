@@ -185,8 +185,10 @@ final database.
 - The time base judges four hits and sets every station's base and `reach`
   in one cycle, through the ahead run's pull and the reload. Those paths are
   about 45 gates deep and are the ninth build's worst after its global route
-  (-1.010 ns in the stage's report). The loads are registered; the pull and
-  the reload are not, and no deeper change has been tried.
+  (-1.010 ns in the stage's report) and on its detailed route's extraction
+  (-0.448 ns), which the route repair cleared on the flow's estimate before
+  its own route. The loads are registered; the pull and the reload are not,
+  and no deeper change has been tried.
 - A corrupted hit that agrees with a good one loads at most 32 crossings
   before it, so the hits after it stay in the 72-crossing window while the
   good hit was sent within 40 crossings of its crossing.
