@@ -55,11 +55,10 @@ Commit 6c9d27e mends three more, shown on the RTL of commit
 first hit after reset loaded the time base ahead for good, a freeze of more
 than about 8,200 cycles held `bx_live` once `lag` reached 4,095 and cost hits
 after it, and the first hit of a link idle through a freeze of more than one
-orbit of `lag` was timed one orbit early. The counters now load only on two
-hits of different stations within 32 crossings, `lag` has 16 bits, and each
-station places its hits from a base that follows its last taken hit. The
-time base grew from about 3,400 to about 7,900 cells in
-synthesis alone. Its step selection sits in front of its registers (commit
+orbit of `lag` was timed one orbit early. That commit loaded the counters
+only on two hits of different stations within 32 crossings, gave `lag` 16
+bits, and placed each station's hits from a base of its own. The time base
+grew from about 3,400 to about 7,900 cells in synthesis alone. Its step selection sits in front of its registers (commit
 428f0a2, proven equivalent to the RTL before it), which takes `freeze` off
 its long paths.
 
