@@ -185,22 +185,7 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_connect
+legalize_changed $snapshot
 set changed_insts [changed_cells $snapshot]
 set added [llength [lmap inst $changed_insts {
     if {[dict exists $snapshot [$inst getName]]} continue

@@ -1,0 +1,98 @@
+source [file dirname [info script]]/settings.tcl
+
+# The last setup and hold misses of the routed database are repaired on its
+# own extraction, and only the nets that the repair touched are routed
+# again. The route repair before it routes every signal wire after its
+# moves, so its last slack is an estimate that the new wires move.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_5_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_6_route"}]
+
+source $flow_dir/scripts/libraries.tcl
+read_db $build_dir/$eco_source.odb
+set ::clock_tree_built 1
+set ::defer_constraints 1
+source $flow_dir/scripts/session.tcl
+source $flow_dir/scripts/route_retry.tcl
+
+# routed nets by the extraction, new and changed nets by the placement estimate
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/$eco_source.slow.spef
+read_spef -corner fast $build_dir/$eco_source.fast.spef
+read_constraints
+set reports $build_dir/reports
+file mkdir $reports
+set prefix $reports/${eco_output}_before
+source $flow_dir/scripts/report_paths.tcl
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+utl::report [format "timing eco: worst setup %.3f ns, worst hold %.3f ns before" $setup_before $hold_before]
+
+# misses only
+# A margin of 0.05 ns covers the new and resized cells' own nets, whose
+# routes replace the estimate. Buffer removal is left out, as in the route
+# repair, since it joins two routed nets at the removed buffer's pin.
+set snapshot [cell_snapshot]
+if {$setup_before < 0.05} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+}
+if {$hold_before < 0.0} {
+    repair_timing -hold -hold_margin 0.02
+}
+set changed_insts [changed_cells $snapshot]
+utl::report "timing eco: [llength $changed_insts] cells added or changed"
+
+if {[llength $changed_insts] == 0} {
+    global_route -end_incremental
+    write_db $build_dir/$eco_output.odb
+    exit
+}
+
+legalize_changed $snapshot
+set changed_insts [changed_cells $snapshot]
+foreach inst $changed_insts {
+    utl::report "timing eco: [$inst getName] [[$inst getMaster] getName]"
+}
+global_route -end_incremental
+set unguided [unguided_nets]
+if {[llength $unguided]} {
+    global_route -congestion_iterations 100 -congestion_report_file $reports/${eco_output}_congestion.rpt
+}
+
+# the touched nets and those of abutting cells, routed again
+set nets [nets_around $changed_insts 1.0]
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+}
+set nets [lsort -unique $nets]
+utl::report "timing eco: [destroy_wires $nets] nets routed again"
+
+# A route that is not clean after 20 passes is given up, and the source
+# database goes on unchanged with its misses, which sign-off then reports.
+set route_args [list -output_drc $reports/${eco_output}_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 20]
+set failed [catch {detailed_route_retry $route_args $nets} message]
+if {$failed || [detailed_route_num_drvs] > 0} {
+    set reason [expr {$failed ? $message : "[detailed_route_num_drvs] violations left"}]
+    utl::warn FLW 45 "timing eco given up ($reason), $eco_source goes on as $eco_output"
+    file copy -force $build_dir/$eco_source.odb $build_dir/$eco_output.odb
+    file mtime $build_dir/$eco_output.odb [clock seconds]
+    exit
+}
+
+set round 0
+while {[check_antennas] && $round < 3} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    repair_antennas -ratio_margin 10
+    if {[llength [[ord::get_db_block] getInsts]] == $cells} break
+    detailed_route_retry $route_args
+    incr round
+}
+check_antennas -report_file $reports/${eco_output}_antennas.rpt
+if {![design_is_routed -verbose]} {
+    utl::error FLW 46 "unrouted nets remain after the timing eco"
+}
+write_db $build_dir/$eco_output.odb
