@@ -29,12 +29,15 @@ set hold_before [sta::worst_slack -min]
 utl::report [format "timing eco: worst setup %.3f ns, worst hold %.3f ns before" $setup_before $hold_before]
 
 # misses only
-# A margin of 0.05 ns covers the new and resized cells' own nets, whose
-# routes replace the estimate. Buffer removal is left out, as in the route
-# repair, since it joins two routed nets at the removed buffer's pin.
+# A margin of 0.05 ns covers the resized cells' own nets, whose routes
+# replace the estimate. The setup repair only sizes cells. Buffering and
+# cloning build a net's tree from its global route, and on the tenth build's
+# detailed route that stopped with RSZ-0074 at a net whose route reached one
+# of its two pins. A pin swap would leave the routed wires on the old pins.
 set snapshot [cell_snapshot]
 if {$setup_before < 0.05} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
 if {$hold_before < 0.0} {
     repair_timing -hold -hold_margin 0.02
