@@ -734,7 +734,7 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - ninth build, RTL of commit 492f664, ``make signoff`` from a clean clone
      - 492f664
-     - detailed route, 0 violations and no antenna net; route repair routing its changes when this table was written
+     - detailed route, 0 violations and no antenna net; the route repair's route was stopped with the session that ran it
      - -0.135 after placement, the output queue's count through ``freeze`` to the time base's ``whole``; then engines 1 to 3's ``prod_sum`` at -0.04 to -0.02; +0.010 after the tree, engine 2's ``prod_sum``; -0.571 at the end of the global route's repair and -1.010 in the stage's own report, station 2's ``head_word`` through the time base to every station's ``reach``; -0.448 on the detailed route's extraction, the time base's ``reach``, and +0.101 at the end of the route repair's setup repair, before its route
      - -0.276 after placement, 0 after the tree, -213.3 in the global route's report, -6.6 on the detailed route's extraction (147 endpoints), 0 after the route repair's setup repair
      - +0.031 after the tree, -0.002 after the global route, -0.012 on the detailed route's extraction, +0.050 after the route repair's hold repair
@@ -742,3 +742,13 @@ not exist at that stage.
      - 0 after 6 passes (80,276 after the first); the antenna rounds left 7, 2 and then no antenna net
      - 123,662 cells with buffers and ties, the time base 15,350; floorplan 43.93%; 9.01 m of wire after the global route, 6.81 m after the detailed route, 19 antenna nets before the global route's repair; an own report of the worst path on the global route's parasitics and propagated clocks gives -0.402 ns, about 45 gates inside the time base and a capture clock 0.42 ns earlier than the launch
      - time-base-one-link-slow-sender-lag-top.rst
+   * - tenth build, RTL of commit 492f664, ``make signoff`` from a clean clone, with the timing ECO on the routed database
+     - 2525dff, 026daeb
+     - sign-off of revision A; slack, electrical and clocks miss, routing, DRC, LVS and goals still running when this row was written
+     - -0.135 after placement; +0.010 after the tree; -1.016 in the global route's report; -0.472 on the detailed route's extraction, +0.100 at the end of the route repair's setup repair; -0.188 on the antenna check's extraction, the correlator's slot gate enables and the time base; +0.051 after the timing ECO's sizing on the flow's estimate; -0.002 at sign-off, station 3's ``head_word`` to the time base's ``window_end``
+     - -0.276 after placement, 0 after the tree, -307.7 in the global route's report, -0.002 at sign-off (1 endpoint)
+     - +0.031 after the tree, +0.009 on the detailed route's extraction, +0.021 before the timing ECO
+     - 0
+     - 0 after the detailed route, the route repair's route and the timing ECO's route (4,335 violations to 0 in 9 passes); no antenna net
+     - 123,662 cells with buffers and ties; floorplan 43.93%; timing ECO 78 cells sized up, 749 nets routed again; at sign-off 109 slew pins at ss, 2 capacitance pins over, 3 clock pins over 150 ps (worst 343.58 ps) and the ``clk`` port registers within 0.600 ns of their mean
+     - flow-tenth.rst

@@ -11,32 +11,34 @@ with eight SRAM macros at 80.16 MHz.
 
 ![routed layout](runs/segfit-route.png)
 
-The final database of the seventh build (the RTL of commit 6793e15 through
-the flow of commit 10033e7): the eight SRAMs in their two banks, the logic
+The final database of the tenth build (the RTL of commit 492f664 through
+the flow of commit 026daeb): the eight SRAMs in their two banks, the logic
 between them and the southeast keep-out (made by `make
-runs/segfit-route.png`; `runs/segfit-place.png` shows the placement).
+runs/segfit-route.png`; `runs/segfit-place.png` shows an earlier build's
+placement).
 
-The design is **not signed off**, in either revision, and the present RTL
-has no finished layout. The whole sign-off of revision A on the seventh build,
-the layout of the RTL of commit 6793e15, ends SIGNOFF FAIL
-(runs/flow-seventh.rst). Setup (+0.172 ns) and hold (+0.049 ns) pass at every
-corner, with DRC, LVS, routing, antennas, capacitance, IR drop and every
-function group. It misses the size bar, the `clk` port register skew at ss by
-0.9 ps (0.501 ns at one register), 19 clock pins over 150 ps at tt (worst
-155.65 ps) and 52 slew pins at ss (worst 1.119 ns). Each miss stands in
-`signoff/pending` with its cause. The ninth build, of the present RTL on the
-outline sized again for the RTL of commit 6c9d27e, was started from a clean
-clone of commit 492f664. Its placement ended with a worst setup slack of
--0.135 ns and its tree stage at +0.010 ns setup and +0.031 ns hold, with no
-negative slack left. Its global route has no overflow and ends at -1.010 ns
-(-213.3 ns in all) in the stage's report, on paths of about 45 gates from a
-station's head word through the time base to each station's `reach`.
-Detailed routing ended with no violation and no antenna net, at -0.448 ns
-(-6.6 ns in all) and -0.012 ns hold on its extraction, and the route
-repair's setup and hold repair reached +0.101 ns and +0.050 ns on the flow's
-estimate before routing its changes (runs/runs.rst). That route was running
-when this README was written, so the table below is of the seventh build for
-revision A and of the sixth for revision B.
+The design is **not signed off**, in either revision. The tenth build lays
+out the present RTL (commit 492f664) from a clean clone, with the flow of
+commit 026daeb (runs/flow-tenth.rst). Placement ends at -0.135 ns and the
+tree stage at +0.010 ns setup and +0.031 ns hold. The global route has no
+overflow, and the detailed route, the route repair's route and the timing
+ECO's route end with no violation and no antenna net. The routed database
+read -0.188 ns of setup slack on its own extraction before the timing ECO,
+on a correlator clock gate's enable and the time base's `lag`, `reach` and
+`window_end`, and the ECO sized up 78 cells to +0.051 ns on its estimate.
+Its whole sign-off of revision A (`make signoff`) misses setup at ss by
+0.002 ns at one of 28,124 endpoints (station 3's `head_word` to the time
+base's `window_end`), with 109 pins over the slew limit at ss (worst
+1.57 ns) and 2 over the capacitance limit (worst 200.2 fF against 194.1 fF),
+besides the size bar and the die area goal. The `clk` port registers lie
+up to 0.600 ns from their mean at ss (70 of 471 over 0.5 ns), and 3 clock
+pins exceed 150 ps at tt (worst 343.58 ps at a station 3 out-of-time buffer
+register). Hold, the bench on the RTL and both netlists, equivalence,
+crossings, coverage, mutants, antennas, power, IR drop, the grid, macros,
+constraints and parasitics pass. Routing, DRC, LVS and the goals were
+still running when this README was written. Neither late change has been made on the tenth build, so
+the table below is of the seventh build for revision A and of the sixth for
+revision B.
 
 The RTL of commit 985b58a mends six faults that were shown at the ports with
 legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
@@ -84,11 +86,13 @@ freeze that build's placement ended with a worst setup slack of
 b725e75, before the step selection, ended at -0.607 ns with the time base
 on its worst paths.
 
-That outline read 45.66% utilization with the RTL of commit 6c9d27e, outside the
-floorplan check's 44% +/- 1, so the die was sized again to 3206.8 x 2466.8
-um (43.93%, runs/flow-floorplan.rst). The specification fixes the outline
-at RTL freeze, and the locked die area goal (7.59 to 7.62 mm2) now fails
-for every revision; it stands in `signoff/pending` with that reason.
+The die is 3206.8 x 2466.8 um, 43.93% utilization by the plan's
+definition. The specification fixes the outline at RTL freeze, and the
+locked die area goal (7.59 to 7.62 mm2, the outline of 3144.4 x 2418.8 um)
+fails for every revision. On that outline the present RTL reads 45.66%,
+outside the floorplan check's 44% +/- 1 (a floorplan of the tenth build's
+synthesis), so the two targets can't both be met with the present cells.
+The goal's upper bound stands in `signoff/pending` with its figure.
 
 Both late changes' patches apply to the present tree and pass their benches
 (`make eco-time_window`, 15 of 15 runs, and `make eco-b`, 16 of 16, at
@@ -183,10 +187,10 @@ final database.
   because the buffers are empty.
 - The time base judges four hits and sets every station's base and `reach`
   in one cycle, through the ahead run's pull and the reload. Those paths are
-  about 45 gates deep and are the ninth build's worst after its global route
-  (-1.010 ns in the stage's report) and on its detailed route's extraction
-  (-0.448 ns), which the route repair cleared on the flow's estimate before
-  its own route. The loads are registered; the pull and the reload are not,
+  about 45 gates deep. They are the tenth build's worst after its global
+  route (-1.016 ns in the stage's report), and one of them, station 3's
+  `head_word` to `window_end[2]`, is the one setup miss at its sign-off
+  (-0.002 ns). The loads are registered; the pull and the reload are not,
   and no deeper change has been tried.
 - A corrupted hit that agrees with a good one loads at most 32 crossings
   before it, so the hits after it stay in the 72-crossing window while the
@@ -208,15 +212,17 @@ final database.
 - `EARLY_CLOSES` is not read in the `timebase` run, since while `bx_now`
   catches up it depends on the close time.
 - A route that keeps the other wires, on a routed database read in a new
-  session, stalled in every build: the second repair round at 7,286 to
-  11,450 violations, the antenna round of the fourth build at 986, and the
-  antenna check stage of the sixth at 8. The cause is not found. The second
-  round is therefore off by default (`ROUTE_SECOND=1` runs it), so the slew
-  and setup misses that the route after the repair leaves are not repaired
-  again, and the late changes route every signal wire again. The antenna
-  check stage gives up after 10 passes and hands the repair's database on,
-  so an antenna net that the repair's own rounds leave stays, as on the
-  sixth build.
+  session, stalled for the second repair round, whose repair changes about
+  1,700 cells (7,286 to 11,450 violations in three builds), for the antenna
+  round of the fourth build (986) and for the antenna check stage of the
+  sixth (8). The cause is not found. The timing ECO's route of the tenth
+  build, 749 nets around 78 resized cells, ended clean in 9 passes. The
+  second round is off by default (`ROUTE_SECOND=1` runs it), and the late
+  changes route every signal wire again. The antenna check stage gives up
+  after 10 passes and hands the repair's database on, so an antenna net
+  that the repair's own rounds leave stays, as on the sixth build. The
+  timing ECO only sizes cells, so a slew miss that the route after the
+  repair leaves is not repaired again.
 - The 52 slew pins of the seventh build (worst 1.119 ns, at a dispatcher
   wire buffer and a builder gate) are left by the route after the repair,
   which no repair follows; their nets were not read. On the sixth build the
@@ -319,14 +325,19 @@ stop the steps after it.
 
 Other targets: `make cases` regenerates the bench stimulus from the model;
 `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`,
-`detail-route`, `route-repair`, `final`, `gds` and `views` build the stages into
-`build/segfit/`, each from the previous stage's database, and a stage is built
-again when the content of its inputs changes. The repair after routing runs
-in two sessions: a repair that routes every signal wire again and then runs
-its antenna rounds (`5_3_route`), and an antenna check that mends what is
-left (`5_5_route`). `ROUTE_SECOND=1` adds a second repair between them that
-routes only the nets it touched (`5_4_route`). The routing stages use 12
-threads, the others 4. `make final ROUTE_REPAIR=0` finishes from the
+`detail-route`, `route-repair`, `timing-eco`, `final`, `gds` and `views` build
+the stages into `build/segfit/`, each from the previous stage's database, and a
+stage is built again when the content of its inputs changes. The repair after
+routing runs in three sessions: a repair that routes every signal wire again
+and then runs its antenna rounds (`5_3_route`), an antenna check that mends
+what is left (`5_5_route`), and a timing ECO (`5_6_route`). The timing ECO
+sizes up cells on paths under 0.05 ns of setup slack on the routed
+database's own extraction, repairs any hold miss, and routes again only the
+nets of the cells that it changed and of their neighbours. If that route is
+not clean after 20 passes, the antenna check's database goes on unchanged.
+`ROUTE_SECOND=1` adds a second repair after the first that routes only the
+nets it touched (`5_4_route`). The routing stages use 12 threads, the
+others 4. `make final ROUTE_REPAIR=0` finishes from the
 detailed-route database and leaves out the repair after routing.
 `runs/segfit-place.png` draws the placed layout. `make eco-time_window` and
 `make eco-b` copy the tree to `build/eco/`, apply the late changes of `eco/`
