@@ -117,7 +117,7 @@ this record was written:
 .. code-block:: text
 
    PASS  design bench structure equiv coverage crossings gatesim mutants antenna rtl power
-         parasitics corners placement exceptions constrained sdc grid ir macros
+         parasitics corners placement exceptions constrained sdc grid ir macros routing
    OPEN  size         1 of 2 items passed
    OPEN  clocks       13 of 16 items passed
    FAIL  electrical   11 of 19 items passed
@@ -144,8 +144,8 @@ that the timing ECO repaired (-0.141 ns before it, from station 3's
 result. Whether the two capacitance misses come from the timing ECO's
 larger loads, and whether the clock pin slew and the port register skew
 come from its route of the nets beside the resized cells (clock leaves
-among them), was not read. Routing, DRC, LVS and the goals had not ended
-when this record was written. Each miss
+among them), was not read. DRC, LVS and the goals had not ended when
+this record was written. Each miss
 stands in ``signoff/pending`` with its figure, and the die area row now
 names the goal's upper bound, ``die_area_um2/max``.
 

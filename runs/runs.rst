@@ -744,7 +744,7 @@ not exist at that stage.
      - time-base-one-link-slow-sender-lag-top.rst
    * - tenth build, RTL of commit 492f664, ``make signoff`` from a clean clone, with the timing ECO on the routed database
      - 2525dff, 026daeb
-     - sign-off of revision A; slack, electrical and clocks miss, routing, DRC, LVS and goals still running when this row was written
+     - sign-off of revision A; slack, electrical and clocks miss, routing passes, DRC, LVS and goals still running when this row was written
      - -0.135 after placement; +0.010 after the tree; -1.016 in the global route's report; -0.472 on the detailed route's extraction, +0.100 at the end of the route repair's setup repair; -0.188 on the antenna check's extraction, the correlator's slot gate enables and the time base; +0.051 after the timing ECO's sizing on the flow's estimate; -0.002 at sign-off, station 3's ``head_word`` to the time base's ``window_end``
      - -0.276 after placement, 0 after the tree, -307.7 in the global route's report, -0.002 at sign-off (1 endpoint)
      - +0.031 after the tree, +0.009 on the detailed route's extraction, +0.021 before the timing ECO

@@ -35,7 +35,7 @@ up to 0.600 ns from their mean at ss (70 of 471 over 0.5 ns), and 3 clock
 pins exceed 150 ps at tt (worst 343.58 ps at a station 3 out-of-time buffer
 register). Hold, the bench on the RTL and both netlists, equivalence,
 crossings, coverage, mutants, antennas, power, IR drop, the grid, macros,
-constraints and parasitics pass. Routing, DRC, LVS and the goals were
+constraints, parasitics and routing pass. DRC, LVS and the goals were
 still running when this README was written. Neither late change has been made on the tenth build, so
 the table below is of the seventh build for revision A and of the sixth for
 revision B.
