@@ -45,10 +45,16 @@ The block learns the crossing number from the hits themselves. After
 ``rst_n`` it holds every hit until hits of two stations agree within 32
 crossings, or until a link's first hit has waited 64 cycles with an agreeing
 hit of the same link behind it, so a sector with one live link sees its first
-records 32 crossings later than one with two. A link receiver may leave
-``stN_valid`` low between words at any rate. The block has no bound on a
-track-finder stall: records wait, and hits wait at the station ports while
-the block catches up after it.
+records 32 crossings later than one with two. A hit is of use only when it
+arrives before its crossing's late pass, at most 127 crossings after the
+crossing.
+
+A link receiver may leave ``stN_valid`` low between words at any rate. The
+block has no bound on a track-finder stall: records wait, and hits wait at
+the station ports while the block catches up after it. After a stall of more
+than about 3,200 cycles, a link that offers nothing for 64 cycles is taken to
+hold no hit from before the stall, so a receiver that still holds such hits
+must offer the next within 64 cycles of the last transfer.
 
 Configuration
 =============

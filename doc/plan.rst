@@ -187,31 +187,37 @@ earlier crossing of the first agreeing pair in the order (0, 1), (0, 2),
 past (the lower-numbered station's when the two are equal). A hit presented in
 its 64th held cycle finds a load by its link when the next hit of its link is
 already in the second entry of the skid buffer and agrees with it, the lowest
-such station first: ``bx_now`` is to take the earlier crossing of its two
-hits and ``bx_live`` the crossing 32 past it. A hit held that long was sent at
-least 32 crossings before, so ``bx_live`` starts at or behind the present
-crossing. The counters are loaded at the end of the cycle after the one that
-found the load, by the pair when both were found, with ``lag`` 0 after a pair
-and 32 after a link. A hit presented in its 65th held cycle is dropped and
-counted in ``RANGE_DROPS``, unless a load is made at the end of that cycle,
-and it joins no pair. Every hit presented before the counters are loaded is
-held, and is judged against the loaded counters from the next cycle on.
+such station first, at the earlier crossing of its two hits. The counters are
+loaded at the end of the cycle after the one that found the load, by the pair
+when both were found. Either load sets ``bx_now`` and ``bx_live`` to its
+crossing, with ``lag`` 0. A hit presented in its 65th held cycle is dropped
+and counted in ``RANGE_DROPS``, unless a load is made at the end of that
+cycle, and it joins no pair. Every hit presented before the counters are
+loaded is held, and is judged against the loaded counters from the next cycle
+on.
 
-A load can lie up to 32 crossings behind the later hit of its pair when the
-earlier one is corrupted, and that hit may have been sent late. The window
-therefore reaches 72 crossings past ``bx_live``: the 32 of the pair and 40 for
-a good hit sent late.
+A load never starts the counters ahead of the present crossing by more than
+its hits are corrupted ahead of it, since a good hit is sent after its
+crossing. It can lie behind the present crossing by the 32 crossings by which
+a corrupted hit may trail its partner, plus the time for which the good hit
+was sent late. A hit arriving after its late pass is of no use, so a good hit
+is taken to be sent at most 127 crossings late, the top of ``LATE_DELAY``. The
+window therefore reaches 159 crossings past ``bx_live``, and the pulls below
+bring ``bx_live`` forward to the hits. A load by one link has no second
+station to pull with, so until a hit of another station is taken that link's
+own ahead run pulls by itself (rule 4 below).
 
 Each station keeps a base, the oldest crossing that its next hit is taken to
 have, as ``reach``, the number of crossings from the base up to ``bx_live``.
 After the judgements of a cycle:
 
 - a load or a reload sets every station's base 40 crossings before the
-  crossing loaded into ``bx_now``, so ``reach`` is 40, or 72 after a load by
-  one link, and no other base changes in that cycle;
-- otherwise a station that is idle in the cycle, with its skid buffer empty
-  and no hit offered at its port, and whose ``reach`` is 3,490 or more, has its
-  base set 40 crossings before the ``bx_live`` of the start of the cycle;
+  crossing loaded into ``bx_now``, so ``reach`` is 40, and no other base
+  changes in that cycle;
+- otherwise a station that is idle in the cycle and in the 63 cycles before
+  it, with its skid buffer empty and no hit offered at its port, and whose
+  ``reach`` is 3,403 or more, has its base set 40 crossings before the
+  ``bx_live`` of the start of the cycle;
 - otherwise a taken hit whose crossing lies more than 40 crossings past its
   station's base moves the base to 40 crossings before that crossing, or
   before ``bx_live`` when the hit is ahead of it;
@@ -229,12 +235,12 @@ its distance past its station's base,
 which lies in 0 to 3,563. It then lies ``p = lag - reach + g`` crossings
 past ``bx_now``, and it is
 
-- in the window when ``g <= reach + 72``, so it lies between the base and 72
+- in the window when ``g <= reach + 159``, so it lies between the base and 159
   crossings past ``bx_live``: behind when ``p < 0`` and ahead of ``bx_live``
   when ``p > lag``;
-- out of range otherwise, more than 72 crossings past ``bx_live``.
+- out of range otherwise, more than 159 crossings past ``bx_live``.
 
-Once ``reach`` exceeds 3,490, the window covers the whole orbit. The rules for
+Once ``reach`` exceeds 3,403, the window covers the whole orbit. The rules for
 loaded counters are:
 
 #. A hit out of range is dropped and counted in ``RANGE_DROPS``.
@@ -252,7 +258,10 @@ loaded counters are:
    ahead of it, and ``lag`` stays the distance from ``bx_now`` to ``bx_live``.
    The pull is made even when a later hit of that cycle ended the run, and the
    run is empty in the next cycle whether or not the pull was made. Since every
-   taken hit has ``p <= 1024``, a pull leaves ``lag`` at most 1,024.
+   taken hit has ``p <= 1024``, a pull leaves ``lag`` at most 1,024. After a
+   load by one link, and until the end of the first cycle in which a hit of
+   another station is taken or a reload is made, four hits of that link alone
+   make the run pull.
 
 Held hits neither join a run nor end one. Hits of one cycle are judged in
 station order against the counters and ``lag`` of the start of the cycle. A hit
@@ -281,17 +290,25 @@ correlator can.
 Note that the counters move only on the hits of two stations or more, so a hit
 with a corrupted ``bx``, or a burst of them on one link, costs only those
 hits. The counters load on two stations as well, unless a link's first hit
-finds no partner on another link within 64 cycles. When the counters are
-wrong, four hits out of range on two stations reload them. Hits of one link
-interleave over at most 32 crossings, so a base 40 crossings before the link's
-last taken hit lies before its next hit, however long the link has been quiet
-and however slowly its sender sends. Only when that base would leave the
-window covering the whole orbit, so that a crossing number alone no longer
-places a hit, is the base of an idle link moved to the present crossing. A hit
-is therefore placed in the right orbit however far ``bx_live`` ran on through
-a freeze: one that waited at its sender follows the hit before it on its link,
-and the first hit of a link that was idle through more than an orbit lies near
-``bx_live``. A hit more than 1,024 crossings ahead of ``bx_now`` waits at its
+finds no partner on another link within 64 cycles. That link then loads them
+alone, at the earlier of its two hits, and its own runs pull ``bx_live`` only
+until another station shows a hit. Two corrupted hits first on a link can
+therefore start ``bx_now`` ahead of the present crossing only by their error
+less the 32 crossings that the first one waited, and a pull goes to the
+oldest hit of its run. When the counters are wrong, four hits out of range on
+two stations reload them. Hits of one link interleave over at most 32
+crossings, so a base 40 crossings before the link's last taken hit lies
+before its next hit, however long the link has been quiet and however slowly
+its sender sends. Only when that base would leave the window covering the
+whole orbit, so that a crossing number alone no longer places a hit, and the
+link has offered nothing for 64 cycles, is the base of an idle link moved to
+the present crossing. The design takes a link that offers nothing for 64
+cycles to hold no hit that waited through a freeze, so a sender that holds
+such hits must leave gaps of less than 64 cycles between them. A hit is
+therefore placed in the right orbit however far ``bx_live`` ran on through a
+freeze: one that waited at its sender follows the hit before it on its link,
+and the first hit of a link that was idle through more than an orbit lies
+near ``bx_live``. A hit more than 1,024 crossings ahead of ``bx_now`` waits at its
 port until ``bx_now`` has caught up.
 
 Ingest

@@ -1515,12 +1515,12 @@ def timebase_run():
         raise ValueError("timebase: the counters move")
     quiet_phase(run)
     busy_stall_phase(run)
-    shared_base_phase(run, 3550, {0: 0, 1: 112, 2: 80, 3: 30},
+    shared_base_phase(run, 3550, {0: 0, 1: 199, 2: 167, 3: 30},
                       [(2, {3: -5}), (1, {2: None, 3: -7}), (1, {2: -4, 3: None})])
-    shared_base_phase(run, 3544, {0: 0, 1: 60, 2: 30, 3: -24},
+    shared_base_phase(run, 3544, {0: 0, 1: 147, 2: 30, 3: -24},
                       [(0, {1: -4, 2: -6, 3: -8}), (2, {3: None}), (0, {1: None, 2: -5, 3: None}),
                        (0, {1: -3, 2: None, 3: -6})])
-    for ahead in (33, 36, 40, 100):
+    for ahead in (33, 36, 40, 200):
         burst_phase(run, ahead)
     long_stall_phase(run, 4000)
     long_stall_phase(run, 6800)
@@ -1549,6 +1549,12 @@ def timebase_run():
         late_partner_phase(run, behind, corrupted, partner, seed)
     for lone, pair, seed in ((2, (0, 1), 197), (3, (0, 1), 199), (0, (2, 3), 211), (1, (2, 3), 223)):
         pair_before_link_phase(run, lone, pair, seed)
+    for cycles, slow, seed in ((9100, 3, 227), (10027, 1, 229), (11000, 2, 233)):
+        slow_link_phase(run, cycles, slow, seed)
+    for behind, corrupted, partner, seed in ((28, 3, 2, 239), (30, 1, 0, 241), (31, 0, 2, 251), (32, 2, 1, 257)):
+        late_track_partner_phase(run, behind, corrupted, partner, seed)
+    for ahead, station, step, seed in ((33, 0, 0, 263), (34, 1, 1, 269), (38, 2, 0, 271), (40, 3, 1, 277)):
+        corrupted_pair_phase(run, ahead, station, step, seed)
     return run
 
 
@@ -1646,8 +1652,8 @@ def shared_base_phase(run, crossing, load, reloads):
 
     load maps each station to the offset of its hit from the loading crossing, which is the older of the pair.
     Every hit of the load's cycle is judged in the next cycle against the loaded counters. A hit from 36 crossings
-    behind to 64 ahead is the first of a track with a four-hit record. A hit more than 72 ahead lies beyond the end of the
-    orbit, and is the first hit of a track whose three-hit record shows it dropped. The other hits agree in pairs
+    behind to 151 ahead is the first of a track with a four-hit record. A hit more than 159 ahead lies beyond the end
+    of the orbit, and is the first hit of a track whose three-hit record shows it dropped. The other hits agree in pairs
     that come later in station order, so a load at another pair, or at the newer crossing of the pair, moves some
     hit into or out of range.
 
@@ -1781,7 +1787,7 @@ def burst_phase(run, ahead):
     phase.segment()
     result = phase.finish()
     every_record(result, tracks, f"burst {ahead} ahead")
-    drops = 4 if ahead > 40 else 0
+    drops = 4 if ahead > RANGE_AHEAD else 0
     if result.pulls or result.counters["RANGE_DROPS"] != drops:
         raise ValueError(f"timebase: the burst {ahead} ahead moves the counters or is not dropped as planned")
 
@@ -2000,8 +2006,8 @@ def live_jumps(result):
 
 def pull_phase(run):
     """Ahead runs of four theta hits 9, 17, 26 and 35 crossings ahead of bx_live, whose oldest hit is not the first
-    judged, after a reset of the clk domain. From the cycle after each pull, one track lies 68 crossings past the
-    oldest crossing and another 78 past it. The pull to the oldest crossing takes in the first and leaves the
+    judged, after a reset of the clk domain. From the cycle after each pull, one track lies 155 crossings past the
+    oldest crossing and another 165 past it. The pull to the oldest crossing takes in the first and leaves the
     second out of range. Without the pull the first is out of range too, and a pull to any other hit of the run,
     or to a crossing past them all, takes in the second. A track of a present crossing follows each run."""
     reset_clk(run)
@@ -2033,7 +2039,7 @@ def pull_phase(run):
         members.append([(live + ahead) % ORBIT for _, _, ahead in hits])
 
         # one hit a cycle from the cycle after the pull, so bx_live moves at most 2 crossings meanwhile
-        for past, station, tracks in ((68, inside, kept), (78, outside, dropped)):
+        for past, station, tracks in ((RANGE_AHEAD - 4, inside, kept), (RANGE_AHEAD + 6, outside, dropped)):
             track = window_tracks(rng, 1, first_bx=oldest + past, spacing=0, stations=(station,))[0]
             for offset, hit in enumerate(track.hits(phase.config.wheel)):
                 phase.hit(pulled + 1 + offset, *hit[:4], track.bx, hit[4])
@@ -2308,6 +2314,79 @@ def late_partner_phase(run, behind, corrupted, partner, seed):
     lost = result.counters["RANGE_DROPS"] + sum(result.counters[f"HIT_DROPS{other}"] for other in range(4))
     if three_hit or lost > 1:
         raise ValueError(f"timebase: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit records")
+    phase.finish()
+
+
+def four_hit_records(phase, tracks, name, most_lost):
+    """Every track has its four-hit record and at most most_lost hits are dropped, under nominal timing. The check
+    runs ahead of finish, so that a lost record is reported as such."""
+    result = simulate(phase.stimulus())
+    every_record(result, tracks, name, phase.run.name)
+    three_hit = [record.bx for record in result.records if record.four_hit != record.mask]
+    lost = result.counters["RANGE_DROPS"] + sum(result.counters[f"HIT_DROPS{other}"] for other in range(4))
+    if three_hit or lost > most_lost:
+        raise ValueError(f"{phase.run.name}: {name}: {lost} hits lost, crossings {three_hit[:8]} without four-hit "
+                         f"records")
+    return result
+
+
+def late_track_partner_phase(run, behind, corrupted, partner, seed):
+    """INTIME_DELAY 18, LATE_DELAY 100 and CLOSE_DELAY 127 after a reset of the clk domain, and crossing C two after
+    the present one. When the present crossing reaches C + 46, the first hit is a theta hit some crossings behind
+    C. It still waits at its port when a track of crossing C on another station arrives, its hits sent 48 to 50
+    crossings after C, so the two stations agree and load the counters at the theta hit's crossing. From C + 60,
+    tracks one crossing in nine, the stations in turn, each hit sent at most 2 crossings after its crossing. Every
+    track has its four-hit record, and only the theta hit may be lost."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run, writes=[("INTIME_DELAY", 18), ("LATE_DELAY", 100), ("CLOSE_DELAY", 127)])
+
+    # With a close delay of 127, more than eight crossings are open at once, and how many close early depends on
+    # when bx_now catches up after the pull.
+    phase.timing_free.add("EARLY_CLOSES")
+    phase.start_clock(0, 1500)
+    crossing = phase.bx_at(10) + 2
+    phase.hit(phase.cycle_for(crossing, 46), corrupted, 1, 0, 5, crossing - behind, time=100)
+
+    # the partner track over crossings C + 48 to C + 50
+    first = window_tracks(rng, 1, first_bx=crossing, spacing=0, stations=(partner,))[0]
+    start = phase.cycle_for(crossing, 48)
+    hits = first.hits(phase.config.wheel)
+    for hit, delay in zip(hits, rng.sample(range(5), len(hits))):
+        phase.hit(start + delay, *hit[:4], crossing, hit[4])
+
+    tracks = [first] + station_tracks(rng, 12, crossing + 60, 9)
+    for track in tracks[1:]:
+        spread(phase, track, rng, latest=2)
+    phase.segment(max_wait=0)
+    four_hit_records(phase, tracks, f"theta hit {behind} behind a late partner of station {partner} on station "
+                                    f"{corrupted}", 1)
+    phase.finish()
+
+
+def corrupted_pair_phase(run, ahead, station, step, seed):
+    """The first two hits after a reset of the clk domain are theta hits of one station, offered in consecutive
+    cycles with crossings some way ahead of the present one, the second step crossings after the first. The second
+    waits behind the first and agrees with it, and no other station sends a hit for 80 cycles. Tracks one crossing
+    in nine follow, the stations in turn from that station, each hit sent at most 6 crossings after its crossing.
+    Every track has its four-hit record, and only the two theta hits may be lost."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    phase.start_clock(0, 1500)
+    start = 10
+    present = phase.bx_at(start)
+    phase.hit(start, station, 1, 0, 5, present + ahead, time=100)
+    phase.hit(start + 1, station, 1, 1, 5, present + ahead + step, time=100)
+
+    # tracks from 80 cycles after the first hit, that station's first
+    first = phase.bx_at(start + 80)
+    tracks = [window_tracks(rng, 1, first_bx=first + 9 * index, spacing=0, stations=((station + index) % 4,))[0]
+              for index in range(12)]
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    four_hit_records(phase, tracks, f"two theta hits {ahead} and {ahead + step} ahead on station {station}", 2)
     phase.finish()
 
 

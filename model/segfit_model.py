@@ -405,12 +405,14 @@ def record_view(segment):
 # and a freeze stops the correlator's input at once.
 
 BASE_BEHIND = 40
-RANGE_AHEAD = 72
+AGREEMENT = 32
+LATEST_SEND = 127
+RANGE_AHEAD = AGREEMENT + LATEST_SEND
 HOLD_AHEAD = 1024
 MAX_LAG = 65535
 REACH_BEHIND = 1782
 UNLOADED_HOLD = 64
-AGREEMENT = 32
+IDLE_CYCLES = 64
 WHOLE_REACH = ORBIT - RANGE_AHEAD - 1
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 RUN_LENGTH = 4
@@ -493,6 +495,8 @@ class Simulation:
         self.base = [0] * 4
         self.reach = [0] * 4
         self.unloaded_waits = [0] * 4
+        self.lone = None
+        self.idle_cycles = [0] * 4
         self.bx_trace = []
         self.live_trace = []
         self.lag_trace = []
@@ -539,14 +543,15 @@ class Simulation:
 
     # time base and ingest
 
-    def load(self, bx, lag=0):
-        self.bx_live = (bx + lag) % ORBIT
+    def load(self, bx, lone=None):
+        self.bx_live = bx
         self.bx_now = bx
-        self.lag = lag
+        self.lag = 0
+        self.lone = lone
         self.out_of_range_run = []
         self.ahead_run = []
         self.base = [(bx - BASE_BEHIND) % ORBIT] * 4
-        self.reach = [BASE_BEHIND + lag] * 4
+        self.reach = [BASE_BEHIND] * 4
         self.unloaded_waits = [0] * 4
 
     # the part a hit lies in, its crossings past bx_now (none when out of range) and its distance past the base
@@ -568,12 +573,16 @@ class Simulation:
 
     def present(self, cycle):
         heads = self.heads(cycle)
+        presented = {station for station, _ in heads}
+        for station in range(4):
+            self.idle_cycles[station] = 0 if station in presented else self.idle_cycles[station] + 1
         if self.bx_live is None:
             return self.present_unloaded(cycle, heads), 0
 
         loaded = False
         complete = []
         moves = {}
+        lone = self.lone
         for station, word in heads:
             hit = Hit.decode(word)
             part, ahead, past_base = self.place(station, hit.bx)
@@ -591,9 +600,12 @@ class Simulation:
             else:
                 taken = True
                 self.out_of_range_run = []
+                if station != lone:
+                    self.lone = None
                 if ahead > self.lag:
                     self.ahead_run.append((hit.bx, station))
-                    if full_run([other for _, other in self.ahead_run]):
+                    stations = [other for _, other in self.ahead_run]
+                    if full_run(stations) or (lone is not None and len(stations) >= RUN_LENGTH):
                         complete = list(self.ahead_run)
                 else:
                     self.ahead_run = []
@@ -604,7 +616,7 @@ class Simulation:
                 self.ingest(cycle, station, hit)
 
         if not loaded:
-            self.move_bases({station for station, _ in heads}, moves)
+            self.move_bases(moves)
 
         # a run that was complete at any point of the cycle pulls, even if a later hit ended it
         pull = 0
@@ -619,8 +631,8 @@ class Simulation:
     # Unloaded, every presented hit is held, and the first agreeing pair of two stations loads. A hit counts its
     # cycles from its present cycle, where the RTL counts them from its arrival at the head of the skid buffer. In
     # its 64th held cycle a hit loads the counters by itself when the next hit of its link, already offered,
-    # agrees with it. The hit was then sent 32 crossings ago or more, so bx_live starts 32 crossings past the
-    # earlier of the two and bx_now at it. A hit still unloaded in its 65th cycle is dropped, and joins no pair.
+    # agrees with it, at the earlier of the two. Until a hit of another station is taken, that link's own ahead
+    # run then pulls bx_live forward. A hit still unloaded in its 65th cycle is dropped, and joins no pair.
     def present_unloaded(self, cycle, heads):
         crossings = {station: Hit.decode(word).bx for station, word in heads}
         for station in crossings:
@@ -641,7 +653,7 @@ class Simulation:
             following = Hit.decode(port[1][1]).bx
             gap = dist(crossings[station], following)
             if abs(gap) <= AGREEMENT:
-                self.load(crossings[station] if gap <= 0 else following, lag=UNLOADED_HOLD // 2)
+                self.load(crossings[station] if gap <= 0 else following, lone=station)
                 loaded = True
         for station in due:
             self.counters["RANGE_DROPS"] += 1
@@ -649,13 +661,13 @@ class Simulation:
             self.unloaded_waits[station] = 0
         return loaded
 
-    # Bases after the judgements of a cycle without a load or a reload. An idle station, one with no hit whose
-    # present cycle has come, which the RTL sees as an empty skid buffer and an idle port, has its base moved to
-    # bx_live only when its window would otherwise take in the whole orbit. Short of that every hit of the link
-    # is placed from its last taken hit, which keeps hits that a slow sender still holds.
-    def move_bases(self, presented, moves):
+    # Bases after the judgements of a cycle without a load or a reload. A station idle for IDLE_CYCLES cycles in a
+    # row, with no hit whose present cycle has come, which the RTL sees as an empty skid buffer and an idle port,
+    # has its base moved to bx_live only when its window would otherwise take in the whole orbit. Short of that
+    # every hit of the link is placed from its last taken hit, which keeps hits that a slow sender still holds.
+    def move_bases(self, moves):
         for station in range(4):
-            if station not in presented and self.reach[station] >= WHOLE_REACH - 1:
+            if self.idle_cycles[station] >= IDLE_CYCLES and self.reach[station] >= WHOLE_REACH - 1:
                 self.base[station] = (self.bx_live - BASE_BEHIND) % ORBIT
                 self.reach[station] = BASE_BEHIND
             elif station in moves:

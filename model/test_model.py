@@ -3,7 +3,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (NOMINAL, ORBIT, TRK_LOW, VARIANTS, Candidate, Config, Hit, Record, Segment, Simulation,
+from segfit_model import (IDLE_CYCLES, NOMINAL, ORBIT, TRK_LOW, VARIANTS, Candidate, Config, Hit, Record, Segment, Simulation,
                           Stimulus, build_record, coefficients, dist, fit_candidate, fit_try, null_vector,
                           pedestal_entry, regression, residual_gain, simulate)
 
@@ -183,15 +183,15 @@ def test_unloaded_hit_is_dropped_in_its_65th_cycle():
 
 
 def test_one_link_loads_in_its_64th_cycle():
-    # the next hit agrees, so the older of the two loads bx_now, and bx_live starts 32 crossings on
+    # the next hit agrees, so the older of the two loads both counters
     sim = unloaded()
     offer(sim, 0, (3, 702))
     offer(sim, 5, (3, 700))
     for cycle in range(63):
         assert sim.present(cycle) == (False, 0)
     assert sim.present(63) == (True, 0)
-    assert (sim.bx_now, sim.bx_live, sim.lag, sim.base, sim.reach) == (700, 732, 32, [660] * 4, [72] * 4)
-    assert len(sim.ports[3]) == 2 and sim.counters["RANGE_DROPS"] == 0
+    assert (sim.bx_now, sim.bx_live, sim.lag, sim.base, sim.reach) == (700, 700, 0, [660] * 4, [40] * 4)
+    assert sim.lone == 3 and len(sim.ports[3]) == 2 and sim.counters["RANGE_DROPS"] == 0
 
     # a next hit not yet offered in the 64th cycle loads nothing, and the hit is dropped in its 65th
     sim = unloaded()
@@ -226,7 +226,7 @@ def test_run_of_four_pulls_to_its_oldest_crossing():
     sim.advance(0, False, False, 20)
     assert (sim.bx_live, sim.bx_now, sim.lag) == (1020, 1001, 19)
     # an out-of-range hit ends a run ahead
-    offer(sim, 1, (0, 1030), (1, 1031), (2, 1100))
+    offer(sim, 1, (0, 1030), (1, 1031), (2, 1200))
     offer(sim, 2, (0, 1032), (1, 1033))
     assert sim.present(1) == (False, 0)
     assert sim.present(2) == (False, 0)
@@ -243,14 +243,14 @@ def test_pull_across_the_end_of_the_orbit():
 
 def test_four_out_of_range_reload_unless_a_hit_is_taken():
     sim = time_base(1000)
-    offer(sim, 0, (0, 1100), (1, 1200), (2, 1300))
-    offer(sim, 1, (0, 999), (1, 1400))
+    offer(sim, 0, (0, 1200), (1, 1300), (2, 1400))
+    offer(sim, 1, (0, 999), (1, 1500))
     sim.present(0)
     sim.present(1)
     assert sim.bx_live == 1000
-    offer(sim, 2, (0, 1500), (1, 1600), (2, 1700))
+    offer(sim, 2, (0, 1600), (1, 1700), (2, 1800))
     assert sim.present(2) == (True, 0)
-    assert (sim.bx_live, sim.bx_now, sim.lag) == (1700, 1700, 0)
+    assert (sim.bx_live, sim.bx_now, sim.lag) == (1800, 1800, 0)
     assert sim.counters["RANGE_DROPS"] == 7
 
 
@@ -291,6 +291,27 @@ def test_three_and_one_station_pull_and_reload():
     assert (sim.bx_live, sim.counters["RANGE_DROPS"]) == (1503, 4)
 
 
+def test_lone_link_pulls_until_another_station_is_taken():
+    # after a load by link 2, four of its own hits ahead pull bx_live to the oldest
+    sim = time_base(1000)
+    sim.lone = 2
+    for cycle, ahead in enumerate((36, 30, 40, 33)):
+        offer(sim, cycle, (2, 1000 + ahead))
+    for cycle in range(3):
+        assert sim.present(cycle) == (False, 0)
+    assert sim.present(3) == (False, 30) and sim.lone == 2
+
+    # a taken hit of station 0 ends it, and the same run of link 2 then pulls nothing
+    sim = time_base(1000)
+    sim.lone = 2
+    offer(sim, 0, (0, 995))
+    sim.present(0)
+    assert sim.lone is None
+    for cycle, ahead in enumerate((36, 30, 40, 33), start=1):
+        offer(sim, cycle, (2, 1000 + ahead))
+        assert sim.present(cycle) == (False, 0)
+
+
 def test_pull_when_a_later_hit_ends_the_run():
     sim = time_base(1000)
     offer(sim, 0, (0, 1026), (1, 1030))
@@ -305,7 +326,7 @@ def test_hit_waiting_through_a_long_freeze_is_in_the_window():
     for cycle in range(5000):
         sim.advance(cycle, True, False, 0)
     assert (sim.bx_live, sim.bx_now, sim.lag, sim.reach) == (3000, 500, 2500, [2540] * 4)
-    offer(sim, 0, (0, 503), (1, 3000), (2, 498), (3, 3100))
+    offer(sim, 0, (0, 503), (1, 3000), (2, 498), (3, 3200))
     sim.present(0)
     assert [len(port) for port in sim.ports] == [0, 1, 0, 0]
     assert (sim.counters["RANGE_DROPS"], sim.holds) == (1, 1)
@@ -317,18 +338,18 @@ def test_placement_from_the_base():
     assert sim.place(1, 1500) == ("window", -200, 0)
     assert sim.place(1, 1700) == ("window", 0, 200)
     assert sim.place(1, 2000) == ("window", 300, 500)
-    assert sim.place(1, 2072) == ("window", 372, 572)
-    assert sim.place(1, 2073)[0] == "out"
+    assert sim.place(1, 2159) == ("window", 459, 659)
+    assert sim.place(1, 2160)[0] == "out"
     assert sim.place(1, 1499) == ("out", None, 3563)
 
     # across the end of the orbit
     sim = time_base(20, lag=10)
     sim.base[2], sim.reach[2] = 3500, 84
     assert sim.place(2, 3563) == ("window", -11, 63)
-    assert sim.place(2, 92) == ("window", 82, 156)
-    assert sim.place(2, 93)[0] == "out"
+    assert sim.place(2, 179) == ("window", 169, 243)
+    assert sim.place(2, 180)[0] == "out"
 
-    # a reach above 3,490 covers the whole orbit, each crossing once
+    # a reach above 3,403 covers the whole orbit, each crossing once
     sim = time_base(1000, lag=4000)
     sim.base[0], sim.reach[0] = (1000 - 3600) % ORBIT, 3600
     placed = [sim.place(0, bx) for bx in range(ORBIT)]
@@ -346,16 +367,21 @@ def test_idle_station_base_moves_only_short_of_the_whole_orbit():
     sim.bx_now, sim.lag = 2584, 2000
     sim.present(40)
     assert sim.base == [960] * 4 and sim.reach == [60] * 4
-    sim.reach = [3489, 3490, 3490, 3491]
+    sim.reach = [3402, 3403, 3403, 3404]
     sim.base = [(1020 - reach) % ORBIT for reach in sim.reach]
 
-    # station 1 holds a hit and keeps its base, the idle stations at 3,490 or more move to 40 before bx_live
-    offer(sim, 41, (1, 1010))
+    # idle for one cycle short of IDLE_CYCLES, no base moves
+    sim.idle_cycles = [IDLE_CYCLES - 2] * 4
     sim.present(41)
-    assert sim.ports[1] and sim.reach == [3489, 3490, 40, 40]
+    assert sim.reach == [3402, 3403, 3403, 3404]
+
+    # station 1 holds a hit and keeps its base, the idle stations at 3,403 or more move to 40 before bx_live
+    offer(sim, 42, (1, 1010))
+    sim.present(42)
+    assert sim.ports[1] and sim.reach == [3402, 3403, 40, 40]
     assert sim.base[2:] == [980, 980]
     sim.advance(40, True, False, 0)
-    assert sim.reach == [3490, 3491, 41, 41]
+    assert sim.reach == [3403, 3404, 41, 41]
 
 
 def test_taken_hit_moves_the_base():

@@ -23,37 +23,33 @@ module timebase
 
   // A hit is placed by g = bx - base modulo the orbit, from its station's
   // base, which lies reach crossings before bx_live. The window runs from the
-  // base to 72 crossings past bx_live and covers the whole orbit once reach
-  // exceeds 3,490. A window hit lies p = lag - reach + g crossings past
-  // bx_now and is held when p exceeds 1,024, which starts at a lag of 953
+  // base to 159 crossings past bx_live, the 32 of a load's pair and 127 for a
+  // hit sent at the top of LATE_DELAY, and covers the whole orbit once reach
+  // exceeds 3,403. A window hit lies p = lag - reach + g crossings past
+  // bx_now and is held when p exceeds 1,024, which starts at a lag of 866
   // and takes the whole window once the base itself lies 1,025 or more
   // crossings past bx_now.
-  localparam logic [11:0] WINDOW_STEP = 12'd73;
+  localparam logic [11:0] WINDOW_STEP = 12'd160;
   localparam logic [11:0] MOVE_STEP = 12'd41;
   localparam logic [11:0] HOLD_STEP = 12'd1025;
   localparam logic [11:0] BASE_STEP = 12'(BX_MOD - 40);
   localparam logic [11:0] FOLLOW_STEP = 12'(BX_MOD - BX_HALF);
-  localparam logic [15:0] HOLD_SOME_LAG = 16'd953;
-  localparam logic [15:0] FOLLOW_WHOLE_LAG = 16'd1709;
+  localparam logic [15:0] HOLD_SOME_LAG = 16'd866;
+  localparam logic [15:0] FOLLOW_WHOLE_LAG = 16'd1622;
   localparam logic [15:0] LAG_MAX = 16'hffff;
   localparam logic [15:0] LAG_WRAP = 16'(65536 - BX_MOD);
   localparam logic [16:0] REACH_START = 17'd40;
   localparam logic [16:0] REACH_LIMIT = 17'(BX_HALF);
   localparam logic [16:0] HOLD_ALL_REACH = 17'd1025;
-  localparam logic [16:0] WHOLE_REACH = 17'd3491;
-  localparam logic [16:0] IDLE_REACH = 17'd3490;
+  localparam logic [16:0] WHOLE_REACH = 17'd3404;
+  localparam logic [16:0] IDLE_REACH = 17'd3403;
   localparam logic [16:0] WRAP_REACH = 17'(BX_MOD + 39);
-  localparam logic [16:0] WRAP_WHOLE_REACH = 17'(BX_MOD + 3490);
+  localparam logic [16:0] WRAP_WHOLE_REACH = 17'(BX_MOD + 3403);
   localparam logic [16:0] ORBIT_LESS = 17'(BX_MOD - 1);
   localparam logic [6:0]  WAIT_SINGLE = 7'd63;
   localparam logic [6:0]  WAIT_LAST = 7'd64;
-
-  // A hit held 64 cycles was sent 32 crossings ago or more, so a load by
-  // one link starts bx_live that far ahead of bx_now.
-  localparam logic [11:0] SINGLE_LEAD = 12'd32;
-  localparam logic [11:0] SINGLE_END = 12'd105;
-  localparam logic [15:0] SINGLE_LAG = 16'd32;
-  localparam logic [16:0] SINGLE_REACH = 17'd72;
+  localparam logic [6:0]  IDLE_LAST = 7'd63;
+  localparam logic [6:0]  IDLE_TOP = 7'd64;
 
   // The bounds are kept as crossing numbers, so that each hit needs only
   // comparisons against registers: window_end = bx_live + 73, hold_low =
@@ -64,6 +60,7 @@ module timebase
   // are set from the next reach and lag. The runs keep their length,
   // saturated at four, and their stations. ahead_gap is the oldest crossing
   // of the ahead run, as crossings ahead of bx_live, 0 once no longer ahead.
+  // lone marks a load by one link until a hit of another station is taken.
   logic                    phase;
   logic [11:0]             bx_live;
   logic [15:0]             lag;
@@ -79,13 +76,16 @@ module timebase
   logic [3:0]              drop_stations;
   logic [2:0]              ahead_run;
   logic [3:0]              ahead_stations;
-  logic [6:0]              ahead_gap;
+  logic [7:0]              ahead_gap;
+  logic                    lone;
+  logic [1:0]              lone_station;
+  logic [3:0][6:0]         idle_cycles;
 
   logic                    ahead_wraps;
   logic                    hold_wraps;
   logic [3:0]              base_wraps;
   logic [3:0]              hold_base_wraps;
-  logic [6:0]              wrap_base;
+  logic [7:0]              wrap_base;
   logic [3:0]              past_window;
   logic [3:0]              past_base;
   logic [3:0]              above_hold_low;
@@ -95,12 +95,12 @@ module timebase
   logic [3:0]              out_now;
   logic [3:0]              held_now;
   logic [3:0]              ahead_now;
-  logic [3:0][6:0]         gap_now;
+  logic [3:0][7:0]         gap_now;
 
   logic [3:0][3:0]         agree_pair;
   logic [3:0][3:0]         near_pair;
   logic [3:0][3:0]         ahead_pair;
-  logic [3:0][3:0][6:0]    gap_pair;
+  logic [3:0][3:0][7:0]    gap_pair;
 
   logic [3:0][11:0]        end_of;
   logic [3:0][11:0]        back_of;
@@ -108,6 +108,8 @@ module timebase
   logic                    load_pair;
   logic                    load_single;
   logic [11:0]             single_bx;
+  logic [1:0]              single_link;
+  logic [1:0]              single_station;
   logic [11:0]             pair_bx;
   logic                    pair_due;
   logic [11:0]             pair_now;
@@ -116,7 +118,6 @@ module timebase
   logic                    load_due;
   logic                    load_due_single;
   logic [11:0]             load_now;
-  logic [11:0]             load_live;
   logic [11:0]             load_end;
   logic [11:0]             load_back;
   logic [3:0]              load_mark;
@@ -148,16 +149,17 @@ module timebase
   logic [3:0]              now_mask;
   logic [2:0][3:0]         after_members;
   logic [2:0][1:0]         after_count;
-  logic [2:0][6:0]         after_gap;
-  logic [4:0][6:0]         gap_early;
-  logic [4:0][6:0]         gap_later;
+  logic [2:0][7:0]         after_gap;
+  logic [4:0][7:0]         gap_early;
+  logic [4:0][7:0]         gap_later;
   logic [4:0]              oldest_pull;
   logic [4:0]              oldest_now;
   logic [2:0][4:0]         oldest_after;
-  logic [6:0]              oldest_gap;
+  logic [7:0]              oldest_gap;
   logic [2:0]              run_next;
   logic [3:0]              stations_next;
-  logic [1:0][6:0]         gap_next;
+  logic [1:0][7:0]         gap_next;
+  logic                    lone_next;
 
   logic                    live_step;
   logic                    now_step;
@@ -172,7 +174,6 @@ module timebase
   logic [11:0]             chosen_bx;
   logic [11:0]             chosen_end;
   logic [11:0]             restart_bx;
-  logic [11:0]             restart_live;
   logic [11:0]             restart_end;
   logic [11:0]             restart_back;
   logic [1:0][11:0]        live_next;
@@ -200,10 +201,10 @@ module timebase
   logic [3:0][1:0]         moved_whole;
   logic [3:0][11:0]        base_kept;
   logic [3:0][16:0]        reach_kept;
-  logic [3:0][9:0]         reach_kept_up;
-  logic [3:0][7:0]         grow_pull;
-  logic [3:0][1:0][7:0]    grow_step;
-  logic [3:0][1:0][7:0]    grow_low;
+  logic [3:0][8:0]         reach_kept_up;
+  logic [3:0][8:0]         grow_pull;
+  logic [3:0][1:0][8:0]    grow_step;
+  logic [3:0][1:0][8:0]    grow_low;
   logic [3:0]              reach_top;
   logic [3:0]              wraps_orbit;
   logic [3:0][16:0]        reach_wrapped;
@@ -252,7 +253,7 @@ module timebase
 
   // among the candidates, the one with the fewest crossings ahead, the
   // lowest-numbered of equals
-  function automatic logic [4:0] fewest(input logic [4:0] candidates, input logic [4:0][6:0] ahead_by);
+  function automatic logic [4:0] fewest(input logic [4:0] candidates, input logic [4:0][7:0] ahead_by);
     logic [4:0] best;
     for (int c = 0; c < 5; c++) begin
       best[c] = candidates[c];
@@ -266,14 +267,14 @@ module timebase
   endfunction
 
   // Zones against the counters. Every bound pair differs while it is used:
-  // base equals window_end only with reach at 3,491, where the window is
-  // whole, and hold_low equals window_end only at a lag of 952. ahead_now is
-  // cleared once the window is whole, because lag is then 1,709 or more and
+  // base equals window_end only with reach at 3,404, where the window is
+  // whole, and hold_low equals window_end only at a lag of 865. ahead_now is
+  // cleared once the window is whole, because lag is then 1,622 or more and
   // every hit ahead of bx_live is held.
   assign ahead_wraps = window_end < bx_live;
   assign hold_wraps = at_least(hold_low, window_end);
-  // bx_live - 3564, modulo 128
-  assign wrap_base = bx_live[6:0] + 7'd20;
+  // bx_live - 3564, modulo 256
+  assign wrap_base = bx_live[7:0] + 8'd20;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -292,14 +293,14 @@ module timebase
       out_now[j] = !in_window[j];
       held_now[j] = all_held[j] ? in_window[j] : hold_some && in_hold_part[j];
       ahead_now[j] = !whole[j] && between(ahead_wraps, above_live[j], past_window[j]);
-      gap_now[j] = above_live[j] ? hit_bx[j][6:0] - bx_live[6:0] : hit_bx[j][6:0] - wrap_base;
+      gap_now[j] = above_live[j] ? hit_bx[j][7:0] - bx_live[7:0] : hit_bx[j][7:0] - wrap_base;
     end
   end
 
   // Between hits of one cycle the raw difference is tested against 32
   // crossings either way for two hits that agree, and for a hit judged after
   // a reload, which has lag 0, against the window from 40 crossings back to
-  // 72 ahead.
+  // 159 ahead.
   always_comb begin
     agree_pair = '0;
     near_pair = '0;
@@ -310,10 +311,10 @@ module timebase
         logic signed [12:0] difference;
         difference = $signed({1'b0, hit_bx[j]}) - $signed({1'b0, hit_bx[i]});
         agree_pair[j][i] = agree(hit_bx[j], hit_bx[i]);
-        near_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd72)
-                          || difference >= 13'sd3524 || difference <= -13'sd3492;
-        ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd72) || difference <= -13'sd3492;
-        gap_pair[j][i] = difference > 13'sd0 ? difference[6:0] : difference[6:0] + 7'd108;
+        near_pair[j][i] = (difference >= -13'sd40 && difference <= 13'sd159)
+                          || difference >= 13'sd3524 || difference <= -13'sd3405;
+        ahead_pair[j][i] = (difference >= 13'sd1 && difference <= 13'sd159) || difference <= -13'sd3405;
+        gap_pair[j][i] = difference > 13'sd0 ? difference[7:0] : difference[7:0] + 8'd236;
       end
     end
   end
@@ -339,7 +340,8 @@ module timebase
   // its 64th held cycle loads by itself when the next hit of its link, in the
   // skid buffer behind it, agrees with it, from the older of the two, the
   // lowest station first. Both are registered with their crossings, and
-  // the load is made in the next cycle, the pair's first. Every hit is held
+  // the load is made in the next cycle, the pair's first. Either load sets
+  // both counters to its crossing with lag 0. Every hit is held
   // while the counters are unloaded, and one still unloaded in its 65th
   // cycle, with no load due, is dropped and joins no pair, so that neither
   // the judgement nor the counters wait for the pair compares.
@@ -364,11 +366,13 @@ module timebase
   always_comb begin
     load_single = 1'b0;
     single_bx = '0;
+    single_link = '0;
     for (int s = 0; s < 4; s++) begin
       if (!bx_loaded && !load_due && !load_single && hit_valid[s] && wait_single[s] && next_valid[s]
           && next_agrees[s]) begin
         load_single = 1'b1;
         single_bx = next_earlier[s];
+        single_link = 2'(s);
       end
     end
   end
@@ -384,8 +388,7 @@ module timebase
   assign load_due = pair_due || single_due;
   assign load_due_single = !pair_due && single_due;
   assign load_now = pair_due ? pair_now : single_now;
-  assign load_live = pair_due ? pair_now : bx_add(single_now, SINGLE_LEAD);
-  assign load_end = pair_due ? bx_add(pair_now, WINDOW_STEP) : bx_add(single_now, SINGLE_END);
+  assign load_end = bx_add(load_now, WINDOW_STEP);
   assign load_back = bx_add(load_now, BASE_STEP);
 
   always_comb begin
@@ -437,6 +440,19 @@ module timebase
 
   assign base_set = run_ends != 4'b0000;
   assign restart = load_due || base_set;
+
+  // the lone link's mark ends with a hit taken on another station
+  always_comb begin
+    lone_next = lone;
+    for (int j = 0; j < 4; j++) begin
+      if (taken[j] && 2'(j) != lone_station) begin
+        lone_next = 1'b0;
+      end
+    end
+    if (restart) begin
+      lone_next = load_due_single;
+    end
+  end
 
   // the judgement
   always_comb begin
@@ -526,7 +542,8 @@ module timebase
     end
   end
 
-  assign reached = bx_loaded && pull_count >= 4'd4 && two_stations(ahead_stations | pull_members);
+  // after a load by one link, its own run of four pulls
+  assign reached = bx_loaded && pull_count >= 4'd4 && (lone || two_stations(ahead_stations | pull_members));
 
   // The run left after a cycle with neither a pull nor a reload: the ahead
   // hits after the last hit that ends it, and the earlier part when no hit
@@ -555,7 +572,7 @@ module timebase
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       gap_early[c] = c < 4 ? gap_now[c] : ahead_gap;
-      gap_later[c] = gap_early[c] != 7'd0 ? gap_early[c] - 7'd1 : 7'd0;
+      gap_later[c] = gap_early[c] != 8'd0 ? gap_early[c] - 8'd1 : 8'd0;
     end
   end
 
@@ -569,7 +586,7 @@ module timebase
     after_count = '0;
     after_gap = '0;
     for (int i = 0; i < 3; i++) begin
-      logic [4:0][6:0] gaps;
+      logic [4:0][7:0] gaps;
       gaps = '0;
       for (int j = i + 1; j < 4; j++) begin
         logic after_end;
@@ -583,7 +600,7 @@ module timebase
       end
       oldest_after[i] = fewest({1'b0, after_members[i]}, gaps);
       for (int j = i + 1; j < 4; j++) begin
-        after_gap[i] = after_gap[i] | (oldest_after[i][j] ? gaps[j] : 7'd0);
+        after_gap[i] = after_gap[i] | (oldest_after[i][j] ? gaps[j] : 8'd0);
       end
     end
   end
@@ -595,8 +612,8 @@ module timebase
     stations_next = now_mask;
     gap_next = '0;
     for (int c = 0; c < 5; c++) begin
-      gap_next[0] = gap_next[0] | (oldest_now[c] ? gap_early[c] : 7'd0);
-      gap_next[1] = gap_next[1] | (oldest_now[c] ? gap_later[c] : 7'd0);
+      gap_next[0] = gap_next[0] | (oldest_now[c] ? gap_early[c] : 8'd0);
+      gap_next[1] = gap_next[1] | (oldest_now[c] ? gap_later[c] : 8'd0);
     end
     if (restart) begin
       run_next = '0;
@@ -605,7 +622,7 @@ module timebase
       for (int i = 0; i < 3; i++) begin
         run_next = run_next | (run_ends[i] ? {1'b0, after_count[i]} : 3'd0);
         stations_next = stations_next | (run_ends[i] ? after_members[i] : 4'b0000);
-        gap_next[0] = gap_next[0] | (run_ends[i] ? after_gap[i] : 7'd0);
+        gap_next[0] = gap_next[0] | (run_ends[i] ? after_gap[i] : 8'd0);
       end
       gap_next[1] = gap_next[0];
     end
@@ -618,7 +635,7 @@ module timebase
   // A pull is made only to a crossing still ahead of bx_live. A taken hit
   // ahead of bx_live has p = lag + gap <= 1024, and lag + ahead_gap stays
   // within that as the counters step, so a pull never takes lag above 1,024.
-  assign pull = reached && !(oldest_pull[4] && ahead_gap == 7'd0);
+  assign pull = reached && !(oldest_pull[4] && ahead_gap == 8'd0);
 
   always_comb begin
     for (int now = 0; now < 2; now++) begin
@@ -654,8 +671,8 @@ module timebase
 
   always_comb begin
     chosen = {1'b0, run_ends} | (pull ? oldest_pull : 5'b00000);
-    chosen_bx = chosen[4] ? bx_add(bx_live, {5'd0, ahead_gap}) : '0;
-    chosen_end = chosen[4] ? bx_add(window_end, {5'd0, ahead_gap}) : '0;
+    chosen_bx = chosen[4] ? bx_add(bx_live, {4'd0, ahead_gap}) : '0;
+    chosen_end = chosen[4] ? bx_add(window_end, {4'd0, ahead_gap}) : '0;
     for (int j = 0; j < 4; j++) begin
       if (chosen[j]) begin
         chosen_bx = chosen_bx | hit_bx[j];
@@ -676,10 +693,8 @@ module timebase
         restart_back = restart_back | back_of[j];
       end
     end
-    restart_live = restart_bx;
     if (load_due) begin
       restart_bx = load_now;
-      restart_live = load_live;
       restart_end = load_end;
       restart_back = load_back;
     end
@@ -688,7 +703,7 @@ module timebase
   // counters for each pair of steps
   always_comb begin
     for (int live = 0; live < 2; live++) begin
-      live_next[live] = restart ? restart_live : pull ? chosen_bx : live != 0 ? orbit_next(bx_live) : bx_live;
+      live_next[live] = restart ? restart_bx : pull ? chosen_bx : live != 0 ? orbit_next(bx_live) : bx_live;
       end_next[live] = restart ? restart_end : pull ? chosen_end : live != 0 ? orbit_next(window_end) : window_end;
     end
     for (int now = 0; now < 2; now++) begin
@@ -696,7 +711,7 @@ module timebase
       now_next[now] = restart ? restart_bx : now_stepped[now];
       hold_low_next[now] = bx_add(now_stepped[now], HOLD_STEP);
       for (int live = 0; live < 2; live++) begin
-        lag_final[live][now] = restart ? (load_due_single ? SINGLE_LAG : 16'd0) : pull ? pull_lag[now] : lag_next[live][now];
+        lag_final[live][now] = restart ? 16'd0 : pull ? pull_lag[now] : lag_next[live][now];
         hold_some_next[live][now] = !restart && (pull ? pull_hold_some[now] : lag_next[live][now] >= HOLD_SOME_LAG);
       end
     end
@@ -705,10 +720,11 @@ module timebase
   // Bases. A taken hit ahead of bx_live sets the base 40 crossings before
   // bx_live, and any other taken hit more than 40 crossings past its base
   // sets it 40 before the hit. An idle link keeps its base until its window
-  // would take in the whole orbit, and then has it set 40 crossings before
-  // bx_live, because a slow sender may still hold hits of the crossings
-  // between. reach then moves with bx_live,
-  // which adds the same to lag, so the cut and the all-held flag depend on
+  // would take in the whole orbit and it has been idle for 64 cycles in a
+  // row, and then has it set 40 crossings before bx_live. A sender that
+  // still holds hits of the crossings between leaves shorter gaps, and its
+  // hits must still be placed from the last one. reach then moves with
+  // bx_live, which adds the same to lag, so the cut and the all-held flag depend on
   // bx_now's step alone. A base moved by a hit lies below the cut and is
   // never all held, because the hit was taken. A pull leaves lag at most
   // 1,024 and reach at most 2,806, so it never makes the window whole.
@@ -736,7 +752,7 @@ module timebase
       near_wraps[s] = at_least(base[s], near_end[s]);
       moves[s] = taken_now[s] && !between(near_wraps[s], past_base[s], at_least(hit_bx[s], near_end[s]));
       reach_top[s] = reach[s] >= IDLE_REACH;
-      from_live[s] = (idle[s] && reach_top[s]) || (moves[s] && ahead_now[s]);
+      from_live[s] = (idle[s] && idle_cycles[s] >= IDLE_LAST && reach_top[s]) || (moves[s] && ahead_now[s]);
 
       // reach - (hit - base) + 40, one orbit less when the hit wraps past the base
       reach_back[s] = reach[s] + 17'(base[s]) + REACH_START;
@@ -753,15 +769,15 @@ module timebase
       if (from_live[s]) begin
         base_kept[s] = live_base;
         reach_kept[s] = REACH_START;
-        reach_kept_up[s] = 10'(REACH_START[16:7] + 10'd1);
+        reach_kept_up[s] = 9'(REACH_START[16:8] + 9'd1);
       end else if (moves[s]) begin
         base_kept[s] = back_of[s];
         reach_kept[s] = reach_moved[s];
-        reach_kept_up[s] = reach_moved[s][16:7] + 10'd1;
+        reach_kept_up[s] = reach_moved[s][16:8] + 9'd1;
       end else begin
         base_kept[s] = base[s];
         reach_kept[s] = reach[s];
-        reach_kept_up[s] = reach[s][16:7] + 10'd1;
+        reach_kept_up[s] = reach[s][16:8] + 9'd1;
       end
       cut[s] = !from_live[s] && !moves[s] && at_limit[s];
 
@@ -770,12 +786,12 @@ module timebase
       reach_wrapped[s] = reach[s] - ORBIT_LESS;
       wrapped_whole[s] = reach[s] >= WRAP_WHOLE_REACH;
 
-      // Reach grows by at most 127 in a cycle, so the upper bits only take
-      // the carry of the lower seven. The pull comes late, so the growth by
+      // Reach grows by at most 159 in a cycle, so the upper bits only take
+      // the carry of the lower eight. The pull comes late, so the growth by
       // its gap and by a step are both added and the pull selects.
-      grow_pull[s] = {1'b0, reach_kept[s][6:0]} + {1'b0, oldest_gap};
+      grow_pull[s] = {1'b0, reach_kept[s][7:0]} + {1'b0, oldest_gap};
       for (int live = 0; live < 2; live++) begin
-        grow_step[s][live] = {1'b0, reach_kept[s][6:0]} + 8'(live);
+        grow_step[s][live] = {1'b0, reach_kept[s][7:0]} + 9'(live);
         grow_low[s][live] = pull ? grow_pull[s] : grow_step[s][live];
       end
 
@@ -793,7 +809,7 @@ module timebase
         end
         for (int live = 0; live < 2; live++) begin
           if (restart) begin
-            reach_next[s][live][now] = load_due_single ? SINGLE_REACH : REACH_START;
+            reach_next[s][live][now] = REACH_START;
             whole_next[s][live][now] = 1'b0;
           end else if (cut[s] && now != 0) begin
             reach_next[s][live][now] = follow_reach[live][now];
@@ -802,8 +818,8 @@ module timebase
             reach_next[s][live][now] = reach_wrapped[s];
             whole_next[s][live][now] = wrapped_whole[s];
           end else begin
-            reach_next[s][live][now] = {grow_low[s][live][7] ? reach_kept_up[s] : reach_kept[s][16:7],
-                                        grow_low[s][live][6:0]};
+            reach_next[s][live][now] = {grow_low[s][live][8] ? reach_kept_up[s] : reach_kept[s][16:8],
+                                        grow_low[s][live][7:0]};
             whole_next[s][live][now] = !pull && !from_live[s]
                                        && (moves[s] ? moved_whole[s][live] : kept_whole[s][live]);
           end
@@ -835,7 +851,11 @@ module timebase
       drop_stations <= 4'b0000;
       ahead_run <= 3'd0;
       ahead_stations <= 4'b0000;
-      ahead_gap <= 7'd0;
+      ahead_gap <= 8'd0;
+      lone <= 1'b0;
+      lone_station <= 2'd0;
+      single_station <= 2'd0;
+      idle_cycles <= '0;
     end else begin
       phase <= !phase;
       bx_loaded <= bx_loaded || load_due;
@@ -843,6 +863,18 @@ module timebase
       pair_now <= pair_bx;
       single_due <= load_single;
       single_now <= single_bx;
+      single_station <= single_link;
+      lone <= lone_next;
+      if (load_due_single) begin
+        lone_station <= single_station;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (!idle[s]) begin
+          idle_cycles[s] <= 7'd0;
+        end else if (idle_cycles[s] != IDLE_TOP) begin
+          idle_cycles[s] <= idle_cycles[s] + 7'd1;
+        end
+      end
       drop_run <= drop_count;
       drop_stations <= drop_mask;
       ahead_run <= run_next;

@@ -4,7 +4,7 @@ module segfit_tb;
 
   localparam int PROGRAM_DEPTH = 4096;
   localparam int HIT_DEPTH = 8192;
-  localparam int RECORD_DEPTH = 4096;
+  localparam int RECORD_DEPTH = 8192;
   localparam logic [63:0] SENTINEL = '1;
 
   localparam logic [7:0] OP_END = 8'd0;
