@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Rows P1 to P6 are faults shown at the ports with legal traffic on the RTL of commit 9cce355, rows P7 and P8 on that of commit 985b58a, rows P9 to P11 on that of commit 6793e15, and rows P12 to P15 on that of commit 6c9d27e. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
+The plan was reviewed from the requirements and the plan alone, and again later for six cases found by reading (rows R1 to R6). Rows C1 to C8 are cases found by reading the run records and the layout of the first routed design, and row C9 a case from the sign-off run of a later routed database. Rows P1 to P6 are faults shown at the ports with legal traffic on the RTL of commit 9cce355, rows P7 and P8 on that of commit 985b58a, rows P9 to P11 on that of commit 6793e15, rows P12 to P15 on that of commit 6c9d27e, and rows P16 to P18 on that of commit 492f664. Each row gives the failing case, its severity, the fix now in the specification, the test or run that covers it, and whether that test or run has passed on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - Four hits on one link with ``bx`` 33 to 40 crossings ahead pulled ``bx_live`` to their crossing, and the hits after them entered their stores too old; four out of range on one link reloaded both counters to their crossing.
      - serious
      - A pull and a reload need at least four hits of the run and hits of at least two stations among them.
-     - bench run timebase (the bursts on one link, 33, 36, 40 and 100 crossings ahead)
+     - bench run timebase (the bursts on one link, 33, 36, 40 and 200 crossings ahead)
      - passed from commit 6793e15; on the RTL of commit 985b58a the burst 40 ahead lost 3 of the 8 tracks after it, the burst 100 ahead all 8, and those 33 and 36 ahead one hit each
 
    * - P8
@@ -339,21 +339,21 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P12
      - Four-hit tracks on one station alone after reset gave no record: the counters loaded only on two stations, so each hit waited 64 cycles at its head and was dropped.
      - serious
-     - A hit in its 64th held cycle loads the counters by itself when the next hit of its link, in the second entry of the skid buffer, agrees with it: ``bx_now`` at the earlier of the two and ``bx_live`` 32 crossings on.
+     - A hit in its 64th held cycle loads the counters by itself when the next hit of its link, in the second entry of the skid buffer, agrees with it, at the earlier of the two. Until a hit of another station is taken, that link's own ahead run pulls ``bx_live`` forward (row P18).
      - bench run timebase (tracks on station 2, 3 or 0 alone)
      - passed at commit 304bdb2; on the RTL of commit 6c9d27e each of the three runs ended at the watchdog with no record
 
    * - P13
      - After a stall amid traffic, a station whose sender left two idle cycles after each word lost the hits that had queued at it, since each idle cycle moved its base to 40 crossings before ``bx_live``.
      - serious
-     - An idle link keeps the base of its last taken hit until its window would cover the whole orbit, so a hit that waited at a slow sender is placed after the hit before it.
+     - An idle link keeps the base of its last taken hit until its window would cover the whole orbit and it has offered nothing for 64 cycles (row P16), so a hit that waited at a slow sender is placed after the hit before it.
      - bench run timebase (one word in three cycles through stalls of 1,400, 2,250 and 3,200 cycles)
      - passed at commit 304bdb2; on the RTL of commit 6c9d27e records 37, 38 and 36 lost a station
 
    * - P14
      - A corrupted first hit 28 to 32 crossings behind a good hit sent 16 or 17 crossings late loaded the counters 44 to 49 crossings behind the present, and the next track fell out of range.
      - serious
-     - The window reaches 72 crossings past ``bx_live``, the 32 by which a load can trail the later hit of its pair and 40 for a hit sent late.
+     - The window reaches past ``bx_live`` by the 32 crossings by which a load can trail the later hit of its pair and the time for which a hit was sent late, 159 crossings since row P17.
      - bench run timebase (the theta hit 28, 30, 31 and 32 crossings behind)
      - passed at commit 304bdb2; on the RTL of commit 6c9d27e record 1 lost the next track in each run
 
@@ -363,3 +363,24 @@ The plan was reviewed from the requirements and the plan alone, and again later 
      - An advance past a ``lag`` of 65,535 takes an orbit off ``lag`` and off every ``reach`` of an orbit or more, so ``bx_live`` never stops and no crossing number changes.
      - bench run backpressure (stalls of 132,000 and 134,000 cycles, the second with a track on each station held through it)
      - passed at commit 304bdb2; on the RTL of commit 6c9d27e the first stall lost the track of record 5, and the second left ``BX_NOW`` 1,414 crossings behind
+
+   * - P16
+     - After a track-finder stall of more than one orbit of ``lag`` amid traffic, a station whose sender left two idle cycles after each word had its base moved to 40 crossings before ``bx_live`` in an idle cycle while it still held hits that had queued through the stall, so they were dropped as out of range or placed an orbit late.
+     - serious
+     - An idle link's base moves only once the link has offered nothing for 64 cycles in a row. A receiver that still holds hits from before such a stall must offer the next within 64 cycles (integration notes).
+     - bench run timebase (one word in three cycles through stalls of 9,100, 10,027 and 11,000 cycles, records in crossing order)
+     - passed at commit 666bd6a; on the RTL of commit 492f664 the stall of 9,100 cycles lost a station from record 35
+
+   * - P17
+     - A corrupted first hit 28 to 32 crossings behind a good hit sent 48 to 50 crossings late, with ``LATE_DELAY`` 100, loaded the counters about 80 crossings behind the present, past the 72-crossing window, and the next track was dropped as out of range.
+     - serious
+     - The window reaches 159 crossings past ``bx_live``: the 32 of the pair and 127 for a good hit sent at the top of ``LATE_DELAY``, after which it is of no use.
+     - bench run timebase (the theta hit 28, 30, 31 and 32 crossings behind a partner sent 48 to 50 crossings late)
+     - passed at commit 666bd6a; on the RTL of commit 492f664 record 1, the track of crossing C + 60, was missing
+
+   * - P18
+     - Two theta hits with ``bx`` 33 to 40 crossings ahead, first after reset on one link with the other links quiet, loaded ``bx_live`` 32 crossings past them, and once ``bx_now`` had caught up every later hit entered its store too old until reset.
+     - serious
+     - A load by one link sets both counters to the earlier of its two hits with ``lag`` 0, like a pair, so corrupted hits start ``bx_now`` ahead only by their error less the 32 crossings that the first one waited. Until a hit of another station is taken, four ahead hits of that link pull ``bx_live`` to the oldest of them.
+     - bench run timebase (the two theta hits 33, 34, 38 and 40 crossings ahead on each station in turn)
+     - passed at commit 666bd6a; on the RTL of commit 492f664 2 of 12 records arrived

@@ -912,7 +912,7 @@ record bit for bit, and runs these cases:
        600 to 3,700 crossings between tracks, loads by the first agreeing
        pair of four hits in one cycle and reloads with hits of later stations
        in the same cycle, each reload made by hits out of range on two
-       stations, bursts of four theta hits on one link 33, 36, 40 and 100
+       stations, bursts of four theta hits on one link 33, 36, 40 and 200
        crossings ahead that move neither counter, stalls of 4,000 and 6,800
        cycles amid a track every 10 crossings that take ``lag`` past half an
        orbit, a reload at a hit of station 3 whose second station is a hit of
@@ -920,16 +920,21 @@ record bit for bit, and runs these cases:
        quiet freezes that take ``lag`` past 4,095, a link idle through a
        freeze of more than one orbit of ``lag``, ahead runs whose oldest
        hit is not judged first, each pulled to the crossing that keeps a
-       track 68 crossings on and drops one 78 crossings on as out of range,
+       track 155 crossings on and drops one 165 crossings on as out of range,
        a lone first hit dropped after 64 unloaded cycles and missing from its
        track's record, a reload after eight out-of-range hits of one
        station, four-hit tracks on one station alone after reset, a sender
        that leaves two cycles with valid low after each transfer through
        stalls of 1,400, 2,250 and 3,200 cycles, a corrupted theta hit
        first after reset, 28 to 32 crossings behind a good hit sent 16 or 17
-       crossings late, and for each station a load by one link found in the
+       crossings late, for each station a load by one link found in the
        same cycle as a load by a pair of two other stations, which the pair
-       makes; every other track gives its record, in crossing order
+       makes, a sender that leaves two cycles with valid low after each
+       transfer through stalls of 9,100, 10,027 and 11,000 cycles, a
+       corrupted theta hit first after reset 28 to 32 crossings behind a
+       good hit sent 48 to 50 crossings late with ``LATE_DELAY`` 100, and
+       two corrupted theta hits 33 to 40 crossings ahead first on one link;
+       every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of
        one crossing that keep each link busy, all read from the buffer and

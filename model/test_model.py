@@ -3,8 +3,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from segfit_model import (IDLE_CYCLES, NOMINAL, ORBIT, TRK_LOW, VARIANTS, Candidate, Config, Hit, Record, Segment, Simulation,
-                          Stimulus, build_record, coefficients, dist, fit_candidate, fit_try, null_vector,
+from segfit_model import (IDLE_CYCLES, NOMINAL, ORBIT, TRK_LOW, VARIANTS, Candidate, Config, Hit, Record, Segment,
+                          Simulation, Stimulus, build_record, coefficients, dist, fit_candidate, fit_try, null_vector,
                           pedestal_entry, regression, residual_gain, simulate)
 
 
