@@ -413,6 +413,7 @@ MAX_LAG = 65535
 REACH_BEHIND = 1782
 UNLOADED_HOLD = 64
 IDLE_CYCLES = 64
+LINK_BACK = UNLOADED_HOLD // 2
 WHOLE_REACH = ORBIT - RANGE_AHEAD - 1
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 RUN_LENGTH = 4
@@ -631,8 +632,9 @@ class Simulation:
     # Unloaded, every presented hit is held, and the first agreeing pair of two stations loads. A hit counts its
     # cycles from its present cycle, where the RTL counts them from its arrival at the head of the skid buffer. In
     # its 64th held cycle a hit loads the counters by itself when the next hit of its link, already offered,
-    # agrees with it, at the earlier of the two. Until a hit of another station is taken, that link's own ahead
-    # run then pulls bx_live forward. A hit still unloaded in its 65th cycle is dropped, and joins no pair.
+    # agrees with it, LINK_BACK crossings before the earlier of the two, the crossings that the hit has waited.
+    # Until a hit of another station is taken, that link's own ahead run then pulls bx_live forward. A hit still
+    # unloaded in its 65th cycle is dropped, and joins no pair.
     def present_unloaded(self, cycle, heads):
         crossings = {station: Hit.decode(word).bx for station, word in heads}
         for station in crossings:
@@ -653,7 +655,7 @@ class Simulation:
             following = Hit.decode(port[1][1]).bx
             gap = dist(crossings[station], following)
             if abs(gap) <= AGREEMENT:
-                self.load(crossings[station] if gap <= 0 else following, lone=station)
+                self.load(((crossings[station] if gap <= 0 else following) - LINK_BACK) % ORBIT, lone=station)
                 loaded = True
         for station in due:
             self.counters["RANGE_DROPS"] += 1

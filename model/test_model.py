@@ -183,14 +183,14 @@ def test_unloaded_hit_is_dropped_in_its_65th_cycle():
 
 
 def test_one_link_loads_in_its_64th_cycle():
-    # the next hit agrees, so the older of the two loads both counters
+    # the next hit agrees, so both counters load 32 crossings before the older of the two
     sim = unloaded()
     offer(sim, 0, (3, 702))
     offer(sim, 5, (3, 700))
     for cycle in range(63):
         assert sim.present(cycle) == (False, 0)
     assert sim.present(63) == (True, 0)
-    assert (sim.bx_now, sim.bx_live, sim.lag, sim.base, sim.reach) == (700, 700, 0, [660] * 4, [40] * 4)
+    assert (sim.bx_now, sim.bx_live, sim.lag, sim.base, sim.reach) == (668, 668, 0, [628] * 4, [40] * 4)
     assert sim.lone == 3 and len(sim.ports[3]) == 2 and sim.counters["RANGE_DROPS"] == 0
 
     # a next hit not yet offered in the 64th cycle loads nothing, and the hit is dropped in its 65th

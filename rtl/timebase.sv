@@ -51,6 +51,10 @@ module timebase
   localparam logic [6:0]  IDLE_LAST = 7'd63;
   localparam logic [6:0]  IDLE_TOP = 7'd64;
 
+  // a load by one link starts the 32 crossings that its first hit waited
+  // before the earlier of its two hits
+  localparam logic [11:0] LINK_BACK_STEP = 12'(BX_MOD - 32);
+
   // The bounds are kept as crossing numbers, so that each hit needs only
   // comparisons against registers: window_end = bx_live + 73, hold_low =
   // bx_now + 1025 and base per station, modulo the orbit. The held part is
@@ -341,7 +345,7 @@ module timebase
   // skid buffer behind it, agrees with it, from the older of the two, the
   // lowest station first. Both are registered with their crossings, and
   // the load is made in the next cycle, the pair's first. Either load sets
-  // both counters to its crossing with lag 0. Every hit is held
+  // both counters with lag 0. Every hit is held
   // while the counters are unloaded, and one still unloaded in its 65th
   // cycle, with no load due, is dropped and joins no pair, so that neither
   // the judgement nor the counters wait for the pair compares.
@@ -862,7 +866,7 @@ module timebase
       pair_due <= load_pair;
       pair_now <= pair_bx;
       single_due <= load_single;
-      single_now <= single_bx;
+      single_now <= bx_add(single_bx, LINK_BACK_STEP);
       single_station <= single_link;
       lone <= lone_next;
       if (load_due_single) begin
