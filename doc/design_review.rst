@@ -381,6 +381,6 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - P18
      - Two theta hits with ``bx`` 33 to 40 crossings ahead, first after reset on one link with the other links quiet, loaded ``bx_live`` 32 crossings past them, and once ``bx_now`` had caught up every later hit entered its store too old until reset.
      - serious
-     - A load by one link sets both counters to the earlier of its two hits with ``lag`` 0, like a pair, so corrupted hits start ``bx_now`` ahead only by their error less the 32 crossings that the first one waited. Until a hit of another station is taken, four ahead hits of that link pull ``bx_live`` to the oldest of them.
-     - bench run timebase (the two theta hits 33, 34, 38 and 40 crossings ahead on each station in turn)
+     - A load by one link sets both counters 32 crossings before the earlier of its two hits with ``lag`` 0, so corrupted hits start ``bx_now`` ahead only when their error exceeds 64 crossings. Until a hit of another station is taken, four ahead hits of that link pull ``bx_live`` to the oldest of them, and a hit 33 to 1,024 crossings behind ``bx_now`` reloads both counters at its crossing.
+     - bench run timebase (the two theta hits 33, 34, 38 and 40 crossings ahead on each station in turn, and 100 and 150 ahead with a theta hit of the present crossing after them)
      - passed at commit 666bd6a; on the RTL of commit 492f664 2 of 12 records arrived

@@ -187,10 +187,11 @@ earlier crossing of the first agreeing pair in the order (0, 1), (0, 2),
 past (the lower-numbered station's when the two are equal). A hit presented in
 its 64th held cycle finds a load by its link when the next hit of its link is
 already in the second entry of the skid buffer and agrees with it, the lowest
-such station first, at the earlier crossing of its two hits. The counters are
-loaded at the end of the cycle after the one that found the load, by the pair
-when both were found. Either load sets ``bx_now`` and ``bx_live`` to its
-crossing, with ``lag`` 0. A hit presented in its 65th held cycle is dropped
+such station first, 32 crossings before the earlier crossing of its two hits,
+since the first one has waited 32 crossings. The counters are loaded at the
+end of the cycle after the one that found the load, by the pair when both
+were found. Either load sets ``bx_now`` and ``bx_live`` to its crossing, with
+``lag`` 0. A hit presented in its 65th held cycle is dropped
 and counted in ``RANGE_DROPS``, unless a load is made at the end of that
 cycle, and it joins no pair. Every hit presented before the counters are
 loaded is held, and is judged against the loaded counters from the next cycle
@@ -205,7 +206,8 @@ is taken to be sent at most 127 crossings late, the top of ``LATE_DELAY``. The
 window therefore reaches 159 crossings past ``bx_live``, and the pulls below
 bring ``bx_live`` forward to the hits. A load by one link has no second
 station to pull with, so until a hit of another station is taken that link's
-own ahead run pulls by itself (rule 4 below).
+own ahead run pulls by itself (rule 4 below), and a hit behind the load
+reloads the counters (rule 5).
 
 Each station keeps a base, the oldest crossing that its next hit is taken to
 have, as ``reach``, the number of crossings from the base up to ``bx_live``.
@@ -262,13 +264,19 @@ loaded counters are:
    load by one link, and until the end of the first cycle in which a hit of
    another station is taken or a reload is made, four hits of that link alone
    make the run pull.
+#. In that same time, while ``lag`` is below 866, a presented hit whose
+   crossing lies 33 to 1,024 crossings before ``bx_now`` reloads both counters
+   with its ``bx`` and is taken, whether it lies in the window or not. It
+   shows that the link's load lies ahead of the present crossing. With
+   ``lag`` below 866 no such hit is held, and none can lie an orbit later.
 
 Held hits neither join a run nor end one. Hits of one cycle are judged in
-station order against the counters and ``lag`` of the start of the cycle. A hit
-after a reload in that cycle is judged against the new counters, with ``lag``
-0 and every base 40 crossings before the new crossing. A load, a reload or a
-pull replaces that cycle's advance of the counters that it sets. A reload acts
-while frozen too.
+station order against the counters and ``lag`` of the start of the cycle, and
+the first reload of rule 3 or rule 5 in that order acts. A hit after a reload
+in that cycle is judged against the new counters, with ``lag`` 0 and every
+base 40 crossings before the new crossing. A load, a reload or a pull
+replaces that cycle's advance of the counters that it sets, and a reload
+replaces a pull of the same cycle. A reload acts while frozen too.
 
 ``bx_live`` advances by one (modulo 3,564) once in every two cycles, and which
 of the two is free. The time base is frozen while the correlator's output queue
@@ -291,11 +299,11 @@ Note that the counters move only on the hits of two stations or more, so a hit
 with a corrupted ``bx``, or a burst of them on one link, costs only those
 hits. The counters load on two stations as well, unless a link's first hit
 finds no partner on another link within 64 cycles. That link then loads them
-alone, at the earlier of its two hits, and its own runs pull ``bx_live`` only
-until another station shows a hit. Two corrupted hits first on a link can
-therefore start ``bx_now`` ahead of the present crossing only by their error
-less the 32 crossings that the first one waited, and a pull goes to the
-oldest hit of its run. When the counters are wrong, four hits out of range on
+alone, 32 crossings before the earlier of its two hits, and its own runs pull
+``bx_live`` only until another station shows a hit. Two corrupted hits first
+on a link start ``bx_now`` ahead of the present crossing only when their error
+exceeds 64 crossings, a pull goes to the oldest hit of its run, and the first
+good hit that then lies more than 32 crossings behind ``bx_now`` reloads it. When the counters are wrong, four hits out of range on
 two stations reload them. Hits of one link interleave over at most 32
 crossings, so a base 40 crossings before the link's last taken hit lies
 before its next hit, however long the link has been quiet and however slowly
@@ -932,8 +940,10 @@ record bit for bit, and runs these cases:
        makes, a sender that leaves two cycles with valid low after each
        transfer through stalls of 9,100, 10,027 and 11,000 cycles, a
        corrupted theta hit first after reset 28 to 32 crossings behind a
-       good hit sent 48 to 50 crossings late with ``LATE_DELAY`` 100, and
-       two corrupted theta hits 33 to 40 crossings ahead first on one link;
+       good hit sent 48 to 50 crossings late with ``LATE_DELAY`` 100, two
+       corrupted theta hits 33 to 40 crossings ahead first on one link, and
+       two 100 or 150 crossings ahead followed by a theta hit of the present
+       crossing on another station, which reloads the counters;
        every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of

@@ -1555,6 +1555,8 @@ def timebase_run():
         late_track_partner_phase(run, behind, corrupted, partner, seed)
     for ahead, station, step, seed in ((33, 0, 0, 263), (34, 1, 1, 269), (38, 2, 0, 271), (40, 3, 1, 277)):
         corrupted_pair_phase(run, ahead, station, step, seed)
+    for ahead, station, seed in ((100, 2, 281), (150, 0, 283)):
+        corrupted_pair_reload_phase(run, ahead, station, seed)
     return run
 
 
@@ -2387,6 +2389,32 @@ def corrupted_pair_phase(run, ahead, station, step, seed):
         spread(phase, track, rng)
     phase.segment(max_wait=0)
     four_hit_records(phase, tracks, f"two theta hits {ahead} and {ahead + step} ahead on station {station}", 2)
+    phase.finish()
+
+
+def corrupted_pair_reload_phase(run, ahead, station, seed):
+    """The first two hits after a reset of the clk domain are theta hits of one station with a crossing far enough
+    ahead that the link's load starts bx_now ahead of the present. A theta hit of the present crossing on the next
+    station, 80 cycles after the first, lies more than 32 crossings behind bx_now and reloads the counters at its
+    crossing. Tracks one crossing in nine follow 20 cycles later, the stations in turn from that station, and each
+    has its four-hit record."""
+    reset_clk(run)
+    rng = random.Random(seed)
+    phase = Phase(run)
+    phase.start_clock(0, 1500)
+    start = 10
+    present = phase.bx_at(start)
+    phase.hit(start, station, 1, 0, 5, present + ahead, time=100)
+    phase.hit(start + 1, station, 1, 1, 5, present + ahead, time=100)
+    phase.hit(start + 80, (station + 1) % 4, 1, 0, 3, phase.bx_at(start + 80), time=100)
+
+    first = phase.bx_at(start + 100)
+    tracks = [window_tracks(rng, 1, first_bx=first + 9 * index, spacing=0, stations=((station + index) % 4,))[0]
+              for index in range(12)]
+    for track in tracks:
+        spread(phase, track, rng)
+    phase.segment(max_wait=0)
+    four_hit_records(phase, tracks, f"two theta hits {ahead} ahead on station {station}, then one behind", 2)
     phase.finish()
 
 

@@ -587,7 +587,14 @@ class Simulation:
         for station, word in heads:
             hit = Hit.decode(word)
             part, ahead, past_base = self.place(station, hit.bx)
-            if part == "out":
+            if (lone is not None and not loaded and self.lag < HOLD_AHEAD + 1 - RANGE_AHEAD
+                    and AGREEMENT < dist(self.bx_now, hit.bx) <= HOLD_AHEAD):
+                # the one link's load lies ahead of this hit, so the counters reload at it, and it is taken
+                taken = True
+                self.load(hit.bx)
+                loaded = True
+                complete = []
+            elif part == "out":
                 self.counters["RANGE_DROPS"] += 1
                 self.ahead_run = []
                 self.out_of_range_run.append(station)

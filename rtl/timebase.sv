@@ -54,6 +54,7 @@ module timebase
   // a load by one link starts the 32 crossings that its first hit waited
   // before the earlier of its two hits
   localparam logic [11:0] LINK_BACK_STEP = 12'(BX_MOD - 32);
+  localparam logic [11:0] LONE_FLOOR_STEP = 12'(BX_MOD - 1024);
 
   // The bounds are kept as crossing numbers, so that each hit needs only
   // comparisons against registers: window_end = bx_live + 73, hold_low =
@@ -65,6 +66,8 @@ module timebase
   // saturated at four, and their stations. ahead_gap is the oldest crossing
   // of the ahead run, as crossings ahead of bx_live, 0 once no longer ahead.
   // lone marks a load by one link until a hit of another station is taken.
+  // lone_low and lone_floor are bx_now - 32 and bx_now - 1024 while it is
+  // set.
   logic                    phase;
   logic [11:0]             bx_live;
   logic [15:0]             lag;
@@ -83,6 +86,8 @@ module timebase
   logic [7:0]              ahead_gap;
   logic                    lone;
   logic [1:0]              lone_station;
+  logic [11:0]             lone_low;
+  logic [11:0]             lone_floor;
   logic [3:0][6:0]         idle_cycles;
 
   logic                    ahead_wraps;
@@ -134,6 +139,9 @@ module timebase
 
   logic [3:0]              run_full;
   logic [3:0]              run_ends;
+  logic                    lone_wraps;
+  logic [3:0]              lone_back;
+  logic [3:0]              lone_first;
   logic                    base_set;
   logic                    restart;
   logic [3:0]              taken;
@@ -185,6 +193,8 @@ module timebase
   logic [1:0][11:0]        now_stepped;
   logic [1:0][11:0]        now_next;
   logic [1:0][11:0]        hold_low_next;
+  logic [1:0][11:0]        lone_low_next;
+  logic [1:0][11:0]        lone_floor_next;
   logic [1:0][1:0][15:0]   lag_final;
   logic [1:0][1:0]         hold_some_next;
   logic [1:0][11:0]        follow_base;
@@ -432,13 +442,26 @@ module timebase
     end
   end
 
+  // While the counters stand on one link's load, a hit 33 to 1,024
+  // crossings behind bx_now shows that load ahead, and reloads both counters
+  // at its own crossing. That hit is taken. lag stays below 866 for it, so no
+  // such hit is held and none lies an orbit away.
+  assign lone_wraps = at_least(lone_floor, lone_low);
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lone_back[j] = bx_loaded && lone && !hold_some && hit_valid[j]
+                     && between(lone_wraps, at_least(hit_bx[j], lone_floor), at_least(hit_bx[j], lone_low));
+    end
+  end
+
   // first reload of the cycle
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      run_ends[j] = run_full[j];
+      run_ends[j] = run_full[j] || lone_back[j];
       for (int i = 0; i < j; i++) begin
-        run_ends[j] = run_ends[j] && !run_full[i];
+        run_ends[j] = run_ends[j] && !run_full[i] && !lone_back[i];
       end
+      lone_first[j] = run_ends[j] && lone_back[j];
     end
   end
 
@@ -482,9 +505,9 @@ module timebase
         held[j] = 1'b0;
         dropped[j] = hit_valid[j] && out_base;
       end else begin
-        taken[j] = hit_valid[j] && !out_now[j] && !held_now[j];
+        taken[j] = hit_valid[j] && ((!out_now[j] && !held_now[j]) || lone_first[j]);
         held[j] = hit_valid[j] && held_now[j];
-        dropped[j] = hit_valid[j] && out_now[j];
+        dropped[j] = hit_valid[j] && out_now[j] && !lone_first[j];
       end
     end
   end
@@ -630,7 +653,7 @@ module timebase
       end
       gap_next[1] = gap_next[0];
     end
-    if (reached) begin
+    if (reached && !restart) begin
       run_next = '0;
       stations_next = '0;
     end
@@ -714,6 +737,8 @@ module timebase
       now_stepped[now] = now != 0 ? orbit_next(bx_now) : bx_now;
       now_next[now] = restart ? restart_bx : now_stepped[now];
       hold_low_next[now] = bx_add(now_stepped[now], HOLD_STEP);
+      lone_low_next[now] = bx_add(load_due ? load_now : now_stepped[now], LINK_BACK_STEP);
+      lone_floor_next[now] = bx_add(load_due ? load_now : now_stepped[now], LONE_FLOOR_STEP);
       for (int live = 0; live < 2; live++) begin
         lag_final[live][now] = restart ? 16'd0 : pull ? pull_lag[now] : lag_next[live][now];
         hold_some_next[live][now] = !restart && (pull ? pull_hold_some[now] : lag_next[live][now] >= HOLD_SOME_LAG);
@@ -845,6 +870,8 @@ module timebase
       lag <= 16'd0;
       window_end <= 12'd0;
       hold_low <= 12'd0;
+      lone_low <= 12'd0;
+      lone_floor <= 12'd0;
       hold_some <= 1'b0;
       base <= '0;
       reach <= '0;
@@ -885,6 +912,8 @@ module timebase
       ahead_stations <= stations_next;
       ahead_gap <= gap_next[live_step];
       hold_low <= hold_low_next[now_step];
+      lone_low <= lone_low_next[now_step];
+      lone_floor <= lone_floor_next[now_step];
       hold_some <= hold_some_next[live_step][now_step];
       lag <= lag_final[live_step][now_step];
       for (int s = 0; s < 4; s++) begin
@@ -926,7 +955,9 @@ module timebase
       assert (!segfit_pkg::reset_applied || !(drop_run == 3'd4 && two_stations(drop_stations)));
       assert (!segfit_pkg::reset_applied || !(ahead_run == 3'd4 && two_stations(ahead_stations)));
       assert (!segfit_pkg::reset_applied || $onehot0(run_ends));
-      assert (!segfit_pkg::reset_applied || !(reached && base_set));
+      assert (!segfit_pkg::reset_applied || !(reached && base_set) || lone);
+      assert (!segfit_pkg::reset_applied || !lone || lone_low == bx_add(bx_now, LINK_BACK_STEP));
+      assert (!segfit_pkg::reset_applied || !lone || lone_floor == bx_add(bx_now, LONE_FLOOR_STEP));
       assert (!segfit_pkg::reset_applied || !pull || 17'(lag) + 17'(oldest_gap) <= 17'd1024);
       assert (!segfit_pkg::reset_applied || !hold_all || !(pull || base_set || taken != 4'b0000));
     end
