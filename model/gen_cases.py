@@ -1556,7 +1556,7 @@ def timebase_run():
     for ahead, station, step, seed in ((33, 0, 0, 263), (34, 1, 1, 269), (38, 2, 0, 271), (40, 3, 1, 277)):
         corrupted_pair_phase(run, ahead, station, step, seed)
     for ahead, station, seed in ((100, 2, 281), (150, 0, 283)):
-        corrupted_pair_reload_phase(run, ahead, station, seed)
+        corrupted_pair_phase(run, ahead, station, 0, seed, reloaded=True)
     return run
 
 
@@ -2366,12 +2366,16 @@ def late_track_partner_phase(run, behind, corrupted, partner, seed):
     phase.finish()
 
 
-def corrupted_pair_phase(run, ahead, station, step, seed):
+def corrupted_pair_phase(run, ahead, station, step, seed, reloaded=False):
     """The first two hits after a reset of the clk domain are theta hits of one station, offered in consecutive
     cycles with crossings some way ahead of the present one, the second step crossings after the first. The second
     waits behind the first and agrees with it, and no other station sends a hit for 80 cycles. Tracks one crossing
     in nine follow, the stations in turn from that station, each hit sent at most 6 crossings after its crossing.
-    Every track has its four-hit record, and only the two theta hits may be lost."""
+    Every track has its four-hit record, and only the two theta hits may be lost.
+
+    With reloaded set, the pair lies far enough ahead that the link's load starts bx_now ahead of the present, and
+    a theta hit of the present crossing on the next station, 80 cycles after the first hit, lies more than 32
+    crossings behind bx_now and reloads the counters at its crossing. The tracks then follow 20 cycles later."""
     reset_clk(run)
     rng = random.Random(seed)
     phase = Phase(run)
@@ -2380,41 +2384,20 @@ def corrupted_pair_phase(run, ahead, station, step, seed):
     present = phase.bx_at(start)
     phase.hit(start, station, 1, 0, 5, present + ahead, time=100)
     phase.hit(start + 1, station, 1, 1, 5, present + ahead + step, time=100)
-
-    # tracks from 80 cycles after the first hit, that station's first
+    name = f"two theta hits {ahead} and {ahead + step} ahead on station {station}"
     first = phase.bx_at(start + 80)
+    if reloaded:
+        phase.hit(start + 80, (station + 1) % 4, 1, 0, 3, first, time=100)
+        first = phase.bx_at(start + 100)
+        name += ", then one behind"
+
+    # twelve tracks, that station's first
     tracks = [window_tracks(rng, 1, first_bx=first + 9 * index, spacing=0, stations=((station + index) % 4,))[0]
               for index in range(12)]
     for track in tracks:
         spread(phase, track, rng)
     phase.segment(max_wait=0)
-    four_hit_records(phase, tracks, f"two theta hits {ahead} and {ahead + step} ahead on station {station}", 2)
-    phase.finish()
-
-
-def corrupted_pair_reload_phase(run, ahead, station, seed):
-    """The first two hits after a reset of the clk domain are theta hits of one station with a crossing far enough
-    ahead that the link's load starts bx_now ahead of the present. A theta hit of the present crossing on the next
-    station, 80 cycles after the first, lies more than 32 crossings behind bx_now and reloads the counters at its
-    crossing. Tracks one crossing in nine follow 20 cycles later, the stations in turn from that station, and each
-    has its four-hit record."""
-    reset_clk(run)
-    rng = random.Random(seed)
-    phase = Phase(run)
-    phase.start_clock(0, 1500)
-    start = 10
-    present = phase.bx_at(start)
-    phase.hit(start, station, 1, 0, 5, present + ahead, time=100)
-    phase.hit(start + 1, station, 1, 1, 5, present + ahead, time=100)
-    phase.hit(start + 80, (station + 1) % 4, 1, 0, 3, phase.bx_at(start + 80), time=100)
-
-    first = phase.bx_at(start + 100)
-    tracks = [window_tracks(rng, 1, first_bx=first + 9 * index, spacing=0, stations=((station + index) % 4,))[0]
-              for index in range(12)]
-    for track in tracks:
-        spread(phase, track, rng)
-    phase.segment(max_wait=0)
-    four_hit_records(phase, tracks, f"two theta hits {ahead} ahead on station {station}, then one behind", 2)
+    four_hit_records(phase, tracks, name, 2)
     phase.finish()
 
 
