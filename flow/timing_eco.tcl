@@ -28,22 +28,58 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 utl::report [format "timing eco: worst setup %.3f ns, worst hold %.3f ns before" $setup_before $hold_before]
 
+# Flops and clock gates keep their masters, so that no clock pin moves and
+# the clock tree's wires stay as the tree stage left them.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+}
+
 # misses only
-# A margin of 0.05 ns covers the resized cells' own nets, whose routes
-# replace the estimate. The setup repair only sizes cells. Buffering and
-# cloning build a net's tree from its global route, and on the tenth build's
-# detailed route that stopped with RSZ-0074 at a net whose route reached one
-# of its two pins. A pin swap would leave the routed wires on the old pins.
+# A margin of 0.1 ns covers the resized cells' own nets, whose routes
+# replace the estimate: on the tenth build an endpoint sized to +0.051 ns
+# ended at -0.002 ns on its new wires. The setup repair only sizes cells.
+# Buffering and cloning build a net's tree from its global route, and on the
+# tenth build's detailed route that stopped with RSZ-0074 at a net whose
+# route reached one of its two pins. A pin swap would leave the routed wires
+# on the old pins.
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set snapshot [cell_snapshot]
-if {$setup_before < 0.05} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 \
+if {$setup_before < 0.1} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
 if {$hold_before < 0.0} {
     repair_timing -hold -hold_margin 0.02
 }
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+
+# A larger cell loads its driver more. Each resize that adds a slew or
+# capacitance miss is taken back, since the tenth build's ECO left an SRAM
+# read pin and a builder flop over their capacitance limits.
+foreach inst [changed_cells $snapshot] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} continue
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$limits <= $limits_before} break
+    set resized [[$inst getMaster] getName]
+    replace_cell $name [lindex [dict get $snapshot $name] 0]
+    set limits_back [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$limits_back < $limits} {
+        utl::report "timing eco: $name back from $resized, $limits_back limit misses"
+    } else {
+        replace_cell $name $resized
+    }
+}
 set changed_insts [changed_cells $snapshot]
-utl::report "timing eco: [llength $changed_insts] cells added or changed"
+utl::report "timing eco: [llength $changed_insts] cells added or changed, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses, $limits_before before"
+utl::report [format "timing eco: worst setup %.3f ns, worst hold %.3f ns after the repair" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 
 if {[llength $changed_insts] == 0} {
     global_route -end_incremental
@@ -62,8 +98,14 @@ if {[llength $unguided]} {
     global_route -congestion_iterations 100 -congestion_report_file $reports/${eco_output}_congestion.rpt
 }
 
-# the touched nets and those of abutting cells, routed again
-set nets [nets_around $changed_insts 1.0]
+# The touched nets and those of abutting cells are routed again, clock nets
+# aside, whose wires set the tree's skew.
+set nets {}
+foreach net [nets_around $changed_insts 1.0] {
+    if {[$net getSigType] ne "CLOCK"} {
+        lappend nets $net
+    }
+}
 foreach inst $changed_insts {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
