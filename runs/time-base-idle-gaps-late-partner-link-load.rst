@@ -7,8 +7,9 @@ the bench's ``timebase`` run (commit 666bd6a). For this record each case was
 also generated as a bench run of its own, ``probe_slow``, ``probe_late`` and
 ``probe_pair``, from those phases with the model of commit cbdd4b2, and run
 by ``signoff run --only design,bench`` on the RTL of commit 492f664 and on the
-RTL of commit cbdd4b2, and again on the present RTL (commit given in the run table). The probe runs are not kept in the tree; the phases
-in ``timebase`` are.
+RTL of commit cbdd4b2. The probe runs were generated again from the model of commit c99e086
+and run on its RTL, the present one, where all three passed as well. The
+probe runs are not kept in the tree; the phases in ``timebase`` are.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,10 @@ Checks
 ------
 
 ``python3 model/test_model.py`` (36 tests), ``make bench`` (14 of 14 runs,
-the ``timebase`` run with 5,505 records, which needed the bench's expected
-record memory raised to 8,192 entries), and the three probe runs above. The
-synthesis, layout and sign-off of this RTL are in the run table.
+the ``timebase`` run with 5,529 records, which needed the bench's expected
+record memory raised to 8,192 entries), ``make mutants`` with coverage, both
+late changes' benches (``make eco-time_window`` and ``make eco-b``, with the
+patches regenerated on this tree), and the three probe runs above. The
+eleventh build's synthesis of this RTL has 124,195 cells with buffers and
+ties, the time base 16,119 of them (15,350 on the ninth build), and its
+floorplan 43.98%. Its layout is in the run table.

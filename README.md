@@ -17,134 +17,79 @@ between them and the southeast keep-out (made by `make
 runs/segfit-route.png`; `runs/segfit-place.png` shows an earlier build's
 placement).
 
-The design is **not signed off**, in either revision. The tenth build lays
-out the present RTL (commit 492f664) from a clean clone, with the flow of
-commit 026daeb (runs/flow-tenth.rst). Placement ends at -0.135 ns and the
-tree stage at +0.010 ns setup and +0.031 ns hold. The global route has no
-overflow, and the detailed route, the route repair's route and the timing
-ECO's route end with no violation and no antenna net. The routed database
-read -0.188 ns of setup slack on its own extraction before the timing ECO,
-on a correlator clock gate's enable and the time base's `lag`, `reach` and
-`window_end`, and the ECO sized up 78 cells to +0.051 ns on its estimate.
-Its whole sign-off of revision A (`make signoff`) misses setup at ss by
-0.002 ns at one of 28,124 endpoints (station 3's `head_word` to the time
-base's `window_end`), with 109 pins over the slew limit at ss (worst
-1.57 ns) and 2 over the capacitance limit (worst 200.2 fF against 194.1 fF),
-besides the size bar and the die area goal. The `clk` port registers lie
-up to 0.600 ns from their mean at ss (70 of 471 over 0.5 ns), and 3 clock
-pins exceed 150 ps at tt (worst 343.58 ps at a station 3 out-of-time buffer
-register). Hold, the bench on the RTL and both netlists, equivalence,
-crossings, coverage, mutants, antennas, power, IR drop, the grid, macros,
-constraints, parasitics and routing pass. DRC, LVS and the goals were
-still running when this README was written. Neither late change has been made on the tenth build, so
-the table below is of the seventh build for revision A and of the sixth for
-revision B.
+## Status
 
-The RTL of commit 985b58a mends six faults that were shown at the ports with
-legal traffic on the RTL of commit 9cce355: hits lost after a corrupted crossing number, after
-a long track-finder stall and around a shorter one, records lost after a
-long quiet time, an out-of-time buffer read at a third of its rate, and
-records out of crossing order after an early close (runs/port-faults.rst,
-design review rows P1 to P6). Commit 6793e15 mends two more faults of the
-time base shown on the RTL of commit 985b58a: four hits with a wrong crossing
-number on one link shifted the time base for good, and a track-finder stall
-of more than about 3,400 cycles amid traffic lost most tracks
-(runs/time-base-bursts-stalls.rst, rows P7 and P8). A pull and a reload need
-hits of two stations.
+The design is **not signed off**, in either revision.
 
-Commit 6c9d27e mends three more, shown on the RTL of commit
-6793e15 (runs/time-base-load-idle-links.rst, rows P9 to P11). A corrupted
-first hit after reset loaded the time base ahead for good, a freeze of more
-than about 8,200 cycles held `bx_live` once `lag` reached 4,095 and cost hits
-after it, and the first hit of a link idle through a freeze of more than one
-orbit of `lag` was timed one orbit early. That commit loaded the counters
-only on two hits of different stations within 32 crossings, gave `lag` 16
-bits, and placed each station's hits from a base of its own. The time base
-grew from about 3,400 to about 7,900 cells in synthesis alone. Its step selection sits in front of its registers (commit
-428f0a2, proven equivalent to the RTL before it), which takes `freeze` off
-its long paths.
+The present RTL differs from the last laid-out RTL (commit 492f664) in the
+time base alone. An idle link's base moves to the present crossing only
+after 64 idle cycles, the window reaches 159 crossings past `bx_live`, and a
+load by one link starts 32 crossings before its hits, pulls by itself and
+reloads on a hit behind it (design review rows P16 to P18,
+runs/time-base-idle-gaps-late-partner-link-load.rst). The bench passes on
+it. No layout of it has finished.
 
-The present RTL (commit 492f664) mends four more, shown on the RTL of commit
-6c9d27e (runs/time-base-one-link-slow-sender-lag-top.rst, rows P12 to P15).
-Tracks on one station alone never loaded the counters, a sender that left
-valid low between words lost the hits that queued at it through a stall, a
-corrupted first hit behind a good one sent late loaded the counters too far
-back for the next track, and a stall of more than about 131,000 cycles held
-`bx_live`. One link now loads the counters alone when its first hit has
-waited 64 cycles with an agreeing hit behind it, an idle link keeps its base
-until its window would cover the whole orbit, the window reaches 72 crossings
-past `bx_live`, and past its top `lag` loses an orbit.
+The last finished layout of revision A is the tenth build, of the RTL of
+commit 492f664 with the flow of commit 026daeb (runs/flow-tenth.rst). Its
+sign-off misses setup by 0.002 ns at one endpoint, slew, capacitance, clock
+pin slew and port register skew, besides the size bar and the die area
+goal; its DRC, LVS and goals groups, the project's own scripts and both
+late changes were not run to their end on it. The timing ECO was changed
+after it (flops and clock wires kept, resizes that add a slew or
+capacitance miss taken back, a 0.1 ns margin), and that form has not run on
+a finished layout.
 
-The ninth build's synthesis of the present RTL (commit 492f664) has
-123,662 cells, 118,521 without buffers and ties by the synthesis report,
-three times the specification's estimate of about 37,000 and more than twice
-the 55,500 that sign-off allows (the Size row below gives sign-off's count
-on the seventh build). No change to meet that bar has been made. The eighth
-build's synthesis, of commit 6c9d27e, had 124,340. On the outline of the RTL
-freeze that build's placement ended with a worst setup slack of
--0.118 ns, on the correlator, where the first start of the build on commit
-b725e75, before the step selection, ended at -0.607 ns with the time base
-on its worst paths.
+The last layout of revision B is the seventh build's (RTL of commit
+6793e15), on which the late changes were routed and the sign-off groups
+routing, antenna, DRC and LVS passed. The last whole sign-off of revision B
+is of the sixth build (RTL of commit 985b58a, runs/eco-scripts.rst), and
+the table gives it. Both late changes' patches apply to the present tree
+and pass their benches (`make eco-time_window` and `make eco-b`).
 
-The die is 3206.8 x 2466.8 um, 43.93% utilization by the plan's
-definition. The specification fixes the outline at RTL freeze, and the
-locked die area goal (7.59 to 7.62 mm2, the outline of 3144.4 x 2418.8 um)
-fails for every revision. On that outline the present RTL reads 45.66%,
-outside the floorplan check's 44% +/- 1 (a floorplan of the tenth build's
-synthesis), so the two targets can't both be met with the present cells.
-The goal's upper bound stands in `signoff/pending` with its figure.
-
-Both late changes' patches apply to the present tree and pass their benches
-(`make eco-time_window`, 15 of 15 runs, and `make eco-b`, 16 of 16, at
-commit f8299b3). On the sixth
-build both were made and run through sign-off (runs/eco-scripts.rst): the
-time window ended SIGNOFF FAIL with setup +0.061 ns and hold +0.014 ns, 234
-cells added against the goal of 160, and the overflow flags on its result,
-revision B, with setup +0.065 ns and hold +0.008 ns, 25 cells added against
-60, and one restitched scan net routed over an SRAM's edge that failed
-routing, DRC and LVS. On the seventh build both changes were routed with the
-route repair of commit 65aa741, which removes a change's guides and wires
-before its repair, and on revision B the sign-off groups routing, antenna,
-DRC and LVS found nothing, that scan net included. Neither was signed off
-as a whole, since the RTL has changed since.
+The synthesized netlist is three times the specification's estimate of
+about 37,000 cells (118,510 by sign-off's count on the tenth build, against
+a bar of 55,500), and no change to meet that bar has been made. The die is
+3206.8 x 2466.8 um, 43.93% utilization by the plan's definition. The locked
+die area goal (7.59 to 7.62 mm2, the outline of 3144.4 x 2418.8 um fixed at
+RTL freeze) fails: on that outline the tenth build's synthesis reads 45.66%,
+outside the floorplan check's 44% +/- 1, so the two can't both be met with
+the present cells.
 
 ## Targets and results
 
-Revision A is the whole `signoff run` made by `make signoff` on the seventh
-build's final database (RTL of commit 6793e15, flow of commit 10033e7,
-runs/flow-seventh.rst). Revision B is the whole run of the overflow flags'
-configuration on its final database, made on the time window's result on
-the sixth build (RTL of commit 985b58a, runs/eco-scripts.rst).
+Revision A is the sign-off of the tenth build's final database by `make
+signoff` at commit 026daeb, as far as it ran. Revision B is the whole run
+of the overflow flags' configuration on its final database, made on the
+time window's result on the sixth build.
 
-| Target (specification) | Value | Revision A | Revision B |
+| Target (specification) | Value | Revision A (tenth build) | Revision B (sixth build) |
 | --- | --- | --- | --- |
-| Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **110,010** at commit 6793e15, 3.0 times the estimate (114,636 with buffers and ties) | **111,290** with both late changes on the RTL of commit 985b58a |
+| Size (synthesized cells, buffers and ties aside) | about 37,000 (estimate); sign-off allows 1.5 times, 55,500 | **118,510**, 3.2 times the estimate | **111,290** with both late changes on the RTL of commit 985b58a |
 | Throughput, workload run | at most 4.0 cycles per four-hit candidate | 4.00 | 4.00 |
-| Bench on the RTL and both netlists | every run passes | bench 14 of 14, gatesim 20 of 20 | bench 16 of 16, gatesim 24 of 24 |
-| Coverage | 90% of lines and branches | 99.69% of lines, 98.28% of branches | 99.68% of lines, 98.75% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 95% killed | 93.3% and 95% killed |
+| Bench on the RTL and both netlists | every run passes | `bench` and `gatesim` pass | bench 16 of 16, gatesim 24 of 24 |
+| Coverage, mutants | 90% of lines and branches; mutants caught | `coverage` and `mutants` pass | 99.68% of lines, 98.75% of branches; 93.3% and 95% killed |
 | Equivalence, structure, crossings | proofs on both netlists | pass | pass, against the patched RTL resynthesized and the RTL itself |
-| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | +0.172 ns | +0.065 ns |
-| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | +0.049 ns | +0.008 ns |
-| Slew, capacitance | library and SDC limits | **52 pins** over the slew limit at ss, worst 1.119 ns; capacitance passes | **94 pins** at ss, worst 1.901 ns; **2 pins** over, worst 171.8 fF against 130.9 fF |
-| Clock pin slew | 150 ps at tt | **155.65 ps**, 19 pins over | **176.7 ps**, 69 pins over |
-| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.501 ns** at 1 of 347 `clk` registers at ss (tt, ff and shift pass); `ring_clk` passes | **1.626 ns** at 2 of 347 `clk` registers at ss, revision A's register (also over at tt, ff and in shift); `ring_clk` passes |
+| Main clock, setup at ss 1.60 V 100 C with OCV | 12.475 ns, 0.37 ns uncertainty | **-0.002 ns**, 1 of 28,124 endpoints | +0.065 ns |
+| Hold at ff 1.95 V -40 C | 0.05 ns uncertainty | passes | +0.008 ns |
+| Slew, capacitance | library and SDC limits | **109 pins** over the slew limit at ss, worst 1.57 ns; **2 pins** over capacitance, worst 200.2 fF against 194.1 fF | **94 pins** at ss, worst 1.901 ns; **2 pins** over, worst 171.8 fF against 130.9 fF |
+| Clock pin slew | 150 ps at tt | **343.58 ps**, 3 pins over | **176.7 ps**, 69 pins over |
+| Port register skew | 0.5 ns (`clk`), 1.5 ns (`ring_clk` in shift) | **0.600 ns**, 70 of 471 `clk` registers over at ss | **1.626 ns** at 2 of 347 `clk` registers at ss (also over at tt, ff and in shift); `ring_clk` passes |
 | Ring clock, scan shift | 100 ns, 50 ns | timed in `func` and `shift` | timed in `func` and `shift` |
 | Port budgets | 5.0 ns stations, 6.2 ns track finder, 45 ns ring, 40% in shift | `constrained`, `sdc`, `exceptions` pass | `constrained`, `sdc`, `exceptions` pass |
-| Outline | 1.3:1, 44% utilization less the keep-out | 3144.4 x 2418.8 um, 44.94% | unchanged (`frozen`) |
-| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | 872.1 um side, clear | clear |
+| Outline | 1.3:1, 44% utilization less the keep-out | 3206.8 x 2466.8 um, 43.93% at the floorplan; **die area goal missed** | unchanged (`frozen`) |
+| Keep-out | southeast square, a tenth of the die, no cells or met1 to met4 | `placement` passes; the project's check did not run | clear |
 | Signal layers | met1 to met4, grid on met4 and met5 | `routing`, `grid` pass | `routing`, `grid` pass |
-| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | 13,737 flops, chains of 1,709 to 1,710 and 63; shift passes | 13,713 flops, chains of 1,706 to 1,707 and 63; shift passes |
-| Static IR drop | 3% per rail | 0.39% (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
+| Scan | full scan, 8 chains on `clk` and 1 on `ring_clk` | the shift simulation did not run | 13,713 flops, chains of 1,706 to 1,707 and 63; shift passes |
+| Static IR drop | 3% per rail | `ir` passes (estimate: SRAM power from the specification's figures) | 0.39% (estimate) |
 | Routing, antennas | no violation, no antenna net | 0 violations, no antenna net | **1 short** (a restitched scan net over an SRAM's edge); no antenna net |
-| DRC, LVS | clean | pass | **1 met2 spacing fault; 11 faults at that SRAM's edge** |
-| Late changes | at most 2% of instances moved; cells near the estimate | | the time window: 234 added (**goal 160**), 0 moved; the overflow flags on it: 25 added (goal 60), 0 moved, 0 resized |
+| DRC, LVS | clean | **not ended** in that run | **1 met2 spacing fault; 11 faults at that SRAM's edge** |
+| Late changes | at most 2% of instances moved; cells near the estimate | not made on this build | the time window: 234 added (**goal 160**), 0 moved; the overflow flags on it: 25 added (goal 60), 0 moved, 0 resized |
 
 Figures in bold miss their target and stand in `signoff/pending`. SRAM
 paths and power rest on the macros' typical views and are estimates. The
 scan rows and the outline's utilization come from the project's own
 scripts (`scripts/scan_shift.sh`, `scripts/check_floorplan.py`) on each
-final database.
+final database, where they ran.
 
 ## Open items and known weaknesses
 
@@ -157,8 +102,9 @@ final database.
 - Revision B on the sixth build fails routing, DRC and LVS on one net. The
   restitch gave station 3's `read_addr[6]` a scan load across its
   out-of-time SRAM, and the route repair kept the net's old guides, so the
-  detailed route ran along the macro's met2. Commit 10033e7 removes a
-  change's guides before its repair; no build has run it. The restitch also
+  detailed route ran along the macro's met2. The route repair now removes a
+  change's guides and wires before its repair, and on the seventh build the
+  routing, antenna, DRC and LVS groups of revision B found nothing. The restitch also
   left `wire9153` driving nothing. The route repair also found a clock leaf
   buffer (`clkbuf_leaf_3_clk`) with no sink, which revision A's tree stage
   left on the sixth build. The seventh build has none.
@@ -177,11 +123,16 @@ final database.
   at its port through the wrap; no run wraps it twice.
 - One link loads the counters alone only when its first hit has been held
   64 cycles with an agreeing hit behind it, so with one link alone the
-  first track waits 32 crossings. Two agreeing corrupted hits first on one
-  link, with the other links quiet for those 64 cycles, load the counters
-  wrongly. Loaded ahead of the present by up to 40 crossings, the counters
-  then age every later hit past its in-time pass until a reset; no run
-  covers it. The bench's phases of the one-link load and of the drop are
+  first track waits 32 crossings or more. Two agreeing corrupted hits first
+  on one link, with the other links quiet for those 64 cycles, load the
+  counters on their crossing. In the model's scan of the bench's phase over
+  their offset, -50 to 87 crossings cost only the two hits. From 90
+  crossings ahead the first good hit reloads the counters, and under the
+  model's late timing, where the builders see `bx_now` 12 cycles late, the
+  first track after it is lost; 60 or more crossings behind, the next hits
+  wait in full stores or fall out of range, and 100 or more behind cost 1
+  to 6 of 12 tracks. The RTL was run at 33 to 40, 100 and 150 crossings
+  ahead only. The bench's phases of the one-link load and of the drop are
   exact to the cycle: the RTL counts the held cycles from the head of the
   skid buffer and the model from the hit's offer, which agree there only
   because the buffers are empty.
@@ -193,14 +144,18 @@ final database.
   (-0.002 ns). The loads are registered; the pull and the reload are not,
   and no deeper change has been tried.
 - A corrupted hit that agrees with a good one loads at most 32 crossings
-  before it, so the hits after it stay in the 72-crossing window while the
-  good hit was sent within 40 crossings of its crossing.
+  before it, so the hits after it stay in the 159-crossing window while the
+  good hit was sent within 127 crossings of its crossing, the top of
+  `LATE_DELAY`. A first pair whose good hit was sent later starts the
+  counters behind the window, and the first four hits out of range on two
+  stations then reload them.
 - An idle link keeps the base of its last taken hit, and has it moved to 40
   crossings before `bx_live` only when its window would cover the whole
-  orbit. A sender that then still holds hits of crossings more than about
-  3,450 behind `bx_live` loses them as out of range. A hit more than 40
-  crossings older than the hit before it on its link is dropped the same
-  way.
+  orbit and it has offered nothing for 64 cycles. A receiver that, after a
+  stall of more than about 3,200 cycles, leaves 64 cycles or more between
+  two hits that it held through the stall loses the later ones (integration
+  notes); no run covers that. A hit more than 40 crossings older than the
+  hit before it on its link is dropped as out of range.
 - Whether the bench reaches the cut of `reach` at `lag + 1782` was not
   checked. A random test of the time base alone reached it, the whole window
   and a `lag` of 65,535 while the RTL was written; that test is not kept.
@@ -209,8 +164,9 @@ final database.
   run 1 to 3 cycles longer than the RTL's, so its bases can be about 2
   crossings newer. The cases keep 3 to 4 crossings of margin, and the stall
   phases give the same records in both.
-- `EARLY_CLOSES` is not read in the `timebase` run, since while `bx_now`
-  catches up it depends on the close time.
+- `EARLY_CLOSES` is not read in the `timebase` run's stall phases and its
+  phases with a close delay of 127, since there it depends on the close
+  time.
 - A route that keeps the other wires, on a routed database read in a new
   session, stalled for the second repair round, whose repair changes about
   1,700 cells (7,286 to 11,450 violations in three builds), for the antenna
@@ -223,11 +179,11 @@ final database.
   that the repair's own rounds leave stays, as on the sixth build. The
   timing ECO only sizes cells, so a slew miss that the route after the
   repair leaves is not repaired again.
-- The 52 slew pins of the seventh build (worst 1.119 ns, at a dispatcher
-  wire buffer and a builder gate) are left by the route after the repair,
-  which no repair follows; their nets were not read. On the sixth build the
-  worst lay on two-pin correlator nets whose routes carried about 1 mm of
-  wire for pins 127 to 163 um apart.
+- The 109 slew pins of the tenth build at ss (worst 1.57 ns, at a station 2
+  ingest flop's scan input and a builder gate) are left by the routes after
+  the repair; their nets were not read. On the sixth build the worst lay on
+  two-pin correlator nets whose routes carried about 1 mm of wire for pins
+  127 to 163 um apart.
 - The port register balance rewritten per clock, after the slew step and
   with the scan and ring ports, held the port registers within 0.23 ns of
   their mean at the tree, but global routing's repair then stuck at
@@ -249,10 +205,11 @@ final database.
   gives a lone sink one buffer at most, counts the `scan_in` chain heads
   among the port registers and feeds late port registers from further up,
   against the sixth build's 1.622 ns at a chain head behind four slew
-  buffers. On the seventh build the port registers lie within 0.501 ns of
-  their mean at ss (one register 0.9 ps over the 0.5 ns limit), and 19 clock
-  pins exceed 150 ps at tt. The tree stage does not repeat exactly from run
-  to run at 4 threads.
+  buffers. At the tenth build's sign-off the `clk` port registers lie within
+  0.600 ns of their mean at ss (70 of 471 over 0.5 ns), and 3 clock pins
+  exceed 150 ps at tt (worst 343.58 ps); whether the timing ECO's route of
+  the nets beside its resized cells moved them was not read. The tree stage
+  does not repeat exactly from run to run at 4 threads.
 - SRAM write data and read captures still sit where the placer puts them.
   Moved beside the SRAM pins, they hung on clock branches of over 1 mm that
   global routing stretched to 2.29 ns of slew; that needs a leaf per SRAM
@@ -331,10 +288,12 @@ stage is built again when the content of its inputs changes. The repair after
 routing runs in three sessions: a repair that routes every signal wire again
 and then runs its antenna rounds (`5_3_route`), an antenna check that mends
 what is left (`5_5_route`), and a timing ECO (`5_6_route`). The timing ECO
-sizes up cells on paths under 0.05 ns of setup slack on the routed
-database's own extraction, repairs any hold miss, and routes again only the
-nets of the cells that it changed and of their neighbours. If that route is
-not clean after 20 passes, the antenna check's database goes on unchanged.
+sizes up combinational cells on paths under 0.1 ns of setup slack on the
+routed database's own extraction, repairs any hold miss, takes back each
+resize that adds a slew or capacitance miss, and routes again only the
+nets of the cells that it changed and of their neighbours, clock nets
+aside. If that route is not clean after 20 passes, the antenna check's
+database goes on unchanged.
 `ROUTE_SECOND=1` adds a second repair after the first that routes only the
 nets it touched (`5_4_route`). The routing stages use 12 threads, the
 others 4. `make final ROUTE_REPAIR=0` finishes from the
