@@ -164,7 +164,7 @@ The plan was reviewed from the requirements and the plan alone, and again later 
    * - R2
      - One hit with bit 10 of bx flipped pulled bx_now 1,024 crossings ahead, and every later hit was dropped until reset.
      - serious
-     - Hits more than 72 crossings ahead of ``bx_live`` are refused and counted; four refused hits in a row reload both counters. A pull needs four taken hits ahead in a row (row P1).
+     - Hits more than 159 crossings ahead of ``bx_live`` are refused and counted; four refused hits in a row, of two stations, reload both counters. A pull needs four taken hits ahead in a row (rows P1 and P17).
      - bench run order (corrupted bx, RANGE_DROPS = 1)
      - passed
 
