@@ -1557,6 +1557,7 @@ def timebase_run():
         corrupted_pair_phase(run, ahead, station, step, seed)
     for ahead, station, seed in ((100, 2, 281), (150, 0, 283)):
         corrupted_pair_phase(run, ahead, station, 0, seed, reloaded=True)
+    idle_link_phase(run, 3, 9000)
     return run
 
 
