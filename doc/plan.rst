@@ -943,7 +943,8 @@ record bit for bit, and runs these cases:
        good hit sent 48 to 50 crossings late with ``LATE_DELAY`` 100, two
        corrupted theta hits 33 to 40 crossings ahead first on one link, and
        two 100 or 150 crossings ahead followed by a theta hit of the present
-       crossing on another station, which reloads the counters;
+       crossing on another station, which reloads the counters, and station 3
+       idle through a stall of 9,000 cycles;
        every other track gives its record, in crossing order
    * - ``late_rate``
      - 3,000 late hits on each station at one per cycle, behind theta hits of
