@@ -973,10 +973,11 @@ checks leave the netlist unchanged.
 Mutants that no port shows
 --------------------------
 
-Five mutants that survive the sign-off's mutant run change nothing at the
+Six mutants that survive the sign-off's mutant run change nothing at the
 ports that the specification fixes, so no bench case is written for them.
-Mutants 5, 27 and 102 also survived on the RTL of commits 985b58a, 6793e15
-and 6c9d27e. The numbers are those of the draw on commit 492f664.
+Mutants 5, 27 and 103 also survived on the RTL of commits 985b58a, 6793e15,
+6c9d27e and 492f664. The numbers are those of the draw on the RTL of commit
+c99e086.
 
 .. list-table::
    :header-rows: 1
@@ -1011,13 +1012,22 @@ and 6c9d27e. The numbers are those of the draw on commit 492f664.
        within 32 either way or beyond 3,531 either way. The changed bound,
        -3,404, differs only for differences from -3,531 to -3,404, where the
        two hits do not agree and no load is found.
-   * - 102
+   * - 99
+     - bit 3 of station 3's count of idle cycles inverted at its register's
+       output
+     - The count only feeds its own increment and the test for 63 or more.
+       With bit 3 inverted, each block of 16 idle cycles below 64 runs
+       through the same 16 values in another order, and only the last cycle
+       of the block 48 to 63 reads 63; from there the count reads 72, 65, 74,
+       67, 76, 69, 78, 71 and then holds at 64. So it reads 63 or more from
+       the 64th idle cycle on, exactly as without the change.
+   * - 103
      - the correlator's reference height loaded in every cycle until the
        reference is found, not only on the read of a slot with a segment
      - The last load before the reference is found is the reference read
        itself, and the height counts only for a valid match, which needs the
        reference found.
-   * - 104
+   * - 105
      - ``bx_loaded`` stuck at 1 in the hold of every hit at the wrap of
        ``lag``
      - The hold also needs ``lag`` at 65,535, and ``lag`` is 0 while the

@@ -220,14 +220,14 @@ final database, where they ran.
 - One gated group stays about 0.3 ns late after the clock alignment: a gate
   that has been given a buffer is not moved again.
 - The stage scripts repeat their block of summary reports.
-- Five mutants survive the mutant run of the present RTL, 27 of 30 and 18
-  of 20 caught on the draw of commit 492f664 (a crossing-distance bit that
-  only reorders two due passes, a coefficient digit select, a
+- Six mutants survive the mutant run of the present RTL, 27 of 30 and 17
+  of 20 caught on the draw of the RTL of commit c99e086 (a crossing-distance
+  bit that only reorders two due passes, a coefficient digit select, a
   reference-height load, a bound of the one-link load's test that only
-  hits that do not agree could reach, and `bx_loaded` in the time base's
-  hold at the wrap of `lag`, which needs a `lag` that is 0 while
-  unloaded). The specification's verification plan argues that no port
-  shows them. The
+  hits that do not agree could reach, a bit of an idle count that only
+  reorders counts below 64, and `bx_loaded` in the time base's hold at the
+  wrap of `lag`, which needs a `lag` that is 0 while unloaded). The
+  specification's verification plan argues that no port shows them. The
   `timebase` run catches the wrapped term of the time base's pair range of
   an earlier draw, but some of its out-of-range hits at a reload are lone
   hits, whose wrong judgement shows only in `RANGE_DROPS`.
