@@ -47,7 +47,7 @@ the table gives it. Both late changes' patches apply to the present tree
 and pass their benches (`make eco-time_window` and `make eco-b`).
 
 The synthesized netlist is three times the specification's estimate of
-about 37,000 cells (118,510 by sign-off's count on the tenth build, against
+about 37,000 cells (118,980 by sign-off's count on the present RTL, against
 a bar of 55,500), and no change to meet that bar has been made. The die is
 3206.8 x 2466.8 um, 43.93% utilization by the plan's definition. The locked
 die area goal (7.59 to 7.62 mm2, the outline of 3144.4 x 2418.8 um fixed at
@@ -94,8 +94,8 @@ final database, where they ran.
 ## Open items and known weaknesses
 
 - The synthesized netlist is three times the specification's estimate
-  (118,521 cells without buffers and ties by the synthesis report of commit
-  492f664, against a bar of 55,500). The
+  (118,980 cells without buffers and ties by sign-off's count on the RTL of
+  commit c99e086, against a bar of 55,500). The
   builders, the engines and the correlator each came out two to four times
   their plan (the specification's cell table). No change to meet the bar has
   been made.
@@ -189,8 +189,9 @@ final database, where they ran.
   their mean at the tree, but global routing's repair then stuck at
   -1.063 ns on a track-finder port register's path across the die, so it
   was not kept (runs/flow-cts.rst).
-- `make ci` took 9 minutes 36 seconds from a clean clone with an empty
-  `HOME` at commit 10f1bc1, with a route of 12 threads running beside it.
+- `make ci` took 13 minutes 23 seconds from a clean clone with an empty
+  `HOME` at commit 010aa65, with a global route of the flow running beside
+  it.
 - The tree builder moves every clock gate from its placement towards its
   registers (all 77, up to 631 um), which stretches the enable nets;
   putting the gates back made the gated groups up to 1.5 ns late and was
