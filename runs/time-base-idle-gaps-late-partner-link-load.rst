@@ -151,3 +151,11 @@ patches regenerated on this tree), and the three probe runs above. The
 eleventh build's synthesis of this RTL has 124,195 cells with buffers and
 ties, the time base 16,119 of them (15,350 on the ninth build), and its
 floorplan 43.98%. Its layout is in the run table.
+
+Two sweeps ran in the model of commit c99e086 alone. The slow-sender phase
+gave every record in crossing order, with no hit out of range, for stalls
+of 7,200 to 12,400 cycles in steps of 400 with each station slow (56 runs).
+The late-partner phase gave every record for partners sent 48, 60, 80, 100
+and 120 crossings late with the theta hit 0, 16, 28 and 32 crossings
+behind them (20 runs); at 100 and 120 crossings late a store fills for a
+while, which those runs allowed. Neither sweep was run on the RTL.
