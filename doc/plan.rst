@@ -191,11 +191,10 @@ such station first, 32 crossings before the earlier crossing of its two hits,
 since the first one has waited 32 crossings. The counters are loaded at the
 end of the cycle after the one that found the load, by the pair when both
 were found. Either load sets ``bx_now`` and ``bx_live`` to its crossing, with
-``lag`` 0. A hit presented in its 65th held cycle is dropped
-and counted in ``RANGE_DROPS``, unless a load is made at the end of that
-cycle, and it joins no pair. Every hit presented before the counters are
-loaded is held, and is judged against the loaded counters from the next cycle
-on.
+``lag`` 0. A hit presented in its 65th held cycle is dropped and counted in
+``RANGE_DROPS``, unless a load is made at the end of that cycle, and it joins
+no pair. Every hit presented before the counters are loaded is held, and is
+judged against the loaded counters from the next cycle on.
 
 A load never starts the counters ahead of the present crossing by more than
 its hits are corrupted ahead of it, since a good hit is sent after its
