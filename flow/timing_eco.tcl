@@ -59,22 +59,44 @@ foreach inst $kept {
     $inst setDoNotTouch 0
 }
 
-# A larger cell loads its driver more. Each resize that adds a slew or
-# capacitance miss is taken back, since the tenth build's ECO left an SRAM
-# read pin and a builder flop over their capacitance limits.
-foreach inst [changed_cells $snapshot] {
-    set name [$inst getName]
-    if {![dict exists $snapshot $name]} continue
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$limits <= $limits_before} break
-    set resized [[$inst getMaster] getName]
-    replace_cell $name [lindex [dict get $snapshot $name] 0]
-    set limits_back [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$limits_back < $limits} {
-        utl::report "timing eco: $name back from $resized, $limits_back limit misses"
-    } else {
-        replace_cell $name $resized
+# A larger cell loads its driver more. Each resized cell on a net with a
+# slew or capacitance miss is taken back, since the tenth build's ECO left
+# an SRAM read pin and a builder flop over their capacitance limits. The
+# misses are read once from the checker's report, as a count per cell
+# took minutes on this design.
+proc limit_nets {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set nets {}
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+        if {![string match "*VIOLATED*" $line]} continue
+        set name [lindex [regexp -inline {\S+} $line] 0]
+        if {[catch {get_nets -of_objects [get_pins $name]} net] || [llength $net] != 1} continue
+        dict set nets $net 1
     }
+    close $stream
+    return [dict keys $nets]
+}
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$limits > $limits_before} {
+    set resized {}
+    foreach inst [changed_cells $snapshot] {
+        if {[dict exists $snapshot [$inst getName]]} {
+            dict set resized [$inst getName] [lindex [dict get $snapshot [$inst getName]] 0]
+        }
+    }
+    set back 0
+    foreach net [limit_nets $reports/${eco_output}_limits.txt] {
+        foreach cell [get_cells -of_objects [get_pins -of_objects $net]] {
+            set name [get_full_name $cell]
+            if {[dict exists $resized $name]} {
+                replace_cell $name [dict get $resized $name]
+                dict unset resized $name
+                incr back
+            }
+        }
+    }
+    utl::report "timing eco: $back resized cells taken back on nets with slew or capacitance misses"
 }
 set changed_insts [changed_cells $snapshot]
 utl::report "timing eco: [llength $changed_insts] cells added or changed, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance misses, $limits_before before"
