@@ -752,3 +752,13 @@ not exist at that stage.
      - 0 after the detailed route, the route repair's route and the timing ECO's route (4,335 violations to 0 in 9 passes); no antenna net
      - 123,662 cells with buffers and ties; floorplan 43.93%; timing ECO 78 cells sized up, 749 nets routed again; at sign-off 109 slew pins at ss, 2 capacitance pins over, 3 clock pins over 150 ps (worst 343.58 ps) and the ``clk`` port registers within 0.600 ns of their mean
      - flow-tenth.rst
+   * - eleventh build, RTL of commit c99e086 (the mended time base), ``make route-repair`` and ``make final`` from a clean clone
+     - c069e92, 7782ce0
+     - final database; sign-off's slack, electrical and clocks groups only
+     - -0.281 after placement, the correlator's fit sums; -0.069 after the tree, station 0's ``head_word`` to the time base's ``reach``; -1.147 in the global route's report; -0.716 on the detailed route's extraction, +0.006 at the end of the route repair's setup repair; -0.383 on the antenna check's extraction; -0.319 after the timing ECO's sizing on the flow's estimate; -0.359 at sign-off (52 endpoints), station 1's ``head_word`` to the time base's ``reach``
+     - -5.4 after placement, -0.137 after the tree, -467.7 in the global route's report, -7.004 at sign-off
+     - +0.043 after the tree, -0.096 in the global route's report, -0.064 on the detailed route's extraction, +0.050 after the route repair's hold repair, +0.035 before the timing ECO
+     - 0
+     - 0 after the detailed route, the route repair's route and the timing ECO's route (14,496 violations to 0); one antenna net, ``late_push_data[79]``
+     - 124,190 cells with buffers and ties, 118,980 by sign-off's count, the time base 16,119; floorplan 43.98%; 9.07 m of wire after the global route, 6.88 m after the detailed route; route repair 331 cells added and 1,615 resized or moved; timing ECO 503 cells changed, 9 resizes taken back, 2,997 nets routed again
+     - flow-eleventh.rst

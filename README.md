@@ -11,8 +11,8 @@ with eight SRAM macros at 80.16 MHz.
 
 ![routed layout](runs/segfit-route.png)
 
-The final database of the tenth build (the RTL of commit 492f664 through
-the flow of commit 026daeb): the eight SRAMs in their two banks, the logic
+The final database of the eleventh build (the RTL of commit c99e086 through
+the flow of commit 7782ce0): the eight SRAMs in their two banks, the logic
 between them and the southeast keep-out (made by `make
 runs/segfit-route.png`; `runs/segfit-place.png` shows an earlier build's
 placement).
@@ -27,17 +27,27 @@ after 64 idle cycles, the window reaches 159 crossings past `bx_live`, and a
 load by one link starts 32 crossings before its hits, pulls by itself and
 reloads on a hit behind it (design review rows P16 to P18,
 runs/time-base-idle-gaps-late-partner-link-load.rst). The bench passes on
-it. No layout of it has finished.
+it. The eleventh build lays it out from a clean clone through the final
+stage, with the flow of commit 7782ce0 (runs/flow-eleventh.rst). Its
+timing ECO ended at -0.319 ns of setup slack on the flow's estimate, on the
+time base's `reach` paths, and one antenna net is left. Sign-off's slack,
+electrical and clocks groups on its final database read setup -0.359 ns at
+52 of 28,237 endpoints (station 1's `head_word` to the time base's
+`reach`), hold +0.035 ns, 57 slew pins over at ss (worst 1.071 ns) and 9
+clock pins over 150 ps at tt (worst 207.73 ps). Capacitance and the `clk`
+port register skew pass there. The other groups were not run.
+No `make signoff` has run on it, and neither late change has been made on
+it.
 
-The last finished layout of revision A is the tenth build, of the RTL of
-commit 492f664 with the flow of commit 026daeb (runs/flow-tenth.rst). Its
-sign-off misses setup by 0.002 ns at one endpoint, slew, capacitance, clock
+The last layout of revision A that `make signoff` ran on is the tenth
+build, of the RTL of commit 492f664 with the flow of commit 026daeb
+(runs/flow-tenth.rst). Its sign-off misses setup by 0.002 ns at one endpoint, slew, capacitance, clock
 pin slew and port register skew, besides the size bar and the die area
 goal; its DRC, LVS and goals groups, the project's own scripts and both
 late changes were not run to their end on it. The timing ECO was changed
-after it (flops and clock wires kept, resizes that add a slew or
-capacitance miss taken back, a 0.1 ns margin), and that form has not run on
-a finished layout.
+after it (flops and clock wires kept, resizes on nets with a slew or
+capacitance miss taken back, a 0.1 ns margin), and that form ran on the
+eleventh build only.
 
 The last layout of revision B is the seventh build's (RTL of commit
 6793e15), on which the late changes were routed and the sign-off groups
@@ -58,7 +68,8 @@ the present cells.
 ## Targets and results
 
 Revision A is the sign-off of the tenth build's final database by `make
-signoff` at commit 026daeb, as far as it ran. Revision B is the whole run
+signoff` at commit 026daeb, as far as it ran; the eleventh build's figures
+are in the status above and its run record. Revision B is the whole run
 of the overflow flags' configuration on its final database, made on the
 time window's result on the sixth build.
 
@@ -137,12 +148,12 @@ final database, where they ran.
   skid buffer and the model from the hit's offer, which agree there only
   because the buffers are empty.
 - The time base judges four hits and sets every station's base and `reach`
-  in one cycle, through the ahead run's pull and the reload. Those paths are
-  about 45 gates deep. They are the tenth build's worst after its global
-  route (-1.016 ns in the stage's report), and one of them, station 3's
-  `head_word` to `window_end[2]`, is the one setup miss at its sign-off
-  (-0.002 ns). The loads are registered; the pull and the reload are not,
-  and no deeper change has been tried.
+  in one cycle, through the ahead run's pull and the reloads. Those paths
+  are about 45 gates deep and are the worst of the design: on the eleventh
+  build, station 1's `head_word` to the time base's `reach` misses setup by
+  0.359 ns at sign-off (52 endpoints), where the tenth build's RTL missed by
+  0.002 ns. The loads are registered; the pull and the reloads are not, and
+  no deeper change has been tried.
 - A corrupted hit that agrees with a good one loads at most 32 crossings
   before it, so the hits after it stay in the 159-crossing window while the
   good hit was sent within 127 crossings of its crossing, the top of
