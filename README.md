@@ -21,8 +21,8 @@ placement).
 
 The design is **not signed off**, in either revision.
 
-The present RTL differs from the last laid-out RTL (commit 492f664) in the
-time base alone. An idle link's base moves to the present crossing only
+The present RTL differs from the tenth build's (commit 492f664) in the time
+base alone. An idle link's base moves to the present crossing only
 after 64 idle cycles, the window reaches 159 crossings past `bx_live`, and a
 load by one link starts 32 crossings before its hits, pulls by itself and
 reloads on a hit behind it (design review rows P16 to P18,
@@ -41,9 +41,9 @@ it.
 
 The last layout of revision A that `make signoff` ran on is the tenth
 build, of the RTL of commit 492f664 with the flow of commit 026daeb
-(runs/flow-tenth.rst). Its sign-off misses setup by 0.002 ns at one endpoint, slew, capacitance, clock
-pin slew and port register skew, besides the size bar and the die area
-goal; its DRC, LVS and goals groups, the project's own scripts and both
+(runs/flow-tenth.rst). Its sign-off misses setup by 0.002 ns at one
+endpoint, slew, capacitance, clock pin slew and port register skew, besides
+the size bar and the die area goal; its DRC, LVS and goals groups, the project's own scripts and both
 late changes were not run to their end on it. The timing ECO was changed
 after it (flops and clock wires kept, resizes on nets with a slew or
 capacitance miss taken back, a 0.1 ns margin), and that form ran on the
